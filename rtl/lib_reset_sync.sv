@@ -1,0 +1,24 @@
+// Reset synchronizer: asserts asynchronously, releases on the second clock edge.
+module lib_reset_sync (
+  input  logic clk,
+  input  logic rst_n_async,
+  input  logic scan_mode,   // shift holds the internal reset off
+  output logic rst_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge rst_n_async) begin
+    if (!rst_n_async) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  assign rst_n = scan_mode | stage2;
+
+endmodule
