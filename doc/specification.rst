@@ -1,0 +1,934 @@
+==========================
+aoa_top specification
+==========================
+
+The block estimates the bearing and the arrival time of chirp-spread-spectrum packets
+received on four antennas of an LPWAN localization gateway. Each antenna reaches the
+block from the channelizer as 64 channels of 125 kHz, sampled 8 times per chip, with 12-bit
+I and Q. A demodulator elsewhere on the chip detects each packet and sends us a descriptor
+(channel, spreading factor, start chunk, peak bin, symbol count and a tag). We then track
+the packet on all four antennas, build its 4x4 covariance matrix over its symbols, take
+the principal eigenvector, look it up in a calibrated manifold of 256 angles, and convert
+its start to time-base ticks. One 64-bit result per packet leaves the block.
+
+The data flow is as follows.
+
+- Each antenna feeds its own partition (``u_part0`` to ``u_part3``, all instances of
+  ``aoa_part``). A partition stores the samples in 8-sample chunks per channel, and its
+  lanes dechirp every tracked packet at the peak bin and both neighbor bins, one chunk at
+  a time. At each symbol end a lane writes a snapshot (the peak bin's complex sum and the
+  neighbors' magnitudes) to the snapshot FIFO, which drives the snapshot link to the top.
+- The top joins the four partitions' snapshots of one symbol, updates the packet's
+  covariance entry, and on the last symbol computes the time fraction from the neighbor
+  magnitudes.
+- Ended packets wait in order in the ended list. The eigen engine takes them one by one,
+  and the search scores each eigenvector against the manifold. The time stamp unit
+  converts the start chunk and fraction to ticks and writes the result to the result
+  queue.
+
+Everything runs on ``core_clk`` (128 MHz). The APB slave and the time-base counter have
+their own asynchronous clocks.
+
+
+Timing frame and chunk numbering
+================================
+
+Each antenna port carries the channels in the order 0, 1, ..., 63, 0, 1, ... with one
+valid sample on every second core cycle. A channel therefore gets a sample every 128
+cycles, and we call these 128 cycles a pass. The block relies on this cadence and does not
+check it.
+
+A chunk is 8 samples of every channel, which is 8 passes or 1024 cycles (8 us). At 8
+samples per chip a chunk is also exactly one chip, and the chunk is the unit of every
+schedule in the block. A symbol of spreading factor SF is N = 2^SF chips, so it spans N
+chunks. SF 5 to 12 are accepted.
+
+Chunks are numbered from the sample stream, not from reset.
+
+- After core reset each partition waits for the first valid channel-0 sample. That sample
+  is sample index 0 of chunk 0.
+- Every channel-0 sample advances a 3-bit sample index, and index 0 starts a new chunk.
+- A sample of channel c belongs to the sample index of the latest channel-0 sample at or
+  before it, so all 64 channels share one chunk boundary.
+- ``chunk_tick`` (a registered partition output) is high for one cycle on the cycle after
+  the channel-0 sample of index 0 is captured, for every chunk including chunk 0.
+- The top counts chunks from ``u_part0``'s ``chunk_tick``. Its counter ``chunk_now`` is 0 at
+  the first tick and increments at each later tick, modulo 2^20. The top is *started* from
+  the first tick on.
+- ``desc_chunk[19:0]`` is a registered copy of ``chunk_now`` (0 before started), so the
+  demodulator numbers chunks exactly as we do.
+
+The samples of chunk c are processed by the lanes in a window that starts at the capture
+of channel-0 sample index 1 of chunk c+1 and lasts 1024 cycles. All chunk numbers are
+compared modulo 2^20 as signed 20-bit differences (written signed20 below).
+
+
+Partition
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Job
+   * - ``part_sample_in``
+     - Sample port registers, the pairing store, whole-word writes of two samples to the
+       chunk RAM, chunk numbering, bank selection and ``chunk_tick``
+   * - ``part_tracker``
+     - Takes slot-open messages, extends the begin chunk and applies the late rule, holds
+       the active-slot bits, schedules each lane's 40 slots and owns the time-slot frame
+       of both 512x64 RAMs
+   * - ``part_lane`` (LANES of them)
+     - Phase generator, sine and cosine table, 12x16 complex rotator, three complex
+       accumulators with their shift code, snapshot at symbol end
+   * - ``part_snapshot_fifo``
+     - Snapshot FIFO of 85 snapshots in ``u_snap_ram``, drives the snapshot link
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - RAM
+     - Content
+     - Size in use
+   * - ``u_chunk_ram`` 512x64
+     - two banks (chunk mod 2) of 64 channels x 4 words, two samples a word
+     - 512 words
+   * - ``u_state_ram`` 512x64
+     - 3 words per slot, a descriptor word and two state words
+     - 3 x SLOTS words (360 at LANES = 3)
+   * - ``u_snap_ram`` 256x32
+     - 85 snapshots of 3 words
+     - 255 words
+
+The sizing parameter is ``LANES`` in ``aoa_pkg`` (3, with 1 to 4 accepted). A lane owns 40
+slots, so a partition tracks SLOTS = 40 x LANES packets. The partition is instantiated
+with no parameter override.
+
+Sample intake and the chunk RAM
+-------------------------------
+
+The sample ports are registered at once. A chunk RAM word holds two 24-bit samples
+``{q, i}`` of one channel, with sample 2m in bits [23:0] and sample 2m+1 in bits [47:24].
+Bits [63:48] are 0. The word address is ``{bank, channel[5:0], pair[1:0]}`` with bank =
+chunk mod 2. Writes are whole words, so the bit mask is tied.
+
+The two samples of a pair arrive 128 cycles apart, so they meet in a pairing store.
+
+- Even channels hold their even sample until the odd one arrives, and write the pair at
+  once. They write in odd passes.
+- Odd channels hold both samples of a pair and write it during the next pass (sample
+  index + 1). They write in even passes, and pair (6, 7) of chunk c is written in pass 0
+  of chunk c+1.
+
+Every pass therefore has exactly 32 writes, one every 4 cycles. The store holds 64 + 32
+entries of 24 bits.
+
+The lanes read bank c mod 2 during the window of chunk c. Every write in that window goes
+to bank (c+1) mod 2, because the last pair of chunk c is written in pass 0 of chunk c+1,
+before the window starts, and the first pair of chunk c+2 is written in pass 1 of chunk
+c+2, after it ends.
+
+Slot tracking and the time-slot frame
+-------------------------------------
+
+A slot-open message carries the low 16 bits of the begin chunk. The partition extends it
+with its current chunk number ``cur`` (the chunk being received when the open is
+accepted): d = (begin16 - cur[15:0]) mod 2^16. If d < 2^15 the open is on time and begin =
+cur + d. Otherwise begin = cur + d - 2^16 lies in the past, the open is late, and every
+snapshot of that slot carries late = 1.
+
+A slot processes data chunk c when begin <= c < begin + symbols x N (modulo 2^20, with
+the symbols to track from the open message), in the window of chunk c. A slot acts on the begin chunk in its message and never on the cycle
+the message arrives. That is what keeps the open and snapshot links latency-insensitive in
+the sense of "A framework for modeling the distributed deployment of synchronous designs"
+(section 4, latency-insensitive systems), so relay stations can be added on either link
+without changing any result. The chunk-in-symbol c_s and the symbol index are derived
+from the chunk counter and the begin chunk, and are not stored.
+
+A lane rotates one sample at one bin per cycle. A packet-chunk is 8 samples at 3 bins, so
+24 cycles, and a lane covers its 40 slots in 960 of the window's 1024 cycles. The
+remaining 64 cycles cover pipeline fill. Lanes prefetch the next slot's samples and state
+while the current slot computes.
+
+Both 512x64 RAMs run a fixed frame of 24 cycles. Every cycle of the frame has one owner,
+so no lane ever waits for a RAM. Per frame, the chunk RAM serves 6 pairing-store writes
+and 4 reads per lane, and the state RAM serves 3 reads and 2 writes per lane and one
+descriptor-word write for an open.
+
+Frame table
+^^^^^^^^^^^
+
+The cycle-by-cycle frame and the mapping of slots to lanes are fixed by the partition RTL
+(``part_tracker``) and are entered here from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Frame cycle
+     - ``u_chunk_ram``
+     - ``u_state_ram``
+   * - 0 to 23
+     - to be entered from the partition RTL
+     - to be entered from the partition RTL
+
+Lane arithmetic
+---------------
+
+The lanes and the reference model follow this arithmetic bit for bit. ``>>`` on signed
+integers is an arithmetic shift (floor). N = 2^SF. Sample n = 8 c_s + s of a symbol, where
+c_s (0 to N-1) is the chunk in the symbol and s (0 to 7) the sample in the chunk. The
+input is x = i + jq with 12-bit signed i and q. The bins are k = b-1, b, b+1 as plain
+integers, so b-1 may be -1 and b+1 may be N.
+
+1. wrap(c_s) = 1 when c_s >= N - b, else 0. This is the chirp's frequency wrap.
+2. Phase integer, modulo 2^(7+SF):
+   th = n^2 - 2^(3+SF) n + 16 k n - wrap(c_s) 2^(4+SF) n.
+3. p19 = (th << (12 - SF)) mod 2^19, and idx = ((p19 + 256) >> 9) mod 1024.
+4. Table: C[idx] = floor(32767 cos(2 pi idx / 1024) + 0.5) and
+   S[idx] = floor(32767 sin(2 pi idx / 1024) + 0.5).
+5. Rotation by exp(-j phase): yr = i C + q S and yi = q C - i S.
+6. The accumulator shift code g (0 to 3) selects the shift sh(g) = 0, 3, 5 or 7. The
+   scaled product is z = (y + 2^(14 + sh)) >> (15 + sh), for yr and yi separately.
+7. Each slot has three complex accumulators A[k] of 21-bit signed numbers (six numbers),
+   added sample by sample in any order. At the start of a symbol (c_s = 0) all six and g
+   are 0 before the first add.
+8. At the end of every chunk (after its 8 samples), if g < 3 and any of the six values a
+   has a >= 2^19 or a < -2^19, then with d = sh(g+1) - sh(g) every a becomes
+   (a + 2^(d-1)) >> d and g becomes g+1. There is at most one raise per chunk.
+9. At the end of the symbol's last chunk (c_s = N-1, after step 8) the lane forms a
+   snapshot. With mag(u, v) = M + (m >> 2) + (m >> 3), where M = max(\|u\|, \|v\|) and
+   m = min(\|u\|, \|v\|), we take P = A[b], Mlo = mag(A[b-1]) and Mhi = mag(A[b+1]).
+   t is the smallest t >= 0 with -2^15 <= P.I >> t < 2^15, -2^15 <= P.Q >> t < 2^15,
+   Mlo >> t < 2^16 and Mhi >> t < 2^16. Then exp = sh(g) + t, word 1 =
+   ``{P.Q >> t, P.I >> t}`` and word 2 = ``{Mhi >> t, Mlo >> t}``. The accumulators and g
+   start afresh for the next symbol.
+
+Accumulator range
+^^^^^^^^^^^^^^^^^
+
+The raise rule keeps every accumulator inside 21 bits for every SF up to 12.
+
+- \|y\| <= sqrt(i^2 + q^2) sqrt(C^2 + S^2) < 2896.4 x 2^15, so \|z\| is at most 2896, 362,
+  91 or 23 for sh = 0, 3, 5 or 7. A chunk of 8 samples adds at most 23,168 (g = 0) or 728
+  (g = 2) to a value.
+- While g < 3, every value lies in [-2^19, 2^19) at a chunk start, because the raise
+  rule has just checked it. It grows by at most 23,168 in the chunk, which stays below
+  2^20. A raise divides it by at least 4 (d >= 2), which brings it back below 2^19.
+- g reaches 3 from values below 2^19 + 728, so they are at most 131,255 after the raise.
+  From then on each sample adds at most 23, and an SF12 symbol has 32,768 samples, so a
+  value stays below 131,255 + 753,664 = 884,919 < 2^20.
+
+The snapshot then needs t <= 5, so exp is at most 12. The lanes carry an RTL assertion that
+no accumulator leaves 21 bits. The loss in SNR that the shift code costs at SF12 is
+computed by the reference model.
+
+State RAM words
+^^^^^^^^^^^^^^^
+
+Each slot has three words. The descriptor word is written at open and then only read. It
+holds the channel (6 bits), sf_code (3), peak bin (12), begin chunk (20), symbols - 1 (8),
+entry (8) and late (1). State word 0 holds A[b-1].I, A[b-1].Q and A[b].I, and state word 1
+holds A[b].Q, A[b+1].I and A[b+1].Q, 3 x 21 bits each. The spare bit of each state word
+holds one bit of g. The bit positions are fixed by the partition RTL and entered here
+from it.
+
+Snapshot FIFO
+-------------
+
+A snapshot is 3 words on ``snap_data`` (header, peak, neighbors, as given in the interface
+specification). The FIFO holds 85 snapshots in ``u_snap_ram`` and drives the link with
+valid and ready. It cannot fill in operation, for the reasons given with the
+interface's collision outcomes, and the RTL asserts that it never overflows.
+
+
+Top
+===
+
+A packet holds a tracking slot in the partitions from its open to its last snapshot, and a
+covariance entry at the top from its open until its result is written. The two are
+allocated separately, so a burst of ending packets frees its slots at once for new
+packets while its entries wait for the search.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Job
+   * - ``top_descriptor``
+     - Descriptor port, ``chunk_now`` and ``desc_chunk``, slot and entry allocation, begin
+       chunk and late rule, the entry's W4 write, the open fork to the four partitions
+   * - ``top_snapshot_join``
+     - Joins the heads of the four snapshot links, checks headers, aligns exponents
+   * - ``top_covariance``
+     - Read-modify-write of the covariance entry, time fraction on the last symbol,
+       appends ended entries to the ended list
+   * - ``top_eigen``
+     - Power iteration, 12 steps of at most 16 cycles
+   * - ``top_search``
+     - Scores two eigenvectors per sweep of the manifold
+   * - ``top_timestamp``
+     - Latches the time base at each chunk tick, measures ticks per chunk, converts the
+       start chunk to ticks, formats the result and frees the entry
+   * - ``top_result_queue``
+     - Result ring and ended list in ``u_result_ram``, result port
+   * - ``top_apb_regs``
+     - APB slave, registers, manifold window, error counters
+   * - ``top_time_base``
+     - Free-running time-base counter in ``tbase_clk``, Gray code to the core,
+       ``tbase_sync`` capture
+   * - ``top_reset``
+     - Reset synchronizers for the three domains, resets seen across domains, registered
+       reset fan-out to the partitions
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - RAM
+     - Content
+   * - ``u_cov_ram0``, ``u_cov_ram1`` 512x64
+     - 204 covariance entries of 5 words, split by entry parity, 510 words in each
+   * - ``u_manifold_ram`` 512x64
+     - 256 angles x 2 words, loaded over APB
+   * - ``u_result_ram`` 256x32
+     - result ring (words 0 to 191) and ended list (words 192 to 255)
+
+Relay stations (``lib_relay_station``) sit on each open and snapshot link, one on each by
+default (parameters ``OPEN_RELAYS0`` to ``OPEN_RELAYS3`` and ``SNAP_RELAYS0`` to
+``SNAP_RELAYS3``, 0 to 3).
+
+Descriptor intake
+-----------------
+
+A descriptor is taken when ``desc_ready`` is high, which needs all of the following: the
+top is started, CTRL.enable is set, the core is out of reset, a slot and an entry are free,
+the result ring has room for an error result, and the open fork is idle.
+
+On acceptance N = 2^SF and b becomes b mod N. The begin chunk is begin = start + k N for
+the smallest k >= 0 with signed20(begin - (chunk_now + 2)) >= 0. The margin of two chunks
+covers the open links' latency and leaves every partition at least one whole chunk to
+take the open before chunk begin arrives.
+
+- If k > symbols - 1 the packet would end before its begin chunk. An error result
+  ``{tag, late = 1}`` is queued, the late counter increments, and nothing is allocated.
+- Otherwise the lowest free slot and the lowest free entry are taken, W4 is written (tag,
+  start, b, sf_code, with X, frac and late 0), and the open message (symbols to track - 1
+  = symbols - 1 - k, begin[15:0]) goes to all four partitions. The next descriptor is
+  taken only after all four links took this one.
+
+Slots are freed by the join on a last set, and entries when their result is written.
+The k symbols before the begin chunk are not tracked, and the time stamp still refers to
+the descriptor's start chunk.
+
+Snapshot join
+-------------
+
+The join waits for a snapshot at the head of all four links. If the headers' bits [24:0]
+(slot, entry, symbol, last) differ, all four snapshots are dropped and the link error
+counter increments. Otherwise, with E = max(exp_a) and s_a = E - exp_a for antenna a:
+
+- x_a = P_a >> s_a (I and Q), lo_a = Mlo_a >> s_a and hi_a = Mhi_a >> s_a
+- m_lo = sum of lo_a and m_hi = sum of hi_a (18 bits), m_peak = sum of mag(x_a) (19 bits)
+- late = OR of the four late bits
+
+The set goes to the covariance unit. On a last set the slot is freed at the descriptor
+unit. A set with a late bit also increments the link error counter.
+
+Covariance
+----------
+
+For each set of symbol m of entry e the unit forms 16 terms k = 0 to 15, in this order:
+R00, R11, R22, R33, Re R01, Im R01, Re R02, Im R02, Re R03, Im R03, Re R12, Im R12, Re R13,
+Im R13, Re R23, Im R23. With Rij = sum over symbols of x_i conj(x_j), the products are
+Re = xi.I xj.I + xi.Q xj.Q, Im = xi.Q xj.I - xi.I xj.Q and Rii = xi.I^2 + xi.Q^2. The
+products P_k are 33-bit signed with exponent 2E. The stored terms T_k are 16-bit signed
+with a shared exponent X (6 bits, stored in W4).
+
+- For m = 0, S_k = P_k and Z = 2E.
+- Otherwise Z = max(X - 16, 2E) and
+  S_k = ((T_k << 16) >> (Z - X + 16)) + (P_k >> (Z - 2E)).
+- r is the smallest r >= 0 with -2^15 <= S_k >> r < 2^15 for all k. Then T_k = S_k >> r
+  and X = Z + r.
+- The W4 late bit becomes late for m = 0, and old late OR late otherwise.
+
+On the last symbol the time fraction is computed and stored in W4.
+
+- If m_hi >= m_lo then num = m_hi and sign = +1, else num = m_lo and sign = -1.
+- den = m_peak + num, and q = 0 if den = 0, else floor((256 num + den) / (2 den)),
+  limited to 64.
+- frac = min(q, 63) for sign = +1 and -q for sign = -1 (7-bit signed, in 1/128 chunk).
+
+The entry is then appended to the ended list. The unit takes a set in about 6 cycles, and
+at most 8 sustained with the W4 writes and the eigen engine's reads on the same RAMs.
+
+Covariance RAM layout
+^^^^^^^^^^^^^^^^^^^^^
+
+Entry e uses five words W0 to W4, and p = e >> 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Entry
+     - ``u_cov_ram0``
+     - ``u_cov_ram1``
+   * - even e
+     - W0, W1, W2 at 5p to 5p+2
+     - W3, W4 at 5p to 5p+1
+   * - odd e
+     - W0, W1 at 5p+3 to 5p+4
+     - W2, W3, W4 at 5p+2 to 5p+4
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Word
+     - Content (16-bit fields from bit 0 up)
+   * - W0
+     - R00, R11, R22, R33
+   * - W1
+     - Re R01, Im R01, Re R02, Im R02
+   * - W2
+     - Re R03, Im R03, Re R12, Im R12
+   * - W3
+     - Re R13, Im R13, Re R23, Im R23
+   * - W4
+     - [14:0] tag, [34:15] start chunk, [46:35] peak bin, [49:47] sf_code, [55:50] X,
+       [62:56] frac, [63] late
+
+The descriptor unit writes W4 at open. Entry 203 ends at address 509, so both RAMs use
+510 words.
+
+Eigen step
+----------
+
+R is built from the 16 terms, with Rji = conj(Rij) and a real diagonal. The start vector
+is v0 = (16384, 0, 0, 0) with every Q part 0. Each of the 12 steps does the following.
+
+1. w_i = sum over j of R_ij v_j, complex and exact (up to 35 bits signed).
+2. If all w components are 0, v is unchanged, weak is set and the step ends. Otherwise m
+   is the largest magnitude among the 8 real components, sh is the integer (possibly
+   negative) with 2^13 <= m 2^-sh < 2^14, and u = w >> sh for sh >= 0 or w << -sh
+   otherwise.
+3. n2 = sum of the 8 squares of u, which lies in [2^26, 2^31).
+4. e = 22 if n2 >= 2^28, else 20. mant = n2 >> e lies in [64, 256), and
+   RS[mant] = floor(2^18 / sqrt(mant) + 0.5) (unsigned, at most 32768).
+5. v_i = (u_i RS[mant] + 2^(s-1)) >> s with s = 4 + e/2, for every component.
+
+The output is v after 12 steps (4 complex values of 16 bits) and the weak flag. Every
+multiplier has two pipeline stages, and every step ends within STEP_CYCLES = 16 cycles,
+which the RTL asserts.
+
+Power-iteration step schedule
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The rule is that a step (matrix-vector product, norm, reciprocal square root, rescale)
+takes at most 16 cycles on 4 complex multipliers and 2 for the norm, so 12 steps take at
+most 192 cycles. The cycle-by-cycle schedule is entered here from the eigen RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Cycle
+     - Operation
+   * - 0 to 15
+     - to be entered from ``top_eigen``
+
+Manifold search
+---------------
+
+Row a (0 to 255) of the manifold is word 2a = ``{ant1.Q, ant1.I, ant0.Q, ant0.I}`` and word
+2a+1 = ``{ant3.Q, ant3.I, ant2.Q, ant2.I}``, 16-bit signed each. For each row,
+s = sum over i of conj(m_i) v_i, with s.re = sum of (m.I v.I + m.Q v.Q) and s.im = sum of
+(m.I v.Q - m.Q v.I), exact in 35 bits. Then sr = s.re >> 16, si = s.im >> 16 and
+score = sr^2 + si^2. The angle is the row with the largest score, and the lowest row wins
+a tie.
+
+A sweep reads all 512 words in order and scores two packets, and takes about 530 cycles.
+The search starts a sweep when it holds two vectors, or one while the eigen engine is
+idle. A manifold write waits while a sweep runs and is done before the next sweep starts,
+so a sweep always sees one manifold.
+
+Time stamp
+----------
+
+The time-base counter (32 bits, ``tbase_clk``) crosses into the core in Gray code through
+``lib_sync`` and is decoded to T. At each chunk tick of chunk c the core latches T_c.
+
+- ratio is the number of ticks per chunk, Q9.16 (25 bits unsigned), 256 x 2^16 after core
+  reset.
+- The window is W = 2^w chunks, with w = CTRL.window (4 to 16, 16 after reset). The first
+  chunk tick with a usable time base takes anchor = window start = (c, T_c).
+- At a tick where c - c_ws = W, ratio becomes ((T_c - T_ws) mod 2^32) << (16 - w),
+  saturated to 25 bits, and anchor and window start both become (c, T_c). STATUS.ratio
+  valid is set at the first such update.
+- A write of CTRL.window restarts the window at the next tick.
+- While the core sees the time base in reset, nothing is latched. The first tick after the
+  reset ends (with the Gray count settled) takes anchor and window start again, keeps the
+  ratio, and records that chunk as c_epoch.
+
+A result's time is computed from its W4 fields when it is written. With N = 2^SF, b the
+peak bin and off = (N - b) mod N:
+
+- D = signed20(start - c_anchor)
+- A = 128 (D + off) - frac, signed, in 1/128 chunk
+- time = (T_anchor + ((A ratio + 2^22) >> 23)) mod 2^32
+
+off corrects the start chunk by the chip offset that the peak bin shows, and frac
+refines it to 1/128 chip.
+time_flag is set when there is no anchor yet, when the time base is in reset at the
+conversion, or when a re-anchor has happened and signed20(start - c_epoch) < 0.
+
+D must stay within +/-2^19 chunks (4.19 s). The anchor is at most W chunks old, so this
+holds for every packet that is reported less than 2^19 chunks after its start chunk, which
+covers SF12 packets of up to 127 symbols and SF11 packets of up to 255 symbols. Longer
+packets get a wrong time.
+
+Time-stamp error
+^^^^^^^^^^^^^^^^
+
+A chunk is nominally 32 MHz x 8 us = 256 ticks. The core clock and the time base come from
+different oscillators, and 20 ppm between them changes a chunk by 0.00512 ticks. Converted
+with the nominal ratio, a stamp D chunks from the anchor is wrong by 0.00512 \|D\| ticks,
+for example 419 ticks (13.1 us) for an SF12 packet of 20 symbols (81,920 chunks).
+
+The measured ratio removes any fixed offset. What remains comes from reading the count.
+
+- Each latched T_c is quantized to whole ticks, and the synchronizer delay varies by one
+  core cycle (0.25 tick), so a reading is off by at most 1.25 ticks from a fixed lag.
+  The ratio over W chunks is then off by less than 1.25 / W ticks per chunk. The shift by
+  16 - w is exact.
+- The conversion adds the anchor's reading error (1.25 ticks) and the rounding (0.5 tick).
+
+With the ratio valid the error is below 1.25 \|D + off\| / 2^w + 1.75 ticks. Drift of the
+oscillators within a window is not included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Ratio
+     - Error per chunk (ticks)
+     - Error at \|D + off\| = 81,920
+   * - nominal, 20 ppm offset
+     - 5.1e-3
+     - 419 ticks (13.1 us)
+   * - measured, w = 16
+     - 1.9e-5
+     - 3.3 ticks (0.10 us)
+   * - measured, w = 8
+     - 4.9e-3
+     - 402 ticks (12.6 us)
+   * - measured, w = 4
+     - 7.8e-2
+     - 6,402 ticks (200 us)
+
+Windows of 2^8 chunks or more are no worse than the nominal ratio at 20 ppm. The short
+windows are there to test the measurement in a short simulation. Before the first window
+completes (STATUS.ratio valid = 0) stamps use the nominal ratio.
+
+Result queue and ended list
+---------------------------
+
+``u_result_ram`` (256x32) holds two structures.
+
+- Words 0 to 191 are the result ring of RESULT_DEPTH = 96 results of 2 words (word 0 =
+  data[31:0], word 1 = data[63:32]).
+- Words 192 to 255 are the ended list of ENDED_DEPTH = 256 positions of 8-bit entry
+  numbers. Position p is byte p mod 4 of word 192 + p/4, written with the bit mask.
+
+The covariance unit appends ended entries and the eigen engine pops them in order. The
+time stamp unit and the descriptor unit's error results write the ring. ``res_valid`` and
+``res_data`` present the ring head from a register, and ``res_ready`` pops it.
+
+A full ring holds the search, and never the join. The ended list has room for every
+entry (256 positions for 204 entries), so the covariance unit never waits for it. While
+the ring is full, entries stay busy and descriptors wait.
+
+
+Clocks, resets and crossings
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Clock
+     - Period
+     - Source and use
+   * - ``core_clk``
+     - 7.8125 ns
+     - the chip's clock pad, 128 MHz, everything but the two domains below
+   * - ``apb_pclk``
+     - 20 ns
+     - APB, asynchronous to the core
+   * - ``tbase_clk``
+     - 31.25 ns
+     - GPS-disciplined TCXO, asynchronous to the core
+
+There are no divided or generated clocks. Samples are qualified by ``smpN_valid``. In the
+``shift`` mode every clock runs at 40 ns (25 MHz).
+
+The crossings are these, and every one goes through ``lib_sync`` or ``lib_reset_sync``.
+
+- Time base to core. The free-running Gray count passes through a two-flop synchronizer
+  per bit. Each bit has a maximum delay of one ``tbase_clk`` period, so the core sees at
+  most one bit change per tick. The RTL asserts that the decoded count steps forward by
+  at most one between samples, except across a time-base reset.
+- Time-base capture to core. ``tbase_sync`` captures the count in the time-base domain,
+  and the value crosses by a toggle handshake with the data held until acknowledged.
+- APB to core and back. Every access crosses by a toggle request and acknowledge through
+  ``lib_sync``, with address and data held stable. Both sides' handshake state is held
+  idle while either domain is in reset, so each reset is also synchronized into the other
+  domain.
+- Resets. Each reset asserts asynchronously and is released through ``lib_reset_sync`` in
+  its own domain. ``top_reset`` also provides the core reset as seen in the APB domain,
+  and the APB and time-base resets as seen in the core. The partitions get a registered
+  copy of the core reset (one register each, ``part_rst_n[3:0]``).
+
+A reset of one domain leaves the other domains running, and every handshake across it
+returns to idle. The effect and the minimum length of each reset are given in the
+interface specification. In ``shift`` (``scan_mode`` = 1) the internal resets are held
+off.
+
+
+Floorplan
+=========
+
+All sizes in this section are first estimates from the plan, to be replaced by the
+synthesized figures so that the partitions reach 62% utilization and the top's own area
+64%. The die is about 3.9 x 2.0 mm, a rectangle near 2:1.
+
+Partition
+---------
+
+The partition is about 0.94 x 1.5 mm. Its sample pins are on the south edge and
+everything else on the north edge.
+
+- The chunk RAM (784 x 191 um) stands on the south edge in MX, pins up, east-aligned. That
+  leaves a west column of about 150 um for the sample pins and the port registers.
+- The state RAM (784 x 191 um) stands on the north edge in R0, pins down, west-aligned. That leaves an
+  east column for all north pins, the clock pin included, and the link registers.
+- The snapshot RAM (417 x 119 um) stands against the east edge below the state RAM's pin
+  field, in R0.
+- Signals route on Metal1 to Metal5, with pins on Metal2 and Metal4. The grid is Metal5
+  straps crossing the SRAMs' Metal4 supply pins, and TopMetal1 straps, which are the
+  partition's supply pins.
+
+Top
+---
+
+- The four partitions sit in a row along the south edge, at most 30 um apart, each above
+  its own sample pins.
+- The top's logic is a band of about 0.43 mm along the north edge. From west to east it
+  holds the descriptor intake at the west edge, both covariance RAMs, the clock, reset
+  and scan pins at the middle, the manifold RAM with the APB pins beside it, and the
+  result RAM with the result pins at the east. The snapshot join sits at the middle,
+  above partitions 1 and 2.
+- The top RAMs stand on the north edge in R0, so their pins face the logic below.
+- The top routes signals up to TopMetal1 and carries TopMetal2 straps over the whole die,
+  joined to each partition's TopMetal1. Supply is fed at both ends of the TopMetal2
+  straps, where the chip's ring meets them.
+
+Paths that cross a partition edge start and end on registers, because OCV on the clock
+path that the two sides do not share costs about 0.35 ns there.
+
+
+Clock tree and skew schedule
+============================
+
+``core_clk`` enters at the middle of the north edge. A balanced trunk in the top band
+reaches each partition's clock pin within 2.4 ns. Each partition's tree stays within
+2.7 ns, and the top's own registers are balanced to the partitions' registers, within
+5.1 ns of the pin. Skew stays within 0.6 ns per domain, with the offset groups below
+aside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 12 48
+
+   * - Group
+     - Members
+     - Intended offset
+     - Reason
+   * - ``sram``
+     - clock pins of all 16 SRAMs
+     - -0.25 ns
+     - the 512x64's 6.48 ns clock-to-output at the slow corner leaves 0.36 ns without it,
+       and its 0.85 to 1.05 ns input hold eases by the same amount
+   * - ``loop``
+     - stage registers of the power-iteration loop whose next stage has slack
+     - +0.2 ns
+     - the step's stage count is fixed by the 16-cycle limit, so a long stage borrows from
+       the next
+   * - ``port``
+     - sample capture registers in the partitions
+     - +0.2 ns
+     - the 5.1 ns input delay leaves 2.7 ns, and the 1.0 ns minimum input delay pays the
+       hold
+
+Every offset must be met within +/-150 ps at the slow and the fast corner. An offset is
+built from buffer delay, and buffer delay at the fast corner is 0.47 to 0.55 of that at the
+slow one. An offset d tuned at the slow corner is therefore 0.45 d to 0.53 d short at the
+fast corner, and 0.53 d <= 0.15 ns gives d <= 0.28 ns. No intended offset exceeds
+0.25 ns for that reason. The SRAM input hold that remains at the slow corner is met with one
+delay cell per data pin, within the 2% hold-buffer budget.
+
+
+Scan
+====
+
+Scan is full scan, with chains per clock domain so that no chain crosses clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Level
+     - Chains
+     - Ports
+   * - ``aoa_part``
+     - 8 (PART_CHAINS)
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - ``aoa_top``, partitions
+     - 32
+     - ``scan_in[8N+7:8N]`` pass to ``u_partN``
+   * - ``aoa_top``, core
+     - 14
+     - ``scan_in[45:32]``
+   * - ``aoa_top``, APB
+     - 1
+     - ``scan_in[46]``
+   * - ``aoa_top``, time base
+     - 1
+     - ``scan_in[47]``
+
+- A chain holds about 700 flops at most.
+- Chains run from later-clocked groups to earlier ones, or take a lockup latch where they
+  cannot, because shift hold pays for every offset of the skew schedule.
+- No chain ends on a synchronizer's first stage.
+- In ``shift`` all three clock ports run at 25 MHz, the clock gates are forced open by
+  ``scan_en``, and the internal resets are held off.
+
+The chains are stitched in the layout, so ``scan_in`` is unread and ``scan_out`` is tied to
+0 in the RTL, except the partition bits, which come from the partitions.
+
+
+Sizes and margins
+=================
+
+Lane cycles
+-----------
+
+A packet-chunk is 8 samples x 3 bins = 24 cycles, and 40 slots x 24 = 960 of the 1024
+cycles of a window. The other 64 cycles cover the lane pipeline's fill and the prefetch of
+the first slot.
+
+RAM loads
+---------
+
+Loads are counted per 24-cycle frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - LANES
+     - SLOTS
+     - ``u_chunk_ram``, (6 + 4 LANES) / 24
+     - ``u_state_ram``, 5 LANES / 24, plus opens
+     - ``u_state_ram`` words in use
+   * - 1
+     - 40
+     - 42%
+     - 21%
+     - 120
+   * - 2
+     - 80
+     - 58%
+     - 42%
+     - 240
+   * - 3
+     - 120
+     - 75%
+     - 63%
+     - 360
+   * - 4
+     - 160
+     - 92%
+     - 83%
+     - 480
+
+The pairing store, with the odd channels held for one pass, keeps the chunk RAM's write
+load at one word every 4 cycles in every pass. Writing each sample as a masked half word instead would take 12 cycles of the frame
+for writes and fill it completely at LANES = 3.
+
+``u_snap_ram`` takes at most 3 words per lane per 24 cycles. At the top, 204 entries of 5
+words use 1,020 of the 1,024 words of the two covariance RAMs, and 204 is the largest
+count that fits.
+
+Deadline
+--------
+
+All packets that end in one symbol must be reported within 600 us, which is 76,800 core
+cycles. The search sets the pace at about 264 cycles a packet (two packets per sweep of
+about 530 cycles), and the eigen engine (at most 12 x 16 = 192 cycles a packet) overlaps
+it. The estimate below is from the plan's cycle budget, and the measured figure comes from
+the workload run of the testbench (``FIGURE report_cycles``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - LANES
+     - Packets
+     - Estimate
+     - Measured
+   * - 3
+     - 120
+     - 60 sweeps + 2,000 cycles for the last chunk and the snapshots = 33,800 cycles,
+       264 us (44%)
+     - from the workload run
+   * - 4
+     - 160
+     - 80 sweeps + 2,000 cycles = 44,400 cycles, 347 us (58%)
+     - not run
+
+Entries and result queue
+------------------------
+
+A burst of SLOTS packets that end together holds SLOTS entries until the search reaches
+them, which takes up to about 264 us (33 chunks). That leaves 84 entries (at LANES = 3)
+for packets opened during the report window, and further descriptors wait until results
+free entries. The ended list (256 positions) can hold every entry at once.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Ports
+     - External delay
+     - Left inside the block
+   * - ``smpN_*``
+     - 5.1 ns max, 1.0 ns min
+     - 7.8125 - 5.1 = 2.7 ns. The ``port`` offset adds 0.2 ns, so 2.9 ns less the 0.23 ns
+       uncertainty is left for the pin-to-register path. Hold has 1.0 - 0.2 - 0.05 =
+       0.75 ns.
+   * - ``desc_*``
+     - 3.52 ns (45%)
+     - 4.29 ns
+   * - ``res_*``
+     - 3.91 ns (50%)
+     - 3.90 ns
+   * - ``apb_*``
+     - 8.0 ns (40%)
+     - 12.0 ns
+   * - ``tbase_sync``
+     - 12.5 ns (40%)
+     - 18.75 ns
+
+The partitions' own port budgets are derived from these by the constraints, since every
+partition port other than the samples starts or ends on a register at both levels.
+
+SRAM read
+---------
+
+The 512x64's clock-to-output is 6.48 ns at the slow corner. Of the 7.8125 ns period, the
+0.23 ns setup uncertainty, 5% OCV on the macro's arc (0.32 ns), and the capture register's
+setup with the wire from the macro's pins (about 0.42 ns, an estimate until placement)
+leave 0.36 ns. The ``sram`` offset of -0.25 ns raises this to 0.61 ns. Read data is
+therefore captured in a register with no logic in front of it, and SRAM inputs come from
+registers.
+
+Hold buffers
+------------
+
+The SRAMs' input hold at the slow corner is 0.85 to 1.05 ns, and the ``sram`` offset eases
+it by 0.25 ns. One delay cell (about 16 um2) on each address, data, mask and control pin that is not
+tied is about 200 cells in a partition and about 300 at the top. At the plan's cell counts
+and an average cell of about 20 um2, that is below 1% of either level's cell area, against
+the 2% budget. The routed layouts give the real
+figure.
+
+IR drop
+-------
+
+The static IR-drop limit is 3% per rail. The partition's drop from its TopMetal1 pins to
+its cells adds to the top's drop from the ring to those pins, so the limit is shared out
+as 1.0% in a partition and 2.0% at the top (12 mV and 24 mV of the 1.2 V supply). The top
+takes the larger share because its TopMetal2 straps carry the current of all four
+partitions across up to half the die's width.
+
+
+Sizing
+======
+
+The cell counts below are filled from the first full synthesis. The plan's estimates were
+25,000 cells per partition (including about 2,500 for the pairing store) and 34,000 at the
+top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Unit
+     - Plan estimate
+     - Synthesized cells
+   * - ``part_sample_in``
+     -
+     -
+   * - ``part_tracker``
+     -
+     -
+   * - ``part_lane`` (each)
+     -
+     -
+   * - ``part_snapshot_fifo``
+     -
+     -
+   * - ``aoa_part``
+     - 25,000
+     -
+   * - ``top_descriptor``
+     -
+     -
+   * - ``top_snapshot_join``
+     -
+     -
+   * - ``top_covariance``
+     -
+     -
+   * - ``top_eigen``
+     -
+     -
+   * - ``top_search``
+     -
+     -
+   * - ``top_timestamp``
+     -
+     -
+   * - ``top_result_queue``
+     -
+     -
+   * - ``top_apb_regs``
+     -
+     -
+   * - ``top_time_base``
+     -
+     -
+   * - ``top_reset`` and relay stations
+     -
+     -
+   * - ``aoa_top`` without the partitions
+     - 34,000
+     -
