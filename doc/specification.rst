@@ -362,8 +362,10 @@ On the last symbol the time fraction is computed and stored in W4.
   limited to 64.
 - frac = min(q, 63) for sign = +1 and -q for sign = -1 (7-bit signed, in 1/128 chunk).
 
-The entry is then appended to the ended list. The unit takes a set in about 6 cycles, and
-at most 8 sustained with the W4 writes and the eigen engine's reads on the same RAMs.
+The entry is then appended to the ended list. The unit takes a set in about 6 cycles. It
+must take one every 8 cycles at worst, last sets with their fraction included, while the
+W4 writes and the eigen engine's reads share its RAMs, because the snapshot FIFOs rely on
+that rate.
 
 Covariance RAM layout
 ^^^^^^^^^^^^^^^^^^^^^
