@@ -1,0 +1,183 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work, from the requirements and the plan alone.
+The reviewers worked concrete cases through it and reported only faults they could show.
+DR-1 to DR-12 are that review's findings. A second review of the fixed plan found the
+cases DR-13 to DR-18. The plan and the specification carry every fix below.
+
+Bench runs are the testbench's plusargs (``+test=NAME``). The relay test is
+``tests/relay/run.sh``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - An SRAM clock offset of -0.5 ns built from buffers shrinks to -0.24 to -0.28 ns at
+       the fast corner, which misses the +/-150 ps window.
+     - high
+     - No intended offset exceeds 0.25 ns, and ``sram`` is -0.25 ns. The SRAM data hold
+       left at the slow corner takes one delay cell per data pin.
+     - the flow's skew-schedule report on the routed layouts at the slow and fast
+       corners, and its hold-buffer area per level
+   * - DR-2
+     - A 16-bit multiply in one stage arrives 0.08 ns late even with 0.3 ns of borrowed
+       clock, and the rescaled vector feeding the next product has nothing to borrow
+       (-0.38 ns).
+     - high
+     - Every multiplier has two pipeline stages, and the multiplier offset group is
+       dropped. The step schedule is written out within 16 cycles.
+     - placed slow-corner timing of the multiplier paths, and the RTL assertion that each
+       power-iteration step ends within 16 cycles (every bench run)
+   * - DR-3
+     - A slot that starts when its open arrives starts a symbol later in a partition
+       behind one more relay station. The headers still match, and the covariance mixes
+       different symbols.
+     - high
+     - The top sends an absolute begin chunk at least two chunks ahead, every partition
+       acts on it, and a late open is flagged.
+     - the relay test (different relay counts on the four links give identical results),
+       and ``+test=exhaust`` (an open in the last cycle before its begin chunk)
+   * - DR-4
+     - Two state words that also hold a chunk and a symbol counter leave 18 bits per
+       accumulator, while a full-scale SF12 symbol needs 27 bits and even SF5 needs 20.
+     - high
+     - Chunk-in-symbol and symbol index are derived from the chunk counter and the begin
+       chunk, so the state words hold six 21-bit accumulators, and the rotator output is
+       scaled with rounding (see DR-18).
+     - ``+test=sf12`` against the model with a full-scale tone and with noise, and the
+       model's figure of the SF12 loss
+   * - DR-5
+     - At a fixed 256 ticks per chunk, 20 ppm between the oscillators puts an SF12 packet
+       of 20 symbols (81,920 chunks) 419 ticks (13 us) off.
+     - high
+     - The top measures ticks per chunk over 65,536 chunks (shorter windows selectable)
+       and converts with that ratio. The specification derives the remaining error.
+     - ``+test=timebase`` with the time base off nominal and a short window, against the
+       model
+   * - DR-6
+     - Clearing the Gray count on ``tbase_sync`` or on a reset changes many bits on one
+       edge, and a chunk tick in the next few core cycles latches any mix of old and new
+       bits.
+     - high
+     - The counter runs free and is never cleared by ``tbase_sync``, which captures the
+       count and hands it over by handshake. The core does not latch while it sees the
+       time-base reset, and a stamp across such a reset is flagged.
+     - ``+test=timebase`` with ``tbase_sync`` and ``tbase_rst_n`` at every phase against the
+       chunk tick, and the RTL assertion that the synchronized count steps by at most one
+       except across a reset
+   * - DR-7
+     - The neighbor magnitudes travel only in the last snapshot, so the time fraction of
+       the 120th packet of a burst would be computed about 490 us late.
+     - high
+     - The fraction is computed at the last snapshot set and stored in the covariance
+       entry.
+     - ``+test=workload``, time stamps of the last packets of the burst against the model
+   * - DR-8
+     - With one allocation held until the search reaches it, the last slot of a
+       120-packet burst frees about 495 us later and new packets wait. At LANES = 4 the
+       burst takes 676 us, past the deadline.
+     - high
+     - Tracking slots (freed at the last snapshot) and covariance entries (freed after
+       the search) are allocated separately, ended packets wait in order, and a sweep
+       scores two packets.
+     - ``+test=workload`` (new packets opened in the report window are tracked from their
+       begin chunk, and ``FIGURE report_cycles`` against 76,800)
+   * - DR-9
+     - Toggle handshake after a reset of one side. A core reset alone makes the core
+       replay the last APB write, an APB reset alone makes it write 0 to address 0, and a
+       write started during a core reset leaves PREADY low for good.
+     - high
+     - Both sides' handshake state is held idle while either domain is in reset, each
+       reset being synchronized into the other domain. An access during a core reset ends
+       with PSLVERR.
+     - ``+test=resets`` (each reset alone in mid-transfer, at every cycle of the
+       handshake, and an access in the first cycle after each reset) and
+       ``+test=all_resets``
+   * - DR-10
+     - The two samples of a chunk RAM word arrive 128 cycles apart, which needs a holding
+       store of 1,536 flops that the budget did not show. Masked half-word writes instead
+       fill all 24 cycles of the frame at LANES = 3.
+     - medium
+     - The pairing store is planned in ``part_sample_in`` and counted in the partition's
+       area, and the partition is sized from synthesis.
+     - cell count by unit at the first synthesis (specification, Sizing), and the RTL
+       assertion that the chunk RAM never has two accesses in one cycle
+   * - DR-11
+     - A partition clock pin at the middle of the north edge sits over the 784 um state
+       RAM, and about 120 north pins crowd into 155 um beside it.
+     - medium
+     - The state RAM is west-aligned, and the north pins, the clock pin included, stand in
+       the east column. The partition tree is balanced from there.
+     - the floorplan check (pin sides, macro orientation), the placed picture, and the
+       insertion delay from the routed layout
+   * - DR-12
+     - A manifold of 512 x 64 bits mapped directly takes 4 KB, the whole 12-bit APB
+       address space.
+     - medium
+     - The manifold is reached through an address register and two data registers.
+     - ``+test=manifold`` (loading during a search, with the outcome that the interface
+       specification gives)
+   * - DR-13
+     - With results allocated at packet end, a result port held low fills the result
+       queue, which stops the covariance unit and the join. The snapshot FIFOs then
+       overflow, because the lanes cannot wait.
+     - high
+     - The ended list (256 positions for 204 entries) is kept apart from the result ring,
+       so a full ring holds only the search. Descriptors wait while the ring has no room
+       for an error result.
+     - ``+test=random`` with ``res_ready`` held low in bursts and for long, and the RTL
+       assertion that the snapshot FIFO never overflows
+   * - DR-14
+     - 204 entries with 3 of their 5 words in one RAM need 612 words there. Entries from
+       170 on wrap around and overwrite entries 0 to 33.
+     - high
+     - Words are split by entry parity (3 + 2 for even entries, 2 + 3 for odd), which
+       puts 510 words in each RAM.
+     - the covariance unit bench with all 204 entries in use, the RTL assertion that
+       addresses stay below 510, and ``+test=exhaust``
+   * - DR-15
+     - Chunks counted from reset put the chunk boundary wherever the reset ends, for
+       example with channel 37 on the ports, and the demodulator has no way to know our
+       chunk numbers.
+     - high
+     - Chunk 0 starts at the first channel-0 sample after reset, and ``desc_chunk``
+       gives the demodulator the block's numbering.
+     - ``+test=resets`` (core reset released while channel 37 is on the ports), and every
+       run, which sends descriptors by ``desc_chunk``
+   * - DR-16
+     - A chirp at peak bin b wraps from the top of the band to the bottom at chip N - b.
+       A reference without the wrap dechirps the rest of the symbol at the wrong
+       frequency, which spreads a high bin's energy and spoils its bearing and fraction.
+     - high
+     - The reference frequency is lowered by 125 kHz from chunk N - b of each symbol (the
+       wrap term of the phase).
+     - ``+test=random`` (high bins near N, against the model), and the partition unit
+       bench at SF7 with a high bin
+   * - DR-17
+     - With a 64-entry pairing store every pair is written in the odd passes, two words
+       every 4 cycles there. With the lanes' reads that is 24 accesses in the 24-cycle
+       frame at LANES = 3 and 28 at LANES = 4.
+     - medium
+     - Odd channels hold both samples and write in the next pass, so every pass has one
+       write every 4 cycles. The store grows to 64 + 32 entries.
+     - the RTL assertion that the chunk RAM never has two accesses in one cycle and
+       serves every scheduled one (every bench run)
+   * - DR-18
+     - A fixed SF-dependent scaling either drops a weak SF12 packet's signal to a few
+       bits or overflows a strong one, and one scale cannot suit four antennas at
+       different levels.
+     - high
+     - Each slot has a shift code g (shift 0, 3, 5, 7) raised at a chunk end before any
+       accumulator can overflow. The snapshot carries its exponent, and the join aligns
+       the four antennas.
+     - ``+test=sf12`` (full-scale and weak SF12 tones), the RTL assertion that no
+       accumulator leaves 21 bits, and the model's 21-bit check over a full-scale SF12
+       symbol
