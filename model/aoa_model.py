@@ -857,7 +857,8 @@ def main(argv=None):
 
     case = read_case(arguments.directory)
     manifold = read_manifold(arguments.manifold) if arguments.manifold else None
-    lines = [result.line() for result in run_case(case, manifold=manifold)]
+    results = sorted(run_case(case, manifold=manifold), key=lambda result: result.tag)
+    lines = [result.line() for result in results]
     if not arguments.check:
         print("\n".join(lines))
         return 0
