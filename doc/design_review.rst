@@ -2,8 +2,8 @@
 Design review
 =============
 
-The plan was reviewed before any design work, from the requirements and the plan alone.
-The reviewers worked concrete cases through it and reported only faults they could show.
+The plan was reviewed before any design work, from the requirements and the plan alone,
+by working concrete cases through it. Only faults shown by a failing case were kept.
 DR-1 to DR-12 are that review's findings. A second review of the fixed plan found the
 cases DR-13 to DR-18. The plan and the specification carry every fix below.
 

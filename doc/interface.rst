@@ -347,8 +347,7 @@ Result
      - 0
 
 Every descriptor that is taken gives exactly one result, an error result if it is late
-and a full result otherwise. Results carry no order among themselves and are matched by
-tag.
+and a full result otherwise. The order of results is free, and they are matched by tag.
 
 
 Registers
@@ -472,15 +471,16 @@ Where requests meet
        cycle are written in either order.
    * - Full result ring
      - The search holds its results and starts no sweep, then the eigen engine holds. The
-       join and the covariance unit never wait for it, and ended entries go on into the
+       join and the covariance unit do not wait for it, and ended entries go on into the
        ended list. Entries stay busy, and ``desc_ready`` is low while the ring is full, so
        descriptors wait. When ``res_ready`` rises every held result leaves once.
    * - Full snapshot FIFO
      - Cannot happen. A slot gives at most one snapshot per window and its next one at
        least 32 windows later (SF 5), so a window brings at most SLOTS snapshots, at most
        one per 24 / LANES cycles. The top takes a set every 8 cycles at worst, last sets
-       included, and never waits for the result ring. That keeps the FIFO near empty at LANES = 3 and below 40
-       of its 85 places at LANES = 4. The RTL asserts that it never overflows.
+       included, and does not wait for the result ring. That keeps the FIFO near empty at
+       LANES = 3 and below 40 of its 85 places at LANES = 4. The RTL asserts that it
+       never overflows.
    * - Descriptor with no free slot or entry, a full result ring, CTRL.enable = 0, or
        before started
      - ``desc_ready`` is low and the descriptor waits. It may be late by the time it is
@@ -570,5 +570,5 @@ The first cycles after a reset
   normally.
 - After ``tbase_rst_n`` rises, a rising edge of ``tbase_sync`` in the first three
   ``tbase_clk`` cycles, or a ``tbase_sync`` that is already high, gives at most one
-  capture. Every rising edge after them is captured. The core takes the new anchor at the first
-  chunk tick once it sees the release and the Gray count has settled.
+  capture. Every rising edge after them is captured. The core takes the new anchor at the
+  first chunk tick once it sees the release and the Gray count has settled.

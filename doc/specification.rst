@@ -39,7 +39,7 @@ cycles, and we call these 128 cycles a pass. The block relies on this cadence an
 check it.
 
 A chunk is 8 samples of every channel, which is 8 passes or 1024 cycles (8 us). At 8
-samples per chip a chunk is also exactly one chip, and the chunk is the unit of every
+samples per chip a chunk is also one chip, and the chunk is the unit of every
 schedule in the block. A symbol of spreading factor SF is N = 2^SF chips, so it spans N
 chunks. SF 5 to 12 are accepted.
 
@@ -56,7 +56,7 @@ Chunks are numbered from the sample stream, not from reset.
   the first tick and increments at each later tick, modulo 2^20. The top is *started* from
   the first tick on.
 - ``desc_chunk[19:0]`` is a registered copy of ``chunk_now`` (0 before started), so the
-  demodulator numbers chunks exactly as we do.
+  demodulator numbers chunks as we do.
 
 The samples of chunk c are processed by the lanes in a window that starts at the capture
 of channel-0 sample index 1 of chunk c+1 and lasts 1024 cycles. All chunk numbers are
@@ -122,7 +122,7 @@ The two samples of a pair arrive 128 cycles apart, so they meet in a pairing sto
   index + 1). They write in even passes, and pair (6, 7) of chunk c is written in pass 0
   of chunk c+1.
 
-Every pass therefore has exactly 32 writes, one every 4 cycles. The store holds 64 + 32
+Every pass therefore has 32 writes, one every 4 cycles. The store holds 64 + 32
 entries of 24 bits.
 
 The lanes read bank c mod 2 during the window of chunk c. Every write in that window goes
@@ -140,7 +140,9 @@ cur + d. Otherwise begin = cur + d - 2^16 lies in the past, the open is late, an
 snapshot of that slot carries late = 1.
 
 A slot processes data chunk c when begin <= c < begin + symbols x N (modulo 2^20, with
-the symbols to track from the open message), in the window of chunk c. A slot acts on the begin chunk in its message and never on the cycle
+the symbols to track from the open message), in the window of chunk c.
+
+A slot acts on the begin chunk in its message and never on the cycle
 the message arrives. That is what keeps the open and snapshot links latency-insensitive in
 the sense of "A framework for modeling the distributed deployment of synchronous designs"
 (section 4, latency-insensitive systems), so relay stations can be added on either link
@@ -551,7 +553,7 @@ time stamp unit and the descriptor unit's error results write the ring. ``res_va
 ``res_data`` present the ring head from a register, and ``res_ready`` pops it.
 
 A full ring holds the search, and never the join. The ended list has room for every
-entry (256 positions for 204 entries), so the covariance unit never waits for it. While
+entry (256 positions for 204 entries), so the covariance unit does not wait for it. While
 the ring is full, entries stay busy and descriptors wait.
 
 
@@ -616,8 +618,9 @@ everything else on the north edge.
 
 - The chunk RAM (784 x 191 um) stands on the south edge in MX, pins up, east-aligned. That
   leaves a west column of about 150 um for the sample pins and the port registers.
-- The state RAM (784 x 191 um) stands on the north edge in R0, pins down, west-aligned. That leaves an
-  east column for all north pins, the clock pin included, and the link registers.
+- The state RAM (784 x 191 um) stands on the north edge in R0, pins down,
+  west-aligned. That leaves an east column for all north pins, the clock pin included,
+  and the link registers.
 - The snapshot RAM (417 x 119 um) stands against the east edge below the state RAM's pin
   field, in R0.
 - Signals route on Metal1 to Metal5, with pins on Metal2 and Metal4. The grid is Metal5
@@ -769,8 +772,9 @@ Loads are counted per 24-cycle frame.
      - 480
 
 The pairing store, with the odd channels held for one pass, keeps the chunk RAM's write
-load at one word every 4 cycles in every pass. Writing each sample as a masked half word instead would take 12 cycles of the frame
-for writes and fill it completely at LANES = 3.
+load at one word every 4 cycles in every pass. Writing each sample as a masked half word
+instead would take 12 cycles of the frame for writes and fill it completely at
+LANES = 3.
 
 ``u_snap_ram`` takes at most 3 words per lane per 24 cycles. At the top, 204 entries of 5
 words use 1,020 of the 1,024 words of the two covariance RAMs, and 204 is the largest
@@ -856,11 +860,10 @@ Hold buffers
 ------------
 
 The SRAMs' input hold at the slow corner is 0.85 to 1.05 ns, and the ``sram`` offset eases
-it by 0.25 ns. One delay cell (about 16 um2) on each address, data, mask and control pin that is not
-tied is about 200 cells in a partition and about 300 at the top. At the plan's cell counts
-and an average cell of about 20 um2, that is below 1% of either level's cell area, against
-the 2% budget. The routed layouts give the real
-figure.
+it by 0.25 ns. One delay cell (about 16 um2) on each address, data, mask and control pin
+that is not tied is about 200 cells in a partition and about 300 at the top. At the plan's
+cell counts and an average cell of about 20 um2, that is below 1% of either level's cell
+area, against the 2% budget. The routed layouts give the real figure.
 
 IR drop
 -------
