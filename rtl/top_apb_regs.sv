@@ -1,0 +1,290 @@
+// APB slave whose registers live in the core domain, reached by a toggle handshake.
+module top_apb_regs
+  import aoa_pkg::*;
+(
+  // APB DOMAIN
+  input  logic                  apb_pclk,
+  input  logic                  apb_rst_n,
+  input  logic                  apb_link_rst_n,
+  input  logic                  core_rst_n_in_apb,
+  input  logic                  apb_psel,
+  input  logic                  apb_penable,
+  input  logic                  apb_pwrite,
+  input  logic [11:0]           apb_paddr,
+  input  logic [31:0]           apb_pwdata,
+  output logic [31:0]           apb_prdata,
+  output logic                  apb_pready,
+  output logic                  apb_pslverr,
+
+  // CORE DOMAIN
+  input  logic                  core_clk,
+  input  logic                  core_rst_n,
+  input  logic                  core_link_rst_n,
+
+  // CONTROL
+  output logic                  ctrl_enable,
+  output logic [4:0]            window_log2,
+  output logic                  window_write,
+
+  // MANIFOLD WRITES
+  output logic                  man_wr_valid,
+  input  logic                  man_wr_ready,
+  output logic [8:0]            man_wr_addr,
+  output logic [63:0]           man_wr_data,
+
+  // STATUS
+  input  logic                  started,
+  input  logic                  ratio_valid,
+  input  logic                  reanchored,
+  input  logic [7:0]            results_queued,
+  input  logic [CHUNK_BITS-1:0] chunk_now,
+  input  logic [24:0]           ratio,
+  input  logic [31:0]           capture_value,
+  input  logic [7:0]            capture_count,
+  input  logic                  late_count_pulse,
+  input  logic                  link_error_pulse
+);
+
+  localparam logic [9:0] ADDR_ID = 10'h000;
+  localparam logic [9:0] ADDR_CTRL = 10'h001;
+  localparam logic [9:0] ADDR_STATUS = 10'h002;
+  localparam logic [9:0] ADDR_ERRORS = 10'h003;
+  localparam logic [9:0] ADDR_MAN_ADDR = 10'h004;
+  localparam logic [9:0] ADDR_MAN_LO = 10'h005;
+  localparam logic [9:0] ADDR_MAN_HI = 10'h006;
+  localparam logic [9:0] ADDR_CHUNK = 10'h007;
+  localparam logic [9:0] ADDR_RATIO = 10'h008;
+  localparam logic [9:0] ADDR_CAPTURE = 10'h009;
+  localparam logic [9:0] ADDR_CAPTURES = 10'h00a;
+
+  typedef enum logic [1:0] {
+    APB_IDLE,
+    APB_WAIT,
+    APB_DONE
+  } apb_state_t;
+
+  apb_state_t  apb_state;
+  logic        core_ok;
+  logic        link_up;
+  logic        start;
+  logic        request;
+  logic        acknowledge_seen;
+  logic        acknowledge_prev;
+  logic        acknowledged;
+  logic [9:0]  access_addr;
+  logic        access_write;
+  logic [31:0] access_wdata;
+
+  logic        request_seen;
+  logic        acknowledge;
+  logic        serving;
+  logic        manifold_wait;
+  logic [31:0] read_word;
+  logic [31:0] core_rdata;
+  logic [31:0] man_lo;
+  logic [15:0] late_errors;
+  logic [15:0] link_errors;
+  logic        errors_clear;
+  logic        ctrl_write;
+  logic [4:0]  window_field;
+
+  // APB SIDE
+  // The core reset is resynchronized as data, because its synchronizer asserts
+  // asynchronously. It reads 1 after an APB reset, so an access waits for link_up
+  // rather than failing. Completion is the acknowledge edge, not a level comparison, so
+  // a handshake cleared by either reset never looks complete.
+  lib_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_core_ok_sync (
+    .clk   (apb_pclk),
+    .rst_n (apb_rst_n),
+    .d     (core_rst_n_in_apb),
+    .q     (core_ok)
+  );
+
+  lib_sync u_acknowledge_sync (
+    .clk   (apb_pclk),
+    .rst_n (apb_link_rst_n),
+    .d     (acknowledge),
+    .q     (acknowledge_seen)
+  );
+
+  assign start = (apb_state == APB_IDLE) && apb_psel && core_ok && link_up;
+
+  always_ff @(posedge apb_pclk or negedge apb_link_rst_n) begin
+    if (!apb_link_rst_n) begin
+      link_up <= 1'b0;
+      acknowledge_prev <= 1'b0;
+      request <= 1'b0;
+    end else begin
+      link_up <= 1'b1;
+      acknowledge_prev <= acknowledge_seen;
+      if (start) begin
+        request <= ~request;
+      end
+    end
+  end
+
+  assign acknowledged = acknowledge_seen ^ acknowledge_prev;
+
+  always_ff @(posedge apb_pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      apb_state <= APB_IDLE;
+      apb_prdata <= '0;
+      apb_pready <= 1'b0;
+      apb_pslverr <= 1'b0;
+    end else begin
+      case (apb_state)
+        APB_IDLE: begin
+          if (start) begin
+            apb_state <= APB_WAIT;
+          end else if (apb_psel && !core_ok) begin
+            apb_state <= APB_DONE;
+            apb_prdata <= '0;
+            apb_pready <= 1'b1;
+            apb_pslverr <= 1'b1;
+          end
+        end
+        APB_WAIT: begin
+          if (acknowledged) begin
+            apb_state <= APB_DONE;
+            apb_prdata <= core_rdata;
+            apb_pready <= 1'b1;
+            apb_pslverr <= 1'b0;
+          end else if (!core_ok) begin
+            apb_state <= APB_DONE;
+            apb_prdata <= '0;
+            apb_pready <= 1'b1;
+            apb_pslverr <= 1'b1;
+          end
+        end
+        default: begin
+          apb_state <= APB_IDLE;
+          apb_pready <= 1'b0;
+          apb_pslverr <= 1'b0;
+        end
+      endcase
+    end
+  end
+
+  // Held stable from the request toggle until the acknowledge returns.
+  always_ff @(posedge apb_pclk) begin
+    if (start) begin
+      access_addr <= apb_paddr[11:2];
+      access_write <= apb_pwrite;
+      access_wdata <= apb_pwdata;
+    end
+  end
+
+  // CORE SIDE HANDSHAKE
+  lib_sync u_request_sync (
+    .clk   (core_clk),
+    .rst_n (core_link_rst_n),
+    .d     (request),
+    .q     (request_seen)
+  );
+
+  assign serving = (request_seen != acknowledge) && !manifold_wait;
+
+  always_ff @(posedge core_clk or negedge core_link_rst_n) begin
+    if (!core_link_rst_n) begin
+      acknowledge <= 1'b0;
+      manifold_wait <= 1'b0;
+      man_wr_valid <= 1'b0;
+    end else begin
+      if (serving && access_write && access_addr == ADDR_MAN_HI) begin
+        manifold_wait <= 1'b1;
+        man_wr_valid <= 1'b1;
+      end else if (man_wr_valid && man_wr_ready) begin
+        manifold_wait <= 1'b0;
+        man_wr_valid <= 1'b0;
+        acknowledge <= ~acknowledge;
+      end else if (serving) begin
+        acknowledge <= ~acknowledge;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (serving) begin
+      core_rdata <= access_write ? '0 : read_word;
+    end
+  end
+
+  // CORE REGISTERS
+  assign ctrl_write = serving && access_write && access_addr == ADDR_CTRL;
+  assign errors_clear = serving && access_write && access_addr == ADDR_ERRORS;
+
+  always_comb begin
+    window_field = access_wdata[12:8];
+    if (access_wdata[12:8] < 5'd4) begin
+      window_field = 5'd4;
+    end else if (access_wdata[12:8] > 5'd16) begin
+      window_field = 5'd16;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ctrl_enable <= 1'b1;
+      window_log2 <= 5'd16;
+      window_write <= 1'b0;
+      man_wr_addr <= '0;
+      man_lo <= '0;
+      man_wr_data <= '0;
+      late_errors <= '0;
+      link_errors <= '0;
+    end else begin
+      window_write <= ctrl_write;
+      if (ctrl_write) begin
+        ctrl_enable <= access_wdata[0];
+        window_log2 <= window_field;
+      end
+
+      if (serving && access_write && access_addr == ADDR_MAN_ADDR) begin
+        man_wr_addr <= access_wdata[8:0];
+      end else if (man_wr_valid && man_wr_ready) begin
+        man_wr_addr <= man_wr_addr + 9'd1;
+      end
+      if (serving && access_write && access_addr == ADDR_MAN_LO) begin
+        man_lo <= access_wdata;
+      end
+      if (serving && access_write && access_addr == ADDR_MAN_HI) begin
+        man_wr_data <= {access_wdata, man_lo};
+      end
+
+      // A clear and an event in one cycle leave a count of one.
+      if (errors_clear) begin
+        late_errors <= 16'(late_count_pulse);
+        link_errors <= 16'(link_error_pulse);
+      end else begin
+        if (late_count_pulse && late_errors != 16'hffff) begin
+          late_errors <= late_errors + 16'd1;
+        end
+        if (link_error_pulse && link_errors != 16'hffff) begin
+          link_errors <= link_errors + 16'd1;
+        end
+      end
+    end
+  end
+
+  // READ MULTIPLEXER
+  always_comb begin
+    read_word = '0;
+    case (access_addr)
+      ADDR_ID: read_word = {16'ha0a1, 8'(LANES), 8'(SLOTS)};
+      ADDR_CTRL: read_word = {19'd0, window_log2, 7'd0, ctrl_enable};
+      ADDR_STATUS: read_word = {16'd0, results_queued, 5'd0, reanchored, ratio_valid, started};
+      ADDR_ERRORS: read_word = {link_errors, late_errors};
+      ADDR_MAN_ADDR: read_word = {23'd0, man_wr_addr};
+      ADDR_MAN_LO: read_word = man_lo;
+      ADDR_MAN_HI: read_word = man_wr_data[63:32];
+      ADDR_CHUNK: read_word = 32'(chunk_now);
+      ADDR_RATIO: read_word = {7'd0, ratio};
+      ADDR_CAPTURE: read_word = capture_value;
+      ADDR_CAPTURES: read_word = {24'd0, capture_count};
+      default: read_word = '0;
+    endcase
+  end
+
+endmodule

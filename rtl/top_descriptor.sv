@@ -1,0 +1,268 @@
+// Descriptor intake: chunk count, begin chunk and late rule, slot and entry allocation, open fork.
+module top_descriptor
+  import aoa_pkg::*;
+(
+  input  logic                  core_clk,
+  input  logic                  rst_n,
+
+  // DESCRIPTOR PORT
+  input  logic                  desc_valid,
+  output logic                  desc_ready,
+  input  logic [63:0]           desc_data,
+  output logic [CHUNK_BITS-1:0] desc_chunk,
+
+  // CHUNK COUNT
+  input  logic                  chunk_tick,         // from u_part0
+  output logic [CHUNK_BITS-1:0] chunk_now,
+  output logic                  chunk_pulse,
+  output logic                  started,
+
+  // CONTROL
+  input  logic                  ctrl_enable,
+  input  logic                  result_queue_full,
+  output logic                  late_count_pulse,
+
+  // SLOT-OPEN FORK
+  output logic [3:0]            open_valid,
+  input  logic [3:0]            open_ready,
+  output logic [63:0]           open_data,
+
+  // ENTRY INFO WORD
+  output logic                  info_wr_valid,
+  input  logic                  info_wr_ready,
+  output logic [7:0]            info_wr_entry,
+  output logic [63:0]           info_wr_data,
+
+  // ERROR RESULT
+  output logic                  err_valid,
+  input  logic                  err_ready,
+  output logic [63:0]           err_data,
+
+  // RELEASES
+  input  logic                  slot_free_valid,
+  input  logic [7:0]            slot_free_id,
+  input  logic                  entry_free_valid,
+  input  logic [7:0]            entry_free_id
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    DIFFERENCE,
+    SPAN,
+    DECIDE,
+    SEND,
+    ERROR
+  } state_t;
+
+  state_t                state;
+  state_t                state_next;
+  logic                  chunk_tick_port;
+  logic                  accept;
+
+  logic [5:0]            channel;
+  logic [2:0]            sf_code;
+  logic [CHUNK_BITS-1:0] start;
+  logic [11:0]           bin;
+  logic [7:0]            symbols;           // symbol count - 1
+  logic [14:0]           tag;
+
+  logic [11:0]           bin_mask;
+  logic signed [CHUNK_BITS-1:0] ahead;      // start - (chunk_now + 2)
+  logic [CHUNK_BITS-1:0] behind;
+  logic [14:0]           skip;              // whole symbols already missed
+  logic                  late;
+  logic [CHUNK_BITS-1:0] begin_chunk;
+  logic [7:0]            track;
+
+  logic [SLOTS-1:0]      slot_busy;
+  logic [ENTRIES-1:0]    entry_busy;
+  logic                  slot_any;
+  logic                  entry_any;
+  logic [7:0]            slot_pick;
+  logic [7:0]            entry_pick;
+  logic [7:0]            slot;
+  logic [7:0]            entry;
+
+  // CHUNK COUNT
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chunk_tick_port <= 1'b0;
+      chunk_now <= '0;
+      desc_chunk <= '0;
+      chunk_pulse <= 1'b0;
+      started <= 1'b0;
+    end else begin
+      chunk_tick_port <= chunk_tick;
+      chunk_pulse <= chunk_tick_port;
+      if (chunk_tick_port) begin
+        started <= 1'b1;
+        chunk_now <= started ? chunk_now + 1'b1 : '0;
+        desc_chunk <= started ? chunk_now + 1'b1 : '0;
+      end
+    end
+  end
+
+  // INTAKE STATE
+  assign accept = desc_valid & desc_ready;
+  assign late = (skip > 15'(symbols));
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (accept) begin
+          state_next = DIFFERENCE;
+        end
+      end
+      DIFFERENCE: begin
+        state_next = SPAN;
+      end
+      SPAN: begin
+        state_next = DECIDE;
+      end
+      DECIDE: begin
+        state_next = late ? ERROR : SEND;
+      end
+      SEND: begin
+        if (!(|(open_valid & ~open_ready)) && !(info_wr_valid && !info_wr_ready)) begin
+          state_next = IDLE;
+        end
+      end
+      default: begin
+        if (err_ready) begin
+          state_next = IDLE;
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      desc_ready <= 1'b0;
+      late_count_pulse <= 1'b0;
+      open_valid <= '0;
+      info_wr_valid <= 1'b0;
+      err_valid <= 1'b0;
+    end else begin
+      state <= state_next;
+      desc_ready <= (state_next == IDLE) && started && ctrl_enable && slot_any && entry_any && !result_queue_full;
+      late_count_pulse <= (state == DECIDE) && late;
+
+      if (state == DECIDE && !late) begin
+        open_valid <= '1;
+        info_wr_valid <= 1'b1;
+      end else begin
+        open_valid <= open_valid & ~open_ready;
+        if (info_wr_ready) begin
+          info_wr_valid <= 1'b0;
+        end
+      end
+
+      if (state == DECIDE && late) begin
+        err_valid <= 1'b1;
+      end else if (err_ready) begin
+        err_valid <= 1'b0;
+      end
+    end
+  end
+
+  // BEGIN CHUNK AND LATE RULE
+  // Datapath registers carry no reset: the intake state qualifies them.
+  assign bin_mask = 12'hfff >> (3'd7 - sf_code);
+  assign behind = CHUNK_BITS'(0) - CHUNK_BITS'(ahead);
+
+  always_ff @(posedge core_clk) begin
+    if (accept) begin
+      channel <= desc_data[DESC_CHAN_LSB +: 6];
+      sf_code <= desc_data[DESC_SF_LSB +: 3];
+      start <= desc_data[DESC_START_LSB +: CHUNK_BITS];
+      bin <= desc_data[DESC_BIN_LSB +: 12];
+      symbols <= desc_data[DESC_SYMBOLS_LSB +: 8];
+      tag <= desc_data[DESC_TAG_LSB +: 15];
+    end
+
+    if (state == DIFFERENCE) begin
+      bin <= bin & bin_mask;
+      ahead <= start - (chunk_now + CHUNK_BITS'(2));
+    end
+
+    if (state == SPAN) begin
+      if (ahead < 0) begin
+        skip <= 15'((behind + CHUNK_BITS'(bin_mask)) >> (4'(sf_code) + 4'd5));
+      end else begin
+        skip <= '0;
+      end
+    end
+
+    if (state == DECIDE) begin
+      begin_chunk <= start + (CHUNK_BITS'(skip[7:0]) << (4'(sf_code) + 4'd5));
+      track <= symbols - skip[7:0];
+      slot <= slot_pick;
+      entry <= entry_pick;
+    end
+  end
+
+  // SLOT AND ENTRY MAPS
+  top_lowest_free #(
+    .WIDTH (SLOTS)
+  ) u_slot_pick (
+    .free  (~slot_busy),
+    .any   (slot_any),
+    .index (slot_pick)
+  );
+
+  top_lowest_free #(
+    .WIDTH (ENTRIES)
+  ) u_entry_pick (
+    .free  (~entry_busy),
+    .any   (entry_any),
+    .index (entry_pick)
+  );
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_busy <= '0;
+      entry_busy <= '0;
+    end else begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if (state == DECIDE && !late && slot_pick == 8'(i)) begin
+          slot_busy[i] <= 1'b1;
+        end else if (slot_free_valid && slot_free_id == 8'(i)) begin
+          slot_busy[i] <= 1'b0;
+        end
+      end
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (state == DECIDE && !late && entry_pick == 8'(i)) begin
+          entry_busy[i] <= 1'b1;
+        end else if (entry_free_valid && entry_free_id == 8'(i)) begin
+          entry_busy[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // MESSAGES
+  always_comb begin
+    open_data = '0;
+    open_data[OPEN_SLOT_LSB +: 8] = slot;
+    open_data[OPEN_ENTRY_LSB +: 8] = entry;
+    open_data[OPEN_CHAN_LSB +: 6] = channel;
+    open_data[OPEN_SF_LSB +: 3] = sf_code;
+    open_data[OPEN_BIN_LSB +: 12] = bin;
+    open_data[OPEN_SYMBOLS_LSB +: 8] = track;
+    open_data[OPEN_BEGIN_LSB +: 16] = begin_chunk[15:0];
+
+    info_wr_entry = entry;
+    info_wr_data = '0;
+    info_wr_data[INFO_TAG_LSB +: 15] = tag;
+    info_wr_data[INFO_START_LSB +: CHUNK_BITS] = start;
+    info_wr_data[INFO_BIN_LSB +: 12] = bin;
+    info_wr_data[INFO_SF_LSB +: 3] = sf_code;
+
+    err_data = '0;
+    err_data[RES_TAG_LSB +: 15] = tag;
+    err_data[RES_LATE_BIT] = 1'b1;
+  end
+
+endmodule

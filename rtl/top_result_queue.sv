@@ -1,0 +1,259 @@
+// Result ring and ended-entry list sharing one 256 x 32 RAM.
+module top_result_queue
+  import aoa_pkg::*;
+(
+  input  logic        core_clk,
+  input  logic        rst_n,
+
+  // ENDED LIST
+  input  logic        ended_valid,
+  output logic        ended_ready,
+  input  logic [7:0]  ended_entry,
+  output logic        next_valid,
+  input  logic        next_ready,
+  output logic [7:0]  next_entry,
+
+  // RESULTS IN
+  input  logic        rq_valid,
+  output logic        rq_ready,
+  input  logic [63:0] rq_data,
+  input  logic        err_valid,
+  output logic        err_ready,
+  input  logic [63:0] err_data,
+
+  // RESULT PORT
+  output logic        res_valid,
+  input  logic        res_ready,
+  output logic [63:0] res_data,
+
+  // STATUS
+  output logic        full,
+  output logic [7:0]  results_queued,
+
+  // RAM
+  output logic        ram_enable,
+  output logic        ram_write,
+  output logic [7:0]  ram_addr,
+  output logic [31:0] ram_wdata,
+  output logic [31:0] ram_wmask,
+  input  logic [31:0] ram_rdata
+);
+
+  localparam int RING_WORDS = 2 * RESULT_DEPTH;
+
+  typedef enum logic [1:0] {
+    NO_READ,
+    ENDED_READ,
+    RESULT_LOW,
+    RESULT_HIGH
+  } read_t;
+
+  // ended list
+  logic        ended_hold_valid;
+  logic [7:0]  ended_hold;
+  logic [7:0]  ended_tail;
+  logic [7:0]  ended_head;
+  logic [8:0]  ended_count;
+  logic        ended_fetching;
+
+  // result ring
+  logic        result_hold_valid;
+  logic        result_hold_high;   // word 1 of the held result is next
+  logic [63:0] result_hold;
+  logic [6:0]  ring_tail;
+  logic [6:0]  ring_head;
+  logic [6:0]  ring_count;         // written and not yet fetched
+  logic        result_fetching;
+  logic        result_fetch_high;
+  logic        take_result;
+  logic        take_error;
+  logic        pop;
+
+  // arbitration
+  logic        grant_append;
+  logic        grant_write;
+  logic        grant_ended_read;
+  logic        grant_result_read;
+  read_t       read_issue;
+  read_t       read_at_ram;
+  read_t       read_in_ram;
+  read_t       read_returned;
+  logic [1:0]  byte_issue;
+  logic [1:0]  byte_at_ram;
+  logic [1:0]  byte_in_ram;
+  logic [1:0]  byte_returned;
+  logic [31:0] rdata_q;
+
+  // REQUESTS
+  assign ended_ready = !ended_hold_valid && (ended_count != 9'(ENDED_DEPTH));
+  assign full = (results_queued == 8'(RESULT_DEPTH));
+  assign err_ready = !result_hold_valid && !full;
+  assign rq_ready = !result_hold_valid && !full && !err_valid;
+  assign take_error = err_valid && err_ready;
+  assign take_result = rq_valid && rq_ready;
+  assign pop = res_valid && res_ready;
+
+  // One RAM access a cycle. Appends and writes come first, so the covariance and the
+  // result sources never wait behind reads; the read clients use the cycles left over.
+  assign grant_append = ended_hold_valid;
+  assign grant_write = !grant_append && result_hold_valid;
+  assign grant_ended_read = !grant_append && !grant_write && !next_valid && !ended_fetching &&
+                            (ended_count != 9'd0);
+  assign grant_result_read = !grant_append && !grant_write && !grant_ended_read &&
+                             !res_valid && (result_fetch_high || (!result_fetching && ring_count != 7'd0));
+
+  // ENDED LIST AND RESULT STATE
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ended_hold_valid <= 1'b0;
+      ended_tail <= '0;
+      ended_head <= '0;
+      ended_count <= '0;
+      ended_fetching <= 1'b0;
+      next_valid <= 1'b0;
+      result_hold_valid <= 1'b0;
+      result_hold_high <= 1'b0;
+      ring_tail <= '0;
+      ring_head <= '0;
+      ring_count <= '0;
+      result_fetching <= 1'b0;
+      result_fetch_high <= 1'b0;
+      res_valid <= 1'b0;
+      results_queued <= '0;
+    end else begin
+      // ended appends
+      if (ended_valid && ended_ready) begin
+        ended_hold_valid <= 1'b1;
+      end else if (grant_append) begin
+        ended_hold_valid <= 1'b0;
+      end
+      if (grant_append) begin
+        ended_tail <= ended_tail + 8'd1;
+      end
+
+      // ended pops
+      if (grant_ended_read) begin
+        ended_fetching <= 1'b1;
+      end else if (read_returned == ENDED_READ) begin
+        ended_fetching <= 1'b0;
+      end
+      if (read_returned == ENDED_READ) begin
+        next_valid <= 1'b1;
+      end else if (next_ready) begin
+        next_valid <= 1'b0;
+      end
+      if (next_valid && next_ready) begin
+        ended_head <= ended_head + 8'd1;
+      end
+      ended_count <= ended_count + 9'(grant_append) - 9'(next_valid && next_ready);
+
+      // result writes
+      if (take_error || take_result) begin
+        result_hold_valid <= 1'b1;
+      end else if (grant_write && result_hold_high) begin
+        result_hold_valid <= 1'b0;
+      end
+      if (grant_write) begin
+        result_hold_high <= !result_hold_high;
+      end
+      if (grant_write && result_hold_high) begin
+        ring_tail <= (ring_tail == 7'(RESULT_DEPTH - 1)) ? '0 : ring_tail + 7'd1;
+      end
+
+      // result fetches
+      if (grant_result_read) begin
+        result_fetch_high <= !result_fetch_high;
+      end
+      if (grant_result_read && !result_fetch_high) begin
+        result_fetching <= 1'b1;
+      end else if (read_returned == RESULT_HIGH) begin
+        result_fetching <= 1'b0;
+      end
+      if (grant_result_read && result_fetch_high) begin
+        ring_head <= (ring_head == 7'(RESULT_DEPTH - 1)) ? '0 : ring_head + 7'd1;
+      end
+      ring_count <= ring_count + 7'(grant_write && result_hold_high) -
+                    7'(grant_result_read && result_fetch_high);
+      if (read_returned == RESULT_HIGH) begin
+        res_valid <= 1'b1;
+      end else if (res_ready) begin
+        res_valid <= 1'b0;
+      end
+
+      results_queued <= results_queued + 8'(take_error || take_result) - 8'(pop);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (take_error) begin
+      result_hold <= err_data;
+    end else if (take_result) begin
+      result_hold <= rq_data;
+    end
+    if (ended_valid && ended_ready) begin
+      ended_hold <= ended_entry;
+    end
+  end
+
+  // RAM COMMAND REGISTERS
+  // Commands leave from registers because the RAM stands apart from this logic.
+  always_comb begin
+    read_issue = NO_READ;
+    byte_issue = ended_head[1:0];
+    if (grant_ended_read) begin
+      read_issue = ENDED_READ;
+    end else if (grant_result_read) begin
+      read_issue = result_fetch_high ? RESULT_HIGH : RESULT_LOW;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_enable <= 1'b0;
+      ram_write <= 1'b0;
+      read_at_ram <= NO_READ;
+      read_in_ram <= NO_READ;
+      read_returned <= NO_READ;
+    end else begin
+      ram_enable <= grant_append || grant_write || grant_ended_read || grant_result_read;
+      ram_write <= grant_append || grant_write;
+      read_at_ram <= read_issue;
+      read_in_ram <= read_at_ram;
+      read_returned <= read_in_ram;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    byte_at_ram <= byte_issue;
+    byte_in_ram <= byte_at_ram;
+    byte_returned <= byte_in_ram;
+    if (grant_append) begin
+      ram_addr <= 8'(RING_WORDS) + {2'd0, ended_tail[7:2]};
+      ram_wdata <= {4{ended_hold}};
+      ram_wmask <= 32'hff << {ended_tail[1:0], 3'd0};
+    end else if (grant_write) begin
+      ram_addr <= {ring_tail, result_hold_high};
+      ram_wdata <= result_hold_high ? result_hold[63:32] : result_hold[31:0];
+      ram_wmask <= '1;
+    end else if (grant_ended_read) begin
+      ram_addr <= 8'(RING_WORDS) + {2'd0, ended_head[7:2]};
+    end else begin
+      ram_addr <= {ring_head, result_fetch_high};
+    end
+  end
+
+  // READ RETURN
+  always_ff @(posedge core_clk) begin
+    rdata_q <= ram_rdata;
+    if (read_returned == ENDED_READ) begin
+      next_entry <= rdata_q[{byte_returned, 3'd0} +: 8];
+    end
+    if (read_returned == RESULT_LOW) begin
+      res_data[31:0] <= rdata_q;
+    end
+    if (read_returned == RESULT_HIGH) begin
+      res_data[63:32] <= rdata_q;
+    end
+  end
+
+endmodule

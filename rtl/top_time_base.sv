@@ -1,0 +1,124 @@
+// Free-running time-base counter with Gray output and tbase_sync capture handed to the core.
+module top_time_base (
+  // TIME-BASE DOMAIN
+  input  logic        tbase_clk,
+  input  logic        tbase_rst_n,
+  input  logic        tbase_link_rst_n,
+  input  logic        tbase_sync,
+  output logic [31:0] gray,
+
+  // CORE DOMAIN
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        capture_link_rst_n,
+  output logic [31:0] capture_value,
+  output logic [7:0]  capture_count
+);
+
+  logic [31:0] count;
+  logic        sync_port;
+  logic        sync_prev;
+  logic        sync_rise;
+  logic [31:0] live_value;
+  logic [7:0]  live_count;
+  logic        fresh;
+  logic        request;
+  logic        request_seen;
+  logic        acknowledge;
+  logic        acknowledge_seen;
+  logic [31:0] hold_value;
+  logic [7:0]  hold_count;
+  logic        launch;
+
+  // COUNTER AND GRAY CODE
+  always_ff @(posedge tbase_clk or negedge tbase_rst_n) begin
+    if (!tbase_rst_n) begin
+      count <= '0;
+      gray <= '0;
+    end else begin
+      count <= count + 32'd1;
+      gray <= count ^ (count >> 1);
+    end
+  end
+
+  // CAPTURE ON TBASE_SYNC RISING EDGE
+  always_ff @(posedge tbase_clk or negedge tbase_rst_n) begin
+    if (!tbase_rst_n) begin
+      sync_port <= 1'b0;
+      sync_prev <= 1'b0;
+      live_value <= '0;
+      live_count <= '0;
+    end else begin
+      sync_port <= tbase_sync;
+      sync_prev <= sync_port;
+      if (sync_rise) begin
+        live_value <= count;
+        live_count <= live_count + 8'd1;
+      end
+    end
+  end
+
+  assign sync_rise = sync_port & ~sync_prev;
+
+  // HANDSHAKE, TIME-BASE SIDE
+  // The latest capture is copied into the hold registers, which stay stable until the
+  // core acknowledges, so a capture during a transfer is delivered afterwards.
+  lib_sync u_acknowledge_sync (
+    .clk   (tbase_clk),
+    .rst_n (tbase_link_rst_n),
+    .d     (acknowledge),
+    .q     (acknowledge_seen)
+  );
+
+  assign launch = fresh & (request == acknowledge_seen);
+
+  always_ff @(posedge tbase_clk or negedge tbase_link_rst_n) begin
+    if (!tbase_link_rst_n) begin
+      fresh <= 1'b0;
+      request <= 1'b0;
+    end else begin
+      if (sync_rise) begin
+        fresh <= 1'b1;
+      end else if (launch) begin
+        fresh <= 1'b0;
+      end
+      if (launch) begin
+        request <= ~request;
+      end
+    end
+  end
+
+  always_ff @(posedge tbase_clk) begin
+    if (launch) begin
+      hold_value <= live_value;
+      hold_count <= live_count;
+    end
+  end
+
+  // HANDSHAKE, CORE SIDE
+  lib_sync u_request_sync (
+    .clk   (core_clk),
+    .rst_n (capture_link_rst_n),
+    .d     (request),
+    .q     (request_seen)
+  );
+
+  always_ff @(posedge core_clk or negedge capture_link_rst_n) begin
+    if (!capture_link_rst_n) begin
+      acknowledge <= 1'b0;
+    end else if (request_seen != acknowledge) begin
+      acknowledge <= ~acknowledge;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      capture_value <= '0;
+      capture_count <= '0;
+    end else if (request_seen != acknowledge) begin
+      capture_value <= hold_value;
+      capture_count <= hold_count;
+    end
+  end
+
+endmodule
