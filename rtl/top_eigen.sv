@@ -1,0 +1,499 @@
+// Principal eigenvector of each ended covariance entry by power iteration.
+module top_eigen
+  import aoa_pkg::*;
+(
+  input  logic         core_clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // NEXT ENDED ENTRY
+  input  logic         next_valid,
+  output logic         next_ready,
+  input  logic [7:0]   next_entry,
+
+  // COVARIANCE READ
+  output logic         eig_rd_valid,
+  input  logic         eig_rd_ready,
+  output logic [7:0]   eig_rd_entry,
+  input  logic         eig_rd_beat_valid,
+  input  logic [2:0]   eig_rd_beat,
+  input  logic [63:0]  eig_rd_word,
+
+  // VECTOR
+  output logic         vec_valid,
+  input  logic         vec_ready,
+  output logic [7:0]   vec_entry,
+  output logic [127:0] vec_v,
+  output logic         vec_weak,
+  output logic [63:0]  vec_info,
+
+  output logic         busy
+);
+
+  // STEP SCHEDULE
+  localparam logic [3:0] PHASE_PEAK = 4'd5;
+  localparam logic [3:0] PHASE_NORM_LOW = 4'd7;
+  localparam logic [3:0] PHASE_NORM_HIGH = 4'd8;
+  localparam logic [3:0] PHASE_NORM_SUM = 4'd9;
+  localparam logic [3:0] PHASE_RSQRT = 4'd10;
+  localparam logic [3:0] PHASE_RESCALE = 4'd11;
+  localparam logic [3:0] PHASE_LAST = 4'd12;
+  localparam logic [15:0] V_START = 16'sd16384;
+
+  // RECIPROCAL SQUARE ROOT TABLE
+  // Entry m is the largest r with (2r - 1)^2 * m <= 2^38, which is floor(2^18 / sqrt(m) + 1/2).
+  function automatic logic [255:0][15:0] rsqrt_table();
+    logic [255:0][15:0] values;
+    logic [15:0]        root;
+    logic [15:0]        trial;
+    longint             odd;
+    values = '0;
+    for (int mant = 64; mant < 256; mant++) begin
+      root = '0;
+      for (int position = 15; position >= 0; position--) begin
+        trial = root | (16'd1 << position);
+        odd = 2 * longint'(trial) - 1;
+        if (odd * odd * mant <= (longint'(1) << 38)) begin
+          root = trial;
+        end
+      end
+      values[mant] = root;
+    end
+    return values;
+  endfunction
+
+  localparam logic [255:0][15:0] RSQRT = rsqrt_table();
+
+  // CONTROL
+  typedef enum logic [2:0] {
+    IDLE,
+    REQUEST,
+    FETCH,
+    RUN,
+    DONE
+  } state_t;
+
+  state_t     state;
+  logic [3:0] phase;
+  logic [3:0] step;
+  logic [7:0] entry;
+  logic       zero;
+  logic       fetch_last;
+  logic       step_last;
+  logic       unload;
+
+  assign fetch_last = state == FETCH && eig_rd_beat_valid && eig_rd_beat == 3'd4;
+  assign step_last = state == RUN && phase == PHASE_LAST;
+  assign unload = state == DONE && (!vec_valid || vec_ready);
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      phase <= '0;
+      step <= '0;
+      entry <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (next_valid) begin
+            entry <= next_entry;
+            state <= REQUEST;
+          end
+        end
+        REQUEST: begin
+          if (eig_rd_ready) begin
+            state <= FETCH;
+          end
+        end
+        FETCH: begin
+          if (fetch_last) begin
+            phase <= '0;
+            step <= '0;
+            state <= RUN;
+          end
+        end
+        RUN: begin
+          if (step_last) begin
+            phase <= '0;
+            step <= step + 1'b1;
+            if (step == STEPS - 1) begin
+              state <= DONE;
+            end
+          end else begin
+            phase <= phase + 1'b1;
+          end
+        end
+        default: begin
+          if (unload) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign next_ready = state == IDLE;
+  assign eig_rd_valid = state == REQUEST;
+  assign eig_rd_entry = entry;
+  assign busy = state != IDLE;
+
+  // STEP BUDGET
+  // The schedule is fixed, so this counter only guards edits of it.
+  logic [4:0] step_age;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_age <= '0;
+    end else if (state != RUN || step_last) begin
+      step_age <= '0;
+    end else begin
+      step_age <= step_age + 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst_n && state == RUN) begin
+      assert (step_age < STEP_CYCLES)
+      else $error("power-iteration step longer than %0d cycles", STEP_CYCLES);
+    end
+  end
+
+  // CLOCK GATES
+  logic [3:0] matrix_clk;
+  logic       info_clk;
+  logic       mult_clk;
+  logic       accumulate_clk;
+  logic       run_clk;
+  logic       norm_clk;
+  logic       vector_clk;
+  logic       out_clk;
+  logic       load_vector;
+
+  for (genvar word = 0; word < 4; word++) begin : g_matrix_gate
+    lib_clock_gate u_gate (
+      .clk       (core_clk),
+      .enable    (state == FETCH && eig_rd_beat_valid && eig_rd_beat == 3'(word)),
+      .scan_en   (scan_en),
+      .gated_clk (matrix_clk[word])
+    );
+  end
+
+  lib_clock_gate u_info_gate (
+    .clk       (core_clk),
+    .enable    (fetch_last),
+    .scan_en   (scan_en),
+    .gated_clk (info_clk)
+  );
+
+  lib_clock_gate u_mult_gate (
+    .clk       (core_clk),
+    .enable    (state == RUN && (phase < 4'd4 || phase == PHASE_RESCALE)),
+    .scan_en   (scan_en),
+    .gated_clk (mult_clk)
+  );
+
+  lib_clock_gate u_accumulate_gate (
+    .clk       (core_clk),
+    .enable    (state == RUN && phase >= 4'd1 && phase <= 4'd4),
+    .scan_en   (scan_en),
+    .gated_clk (accumulate_clk)
+  );
+
+  lib_clock_gate u_run_gate (
+    .clk       (core_clk),
+    .enable    (state == RUN),
+    .scan_en   (scan_en),
+    .gated_clk (run_clk)
+  );
+
+  lib_clock_gate u_norm_gate (
+    .clk       (core_clk),
+    .enable    (state == RUN && (phase == PHASE_NORM_LOW || phase == PHASE_NORM_HIGH)),
+    .scan_en   (scan_en),
+    .gated_clk (norm_clk)
+  );
+
+  lib_clock_gate u_vector_gate (
+    .clk       (core_clk),
+    .enable    (load_vector),
+    .scan_en   (scan_en),
+    .gated_clk (vector_clk)
+  );
+
+  lib_clock_gate u_out_gate (
+    .clk       (core_clk),
+    .enable    (unload),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  // COVARIANCE TERMS
+  logic [63:0] matrix_word [4];
+  logic [63:0] info;
+
+  for (genvar word = 0; word < 4; word++) begin : g_matrix_word
+    always_ff @(posedge matrix_clk[word]) begin
+      matrix_word[word] <= eig_rd_word;
+    end
+  end
+
+  always_ff @(posedge info_clk) begin
+    info <= eig_rd_word;
+  end
+
+  // Term k is R00, R11, R22, R33, then Re and Im of R01, R02, R03, R12, R13, R23.
+  logic signed [15:0] term [16];
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      term[k] = matrix_word[k / 4][16 * (k % 4) +: 16];
+    end
+  end
+
+  // Row i, column j of R as stored: the upper triangle, its mirror conjugated in the multiplier.
+  logic signed [16:0] r_re [4][4];
+  logic signed [16:0] r_im [4][4];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        int low;
+        int high;
+        int pair;
+        low = i < j ? i : j;
+        high = i < j ? j : i;
+        pair = low == 0 ? high - 1 : (low == 1 ? high + 1 : 5);
+        if (i == j) begin
+          r_re[i][j] = 17'(term[i]);
+          r_im[i][j] = '0;
+        end else begin
+          r_re[i][j] = 17'(term[4 + 2 * pair]);
+          r_im[i][j] = 17'(term[5 + 2 * pair]);
+        end
+      end
+    end
+  end
+
+  // PRODUCT AND RESCALE MULTIPLIERS
+  logic signed [15:0] v_re [4];
+  logic signed [15:0] v_im [4];
+  logic signed [14:0] u_re [4];
+  logic signed [14:0] u_im [4];
+  logic        [15:0] rsqrt;
+  logic signed [16:0] mult_a_re [4];
+  logic signed [16:0] mult_a_im [4];
+  logic signed [15:0] mult_b_re [4];
+  logic signed [15:0] mult_b_im [4];
+  logic               mult_conj [4];
+  logic signed [33:0] prod_re [4];
+  logic signed [33:0] prod_im [4];
+  logic               rescale;
+  logic         [1:0] column;
+
+  assign rescale = phase == PHASE_RESCALE;
+  assign column = phase[1:0];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      if (rescale) begin
+        mult_a_re[i] = {1'b0, rsqrt};
+        mult_a_im[i] = '0;
+        mult_b_re[i] = 16'(u_re[i]);
+        mult_b_im[i] = 16'(u_im[i]);
+        mult_conj[i] = 1'b0;
+      end else begin
+        mult_a_re[i] = r_re[i][column];
+        mult_a_im[i] = r_im[i][column];
+        mult_b_re[i] = v_re[column];
+        mult_b_im[i] = v_im[column];
+        mult_conj[i] = 2'(i) > column;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_cmul
+    top_eigen_cmul u_cmul (
+      .clk     (mult_clk),
+      .a_re    (mult_a_re[i]),
+      .a_im    (mult_a_im[i]),
+      .b_re    (mult_b_re[i]),
+      .b_im    (mult_b_im[i]),
+      .conj    (mult_conj[i]),
+      .prod_re (prod_re[i]),
+      .prod_im (prod_im[i])
+    );
+  end
+
+  // ROW SUMS
+  logic signed [34:0] w_re [4];
+  logic signed [34:0] w_im [4];
+
+  always_ff @(posedge accumulate_clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (phase == 4'd1) begin
+        w_re[i] <= 35'(prod_re[i]);
+        w_im[i] <= 35'(prod_im[i]);
+      end else begin
+        w_re[i] <= w_re[i] + 35'(prod_re[i]);
+        w_im[i] <= w_im[i] + 35'(prod_im[i]);
+      end
+    end
+  end
+
+  // PEAK POSITION
+  // The highest set bit of the OR of all magnitudes is that of the largest one.
+  logic [34:0] magnitude_bits;
+  logic [5:0]  leading_next;
+  logic [5:0]  leading;
+
+  always_comb begin
+    magnitude_bits = '0;
+    for (int i = 0; i < 4; i++) begin
+      magnitude_bits = magnitude_bits | (w_re[i] < 0 ? 35'(-w_re[i]) : 35'(w_re[i]));
+      magnitude_bits = magnitude_bits | (w_im[i] < 0 ? 35'(-w_im[i]) : 35'(w_im[i]));
+    end
+    leading_next = '0;
+    for (int position = 0; position < 35; position++) begin
+      if (magnitude_bits[position]) begin
+        leading_next = 6'(position);
+      end
+    end
+  end
+
+  // These follow w, which holds from phase 5 to the next step's phase 1.
+  always_ff @(posedge run_clk) begin
+    leading <= leading_next;
+    zero <= magnitude_bits == '0;
+  end
+
+  // NORMALIZED VECTOR
+  // u = w * 2^(13 - leading), rounded down, puts the largest magnitude in [2^13, 2^14].
+  always_ff @(posedge run_clk) begin
+    for (int i = 0; i < 4; i++) begin
+      u_re[i] <= 15'(($signed({w_re[i], 13'd0})) >>> leading);
+      u_im[i] <= 15'(($signed({w_im[i], 13'd0})) >>> leading);
+    end
+  end
+
+  // SQUARED NORM
+  logic signed [14:0] square_in [4];
+  logic signed [29:0] square [4];
+  logic        [31:0] norm2;
+
+  always_comb begin
+    for (int unit = 0; unit < 2; unit++) begin
+      if (phase == PHASE_NORM_HIGH) begin
+        square_in[2 * unit] = u_re[unit + 2];
+        square_in[2 * unit + 1] = u_im[unit + 2];
+      end else begin
+        square_in[2 * unit] = u_re[unit];
+        square_in[2 * unit + 1] = u_im[unit];
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_square
+    top_eigen_mult #(
+      .A_WIDTH (15),
+      .B_WIDTH (15)
+    ) u_square (
+      .clk     (norm_clk),
+      .a       (square_in[k]),
+      .b       (square_in[k]),
+      .product (square[k])
+    );
+  end
+
+  always_ff @(posedge run_clk) begin
+    if (phase == PHASE_NORM_HIGH) begin
+      norm2 <= 32'(square[0]) + 32'(square[1]) + 32'(square[2]) + 32'(square[3]);
+    end else if (phase == PHASE_NORM_SUM) begin
+      norm2 <= norm2 + 32'(square[0]) + 32'(square[1]) + 32'(square[2]) + 32'(square[3]);
+    end
+  end
+
+  // RECIPROCAL SQUARE ROOT
+  // scale 0, 1, 2 takes the mantissa at bit 20, 22 or 24 and rounds away 14, 15 or 16 bits.
+  logic [1:0] scale;
+  logic [1:0] scale_next;
+  logic [7:0] mant;
+
+  always_comb begin
+    if (norm2[31:30] != 2'd0) begin
+      scale_next = 2'd2;
+      mant = norm2[31:24];
+    end else if (norm2[29:28] != 2'd0) begin
+      scale_next = 2'd1;
+      mant = norm2[29:22];
+    end else begin
+      scale_next = 2'd0;
+      mant = norm2[27:20];
+    end
+  end
+
+  always_ff @(posedge run_clk) begin
+    if (phase == PHASE_RSQRT) begin
+      rsqrt <= RSQRT[mant];
+      scale <= scale_next;
+    end
+  end
+
+  // RESCALE
+  function automatic logic signed [15:0] round_scaled(logic signed [33:0] value, logic [1:0] shift);
+    logic signed [33:0] rounded;
+    case (shift)
+      2'd0: rounded = (value + 34'sd8192) >>> 14;
+      2'd1: rounded = (value + 34'sd16384) >>> 15;
+      default: rounded = (value + 34'sd32768) >>> 16;
+    endcase
+    return rounded[15:0];
+  endfunction
+
+  logic vector_weak;
+
+  assign load_vector = fetch_last || (step_last && !zero);
+
+  always_ff @(posedge vector_clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (state == FETCH) begin
+        v_re[i] <= i == 0 ? V_START : '0;
+        v_im[i] <= '0;
+      end else begin
+        v_re[i] <= round_scaled(prod_re[i], scale);
+        v_im[i] <= round_scaled(prod_im[i], scale);
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vector_weak <= 1'b0;
+    end else if (fetch_last) begin
+      vector_weak <= 1'b0;
+    end else if (step_last && zero) begin
+      vector_weak <= 1'b1;
+    end
+  end
+
+  // VECTOR OUT
+  always_ff @(posedge out_clk) begin
+    vec_entry <= entry;
+    vec_weak <= vector_weak;
+    vec_info <= info;
+    for (int i = 0; i < 4; i++) begin
+      vec_v[32 * i +: 16] <= v_re[i];
+      vec_v[32 * i + 16 +: 16] <= v_im[i];
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vec_valid <= 1'b0;
+    end else if (unload) begin
+      vec_valid <= 1'b1;
+    end else if (vec_ready) begin
+      vec_valid <= 1'b0;
+    end
+  end
+
+endmodule
