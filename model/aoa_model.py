@@ -827,6 +827,9 @@ def figure_lines():
                      f"{micro:.1f} us, {100 * cycles / DEADLINE_CYCLES:.0f}% of the deadline")
     lines.append("")
     lines.append("SF12 accumulator loss against an unscaled accumulation (peak bin, 4 trials each)")
+    lines.append("  The noise floor is the input's own noise (12-bit rounding plus the added noise) summed over")
+    lines.append("  the symbol. Without noise the scaled products round the same way on every sample, so their")
+    lines.append("  error adds coherently and sets the full-scale tone's SNR.")
     lines.append("  amp  noise_bits  final_g  snr_unscaled_db  loss_acc_db  loss_snapshot_db  snr_snapshot_db")
     for amp, bits in ((2047, 0), (200, 5), (6, 5)):
         figure = accumulator_loss(amp, bits, 4)
