@@ -1,0 +1,678 @@
+// Dechirp lane: chirp phase, sine table, rotation and the three bin accumulators, one slot per 24 cycles.
+module part_lane
+  import aoa_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [4:0]            phase,          // slot cycle modulo 24
+  input  logic [CHUNK_BITS-1:0] data_chunk,
+
+  // SLOT START
+  input  logic [7:0]            start_slot,
+  input  logic                  start_running,
+
+  // RAM READ DATA
+  input  logic                  desc_load,
+  input  logic                  init0_load,
+  input  logic                  init1_load,
+  input  logic                  word_load,
+  input  logic                  word_odd,       // pair 1 or 3
+  input  logic [63:0]           state_word,
+  input  logic [47:0]           chunk_word,
+
+  // FETCH CONTEXT
+  output logic                  prep_process,
+  output logic [7:0]            prep_slot,
+  output logic [5:0]            prep_channel,
+  output logic                  comp_process,
+  output logic [5:0]            comp_channel,
+  output logic                  run_set,
+
+  // FINISH
+  output logic                  done,
+  output logic                  fin_process,
+  output logic [7:0]            fin_slot,
+  output logic                  fin_snap,
+  output logic [63:0]           save_word0,
+  output logic [63:0]           save_word1,
+  output logic [31:0]           snap_header,
+  output logic [31:0]           snap_peak,
+  output logic [31:0]           snap_neighbors
+);
+
+  // SLOT CYCLES
+  // A slot starts at cycle 0 with its descriptor read. Rotations run from cycle 20 to 43,
+  // the last sum is ready at cycle 50 and the snapshot at cycle 55 (all modulo 24 below).
+  localparam logic [4:0] PHASE_DESC = 5'd2;
+  localparam logic [4:0] PHASE_OFFSET = 5'd3;
+  localparam logic [4:0] PHASE_DECODE = 5'd4;
+  localparam logic [4:0] PHASE_RUN = 5'd5;
+  localparam logic [4:0] PHASE_MULTIPLY_FIRST = 5'd5;
+  localparam logic [4:0] PHASE_MULTIPLY_LAST = 5'd16;
+  localparam logic [4:0] PHASE_HANDOFF = 5'd19;
+  localparam logic [4:0] PHASE_SHIFT_CODE = 5'd0;
+  localparam logic [4:0] PHASE_FINISH = 5'd2;
+  localparam logic [4:0] PHASE_RAISE = 5'd3;
+  localparam logic [4:0] PHASE_ABS = 5'd4;
+  localparam logic [4:0] PHASE_MAG = 5'd5;
+  localparam logic [4:0] PHASE_SNAP = 5'd6;
+
+  // PREP: DESCRIPTOR
+  logic                  prep_valid;
+  logic                  prep_running;
+  logic                  prep_late;
+  logic [2:0]            prep_sf;
+  logic [11:0]           prep_bin;
+  logic [CHUNK_BITS-1:0] prep_begin;
+  logic [7:0]            prep_symbols;   // symbols to track - 1
+  logic [7:0]            prep_entry;
+  logic [CHUNK_BITS-1:0] prep_offset;    // chunks since begin
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prep_valid <= 1'b0;
+    end else if (phase == PHASE_DESC) begin
+      prep_valid <= desc_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (desc_load) begin
+      prep_slot <= start_slot;
+      prep_running <= start_running;
+      prep_channel <= state_word[5:0];
+      prep_sf <= state_word[8:6];
+      prep_bin <= state_word[20:9];
+      prep_begin <= state_word[40:21];
+      prep_symbols <= state_word[48:41];
+      prep_entry <= state_word[56:49];
+      prep_late <= state_word[57];
+    end
+    if (phase == PHASE_OFFSET) begin
+      prep_offset <= data_chunk - prep_begin;
+    end
+  end
+
+  // PREP: DECODE
+  logic [3:0]  sf_bits;
+  logic [11:0] chunk_mask;
+  logic [11:0] chunk_in_symbol;
+  logic [14:0] symbol_full;
+  logic [12:0] wrap_sum;
+  logic        in_range;
+  logic        tracking;
+  logic        overdue;
+  logic        last_chunk;
+
+  assign sf_bits = {1'b0, prep_sf} + 4'd5;
+  assign chunk_mask = ~(12'hFFF << sf_bits);
+  assign chunk_in_symbol = prep_offset[11:0] & chunk_mask;
+  assign symbol_full = 15'(prep_offset >> sf_bits);
+  assign wrap_sum = {1'b0, chunk_in_symbol} + {1'b0, prep_bin};
+  assign in_range = symbol_full <= {7'd0, prep_symbols};
+  assign tracking = prep_running | (prep_offset == '0) | prep_late;
+  assign overdue = prep_late & ~prep_running & ~in_range;
+  assign last_chunk = chunk_in_symbol == chunk_mask;
+
+  logic        prep_zero;      // late slot past its end: one empty last snapshot
+  logic        prep_fresh;     // accumulators and shift code start at zero
+  logic        prep_snap;
+  logic        prep_last;
+  logic [7:0]  prep_symbol;
+  logic [11:0] prep_cs;
+  logic        prep_wrap;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prep_process <= 1'b0;
+    end else if (phase == PHASE_DECODE) begin
+      prep_process <= prep_valid & ((tracking & in_range) | overdue);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == PHASE_DECODE) begin
+      prep_zero <= overdue;
+      prep_fresh <= ~prep_running | (chunk_in_symbol == '0);
+      prep_snap <= last_chunk | overdue;
+      prep_last <= (last_chunk & (symbol_full[7:0] == prep_symbols)) | overdue;
+      prep_symbol <= overdue ? prep_symbols : symbol_full[7:0];
+      prep_cs <= chunk_in_symbol;
+      prep_wrap <= wrap_sum[sf_bits];
+    end
+  end
+
+  assign run_set = (phase == PHASE_RUN) & prep_process & ~prep_running & ~prep_zero;
+
+  // PREP: SERIAL PRODUCTS
+  // cs^2 mod 2^13 and b*cs mod 2^12, shifted in from the top bit of cs over 12 cycles.
+  logic [11:0] multiplier_bits;
+  logic [12:0] cs_square;
+  logic [11:0] bin_cs;
+  logic        multiplying;
+
+  assign multiplying = (phase >= PHASE_MULTIPLY_FIRST) && (phase <= PHASE_MULTIPLY_LAST);
+
+  always_ff @(posedge clk) begin
+    if (phase == PHASE_DECODE) begin
+      multiplier_bits <= chunk_in_symbol;
+      cs_square <= '0;
+      bin_cs <= '0;
+    end else if (multiplying) begin
+      multiplier_bits <= {multiplier_bits[10:0], 1'b0};
+      cs_square <= {cs_square[11:0], 1'b0} + (multiplier_bits[11] ? {1'b0, prep_cs} : 13'd0);
+      bin_cs <= {bin_cs[10:0], 1'b0} + (multiplier_bits[11] ? prep_bin : 12'd0);
+    end
+  end
+
+  // PREP: PHASE START VALUES
+  // Chirp phase modulo 2^19 at n = 8*cs for bin b, its first difference, and 16*n.
+  logic [18:0] start_peak;
+  logic [18:0] start_step;
+  logic [18:0] start_bin_step;
+  logic [4:0]  sf_plus_six;
+  logic [4:0]  sf_plus_three;
+  logic [4:0]  sf_plus_four;
+
+  assign sf_plus_six = {1'b0, sf_bits} + 5'd6;
+  assign sf_plus_three = {1'b0, sf_bits} + 5'd3;
+  assign sf_plus_four = {1'b0, sf_bits} + 5'd4;
+  assign start_peak = {cs_square, 6'd0} - (19'(prep_cs[0]) << sf_plus_six) + {bin_cs, 7'd0};
+  assign start_step = 19'({prep_cs, 4'd0}) + 19'd1 - (19'd1 << sf_plus_three) + 19'({prep_bin, 4'd0})
+                      - (19'(prep_wrap) << sf_plus_four);
+  assign start_bin_step = {prep_cs, 7'd0};
+
+  // COMPUTE CONTEXT
+  logic       comp_zero;
+  logic       comp_fresh;
+  logic [2:0] comp_sf;
+  logic [7:0] comp_slot;
+  logic [7:0] comp_entry;
+  logic [7:0] comp_symbol;
+  logic       comp_snap;
+  logic       comp_last;
+  logic       comp_late;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      comp_process <= 1'b0;
+    end else if (phase == PHASE_HANDOFF) begin
+      comp_process <= prep_process;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == PHASE_HANDOFF) begin
+      comp_zero <= prep_zero;
+      comp_fresh <= prep_fresh;
+      comp_sf <= prep_sf;
+      comp_channel <= prep_channel;
+      comp_slot <= prep_slot;
+      comp_entry <= prep_entry;
+      comp_symbol <= prep_symbol;
+      comp_snap <= prep_snap;
+      comp_last <= prep_last;
+      comp_late <= prep_late;
+    end
+  end
+
+  // RAM WORDS
+  logic [63:0] init_word0;
+  logic [63:0] init_word1;
+  logic [47:0] pair_even;
+  logic [47:0] pair_odd;
+
+  always_ff @(posedge clk) begin
+    if (init0_load) begin
+      init_word0 <= state_word;
+    end
+    if (init1_load) begin
+      init_word1 <= state_word;
+    end
+    if (word_load && !word_odd) begin
+      pair_even <= chunk_word;
+    end
+    if (word_load && word_odd) begin
+      pair_odd <= chunk_word;
+    end
+  end
+
+  logic [1:0] shift_code;
+
+  always_ff @(posedge clk) begin
+    if (phase == PHASE_SHIFT_CODE) begin
+      shift_code <= comp_fresh ? 2'd0 : {init_word0[63], init_word1[63]};
+    end
+  end
+
+  // STAGE A: CHIRP PHASE AND TABLE INDEX
+  logic [18:0] peak_phase;
+  logic [18:0] peak_step;
+  logic [18:0] bin_step;
+  logic [1:0]  bin_count;      // 0: b-1, 1: b, 2: b+1
+  logic [2:0]  sample_count;
+
+  always_ff @(posedge clk) begin
+    if (phase == PHASE_HANDOFF) begin
+      peak_phase <= start_peak;
+      peak_step <= start_step;
+      bin_step <= start_bin_step;
+      bin_count <= 2'd0;
+      sample_count <= 3'd0;
+    end else if (bin_count == 2'd2) begin
+      peak_phase <= peak_phase + peak_step;
+      peak_step <= peak_step + 19'd2;
+      bin_step <= bin_step + 19'd16;
+      bin_count <= 2'd0;
+      sample_count <= sample_count + 3'd1;
+    end else begin
+      bin_count <= bin_count + 2'd1;
+    end
+  end
+
+  logic [18:0] bin_phase;
+  logic [18:0] aligned_phase;
+  logic [10:0] rounded_phase;
+
+  always_comb begin
+    case (bin_count)
+      2'd0: bin_phase = peak_phase - bin_step;
+      2'd2: bin_phase = peak_phase + bin_step;
+      default: bin_phase = peak_phase;
+    endcase
+  end
+
+  assign aligned_phase = bin_phase << (3'd7 - comp_sf);
+  assign rounded_phase = aligned_phase[18:8] + 11'd1;
+
+  logic       a_valid;
+  logic [1:0] a_bin;
+  logic [2:0] a_sample;
+  logic       a_zero;
+  logic [9:0] a_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_valid <= 1'b0;
+    end else begin
+      a_valid <= comp_process;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    a_bin <= bin_count;
+    a_sample <= sample_count;
+    a_zero <= comp_zero;
+    a_index <= rounded_phase[10:1];
+  end
+
+  // STAGE B: OCTANT TABLE
+  logic [7:0]  fold_index;
+  logic [14:0] table_sin;
+  logic [14:0] table_cos;
+
+  assign fold_index = a_index[7] ? 8'd128 - {1'b0, a_index[6:0]} : {1'b0, a_index[6:0]};
+
+  part_sine_table u_table (
+    .index     (fold_index),
+    .sin_value (table_sin),
+    .cos_value (table_cos)
+  );
+
+  logic        b_valid;
+  logic [1:0]  b_bin;
+  logic [2:0]  b_sample;
+  logic        b_zero;
+  logic [2:0]  b_octant;
+  logic [14:0] b_sin;
+  logic [14:0] b_cos;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b_valid <= 1'b0;
+    end else begin
+      b_valid <= a_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b_bin <= a_bin;
+    b_sample <= a_sample;
+    b_zero <= a_zero;
+    b_octant <= a_index[9:7];
+    b_sin <= table_sin;
+    b_cos <= table_cos;
+  end
+
+  // STAGE C: SIGNED COSINE, SINE AND SAMPLE
+  logic        swap;
+  logic [14:0] sin_magnitude;
+  logic [14:0] cos_magnitude;
+  logic [47:0] pair_word;
+  logic [23:0] sample_word;
+
+  assign swap = b_octant[0] ^ b_octant[1];
+  assign sin_magnitude = swap ? b_cos : b_sin;
+  assign cos_magnitude = swap ? b_sin : b_cos;
+  assign pair_word = b_sample[1] ? pair_odd : pair_even;
+  assign sample_word = b_sample[0] ? pair_word[47:24] : pair_word[23:0];
+
+  logic               c_valid;
+  logic [1:0]         c_bin;
+  logic               c_first;
+  logic signed [15:0] c_sin;
+  logic signed [15:0] c_cos;
+  logic signed [11:0] c_i;
+  logic signed [11:0] c_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c_valid <= 1'b0;
+    end else begin
+      c_valid <= b_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    c_bin <= b_bin;
+    c_first <= b_sample == 3'd0;
+    c_sin <= b_octant[2] ? -$signed({1'b0, sin_magnitude}) : $signed({1'b0, sin_magnitude});
+    c_cos <= (b_octant[1] ^ b_octant[2]) ? -$signed({1'b0, cos_magnitude}) : $signed({1'b0, cos_magnitude});
+    c_i <= b_zero ? 12'sd0 : $signed(sample_word[11:0]);
+    c_q <= b_zero ? 12'sd0 : $signed(sample_word[23:12]);
+  end
+
+  // STAGES D AND E: ROTATION
+  logic signed [28:0] rotated_re;
+  logic signed [28:0] rotated_im;
+
+  part_rotator u_rotator (
+    .clk        (clk),
+    .sample_i   (c_i),
+    .sample_q   (c_q),
+    .cos_value  (c_cos),
+    .sin_value  (c_sin),
+    .rotated_re (rotated_re),
+    .rotated_im (rotated_im)
+  );
+
+  logic       d_valid;
+  logic [1:0] d_bin;
+  logic       d_first;
+  logic       e_valid;
+  logic [1:0] e_bin;
+  logic       e_first;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      d_valid <= 1'b0;
+      e_valid <= 1'b0;
+    end else begin
+      d_valid <= c_valid;
+      e_valid <= d_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    d_bin <= c_bin;
+    d_first <= c_first;
+    e_bin <= d_bin;
+    e_first <= d_first;
+  end
+
+  // STAGE F: SCALED PRODUCT
+  logic signed [29:0] wide_re;
+  logic signed [29:0] wide_im;
+  logic signed [13:0] scaled_re;
+  logic signed [13:0] scaled_im;
+
+  assign wide_re = 30'(rotated_re);
+  assign wide_im = 30'(rotated_im);
+
+  always_comb begin
+    case (shift_code)
+      2'd0: begin
+        scaled_re = 14'((wide_re + 30'sd16384) >>> 15);
+        scaled_im = 14'((wide_im + 30'sd16384) >>> 15);
+      end
+      2'd1: begin
+        scaled_re = 14'((wide_re + 30'sd131072) >>> 18);
+        scaled_im = 14'((wide_im + 30'sd131072) >>> 18);
+      end
+      2'd2: begin
+        scaled_re = 14'((wide_re + 30'sd524288) >>> 20);
+        scaled_im = 14'((wide_im + 30'sd524288) >>> 20);
+      end
+      default: begin
+        scaled_re = 14'((wide_re + 30'sd2097152) >>> 22);
+        scaled_im = 14'((wide_im + 30'sd2097152) >>> 22);
+      end
+    endcase
+  end
+
+  logic               f_valid;
+  logic [1:0]         f_bin;
+  logic               f_first;
+  logic signed [13:0] f_re;
+  logic signed [13:0] f_im;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      f_valid <= 1'b0;
+    end else begin
+      f_valid <= e_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    f_bin <= e_bin;
+    f_first <= e_first;
+    f_re <= scaled_re;
+    f_im <= scaled_im;
+  end
+
+  // STAGE G: ACCUMULATE
+  logic signed [20:0] acc_re [3];
+  logic signed [20:0] acc_im [3];
+  logic signed [20:0] init_re [3];
+  logic signed [20:0] init_im [3];
+  logic signed [20:0] base_re;
+  logic signed [20:0] base_im;
+  logic signed [21:0] sum_re;
+  logic signed [21:0] sum_im;
+
+  assign init_re[0] = init_word0[20:0];
+  assign init_im[0] = init_word0[41:21];
+  assign init_re[1] = init_word0[62:42];
+  assign init_im[1] = init_word1[20:0];
+  assign init_re[2] = init_word1[41:21];
+  assign init_im[2] = init_word1[62:42];
+
+  always_comb begin
+    if (!f_first) begin
+      base_re = acc_re[f_bin];
+      base_im = acc_im[f_bin];
+    end else if (comp_fresh) begin
+      base_re = '0;
+      base_im = '0;
+    end else begin
+      base_re = init_re[f_bin];
+      base_im = init_im[f_bin];
+    end
+  end
+
+  assign sum_re = 22'(base_re) + 22'(f_re);
+  assign sum_im = 22'(base_im) + 22'(f_im);
+
+  always_ff @(posedge clk) begin
+    if (f_valid) begin
+      acc_re[f_bin] <= sum_re[20:0];
+      acc_im[f_bin] <= sum_im[20:0];
+    end
+  end
+
+  // FINISH CONTEXT
+  logic [7:0] fin_entry;
+  logic [7:0] fin_symbol;
+  logic       fin_snap_flag;
+  logic       fin_last;
+  logic       fin_late;
+  logic [1:0] fin_code;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fin_process <= 1'b0;
+    end else if (phase == PHASE_HANDOFF) begin
+      fin_process <= comp_process;
+    end
+  end
+
+  // The raise at PHASE_RAISE also advances the shift code.
+  logic signed [20:0] fin_re [3];
+  logic signed [20:0] fin_im [3];
+  logic               near_limit;
+  logic               raise;
+
+  assign near_limit = (fin_re[0][20] ^ fin_re[0][19]) | (fin_im[0][20] ^ fin_im[0][19])
+               | (fin_re[1][20] ^ fin_re[1][19]) | (fin_im[1][20] ^ fin_im[1][19])
+               | (fin_re[2][20] ^ fin_re[2][19]) | (fin_im[2][20] ^ fin_im[2][19]);
+  assign raise = near_limit & (fin_code != 2'd3);
+
+  function automatic logic signed [20:0] raised(input logic signed [20:0] value, input logic first_raise);
+    logic signed [21:0] wide;
+    wide = 22'(value);
+    if (first_raise) begin
+      raised = 21'((wide + 22'sd4) >>> 3);
+    end else begin
+      raised = 21'((wide + 22'sd2) >>> 2);
+    end
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (phase == PHASE_HANDOFF) begin
+      fin_slot <= comp_slot;
+      fin_entry <= comp_entry;
+      fin_symbol <= comp_symbol;
+      fin_snap_flag <= comp_snap;
+      fin_last <= comp_last;
+      fin_late <= comp_late;
+      fin_code <= shift_code;
+    end else if (phase == PHASE_RAISE && raise) begin
+      fin_code <= fin_code + 2'd1;
+    end
+    if (phase == PHASE_FINISH) begin
+      for (int k = 0; k < 3; k++) begin
+        fin_re[k] <= acc_re[k];
+        fin_im[k] <= acc_im[k];
+      end
+    end else if (phase == PHASE_RAISE && raise) begin
+      for (int k = 0; k < 3; k++) begin
+        fin_re[k] <= raised(fin_re[k], fin_code == 2'd0);
+        fin_im[k] <= raised(fin_im[k], fin_code == 2'd0);
+      end
+    end
+  end
+
+  assign save_word0 = {fin_code[1], fin_re[1], fin_im[0], fin_re[0]};
+  assign save_word1 = {fin_code[0], fin_im[2], fin_re[2], fin_im[1]};
+  assign fin_snap = fin_process & fin_snap_flag;
+  assign done = (phase == PHASE_ABS) & fin_process & fin_last;
+
+  // SNAPSHOT: MAGNITUDES
+  logic [20:0] abs_lo_re;
+  logic [20:0] abs_lo_im;
+  logic [20:0] abs_hi_re;
+  logic [20:0] abs_hi_im;
+  logic [21:0] mag_lo;
+  logic [21:0] mag_hi;
+
+  function automatic logic [20:0] magnitude(input logic signed [20:0] value);
+    magnitude = value[20] ? 21'(-value) : 21'(value);
+  endfunction
+
+  function automatic logic [21:0] approx_mag(input logic [20:0] u, input logic [20:0] v);
+    logic [20:0] major;
+    logic [20:0] minor;
+    major = (u > v) ? u : v;
+    minor = (u > v) ? v : u;
+    approx_mag = 22'(major) + 22'(minor >> 2) + 22'(minor >> 3);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (phase == PHASE_ABS) begin
+      abs_lo_re <= magnitude(fin_re[0]);
+      abs_lo_im <= magnitude(fin_im[0]);
+      abs_hi_re <= magnitude(fin_re[2]);
+      abs_hi_im <= magnitude(fin_im[2]);
+    end
+    if (phase == PHASE_MAG) begin
+      mag_lo <= approx_mag(abs_lo_re, abs_lo_im);
+      mag_hi <= approx_mag(abs_hi_re, abs_hi_im);
+    end
+  end
+
+  // SNAPSHOT: BLOCK SCALE AND WORDS
+  logic [2:0] scale;
+  logic [3:0] exponent;
+
+  function automatic logic fits_at(input logic signed [20:0] re, input logic signed [20:0] im,
+                                   input logic [21:0] lo, input logic [21:0] hi, input int t);
+    logic signed [20:0] re_shifted;
+    logic signed [20:0] im_shifted;
+    re_shifted = re >>> t;
+    im_shifted = im >>> t;
+    fits_at = (re_shifted >= -21'sd32768) && (re_shifted < 21'sd32768)
+           && (im_shifted >= -21'sd32768) && (im_shifted < 21'sd32768)
+           && ((lo >> t) < 22'd65536) && ((hi >> t) < 22'd65536);
+  endfunction
+
+  always_comb begin
+    scale = 3'd5;
+    for (int t = 4; t >= 0; t--) begin
+      if (fits_at(fin_re[1], fin_im[1], mag_lo, mag_hi, t)) begin
+        scale = 3'(t);
+      end
+    end
+  end
+
+  always_comb begin
+    case (fin_code)
+      2'd0: exponent = 4'd0 + 4'(scale);
+      2'd1: exponent = 4'd3 + 4'(scale);
+      2'd2: exponent = 4'd5 + 4'(scale);
+      default: exponent = 4'd7 + 4'(scale);
+    endcase
+  end
+
+  logic signed [20:0] peak_re_scaled;
+  logic signed [20:0] peak_im_scaled;
+  logic [21:0]        lo_scaled;
+  logic [21:0]        hi_scaled;
+
+  assign peak_re_scaled = fin_re[1] >>> scale;
+  assign peak_im_scaled = fin_im[1] >>> scale;
+  assign lo_scaled = mag_lo >> scale;
+  assign hi_scaled = mag_hi >> scale;
+
+  always_ff @(posedge clk) begin
+    if (phase == PHASE_SNAP) begin
+      snap_header <= {2'b00, exponent, fin_late, fin_last, fin_symbol, fin_entry, fin_slot};
+      snap_peak <= {peak_im_scaled[15:0], peak_re_scaled[15:0]};
+      snap_neighbors <= {hi_scaled[15:0], lo_scaled[15:0]};
+    end
+  end
+
+  // ASSERTIONS
+  assert property (@(posedge clk) disable iff (!rst_n) desc_load |-> phase == PHASE_DESC)
+    else $error("descriptor word outside its slot cycle");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (phase == PHASE_DECODE && prep_valid && prep_running) |-> in_range)
+    else $error("running slot outside its symbols");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   f_valid |-> (sum_re[21] == sum_re[20]) && (sum_im[21] == sum_im[20]))
+    else $error("accumulator overflow");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (phase == PHASE_SNAP && fin_process) |-> fits_at(fin_re[1], fin_im[1], mag_lo, mag_hi, 5))
+    else $error("snapshot scale above 5");
+
+endmodule
