@@ -1,0 +1,144 @@
+// Unit testbench of aoa_part: sample stream and opens in, snapshot words checked against the model.
+module tb;
+  import aoa_pkg::*;
+
+  localparam int MAX_SAMPLES = 4200 * 512;
+  localparam int MAX_OPENS = 64;
+  localparam int MAX_WORDS = 8192;
+
+  // CLOCK AND RESET
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+
+  always #3.90625 core_clk = ~core_clk;
+
+  // DUT
+  logic                   scan_en = 1'b0;
+  logic                   scan_mode = 1'b0;
+  logic [PART_CHAINS-1:0] scan_in = '0;
+  logic [PART_CHAINS-1:0] scan_out;
+  logic                   smp_valid = 1'b0;
+  logic [5:0]             smp_chan = '0;
+  logic [11:0]            smp_i = '0;
+  logic [11:0]            smp_q = '0;
+  logic                   open_valid = 1'b0;
+  logic                   open_ready;
+  logic [63:0]            open_data = '0;
+  logic                   snap_valid;
+  logic                   snap_ready = 1'b0;
+  logic [31:0]            snap_data;
+  logic                   chunk_tick;
+
+  aoa_part dut (.*);
+
+  // CASE FILES
+  logic [23:0] samples [MAX_SAMPLES];
+  logic [95:0] opens [MAX_OPENS];
+  logic [31:0] expected [MAX_WORDS];
+  string       directory;
+  int          sample_count;
+  int          open_count;
+  int          word_count;
+  int          ready_percent;
+
+  initial begin
+    if (!$value$plusargs("dir=%s", directory)) directory = ".";
+    if (!$value$plusargs("samples=%d", sample_count)) sample_count = 0;
+    if (!$value$plusargs("opens=%d", open_count)) open_count = 0;
+    if (!$value$plusargs("expected=%d", word_count)) word_count = 0;
+    if (!$value$plusargs("ready=%d", ready_percent)) ready_percent = 70;
+    $readmemh({directory, "/samples.hex"}, samples, 0, sample_count - 1);
+    $readmemh({directory, "/opens.hex"}, opens, 0, open_count - 1);
+    $readmemh({directory, "/expected.hex"}, expected, 0, word_count - 1);
+  end
+
+  // CHUNK COUNT
+  int chunk_now = -1;
+
+  always @(posedge core_clk) begin
+    if (chunk_tick) begin
+      chunk_now <= chunk_now + 1;
+    end
+  end
+
+  // SAMPLE STREAM
+  int  sample_index = 0;
+  int  idle_cycles = 0;
+  bit  stream_done = 1'b0;
+
+  initial begin
+    repeat (8) @(posedge core_clk);
+    core_rst_n = 1'b1;
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n || idle_cycles < 37) begin
+      idle_cycles <= idle_cycles + 1;
+    end else if (smp_valid || sample_index >= sample_count) begin
+      smp_valid <= 1'b0;
+      smp_chan <= 6'($urandom);
+      smp_i <= 12'($urandom);
+      smp_q <= 12'($urandom);
+      stream_done <= sample_index >= sample_count;
+    end else begin
+      smp_valid <= 1'b1;
+      smp_chan <= 6'(sample_index % 64);
+      smp_i <= samples[sample_index][11:0];
+      smp_q <= samples[sample_index][23:12];
+      sample_index <= sample_index + 1;
+    end
+  end
+
+  // OPENS
+  int open_index = 0;
+
+  always @(posedge core_clk) begin
+    if (open_valid && open_ready) begin
+      open_valid <= 1'b0;
+      open_index <= open_index + 1;
+    end else if (!open_valid && open_index < open_count && chunk_now >= int'(opens[open_index][95:64])) begin
+      open_valid <= 1'b1;
+      open_data <= opens[open_index][63:0];
+    end
+  end
+
+  // SNAPSHOT CHECK
+  int received = 0;
+  int errors = 0;
+
+  always @(posedge core_clk) begin
+    snap_ready <= ($urandom % 100) < ready_percent;
+    if (snap_valid && snap_ready) begin
+      if (received >= word_count) begin
+        $error("snapshot word %0d (%08x) beyond the %0d expected", received, snap_data, word_count);
+        errors++;
+      end else if (snap_data !== expected[received]) begin
+        $error("snapshot word %0d (word %0d of a snapshot) is %08x, expected %08x",
+               received, received % 3, snap_data, expected[received]);
+        errors++;
+      end
+      received <= received + 1;
+    end
+  end
+
+  // END
+  initial begin
+    wait (stream_done);
+    repeat (3000) @(posedge core_clk);
+    if (received != word_count) begin
+      $error("received %0d snapshot words, expected %0d", received, word_count);
+      errors++;
+    end
+    if (open_index != open_count) begin
+      $error("%0d of %0d opens accepted", open_index, open_count);
+      errors++;
+    end
+    if (errors == 0) begin
+      $display("PASS %0d snapshot words, %0d opens, %0d chunks", received, open_index, chunk_now + 1);
+    end else begin
+      $display("FAIL %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule

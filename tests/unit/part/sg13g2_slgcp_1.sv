@@ -1,0 +1,19 @@
+// Behavioral stand-in for the kit's scan-enabled clock gate, for unit simulation only.
+module sg13g2_slgcp_1 (
+  output logic GCLK,
+  input  logic GATE,
+  input  logic CLK,
+  input  logic SCE
+);
+
+  logic latched;
+
+  always_latch begin
+    if (!CLK) begin
+      latched = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & latched;
+
+endmodule
