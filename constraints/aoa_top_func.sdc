@@ -1,0 +1,86 @@
+# CLOCKS
+create_clock -name core_clk -period 7.8125 [get_ports core_clk]
+create_clock -name apb_pclk -period 20.0 [get_ports apb_pclk]
+create_clock -name tbase_clk -period 31.25 [get_ports tbase_clk]
+set_clock_uncertainty -setup 0.23 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# MODE
+# Functional mode: the scan enable and the scan mode are held low, so the clock gates
+# follow their enables and the internal resets act.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.01 [all_outputs]
+set_max_fanout 8 [current_design]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set apb [at_mean_arrival apb_pclk]
+set tbase [at_mean_arrival tbase_clk]
+
+# SAMPLE PORTS, SOUTH
+set samples [get_ports {smp0_* smp1_* smp2_* smp3_*}]
+set_input_delay {*}$core -max 5.1 $samples
+set_input_delay {*}$core -min 1.0 $samples
+
+# DESCRIPTORS, WEST
+set_input_delay {*}$core -max 3.52 [get_ports {desc_valid desc_data[*]}]
+set_input_delay {*}$core -min 0.0 [get_ports {desc_valid desc_data[*]}]
+set_output_delay {*}$core -max 3.52 [get_ports {desc_ready desc_chunk[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {desc_ready desc_chunk[*]}]
+
+# RESULTS, NORTH
+set_input_delay {*}$core -max 3.91 [get_ports res_ready]
+set_input_delay {*}$core -min 0.0 [get_ports res_ready]
+set_output_delay {*}$core -max 3.91 [get_ports {res_valid res_data[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {res_valid res_data[*]}]
+
+# APB, NORTH
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}$apb -max 8.0 $apb_inputs
+set_input_delay {*}$apb -min 0.0 $apb_inputs
+set_output_delay {*}$apb -max 8.0 $apb_outputs
+set_output_delay {*}$apb -min 0.0 $apb_outputs
+
+# TIME BASE, NORTH
+set_input_delay {*}$tbase -max 12.5 [get_ports tbase_sync]
+set_input_delay {*}$tbase -min 0.0 [get_ports tbase_sync]
+
+# RESETS
+# The three resets are asynchronous and reach only reset synchronizers, whose release
+# is retimed in each domain. The bound of one core period keeps the wires short.
+set resets [get_ports {core_rst_n apb_presetn tbase_rst_n}]
+set_max_delay 7.8125 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
+
+# CROSSINGS
+# The time-base Gray count and the capture handshake enter the core through
+# synchronizers, and the held capture value is read only after the request toggle has
+# passed them. Each path is bounded by one time-base period.
+set_max_delay 31.25 -ignore_clock_latency -from [get_clocks tbase_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks tbase_clk] -to [get_clocks core_clk]
+
+# The capture acknowledge returns to the time base through a synchronizer, bounded by
+# one core period.
+set_max_delay 7.8125 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tbase_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tbase_clk]
+
+# The APB request toggle enters the core through a synchronizer, and the access address
+# and data are held until the acknowledge returns. Bounded by one APB period.
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
+
+# The acknowledge toggle returns through a synchronizer, and the read data is held until
+# the APB side has taken it. Bounded by one core period.
+set_max_delay 7.8125 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_pclk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]
