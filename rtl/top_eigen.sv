@@ -31,13 +31,11 @@ module top_eigen
 );
 
   // STEP SCHEDULE
-  localparam logic [3:0] PHASE_PEAK = 4'd5;
-  localparam logic [3:0] PHASE_NORM_LOW = 4'd7;
-  localparam logic [3:0] PHASE_NORM_HIGH = 4'd8;
-  localparam logic [3:0] PHASE_NORM_SUM = 4'd9;
-  localparam logic [3:0] PHASE_RSQRT = 4'd10;
-  localparam logic [3:0] PHASE_RESCALE = 4'd11;
-  localparam logic [3:0] PHASE_LAST = 4'd12;
+  localparam logic [3:0] PHASE_NORM_FIRST = 4'd7;
+  localparam logic [3:0] PHASE_NORM_LAST = 4'd10;
+  localparam logic [3:0] PHASE_RSQRT = 4'd12;
+  localparam logic [3:0] PHASE_RESCALE = 4'd13;
+  localparam logic [3:0] PHASE_LAST = 4'd14;
   localparam logic [15:0] V_START = 16'sd16384;
 
   // RECIPROCAL SQUARE ROOT TABLE
@@ -69,6 +67,7 @@ module top_eigen
     IDLE,
     REQUEST,
     FETCH,
+    PREPARE,
     RUN,
     DONE
   } state_t;
@@ -107,10 +106,13 @@ module top_eigen
         end
         FETCH: begin
           if (fetch_last) begin
-            phase <= '0;
-            step <= '0;
-            state <= RUN;
+            state <= PREPARE;
           end
+        end
+        PREPARE: begin
+          phase <= '0;
+          step <= '0;
+          state <= RUN;
         end
         RUN: begin
           if (step_last) begin
@@ -161,6 +163,7 @@ module top_eigen
   // CLOCK GATES
   logic [3:0] matrix_clk;
   logic       info_clk;
+  logic       cross_clk;
   logic       mult_clk;
   logic       accumulate_clk;
   logic       run_clk;
@@ -183,6 +186,13 @@ module top_eigen
     .enable    (fetch_last),
     .scan_en   (scan_en),
     .gated_clk (info_clk)
+  );
+
+  lib_clock_gate u_cross_gate (
+    .clk       (core_clk),
+    .enable    (state == PREPARE),
+    .scan_en   (scan_en),
+    .gated_clk (cross_clk)
   );
 
   lib_clock_gate u_mult_gate (
@@ -208,7 +218,7 @@ module top_eigen
 
   lib_clock_gate u_norm_gate (
     .clk       (core_clk),
-    .enable    (state == RUN && (phase == PHASE_NORM_LOW || phase == PHASE_NORM_HIGH)),
+    .enable    (state == RUN && phase >= PHASE_NORM_FIRST && phase <= PHASE_NORM_LAST),
     .scan_en   (scan_en),
     .gated_clk (norm_clk)
   );
@@ -250,9 +260,22 @@ module top_eigen
     end
   end
 
-  // Row i, column j of R as stored: the upper triangle, its mirror conjugated in the multiplier.
+  // CROSS SUMS
+  // Pair p of the upper triangle keeps Re + Im and Re - Im for the three-multiplier product.
+  logic signed [16:0] pair_sum [6];
+  logic signed [16:0] pair_diff [6];
+
+  always_ff @(posedge cross_clk) begin
+    for (int pair = 0; pair < 6; pair++) begin
+      pair_sum[pair] <= 17'(term[4 + 2 * pair]) + 17'(term[5 + 2 * pair]);
+      pair_diff[pair] <= 17'(term[4 + 2 * pair]) - 17'(term[5 + 2 * pair]);
+    end
+  end
+
+  // Row i, column j of R: the upper triangle as stored, the lower one conjugated.
   logic signed [16:0] r_re [4][4];
-  logic signed [16:0] r_im [4][4];
+  logic signed [16:0] r_cross_im [4][4];
+  logic signed [16:0] r_cross_re [4][4];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -265,10 +288,16 @@ module top_eigen
         pair = low == 0 ? high - 1 : (low == 1 ? high + 1 : 5);
         if (i == j) begin
           r_re[i][j] = 17'(term[i]);
-          r_im[i][j] = '0;
+          r_cross_im[i][j] = 17'(term[i]);
+          r_cross_re[i][j] = 17'(term[i]);
+        end else if (i < j) begin
+          r_re[i][j] = 17'(term[4 + 2 * pair]);
+          r_cross_im[i][j] = pair_sum[pair];
+          r_cross_re[i][j] = pair_diff[pair];
         end else begin
           r_re[i][j] = 17'(term[4 + 2 * pair]);
-          r_im[i][j] = 17'(term[5 + 2 * pair]);
+          r_cross_im[i][j] = pair_diff[pair];
+          r_cross_re[i][j] = pair_sum[pair];
         end
       end
     end
@@ -277,14 +306,17 @@ module top_eigen
   // PRODUCT AND RESCALE MULTIPLIERS
   logic signed [15:0] v_re [4];
   logic signed [15:0] v_im [4];
+  logic signed [16:0] v_sum [4];
   logic signed [14:0] u_re [4];
   logic signed [14:0] u_im [4];
+  logic signed [15:0] u_sum [4];
   logic        [15:0] rsqrt;
   logic signed [16:0] mult_a_re [4];
-  logic signed [16:0] mult_a_im [4];
+  logic signed [16:0] mult_a_cross_im [4];
+  logic signed [16:0] mult_a_cross_re [4];
   logic signed [15:0] mult_b_re [4];
   logic signed [15:0] mult_b_im [4];
-  logic               mult_conj [4];
+  logic signed [16:0] mult_b_sum [4];
   logic signed [33:0] prod_re [4];
   logic signed [33:0] prod_im [4];
   logic               rescale;
@@ -297,30 +329,33 @@ module top_eigen
     for (int i = 0; i < 4; i++) begin
       if (rescale) begin
         mult_a_re[i] = {1'b0, rsqrt};
-        mult_a_im[i] = '0;
+        mult_a_cross_im[i] = {1'b0, rsqrt};
+        mult_a_cross_re[i] = {1'b0, rsqrt};
         mult_b_re[i] = 16'(u_re[i]);
         mult_b_im[i] = 16'(u_im[i]);
-        mult_conj[i] = 1'b0;
+        mult_b_sum[i] = 17'(u_sum[i]);
       end else begin
         mult_a_re[i] = r_re[i][column];
-        mult_a_im[i] = r_im[i][column];
+        mult_a_cross_im[i] = r_cross_im[i][column];
+        mult_a_cross_re[i] = r_cross_re[i][column];
         mult_b_re[i] = v_re[column];
         mult_b_im[i] = v_im[column];
-        mult_conj[i] = 2'(i) > column;
+        mult_b_sum[i] = v_sum[column];
       end
     end
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_cmul
     top_eigen_cmul u_cmul (
-      .clk     (mult_clk),
-      .a_re    (mult_a_re[i]),
-      .a_im    (mult_a_im[i]),
-      .b_re    (mult_b_re[i]),
-      .b_im    (mult_b_im[i]),
-      .conj    (mult_conj[i]),
-      .prod_re (prod_re[i]),
-      .prod_im (prod_im[i])
+      .clk        (mult_clk),
+      .a_re       (mult_a_re[i]),
+      .a_cross_im (mult_a_cross_im[i]),
+      .a_cross_re (mult_a_cross_re[i]),
+      .b_re       (mult_b_re[i]),
+      .b_im       (mult_b_im[i]),
+      .b_sum      (mult_b_sum[i]),
+      .prod_re    (prod_re[i]),
+      .prod_im    (prod_im[i])
     );
   end
 
@@ -372,43 +407,44 @@ module top_eigen
     for (int i = 0; i < 4; i++) begin
       u_re[i] <= 15'(($signed({w_re[i], 13'd0})) >>> leading);
       u_im[i] <= 15'(($signed({w_im[i], 13'd0})) >>> leading);
+      u_sum[i] <= 16'(u_re[i]) + 16'(u_im[i]);
     end
   end
 
   // SQUARED NORM
-  logic signed [14:0] square_in [4];
-  logic signed [29:0] square [4];
+  // Two squarers take one antenna a clock, real and imaginary part.
+  logic        [1:0]  norm_antenna;
+  logic signed [29:0] square_re;
+  logic signed [29:0] square_im;
   logic        [31:0] norm2;
 
-  always_comb begin
-    for (int unit = 0; unit < 2; unit++) begin
-      if (phase == PHASE_NORM_HIGH) begin
-        square_in[2 * unit] = u_re[unit + 2];
-        square_in[2 * unit + 1] = u_im[unit + 2];
-      end else begin
-        square_in[2 * unit] = u_re[unit];
-        square_in[2 * unit + 1] = u_im[unit];
-      end
-    end
-  end
+  assign norm_antenna = 2'(phase - PHASE_NORM_FIRST);
 
-  for (genvar k = 0; k < 4; k++) begin : g_square
-    top_eigen_mult #(
-      .A_WIDTH (15),
-      .B_WIDTH (15)
-    ) u_square (
-      .clk     (norm_clk),
-      .a       (square_in[k]),
-      .b       (square_in[k]),
-      .product (square[k])
-    );
-  end
+  top_eigen_mult #(
+    .A_WIDTH (15),
+    .B_WIDTH (15)
+  ) u_square_re (
+    .clk     (norm_clk),
+    .a       (u_re[norm_antenna]),
+    .b       (u_re[norm_antenna]),
+    .product (square_re)
+  );
+
+  top_eigen_mult #(
+    .A_WIDTH (15),
+    .B_WIDTH (15)
+  ) u_square_im (
+    .clk     (norm_clk),
+    .a       (u_im[norm_antenna]),
+    .b       (u_im[norm_antenna]),
+    .product (square_im)
+  );
 
   always_ff @(posedge run_clk) begin
-    if (phase == PHASE_NORM_HIGH) begin
-      norm2 <= 32'(square[0]) + 32'(square[1]) + 32'(square[2]) + 32'(square[3]);
-    end else if (phase == PHASE_NORM_SUM) begin
-      norm2 <= norm2 + 32'(square[0]) + 32'(square[1]) + 32'(square[2]) + 32'(square[3]);
+    if (phase == PHASE_NORM_FIRST + 4'd1) begin
+      norm2 <= 32'(square_re) + 32'(square_im);
+    end else if (phase > PHASE_NORM_FIRST + 4'd1 && phase <= PHASE_NORM_LAST + 4'd1) begin
+      norm2 <= norm2 + 32'(square_re) + 32'(square_im);
     end
   end
 
@@ -458,9 +494,11 @@ module top_eigen
       if (state == FETCH) begin
         v_re[i] <= i == 0 ? V_START : '0;
         v_im[i] <= '0;
+        v_sum[i] <= i == 0 ? 17'(V_START) : '0;
       end else begin
         v_re[i] <= round_scaled(prod_re[i], scale);
         v_im[i] <= round_scaled(prod_im[i], scale);
+        v_sum[i] <= 17'(round_scaled(prod_re[i], scale)) + 17'(round_scaled(prod_im[i], scale));
       end
     end
   end
