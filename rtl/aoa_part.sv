@@ -108,13 +108,24 @@ module aoa_part
   logic [LANES-1:0]            lane_comp_process;
   logic [LANES-1:0][5:0]       lane_comp_channel;
   logic [LANES-1:0]            lane_run_set;
-  logic [LANES-1:0]            lane_done;
-  logic [LANES-1:0]            lane_fin_process;
-  logic [LANES-1:0][7:0]       lane_fin_slot;
-  logic [LANES-1:0]            lane_fin_snap;
-  logic [LANES-1:0][63:0]      lane_save_word0;
-  logic [LANES-1:0][63:0]      lane_save_word1;
-  logic [LANES-1:0][2:0][31:0] lane_snap_words;
+  logic [LANES-1:0]            lane_tail_process;
+  logic [LANES-1:0][7:0]       lane_tail_slot;
+  logic [LANES-1:0][7:0]       lane_tail_entry;
+  logic [LANES-1:0][7:0]       lane_tail_symbol;
+  logic [LANES-1:0]            lane_tail_snap;
+  logic [LANES-1:0]            lane_tail_last;
+  logic [LANES-1:0]            lane_tail_late;
+  logic [LANES-1:0][1:0]       lane_tail_code;
+  logic [LANES-1:0][125:0]     lane_sums;
+  logic                        finish_capture;
+  logic [1:0]                  finish_lane;
+  logic                        finish_valid;
+  logic [7:0]                  finish_slot;
+  logic                        finish_done;
+  logic [63:0]                 finish_save_word0;
+  logic [63:0]                 finish_save_word1;
+  logic                        finish_snap;
+  logic [2:0][31:0]            finish_snap_words;
   logic                        snap_write_valid;
   logic                        snap_write_first;
   logic [31:0]                 snap_write_data;
@@ -158,13 +169,15 @@ module aoa_part
     .lane_comp_process  (lane_comp_process),
     .lane_comp_channel  (lane_comp_channel),
     .lane_run_set       (lane_run_set),
-    .lane_done          (lane_done),
-    .lane_fin_process   (lane_fin_process),
-    .lane_fin_slot      (lane_fin_slot),
-    .lane_fin_snap      (lane_fin_snap),
-    .lane_save_word0    (lane_save_word0),
-    .lane_save_word1    (lane_save_word1),
-    .lane_snap_words    (lane_snap_words),
+    .finish_capture     (finish_capture),
+    .finish_lane        (finish_lane),
+    .finish_valid       (finish_valid),
+    .finish_slot        (finish_slot),
+    .finish_done        (finish_done),
+    .finish_save_word0  (finish_save_word0),
+    .finish_save_word1  (finish_save_word1),
+    .finish_snap        (finish_snap),
+    .finish_snap_words  (finish_snap_words),
     .snap_write_valid   (snap_write_valid),
     .snap_write_first   (snap_write_first),
     .snap_write_data    (snap_write_data)
@@ -192,17 +205,43 @@ module aoa_part
       .comp_process   (lane_comp_process[lane]),
       .comp_channel   (lane_comp_channel[lane]),
       .run_set        (lane_run_set[lane]),
-      .done           (lane_done[lane]),
-      .fin_process    (lane_fin_process[lane]),
-      .fin_slot       (lane_fin_slot[lane]),
-      .fin_snap       (lane_fin_snap[lane]),
-      .save_word0     (lane_save_word0[lane]),
-      .save_word1     (lane_save_word1[lane]),
-      .snap_header    (lane_snap_words[lane][0]),
-      .snap_peak      (lane_snap_words[lane][1]),
-      .snap_neighbors (lane_snap_words[lane][2])
+      .tail_process   (lane_tail_process[lane]),
+      .tail_slot      (lane_tail_slot[lane]),
+      .tail_entry     (lane_tail_entry[lane]),
+      .tail_symbol    (lane_tail_symbol[lane]),
+      .tail_snap      (lane_tail_snap[lane]),
+      .tail_last      (lane_tail_last[lane]),
+      .tail_late      (lane_tail_late[lane]),
+      .tail_code      (lane_tail_code[lane]),
+      .sums           (lane_sums[lane])
     );
   end
+
+  // FINISH
+  part_finish u_finish (
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .capture        (finish_capture),
+    .capture_lane   (finish_lane),
+    .tail_process   (lane_tail_process),
+    .tail_slot      (lane_tail_slot),
+    .tail_entry     (lane_tail_entry),
+    .tail_symbol    (lane_tail_symbol),
+    .tail_snap      (lane_tail_snap),
+    .tail_last      (lane_tail_last),
+    .tail_late      (lane_tail_late),
+    .tail_code      (lane_tail_code),
+    .sums           (lane_sums),
+    .valid          (finish_valid),
+    .slot           (finish_slot),
+    .done           (finish_done),
+    .save_word0     (finish_save_word0),
+    .save_word1     (finish_save_word1),
+    .snap_valid     (finish_snap),
+    .snap_header    (finish_snap_words[0]),
+    .snap_peak      (finish_snap_words[1]),
+    .snap_neighbors (finish_snap_words[2])
+  );
 
   // SNAPSHOT FIFO
   logic        snap_ram_enable;

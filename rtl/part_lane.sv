@@ -28,21 +28,21 @@ module part_lane
   output logic [5:0]            comp_channel,
   output logic                  run_set,
 
-  // FINISH
-  output logic                  done,
-  output logic                  fin_process,
-  output logic [7:0]            fin_slot,
-  output logic                  fin_snap,
-  output logic [63:0]           save_word0,
-  output logic [63:0]           save_word1,
-  output logic [31:0]           snap_header,
-  output logic [31:0]           snap_peak,
-  output logic [31:0]           snap_neighbors
+  // TAIL
+  output logic                  tail_process,
+  output logic [7:0]            tail_slot,
+  output logic [7:0]            tail_entry,
+  output logic [7:0]            tail_symbol,
+  output logic                  tail_snap,
+  output logic                  tail_last,
+  output logic                  tail_late,
+  output logic [1:0]            tail_code,
+  output logic [125:0]          sums             // {b+1, b, b-1} x {Q, I}, 21 bits each
 );
 
   // SLOT CYCLES
-  // A slot starts at cycle 0 with its descriptor read. Rotations run from cycle 20 to 43,
-  // the last sum is ready at cycle 50 and the snapshot at cycle 55 (all modulo 24 below).
+  // A slot starts at cycle 0 with its descriptor read. Rotations run from cycle 20 to 43 and
+  // the last sum is ready at cycle 50 (all modulo 24 below).
   localparam logic [4:0] PHASE_DESC = 5'd2;
   localparam logic [4:0] PHASE_OFFSET = 5'd3;
   localparam logic [4:0] PHASE_DECODE = 5'd4;
@@ -51,11 +51,6 @@ module part_lane
   localparam logic [4:0] PHASE_MULTIPLY_LAST = 5'd16;
   localparam logic [4:0] PHASE_HANDOFF = 5'd19;
   localparam logic [4:0] PHASE_SHIFT_CODE = 5'd0;
-  localparam logic [4:0] PHASE_FINISH = 5'd2;
-  localparam logic [4:0] PHASE_RAISE = 5'd3;
-  localparam logic [4:0] PHASE_ABS = 5'd4;
-  localparam logic [4:0] PHASE_MAG = 5'd5;
-  localparam logic [4:0] PHASE_SNAP = 5'd6;
 
   // PREP: DESCRIPTOR
   logic                  prep_valid;
@@ -357,13 +352,26 @@ module part_lane
   assign pair_word = b_sample[1] ? pair_odd : pair_even;
   assign sample_word = b_sample[0] ? pair_word[47:24] : pair_word[23:0];
 
+  logic signed [15:0] signed_sin;
+  logic signed [15:0] signed_cos;
+
+  assign signed_sin = b_octant[2] ? -$signed({1'b0, sin_magnitude}) : $signed({1'b0, sin_magnitude});
+  assign signed_cos = (b_octant[1] ^ b_octant[2]) ? -$signed({1'b0, cos_magnitude}) : $signed({1'b0, cos_magnitude});
+
   logic               c_valid;
   logic [1:0]         c_bin;
   logic               c_first;
-  logic signed [15:0] c_sin;
   logic signed [15:0] c_cos;
+  logic signed [16:0] c_cos_minus_sin;
+  logic signed [16:0] c_minus_both;
   logic signed [11:0] c_i;
   logic signed [11:0] c_q;
+  logic signed [12:0] c_sum;
+  logic signed [11:0] sample_i;
+  logic signed [11:0] sample_q;
+
+  assign sample_i = b_zero ? 12'sd0 : $signed(sample_word[11:0]);
+  assign sample_q = b_zero ? 12'sd0 : $signed(sample_word[23:12]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -376,10 +384,12 @@ module part_lane
   always_ff @(posedge clk) begin
     c_bin <= b_bin;
     c_first <= b_sample == 3'd0;
-    c_sin <= b_octant[2] ? -$signed({1'b0, sin_magnitude}) : $signed({1'b0, sin_magnitude});
-    c_cos <= (b_octant[1] ^ b_octant[2]) ? -$signed({1'b0, cos_magnitude}) : $signed({1'b0, cos_magnitude});
-    c_i <= b_zero ? 12'sd0 : $signed(sample_word[11:0]);
-    c_q <= b_zero ? 12'sd0 : $signed(sample_word[23:12]);
+    c_cos <= signed_cos;
+    c_cos_minus_sin <= 17'(signed_cos) - 17'(signed_sin);
+    c_minus_both <= -(17'(signed_cos) + 17'(signed_sin));
+    c_i <= sample_i;
+    c_q <= sample_q;
+    c_sum <= 13'(sample_i) + 13'(sample_q);
   end
 
   // STAGES D AND E: ROTATION
@@ -387,13 +397,15 @@ module part_lane
   logic signed [28:0] rotated_im;
 
   part_rotator u_rotator (
-    .clk        (clk),
-    .sample_i   (c_i),
-    .sample_q   (c_q),
-    .cos_value  (c_cos),
-    .sin_value  (c_sin),
-    .rotated_re (rotated_re),
-    .rotated_im (rotated_im)
+    .clk           (clk),
+    .sample_sum    (c_sum),
+    .sample_i      (c_i),
+    .sample_q      (c_q),
+    .cos_value     (c_cos),
+    .cos_minus_sin (c_cos_minus_sin),
+    .minus_both    (c_minus_both),
+    .rotated_re    (rotated_re),
+    .rotated_im    (rotated_im)
   );
 
   logic       d_valid;
@@ -429,26 +441,33 @@ module part_lane
   assign wide_re = 30'(rotated_re);
   assign wide_im = 30'(rotated_im);
 
+  // (y + 2^(14+sh)) >> (15+sh) is taken as ((y >> (14+sh)) + 1) >> 1, one incrementer for all codes.
+  logic signed [14:0] coarse_re;
+  logic signed [14:0] coarse_im;
+
   always_comb begin
     case (shift_code)
       2'd0: begin
-        scaled_re = 14'((wide_re + 30'sd16384) >>> 15);
-        scaled_im = 14'((wide_im + 30'sd16384) >>> 15);
+        coarse_re = 15'(wide_re >>> 14);
+        coarse_im = 15'(wide_im >>> 14);
       end
       2'd1: begin
-        scaled_re = 14'((wide_re + 30'sd131072) >>> 18);
-        scaled_im = 14'((wide_im + 30'sd131072) >>> 18);
+        coarse_re = 15'(wide_re >>> 17);
+        coarse_im = 15'(wide_im >>> 17);
       end
       2'd2: begin
-        scaled_re = 14'((wide_re + 30'sd524288) >>> 20);
-        scaled_im = 14'((wide_im + 30'sd524288) >>> 20);
+        coarse_re = 15'(wide_re >>> 19);
+        coarse_im = 15'(wide_im >>> 19);
       end
       default: begin
-        scaled_re = 14'((wide_re + 30'sd2097152) >>> 22);
-        scaled_im = 14'((wide_im + 30'sd2097152) >>> 22);
+        coarse_re = 15'(wide_re >>> 21);
+        coarse_im = 15'(wide_im >>> 21);
       end
     endcase
   end
+
+  assign scaled_re = 14'((coarse_re + 15'sd1) >>> 1);
+  assign scaled_im = 14'((coarse_im + 15'sd1) >>> 1);
 
   logic               f_valid;
   logic [1:0]         f_bin;
@@ -488,16 +507,44 @@ module part_lane
   assign init_re[2] = init_word1[41:21];
   assign init_im[2] = init_word1[62:42];
 
+  logic signed [20:0] acc_bin_re;
+  logic signed [20:0] acc_bin_im;
+  logic signed [20:0] init_bin_re;
+  logic signed [20:0] init_bin_im;
+
+  always_comb begin
+    case (f_bin)
+      2'd0: begin
+        acc_bin_re = acc_re[0];
+        acc_bin_im = acc_im[0];
+        init_bin_re = init_re[0];
+        init_bin_im = init_im[0];
+      end
+      2'd1: begin
+        acc_bin_re = acc_re[1];
+        acc_bin_im = acc_im[1];
+        init_bin_re = init_re[1];
+        init_bin_im = init_im[1];
+      end
+      default: begin
+        acc_bin_re = acc_re[2];
+        acc_bin_im = acc_im[2];
+        init_bin_re = init_re[2];
+        init_bin_im = init_im[2];
+      end
+    endcase
+  end
+
   always_comb begin
     if (!f_first) begin
-      base_re = acc_re[f_bin];
-      base_im = acc_im[f_bin];
+      base_re = acc_bin_re;
+      base_im = acc_bin_im;
     end else if (comp_fresh) begin
       base_re = '0;
       base_im = '0;
     end else begin
-      base_re = init_re[f_bin];
-      base_im = init_im[f_bin];
+      base_re = init_bin_re;
+      base_im = init_bin_im;
     end
   end
 
@@ -505,162 +552,37 @@ module part_lane
   assign sum_im = 22'(base_im) + 22'(f_im);
 
   always_ff @(posedge clk) begin
-    if (f_valid) begin
-      acc_re[f_bin] <= sum_re[20:0];
-      acc_im[f_bin] <= sum_im[20:0];
+    for (int k = 0; k < 3; k++) begin
+      if (f_valid && f_bin == 2'(k)) begin
+        acc_re[k] <= sum_re[20:0];
+        acc_im[k] <= sum_im[20:0];
+      end
     end
   end
 
-  // FINISH CONTEXT
-  logic [7:0] fin_entry;
-  logic [7:0] fin_symbol;
-  logic       fin_snap_flag;
-  logic       fin_last;
-  logic       fin_late;
-  logic [1:0] fin_code;
-
+  // TAIL CONTEXT
+  // Held from cycle 44 while the last sums drain, until the finish unit takes them at cycle 50.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fin_process <= 1'b0;
+      tail_process <= 1'b0;
     end else if (phase == PHASE_HANDOFF) begin
-      fin_process <= comp_process;
+      tail_process <= comp_process;
     end
   end
-
-  // The raise at PHASE_RAISE also advances the shift code.
-  logic signed [20:0] fin_re [3];
-  logic signed [20:0] fin_im [3];
-  logic               near_limit;
-  logic               raise;
-
-  assign near_limit = (fin_re[0][20] ^ fin_re[0][19]) | (fin_im[0][20] ^ fin_im[0][19])
-               | (fin_re[1][20] ^ fin_re[1][19]) | (fin_im[1][20] ^ fin_im[1][19])
-               | (fin_re[2][20] ^ fin_re[2][19]) | (fin_im[2][20] ^ fin_im[2][19]);
-  assign raise = near_limit & (fin_code != 2'd3);
-
-  function automatic logic signed [20:0] raised(input logic signed [20:0] value, input logic first_raise);
-    logic signed [21:0] wide;
-    wide = 22'(value);
-    if (first_raise) begin
-      raised = 21'((wide + 22'sd4) >>> 3);
-    end else begin
-      raised = 21'((wide + 22'sd2) >>> 2);
-    end
-  endfunction
 
   always_ff @(posedge clk) begin
     if (phase == PHASE_HANDOFF) begin
-      fin_slot <= comp_slot;
-      fin_entry <= comp_entry;
-      fin_symbol <= comp_symbol;
-      fin_snap_flag <= comp_snap;
-      fin_last <= comp_last;
-      fin_late <= comp_late;
-      fin_code <= shift_code;
-    end else if (phase == PHASE_RAISE && raise) begin
-      fin_code <= fin_code + 2'd1;
-    end
-    if (phase == PHASE_FINISH) begin
-      for (int k = 0; k < 3; k++) begin
-        fin_re[k] <= acc_re[k];
-        fin_im[k] <= acc_im[k];
-      end
-    end else if (phase == PHASE_RAISE && raise) begin
-      for (int k = 0; k < 3; k++) begin
-        fin_re[k] <= raised(fin_re[k], fin_code == 2'd0);
-        fin_im[k] <= raised(fin_im[k], fin_code == 2'd0);
-      end
+      tail_slot <= comp_slot;
+      tail_entry <= comp_entry;
+      tail_symbol <= comp_symbol;
+      tail_snap <= comp_snap;
+      tail_last <= comp_last;
+      tail_late <= comp_late;
+      tail_code <= shift_code;
     end
   end
 
-  assign save_word0 = {fin_code[1], fin_re[1], fin_im[0], fin_re[0]};
-  assign save_word1 = {fin_code[0], fin_im[2], fin_re[2], fin_im[1]};
-  assign fin_snap = fin_process & fin_snap_flag;
-  assign done = (phase == PHASE_ABS) & fin_process & fin_last;
-
-  // SNAPSHOT: MAGNITUDES
-  logic [20:0] abs_lo_re;
-  logic [20:0] abs_lo_im;
-  logic [20:0] abs_hi_re;
-  logic [20:0] abs_hi_im;
-  logic [21:0] mag_lo;
-  logic [21:0] mag_hi;
-
-  function automatic logic [20:0] magnitude(input logic signed [20:0] value);
-    magnitude = value[20] ? 21'(-value) : 21'(value);
-  endfunction
-
-  function automatic logic [21:0] approx_mag(input logic [20:0] u, input logic [20:0] v);
-    logic [20:0] major;
-    logic [20:0] minor;
-    major = (u > v) ? u : v;
-    minor = (u > v) ? v : u;
-    approx_mag = 22'(major) + 22'(minor >> 2) + 22'(minor >> 3);
-  endfunction
-
-  always_ff @(posedge clk) begin
-    if (phase == PHASE_ABS) begin
-      abs_lo_re <= magnitude(fin_re[0]);
-      abs_lo_im <= magnitude(fin_im[0]);
-      abs_hi_re <= magnitude(fin_re[2]);
-      abs_hi_im <= magnitude(fin_im[2]);
-    end
-    if (phase == PHASE_MAG) begin
-      mag_lo <= approx_mag(abs_lo_re, abs_lo_im);
-      mag_hi <= approx_mag(abs_hi_re, abs_hi_im);
-    end
-  end
-
-  // SNAPSHOT: BLOCK SCALE AND WORDS
-  logic [2:0] scale;
-  logic [3:0] exponent;
-
-  function automatic logic fits_at(input logic signed [20:0] re, input logic signed [20:0] im,
-                                   input logic [21:0] lo, input logic [21:0] hi, input int t);
-    logic signed [20:0] re_shifted;
-    logic signed [20:0] im_shifted;
-    re_shifted = re >>> t;
-    im_shifted = im >>> t;
-    fits_at = (re_shifted >= -21'sd32768) && (re_shifted < 21'sd32768)
-           && (im_shifted >= -21'sd32768) && (im_shifted < 21'sd32768)
-           && ((lo >> t) < 22'd65536) && ((hi >> t) < 22'd65536);
-  endfunction
-
-  always_comb begin
-    scale = 3'd5;
-    for (int t = 4; t >= 0; t--) begin
-      if (fits_at(fin_re[1], fin_im[1], mag_lo, mag_hi, t)) begin
-        scale = 3'(t);
-      end
-    end
-  end
-
-  always_comb begin
-    case (fin_code)
-      2'd0: exponent = 4'd0 + 4'(scale);
-      2'd1: exponent = 4'd3 + 4'(scale);
-      2'd2: exponent = 4'd5 + 4'(scale);
-      default: exponent = 4'd7 + 4'(scale);
-    endcase
-  end
-
-  logic signed [20:0] peak_re_scaled;
-  logic signed [20:0] peak_im_scaled;
-  logic [21:0]        lo_scaled;
-  logic [21:0]        hi_scaled;
-
-  assign peak_re_scaled = fin_re[1] >>> scale;
-  assign peak_im_scaled = fin_im[1] >>> scale;
-  assign lo_scaled = mag_lo >> scale;
-  assign hi_scaled = mag_hi >> scale;
-
-  always_ff @(posedge clk) begin
-    if (phase == PHASE_SNAP) begin
-      snap_header <= {2'b00, exponent, fin_late, fin_last, fin_symbol, fin_entry, fin_slot};
-      snap_peak <= {peak_im_scaled[15:0], peak_re_scaled[15:0]};
-      snap_neighbors <= {hi_scaled[15:0], lo_scaled[15:0]};
-    end
-  end
+  assign sums = {acc_im[2], acc_re[2], acc_im[1], acc_re[1], acc_im[0], acc_re[0]};
 
   // ASSERTIONS
   assert property (@(posedge clk) disable iff (!rst_n) desc_load |-> phase == PHASE_DESC)
@@ -671,8 +593,5 @@ module part_lane
   assert property (@(posedge clk) disable iff (!rst_n)
                    f_valid |-> (sum_re[21] == sum_re[20]) && (sum_im[21] == sum_im[20]))
     else $error("accumulator overflow");
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   (phase == PHASE_SNAP && fin_process) |-> fits_at(fin_re[1], fin_im[1], mag_lo, mag_hi, 5))
-    else $error("snapshot scale above 5");
 
 endmodule

@@ -1,58 +1,61 @@
-// Complex rotation of a 12-bit sample by a 16-bit cosine and sine, in two register stages.
+// Complex rotation of a 12-bit sample by a 16-bit cosine and sine with three products, in two stages.
 module part_rotator (
   input  logic               clk,
+  input  logic signed [12:0] sample_sum,     // i + q
   input  logic signed [11:0] sample_i,
   input  logic signed [11:0] sample_q,
-  input  logic signed [15:0] cos_value,
-  input  logic signed [15:0] sin_value,
-  output logic signed [28:0] rotated_re,   // i*cos + q*sin
-  output logic signed [28:0] rotated_im    // q*cos - i*sin
+  input  logic signed [15:0] cos_value,      // C
+  input  logic signed [16:0] cos_minus_sin,  // C - S
+  input  logic signed [16:0] minus_both,     // -(C + S)
+  output logic signed [28:0] rotated_re,     // i*C + q*S
+  output logic signed [28:0] rotated_im      // q*C - i*S
 );
 
   // OPERAND BYTES
-  // Each 16-bit operand is split into a signed high byte and an unsigned low byte, so the
-  // first stage holds eight 12x8 products and the second stage only adds.
+  // With k1 = C*(i+q), k2 = i*(-(C+S)) and k3 = q*(C-S): re = k1 - k3 and im = k1 + k2.
+  // Each wide operand is split into a signed high part and an unsigned low byte, so the first
+  // stage holds six short products and the second stage only adds.
   logic signed [7:0] cos_high;
   logic signed [8:0] cos_low;
-  logic signed [7:0] sin_high;
-  logic signed [8:0] sin_low;
+  logic signed [8:0] minus_high;
+  logic signed [8:0] minus_low;
+  logic signed [8:0] diff_high;
+  logic signed [8:0] diff_low;
 
   assign cos_high = cos_value[15:8];
   assign cos_low = {1'b0, cos_value[7:0]};
-  assign sin_high = sin_value[15:8];
-  assign sin_low = {1'b0, sin_value[7:0]};
+  assign minus_high = minus_both[16:8];
+  assign minus_low = {1'b0, minus_both[7:0]};
+  assign diff_high = cos_minus_sin[16:8];
+  assign diff_low = {1'b0, cos_minus_sin[7:0]};
 
   // PARTIAL PRODUCTS
-  logic signed [19:0] i_cos_high;
-  logic signed [20:0] i_cos_low;
-  logic signed [19:0] q_sin_high;
-  logic signed [20:0] q_sin_low;
-  logic signed [19:0] q_cos_high;
-  logic signed [20:0] q_cos_low;
-  logic signed [19:0] i_sin_high;
-  logic signed [20:0] i_sin_low;
+  logic signed [20:0] k1_high;
+  logic signed [21:0] k1_low;
+  logic signed [20:0] k2_high;
+  logic signed [20:0] k2_low;
+  logic signed [20:0] k3_high;
+  logic signed [20:0] k3_low;
 
   always_ff @(posedge clk) begin
-    i_cos_high <= sample_i * cos_high;
-    i_cos_low <= sample_i * cos_low;
-    q_sin_high <= sample_q * sin_high;
-    q_sin_low <= sample_q * sin_low;
-    q_cos_high <= sample_q * cos_high;
-    q_cos_low <= sample_q * cos_low;
-    i_sin_high <= sample_i * sin_high;
-    i_sin_low <= sample_i * sin_low;
+    k1_high <= sample_sum * cos_high;
+    k1_low <= sample_sum * cos_low;
+    k2_high <= sample_i * minus_high;
+    k2_low <= sample_i * minus_low;
+    k3_high <= sample_q * diff_high;
+    k3_low <= sample_q * diff_low;
   end
 
   // FINAL ADD
   logic signed [28:0] re_high;
   logic signed [28:0] im_high;
 
-  assign re_high = (29'(i_cos_high) + 29'(q_sin_high)) <<< 8;
-  assign im_high = (29'(q_cos_high) - 29'(i_sin_high)) <<< 8;
+  assign re_high = (29'(k1_high) - 29'(k3_high)) <<< 8;
+  assign im_high = (29'(k1_high) + 29'(k2_high)) <<< 8;
 
   always_ff @(posedge clk) begin
-    rotated_re <= re_high + 29'(i_cos_low) + 29'(q_sin_low);
-    rotated_im <= im_high + 29'(q_cos_low) - 29'(i_sin_low);
+    rotated_re <= re_high + 29'(k1_low) - 29'(k3_low);
+    rotated_im <= im_high + 29'(k1_low) + 29'(k2_low);
   end
 
 endmodule

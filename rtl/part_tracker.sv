@@ -52,13 +52,17 @@ module part_tracker
   input  logic [LANES-1:0]               lane_comp_process,
   input  logic [LANES-1:0][5:0]          lane_comp_channel,
   input  logic [LANES-1:0]               lane_run_set,
-  input  logic [LANES-1:0]               lane_done,
-  input  logic [LANES-1:0]               lane_fin_process,
-  input  logic [LANES-1:0][7:0]          lane_fin_slot,
-  input  logic [LANES-1:0]               lane_fin_snap,
-  input  logic [LANES-1:0][63:0]         lane_save_word0,
-  input  logic [LANES-1:0][63:0]         lane_save_word1,
-  input  logic [LANES-1:0][2:0][31:0]    lane_snap_words,
+
+  // FINISH UNIT
+  output logic                           finish_capture,
+  output logic [1:0]                     finish_lane,
+  input  logic                           finish_valid,
+  input  logic [7:0]                     finish_slot,
+  input  logic                           finish_done,
+  input  logic [63:0]                    finish_save_word0,
+  input  logic [63:0]                    finish_save_word1,
+  input  logic                           finish_snap,
+  input  logic [2:0][31:0]               finish_snap_words,
 
   // SNAPSHOT WRITES
   output logic                           snap_write_valid,
@@ -87,30 +91,30 @@ module part_tracker
 
   function automatic logic [4:0] state_frame(input logic [4:0] cycle);
     case (cycle)
-      5'd0:    state_frame = {STATE_DESC, 2'd0};
-      5'd1:    state_frame = {STATE_INIT0, 2'd1};
-      5'd2:    state_frame = {STATE_INIT1, 2'd1};
-      5'd3:    state_frame = {STATE_SAVE0, 2'd3};
-      5'd4:    state_frame = {STATE_SAVE1, 2'd3};
-      5'd5:    state_frame = {STATE_OPEN, 2'd0};
-      5'd6:    state_frame = {STATE_DESC, 2'd1};
-      5'd7:    state_frame = {STATE_INIT0, 2'd2};
-      5'd8:    state_frame = {STATE_INIT1, 2'd2};
-      5'd9:    state_frame = {STATE_SAVE0, 2'd0};
-      5'd10:   state_frame = {STATE_SAVE1, 2'd0};
-      5'd11:   state_frame = {STATE_OPEN, 2'd0};
-      5'd12:   state_frame = {STATE_DESC, 2'd2};
-      5'd13:   state_frame = {STATE_INIT0, 2'd3};
-      5'd14:   state_frame = {STATE_INIT1, 2'd3};
-      5'd15:   state_frame = {STATE_SAVE0, 2'd1};
-      5'd16:   state_frame = {STATE_SAVE1, 2'd1};
-      5'd17:   state_frame = {STATE_OPEN, 2'd0};
-      5'd18:   state_frame = {STATE_DESC, 2'd3};
-      5'd19:   state_frame = {STATE_INIT0, 2'd0};
-      5'd20:   state_frame = {STATE_INIT1, 2'd0};
-      5'd21:   state_frame = {STATE_SAVE0, 2'd2};
-      5'd22:   state_frame = {STATE_SAVE1, 2'd2};
-      5'd23:   state_frame = {STATE_OPEN, 2'd0};
+      5'd0:   state_frame = {STATE_DESC, 2'd0};
+      5'd1:   state_frame = {STATE_INIT0, 2'd1};
+      5'd2:   state_frame = {STATE_INIT1, 2'd1};
+      5'd3:   state_frame = {STATE_OPEN, 2'd0};
+      5'd4:   state_frame = {STATE_SAVE0, 2'd0};
+      5'd5:   state_frame = {STATE_SAVE1, 2'd0};
+      5'd6:   state_frame = {STATE_DESC, 2'd1};
+      5'd7:   state_frame = {STATE_INIT0, 2'd2};
+      5'd8:   state_frame = {STATE_INIT1, 2'd2};
+      5'd9:   state_frame = {STATE_OPEN, 2'd0};
+      5'd10:  state_frame = {STATE_SAVE0, 2'd1};
+      5'd11:  state_frame = {STATE_SAVE1, 2'd1};
+      5'd12:  state_frame = {STATE_DESC, 2'd2};
+      5'd13:  state_frame = {STATE_INIT0, 2'd3};
+      5'd14:  state_frame = {STATE_INIT1, 2'd3};
+      5'd15:  state_frame = {STATE_OPEN, 2'd0};
+      5'd16:  state_frame = {STATE_SAVE0, 2'd2};
+      5'd17:  state_frame = {STATE_SAVE1, 2'd2};
+      5'd18:  state_frame = {STATE_DESC, 2'd3};
+      5'd19:  state_frame = {STATE_INIT0, 2'd0};
+      5'd20:  state_frame = {STATE_INIT1, 2'd0};
+      5'd21:  state_frame = {STATE_OPEN, 2'd0};
+      5'd22:  state_frame = {STATE_SAVE0, 2'd3};
+      5'd23:  state_frame = {STATE_SAVE1, 2'd3};
       default: state_frame = {STATE_IDLE, 2'd0};
     endcase
   endfunction
@@ -147,19 +151,29 @@ module part_tracker
 
   function automatic logic [4:0] snap_frame(input logic [4:0] cycle);
     case (cycle)
-      5'd3:    snap_frame = {1'b1, 2'd3, 2'd0};
-      5'd4:    snap_frame = {1'b1, 2'd3, 2'd1};
-      5'd5:    snap_frame = {1'b1, 2'd3, 2'd2};
-      5'd9:    snap_frame = {1'b1, 2'd0, 2'd0};
-      5'd10:   snap_frame = {1'b1, 2'd0, 2'd1};
-      5'd11:   snap_frame = {1'b1, 2'd0, 2'd2};
-      5'd15:   snap_frame = {1'b1, 2'd1, 2'd0};
-      5'd16:   snap_frame = {1'b1, 2'd1, 2'd1};
-      5'd17:   snap_frame = {1'b1, 2'd1, 2'd2};
-      5'd21:   snap_frame = {1'b1, 2'd2, 2'd0};
-      5'd22:   snap_frame = {1'b1, 2'd2, 2'd1};
-      5'd23:   snap_frame = {1'b1, 2'd2, 2'd2};
+      5'd1:    snap_frame = {1'b1, 2'd3, 2'd0};
+      5'd2:    snap_frame = {1'b1, 2'd3, 2'd1};
+      5'd3:    snap_frame = {1'b1, 2'd3, 2'd2};
+      5'd7:    snap_frame = {1'b1, 2'd0, 2'd0};
+      5'd8:    snap_frame = {1'b1, 2'd0, 2'd1};
+      5'd9:    snap_frame = {1'b1, 2'd0, 2'd2};
+      5'd13:   snap_frame = {1'b1, 2'd1, 2'd0};
+      5'd14:   snap_frame = {1'b1, 2'd1, 2'd1};
+      5'd15:   snap_frame = {1'b1, 2'd1, 2'd2};
+      5'd19:   snap_frame = {1'b1, 2'd2, 2'd0};
+      5'd20:   snap_frame = {1'b1, 2'd2, 2'd1};
+      5'd21:   snap_frame = {1'b1, 2'd2, 2'd2};
       default: snap_frame = {1'b0, 2'd0, 2'd0};
+    endcase
+  endfunction
+
+  function automatic logic [2:0] finish_frame(input logic [4:0] cycle);
+    case (cycle)
+      5'd2:    finish_frame = {1'b1, 2'd0};
+      5'd8:    finish_frame = {1'b1, 2'd1};
+      5'd14:   finish_frame = {1'b1, 2'd2};
+      5'd20:   finish_frame = {1'b1, 2'd3};
+      default: finish_frame = {1'b0, 2'd0};
     endcase
   endfunction
 
@@ -169,12 +183,6 @@ module part_tracker
   logic [3:0][5:0]  prep_channel;
   logic [3:0]       comp_process;
   logic [3:0][5:0]  comp_channel;
-  logic [3:0]       fin_process;
-  logic [3:0][7:0]  fin_slot;
-  logic [3:0]       fin_snap;
-  logic [3:0][63:0] save_word0;
-  logic [3:0][63:0] save_word1;
-  logic [3:0][2:0][31:0] snap_words;
 
   always_comb begin
     prep_process = '0;
@@ -182,24 +190,12 @@ module part_tracker
     prep_channel = '0;
     comp_process = '0;
     comp_channel = '0;
-    fin_process = '0;
-    fin_slot = '0;
-    fin_snap = '0;
-    save_word0 = '0;
-    save_word1 = '0;
-    snap_words = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       prep_process[lane] = lane_prep_process[lane];
       prep_slot[lane] = lane_prep_slot[lane];
       prep_channel[lane] = lane_prep_channel[lane];
       comp_process[lane] = lane_comp_process[lane];
       comp_channel[lane] = lane_comp_channel[lane];
-      fin_process[lane] = lane_fin_process[lane];
-      fin_slot[lane] = lane_fin_slot[lane];
-      fin_snap[lane] = lane_fin_snap[lane];
-      save_word0[lane] = lane_save_word0[lane];
-      save_word1[lane] = lane_save_word1[lane];
-      snap_words[lane] = lane_snap_words[lane];
     end
   end
 
@@ -314,27 +310,59 @@ module part_tracker
   end
 
   // ACTIVE AND RUNNING SLOTS
+  // Opens commit at frame cycles 2, 8, 14 and 20, slots end at 3, 9, 15 and 21, and lanes mark
+  // a slot running at 5, 11, 17 and 23, so one slot decoder serves all three.
   logic [SLOTS-1:0] active;
   logic [SLOTS-1:0] running;
+  logic             run_event;
+  logic [7:0]       run_slot;
+
+  always_comb begin
+    run_event = 1'b0;
+    run_slot = lane_prep_slot[0];
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_run_set[lane]) begin
+        run_event = 1'b1;
+        run_slot = lane_prep_slot[lane];
+      end
+    end
+  end
+
+  // Events take effect one cycle late, still before the next descriptor read of any slot.
+  logic       slot_event;
+  logic       event_open;
+  logic       event_done;
+  logic [7:0] event_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_event <= 1'b0;
+    end else begin
+      slot_event <= open_commit | finish_done | run_event;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    event_open <= open_commit;
+    event_done <= finish_done;
+    if (open_commit) begin
+      event_slot <= open_slot;
+    end else if (finish_done) begin
+      event_slot <= finish_slot;
+    end else begin
+      event_slot <= run_slot;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= '0;
       running <= '0;
-    end else begin
+    end else if (slot_event) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          if (lane_run_set[lane] && lane_prep_slot[lane] == 8'(slot)) begin
-            running[slot] <= 1'b1;
-          end
-          if (lane_done[lane] && lane_fin_slot[lane] == 8'(slot)) begin
-            active[slot] <= 1'b0;
-            running[slot] <= 1'b0;
-          end
-        end
-        if (open_commit && open_slot == 8'(slot)) begin
-          active[slot] <= 1'b1;
-          running[slot] <= 1'b0;
+        if (event_slot == 8'(slot)) begin
+          active[slot] <= event_open | (active[slot] & ~event_done);
+          running[slot] <= ~event_open & ~event_done;
         end
       end
     end
@@ -356,7 +384,10 @@ module part_tracker
   logic [63:0] state_data_next;
   logic       start_active;
 
+  logic       start_running;
+
   assign start_active = (32'(position_slot) < SLOTS) ? active[SLOT_BITS'(position_slot)] : 1'b0;
+  assign start_running = (32'(position_slot) < SLOTS) ? running[SLOT_BITS'(position_slot)] : 1'b0;
 
   always_comb begin
     state_issue = 1'b0;
@@ -378,16 +409,16 @@ module part_tracker
         state_addr_next = INIT1_BASE + 9'(prep_slot[state_lane]);
       end
       STATE_SAVE0: begin
-        state_issue = fin_process[state_lane];
+        state_issue = finish_valid;
         state_store = 1'b1;
-        state_addr_next = INIT0_BASE + 9'(fin_slot[state_lane]);
-        state_data_next = save_word0[state_lane];
+        state_addr_next = INIT0_BASE + 9'(finish_slot);
+        state_data_next = finish_save_word0;
       end
       STATE_SAVE1: begin
-        state_issue = fin_process[state_lane];
+        state_issue = finish_valid;
         state_store = 1'b1;
-        state_addr_next = INIT1_BASE + 9'(fin_slot[state_lane]);
-        state_data_next = save_word1[state_lane];
+        state_addr_next = INIT1_BASE + 9'(finish_slot);
+        state_data_next = finish_save_word1;
       end
       STATE_OPEN: begin
         state_issue = open_pending;
@@ -409,7 +440,7 @@ module part_tracker
       for (int lane = 0; lane < LANES; lane++) begin
         if (state_lane == 2'(lane)) begin
           lane_start_slot[lane] <= position_slot;
-          lane_start_running[lane] <= running[SLOT_BITS'(position_slot)];
+          lane_start_running[lane] <= start_running;
         end
       end
     end
@@ -538,11 +569,31 @@ module part_tracker
   logic [1:0] snap_word_index;
 
   assign {snap_slot, snap_lane, snap_word_index} = snap_frame(cycle_next);
-  assign snap_write_valid = snap_slot & fin_snap[snap_lane];
+  assign snap_write_valid = snap_slot & finish_snap;
   assign snap_write_first = snap_word_index == 2'd0;
-  assign snap_write_data = snap_words[snap_lane][snap_word_index];
+  assign snap_write_data = (snap_word_index == 2'd0) ? finish_snap_words[0]
+                         : (snap_word_index == 2'd1) ? finish_snap_words[1] : finish_snap_words[2];
+
+  // FINISH CAPTURE
+  // Lane L hands its sums over at frame cycle 6L+2, its slot cycle 50.
+  assign {finish_capture, finish_lane} = finish_frame(frame_cycle);
+
+  logic [1:0] held_lane;
+
+  always_ff @(posedge clk) begin
+    if (finish_capture) begin
+      held_lane <= finish_lane;
+    end
+  end
 
   // ASSERTIONS
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0({open_commit, finish_done, run_event}))
+    else $error("two slot events in one cycle");
+  assert property (@(posedge clk) disable iff (!rst_n) snap_write_valid |-> snap_lane == held_lane)
+    else $error("snapshot write slot of another lane");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (finish_valid && (state_op == STATE_SAVE0 || state_op == STATE_SAVE1)) |-> state_lane == held_lane)
+    else $error("write-back slot of another lane");
   assert property (@(posedge clk) disable iff (!rst_n) !(chunk_write_valid && chunk_read))
     else $error("chunk RAM read and write in one cycle");
   assert property (@(posedge clk) disable iff (!rst_n)
