@@ -7,6 +7,7 @@ rtl/lib_sram_256x32.sv
 rtl/part_sine_table.sv
 rtl/part_rotator.sv
 rtl/part_lane.sv
+rtl/part_finish.sv
 rtl/part_sample_in.sv
 rtl/part_tracker.sv
 rtl/part_snapshot_fifo.sv

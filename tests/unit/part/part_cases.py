@@ -45,6 +45,7 @@ class Track:
 # channel, noise, and opens offered long before or one chunk before their begin chunk.
 # raise: a full-scale SF10 tone that takes the shift code to 3, next to a weak SF9 one.
 # sf12: one full-scale SF12 symbol (4096 chunks, about 4.2 million cycles).
+# full: all 120 slots at once, SF5 and SF6, every slot ending its symbols in the same chunk.
 CASES = {
     "short": {
         "chunks": 300,
@@ -77,6 +78,16 @@ CASES = {
         "noise_bits": 0,
         "tracks": [
             Track(6, 30, 40, 7, 4095, 0, 5, 1, 2047, 200, 0),
+        ],
+    },
+    "full": {
+        "chunks": 140,
+        "seed": 0x0BADCAFE,
+        "noise_bits": 5,
+        "tracks": [
+            Track(slot, slot % 200, (slot * 7) % 64, slot % 2, (slot * 13) % (32 << (slot % 2)), 1,
+                  8 if slot % 2 else 40, slot // 24, 200 + 15 * slot, (slot * 37) % 1024, slot % 8)
+            for slot in range(120)
         ],
     },
 }

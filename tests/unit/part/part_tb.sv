@@ -3,7 +3,7 @@ module tb;
   import aoa_pkg::*;
 
   localparam int MAX_SAMPLES = 4200 * 512;
-  localparam int MAX_OPENS = 64;
+  localparam int MAX_OPENS = 256;
   localparam int MAX_WORDS = 8192;
 
   // CLOCK AND RESET
@@ -40,6 +40,7 @@ module tb;
   int          open_count;
   int          word_count;
   int          ready_percent;
+  int          gap_at;        // one extra idle cycle after this sample breaks the cadence
 
   initial begin
     if (!$value$plusargs("dir=%s", directory)) directory = ".";
@@ -47,6 +48,7 @@ module tb;
     if (!$value$plusargs("opens=%d", open_count)) open_count = 0;
     if (!$value$plusargs("expected=%d", word_count)) word_count = 0;
     if (!$value$plusargs("ready=%d", ready_percent)) ready_percent = 70;
+    if (!$value$plusargs("gap_at=%d", gap_at)) gap_at = -1;
     $readmemh({directory, "/samples.hex"}, samples, 0, sample_count - 1);
     $readmemh({directory, "/opens.hex"}, opens, 0, open_count - 1);
     $readmemh({directory, "/expected.hex"}, expected, 0, word_count - 1);
@@ -73,6 +75,8 @@ module tb;
 
   always @(posedge core_clk) begin
     if (!core_rst_n || idle_cycles < 37) begin
+      idle_cycles <= idle_cycles + 1;
+    end else if (sample_index == gap_at && !smp_valid && idle_cycles == 37) begin
       idle_cycles <= idle_cycles + 1;
     end else if (smp_valid || sample_index >= sample_count) begin
       smp_valid <= 1'b0;
