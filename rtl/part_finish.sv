@@ -139,12 +139,13 @@ module part_finish
     magnitude = sum[20] ? 21'(-sum) : 21'(sum);
   endfunction
 
+  // Both orderings are summed while the compare runs, so the compare only selects.
   function automatic logic [21:0] approx_mag(input logic [20:0] u, input logic [20:0] v);
-    logic [20:0] major;
-    logic [20:0] minor;
-    major = (u > v) ? u : v;
-    minor = (u > v) ? v : u;
-    approx_mag = 22'(major) + 22'(minor >> 2) + 22'(minor >> 3);
+    logic [21:0] u_major;
+    logic [21:0] v_major;
+    u_major = 22'(u) + 22'(v >> 2) + 22'(v >> 3);
+    v_major = 22'(v) + 22'(u >> 2) + 22'(u >> 3);
+    approx_mag = (u > v) ? u_major : v_major;
   endfunction
 
   logic [20:0] abs_lo_re;

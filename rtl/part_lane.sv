@@ -306,7 +306,10 @@ module part_lane
   logic [14:0] table_sin;
   logic [14:0] table_cos;
 
+  logic swap;
+
   assign fold_index = a_index[7] ? 8'd128 - {1'b0, a_index[6:0]} : {1'b0, a_index[6:0]};
+  assign swap = a_index[7] ^ a_index[8];
 
   part_sine_table u_table (
     .index     (fold_index),
@@ -319,8 +322,9 @@ module part_lane
   logic [2:0]  b_sample;
   logic        b_zero;
   logic [2:0]  b_octant;
-  logic [14:0] b_sin;
-  logic [14:0] b_cos;
+  logic [14:0] b_cos;          // |C| after the octant swap
+  logic [15:0] b_sum;          // |C| + |S|
+  logic signed [15:0] b_diff;  // |C| - |S|
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -335,28 +339,29 @@ module part_lane
     b_sample <= a_sample;
     b_zero <= a_zero;
     b_octant <= a_index[9:7];
-    b_sin <= table_sin;
-    b_cos <= table_cos;
+    b_cos <= swap ? table_sin : table_cos;
+    b_sum <= 16'(table_sin) + 16'(table_cos);
+    b_diff <= swap ? $signed({1'b0, table_sin}) - $signed({1'b0, table_cos})
+                   : $signed({1'b0, table_cos}) - $signed({1'b0, table_sin});
   end
 
   // STAGE C: SIGNED COSINE, SINE AND SAMPLE
-  logic        swap;
-  logic [14:0] sin_magnitude;
-  logic [14:0] cos_magnitude;
   logic [47:0] pair_word;
   logic [23:0] sample_word;
 
-  assign swap = b_octant[0] ^ b_octant[1];
-  assign sin_magnitude = swap ? b_cos : b_sin;
-  assign cos_magnitude = swap ? b_sin : b_cos;
   assign pair_word = b_sample[1] ? pair_odd : pair_even;
   assign sample_word = b_sample[0] ? pair_word[47:24] : pair_word[23:0];
 
-  logic signed [15:0] signed_sin;
-  logic signed [15:0] signed_cos;
+  // C - S and -(C + S) are a signed choice of |C| + |S| and |C| - |S|.
+  logic sin_negative;
+  logic cos_negative;
+  logic signed [16:0] sum_wide;
+  logic signed [16:0] diff_wide;
 
-  assign signed_sin = b_octant[2] ? -$signed({1'b0, sin_magnitude}) : $signed({1'b0, sin_magnitude});
-  assign signed_cos = (b_octant[1] ^ b_octant[2]) ? -$signed({1'b0, cos_magnitude}) : $signed({1'b0, cos_magnitude});
+  assign sin_negative = b_octant[2];
+  assign cos_negative = b_octant[1] ^ b_octant[2];
+  assign sum_wide = $signed({1'b0, b_sum});
+  assign diff_wide = 17'(b_diff);
 
   logic               c_valid;
   logic [1:0]         c_bin;
@@ -384,9 +389,25 @@ module part_lane
   always_ff @(posedge clk) begin
     c_bin <= b_bin;
     c_first <= b_sample == 3'd0;
-    c_cos <= signed_cos;
-    c_cos_minus_sin <= 17'(signed_cos) - 17'(signed_sin);
-    c_minus_both <= -(17'(signed_cos) + 17'(signed_sin));
+    c_cos <= cos_negative ? -$signed({1'b0, b_cos}) : $signed({1'b0, b_cos});
+    case ({cos_negative, sin_negative})
+      2'b00: begin
+        c_cos_minus_sin <= diff_wide;
+        c_minus_both <= -sum_wide;
+      end
+      2'b01: begin
+        c_cos_minus_sin <= sum_wide;
+        c_minus_both <= -diff_wide;
+      end
+      2'b10: begin
+        c_cos_minus_sin <= -sum_wide;
+        c_minus_both <= diff_wide;
+      end
+      default: begin
+        c_cos_minus_sin <= -diff_wide;
+        c_minus_both <= sum_wide;
+      end
+    endcase
     c_i <= sample_i;
     c_q <= sample_q;
     c_sum <= 13'(sample_i) + 13'(sample_q);
