@@ -118,7 +118,7 @@ module top_eigen
           if (step_last) begin
             phase <= '0;
             step <= step + 1'b1;
-            if (step == STEPS - 1) begin
+            if (step == 4'(STEPS - 1)) begin
               state <= DONE;
             end
           end else begin
@@ -154,8 +154,8 @@ module top_eigen
   end
 
   always_ff @(posedge core_clk) begin
-    if (rst_n && state == RUN) begin
-      assert (step_age < STEP_CYCLES)
+    if (state == RUN) begin
+      assert (step_age < 5'(STEP_CYCLES))
       else $error("power-iteration step longer than %0d cycles", STEP_CYCLES);
     end
   end
@@ -242,9 +242,13 @@ module top_eigen
   logic [63:0] info;
 
   for (genvar word = 0; word < 4; word++) begin : g_matrix_word
+    logic [63:0] held;
+
     always_ff @(posedge matrix_clk[word]) begin
-      matrix_word[word] <= eig_rd_word;
+      held <= eig_rd_word;
     end
+
+    assign matrix_word[word] = held;
   end
 
   always_ff @(posedge info_clk) begin
@@ -482,7 +486,7 @@ module top_eigen
       2'd1: rounded = (value + 34'sd16384) >>> 15;
       default: rounded = (value + 34'sd32768) >>> 16;
     endcase
-    return rounded[15:0];
+    return 16'(rounded);
   endfunction
 
   logic vector_weak;

@@ -21,6 +21,6 @@ module top_eigen_mult #(
   end
 
   // FINAL ADD
-  assign product = (high_part <<< LOW) + low_part;
+  assign product = ((A_WIDTH+B_WIDTH)'(high_part) <<< LOW) + (A_WIDTH+B_WIDTH)'(low_part);
 
 endmodule

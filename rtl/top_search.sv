@@ -155,16 +155,30 @@ module top_search
   logic signed [16:0] slot_sum [2][4];
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic        [7:0]  entry;
+    logic               weak_flag;
+    logic        [63:0] info;
+    logic signed [15:0] re [4];
+    logic signed [16:0] diff [4];
+    logic signed [16:0] sum [4];
+
     always_ff @(posedge slot_clk[slot]) begin
-      slot_entry[slot] <= vec_entry;
-      slot_weak[slot] <= vec_weak;
-      slot_info[slot] <= vec_info;
+      entry <= vec_entry;
+      weak_flag <= vec_weak;
+      info <= vec_info;
       for (int antenna = 0; antenna < 4; antenna++) begin
-        slot_re[slot][antenna] <= vec_v[32 * antenna +: 16];
-        slot_diff[slot][antenna] <= 17'($signed(vec_v[32 * antenna + 16 +: 16])) - 17'($signed(vec_v[32 * antenna +: 16]));
-        slot_sum[slot][antenna] <= 17'($signed(vec_v[32 * antenna + 16 +: 16])) + 17'($signed(vec_v[32 * antenna +: 16]));
+        re[antenna] <= vec_v[32 * antenna +: 16];
+        diff[antenna] <= 17'($signed(vec_v[32 * antenna + 16 +: 16])) - 17'($signed(vec_v[32 * antenna +: 16]));
+        sum[antenna] <= 17'($signed(vec_v[32 * antenna + 16 +: 16])) + 17'($signed(vec_v[32 * antenna +: 16]));
       end
     end
+
+    assign slot_entry[slot] = entry;
+    assign slot_weak[slot] = weak_flag;
+    assign slot_info[slot] = info;
+    assign slot_re[slot] = re;
+    assign slot_diff[slot] = diff;
+    assign slot_sum[slot] = sum;
   end
 
   // PIPELINE FLAGS
