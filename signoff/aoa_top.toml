@@ -1,0 +1,8 @@
+include = "signoff/aoa_top.limits.toml"
+design = "design.json"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
