@@ -79,6 +79,62 @@ module top_covariance
     end
   end
 
+  // CLOCK GATES
+  // Registers loaded at one offset of a set, or by one handshake, take a gated clock.
+  localparam int GATES = 16;
+  localparam int GATE_A = 0;
+  localparam int GATE_B = 1;
+  localparam int GATE_TAIL = 2;
+  localparam int GATE_OLD_W4 = 3;
+  localparam int GATE_OLD_W1 = 4;
+  localparam int GATE_OLD_W0_W3 = 5;
+  localparam int GATE_OLD_W2 = 6;
+  localparam int GATE_SHIFT = 7;
+  localparam int GATE_SUMS = 8;   // 8 to 13: one pair each, at offsets 3 to 8
+  localparam int GATE_INFO = 14;
+  localparam int GATE_EIGEN = 15;
+
+  logic [GATES-1:0] gate_enable;
+  logic [GATES-1:0] gated_clk;
+  logic [3:0]       diag_enable;
+  logic [3:0]       diag_clk;
+  logic             eig_start;
+  logic             eig_load;
+  logic             info_take;
+
+  always_comb begin
+    gate_enable[GATE_A] = set_start;
+    gate_enable[GATE_B] = at[5];
+    gate_enable[GATE_TAIL] = at[4];
+    gate_enable[GATE_OLD_W4] = at[1];
+    gate_enable[GATE_OLD_W1] = at[2];
+    gate_enable[GATE_OLD_W0_W3] = at[3];
+    gate_enable[GATE_OLD_W2] = at[4];
+    gate_enable[GATE_SHIFT] = at[2];
+    gate_enable[GATE_SUMS +: 6] = at[8:3];
+    gate_enable[GATE_INFO] = info_take;
+    gate_enable[GATE_EIGEN] = eig_start || eig_load;
+    diag_enable = at[8:5];
+  end
+
+  for (genvar g = 0; g < GATES; g++) begin : g_gate
+    lib_clock_gate u_gate (
+      .clk       (core_clk),
+      .enable    (gate_enable[g]),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk[g])
+    );
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_diag_gate
+    lib_clock_gate u_gate (
+      .clk       (core_clk),
+      .enable    (diag_enable[i]),
+      .scan_en   (scan_en),
+      .gated_clk (diag_clk[i])
+    );
+  end
+
   // SET RECORDS
   // Record a holds offsets 0 to 5, record b 6 to 11 and record c 12 to 13.
   logic [7:0]   a_entry;
@@ -104,25 +160,28 @@ module top_covariance
 
   logic [6:0]   frac;
 
+  always_ff @(posedge gated_clk[GATE_A]) begin
+    a_entry <= set_entry;
+    a_base <= entry_base(set_entry);
+    a_odd <= set_entry[0];
+    a_last <= set_last;
+  end
+
+  always_ff @(posedge gated_clk[GATE_TAIL]) begin
+    a_x_tail <= set_x[127:64];
+  end
+
+  always_ff @(posedge gated_clk[GATE_B]) begin
+    b_entry <= a_entry;
+    b_base <= a_base;
+    b_odd <= a_odd;
+    b_last <= a_last;
+    b_z <= a_z;
+    b_late_new <= a_late_new;
+    b_frac <= frac;
+  end
+
   always_ff @(posedge core_clk) begin
-    if (set_start) begin
-      a_entry <= set_entry;
-      a_base <= entry_base(set_entry);
-      a_odd <= set_entry[0];
-      a_last <= set_last;
-    end
-    if (at[4]) begin
-      a_x_tail <= set_x[127:64];
-    end
-    if (at[5]) begin
-      b_entry <= a_entry;
-      b_base <= a_base;
-      b_odd <= a_odd;
-      b_last <= a_last;
-      b_z <= a_z;
-      b_late_new <= a_late_new;
-      b_frac <= frac;
-    end
     if (at[11]) begin
       c_entry <= b_entry;
       c_base <= b_base;
@@ -140,53 +199,52 @@ module top_covariance
   logic [63:0] old_w3;
 
   // Read data is captured straight from the RAM pins, because it arrives late in the cycle.
-  always_ff @(posedge core_clk) begin
-    if (at[1]) begin
-      old_exp <= ram1_rdata[INFO_EXP_LSB +: 6];
-      old_late <= ram1_rdata[INFO_LATE_BIT];
-    end
-    if (at[2]) begin
-      old_w1 <= ram0_rdata;
-    end
-    if (at[3]) begin
-      old_w0 <= ram0_rdata;
-      old_w3 <= ram1_rdata;
-    end
-    if (at[4]) begin
-      old_w2 <= a_odd ? ram1_rdata : ram0_rdata;
-    end
+  always_ff @(posedge gated_clk[GATE_OLD_W4]) begin
+    old_exp <= ram1_rdata[INFO_EXP_LSB +: 6];
+    old_late <= ram1_rdata[INFO_LATE_BIT];
+  end
+
+  always_ff @(posedge gated_clk[GATE_OLD_W1]) begin
+    old_w1 <= ram0_rdata;
+  end
+
+  always_ff @(posedge gated_clk[GATE_OLD_W0_W3]) begin
+    old_w0 <= ram0_rdata;
+    old_w3 <= ram1_rdata;
+  end
+
+  always_ff @(posedge gated_clk[GATE_OLD_W2]) begin
+    old_w2 <= a_odd ? ram1_rdata : ram0_rdata;
   end
 
   // BLOCK EXPONENT
-  logic [5:0] product_exp;
-  logic [5:0] exp_z;
-  logic [4:0] term_shift;
-  logic [5:0] product_shift;
-  logic       keep_terms;
-  logic [7:0] term_shift_full;
-
+  // With Z = max(X - 16, 2E) only one side of a sum is shifted: the old terms by
+  // 2E - X + 16 when Z = 2E, else the products by X - 16 - 2E.
   logic       a_first;
+  logic [5:0] product_exp;
+  logic       terms_smaller;
+  logic [5:0] exp_z;
+  logic [6:0] distance;
+  logic       shift_terms;
+  logic [5:0] side_shift;
+  logic       keep_terms;
 
   assign a_first = (set_symbol == 8'd0);
   assign product_exp = {1'b0, set_exp, 1'b0};
 
   always_comb begin
-    if (a_first || (old_exp < product_exp + 6'd16)) begin
-      exp_z = product_exp;
-    end else begin
-      exp_z = old_exp - 6'd16;
-    end
-    term_shift_full = 8'(exp_z) - 8'(old_exp) + 8'd16;
+    terms_smaller = old_exp < product_exp + 6'd16;
+    exp_z = (a_first || terms_smaller) ? product_exp : old_exp - 6'd16;
+    distance = terms_smaller ? 7'(product_exp) + 7'd16 - 7'(old_exp)
+                             : 7'(old_exp) - 7'd16 - 7'(product_exp);
   end
 
-  always_ff @(posedge core_clk) begin
-    if (at[2]) begin
-      a_z <= exp_z;
-      a_late_new <= a_first ? set_late : (old_late | set_late);
-      term_shift <= (a_first || term_shift_full > 8'd31) ? 5'd31 : term_shift_full[4:0];
-      product_shift <= (exp_z - product_exp > 6'd32) ? 6'd32 : exp_z - product_exp;
-      keep_terms <= !a_first;
-    end
+  always_ff @(posedge gated_clk[GATE_SHIFT]) begin
+    a_z <= exp_z;
+    a_late_new <= a_first ? set_late : (old_late | set_late);
+    shift_terms <= a_first || terms_smaller;
+    side_shift <= a_first ? 6'd0 : (distance > 7'd32) ? 6'd32 : distance[5:0];
+    keep_terms <= !a_first;
   end
 
   // PAIR PRODUCTS
@@ -262,11 +320,16 @@ module top_covariance
   end
 
   // DIAGONAL PRODUCTS
-  // Term Rii is selected at offset 2 + i.
+  // Term Rii is selected at offset 2 + i. With x = 256 h + l, x^2 = 2^16 h^2 + 2^9 h l + l^2.
   logic [1:0]         diag_index;
   logic signed [15:0] diag_i;
   logic signed [15:0] diag_q;
-  logic [3:0][24:0]   diag_partial;
+  logic [15:0]        diag_high_i;
+  logic [16:0]        diag_cross_i;
+  logic [15:0]        diag_low_i;
+  logic [15:0]        diag_high_q;
+  logic [16:0]        diag_cross_q;
+  logic [15:0]        diag_low_q;
   logic signed [32:0] product_diag;
 
   always_comb begin
@@ -285,25 +348,30 @@ module top_covariance
   always_ff @(posedge core_clk) begin
     diag_i <= at[5] ? a_x_tail[47:32] : set_x[32*diag_index +: 16];
     diag_q <= at[5] ? a_x_tail[63:48] : set_x[32*diag_index+16 +: 16];
-    diag_partial[0] <= diag_i * $signed({1'b0, diag_i[7:0]});
-    diag_partial[1] <= diag_i * $signed(diag_i[15:8]);
-    diag_partial[2] <= diag_q * $signed({1'b0, diag_q[7:0]});
-    diag_partial[3] <= diag_q * $signed(diag_q[15:8]);
-    product_diag <= 33'($signed(diag_partial[0])) + (33'($signed(diag_partial[1])) <<< 8)
-                  + 33'($signed(diag_partial[2])) + (33'($signed(diag_partial[3])) <<< 8);
+    diag_high_i <= $signed(diag_i[15:8]) * $signed(diag_i[15:8]);
+    diag_cross_i <= $signed(diag_i[15:8]) * $signed({1'b0, diag_i[7:0]});
+    diag_low_i <= diag_i[7:0] * diag_i[7:0];
+    diag_high_q <= $signed(diag_q[15:8]) * $signed(diag_q[15:8]);
+    diag_cross_q <= $signed(diag_q[15:8]) * $signed({1'b0, diag_q[7:0]});
+    diag_low_q <= diag_q[7:0] * diag_q[7:0];
+    product_diag <= ((33'(diag_high_i) + 33'(diag_high_q)) << 16)
+                  + ((33'($signed(diag_cross_i)) + 33'($signed(diag_cross_q))) <<< 9)
+                  + 33'(diag_low_i) + 33'(diag_low_q);
   end
 
   // BLOCK SUMS
   // Offsets 3 to 8 add one pair (Re and Im) each, and offsets 5 to 8 one diagonal term.
   function automatic logic [33:0] block_sum(input logic [15:0] term, input logic keep,
-                                            input logic [4:0] term_shift_in,
                                             input logic signed [32:0] product,
-                                            input logic [5:0] product_shift_in);
-    logic signed [31:0] old_part;
-    logic signed [32:0] new_part;
-    old_part = $signed({keep ? term : 16'd0, 16'd0}) >>> term_shift_in;
-    new_part = product >>> product_shift_in;
-    return 34'(old_part) + 34'(new_part);
+                                            input logic shift_terms_in,
+                                            input logic [5:0] shift);
+    logic signed [32:0] old_part;
+    logic signed [32:0] moved;
+    logic signed [32:0] kept;
+    old_part = 33'($signed({keep ? term : 16'd0, 16'd0}));
+    moved = shift_terms_in ? old_part : product;
+    kept = shift_terms_in ? product : old_part;
+    return 34'(moved >>> shift) + 34'(kept);
   endfunction
 
   function automatic logic [32:0] spread(input logic [33:0] value);
@@ -321,7 +389,7 @@ module top_covariance
   logic [33:0]       sum_re;
   logic [33:0]       sum_im;
   logic [33:0]       sum_diag;
-  logic [15:0][33:0] sums;
+  logic [33:0]       sums [16];
   logic [32:0]       sum_spread;
 
   always_comb begin
@@ -349,22 +417,40 @@ module top_covariance
     term_im = pair_word[32*fill_pair[0]+16 +: 16];
     term_diag = old_w0[16*fill_diag +: 16];
 
-    sum_re = block_sum(term_re, keep_terms, term_shift, product_re, product_shift);
-    sum_im = block_sum(term_im, keep_terms, term_shift, product_im, product_shift);
-    sum_diag = block_sum(term_diag, keep_terms, term_shift, product_diag, product_shift);
+    sum_re = block_sum(term_re, keep_terms, product_re, shift_terms, side_shift);
+    sum_im = block_sum(term_im, keep_terms, product_im, shift_terms, side_shift);
+    sum_diag = block_sum(term_diag, keep_terms, product_diag, shift_terms, side_shift);
     sum_spread = spread(sum_re) | spread(sum_im) | (fill_diag_active ? spread(sum_diag) : 33'd0);
   end
 
   logic [32:0] sum_mask;   // bits that differ from the sign, over the set's sums so far
 
+  for (genvar f = 0; f < 6; f++) begin : g_pair_sums
+    logic [33:0] stored_re;
+    logic [33:0] stored_im;
+
+    always_ff @(posedge gated_clk[GATE_SUMS + f]) begin
+      stored_re <= sum_re;
+      stored_im <= sum_im;
+    end
+
+    assign sums[4 + 2*f] = stored_re;
+    assign sums[5 + 2*f] = stored_im;
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_diag_sums
+    logic [33:0] stored;
+
+    always_ff @(posedge diag_clk[i]) begin
+      stored <= sum_diag;
+    end
+
+    assign sums[i] = stored;
+  end
+
   always_ff @(posedge core_clk) begin
     if (fill_pair_active) begin
-      sums[4 + 2*fill_pair] <= sum_re;
-      sums[5 + 2*fill_pair] <= sum_im;
       sum_mask <= (at[3] ? 33'd0 : sum_mask) | sum_spread;
-    end
-    if (fill_diag_active) begin
-      sums[fill_diag] <= sum_diag;
     end
   end
 
@@ -515,7 +601,6 @@ module top_covariance
   logic [4:0] eig_capture;
   logic [8:0] eig_base;
   logic       eig_odd;
-  logic       eig_start;
   logic       sets_drained;
   logic       eig_busy;
 
@@ -536,17 +621,20 @@ module top_covariance
     end
   end
 
+  assign eig_load = |eig_capture;
+
   always_ff @(posedge core_clk) begin
     if (eig_start) begin
       eig_base <= entry_base(eig_rd_entry);
       eig_odd <= eig_rd_entry[0];
     end
-    if (|eig_capture) begin
-      eig_rd_word <= (eig_capture[0] || eig_capture[1] || (eig_capture[2] && !eig_odd))
-                   ? ram0_rdata : ram1_rdata;
-      eig_rd_beat <= eig_capture[1] ? 3'd1 : eig_capture[2] ? 3'd2
-                   : eig_capture[3] ? 3'd3 : eig_capture[4] ? 3'd4 : 3'd0;
-    end
+  end
+
+  always_ff @(posedge gated_clk[GATE_EIGEN]) begin
+    eig_rd_word <= (eig_capture[0] || eig_capture[1] || (eig_capture[2] && !eig_odd))
+                 ? ram0_rdata : ram1_rdata;
+    eig_rd_beat <= eig_capture[1] ? 3'd1 : eig_capture[2] ? 3'd2
+                 : eig_capture[3] ? 3'd3 : eig_capture[4] ? 3'd4 : 3'd0;
   end
 
   // W4 WRITES
@@ -560,6 +648,7 @@ module top_covariance
   logic        info_go;
 
   assign info_wr_ready = !info_pending;
+  assign info_take = info_wr_valid && info_wr_ready;
   assign info_starved = (info_wait == 6'(INFO_PATIENCE));
 
   always_ff @(posedge core_clk or negedge rst_n) begin
@@ -567,7 +656,7 @@ module top_covariance
       info_pending <= 1'b0;
       info_wait <= '0;
     end else begin
-      if (info_wr_valid && info_wr_ready) begin
+      if (info_take) begin
         info_pending <= 1'b1;
       end else if (info_go) begin
         info_pending <= 1'b0;
@@ -580,11 +669,9 @@ module top_covariance
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (info_wr_valid && info_wr_ready) begin
-      info_addr <= entry_base(info_wr_entry) + (info_wr_entry[0] ? 9'd4 : 9'd1);
-      info_data <= info_wr_data;
-    end
+  always_ff @(posedge gated_clk[GATE_INFO]) begin
+    info_addr <= entry_base(info_wr_entry) + (info_wr_entry[0] ? 9'd4 : 9'd1);
+    info_data <= info_wr_data;
   end
 
   // SET ADMISSION

@@ -36,12 +36,16 @@ module top_snapshot_join
   logic [3:0][31:0] neighbors;
   logic             all_full;
   logic             advance;
+  logic             stage_load;
+  logic             stage_valid;
   logic             fire;
 
   assign all_full = (word_count[0] == 2'd3) && (word_count[1] == 2'd3)
                  && (word_count[2] == 2'd3) && (word_count[3] == 2'd3);
+  // The middle stage fills while the output waits, so the next set is ready at once.
   assign advance = !set_valid || set_ready;
-  assign fire = all_full && advance;
+  assign stage_load = !stage_valid || advance;
+  assign fire = all_full && stage_load;
 
   for (genvar a = 0; a < 4; a++) begin : g_link
     assign snap_ready[a] = (word_count[a] != 2'd3);
@@ -115,7 +119,6 @@ module top_snapshot_join
   end
 
   // STAGE 1
-  logic             stage_valid;
   logic [7:0]       stage_entry;
   logic [7:0]       stage_symbol;
   logic             stage_last;
@@ -130,7 +133,7 @@ module top_snapshot_join
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
-    end else if (advance) begin
+    end else if (stage_load) begin
       stage_valid <= fire && headers_match;
     end
   end

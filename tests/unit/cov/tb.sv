@@ -189,6 +189,13 @@ module tb;
   // Each link sends its words with its own random gaps, so the four heads arrive skewed.
   logic [31:0] link_queue [4][$];
   int          link_rate [4];
+  int          fixed_rate;   // +link_rate=N holds every link at N percent
+
+  initial begin
+    if (!$value$plusargs("link_rate=%d", fixed_rate)) begin
+      fixed_rate = 0;
+    end
+  end
 
   for (genvar a = 0; a < 4; a++) begin : g_link
     initial begin
@@ -197,6 +204,10 @@ module tb;
       snap_data[a] = '0;
       link_rate[a] = 100;
       taken = 1'b0;
+      #1;
+      if (fixed_rate != 0) begin
+        link_rate[a] = fixed_rate;
+      end
       forever begin
         @(negedge core_clk);
         if (taken) begin
@@ -204,7 +215,7 @@ module tb;
           snap_valid[a] = 1'b0;
         end
         if (!snap_valid[a]) begin
-          if ($urandom_range(0, 999) == 0) begin
+          if (fixed_rate == 0 && $urandom_range(0, 999) == 0) begin
             link_rate[a] = $urandom_range(20, 100);
           end
           if (link_queue[a].size() > 0 && $urandom_range(1, 100) <= link_rate[a]) begin
@@ -239,7 +250,7 @@ module tb;
             link_queue[a].push_back(events[EVENT_BASE(index) + 1 + 3*a + word]);
           end
         end
-        while (link_queue[0].size() > 12) begin
+        while (link_queue[0].size() > 24) begin
           @(negedge core_clk);
         end
       end else begin
@@ -358,9 +369,15 @@ module tb;
     end
   endtask
 
+  // +eigen_gap=N spaces the eigen reads at least N cycles apart, as the eigen engine does.
+  int eigen_gap;
+
   initial begin
     eig_rd_valid = 1'b0;
     eig_rd_entry = '0;
+    if (!$value$plusargs("eigen_gap=%d", eigen_gap)) begin
+      eigen_gap = 0;
+    end
     wait (rst_n);
     forever begin
       @(negedge core_clk);
@@ -369,6 +386,7 @@ module tb;
         index = eig_queue.pop_front();
         repeat ($urandom_range(0, 40)) @(negedge core_clk);
         eigen_read(int'(ended[index]), 5 * index, 1'b0);
+        repeat (eigen_gap) @(negedge core_clk);
         reads_done[ended[index]]++;
         eig_done++;
       end else if (events_done && eig_done == ended_count && !final_pass) begin
