@@ -142,7 +142,7 @@ module top_eigen_tb;
     string path;
     int seed;
     if (!$value$plusargs("vectors=%s", path)) begin
-      path = "tests/unit/eigen/vectors.hex";
+      $fatal(1, "BENCH FAIL no +vectors file");
     end
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
