@@ -162,19 +162,82 @@ descriptor-word write for an open.
 Frame table
 ^^^^^^^^^^^
 
-The cycle-by-cycle frame and the mapping of slots to lanes are fixed by the partition RTL
-(``part_tracker``) and are entered here from it.
+The frame restarts at every window. Frame cycle f = 0 is the chunk RAM write of channel 0's
+pair in pass 1, five cycles after the channel-0 sample of index 1 enters the port register.
+Lane L starts a slot at f = 6L, and position p (0 to 39) of lane L is slot L + 3p, so
+the slot-to-lane mapping is s mod 3 at LANES = 3. The tables below already hold a fourth
+lane, which LANES = 4 uses.
 
-.. list-table::
+.. list-table:: Chunk RAM
    :header-rows: 1
-   :widths: 16 42 42
+   :widths: 30 70
 
-   * - Frame cycle
-     - ``u_chunk_ram``
-     - ``u_state_ram``
-   * - 0 to 23
-     - to be entered from the partition RTL
-     - to be entered from the partition RTL
+   * - Owner
+     - Frame cycles
+   * - Pairing-store writes
+     - 0, 4, 8, 12, 16, 20
+   * - Lane 0 reads of pairs 0, 1, 2, 3
+     - 13, 19, 1, 7
+   * - Lane 1
+     - 21, 3, 9, 15
+   * - Lane 2
+     - 5, 11, 17, 23
+   * - Lane 3
+     - 10, 14, 22, 2
+   * - Idle
+     - 6, 18
+
+.. list-table:: State RAM
+   :header-rows: 1
+   :widths: 16 17 17 17 17 16
+
+   * - Lane
+     - Descriptor read
+     - State 0 read
+     - State 1 read
+     - State 0 write
+     - State 1 write
+   * - 0
+     - 0
+     - 19
+     - 20
+     - 4
+     - 5
+   * - 1
+     - 6
+     - 1
+     - 2
+     - 10
+     - 11
+   * - 2
+     - 12
+     - 7
+     - 8
+     - 16
+     - 17
+   * - 3
+     - 18
+     - 13
+     - 14
+     - 22
+     - 23
+
+Open writes use frame cycles 3, 9, 15 and 21. The snapshot RAM takes a lane's three
+snapshot words at 7 to 9 (lane 0), 13 to 15 (lane 1), 19 to 21 (lane 2) and 1 to 3
+(lane 3), and the FIFO reads it in the other cycles. One finish unit is shared by the
+lanes and takes lane L's sums at f = 6L + 2. At LANES = 3 the chunk RAM is busy 18 of 24
+cycles and the state RAM 16 of 24. The last access of position 39 falls on window cycle
+1013 of 1024.
+
+Within its 24-cycle turn plus the pipeline, a lane reads the descriptor at x = 2 (x counted
+from its start), derives the offset from begin at x = 3 and decodes it at x = 4, forms the
+per-slot phase start values serially from x = 5 to 16 (a squarer and a product shared over
+several cycles), and rotates from x = 20 to 43. The last sum is ready at x = 50; the shift
+raise is applied at x = 50, the state words are written at x = 52 and 53, and the snapshot
+words at x = 55 to 57. The phase generator is incremental, a second difference per sample
+from the per-slot start values, and gives the phase integer of the arithmetic below
+exactly. The scaled product is formed as ((y >> (14 + sh)) + 1) >> 1, which equals the
+rounding of step 6.
 
 Lane arithmetic
 ---------------
@@ -230,12 +293,26 @@ computed by the reference model.
 State RAM words
 ^^^^^^^^^^^^^^^
 
-Each slot has three words. The descriptor word is written at open and then only read. It
-holds the channel (6 bits), sf_code (3), peak bin (12), begin chunk (20), symbols - 1 (8),
-entry (8) and late (1). State word 0 holds A[b-1].I, A[b-1].Q and A[b].I, and state word 1
-holds A[b].Q, A[b+1].I and A[b+1].Q, 3 x 21 bits each. The spare bit of each state word
-holds one bit of g. The bit positions are fixed by the partition RTL and entered here
-from it.
+Each slot has three words, at addresses slot, 120 + slot and 240 + slot. The descriptor
+word is written at open and then only read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Word
+     - Bits
+   * - Descriptor
+     - [5:0] channel, [8:6] sf_code, [20:9] peak bin, [40:21] begin chunk, [48:41]
+       symbols - 1, [56:49] entry, [57] late
+   * - State 0
+     - [20:0] A[b-1].I, [41:21] A[b-1].Q, [62:42] A[b].I, [63] g bit 1
+   * - State 1
+     - [20:0] A[b].Q, [41:21] A[b+1].I, [62:42] A[b+1].Q, [63] g bit 0
+
+The slots' active and running bits are kept in flip-flops. A late open starts from zero
+accumulators at its first processed chunk. A late open whose whole range has already
+passed sends one empty snapshot with last = 1, so that its slot is freed at the top.
 
 Snapshot FIFO
 -------------
