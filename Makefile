@@ -1,0 +1,150 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: FORCE
+
+THREADS ?= 8
+BUILD ?= build
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+SIGNOFF_CHECKS ?= lock,design,bench
+
+# KIT
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+export TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export SC_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(foreach ram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(ram)_slow_1p08V_125C.lib)
+
+# Cells that neither synthesis nor the router may pick. Scan flops come only from the
+# swap after the floorplan.
+export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*
+
+# SOURCES
+PACKAGE := rtl/aoa_pkg.sv
+LIBRARY_RTL := $(sort $(wildcard rtl/lib_*.sv))
+PART_RTL := $(PACKAGE) $(LIBRARY_RTL) $(sort $(wildcard rtl/part_*.sv)) rtl/aoa_part.sv
+# The top reads the partition as a cell of its own timing view, not as RTL.
+TOP_RTL := $(PACKAGE) $(LIBRARY_RTL) $(sort $(wildcard rtl/top_*.sv)) rtl/aoa_top.sv
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+
+PART := $(BUILD)/aoa_part
+TOP := $(BUILD)/aoa_top
+CORNERS := slow typ fast
+
+# A stamp holds the sha256 of a stage's inputs and is rewritten only when they change,
+# so a stage reruns when the content of an input changes, never for its date alone.
+define stamp
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# A tool's output goes to its log. On a failure the end of the log is shown.
+logged = $(2) > $(1) 2>&1 || { tail -n 40 $(1); echo "failed: see $(1)"; exit 1; }
+
+# PARTITION STAGES
+$(PART)/synth.stamp: $(PART_RTL) constraints/aoa_part_func.sdc $(SYNTH_SCRIPT) FORCE
+	$(stamp)
+
+$(PART)/synth.v: $(PART)/synth.stamp
+	$(call logged,$(PART)/synth.log,SYNTH_TOP=aoa_part SYNTH_FILES="$(PART_RTL)" \
+	  SYNTH_SDC=constraints/aoa_part_func.sdc SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_BLACKBOXES= \
+	  SYNTH_OUT=$(PART) SYNTH_EFFORT=$(SYNTH_EFFORT) THREADS=$(THREADS) $(SYNTH_RUN))
+
+$(PART)/floorplan.stamp: $(PART)/synth.v flow/aoa_part/setup.tcl flow/aoa_part/floorplan.tcl \
+                         constraints/aoa_part_func.sdc $(FLOW_LIB) FORCE
+	$(stamp)
+
+$(PART)/floorplan.odb: $(PART)/floorplan.stamp
+	$(call logged,$(PART)/floorplan.log,BUILD_DIR=$(PART) $(PNR_RUN) flow/aoa_part/floorplan.tcl)
+
+$(PART)/placed.stamp: $(PART)/floorplan.odb flow/place.tcl flow/aoa_part/setup.tcl flow/aoa_part/clock.tcl \
+                      constraints/aoa_part_func.sdc $(FLOW_LIB) FORCE
+	$(stamp)
+
+$(PART)/placed.odb: $(PART)/placed.stamp
+	$(call logged,$(PART)/place.log,BUILD_DIR=$(PART) BLOCK=aoa_part $(PNR_RUN) flow/place.tcl)
+
+# The views are written from a copy of the constraints without the driving cell, which
+# would count into every arc, and each corner in a session of its own.
+$(PART)/abstract.stamp: $(PART)/placed.odb flow/abstract.tcl flow/aoa_part/setup.tcl \
+                        constraints/aoa_part_func.sdc $(FLOW_LIB) FORCE
+	$(stamp)
+
+$(PART)/aoa_part_slow.lib: $(PART)/abstract.stamp
+	grep -v set_driving_cell constraints/aoa_part_func.sdc > $(PART)/abstract.sdc
+	$(foreach corner,$(CORNERS),$(call logged,$(PART)/abstract_$(corner).log,BUILD_DIR=$(PART) \
+	  BLOCK=aoa_part CORNER=$(corner) $(PNR_RUN) flow/abstract.tcl);)
+
+# TOP STAGES
+TOP_LIBS := $(SLOW_LIBS) $(PART)/aoa_part_slow.lib
+
+$(TOP)/synth.stamp: $(TOP_RTL) constraints/aoa_top_func.sdc $(SYNTH_SCRIPT) $(PART)/aoa_part_slow.lib FORCE
+	$(stamp)
+
+$(TOP)/synth.v: $(TOP)/synth.stamp
+	$(call logged,$(TOP)/synth.log,SYNTH_TOP=aoa_top SYNTH_FILES="$(TOP_RTL)" \
+	  SYNTH_SDC=constraints/aoa_top_func.sdc SYNTH_LIBS="$(TOP_LIBS)" SYNTH_BLACKBOXES=aoa_part \
+	  SYNTH_OUT=$(TOP) SYNTH_EFFORT=$(SYNTH_EFFORT) THREADS=$(THREADS) $(SYNTH_RUN))
+
+$(TOP)/floorplan.stamp: $(TOP)/synth.v flow/aoa_top/setup.tcl flow/aoa_top/floorplan.tcl \
+                        constraints/aoa_top_func.sdc $(FLOW_LIB) $(PART)/aoa_part_slow.lib FORCE
+	$(stamp)
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
+	$(call logged,$(TOP)/floorplan.log,BUILD_DIR=$(TOP) $(PNR_RUN) flow/aoa_top/floorplan.tcl)
+
+$(TOP)/placed.stamp: $(TOP)/floorplan.odb flow/place.tcl flow/aoa_top/setup.tcl flow/aoa_top/clock.tcl \
+                     constraints/aoa_top_func.sdc $(FLOW_LIB) FORCE
+	$(stamp)
+
+$(TOP)/placed.odb: $(TOP)/placed.stamp
+	$(call logged,$(TOP)/place.log,BUILD_DIR=$(TOP) BLOCK=aoa_top $(PNR_RUN) flow/place.tcl)
+
+# STAGE TARGETS
+.PHONY: aoa_part-synth aoa_part-floorplan aoa_part-place aoa_part-abstract
+.PHONY: aoa_top-synth aoa_top-floorplan aoa_top-place flow
+aoa_part-synth: $(PART)/synth.v
+aoa_part-floorplan: $(PART)/floorplan.odb
+aoa_part-place: $(PART)/placed.odb
+aoa_part-abstract: $(PART)/aoa_part_slow.lib
+aoa_top-synth: $(TOP)/synth.v
+aoa_top-floorplan: $(TOP)/floorplan.odb
+aoa_top-place: $(TOP)/placed.odb
+flow: aoa_part-place aoa_top-place
+
+# CHECKS
+.PHONY: bench early check-floorplan model images ci clean
+
+bench:
+	$(SIGNOFF) run signoff/aoa_part.toml --only $(SIGNOFF_CHECKS)
+	$(SIGNOFF) run signoff/aoa_top.toml --only $(SIGNOFF_CHECKS)
+
+early: $(PART)/placed.odb $(TOP)/placed.odb
+	$(SIGNOFF) run signoff/aoa_part.toml --early $(PART)/placed.def
+	$(SIGNOFF) run signoff/aoa_top.toml --early $(TOP)/placed.def
+
+check-floorplan: $(PART)/placed.odb $(TOP)/placed.odb
+	BLOCK=aoa_part BUILD_DIR=$(PART) $(OPENROAD) -no_splash -exit checks/floorplan_check.tcl
+	BLOCK=aoa_top BUILD_DIR=$(TOP) $(OPENROAD) -no_splash -exit checks/floorplan_check.tcl
+
+# The reference model's own tests, where they exist.
+model:
+	@if [ -f tests/test_model.py ]; then python3 -m pytest -q tests/test_model.py; else echo "no model tests yet"; fi
+
+images: $(PART)/placed.odb $(TOP)/placed.odb
+	mkdir -p doc/images
+	BLOCK=aoa_part BUILD_DIR=$(PART) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/image.tcl
+	BLOCK=aoa_top BUILD_DIR=$(TOP) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/image.tcl
+
+ci: bench flow early check-floorplan
+
+clean:
+	rm -rf $(PART) $(TOP)

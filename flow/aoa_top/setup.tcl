@@ -1,0 +1,46 @@
+# DESIGN
+set design aoa_top
+set func_sdc constraints/aoa_top_func.sdc
+set shift_sdc constraints/aoa_top_shift.sdc
+set part_build [file join [file dirname $::env(BUILD_DIR)] aoa_part]
+set blocks [list [dict create lef $part_build/aoa_part.lef \
+    slow $part_build/aoa_part_slow.lib typ $part_build/aoa_part_typ.lib fast $part_build/aoa_part_fast.lib]]
+
+# FLOORPLAN
+set target_utilization 0.64    ;# cells and RAMs over the core less the partitions
+set placement_growth 1.08      ;# port buffers and repair after synthesis
+set core_margin 3.78
+set sample_strip 22.68         ;# six rows below the partitions, five left for the sample port buffers
+set sample_reach 20.0          ;# strip open beyond the partition's sample pins
+set min_band 300.0             ;# RAM row and its pin field
+set descriptor_space 150.0     ;# west of the covariance RAMs: descriptor intake
+set ram_gap 40.0
+set apb_gap 150.0              ;# APB pins between the manifold and result RAMs
+set macro_halo_x 10.0           ;# also half the plain channel between partitions
+set macro_halo_y 20.0
+
+# SCAN
+set scan_enable_port scan_en
+
+# POWER GRID
+set rail_width 0.44
+set band_strap_width 2.2       ;# TopMetal1 in the top's own rows
+set band_strap_pitch 75.6
+set band_strap_offset 13.6
+set sram_strap_width 2.0       ;# Metal5 over the SRAMs' Metal4 supply pins
+set sram_strap_pitch 20.0
+set die_strap_width 5.0        ;# TopMetal2 over the whole die, fed at both ends
+set die_strap_pitch 50.0
+
+# ROUTING
+set pin_layers_vertical {Metal2 Metal4}
+set pin_layers_horizontal {Metal3 Metal5}
+set min_signal_layer Metal2
+set max_signal_layer TopMetal1
+
+# PLACEMENT
+set density_margin 0.10
+set max_wire_length 800.0      ;# repair buffers longer wires
+
+# PICTURE
+set image_resolution 4.0       ;# um per pixel

@@ -1,0 +1,38 @@
+source flow/lib/kit.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/report.tcl
+set block_name $::env(BLOCK)
+source flow/$block_name/setup.tcl
+set build $::env(BUILD_DIR)
+
+# DATABASE
+read_libs slow $blocks
+read_db $build/floorplan.odb
+read_sdc $func_sdc
+set_kit_parasitics
+set_dont_use $dont_use_cells
+source flow/$block_name/clock.tcl
+
+# PORT BUFFERS
+buffer_ports -inputs -outputs
+
+# GLOBAL PLACEMENT
+# The density leaves a margin over the cells' share of the free rows, so that repair
+# finds room near the paths that it buffers.
+set density [expr {min(0.92, [free_row_utilization] + $density_margin)}]
+puts [format "placement density %.3f" $density]
+global_placement -timing_driven -density $density
+
+# REPAIR
+estimate_parasitics -placement
+repair_design -max_wire_length $max_wire_length
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+report_placed $build
+write_db $build/placed.odb
+write_def $build/placed.def
