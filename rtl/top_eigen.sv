@@ -31,6 +31,7 @@ module top_eigen
 );
 
   // STEP SCHEDULE
+  localparam logic [3:0] PHASE_SHIFT_FIRST = 4'd6;
   localparam logic [3:0] PHASE_NORM_FIRST = 4'd7;
   localparam logic [3:0] PHASE_NORM_LAST = 4'd10;
   localparam logic [3:0] PHASE_RSQRT = 4'd12;
@@ -407,11 +408,22 @@ module top_eigen
 
   // NORMALIZED VECTOR
   // u = w * 2^(13 - leading), rounded down, puts the largest magnitude in [2^13, 2^14].
+  // One antenna is shifted a clock, just ahead of its squares.
+  logic        [1:0]  shift_antenna;
+  logic signed [14:0] shifted_re;
+  logic signed [14:0] shifted_im;
+
+  assign shift_antenna = 2'(phase - PHASE_SHIFT_FIRST);
+  assign shifted_re = 15'(($signed({w_re[shift_antenna], 13'd0})) >>> leading);
+  assign shifted_im = 15'(($signed({w_im[shift_antenna], 13'd0})) >>> leading);
+
   always_ff @(posedge run_clk) begin
     for (int i = 0; i < 4; i++) begin
-      u_re[i] <= 15'(($signed({w_re[i], 13'd0})) >>> leading);
-      u_im[i] <= 15'(($signed({w_im[i], 13'd0})) >>> leading);
-      u_sum[i] <= 16'(u_re[i]) + 16'(u_im[i]);
+      if (phase == PHASE_SHIFT_FIRST + 4'(i)) begin
+        u_re[i] <= shifted_re;
+        u_im[i] <= shifted_im;
+        u_sum[i] <= 16'(shifted_re) + 16'(shifted_im);
+      end
     end
   end
 
