@@ -497,8 +497,9 @@ is v0 = (16384, 0, 0, 0) with every Q part 0. Each of the 12 steps does the foll
    is the largest magnitude among the 8 real components, sh is the integer (possibly
    negative) with 2^13 <= m 2^-sh < 2^14, and u = w >> sh for sh >= 0 or w << -sh
    otherwise.
-3. n2 = sum of the 8 squares of u, which lies in [2^26, 2^31).
-4. e = 22 if n2 >= 2^28, else 20. mant = n2 >> e lies in [64, 256), and
+3. n2 = sum of the 8 squares of u, which lies in [2^26, 2^31].
+4. e = 20 if n2 < 2^28, 22 if 2^28 <= n2 < 2^30, and 24 otherwise, so that mant = n2 >> e
+   lies in [64, 256). The table is
    RS[mant] = floor(2^18 / sqrt(mant) + 0.5) (unsigned, at most 32768).
 5. v_i = (u_i RS[mant] + 2^(s-1)) >> s with s = 4 + e/2, for every component.
 
@@ -509,9 +510,10 @@ which the RTL asserts.
 Power-iteration step schedule
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The rule is that a step (matrix-vector product, norm, reciprocal square root, rescale)
-takes at most 16 cycles on 4 complex multipliers and 2 for the norm, so 12 steps take at
-most 192 cycles. The cycle-by-cycle schedule is entered here from the eigen RTL.
+A step (matrix-vector product, norm, reciprocal square root, rescale) takes at most 16
+cycles on 4 complex multipliers and 2 for the norm. ``top_eigen`` uses 15. Each complex
+multiplier forms its product from three real multipliers, and every multiplier has two
+stages (partial products, then the final add).
 
 .. list-table::
    :header-rows: 1
@@ -519,8 +521,30 @@ most 192 cycles. The cycle-by-cycle schedule is entered here from the eigen RTL.
 
    * - Cycle
      - Operation
-   * - 0 to 15
-     - to be entered from ``top_eigen``
+   * - 0 to 3
+     - Column j = cycle goes to the 4 complex multipliers, one per row i. The cross sums
+       of R (Re + Im, Re - Im) and v_re + v_im wait in registers.
+   * - 1 to 4
+     - Final add, and accumulation into w_i (35 bits)
+   * - 5
+     - OR of the 8 magnitudes, position of the leading one, zero flag
+   * - 6 to 9
+     - One antenna a cycle is scaled, u_k = w_k 2^(13 - leading), with u_re + u_im
+   * - 7 to 10
+     - The two norm squarers take u_k.re and u_k.im
+   * - 8 to 11
+     - n2 accumulates
+   * - 12
+     - e and mant are chosen, and the reciprocal square root is read from the table
+   * - 13
+     - Rescale, RS[mant] x u_i on the 4 complex multipliers
+   * - 14
+     - Final add, rounding by s, v and v_re + v_im registered; weak is set if w was zero
+
+An entry takes about 193 cycles: the request, 5 read beats, one cycle for the cross sums,
+12 x 15 cycles, and the move of the vector to the output register, after which the next
+fetch starts. The search, at about 260 cycles a packet, is the slower unit, so the fetch
+need not overlap the last steps.
 
 Manifold search
 ---------------
