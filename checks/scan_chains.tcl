@@ -1,0 +1,288 @@
+source flow/lib/kit.tcl
+set block_name $::env(BLOCK)
+source flow/$block_name/setup.tcl
+
+# LAYOUT
+# A database of the router, or else a DEF with the kit's and the partition's LEF views.
+if {[info exists ::env(ODB)]} {
+    read_db $::env(ODB)
+} else {
+    read_lefs $blocks
+    read_def [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$::env(BUILD_DIR)/placed.def"}]
+}
+set block [ord::get_db_block]
+
+# SETTINGS
+proc setting {name default} {
+    return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+set except_patterns [setting SCAN_EXCEPT {}]       ;# flops allowed off the chains
+set late_ports [setting SCAN_LATE_INPUTS {smp_*}]  ;# their capture registers come first
+set max_fanout [setting SCAN_FANOUT 8]
+set chain_file [setting SCAN_CHAIN_FILE {}]
+
+set violations 0
+proc violation {text} {
+    global violations
+    puts "VIOLATION: $text"
+    incr violations
+}
+
+# CELL CLASSES
+proc is_flop {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL"}]
+}
+
+proc signal_pins {inst direction} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {$direction eq "in" ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
+proc is_repeater {inst} {
+    if {[[$inst getMaster] isBlock] || [is_flop $inst]} {
+        return 0
+    }
+    return [expr {[llength [signal_pins $inst in]] == 1 && [llength [signal_pins $inst out]] == 1}]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# CLOCK DOMAINS
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 200 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return undriven
+        }
+        set cell [$driver getInst]
+        if {[[$cell getMaster] findMTerm GCLK] ne "NULL"} {
+            set net [[$cell findITerm CLK] getNet]
+        } elseif {[is_repeater $cell]} {
+            set net [[lindex [signal_pins $cell in] 0] getNet]
+        } else {
+            return "cell [$cell getName]"
+        }
+    }
+    return unconnected
+}
+
+set flops {}
+set domain [dict create]
+foreach inst [$block getInsts] {
+    if {[is_flop $inst]} {
+        lappend flops $inst
+        dict set domain [$inst getName] [clock_port $inst]
+    }
+}
+
+# LATE OFFSET GROUP
+# Capture registers of the named ports, through port buffers.
+set late [dict create]
+set pending {}
+foreach bterm [$block getBTerms] {
+    foreach pattern $late_ports {
+        if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+            lappend pending [$bterm getNet]
+        }
+    }
+}
+while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[is_flop $inst] && [[$iterm getMTerm] getName] eq "D"} {
+            dict set late [$inst getName] 1
+        } elseif {[is_repeater $inst]} {
+            lappend pending [[lindex [signal_pins $inst out] 0] getNet]
+        }
+    }
+}
+
+# CHAIN TRACE
+# From each scan output back to a scan input: through repeaters, from a flop's Q to its
+# SCD, and through a partition from its scan_out[k] pin to its scan_in[k] pin.
+proc trace_chain {bterm} {
+    set flops {}
+    set passes {}
+    set inverted 0
+    set net [$bterm getNet]
+    set visited [dict create]
+    while {1} {
+        if {$net eq "NULL"} {
+            return [list unconnected $flops $passes $inverted]
+        }
+        if {[dict exists $visited [$net getName]]} {
+            return [list loop $flops $passes $inverted]
+        }
+        dict set visited [$net getName] 1
+        foreach port [$net getBTerms] {
+            if {[$port getIoType] eq "INPUT"} {
+                return [list [$port getName] $flops $passes $inverted]
+            }
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return [list undriven $flops $passes $inverted]
+        }
+        set inst [$driver getInst]
+        set pin [[$driver getMTerm] getName]
+        if {[is_flop $inst] && [$inst findITerm SCD] ne "NULL"} {
+            set flops [linsert $flops 0 $inst]
+            if {$pin eq "Q_N"} {
+                set inverted [expr {!$inverted}]
+            }
+            set net [[$inst findITerm SCD] getNet]
+        } elseif {[is_repeater $inst]} {
+            if {[string match *inv* [[$inst getMaster] getName]]} {
+                set inverted [expr {!$inverted}]
+            }
+            set net [[lindex [signal_pins $inst in] 0] getNet]
+        } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_out\[(\d+)\]$} $pin -> index]} {
+            set passes [linsert $passes 0 [list [$inst getName] $index [llength $flops]]]
+            set net [[$inst findITerm "scan_in\[$index\]"] getNet]
+        } else {
+            return [list "cell [$inst getName]" $flops $passes $inverted]
+        }
+    }
+}
+
+set on_chain [dict create]
+set chain_lines {}
+set outputs {}
+foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> bit]} {
+        lappend outputs [list $bit $bterm]
+    }
+}
+puts [format "%-5s %-10s %6s %-8s %-8s %s" chain domain length crosses sync_end passes]
+foreach output [lsort -integer -index 0 $outputs] {
+    lassign $output bit bterm
+    lassign [trace_chain $bterm] source chain passes inverted
+    if {$source ne "scan_in\[$bit\]"} {
+        violation "scan_out\[$bit\] is reached from $source, not from scan_in\[$bit\]"
+    }
+    set chain_domain [expr {[llength $chain] ? [dict get $domain [[lindex $chain 0] getName]] : "partition"}]
+    set crosses no
+    set seen_plain 0
+    foreach inst $chain {
+        set name [$inst getName]
+        if {[dict get $domain $name] ne $chain_domain} {
+            set crosses yes
+            violation "chain $bit ($chain_domain) holds $name of [dict get $domain $name]"
+        }
+        if {[dict exists $on_chain $name]} {
+            violation "$name is on chains [dict get $on_chain $name] and $bit"
+        }
+        dict set on_chain $name $bit
+        if {[dict exists $late $name]} {
+            if {$seen_plain} {
+                violation "chain $bit: late register $name follows an earlier-clocked flop"
+            }
+        } else {
+            set seen_plain 1
+        }
+    }
+    set sync_end no
+    if {[llength $chain] && [regexp {\.stage1(\$|$)} [[lindex $chain end] getName]]} {
+        set sync_end yes
+        violation "chain $bit ends on the synchronizer stage [[lindex $chain end] getName]"
+    }
+    set pass_text [join [lmap pass $passes {format "%s.%s" [lindex $pass 0] [lindex $pass 1]}] ,]
+    puts [format "%-5s %-10s %6d %-8s %-8s %s" $bit $chain_domain [llength $chain] $crosses $sync_end $pass_text]
+    set pass_index [expr {[llength $passes] ? [lindex $passes 0 1] : -1}]
+    lappend chain_lines "$bit [llength $chain] $pass_index $inverted"
+}
+
+# COVERAGE
+set off 0
+foreach inst $flops {
+    set name [$inst getName]
+    if {[dict exists $on_chain $name]} {
+        continue
+    }
+    set excepted 0
+    foreach pattern $except_patterns {
+        if {[string match $pattern $name]} {
+            set excepted 1
+        }
+    }
+    if {!$excepted} {
+        incr off
+        if {$off <= 20} {
+            violation "$name ([dict get $domain $name]) is on no chain"
+        }
+    }
+}
+if {$off > 20} {
+    violation "[expr {$off - 20}] more flops are on no chain"
+}
+
+# SCAN ENABLE
+# Every scan flop's SCE is reached from scan_en through buffers, none with more loads
+# than the fanout limit.
+set reached [dict create]
+set widest 0
+set pending [list [[$block findBTerm scan_en] getNet]]
+while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set widest [expr {max($widest, [llength $loads])}]
+    if {[llength $loads] > $max_fanout} {
+        violation "scan enable net [$net getName] has [llength $loads] loads"
+    }
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        if {[is_repeater $inst] && ![string match *inv* [[$inst getMaster] getName]]} {
+            lappend pending [[lindex [signal_pins $inst out] 0] getNet]
+        } elseif {[[$iterm getMTerm] getName] eq "SCE"} {
+            dict set reached [$inst getName] 1
+        }
+    }
+}
+set missed 0
+foreach inst $flops {
+    if {[$inst findITerm SCE] ne "NULL" && ![dict exists $reached [$inst getName]]} {
+        incr missed
+    }
+}
+if {$missed} {
+    violation "$missed scan flops' SCE are not driven from scan_en through buffers"
+}
+
+# SUMMARY
+puts "flops: [llength $flops], on chains: [dict size $on_chain], late group: [dict size $late], scan enable fanout at most $widest"
+if {$chain_file ne ""} {
+    set channel [open $chain_file w]
+    puts $channel [join $chain_lines \n]
+    close $channel
+}
+if {$violations} {
+    puts "scan chains: $violations violations"
+    exit 1
+}
+puts "scan chains: pass"
