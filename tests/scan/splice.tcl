@@ -1,0 +1,45 @@
+# A bad chain for the chain check: the first flop of the last chain is taken out of it
+# and spliced into the first chain of the level's own flops, after that chain's head.
+read_db $::env(OUT)/stitched.odb
+set block [ord::get_db_block]
+
+proc scd_loads {net} {
+    return [lmap iterm [$net getITerms] {expr {[[$iterm getMTerm] getName] eq "SCD" ? $iterm : [continue]}}]
+}
+
+# First flop of a chain, if the level's own flops start it.
+proc chain_head {bit} {
+    set net [[[ord::get_db_block] findBTerm "scan_in\[$bit\]"] getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    return [lindex [scd_loads $net] 0]
+}
+
+set bits [lsort -integer [lmap bterm [$block getBTerms] {
+    expr {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> bit] ? $bit : [continue]}
+}]]
+set own [lmap bit $bits {expr {[llength [chain_head $bit]] ? $bit : [continue]}}]
+set from [lindex $own end]
+set into [lindex $own 0]
+
+# TAKE OUT
+set moved [[chain_head $from] getInst]
+set moved_q [[$moved findITerm Q] getNet]
+set in_net [[$block findBTerm "scan_in\[$from\]"] getNet]
+foreach iterm [scd_loads $moved_q] {
+    $iterm disconnect
+    $iterm connect $in_net
+}
+
+# SPLICE IN
+set head [[chain_head $into] getInst]
+set head_q [[$head findITerm Q] getNet]
+set after [lindex [scd_loads $head_q] 0]
+$after disconnect
+$after connect $moved_q
+[$moved findITerm SCD] disconnect
+[$moved findITerm SCD] connect $head_q
+puts "splice: [$moved getName] from chain $from into chain $into"
+
+write_db $::env(OUT)/spliced.odb
