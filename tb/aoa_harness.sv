@@ -779,7 +779,8 @@ module aoa_harness
   // taken within one tick of the chunk's first sample, and the conversion rounds to half a tick: 3 ticks.
   // The ratio error grows with the distance d (chunks) from the anchor. Before the first window ends the
   // block converts with 256 ticks a chunk, so the error is d * |256 - r|, with r the true rate. After it,
-  // the window's two end counts are each within a tick, so the error is at most d * 2 / W.
+  // both end counts of the window are latched at the same delay after their chunk ticks, so their
+  // difference is within one tick of the true one and the error stays below d / W.
   function automatic real time_tolerance(real position, int first_chunk, int last_chunk);
     real distance;
     real rate;
@@ -790,7 +791,7 @@ module aoa_harness
     window = 1 << window_log2;
     rate = 1024.0 * core_period / tbase_period;
     off_nominal = (rate > 256.0) ? rate - 256.0 : 256.0 - rate;
-    window_error = 2.0 / window;
+    window_error = 1.0 / window;
     distance = 0.0;
     for (int start = window_start_low; start <= window_start_high; start++) begin
       for (int held = anchor_before_low; held <= anchor_before_high; held++) begin
@@ -1332,6 +1333,7 @@ module aoa_harness
       if (watchdog_cycle > 0 && core_cycle > watchdog_cycle) begin
         miss($sformatf("watchdog: %0d of %0d results, %0d of %0d descriptors after %0d cycles", results_unique,
                        packet_count, next_packet, packet_count, core_cycle));
+        report_missing();
         finish_run();
       end
       if (miss_count > 4 * REPORTED_MISSES) begin
@@ -1520,7 +1522,7 @@ module aoa_harness
     rate = 1024.0 * core_period / tbase_period;
     error = real'(ratio) / 65536.0 - rate;
     $display("RATIO %0d (%0.5f ticks a chunk), true %0.5f", ratio, real'(ratio) / 65536.0, rate);
-    if (error > 2.0 / (1 << window_log2) || error < -2.0 / (1 << window_log2)) begin
+    if (error > 1.0 / (1 << window_log2) || error < -1.0 / (1 << window_log2)) begin
       miss($sformatf("RATIO is %0.5f ticks a chunk, the time base gives %0.5f", real'(ratio) / 65536.0, rate));
     end
     wait_case_done();
@@ -1530,9 +1532,9 @@ module aoa_harness
 
   // RESET TESTS
 
-  // Mid-traffic: half the descriptors are in and packets are being tracked.
+  // Mid-traffic: a quarter of the descriptors are in and packets are being tracked.
   task automatic wait_mid_traffic();
-    wait (next_packet >= (packet_count + 1) / 2);
+    wait (next_packet >= (packet_count + 3) / 4);
     wait_cycles(bench_range(0, 4095));
   endtask
 

@@ -1,6 +1,6 @@
-module aoa_tb
+module aoa_tb;
+
   import aoa_pkg::*;
-;
 
   // CLOCKS AND RESETS
   logic                  core_clk;
