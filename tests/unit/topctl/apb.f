@@ -1,0 +1,6 @@
+rtl/aoa_pkg.sv
+rtl/lib_sync.sv
+rtl/lib_reset_sync.sv
+rtl/top_reset.sv
+rtl/top_apb_regs.sv
+tests/unit/topctl/apb_tb.sv

@@ -1,0 +1,7 @@
+rtl/aoa_pkg.sv
+rtl/lib_sync.sv
+rtl/lib_reset_sync.sv
+rtl/top_reset.sv
+rtl/top_time_base.sv
+rtl/top_timestamp.sv
+tests/unit/topctl/gray_tb.sv
