@@ -17,8 +17,8 @@ SIGNOFF_CHECKS ?= lock,design,bench
 # KIT
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
-export TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
-export SC_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+export TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+export SC_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(foreach ram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(ram)_slow_1p08V_125C.lib)
 

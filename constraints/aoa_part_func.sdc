@@ -39,3 +39,11 @@ set_input_delay {*}$core -max 4.0 $link_inputs
 set_input_delay {*}$core -min 0.0 $link_inputs
 set_output_delay {*}$core -max 4.0 $link_outputs
 set_output_delay {*}$core -min 0.0 $link_outputs
+
+# SCAN PORTS
+# They carry no data in functional mode: the scan enable is held low, which turns the
+# flops' scan inputs off. The delays only keep every port constrained, at 40% of the period.
+set_input_delay {*}$core -max 3.0 [get_ports scan_in[*]]
+set_input_delay {*}$core -min 0.0 [get_ports scan_in[*]]
+set_output_delay {*}$core -max 3.0 [get_ports scan_out[*]]
+set_output_delay {*}$core -min 0.0 [get_ports scan_out[*]]

@@ -56,6 +56,14 @@ set_output_delay {*}$apb -min 0.0 $apb_outputs
 set_input_delay {*}$tbase -max 12.5 [get_ports tbase_sync]
 set_input_delay {*}$tbase -min 0.0 [get_ports tbase_sync]
 
+# SCAN PORTS
+# They carry no data in functional mode: the scan enable is held low, which turns the
+# flops' scan inputs off. The delays only keep every port constrained, at 40% of the period.
+set_input_delay {*}$core -max 3.0 [get_ports scan_in[*]]
+set_input_delay {*}$core -min 0.0 [get_ports scan_in[*]]
+set_output_delay {*}$core -max 3.0 [get_ports scan_out[*]]
+set_output_delay {*}$core -min 0.0 [get_ports scan_out[*]]
+
 # RESETS
 # The three resets are asynchronous and reach only reset synchronizers, whose release
 # is retimed in each domain. The bound of one core period keeps the wires short.

@@ -1,8 +1,10 @@
 # KIT VIEWS
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# The flow platform's copies of the kit's LEF views are the ones that sign-off reads.
+# Its technology LEF names the TopVia rules as the DEF reader expects them.
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 
 # The SRAMs' fast view is characterized at -55 C, the cells' at -40 C.
@@ -11,12 +13,20 @@ set sram_corner [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p
 
 set dont_use_cells $::env(DONT_USE_CELLS)
 
+proc sram_lef {master} {
+    global kit_dir platform_dir
+    if {[file exists $platform_dir/lef/$master.lef]} {
+        return $platform_dir/lef/$master.lef
+    }
+    return $kit_dir/sg13g2_sram/lef/$master.lef
+}
+
 proc read_lefs {{blocks {}}} {
-    global kit_dir tech_lef cell_lef sram_masters
+    global tech_lef cell_lef sram_masters
     read_lef $tech_lef
     read_lef $cell_lef
     foreach master $sram_masters {
-        read_lef $kit_dir/sg13g2_sram/lef/$master.lef
+        read_lef [sram_lef $master]
     }
     foreach block $blocks {
         read_lef [dict get $block lef]
