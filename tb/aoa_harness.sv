@@ -669,6 +669,8 @@ module aoa_harness
   bit     descriptors_enabled = 1'b1;
   bit     desc_ready_low_wanted = 1'b0;
   bit     first_early = 1'b0;
+  bit     tight_opens = 1'b0;
+  int     tight_taken = 0;
   int     packet_accept_chunk [MAX_PACKETS];
   longint last_accept_cycle = 0;
 
@@ -688,6 +690,17 @@ module aoa_harness
     return word;
   endfunction
 
+  // A packet that begins two chunks after its send chunk is presented 4 cycles before the next chunk's
+  // first sample, so it is taken in the last cycles that still give that begin chunk (DR-3).
+  function automatic bit held_to_chunk_end(int p);
+    int send;
+    send = packet_send[p];
+    if (!tight_opens || packet_start[p] != send + 2 || !stream_on || send >= MAX_CHUNKS || stream_chunk < send) begin
+      return 1'b0;
+    end
+    return stream_chunk == send && core_cycle < chunk_start_cycle[send] + 1020;
+  endfunction
+
   function automatic void drive_descriptors();
     // acceptance
     if (desc_valid && desc_ready) begin
@@ -695,6 +708,11 @@ module aoa_harness
         miss("descriptor accepted in core reset");
       end else if (next_packet < packet_count) begin
         packet_accept_chunk[next_packet] = int'(desc_chunk);
+        if (tight_opens && packet_start[next_packet] == packet_send[next_packet] + 2) begin
+          tight_taken++;
+          $display("tag %0d taken %0d cycles before chunk %0d began", packet_tag[next_packet],
+                   chunk_start_cycle[packet_send[next_packet]] + 1024 - core_cycle, packet_send[next_packet] + 1);
+        end
         if (int'(desc_chunk) > packet_send[next_packet] + 1) begin
           $display("note: tag %0d accepted in chunk %0d, sent from chunk %0d", packet_tag[next_packet], desc_chunk,
                    packet_send[next_packet]);
@@ -717,7 +735,7 @@ module aoa_harness
 
     // presentation, in list order, once desc_chunk has reached the send chunk
     if (descriptors_enabled && next_packet < packet_count &&
-        (int'(desc_chunk) >= packet_send[next_packet] || (next_packet == 0 && first_early))) begin
+        (int'(desc_chunk) >= packet_send[next_packet] || (next_packet == 0 && first_early)) && !held_to_chunk_end(next_packet)) begin
       desc_valid <= 1'b1;
       desc_data <= descriptor_word(next_packet);
     end else begin
@@ -1473,6 +1491,7 @@ module aoa_harness
   endtask
 
   task automatic run_exhaust();
+    tight_opens = 1'b1;
     configure_session();
     hold_results_until_full();
     wait_case_done();
@@ -1480,6 +1499,9 @@ module aoa_harness
     report_missing();
     check_error_counts();
     apb_expect(REG_STATUS, 32'h0000_FF01, 32'h0000_0001, "STATUS at the end");
+    if (tight_taken == 0) begin
+      miss("the case has no packet that begins two chunks after its send chunk");
+    end
   endtask
 
   // Manifold rewrite during searches (DR-12): the rewrite starts once results flow.
