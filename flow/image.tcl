@@ -6,4 +6,7 @@ set build $::env(BUILD_DIR)
 read_lefs $blocks
 read_def $build/placed.def
 
-save_image -resolution $image_resolution doc/images/${block_name}_placed.png
+# About 600 pixels along the longer side keep the picture small.
+set die [[ord::get_db_block] getDieArea]
+set resolution [expr {max([$die dx], [$die dy]) / double([[ord::get_db_block] getDbUnitsPerMicron]) / 600.0}]
+save_image -resolution $resolution doc/images/${block_name}_placed.png

@@ -32,4 +32,3 @@ set max_signal_layer Metal5
 # PLACEMENT
 set density_margin 0.10
 set max_wire_length 800.0      ;# repair buffers longer wires
-set image_resolution 1.5         ;# um per pixel

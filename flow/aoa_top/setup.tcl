@@ -42,5 +42,3 @@ set max_signal_layer TopMetal1
 set density_margin 0.10
 set max_wire_length 800.0      ;# repair buffers longer wires
 
-# PICTURE
-set image_resolution 4.0       ;# um per pixel
