@@ -20,14 +20,12 @@ module top_time_base (
   logic        sync_prev;
   logic        sync_rise;
   logic [31:0] live_value;
-  logic [7:0]  live_count;
   logic        fresh;
   logic        request;
   logic        request_seen;
   logic        acknowledge;
   logic        acknowledge_seen;
   logic [31:0] hold_value;
-  logic [7:0]  hold_count;
   logic        launch;
 
   // COUNTER AND GRAY CODE
@@ -47,13 +45,11 @@ module top_time_base (
       sync_port <= 1'b0;
       sync_prev <= 1'b0;
       live_value <= '0;
-      live_count <= '0;
     end else begin
       sync_port <= tbase_sync;
       sync_prev <= sync_port;
       if (sync_rise) begin
         live_value <= count;
-        live_count <= live_count + 8'd1;
       end
     end
   end
@@ -61,7 +57,7 @@ module top_time_base (
   assign sync_rise = sync_port & ~sync_prev;
 
   // HANDSHAKE, TIME-BASE SIDE
-  // The latest capture is copied into the hold registers, which stay stable until the
+  // The latest capture is copied into the hold register, which stays stable until the
   // core acknowledges, so a capture during a transfer is delivered afterwards.
   lib_sync u_acknowledge_sync (
     .clk   (tbase_clk),
@@ -91,7 +87,6 @@ module top_time_base (
   always_ff @(posedge tbase_clk) begin
     if (launch) begin
       hold_value <= live_value;
-      hold_count <= live_count;
     end
   end
 
@@ -111,13 +106,15 @@ module top_time_base (
     end
   end
 
+  // Captures are counted as they are delivered, so the count follows the core reset
+  // alone and runs on across a time-base reset.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       capture_value <= '0;
       capture_count <= '0;
     end else if (request_seen != acknowledge) begin
       capture_value <= hold_value;
-      capture_count <= hold_count;
+      capture_count <= capture_count + 8'd1;
     end
   end
 

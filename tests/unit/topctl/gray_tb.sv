@@ -204,9 +204,9 @@ module tb;
     end
   end
 
-  // The capture count restarts with the time-base reset.
+  // The capture count restarts with the core reset and runs on across a time-base reset.
   logic [7:0] edges = 0;
-  always @(negedge tbase_rst_n) begin
+  always @(negedge core_rst_n) begin
     edges = 0;
   end
 
