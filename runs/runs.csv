@@ -1,0 +1,7 @@
+date,commit,block,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
+2026-12-22,f65a6cd,aoa_part,place,0.354,0.000,,0.100,,827619,first full partition; utilization 60.0% with a placement growth of 1.08
+2026-12-22,f65a6cd,aoa_part,place,0.348,0.000,,0.099,,827495,placement growth set to the measured 1.035; utilization 61.8%
+2026-12-22,5f15e1e,aoa_top,place,-12.980,-505.857,,0.099,,1464937,band logic placed in the sample strip; unrepaired long wires
+2026-12-22,5f15e1e,aoa_top,place,-1.778,-355.461,,0.099,,1457997,strip open only below the sample pins; repair at 800 um wire length
+2026-12-22,514b828,aoa_part,place,0.366,0.000,,0.099,,718971,early sign-off PARTIAL
+2026-12-22,514b828,aoa_top,place,-1.530,-71.630,,0.099,,1375540,early sign-off PARTIAL; utilization of the top's own area 62.1%
