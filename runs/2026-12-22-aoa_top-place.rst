@@ -1,6 +1,6 @@
-===========================
+=============================
 aoa_top placement, first runs
-===========================
+=============================
 
 The first top placement (RTL at 5f15e1e, partition abstract from its placed DEF) ended
 at -12.98 ns. The worst path ran from ``u_part2/open_ready`` into the open-link relay of
@@ -63,7 +63,9 @@ At 514b828 the violating endpoints by unit were:
      - ``phase[1]`` to a multiplier partial product
 
 These are RTL paths. The target of -0.39 ns at placement is not met at the top. The
-top holds 86,696 cells (about 1.33 mm2 of cells), so its band is 737 um tall and the die
-3.84 x 2.62 mm. The grid of the band, the partitions and the sample strip are three
+top holds 86,696 cells (about 1.33 mm2 of cells after the scan swap). With the placement
+growth set to the measured 1.04 the top's own area reached 63.9% (62.1% before), its
+band is 714 um tall and the die 3.84 x 2.60 mm. The denser band moved the worst slack
+from -1.53 to -1.90 ns, on the same ``u_search`` path. The grid of the band, the partitions and the sample strip are three
 parts, each fed by its own TopMetal2 straps at both ends. Hold, the tree and routing were
 not run.

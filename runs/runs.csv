@@ -5,3 +5,4 @@ date,commit,block,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-22,5f15e1e,aoa_top,place,-1.778,-355.461,,0.099,,1457997,strip open only below the sample pins; repair at 800 um wire length
 2026-12-22,514b828,aoa_part,place,0.366,0.000,,0.099,,718971,early sign-off PARTIAL
 2026-12-22,514b828,aoa_top,place,-1.530,-71.630,,0.099,,1375540,early sign-off PARTIAL; utilization of the top's own area 62.1%
+2026-12-22,514b828,aoa_top,place,-1.904,-74.577,,0.099,,1374472,placement growth set to the measured 1.04; utilization of the top's own area 63.9%

@@ -8,7 +8,7 @@ set blocks [list [dict create lef $part_build/aoa_part.lef \
 
 # FLOORPLAN
 set target_utilization 0.64    ;# cells and RAMs over the core less the partitions
-set placement_growth 1.08      ;# port buffers and repair after synthesis
+set placement_growth 1.04      ;# port buffers and repair after synthesis, as measured
 set core_margin 3.78
 set sample_strip 22.68         ;# six rows below the partitions, five left for the sample port buffers
 set sample_reach 20.0          ;# strip open beyond the partition's sample pins
