@@ -95,7 +95,8 @@
   "model": "model/aoa_model.py",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "aoa_part"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

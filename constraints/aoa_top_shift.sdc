@@ -28,11 +28,11 @@ set apb [at_mean_arrival apb_pclk]
 set tbase [at_mean_arrival tbase_clk]
 
 # SCAN PORTS
-# Each chain stays in one clock domain: bits 0 to 45 shift on the core clock, bit 46 on
-# the APB clock and bit 47 on the time-base clock. The tester drives and strobes them
+# Each chain stays in one clock domain: bits 0 to 57 shift on the core clock, bit 58 on
+# the APB clock and bit 59 on the time-base clock. The tester drives and strobes them
 # at 40% of the shift period.
 set core_bits {}
-for {set bit 0} {$bit < 46} {incr bit} {
+for {set bit 0} {$bit < 58} {incr bit} {
     lappend core_bits $bit
 }
 set core_scan_in [get_ports [lmap bit $core_bits {string cat "scan_in\[$bit\]"}]]
@@ -41,14 +41,14 @@ set_input_delay {*}$core -max 16.0 $core_scan_in
 set_input_delay {*}$core -min 0.0 $core_scan_in
 set_output_delay {*}$core -max 16.0 $core_scan_out
 set_output_delay {*}$core -min 0.0 $core_scan_out
-set_input_delay {*}$apb -max 16.0 [get_ports scan_in[46]]
-set_input_delay {*}$apb -min 0.0 [get_ports scan_in[46]]
-set_output_delay {*}$apb -max 16.0 [get_ports scan_out[46]]
-set_output_delay {*}$apb -min 0.0 [get_ports scan_out[46]]
-set_input_delay {*}$tbase -max 16.0 [get_ports scan_in[47]]
-set_input_delay {*}$tbase -min 0.0 [get_ports scan_in[47]]
-set_output_delay {*}$tbase -max 16.0 [get_ports scan_out[47]]
-set_output_delay {*}$tbase -min 0.0 [get_ports scan_out[47]]
+set_input_delay {*}$apb -max 16.0 [get_ports scan_in[58]]
+set_input_delay {*}$apb -min 0.0 [get_ports scan_in[58]]
+set_output_delay {*}$apb -max 16.0 [get_ports scan_out[58]]
+set_output_delay {*}$apb -min 0.0 [get_ports scan_out[58]]
+set_input_delay {*}$tbase -max 16.0 [get_ports scan_in[59]]
+set_input_delay {*}$tbase -min 0.0 [get_ports scan_in[59]]
+set_output_delay {*}$tbase -max 16.0 [get_ports scan_out[59]]
+set_output_delay {*}$tbase -min 0.0 [get_ports scan_out[59]]
 
 # FUNCTIONAL PORTS
 # They carry no data in shift, but keep the same share so that every path is timed.

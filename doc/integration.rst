@@ -147,7 +147,7 @@ Other ports
    * - ``scan_*``
      - north, middle
      - shift only
-     - 48 chains, 32 through the partitions (8 each), 14 in the top's core, one APB and
+     - 60 chains, 44 through the partitions (11 each), 14 in the top's core, one APB and
        one time-base chain
 
 Every port other than the samples is registered inside the block.

@@ -170,16 +170,16 @@ Ports of aoa_top
      - north
      - shift only
      - scan shift enable, scan mode (0 in functional operation)
-   * - ``scan_in[47:0]``
+   * - ``scan_in[59:0]``
      - in
-     - 48
+     - 60
      - all
      - north
      - shift only
-     - chain inputs: [8N+7:8N] to ``u_partN``, [45:32] top core, [46] APB, [47] time base
-   * - ``scan_out[47:0]``
+     - chain inputs: [11N+10:11N] to ``u_partN``, [57:44] top core, [58] APB, [59] time base
+   * - ``scan_out[59:0]``
      - out
-     - 48
+     - 60
      - all
      - north
      - shift only
@@ -221,7 +221,7 @@ goes to a register first.
      - in
      - 1 each
      - scan shift enable, scan mode
-   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - ``scan_in[10:0]``, ``scan_out[10:0]``
      - in, out
      - 8 each
      - scan chains (stitched in the layout, ``scan_out`` tied 0 in the RTL)

@@ -801,22 +801,23 @@ Scan is full scan, with chains per clock domain so that no chain crosses clocks.
      - Chains
      - Ports
    * - ``aoa_part``
-     - 8 (PART_CHAINS)
-     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 11 (PART_CHAINS)
+     - ``scan_in[10:0]``, ``scan_out[10:0]``
    * - ``aoa_top``, partitions
-     - 32
-     - ``scan_in[8N+7:8N]`` pass to ``u_partN``
+     - 44
+     - ``scan_in[11N+10:11N]`` pass to ``u_partN``
    * - ``aoa_top``, core
      - 14
-     - ``scan_in[45:32]``
+     - ``scan_in[57:44]``
    * - ``aoa_top``, APB
      - 1
-     - ``scan_in[46]``
+     - ``scan_in[58]``
    * - ``aoa_top``, time base
      - 1
-     - ``scan_in[47]``
+     - ``scan_in[59]``
 
-- A chain holds about 700 flops at most.
+- A chain holds about 700 flops at most. The partition's 7,381 flops at the first
+  placement needed 11 chains of 671 (8 chains would have held 923).
 - Chains run from later-clocked groups to earlier ones, or take a lockup latch where they
   cannot, because shift hold pays for every offset of the skew schedule.
 - No chain ends on a synchronizer's first stage.

@@ -14,8 +14,8 @@ package aoa_pkg;
   localparam int STEP_CYCLES = 16;
 
   // SCAN
-  localparam int PART_CHAINS = 8;
-  localparam int TOP_CHAINS = 48;
+  localparam int PART_CHAINS = 11;
+  localparam int TOP_CHAINS = 60;
 
   // DESCRIPTOR FIELDS
   localparam int DESC_CHAN_LSB = 0;

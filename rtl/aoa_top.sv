@@ -235,8 +235,8 @@ module aoa_top
     .core_rst_n (part_reset_n[0]),
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
-    .scan_in    (scan_in[7:0]),
-    .scan_out   (scan_out[7:0]),
+    .scan_in    (scan_in[10:0]),
+    .scan_out   (scan_out[10:0]),
     .smp_valid  (smp0_valid),
     .smp_chan   (smp0_chan),
     .smp_i      (smp0_i),
@@ -255,8 +255,8 @@ module aoa_top
     .core_rst_n (part_reset_n[1]),
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
-    .scan_in    (scan_in[15:8]),
-    .scan_out   (scan_out[15:8]),
+    .scan_in    (scan_in[21:11]),
+    .scan_out   (scan_out[21:11]),
     .smp_valid  (smp1_valid),
     .smp_chan   (smp1_chan),
     .smp_i      (smp1_i),
@@ -275,8 +275,8 @@ module aoa_top
     .core_rst_n (part_reset_n[2]),
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
-    .scan_in    (scan_in[23:16]),
-    .scan_out   (scan_out[23:16]),
+    .scan_in    (scan_in[32:22]),
+    .scan_out   (scan_out[32:22]),
     .smp_valid  (smp2_valid),
     .smp_chan   (smp2_chan),
     .smp_i      (smp2_i),
@@ -295,8 +295,8 @@ module aoa_top
     .core_rst_n (part_reset_n[3]),
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
-    .scan_in    (scan_in[31:24]),
-    .scan_out   (scan_out[31:24]),
+    .scan_in    (scan_in[43:33]),
+    .scan_out   (scan_out[43:33]),
     .smp_valid  (smp3_valid),
     .smp_chan   (smp3_chan),
     .smp_i      (smp3_i),
@@ -311,7 +311,7 @@ module aoa_top
   );
 
   // Top chains are stitched in the layout.
-  assign scan_out[TOP_CHAINS-1:32] = '0;
+  assign scan_out[TOP_CHAINS-1:44] = '0;
 
   // RELAY STATIONS
   // A link with fewer than three relays passes straight through its unused stages.

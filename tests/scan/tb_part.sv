@@ -5,8 +5,8 @@ module tb;
   logic        core_rst_n;
   logic        scan_en;
   logic        scan_mode;
-  logic [7:0]  scan_in;
-  logic [7:0]  scan_out;
+  logic [10:0] scan_in;
+  logic [10:0] scan_out;
   logic        smp_valid;
   logic [5:0]  smp_chan;
   logic [11:0] smp_i;
@@ -31,7 +31,7 @@ module tb;
   assign open_data = '0;
   assign snap_ready = 1'b0;
 
-  scan_check #(.CHAINS(8)) u_check (
+  scan_check #(.CHAINS(11)) u_check (
     .clk      (core_clk),
     .scan_in  (scan_in),
     .scan_out (scan_out)

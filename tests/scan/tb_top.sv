@@ -10,8 +10,8 @@ module tb;
   logic        tbase_sync;
   logic        scan_en;
   logic        scan_mode;
-  logic [47:0] scan_in;
-  logic [47:0] scan_out;
+  logic [59:0] scan_in;
+  logic [59:0] scan_out;
 
   // FUNCTIONAL PORTS
   logic        smp0_valid, smp1_valid, smp2_valid, smp3_valid;
@@ -55,7 +55,7 @@ module tb;
   assign apb_paddr = '0;
   assign apb_pwdata = '0;
 
-  scan_check #(.CHAINS(48)) u_check (
+  scan_check #(.CHAINS(60)) u_check (
     .clk      (core_clk),
     .scan_in  (scan_in),
     .scan_out (scan_out)
