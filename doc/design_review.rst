@@ -7,8 +7,9 @@ by working concrete cases through it. Only faults shown by a failing case were k
 DR-1 to DR-12 are that review's findings. A second review of the fixed plan found the
 cases DR-13 to DR-18. The plan and the specification carry every fix below.
 
-Bench runs are the testbench's plusargs (``+test=NAME``). The relay test is
-``tests/relay/run.sh``.
+Bench runs are the testbench's plusargs (``+test=NAME``). The SF12 run lasts about 4.2
+million cycles (326 s in Verilator), so it runs only in ``tests/run_bench.sh --long`` and
+not among the sign-off bench's runs. The relay test is ``tests/relay/run.sh``.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +45,10 @@ Bench runs are the testbench's plusargs (``+test=NAME``). The relay test is
      - The top sends an absolute begin chunk at least two chunks ahead, every partition
        acts on it, and a late open is flagged.
      - the relay test (different relay counts on the four links give identical results),
-       and ``+test=exhaust`` (an open in the last cycle before its begin chunk)
+       and ``+test=exhaust`` (a descriptor taken 3 cycles before its send chunk ends, the
+       latest that the two-chunk margin of the begin rule allows at the top). An open in
+       the very last cycle before its begin chunk reaches a partition only through its own
+       unit bench, whose opens come one chunk ahead; that exact cycle is not yet tested
    * - DR-4
      - Two state words that also hold a chunk and a symbol counter leave 18 bits per
        accumulator, while a full-scale SF12 symbol needs 27 bits and even SF5 needs 20.
@@ -52,7 +56,8 @@ Bench runs are the testbench's plusargs (``+test=NAME``). The relay test is
      - Chunk-in-symbol and symbol index are derived from the chunk counter and the begin
        chunk, so the state words hold six 21-bit accumulators, and the rotator output is
        scaled with rounding (see DR-18).
-     - ``+test=sf12`` against the model with a full-scale tone and with noise, and the
+     - the SF12 run of ``tests/run_bench.sh --long`` against the model with a full-scale
+       tone and with a weak tone in noise, the partition unit bench's SF12 case, and the
        model's figure of the SF12 loss
    * - DR-5
      - At a fixed 256 ticks per chunk, 20 ppm between the oscillators puts an SF12 packet
@@ -70,8 +75,8 @@ Bench runs are the testbench's plusargs (``+test=NAME``). The relay test is
      - The counter runs free and is never cleared by ``tbase_sync``, which captures the
        count and hands it over by handshake. The core does not latch while it sees the
        time-base reset, and a stamp across such a reset is flagged.
-     - ``+test=timebase`` with ``tbase_sync`` and ``tbase_rst_n`` at every phase against the
-       chunk tick, and the RTL assertion that the synchronized count steps by at most one
+     - ``+test=domain_resets`` with ``tbase_sync`` and ``tbase_rst_n`` at every phase
+       against the chunk tick, and the RTL assertion that the synchronized count steps by at most one
        except across a reset
    * - DR-7
      - The neighbor magnitudes travel only in the last snapshot, so the time fraction of
@@ -98,9 +103,9 @@ Bench runs are the testbench's plusargs (``+test=NAME``). The relay test is
      - Both sides' handshake state is held idle while either domain is in reset, each
        reset being synchronized into the other domain. An access during a core reset ends
        with PSLVERR.
-     - ``+test=resets`` (each reset alone in mid-transfer, at every cycle of the
-       handshake, and an access in the first cycle after each reset) and
-       ``+test=all_resets``
+     - ``+test=core_reset`` and ``+test=domain_resets`` (each reset alone in
+       mid-transfer, at every cycle of the handshake, and an access in the first cycle
+       after each reset), ``+test=all_resets``, and the APB unit bench
    * - DR-10
      - The two samples of a chunk RAM word arrive 128 cycles apart, which needs a holding
        store of 1,536 flops that the budget did not show. Masked half-word writes instead
@@ -133,8 +138,9 @@ Bench runs are the testbench's plusargs (``+test=NAME``). The relay test is
      - The ended list (256 positions for 204 entries) is kept apart from the result ring,
        so a full ring holds only the search. Descriptors wait while the ring has no room
        for an error result.
-     - ``+test=random`` with ``res_ready`` held low in bursts and for long, and the RTL
-       assertion that the snapshot FIFO never overflows
+     - ``+test=random`` with ``res_ready`` held low in bursts, ``+test=exhaust`` with the
+       result queue held full for 16 chunks, and the RTL assertion that the snapshot FIFO
+       never overflows
    * - DR-14
      - 204 entries with 3 of their 5 words in one RAM need 612 words there. Entries from
        170 on wrap around and overwrite entries 0 to 33.
@@ -150,7 +156,7 @@ Bench runs are the testbench's plusargs (``+test=NAME``). The relay test is
      - high
      - Chunk 0 starts at the first channel-0 sample after reset, and ``desc_chunk``
        gives the demodulator the block's numbering.
-     - ``+test=resets`` (core reset released while channel 37 is on the ports), and every
+     - ``+test=core_reset`` (core reset released while channel 37 is on the ports), and every
        run, which sends descriptors by ``desc_chunk``
    * - DR-16
      - A chirp at peak bin b wraps from the top of the band to the bottom at chip N - b.
@@ -178,6 +184,7 @@ Bench runs are the testbench's plusargs (``+test=NAME``). The relay test is
      - Each slot has a shift code g (shift 0, 3, 5, 7) raised at a chunk end before any
        accumulator can overflow. The snapshot carries its exponent, and the join aligns
        the four antennas.
-     - ``+test=sf12`` (full-scale and weak SF12 tones), the RTL assertion that no
+     - the SF12 run of ``tests/run_bench.sh --long`` (full-scale and weak SF12 tones), the
+       partition unit bench's raise and SF12 cases, the RTL assertion that no
        accumulator leaves 21 bits, and the model's 21-bit check over a full-scale SF12
        symbol
