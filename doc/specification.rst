@@ -980,9 +980,10 @@ partitions across up to half the die's width.
 Sizing
 ======
 
-The cell counts below are filled from the first full synthesis. The plan's estimates were
-25,000 cells per partition (including about 2,500 for the pairing store) and 34,000 at the
-top.
+The counts below come from the synthesis of the RTL at commit 514b828 (flow run of the
+placement records in runs/), at the slow corner with registers kept. The plan's
+estimates were 25,000 cells per partition (including about 2,500 for the pairing store)
+and 34,000 at the top.
 
 .. list-table::
    :header-rows: 1
@@ -991,51 +992,63 @@ top.
    * - Unit
      - Plan estimate
      - Synthesized cells
-   * - ``part_sample_in``
+   * - ``part_lane`` with its rotator, three lanes
      -
+     - 25,300
+   * - ``part_finish`` (shared by the lanes)
      -
+     - 3,200
    * - ``part_tracker``
      -
-     -
-   * - ``part_lane`` (each)
-     -
-     -
+     - 3,000
+   * - ``part_sample_in`` (pairing store of 2,304 flops)
+     - 2,500
+     - 2,800
    * - ``part_snapshot_fifo``
      -
-     -
+     - 300
    * - ``aoa_part``
      - 25,000
+     - 35,305 (6,753 flops)
+   * - ``top_eigen`` (14 multipliers are 17,000 of it)
      -
-   * - ``top_descriptor``
-     -
-     -
-   * - ``top_snapshot_join``
-     -
-     -
-   * - ``top_covariance``
-     -
-     -
-   * - ``top_eigen``
-     -
-     -
+     - 29,800
    * - ``top_search``
      -
+     - 23,900
+   * - ``top_covariance``
      -
+     - 13,200
+   * - ``top_snapshot_join``
+     -
+     - 7,200
+   * - relay stations (eight links)
+     -
+     - 3,100
+   * - ``top_descriptor``
+     -
+     - 3,000
    * - ``top_timestamp``
      -
+     - 3,000
+   * - ``top_apb_regs``, ``top_result_queue``, ``top_time_base``, ``top_reset``
      -
-   * - ``top_result_queue``
-     -
-     -
-   * - ``top_apb_regs``
-     -
-     -
-   * - ``top_time_base``
-     -
-     -
-   * - ``top_reset`` and relay stations
-     -
-     -
+     - 3,000
    * - ``aoa_top`` without the partitions
      - 34,000
-     -
+     - 86,696
+
+LANES stays at 3. With two lanes the partition would come to about 26,000 cells, nearest
+to the 25,000 estimate, but it would carry only 80 packets, and the sustained workload
+(120 packets ending in one symbol) is an exit criterion. LANES = 4 would add about 8,400
+cells. The partition is therefore 41% over the plan's estimate and the top 2.5 times, which
+is within the 1.5 times of the planned cells that the sign-off size check allows for the
+partition (50,000 planned) and 1.27 times the top's 68,000. The top's multipliers set its
+size: the eigen engine needs 4 complex and 2 real multipliers to keep a step within 16
+cycles, and the search 4 complex multipliers and 2 squarers to score two packets per
+sweep, which the deadline at LANES = 4 needs.
+
+The die follows from these sizes: the partitions' width is fixed by the 784 um SRAMs and
+the 150 um pin column, so at 62% they are 1.85 mm tall, and the top's band at 64% makes a
+die of about 3.84 x 2.60 mm (1.48:1), not the near 2:1 of the plan. The outline is
+derived again at RTL freeze.
