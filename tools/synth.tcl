@@ -34,7 +34,8 @@ set_keep_hierarchy -all -across
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
 # BUILD
-synthesize -effort $env(SYNTH_EFFORT)
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort $env(SYNTH_EFFORT) -stages $out/stages
 
 # REPORTS
 report_results > $out/synth_results.txt

@@ -17,4 +17,5 @@ SIM_RUN        = $(SIM) sim
 
 # EQUIVALENCE
 EQUIV         := eqcheck
-EQUIV_RUN      = $(EQUIV) --config
+EQUIV_SCRIPT  := tools/equiv.sh
+EQUIV_RUN      = $(EQUIV_SCRIPT)
