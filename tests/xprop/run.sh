@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# Four-state reset check of aoa_top's RTL and netlist: tests/xprop/run.sh [rtl] [netlist]
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+views=("$@")
+[ ${#views[@]} -gt 0 ] || views=(rtl netlist)
+netlist_build=${NETLIST_BUILD:-build}   # holds aoa_part/synth.v and aoa_top/synth.v
+out=${XPROP_BUILD:-build/xprop}
+swap=${XPROP_SWAP:-}                    # RTL_FILE=COPY puts a copy in place of one RTL file
+threads=4
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+
+# SIMULATOR
+# The command as the make include defines it.
+sim=$(make --no-print-directory -s -f tools/tools.mk -f - value <<< 'value: ; @echo $(SIM_RUN)')
+
+mkdir -p "$out"
+failures=0
+for view in "${views[@]}"; do
+    files=$out/$view.f
+    log=$out/$view.log
+
+    # FILES
+    # The SRAMs use the kit's functional models and the cells the kit's models without
+    # their timing, so every register starts unknown.
+    {
+        echo "-nospecify"
+        echo "--timescale 1ns/1ps"
+        echo "+define+FUNCTIONAL"
+        echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+        echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+        echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+        echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
+        echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
+        case $view in
+            rtl)
+                python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' |
+                    while read -r file; do
+                        if [ -n "$swap" ] && [ "$file" = "${swap%%=*}" ]; then
+                            echo "${swap#*=}"
+                        else
+                            echo "$file"
+                        fi
+                    done
+                ;;
+            netlist)
+                echo "$netlist_build/aoa_part/synth.v"
+                echo "$netlist_build/aoa_top/synth.v"
+                ;;
+            *)
+                echo "unknown view $view" >&2
+                exit 2
+                ;;
+        esac
+        echo "tests/xprop/tb_xprop.sv"
+    } > "$files"
+
+    # RUN
+    start=$SECONDS
+    if $sim -f "$files" --top tb --seed 1 --threads $threads > "$log" 2>&1 &&
+        grep -q "^xprop: pass" "$log"; then
+        echo "$view: $(grep '^xprop: pass' "$log") ($((SECONDS - start)) s)"
+    else
+        grep "^xprop:\|rror" "$log" | head -n 30 || tail -n 20 "$log"
+        echo "$view: FAIL ($((SECONDS - start)) s, see $log)"
+        failures=$((failures + 1))
+    fi
+done
+
+[ $failures -eq 0 ] || exit 1
