@@ -10,6 +10,7 @@ SYNTH_RUN      = $(SYNTH) $(SYNTH_SCRIPT)
 # The router takes OpenROAD's Tcl; a stage script runs in one session and exits.
 PNR           := laypnr
 PNR_RUN        = $(PNR) -threads $(THREADS) -no_splash -exit
+export PNR_HOOKS := tools/pnr.tcl
 
 # SIMULATION
 SIM           := poppy
