@@ -1,6 +1,7 @@
 source flow/lib/kit.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/report.tcl
+source flow/lib/scan_stitch.tcl
 set block_name $::env(BLOCK)
 source flow/$block_name/setup.tcl
 set build $::env(BUILD_DIR)
@@ -11,7 +12,6 @@ read_db $build/floorplan.odb
 read_sdc $func_sdc
 set_kit_parasitics
 set_dont_use $dont_use_cells
-source flow/$block_name/clock.tcl
 
 # PORT BUFFERS
 buffer_ports -inputs -outputs
@@ -22,6 +22,15 @@ buffer_ports -inputs -outputs
 set density [expr {min(0.92, [free_row_utilization] + $density_margin)}]
 puts [format "placement density %.3f" $density]
 global_placement -timing_driven -density $density
+
+# SCAN CHAINS
+# Stitched by location once the flops have their places, before repair buffers the
+# scan enable's loads.
+stitch_scan_chains -enable $scan_enable_port -chains $scan_chains \
+    -late_inputs $scan_late_inputs -late_registers $scan_late_registers
+
+# Sign-off wants a buffer at every port, and repair would take some out on late paths.
+set_dont_touch [get_cells [port_buffers]]
 
 # REPAIR
 estimate_parasitics -placement

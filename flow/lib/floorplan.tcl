@@ -142,3 +142,21 @@ proc master_pin_span {master pattern} {
     }
     return [list $low $high]
 }
+
+# Buffers that stand alone on a port's net, as buffer_ports leaves them.
+proc port_buffers {} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend found [$inst getName]
+            }
+        }
+    }
+    return [lsort -unique $found]
+}

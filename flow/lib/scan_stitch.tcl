@@ -345,7 +345,7 @@ proc scan_order_chain {flops late} {
 # late offset group. late_registers: further late registers by instance name.
 proc stitch_scan_chains {args} {
     set options [dict create -enable scan_en -chains {} -late_inputs {} -late_registers {} \
-        -in_port scan_in -out_port scan_out -fanout 8]
+        -in_port scan_in -out_port scan_out -fanout 8 -out_buffer sg13g2_buf_2]
     foreach {option value} $args {
         if {![dict exists $options $option]} {
             error "scan: unknown option $option"
@@ -412,7 +412,13 @@ proc stitch_scan_chains {args} {
                 $out disconnect
                 scan_remove_dead $old
             }
-            $out connect $previous
+            # The chain's last Q also feeds logic, so the port gets a buffer of its own.
+            set port_net [odb::dbNet_create $block "scan_out_$bit"]
+            lassign [scan_center [lindex $chain end]] x y
+            set buffer [scan_new_buffer [[ord::get_db] findMaster [dict get $options -out_buffer]] scan_out_buffer_$bit $x $y]
+            [$buffer findITerm A] connect $previous
+            [$buffer findITerm X] connect $port_net
+            $out connect $port_net
 
             set heads [llength [lmap inst $chain {expr {[dict exists $late [$inst getName]] ? 1 : [continue]}}]]
             lappend report [list $bit $root [llength $chain] $heads]
