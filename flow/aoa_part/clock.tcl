@@ -1,21 +1,12 @@
-# IDEAL CLOCKS
-# Placement times with ideal clocks; the tree comes in the next stage. These are the
-# offset groups of the skew schedule, found by query, so that the tree can be built
-# round them.
-
-# SRAM CLOCK PINS
-set sram_clock_pins {}
-foreach inst [block_instances] {
-    lappend sram_clock_pins [$inst findITerm A_CLK]
-}
-
-# SAMPLE CAPTURE REGISTERS
-set port_registers {}
-foreach port [get_ports {smp_valid smp_chan[*] smp_i[*] smp_q[*]}] {
-    foreach pin [get_pins -of_objects [get_nets -of_objects $port]] {
-        if {[get_property $pin direction] eq "input" && [string match sg13g2_*df* [get_property [get_cells -of_objects $pin] ref_name]]} {
-            lappend port_registers [get_full_name [get_cells -of_objects $pin]]
-        }
+# OFFSET GROUPS
+# The skew schedule's groups as clock pins, each with its intended offset in ns from the
+# mean arrival at the other registers. The tree is built for the mean, and the groups
+# are moved from it afterwards.
+proc offset_groups {} {
+    set sram_pins {}
+    foreach inst [block_instances] {
+        lappend sram_pins [$inst getName]/A_CLK
     }
+    set port_pins [lmap name [scan_port_registers {smp_*}] {string cat $name /CLK}]
+    return [list sram core_clk $sram_pins -0.25 port core_clk $port_pins 0.2]
 }
-puts "clock groups: sram [llength $sram_clock_pins] pins, port [llength [lsort -unique $port_registers]] registers"

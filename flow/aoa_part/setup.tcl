@@ -14,7 +14,12 @@ set macro_halo_y 20.0          ;# pin edges face along y
 set pin_field_gap 60.0         ;# state RAM pins to snapshot RAM
 
 # SCAN
+# One chain a scan port bit, cut from the serpentine of each clock's flops. The sample
+# capture registers are clocked late (port offset group), so they lead their chains.
 set scan_enable_port scan_en
+set scan_chains {core_clk {0 1 2 3 4 5 6 7 8 9 10}}
+set scan_late_inputs {smp_*}
+set scan_late_registers {}
 
 # POWER GRID
 set rail_width 0.44
@@ -32,3 +37,20 @@ set max_signal_layer Metal5
 # PLACEMENT
 set density_margin 0.10
 set max_wire_length 800.0      ;# repair buffers longer wires
+
+# CLOCK TREE
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_cluster_size 8        ;# the kit's fanout limit holds on clocks too
+set tree_skew_limit 0.6
+set insertion_limit 2.7
+set offset_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set hold_margin 0.1            ;# SRAM inputs need it at sign-off
+
+# GLOBAL ROUTING
+# Lower layers keep room for the cells' pins, which also shortens detailed routing.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_margin 10
+set route_slack_limit 0.3      ;# worst setup slack at global route that detailed routing starts from
+
+# FILL
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

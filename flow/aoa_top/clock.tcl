@@ -1,21 +1,24 @@
-# IDEAL CLOCKS
-# Placement times with ideal clocks; the tree comes in the next stage. These are the
-# sinks that the trunk and the offset groups of the skew schedule start from, found by
-# query, so that the tree can be built round them.
-
-# PARTITION CLOCK PINS
-set partition_clock_pins {}
-foreach inst [block_instances] {
-    if {[[$inst getMaster] getName] eq "aoa_part"} {
-        lappend partition_clock_pins [$inst findITerm core_clk]
+# OFFSET GROUPS
+# The top's SRAMs come early like the partitions' own, and the loop registers late. The
+# partitions' clock pins are balanced by the tree against their own insertion delay.
+proc offset_groups {} {
+    global loop_registers
+    set sram_pins {}
+    foreach inst [block_instances] {
+        if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+            lappend sram_pins [$inst getName]/A_CLK
+        }
     }
+    set loop_pins [lmap name $loop_registers {string cat $name /CLK}]
+    return [list sram core_clk $sram_pins -0.25 loop core_clk $loop_pins 0.2]
 }
 
-# SRAM CLOCK PINS
-set sram_clock_pins {}
-foreach inst [block_instances] {
-    if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
-        lappend sram_clock_pins [$inst findITerm A_CLK]
+proc partition_clock_pins {} {
+    set pins {}
+    foreach inst [block_instances] {
+        if {[[$inst getMaster] getName] eq "aoa_part"} {
+            lappend pins [$inst getName]/core_clk
+        }
     }
+    return $pins
 }
-puts "clock sinks: [llength $partition_clock_pins] partition pins, [llength $sram_clock_pins] SRAM pins"

@@ -20,7 +20,14 @@ set macro_halo_x 10.0           ;# also half the plain channel between partition
 set macro_halo_y 20.0
 
 # SCAN
+# The partitions hold chains 0 to 43. Loop offset registers lead their chains, because
+# they are clocked late.
 set scan_enable_port scan_en
+set scan_chains {core_clk {44 45 46 47 48 49 50 51 52 53 54 55 56 57} apb_pclk 58 tbase_clk 59}
+set scan_late_inputs {}
+# Loop offset group: power-iteration stage registers whose next stage has slack.
+source flow/aoa_top/loop_registers.tcl
+set scan_late_registers $loop_registers
 
 # POWER GRID
 set rail_width 0.44
@@ -42,3 +49,20 @@ set max_signal_layer TopMetal1
 set density_margin 0.10
 set max_wire_length 800.0      ;# repair buffers longer wires
 
+
+# CLOCK TREE
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_cluster_size 8
+set tree_skew_limit 0.6
+set insertion_limit 5.1        ;# the top's registers, balanced to the partitions' registers
+set trunk_limit 2.4            ;# to the partitions' clock pins
+set offset_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set hold_margin 0.1
+
+# GLOBAL ROUTING
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_margin 10
+set route_slack_limit 0.3      ;# worst setup slack at global route that detailed routing starts from
+
+# FILL
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

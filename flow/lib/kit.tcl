@@ -49,3 +49,28 @@ proc set_kit_parasitics {} {
     global platform_dir
     source $platform_dir/setRC.tcl
 }
+
+# Liberty of several corners in one session, for the stages from the clock tree on.
+# Each corner is a scene of its own, so that hold is repaired at the fast corner.
+proc read_corner_libs {corners {blocks {}}} {
+    global kit_dir sram_masters cell_corner sram_corner
+    define_corners {*}$corners
+    foreach corner $corners {
+        read_liberty -corner $corner $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corner $corner].lib
+        foreach master $sram_masters {
+            read_liberty -corner $corner $kit_dir/sg13g2_sram/lib/${master}_[dict get $sram_corner $corner].lib
+        }
+        foreach block $blocks {
+            read_liberty -corner $corner [dict get $block $corner]
+        }
+    }
+}
+
+# Options of the tool in use, from the hook file that the make include names.
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+    source $::env(PNR_HOOKS)
+} else {
+    proc tool_options {command} {
+        return {}
+    }
+}

@@ -1,0 +1,154 @@
+# CLOCK ARRIVALS
+
+# Midway between the early and the late arrival of the clock's rising edge at a pin, in
+# ns, as sign-off measures port budgets.
+proc pin_clock_arrival {pin scene} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 6 $pin}
+    foreach line [split $text \n] {
+        if {[regexp {\((\S+) \^\) r\s+([-0-9.]+):([-0-9.]+)} $line -> clock early late]} {
+            return [expr {($early + $late) / 2.0}]
+        }
+    }
+    error "skew: no rising clock edge at $pin"
+}
+
+# Clock pins of the registers that sign-off averages: no macros, no clock gates.
+proc register_clock_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        if {[get_property $cell is_macro]} {
+            continue
+        }
+        if {[llength [get_pins -quiet -of_objects $cell -filter "name == GCLK"]]} {
+            continue
+        }
+        lappend pins [get_full_name $pin]
+    }
+    return $pins
+}
+
+proc mean_arrival {pins scene} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [pin_clock_arrival $pin $scene]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+proc arrival_spread {pins scene} {
+    set times [lmap pin $pins {pin_clock_arrival $pin $scene}]
+    return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# SKEW SCHEDULE
+
+proc skew_iterm {pin} {
+    set block [ord::get_db_block]
+    if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term]} {
+        error "skew: $pin is not an instance pin"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        error "skew: no instance $inst_name"
+    }
+    return [$inst findITerm $term]
+}
+
+proc skew_is_tree_buffer {inst} {
+    set master [$inst getMaster]
+    return [expr {![$master isBlock] && [string match sg13g2_buf_* [$master getName]]}]
+}
+
+# Moves an early group's pin from its leaf net to the net above the leaf buffer, which
+# comes earlier by that buffer's delay. Returns 0 at the root.
+proc skew_raise {pin} {
+    set iterm [skew_iterm $pin]
+    set net [$iterm getNet]
+    set driver [scan_driver $net]
+    if {$driver eq "NULL" || ![skew_is_tree_buffer [$driver getInst]]} {
+        return 0
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    if {$upper eq "NULL"} {
+        return 0
+    }
+    $iterm disconnect
+    $iterm connect $upper
+    return 1
+}
+
+# Largest error of the pins' arrivals against their goals, over the corners.
+proc offset_error {pins goals} {
+    set worst 0.0
+    dict for {scene goal} $goals {
+        foreach pin $pins {
+            set worst [expr {max($worst, abs([pin_clock_arrival $pin $scene] - $goal))}]
+        }
+    }
+    return $worst
+}
+
+# Sets one group of clock pins to its offset from the mean arrival of the other registers
+# of the clock, at every corner loaded. Buffer delay at the fast corner is about half
+# that at the slow one, so each move is kept only where it lowers the worst error over
+# both. Early pins climb the tree a buffer at a time, then every net of the group gets
+# the delay cell that lands nearest, and more while they gain.
+proc apply_offset {name clock pins offset cells} {
+    set others [lmap pin [register_clock_pins $clock] {expr {$pin in $pins ? [continue] : $pin}}]
+    set goals [dict create]
+    foreach scene [lmap scene [sta::scenes] {$scene name}] {
+        dict set goals $scene [expr {[mean_arrival $others $scene] + $offset}]
+    }
+    puts "skew: group $name, [llength $pins] pins, goals $goals"
+
+    # EARLY PINS
+    # A pin climbs until it is ahead of its goal at the first corner; the delay cells
+    # below then bring it back.
+    set scene [lindex [dict keys $goals] 0]
+    foreach pin $pins {
+        while {[pin_clock_arrival $pin $scene] > [dict get $goals $scene] && [skew_raise $pin]} {
+            estimate_parasitics -placement
+        }
+    }
+
+    # DELAY CELLS
+    set by_net [dict create]
+    foreach pin $pins {
+        dict lappend by_net [[[skew_iterm $pin] getNet] getName] $pin
+    }
+    set added 0
+    dict for {net_name group} $by_net {
+        while {1} {
+            set before [offset_error $group $goals]
+            set buffer [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [lmap pin $group {get_pins $pin}] \
+                -buffer_name skew_${name} -net_name skew_${name}]
+            set best {}
+            foreach cell $cells {
+                replace_cell $buffer $cell
+                estimate_parasitics -placement
+                set error [offset_error $group $goals]
+                if {$best eq "" || $error < [lindex $best 1]} {
+                    set best [list $cell $error]
+                }
+            }
+            if {[lindex $best 1] >= $before} {
+                remove_buffers [list [get_full_name $buffer]]
+                estimate_parasitics -placement
+                break
+            }
+            replace_cell $buffer [lindex $best 0]
+            estimate_parasitics -placement
+            incr added
+        }
+    }
+
+    dict for {scene goal} $goals {
+        lassign [arrival_spread $pins $scene] low high
+        set offset_mean [expr {$goal - $offset}]
+        puts [format "skew: group %s at %s, offsets %.3f to %.3f ns (intended %.2f)" \
+            $name $scene [expr {$low - $offset_mean}] [expr {$high - $offset_mean}] $offset]
+    }
+    puts "skew: group $name, $added delay cells"
+    return $added
+}
