@@ -17,6 +17,15 @@ SIGNOFF_CHECKS ?= lock,design,bench
 # KIT
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+KLAYOUT ?= klayout
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+KIT_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+            $(foreach ram,$(SRAMS),$(firstword $(wildcard $(PLATFORM_LEF)/$(ram).lef) $(KIT)/sg13g2_sram/lef/$(ram).lef))
+KIT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach ram,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(ram).gds)
+empty :=
+space := $(empty) $(empty)
+comma := ,
+commas = $(subst $(space),$(comma),$(strip $(1)))
 export TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 export SC_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -65,16 +74,34 @@ $(PART)/floorplan.stamp: $(PART)/synth.v flow/aoa_part/setup.tcl flow/aoa_part/f
 $(PART)/floorplan.odb: $(PART)/floorplan.stamp
 	$(call logged,$(PART)/floorplan.log,BUILD_DIR=$(PART) $(PNR_RUN) flow/aoa_part/floorplan.tcl)
 
-$(PART)/placed.stamp: $(PART)/floorplan.odb flow/place.tcl flow/aoa_part/setup.tcl flow/aoa_part/clock.tcl \
+$(PART)/placed.stamp: $(PART)/floorplan.odb flow/place.tcl flow/aoa_part/setup.tcl \
                       constraints/aoa_part_func.sdc $(FLOW_LIB) FORCE
 	$(stamp)
 
 $(PART)/placed.odb: $(PART)/placed.stamp
 	$(call logged,$(PART)/place.log,BUILD_DIR=$(PART) BLOCK=aoa_part $(PNR_RUN) flow/place.tcl)
 
+$(PART)/clocked.stamp: $(PART)/placed.odb flow/clock_tree.tcl flow/aoa_part/setup.tcl flow/aoa_part/clock.tcl \
+                       constraints/aoa_part_func.sdc $(FLOW_LIB) FORCE
+	$(stamp)
+
+$(PART)/clocked.odb: $(PART)/clocked.stamp
+	$(call logged,$(PART)/clock.log,BUILD_DIR=$(PART) BLOCK=aoa_part $(PNR_RUN) flow/clock_tree.tcl)
+
+$(PART)/routed.stamp: $(PART)/clocked.odb flow/route.tcl flow/aoa_part/setup.tcl \
+                      constraints/aoa_part_func.sdc $(FLOW_LIB) FORCE
+	$(stamp)
+
+$(PART)/routed.odb: $(PART)/routed.stamp
+	$(call logged,$(PART)/route.log,BUILD_DIR=$(PART) BLOCK=aoa_part $(PNR_RUN) flow/route.tcl)
+
+$(PART)/aoa_part.gds: $(PART)/routed.odb flow/gds.py
+	$(call logged,$(PART)/gds.log,$(KLAYOUT) -zz -r flow/gds.py -rd def=$(PART)/routed.def \
+	  -rd lefs=$(call commas,$(KIT_LEFS)) -rd gds=$(call commas,$(KIT_GDS)) -rd out=$@)
+
 # The views are written from a copy of the constraints without the driving cell, which
 # would count into every arc, and each corner in a session of its own.
-$(PART)/abstract.stamp: $(PART)/placed.odb flow/abstract.tcl flow/aoa_part/setup.tcl \
+$(PART)/abstract.stamp: $(PART)/routed.odb flow/abstract.tcl flow/aoa_part/setup.tcl \
                         constraints/aoa_part_func.sdc $(FLOW_LIB) FORCE
 	$(stamp)
 
@@ -101,24 +128,56 @@ $(TOP)/floorplan.stamp: $(TOP)/synth.v flow/aoa_top/setup.tcl flow/aoa_top/floor
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 	$(call logged,$(TOP)/floorplan.log,BUILD_DIR=$(TOP) $(PNR_RUN) flow/aoa_top/floorplan.tcl)
 
-$(TOP)/placed.stamp: $(TOP)/floorplan.odb flow/place.tcl flow/aoa_top/setup.tcl flow/aoa_top/clock.tcl \
+$(TOP)/placed.stamp: $(TOP)/floorplan.odb flow/place.tcl flow/aoa_top/setup.tcl flow/aoa_top/loop_registers.tcl \
                      constraints/aoa_top_func.sdc $(FLOW_LIB) FORCE
 	$(stamp)
 
 $(TOP)/placed.odb: $(TOP)/placed.stamp
 	$(call logged,$(TOP)/place.log,BUILD_DIR=$(TOP) BLOCK=aoa_top $(PNR_RUN) flow/place.tcl)
 
+$(TOP)/clocked.stamp: $(TOP)/placed.odb flow/clock_tree.tcl flow/aoa_top/setup.tcl flow/aoa_top/loop_registers.tcl flow/aoa_top/clock.tcl \
+                      constraints/aoa_top_func.sdc $(FLOW_LIB) FORCE
+	$(stamp)
+
+$(TOP)/clocked.odb: $(TOP)/clocked.stamp
+	$(call logged,$(TOP)/clock.log,BUILD_DIR=$(TOP) BLOCK=aoa_top $(PNR_RUN) flow/clock_tree.tcl)
+
+$(TOP)/routed.stamp: $(TOP)/clocked.odb flow/route.tcl flow/aoa_top/setup.tcl \
+                     constraints/aoa_top_func.sdc $(FLOW_LIB) FORCE
+	$(stamp)
+
+$(TOP)/routed.odb: $(TOP)/routed.stamp
+	$(call logged,$(TOP)/route.log,BUILD_DIR=$(TOP) BLOCK=aoa_top $(PNR_RUN) flow/route.tcl)
+
+$(TOP)/aoa_top.gds: $(TOP)/routed.odb $(PART)/aoa_part.gds flow/gds.py
+	$(call logged,$(TOP)/gds.log,$(KLAYOUT) -zz -r flow/gds.py -rd def=$(TOP)/routed.def \
+	  -rd lefs=$(call commas,$(KIT_LEFS) $(PART)/aoa_part.lef) \
+	  -rd gds=$(call commas,$(KIT_GDS) $(PART)/aoa_part.gds) -rd out=$@)
+
+# The loop offset group is chosen from a placed top's timing and committed, so that
+# placement can lead the scan chains with it.
+.PHONY: loop-registers
+loop-registers: $(TOP)/placed.odb
+	$(call logged,$(TOP)/loop_registers.log,BUILD_DIR=$(TOP) $(PNR_RUN) flow/loop_registers.tcl)
+
 # STAGE TARGETS
-.PHONY: aoa_part-synth aoa_part-floorplan aoa_part-place aoa_part-abstract
-.PHONY: aoa_top-synth aoa_top-floorplan aoa_top-place flow
+.PHONY: aoa_part-synth aoa_part-floorplan aoa_part-place aoa_part-clock aoa_part-route aoa_part-gds aoa_part-abstract
+.PHONY: aoa_top-synth aoa_top-floorplan aoa_top-place aoa_top-clock aoa_top-route aoa_top-gds flow flow-routed
 aoa_part-synth: $(PART)/synth.v
 aoa_part-floorplan: $(PART)/floorplan.odb
 aoa_part-place: $(PART)/placed.odb
+aoa_part-clock: $(PART)/clocked.odb
+aoa_part-route: $(PART)/routed.odb
+aoa_part-gds: $(PART)/aoa_part.gds
 aoa_part-abstract: $(PART)/aoa_part_slow.lib
 aoa_top-synth: $(TOP)/synth.v
 aoa_top-floorplan: $(TOP)/floorplan.odb
 aoa_top-place: $(TOP)/placed.odb
+aoa_top-clock: $(TOP)/clocked.odb
+aoa_top-route: $(TOP)/routed.odb
+aoa_top-gds: $(TOP)/aoa_top.gds
 flow: aoa_part-place aoa_top-place
+flow-routed: aoa_part-gds aoa_part-abstract aoa_top-gds
 
 # CHECKS
 .PHONY: bench early check-floorplan model images ci clean
