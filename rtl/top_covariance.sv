@@ -191,6 +191,8 @@ module top_covariance
   end
 
   // OLD WORDS
+  logic [63:0] ram0_read;
+  logic [63:0] ram1_read;
   logic [5:0]  old_exp;
   logic        old_late;
   logic [63:0] old_w0;
@@ -198,23 +200,22 @@ module top_covariance
   logic [63:0] old_w2;
   logic [63:0] old_w3;
 
-  // Read data is captured straight from the RAM pins, because it arrives late in the cycle.
   always_ff @(posedge gated_clk[GATE_OLD_W4]) begin
-    old_exp <= ram1_rdata[INFO_EXP_LSB +: 6];
-    old_late <= ram1_rdata[INFO_LATE_BIT];
+    old_exp <= ram1_read[INFO_EXP_LSB +: 6];
+    old_late <= ram1_read[INFO_LATE_BIT];
   end
 
   always_ff @(posedge gated_clk[GATE_OLD_W1]) begin
-    old_w1 <= ram0_rdata;
+    old_w1 <= ram0_read;
   end
 
   always_ff @(posedge gated_clk[GATE_OLD_W0_W3]) begin
-    old_w0 <= ram0_rdata;
-    old_w3 <= ram1_rdata;
+    old_w0 <= ram0_read;
+    old_w3 <= ram1_read;
   end
 
   always_ff @(posedge gated_clk[GATE_OLD_W2]) begin
-    old_w2 <= a_odd ? ram1_rdata : ram0_rdata;
+    old_w2 <= a_odd ? ram1_read : ram0_read;
   end
 
   // BLOCK EXPONENT
@@ -597,7 +598,7 @@ module top_covariance
   // EIGEN READS
   // An eigen read waits until no set has RAM accesses left, then reads W0 to W4 in five
   // cycles, so its beats are consecutive.
-  logic [4:0] eig_at;   // eig_at[i]: W(i) is at the RAM pins
+  logic [4:0] eig_at;   // eig_at[i]: W(i) is read
   logic [4:0] eig_capture;
   logic [8:0] eig_base;
   logic       eig_odd;
@@ -632,7 +633,7 @@ module top_covariance
 
   always_ff @(posedge gated_clk[GATE_EIGEN]) begin
     eig_rd_word <= (eig_capture[0] || eig_capture[1] || (eig_capture[2] && !eig_odd))
-                 ? ram0_rdata : ram1_rdata;
+                 ? ram0_read : ram1_read;
     eig_rd_beat <= eig_capture[1] ? 3'd1 : eig_capture[2] ? 3'd2
                  : eig_capture[3] ? 3'd3 : eig_capture[4] ? 3'd4 : 3'd0;
   end
@@ -775,27 +776,23 @@ module top_covariance
     end
   end
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ram0_enable <= 1'b0;
-      ram0_write <= 1'b0;
-      ram1_enable <= 1'b0;
-      ram1_write <= 1'b0;
-    end else begin
-      ram0_enable <= next0_enable;
-      ram0_write <= next0_write;
-      ram1_enable <= next1_enable;
-      ram1_write <= next1_write;
-    end
-  end
+  // The RAM's clock-to-output takes most of the cycle, so the register sits on the read
+  // side, next to the macro, and the commands go out unregistered. The RAMs see every
+  // access a cycle earlier and their read registers give the data back at the same cycle.
+  assign ram0_enable = next0_enable;
+  assign ram0_write = next0_write;
+  assign ram0_addr = next0_addr;
+  assign ram0_wdata = next0_wdata;
+  assign ram1_enable = next1_enable;
+  assign ram1_write = next1_write;
+  assign ram1_addr = next1_addr;
+  assign ram1_wdata = next1_wdata;
+  assign ram1_w4 = next1_w4;
+  assign ram1_w4_last = b_last;
 
   always_ff @(posedge core_clk) begin
-    ram0_addr <= next0_addr;
-    ram0_wdata <= next0_wdata;
-    ram1_addr <= next1_addr;
-    ram1_wdata <= next1_wdata;
-    ram1_w4 <= next1_w4;
-    ram1_w4_last <= b_last;
+    ram0_read <= ram0_rdata;
+    ram1_read <= ram1_rdata;
   end
 
   // ASSERTIONS
