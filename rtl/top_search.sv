@@ -53,6 +53,7 @@ module top_search
   logic [1:0] swept;         // vectors of the running sweep still to report
   logic       accept;
   logic       taken;
+  logic       settled;       // the found registers show the slot at the head
   logic       start;
   logic       last_row;
 
@@ -182,16 +183,20 @@ module top_search
   end
 
   // PIPELINE FLAGS
-  // Stage 1 is the RAM read, 2 the partial products, 3 the row sums, 4 to 6 the score.
+  // Stage 1 is the RAM read, 2 its register, 3 the operands, 4 the partial products,
+  // 5 the row sums, 6 to 8 the score and 9 the best row.
   logic       read_valid;
   logic       read_odd;
   logic       word_valid;
   logic       word_odd;
+  logic       operand_valid;
+  logic       operand_odd;
   logic       product_valid;
   logic       product_odd;
   logic       row_ready;
   logic       square_re;
   logic       score_ready;
+  logic       best_ready;
   logic [7:0] row;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
@@ -200,57 +205,81 @@ module top_search
       read_odd <= 1'b0;
       word_valid <= 1'b0;
       word_odd <= 1'b0;
+      operand_valid <= 1'b0;
+      operand_odd <= 1'b0;
       product_valid <= 1'b0;
       product_odd <= 1'b0;
       row_ready <= 1'b0;
       square_re <= 1'b0;
       score_ready <= 1'b0;
+      best_ready <= 1'b0;
     end else begin
       read_valid <= state == SWEEP;
       read_odd <= read_address[0];
       word_valid <= read_valid;
       word_odd <= read_odd;
-      product_valid <= word_valid;
-      product_odd <= word_odd;
+      operand_valid <= word_valid;
+      operand_odd <= word_odd;
+      product_valid <= operand_valid;
+      product_odd <= operand_odd;
       row_ready <= product_valid && product_odd;
       square_re <= row_ready;
       score_ready <= square_re;
+      best_ready <= score_ready;
     end
   end
 
-  assign pipe_busy = state == SWEEP || read_valid || word_valid || product_valid || row_ready || square_re;
-  assign last_row = score_ready && row == 8'd255;
+  assign pipe_busy = state == SWEEP || read_valid || word_valid || operand_valid || product_valid ||
+                     row_ready || square_re;
+  assign last_row = best_ready && row == 8'd255;
 
   // MANIFOLD WORD
-  // The RAM's clock-to-output leaves no time for logic, so its word is registered first.
+  // The RAM's clock-to-output leaves no time for logic or a long wire, so its word is
+  // registered next to the macro and fans out a stage later.
   logic [63:0] manifold_word;
 
   always_ff @(posedge pipe_clk) begin
     manifold_word <= man_ram_rdata;
   end
 
-  // PRODUCTS
-  // Word 2a holds antennas 0 and 1 of row a, word 2a+1 antennas 2 and 3.
+  // OPERANDS
+  // Word 2a holds antennas 0 and 1 of row a, word 2a+1 antennas 2 and 3. The vector
+  // operands are selected here so that no wide select stands ahead of the multipliers.
   logic signed [15:0] m_re [2];
   logic signed [15:0] m_im [2];
   logic signed [16:0] m_diff [2];
+  logic signed [15:0] v_re [2][2];
+  logic signed [16:0] v_diff [2][2];
+  logic signed [16:0] v_sum [2][2];
+
+  always_ff @(posedge pipe_clk) begin
+    for (int place = 0; place < 2; place++) begin
+      m_re[place] <= manifold_word[32 * place +: 16];
+      m_im[place] <= manifold_word[32 * place + 16 +: 16];
+      m_diff[place] <= 17'($signed(manifold_word[32 * place +: 16])) -
+                       17'($signed(manifold_word[32 * place + 16 +: 16]));
+      for (int slot = 0; slot < 2; slot++) begin
+        v_re[slot][place] <= slot_re[slot][2 * 32'(word_odd) + place];
+        v_diff[slot][place] <= slot_diff[slot][2 * 32'(word_odd) + place];
+        v_sum[slot][place] <= slot_sum[slot][2 * 32'(word_odd) + place];
+      end
+    end
+  end
+
+  // PRODUCTS
   logic signed [34:0] prod_re [2][2];
   logic signed [34:0] prod_im [2][2];
 
   for (genvar place = 0; place < 2; place++) begin : g_antenna
-    assign m_re[place] = manifold_word[32 * place +: 16];
-    assign m_im[place] = manifold_word[32 * place + 16 +: 16];
-    assign m_diff[place] = 17'(m_re[place]) - 17'(m_im[place]);
-
     for (genvar slot = 0; slot < 2; slot++) begin : g_slot
       top_search_cmul u_cmul (
         .clk     (pipe_clk),
         .m_re    (m_re[place]),
         .m_im    (m_im[place]),
         .m_diff  (m_diff[place]),
-        .v_re    (slot_re[slot][2 * 32'(word_odd) + place]),
-        .v_diff  (slot_diff[slot][2 * 32'(word_odd) + place]),
-        .v_sum   (slot_sum[slot][2 * 32'(word_odd) + place]),
+        .v_re    (v_re[slot][place]),
+        .v_diff  (v_diff[slot][place]),
+        .v_sum   (v_sum[slot][place]),
         .prod_re (prod_re[slot][place]),
         .prod_im (prod_im[slot][place])
       );
@@ -280,6 +309,7 @@ module top_search
   logic        [37:0] square [2];
   logic        [37:0] square_first [2];
   logic        [37:0] score [2];
+  logic        [37:0] score_held [2];
   logic        [37:0] best_score [2];
   logic        [7:0]  best_row [2];
 
@@ -306,31 +336,52 @@ module top_search
   end
 
   // BEST ROW
-  // Row 0 always loads, and a later row only with a larger score, so the lowest row wins a tie.
+  // The score is registered before the compare. Row 0 always loads, and a later row only
+  // with a larger score, so the lowest row wins a tie.
+  always_ff @(posedge core_clk) begin
+    if (score_ready) begin
+      score_held <= score;
+    end
+  end
+
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       row <= '0;
     end else if (start) begin
       row <= '0;
-    end else if (score_ready) begin
+    end else if (best_ready) begin
       row <= row + 1'b1;
     end
   end
 
   always_ff @(posedge core_clk) begin
     for (int slot = 0; slot < 2; slot++) begin
-      if (score_ready && (row == 8'd0 || score[slot] > best_score[slot])) begin
-        best_score[slot] <= score[slot];
+      if (best_ready && (row == 8'd0 || score_held[slot] > best_score[slot])) begin
+        best_score[slot] <= score_held[slot];
         best_row[slot] <= row;
       end
     end
   end
 
   // FOUND ANGLE
-  assign found_valid = state == REPORT;
-  assign found_entry = slot_entry[head];
-  assign found_angle = best_row[head];
-  assign found_weak = slot_weak[head];
-  assign found_info = slot_info[head];
+  // The result leaves from registers, so the best rows stay next to their compare and
+  // the long wire to the time stamp has a cycle of its own. They follow the head a cycle
+  // late, so a result is offered from the second cycle after a change of head.
+  always_ff @(posedge core_clk) begin
+    found_entry <= slot_entry[head];
+    found_angle <= best_row[head];
+    found_weak <= slot_weak[head];
+    found_info <= slot_info[head];
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settled <= 1'b0;
+    end else begin
+      settled <= state == REPORT && !taken;
+    end
+  end
+
+  assign found_valid = state == REPORT && settled;
 
 endmodule
