@@ -34,9 +34,9 @@ module top_eigen
   localparam logic [3:0] PHASE_SHIFT_FIRST = 4'd6;
   localparam logic [3:0] PHASE_NORM_FIRST = 4'd7;
   localparam logic [3:0] PHASE_NORM_LAST = 4'd10;
-  localparam logic [3:0] PHASE_RSQRT = 4'd12;
-  localparam logic [3:0] PHASE_RESCALE = 4'd13;
-  localparam logic [3:0] PHASE_LAST = 4'd14;
+  localparam logic [3:0] PHASE_RSQRT = 4'd13;
+  localparam logic [3:0] PHASE_RESCALE = 4'd14;
+  localparam logic [3:0] PHASE_LAST = 4'd15;
   localparam logic [15:0] V_START = 16'sd16384;
 
   // RECIPROCAL SQUARE ROOT TABLE
@@ -75,6 +75,7 @@ module top_eigen
 
   state_t     state;
   logic [3:0] phase;
+  logic [3:0] phase_next;
   logic [3:0] step;
   logic [7:0] entry;
   logic       zero;
@@ -86,6 +87,15 @@ module top_eigen
   assign step_last = state == RUN && phase == PHASE_LAST;
   assign unload = state == DONE && (!vec_valid || vec_ready);
 
+  always_comb begin
+    phase_next = phase;
+    if (state == PREPARE || step_last) begin
+      phase_next = '0;
+    end else if (state == RUN) begin
+      phase_next = phase + 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -93,6 +103,7 @@ module top_eigen
       step <= '0;
       entry <= '0;
     end else begin
+      phase <= phase_next;
       case (state)
         IDLE: begin
           if (next_valid) begin
@@ -111,19 +122,15 @@ module top_eigen
           end
         end
         PREPARE: begin
-          phase <= '0;
           step <= '0;
           state <= RUN;
         end
         RUN: begin
           if (step_last) begin
-            phase <= '0;
             step <= step + 1'b1;
             if (step == 4'(STEPS - 1)) begin
               state <= DONE;
             end
-          end else begin
-            phase <= phase + 1'b1;
           end
         end
         default: begin
@@ -324,15 +331,26 @@ module top_eigen
   logic signed [16:0] mult_b_sum [4];
   logic signed [33:0] prod_re [4];
   logic signed [33:0] prod_im [4];
-  logic               rescale;
-  logic         [1:0] column;
+  logic               rescale [4];
+  logic         [1:0] column [4];
 
-  assign rescale = phase == PHASE_RESCALE;
-  assign column = phase[1:0];
+  // Each multiplier has its own copy of the operand select, which follows the phase, so
+  // that no select fans out over all four of them.
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rescale <= '{default: 1'b0};
+      column <= '{default: 2'd0};
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        rescale[i] <= phase_next == PHASE_RESCALE;
+        column[i] <= phase_next[1:0];
+      end
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      if (rescale) begin
+      if (rescale[i]) begin
         mult_a_re[i] = {1'b0, rsqrt};
         mult_a_cross_im[i] = {1'b0, rsqrt};
         mult_a_cross_re[i] = {1'b0, rsqrt};
@@ -340,12 +358,12 @@ module top_eigen
         mult_b_im[i] = 16'(u_im[i]);
         mult_b_sum[i] = 17'(u_sum[i]);
       end else begin
-        mult_a_re[i] = r_re[i][column];
-        mult_a_cross_im[i] = r_cross_im[i][column];
-        mult_a_cross_re[i] = r_cross_re[i][column];
-        mult_b_re[i] = v_re[column];
-        mult_b_im[i] = v_im[column];
-        mult_b_sum[i] = v_sum[column];
+        mult_a_re[i] = r_re[i][column[i]];
+        mult_a_cross_im[i] = r_cross_im[i][column[i]];
+        mult_a_cross_re[i] = r_cross_re[i][column[i]];
+        mult_b_re[i] = v_re[column[i]];
+        mult_b_im[i] = v_im[column[i]];
+        mult_b_sum[i] = v_sum[column[i]];
       end
     end
   end
@@ -428,13 +446,22 @@ module top_eigen
   end
 
   // SQUARED NORM
-  // Two squarers take one antenna a clock, real and imaginary part.
+  // Two squarers take one antenna a clock, real and imaginary part, with a select that
+  // follows the phase in a register of its own. Their sum is registered before the norm
+  // adds it.
   logic        [1:0]  norm_antenna;
   logic signed [29:0] square_re;
   logic signed [29:0] square_im;
+  logic        [30:0] square_sum;
   logic        [31:0] norm2;
 
-  assign norm_antenna = 2'(phase - PHASE_NORM_FIRST);
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      norm_antenna <= 2'(4'd0 - PHASE_NORM_FIRST);
+    end else begin
+      norm_antenna <= 2'(phase_next - PHASE_NORM_FIRST);
+    end
+  end
 
   top_eigen_mult #(
     .A_WIDTH (15),
@@ -457,10 +484,11 @@ module top_eigen
   );
 
   always_ff @(posedge run_clk) begin
-    if (phase == PHASE_NORM_FIRST + 4'd1) begin
-      norm2 <= 32'(square_re) + 32'(square_im);
-    end else if (phase > PHASE_NORM_FIRST + 4'd1 && phase <= PHASE_NORM_LAST + 4'd1) begin
-      norm2 <= norm2 + 32'(square_re) + 32'(square_im);
+    square_sum <= 31'(square_re) + 31'(square_im);
+    if (phase == PHASE_NORM_FIRST + 4'd2) begin
+      norm2 <= 32'(square_sum);
+    end else if (phase > PHASE_NORM_FIRST + 4'd2 && phase <= PHASE_NORM_LAST + 4'd2) begin
+      norm2 <= norm2 + 32'(square_sum);
     end
   end
 
