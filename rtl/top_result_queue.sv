@@ -54,7 +54,9 @@ module top_result_queue
   logic [7:0]  ended_tail;
   logic [7:0]  ended_head;
   logic [8:0]  ended_count;
+  logic [8:0]  ended_count_next;
   logic        ended_fetching;
+  logic        ended_popped;       // pop of the last cycle
 
   // result ring
   logic        result_hold_valid;
@@ -68,6 +70,7 @@ module top_result_queue
   logic        take_result;
   logic        take_error;
   logic        pop;
+  logic        popped;             // pop of the last cycle
 
   // arbitration
   logic        grant_append;
@@ -85,7 +88,6 @@ module top_result_queue
   logic [31:0] rdata_q;
 
   // REQUESTS
-  assign ended_ready = !ended_hold_valid && (ended_count != 9'(ENDED_DEPTH));
   assign full = (results_queued == 8'(RESULT_DEPTH));
   assign err_ready = !result_hold_valid && !full;
   assign rq_ready = !result_hold_valid && !full && !err_valid;
@@ -98,19 +100,23 @@ module top_result_queue
   assign grant_append = ended_hold_valid;
   assign grant_write = !grant_append && result_hold_valid;
   assign grant_ended_read = !grant_append && !grant_write && !next_valid && !ended_fetching &&
-                            (ended_count != 9'd0);
+                            !ended_popped && (ended_count != 9'd0);
   assign grant_result_read = !grant_append && !grant_write && !grant_ended_read &&
                              !res_valid && (result_fetch_high || (!result_fetching && ring_count != 7'd0));
+
+  assign ended_count_next = ended_count + 9'(grant_append) - 9'(ended_popped);
 
   // ENDED LIST AND RESULT STATE
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       ended_hold_valid <= 1'b0;
+      ended_ready <= 1'b1;
       ended_tail <= '0;
       ended_head <= '0;
       ended_count <= '0;
       ended_fetching <= 1'b0;
       next_valid <= 1'b0;
+      ended_popped <= 1'b0;
       result_hold_valid <= 1'b0;
       result_hold_high <= 1'b0;
       ring_tail <= '0;
@@ -119,9 +125,13 @@ module top_result_queue
       result_fetching <= 1'b0;
       result_fetch_high <= 1'b0;
       res_valid <= 1'b0;
+      popped <= 1'b0;
       results_queued <= '0;
     end else begin
       // ended appends
+      // The ready is a register of its own, because the covariance unit lies across the
+      // die. It equals the hold register's free flag and the list's room.
+      ended_ready <= !(ended_valid && ended_ready) && (ended_count_next != 9'(ENDED_DEPTH));
       if (ended_valid && ended_ready) begin
         ended_hold_valid <= 1'b1;
       end else if (grant_append) begin
@@ -142,10 +152,13 @@ module top_result_queue
       end else if (next_ready) begin
         next_valid <= 1'b0;
       end
-      if (next_valid && next_ready) begin
+      // The eigen engine's ready reaches only next_valid and ended_popped, and the list
+      // position and count follow a cycle later. No read is issued in that cycle.
+      ended_popped <= next_valid && next_ready;
+      if (ended_popped) begin
         ended_head <= ended_head + 8'd1;
       end
-      ended_count <= ended_count + 9'(grant_append) - 9'(next_valid && next_ready);
+      ended_count <= ended_count_next;
 
       // result writes
       if (take_error || take_result) begin
@@ -180,7 +193,10 @@ module top_result_queue
         res_valid <= 1'b0;
       end
 
-      results_queued <= results_queued + 8'(take_error || take_result) - 8'(pop);
+      // The port's ready reaches only res_valid and this register. The count follows a
+      // cycle later, so the queue shows full a cycle longer after a pop.
+      popped <= pop;
+      results_queued <= results_queued + 8'(take_error || take_result) - 8'(popped);
     end
   end
 
