@@ -98,14 +98,14 @@ module aoa_top
   logic [3:0]            open_valid;
   logic [3:0]            open_ready;
   logic [63:0]           open_data;
-  logic                  open_stage_valid [4][4];
-  logic                  open_stage_ready [4][4];
-  logic [63:0]           open_stage_data [4][4];
+  logic [3:0]            open_part_valid;
+  logic [3:0]            open_part_ready;
+  logic [3:0][63:0]      open_part_data;
 
   // snapshot links, stage 0 at the partition, stage 3 at the join
-  logic                  snap_stage_valid [4][4];
-  logic                  snap_stage_ready [4][4];
-  logic [31:0]           snap_stage_data [4][4];
+  logic [3:0]            snap_part_valid;
+  logic [3:0]            snap_part_ready;
+  logic [3:0][31:0]      snap_part_data;
   logic [3:0]            snap_valid;
   logic [3:0]            snap_ready;
   logic [3:0][31:0]      snap_data;
@@ -241,12 +241,12 @@ module aoa_top
     .smp_chan   (smp0_chan),
     .smp_i      (smp0_i),
     .smp_q      (smp0_q),
-    .open_valid (open_stage_valid[0][3]),
-    .open_ready (open_stage_ready[0][3]),
-    .open_data  (open_stage_data[0][3]),
-    .snap_valid (snap_stage_valid[0][0]),
-    .snap_ready (snap_stage_ready[0][0]),
-    .snap_data  (snap_stage_data[0][0]),
+    .open_valid (open_part_valid[0]),
+    .open_ready (open_part_ready[0]),
+    .open_data  (open_part_data[0]),
+    .snap_valid (snap_part_valid[0]),
+    .snap_ready (snap_part_ready[0]),
+    .snap_data  (snap_part_data[0]),
     .chunk_tick (chunk_tick[0])
   );
 
@@ -261,12 +261,12 @@ module aoa_top
     .smp_chan   (smp1_chan),
     .smp_i      (smp1_i),
     .smp_q      (smp1_q),
-    .open_valid (open_stage_valid[1][3]),
-    .open_ready (open_stage_ready[1][3]),
-    .open_data  (open_stage_data[1][3]),
-    .snap_valid (snap_stage_valid[1][0]),
-    .snap_ready (snap_stage_ready[1][0]),
-    .snap_data  (snap_stage_data[1][0]),
+    .open_valid (open_part_valid[1]),
+    .open_ready (open_part_ready[1]),
+    .open_data  (open_part_data[1]),
+    .snap_valid (snap_part_valid[1]),
+    .snap_ready (snap_part_ready[1]),
+    .snap_data  (snap_part_data[1]),
     .chunk_tick (chunk_tick[1])
   );
 
@@ -281,12 +281,12 @@ module aoa_top
     .smp_chan   (smp2_chan),
     .smp_i      (smp2_i),
     .smp_q      (smp2_q),
-    .open_valid (open_stage_valid[2][3]),
-    .open_ready (open_stage_ready[2][3]),
-    .open_data  (open_stage_data[2][3]),
-    .snap_valid (snap_stage_valid[2][0]),
-    .snap_ready (snap_stage_ready[2][0]),
-    .snap_data  (snap_stage_data[2][0]),
+    .open_valid (open_part_valid[2]),
+    .open_ready (open_part_ready[2]),
+    .open_data  (open_part_data[2]),
+    .snap_valid (snap_part_valid[2]),
+    .snap_ready (snap_part_ready[2]),
+    .snap_data  (snap_part_data[2]),
     .chunk_tick (chunk_tick[2])
   );
 
@@ -301,12 +301,12 @@ module aoa_top
     .smp_chan   (smp3_chan),
     .smp_i      (smp3_i),
     .smp_q      (smp3_q),
-    .open_valid (open_stage_valid[3][3]),
-    .open_ready (open_stage_ready[3][3]),
-    .open_data  (open_stage_data[3][3]),
-    .snap_valid (snap_stage_valid[3][0]),
-    .snap_ready (snap_stage_ready[3][0]),
-    .snap_data  (snap_stage_data[3][0]),
+    .open_valid (open_part_valid[3]),
+    .open_ready (open_part_ready[3]),
+    .open_data  (open_part_data[3]),
+    .snap_valid (snap_part_valid[3]),
+    .snap_ready (snap_part_ready[3]),
+    .snap_data  (snap_part_data[3]),
     .chunk_tick (chunk_tick[3])
   );
 
@@ -314,15 +314,32 @@ module aoa_top
   assign scan_out[TOP_CHAINS-1:44] = '0;
 
   // RELAY STATIONS
-  // A link with fewer than three relays passes straight through its unused stages.
+  // A link with fewer than three relays passes straight through its unused stages. Each
+  // point between stages has signals of its own, because a simulator that sees the
+  // forward and the backward wires of one array would evaluate them as a loop.
   for (genvar link = 0; link < 4; link++) begin : g_link
-    assign open_stage_valid[link][0] = open_valid[link];
-    assign open_ready[link] = open_stage_ready[link][0];
-    assign open_stage_data[link][0] = open_data;
+    for (genvar point = 0; point < 4; point++) begin : g_point
+      logic        opening_valid;
+      logic        opening_ready;
+      logic [63:0] opening_data;
+      logic        snapshot_valid;
+      logic        snapshot_ready;
+      logic [31:0] snapshot_data;
+    end
 
-    assign snap_valid[link] = snap_stage_valid[link][3];
-    assign snap_stage_ready[link][3] = snap_ready[link];
-    assign snap_data[link] = snap_stage_data[link][3];
+    assign g_point[0].opening_valid = open_valid[link];
+    assign open_ready[link] = g_point[0].opening_ready;
+    assign g_point[0].opening_data = open_data;
+    assign open_part_valid[link] = g_point[3].opening_valid;
+    assign g_point[3].opening_ready = open_part_ready[link];
+    assign open_part_data[link] = g_point[3].opening_data;
+
+    assign g_point[0].snapshot_valid = snap_part_valid[link];
+    assign snap_part_ready[link] = g_point[0].snapshot_ready;
+    assign g_point[0].snapshot_data = snap_part_data[link];
+    assign snap_valid[link] = g_point[3].snapshot_valid;
+    assign g_point[3].snapshot_ready = snap_ready[link];
+    assign snap_data[link] = g_point[3].snapshot_data;
 
     for (genvar stage = 0; stage < 3; stage++) begin : g_stage
       if (stage < OPEN_RELAYS[link]) begin : g_open_relay
@@ -331,17 +348,17 @@ module aoa_top
         ) u_relay (
           .clk       (core_clk),
           .rst_n     (core_reset_n),
-          .in_valid  (open_stage_valid[link][stage]),
-          .in_ready  (open_stage_ready[link][stage]),
-          .in_data   (open_stage_data[link][stage]),
-          .out_valid (open_stage_valid[link][stage+1]),
-          .out_ready (open_stage_ready[link][stage+1]),
-          .out_data  (open_stage_data[link][stage+1])
+          .in_valid  (g_point[stage].opening_valid),
+          .in_ready  (g_point[stage].opening_ready),
+          .in_data   (g_point[stage].opening_data),
+          .out_valid (g_point[stage+1].opening_valid),
+          .out_ready (g_point[stage+1].opening_ready),
+          .out_data  (g_point[stage+1].opening_data)
         );
       end else begin : g_open_wire
-        assign open_stage_valid[link][stage+1] = open_stage_valid[link][stage];
-        assign open_stage_ready[link][stage] = open_stage_ready[link][stage+1];
-        assign open_stage_data[link][stage+1] = open_stage_data[link][stage];
+        assign g_point[stage+1].opening_valid = g_point[stage].opening_valid;
+        assign g_point[stage].opening_ready = g_point[stage+1].opening_ready;
+        assign g_point[stage+1].opening_data = g_point[stage].opening_data;
       end
 
       if (stage < SNAP_RELAYS[link]) begin : g_snap_relay
@@ -350,17 +367,17 @@ module aoa_top
         ) u_relay (
           .clk       (core_clk),
           .rst_n     (core_reset_n),
-          .in_valid  (snap_stage_valid[link][stage]),
-          .in_ready  (snap_stage_ready[link][stage]),
-          .in_data   (snap_stage_data[link][stage]),
-          .out_valid (snap_stage_valid[link][stage+1]),
-          .out_ready (snap_stage_ready[link][stage+1]),
-          .out_data  (snap_stage_data[link][stage+1])
+          .in_valid  (g_point[stage].snapshot_valid),
+          .in_ready  (g_point[stage].snapshot_ready),
+          .in_data   (g_point[stage].snapshot_data),
+          .out_valid (g_point[stage+1].snapshot_valid),
+          .out_ready (g_point[stage+1].snapshot_ready),
+          .out_data  (g_point[stage+1].snapshot_data)
         );
       end else begin : g_snap_wire
-        assign snap_stage_valid[link][stage+1] = snap_stage_valid[link][stage];
-        assign snap_stage_ready[link][stage] = snap_stage_ready[link][stage+1];
-        assign snap_stage_data[link][stage+1] = snap_stage_data[link][stage];
+        assign g_point[stage+1].snapshot_valid = g_point[stage].snapshot_valid;
+        assign g_point[stage].snapshot_ready = g_point[stage+1].snapshot_ready;
+        assign g_point[stage+1].snapshot_data = g_point[stage].snapshot_data;
       end
     end
   end
