@@ -6,3 +6,6 @@ date,commit,block,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-22,514b828,aoa_part,place,0.366,0.000,,0.099,,718971,early sign-off PARTIAL
 2026-12-22,514b828,aoa_top,place,-1.530,-71.630,,0.099,,1375540,early sign-off PARTIAL; utilization of the top's own area 62.1%
 2026-12-22,514b828,aoa_top,place,-1.904,-74.577,,0.099,,1374472,placement growth set to the measured 1.04; utilization of the top's own area 63.9%
+2026-12-22,87fd71a,aoa_top,place,-1.556,-43.982,,,,1377661,RTL timing baseline; worst path manifold RAM to its capture register
+2026-12-22,68f2235,aoa_top,place,-0.908,-15.591,,,,1407811,RAM read registers and operand stages without the squarer select register; worst path search best_score to best_row
+2026-12-22,68f2235,aoa_top,place,-1.700,-19.768,,,,1407250,RTL timing fixes; worst path result queue hold flag to desc_ready
