@@ -511,7 +511,7 @@ Power-iteration step schedule
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 A step (matrix-vector product, norm, reciprocal square root, rescale) takes at most 16
-cycles on 4 complex multipliers and 2 for the norm. ``top_eigen`` uses 15. Each complex
+cycles on 4 complex multipliers and 2 for the norm. ``top_eigen`` uses all 16. Each complex
 multiplier forms its product from three real multipliers, and every multiplier has two
 stages (partial products, then the final add).
 
@@ -533,16 +533,18 @@ stages (partial products, then the final add).
    * - 7 to 10
      - The two norm squarers take u_k.re and u_k.im
    * - 8 to 11
+     - The sum of each antenna's two squares is registered
+   * - 9 to 12
      - n2 accumulates
-   * - 12
-     - e and mant are chosen, and the reciprocal square root is read from the table
    * - 13
-     - Rescale, RS[mant] x u_i on the 4 complex multipliers
+     - e and mant are chosen, and the reciprocal square root is read from the table
    * - 14
+     - Rescale, RS[mant] x u_i on the 4 complex multipliers
+   * - 15
      - Final add, rounding by s, v and v_re + v_im registered; weak is set if w was zero
 
-An entry takes about 193 cycles: the request, 5 read beats, one cycle for the cross sums,
-12 x 15 cycles, and the move of the vector to the output register, after which the next
+An entry takes about 205 cycles: the request, 5 read beats, one cycle for the cross sums,
+12 x 16 cycles, and the move of the vector to the output register, after which the next
 fetch starts. The search, at about 260 cycles a packet, is the slower unit, so the fetch
 need not overlap the last steps.
 
