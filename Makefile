@@ -180,7 +180,7 @@ flow: aoa_part-place aoa_top-place
 flow-routed: aoa_part-gds aoa_part-abstract aoa_top-gds
 
 # CHECKS
-.PHONY: bench early check-floorplan model images ci clean
+.PHONY: bench early check-floorplan check-layout model images ci clean
 
 bench:
 	$(SIGNOFF) run signoff/aoa_part.toml --only $(SIGNOFF_CHECKS)
@@ -194,16 +194,24 @@ check-floorplan: $(PART)/placed.odb $(TOP)/placed.odb
 	BLOCK=aoa_part BUILD_DIR=$(PART) $(OPENROAD) -no_splash -exit checks/floorplan_check.tcl
 	BLOCK=aoa_top BUILD_DIR=$(TOP) $(OPENROAD) -no_splash -exit checks/floorplan_check.tcl
 
+# Skew schedule, skew and insertion delay, hold-buffer area, utilization and channels of
+# the routed levels.
+check-layout: $(PART)/routed.odb $(TOP)/routed.odb
+	BLOCK=aoa_part BUILD_DIR=$(PART) $(PNR_RUN) checks/layout_check.tcl
+	BLOCK=aoa_top BUILD_DIR=$(TOP) $(PNR_RUN) checks/layout_check.tcl
+
 # The reference model's own tests, where they exist.
 model:
 	@if [ -f tests/test_model.py ]; then python3 -m pytest -q tests/test_model.py; else echo "no model tests yet"; fi
 
-images: $(PART)/placed.odb $(TOP)/placed.odb
+images: $(PART)/routed.odb $(TOP)/routed.odb
 	mkdir -p doc/images
-	BLOCK=aoa_part BUILD_DIR=$(PART) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/image.tcl
-	BLOCK=aoa_top BUILD_DIR=$(TOP) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/image.tcl
+	$(foreach stage,placed routed,BLOCK=aoa_part BUILD_DIR=$(PART) STAGE=$(stage) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/image.tcl;)
+	$(foreach stage,placed routed,BLOCK=aoa_top BUILD_DIR=$(TOP) STAGE=$(stage) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/image.tcl;)
 
-ci: bench flow early check-floorplan
+ci: bench flow flow-routed early check-floorplan check-layout
 
 clean:
 	rm -rf $(PART) $(TOP)

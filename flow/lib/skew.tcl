@@ -113,9 +113,15 @@ proc apply_offset {name clock pins offset cells} {
     }
 
     # DELAY CELLS
+    # A macro's pin gets a cell of its own, since macros on one net lie far apart.
     set by_net [dict create]
     foreach pin $pins {
-        dict lappend by_net [[[skew_iterm $pin] getNet] getName] $pin
+        set iterm [skew_iterm $pin]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            dict lappend by_net $pin $pin
+        } else {
+            dict lappend by_net [[$iterm getNet] getName] $pin
+        }
     }
     set added 0
     dict for {net_name group} $by_net {

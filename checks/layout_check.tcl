@@ -1,0 +1,115 @@
+source flow/lib/kit.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/report.tcl
+source flow/lib/scan_stitch.tcl
+source flow/lib/skew.tcl
+set block_name $::env(BLOCK)
+source flow/$block_name/setup.tcl
+source flow/$block_name/clock.tcl
+set build $::env(BUILD_DIR)
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "routed"}]
+
+# LIMITS
+set offset_limit 0.15
+set hold_area_limit 0.02
+set channel_limit 30.0
+set corners {slow fast}
+
+# LAYOUT
+read_corner_libs $corners $blocks
+read_db $build/$stage.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+set_kit_parasitics
+if {[file exists $build/$design.spef] && $stage eq "routed"} {
+    read_spef $build/$design.spef
+} else {
+    estimate_parasitics -placement
+}
+
+set violations 0
+proc check {ok text} {
+    global violations
+    if {$ok} {
+        puts "ok:        $text"
+    } else {
+        puts "VIOLATION: $text"
+        incr violations
+    }
+}
+
+# SKEW SCHEDULE
+# Each pin of a group against the mean of the clock's other registers, at both corners.
+set group_pins {}
+foreach {group clock pins offset} [offset_groups] {
+    if {![llength $pins]} {
+        puts "note: group $group has no members"
+        continue
+    }
+    lappend group_pins {*}$pins
+    set others [lmap pin [register_clock_pins $clock] {expr {$pin in $pins ? [continue] : $pin}}]
+    foreach corner $corners {
+        set mean [mean_arrival $others $corner]
+        set realized [lmap pin $pins {expr {[pin_clock_arrival $pin $corner] - $mean}}]
+        set low [tcl::mathfunc::min {*}$realized]
+        set high [tcl::mathfunc::max {*}$realized]
+        set worst [expr {max(abs($low - $offset), abs($high - $offset))}]
+        check [expr {$worst <= $offset_limit}] [format "%-5s %-4s %3d pins, offset %+.3f to %+.3f ns, intended %+.2f, worst error %.3f ns" \
+            $group $corner [llength $pins] $low $high $offset $worst]
+    }
+}
+
+# SKEW AND INSERTION DELAY
+# Registers outside the offset groups, per clock. Only the core clock has a limit on
+# insertion delay.
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set pins [lmap pin [register_clock_pins $name] {expr {$pin in $group_pins ? [continue] : $pin}}]
+    if {![llength $pins]} {
+        continue
+    }
+    foreach corner $corners {
+        lassign [arrival_spread $pins $corner] low high
+        check [expr {$high - $low <= $tree_skew_limit}] [format "%-10s %-4s skew %.3f ns over %d registers (limit %.2f)" \
+            $name $corner [expr {$high - $low}] [llength $pins] $tree_skew_limit]
+        if {$name eq "core_clk" && $corner eq "slow"} {
+            check [expr {$high <= $insertion_limit}] [format "%-10s %-4s insertion %.3f ns at the latest register (limit %.1f)" \
+                $name $corner $high $insertion_limit]
+        }
+    }
+}
+if {[info exists trunk_limit]} {
+    foreach pin [partition_clock_pins] {
+        set arrival [pin_clock_arrival $pin slow]
+        check [expr {$arrival <= $trunk_limit}] [format "trunk to %s %.3f ns (limit %.1f)" $pin $arrival $trunk_limit]
+    }
+}
+
+# HOLD BUFFERS
+set cells [logic_cell_area]
+set hold [logic_cell_area hold*]
+check [expr {$hold <= $hold_area_limit * $cells}] [format "hold buffers %.0f um2, %.2f%% of %.0f um2 of cells (limit %.0f%%)" \
+    $hold [expr {100 * $hold / $cells}] $cells [expr {100 * $hold_area_limit}]]
+
+# UTILIZATION AND CHANNELS
+# Channels are the gaps between hardened blocks that stand side by side.
+set core [[ord::get_db_block] getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+puts [format "utilization: %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+    [expr {100 * ($cells + [macro_area]) / $core_area}] $cells [macro_area] $core_area]
+set parts [lsort -real -index 1 [lmap inst [block_instances] {
+    expr {[[[$inst getMaster] getLib] getName] eq "aoa_part" || [[$inst getMaster] getName] eq "aoa_part" ?
+        [list $inst [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] xMax]]] : [continue]}
+}]]
+for {set index 1} {$index < [llength $parts]} {incr index} {
+    set gap [expr {[lindex $parts $index 1] - [lindex $parts [expr {$index - 1}] 2]}]
+    check [expr {$gap <= $channel_limit}] [format "channel %s to %s %.2f um (limit %.0f)" \
+        [[lindex $parts [expr {$index - 1}] 0] getName] [[lindex $parts $index 0] getName] $gap $channel_limit]
+}
+
+if {$violations} {
+    puts "layout check: $violations violations"
+    exit 1
+}
+puts "layout check: pass"
