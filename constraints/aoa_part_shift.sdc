@@ -31,8 +31,13 @@ set_output_delay {*}$core -max 16.0 [get_ports scan_out[*]]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out[*]]
 
 # FUNCTIONAL PORTS
-# They carry no data in shift, but keep the same share so that every path is timed.
-set other_inputs [get_ports {smp_valid smp_chan[*] smp_i[*] smp_q[*] open_valid open_data[*] snap_ready core_rst_n}]
+# They carry no data in shift, but keep the same share so that every path is timed. The
+# samples come from the same drivers in every mode, so they keep their functional
+# minimum of 1.0 ns, which pays the hold of their late-clocked capture registers.
+set samples [get_ports {smp_valid smp_chan[*] smp_i[*] smp_q[*]}]
+set_input_delay {*}$core -max 16.0 $samples
+set_input_delay {*}$core -min 1.0 $samples
+set other_inputs [get_ports {open_valid open_data[*] snap_ready core_rst_n}]
 set other_outputs [get_ports {open_ready snap_valid snap_data[*] chunk_tick}]
 set_input_delay {*}$core -max 16.0 $other_inputs
 set_input_delay {*}$core -min 0.0 $other_inputs

@@ -51,8 +51,14 @@ set_output_delay {*}$tbase -max 16.0 [get_ports scan_out[59]]
 set_output_delay {*}$tbase -min 0.0 [get_ports scan_out[59]]
 
 # FUNCTIONAL PORTS
-# They carry no data in shift, but keep the same share so that every path is timed.
-set core_inputs [get_ports {smp0_* smp1_* smp2_* smp3_* desc_valid desc_data[*] res_ready}]
+# They carry no data in shift, but keep the same share so that every path is timed. The
+# samples come from the same drivers in every mode, so they keep their functional
+# minimum of 1.0 ns, which pays the hold of the partitions' late-clocked capture
+# registers.
+set samples [get_ports {smp0_* smp1_* smp2_* smp3_*}]
+set_input_delay {*}$core -max 16.0 $samples
+set_input_delay {*}$core -min 1.0 $samples
+set core_inputs [get_ports {desc_valid desc_data[*] res_ready}]
 set core_outputs [get_ports {desc_ready desc_chunk[*] res_valid res_data[*]}]
 set_input_delay {*}$core -max 16.0 $core_inputs
 set_input_delay {*}$core -min 0.0 $core_inputs
