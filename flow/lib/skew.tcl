@@ -78,12 +78,15 @@ proc skew_raise {pin} {
     return 1
 }
 
-# Largest error of the pins' arrivals against their goals, over the corners.
+# Largest error of the pins' arrivals against their goals, over the corners, each as a
+# share of that corner's allowance.
 proc offset_error {pins goals} {
+    global offset_allowance
     set worst 0.0
     dict for {scene goal} $goals {
         foreach pin $pins {
-            set worst [expr {max($worst, abs([pin_clock_arrival $pin $scene] - $goal))}]
+            set error [expr {abs([pin_clock_arrival $pin $scene] - $goal) / [dict get $offset_allowance $scene]}]
+            set worst [expr {max($worst, $error)}]
         }
     }
     return $worst
