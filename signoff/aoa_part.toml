@@ -7,9 +7,13 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+[vars]
+build = "build"               # -D build=... for another build folder
+
 [files]
-synth = "build/aoa_part/synth.v"
-def = "build/aoa_part/placed.def"
+synth = "$build/aoa_part/synth.v"
+def = "$build/aoa_part/routed.def"
+gds = "$build/aoa_part/aoa_part.gds"
 
 [[mode]]
 name = "func"
@@ -48,11 +52,23 @@ modes = ["func"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
+# Shift: the samples keep their functional minimum of 1.0 ns, every other input starts
+# at 0.
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 16.0]
+input_ns = [1.0, 16.0]
 output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["scan_in*", "open_*", "snap_ready", "core_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+
+[[allow]]
+what = "unread_input"
+names = ["open_data[61]", "open_data[62]", "open_data[63]", "scan_mode"]
+reason = "open_data[63:61] are zero in the slot-open format; the partition's reset comes registered from the top, which holds it off in shift, so scan_mode is read only there"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -7,9 +7,14 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+[vars]
+build = "build"               # -D build=... for another build folder
+reports = "build/signoff"     # where the partition's whole run left its report
+
 [files]
-synth = "build/aoa_top/synth.v"
-def = "build/aoa_top/placed.def"
+synth = "$build/aoa_top/synth.v"
+def = "$build/aoa_top/routed.def"
+gds = "$build/aoa_top/aoa_top.gds"
 
 [[mode]]
 name = "func"
@@ -21,8 +26,10 @@ sdc = ["constraints/aoa_top_shift.sdc"]
 
 [[macro]]
 name = "aoa_part"
-lef = "build/aoa_part/aoa_part.lef"
-lib = { slow = "build/aoa_part/aoa_part_slow.lib", typical = "build/aoa_part/aoa_part_typ.lib", fast = "build/aoa_part/aoa_part_fast.lib" }
+lef = "$build/aoa_part/aoa_part.lef"
+gds = "$build/aoa_part/aoa_part.gds"
+report = "$reports/aoa_part/report.json"
+lib = { slow = "$build/aoa_part/aoa_part_slow.lib", typical = "$build/aoa_part/aoa_part_typ.lib", fast = "$build/aoa_part/aoa_part_fast.lib" }
 
 # PORT DRIVERS AND LOADS
 [[timing.port]]
@@ -36,11 +43,18 @@ modes = ["func"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
+# Shift: the samples keep their functional minimum of 1.0 ns, every other input starts
+# at 0.
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 16.0]
+input_ns = [1.0, 16.0]
 output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["scan_in*", "desc_*", "res_*", "apb_*", "tbase_*", "core_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
