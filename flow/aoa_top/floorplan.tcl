@@ -120,6 +120,7 @@ place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -
 # SCAN
 # The swap comes before the grid: the kit's flops cannot be swapped once the grid is built.
 swap_scan_flops $scan_enable_port
+source flow/aoa_top/regions.tcl
 
 # POWER GRID
 # TopMetal2 straps run over the whole die and are fed at both ends, where the chip's
