@@ -9,3 +9,8 @@ date,commit,block,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-22,87fd71a,aoa_top,place,-1.556,-43.982,,,,1377661,RTL timing baseline; worst path manifold RAM to its capture register
 2026-12-22,68f2235,aoa_top,place,-0.908,-15.591,,,,1407811,RAM read registers and operand stages without the squarer select register; worst path search best_score to best_row
 2026-12-22,68f2235,aoa_top,place,-1.700,-19.768,,,,1407250,RTL timing fixes; worst path result queue hold flag to desc_ready
+2026-12-22,f5aeb09,aoa_top,place,-37.380,-5688.368,,,,1453209,trial: unit regions kept through placement; buffers and glue cells pushed out of the regions
+2026-12-22,f5aeb09,aoa_top,place,-1.047,-15.437,,,,1409321,unit regions seed the floorplan but placement starts from scratch; worst path search best_score to best_row
+2026-12-22,f5aeb09,aoa_top,place,-2.179,-142.946,,,,1412461,trial: seeded placement with the descriptor at the west edge and the time stamp at the east edge; worst path chunk_now to the time stamp
+2026-12-22,f5aeb09,aoa_top,place,-1.310,-38.927,,,,1411790,trial: seeded placement with the descriptor mid-west and the time stamp at the east edge
+2026-12-22,f5aeb09,aoa_top,place,-0.355,-1.028,,,,1414579,seeded placement (start from the seed not yet in the committed flow); worst path partition 3 scan input; eigen state -0.18
