@@ -21,7 +21,19 @@ buffer_ports -inputs -outputs
 # finds room near the paths that it buffers.
 set density [expr {min(0.92, [free_row_utilization] + $density_margin)}]
 puts [format "placement density %.3f" $density]
-global_placement -timing_driven -density $density
+# A floorplan that seeded the cells' places (the top's unit regions) is kept as the start.
+set seeded 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
+        incr seeded
+    }
+}
+if {$seeded > 0} {
+    puts "placement starts from $seeded seeded cells"
+    global_placement -timing_driven -skip_initial_place -density $density
+} else {
+    global_placement -timing_driven -density $density
+}
 
 # SCAN CHAINS
 # Stitched by location once the flops have their places, before repair buffers the
