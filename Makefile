@@ -142,7 +142,7 @@ $(TOP)/clocked.stamp: $(TOP)/placed.odb flow/clock_tree.tcl flow/aoa_top/setup.t
 $(TOP)/clocked.odb: $(TOP)/clocked.stamp
 	$(call logged,$(TOP)/clock.log,BUILD_DIR=$(TOP) BLOCK=aoa_top $(PNR_RUN) flow/clock_tree.tcl)
 
-$(TOP)/routed.stamp: $(TOP)/clocked.odb flow/route.tcl flow/aoa_top/setup.tcl \
+$(TOP)/routed.stamp: $(TOP)/clocked.odb flow/route.tcl flow/aoa_top/setup.tcl flow/aoa_top/loop_registers.tcl \
                      constraints/aoa_top_func.sdc $(FLOW_LIB) FORCE
 	$(stamp)
 

@@ -30,7 +30,7 @@ report_tree $build/tree_built.txt
 # the slow and the fast corner.
 foreach {group clock pins offset} [offset_groups] {
     if {[llength $pins]} {
-        apply_offset $group $clock $pins $offset $offset_cells
+        apply_offset $group $clock $pins $offset $offset_cells [dict get $offset_allowance $group]
     }
 }
 detailed_placement

@@ -79,13 +79,12 @@ proc skew_raise {pin} {
 }
 
 # Largest error of the pins' arrivals against their goals, over the corners, each as a
-# share of that corner's allowance.
-proc offset_error {pins goals} {
-    global offset_allowance
+# share of the group's allowance at that corner.
+proc offset_error {pins goals allowance} {
     set worst 0.0
     dict for {scene goal} $goals {
         foreach pin $pins {
-            set error [expr {abs([pin_clock_arrival $pin $scene] - $goal) / [dict get $offset_allowance $scene]}]
+            set error [expr {abs([pin_clock_arrival $pin $scene] - $goal) / [dict get $allowance $scene]}]
             set worst [expr {max($worst, $error)}]
         }
     }
@@ -97,7 +96,7 @@ proc offset_error {pins goals} {
 # that at the slow one, so each move is kept only where it lowers the worst error over
 # both. Early pins climb the tree a buffer at a time, then every net of the group gets
 # the delay cell that lands nearest, and more while they gain.
-proc apply_offset {name clock pins offset cells} {
+proc apply_offset {name clock pins offset cells allowance} {
     set others [lmap pin [register_clock_pins $clock] {expr {$pin in $pins ? [continue] : $pin}}]
     set goals [dict create]
     foreach scene [lmap scene [sta::scenes] {$scene name}] {
@@ -129,14 +128,14 @@ proc apply_offset {name clock pins offset cells} {
     set added 0
     dict for {net_name group} $by_net {
         while {1} {
-            set before [offset_error $group $goals]
+            set before [offset_error $group $goals $allowance]
             set buffer [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [lmap pin $group {get_pins $pin}] \
                 -buffer_name skew_${name} -net_name skew_${name}]
             set best {}
             foreach cell $cells {
                 replace_cell $buffer $cell
                 estimate_parasitics -placement
-                set error [offset_error $group $goals]
+                set error [offset_error $group $goals $allowance]
                 if {$best eq "" || $error < [lindex $best 1]} {
                     set best [list $cell $error]
                 }
