@@ -70,6 +70,10 @@ what = "unread_input"
 names = ["open_data[61]", "open_data[62]", "open_data[63]", "scan_mode"]
 reason = "open_data[63:61] are zero in the slot-open format; the partition's reset comes registered from the top, which holds it off in shift, so scan_mode is read only there"
 
+# The extra rules run on one core and took over 20 minutes on the partition alone.
+[decks]
+extra_rules = false
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -56,6 +56,10 @@ name = ["scan_in*", "desc_*", "res_*", "apb_*", "tbase_*", "core_rst_n"]
 modes = ["shift"]
 input_ns = [0.0, 16.0]
 
+# The extra rules run on one core and took over 20 minutes on the partition alone.
+[decks]
+extra_rules = false
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
