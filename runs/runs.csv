@@ -14,3 +14,8 @@ date,commit,block,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-22,f5aeb09,aoa_top,place,-2.179,-142.946,,,,1412461,trial: seeded placement with the descriptor at the west edge and the time stamp at the east edge; worst path chunk_now to the time stamp
 2026-12-22,f5aeb09,aoa_top,place,-1.310,-38.927,,,,1411790,trial: seeded placement with the descriptor mid-west and the time stamp at the east edge
 2026-12-22,f5aeb09,aoa_top,place,-0.355,-1.028,,,,1414579,seeded placement (start from the seed not yet in the committed flow); worst path partition 3 scan input; eigen state -0.18
+2026-12-22,068f660,aoa_part,clock,0.580,0.000,0.100,,,740551,tree at 8 levels without buffer distance (26 levels and 3.6 ns insertion with 150 um)
+2026-12-22,8807986,aoa_part,route,0.590,0.000,0.004,0,0,741919,first route; sign-off slack FAIL (shift hold -0.082 ns) and electrical FAIL (10 ports without buffer)
+2026-12-22,68f2235,aoa_part,route,0.675,0.000,0.060,0,0,742859,port buffers kept and chain ends buffered; sign-off slack and electrical PASS (+0.804 / +0.062 ns); offsets within 0.142 ns
+2026-12-22,68f2235,aoa_top,route,0.208,0.000,0.052,0,0,1457417,first top route; loop group 0.153 ns off at slow
+2026-12-22,68f2235,aoa_top,route,0.193,0.000,0.091,0,0,1452231,loop group tuned to 0.05 ns at slow; still 0.174 ns off after routing; sram within 0.137 ns
