@@ -60,9 +60,11 @@ the slow corner.
      - +0.093 to +0.148
 
 The tighter tuning did not hold through routing: the loop group still misses at the slow
-corner by 0.024 ns (worst error 0.174 ns against 0.15). Setup repair on the global
-routes may resize the tree's cells, and that is the next thing to look at. The sram group
-and the loop group at the fast corner are within the allowance.
+corner by 0.024 ns (worst error 0.174 ns against 0.15). Its 31 delay cells are the same
+in the clocked and the routed layout (8 buf_1, 5 buf_2, 18 dlygate4sd1_1), so the move
+comes from the routed wires against placement's estimate. Tuning the group again on
+extracted wires, with a routing ECO, is the next step. The sram group and the loop group
+at the fast corner are within the allowance.
 
 Routed figures
 ==============
