@@ -102,6 +102,7 @@ module aoa_harness
   int          tbase_period_ps = 31250;
   int          window_log2 = 16;
   int          res_stall = 0;
+  int          tbase_lead = 0;
   bit          noise_channel [CHANNELS];
   int          burst_packets = 0;
   int          burst_last_chunk = -1;
@@ -234,6 +235,7 @@ module aoa_harness
         "tbase_period_ps": tbase_period_ps = value;
         "window_log2": window_log2 = value;
         "res_stall": res_stall = value;
+        "tbase_lead": tbase_lead = value;
         default: ;
       endcase
     end
@@ -384,27 +386,44 @@ module aoa_harness
 
   // CLOCKS
 
-  // Edges are placed by absolute time, so rounding to the time precision never accumulates.
+  bit clocks_held = 1'b0;
+
+  // Edges are placed by absolute time, so rounding to the time precision never accumulates. The core
+  // and APB clocks can be held: they stop low and start again from the time they are let go.
   initial begin
     longint edges;
+    realtime origin;
     core_clk = 1'b0;
     edges = 0;
+    origin = 0.0;
     wait (settings_done);
     forever begin
+      if (clocks_held && !core_clk) begin
+        wait (!clocks_held);
+        origin = $realtime;
+        edges = 0;
+      end
       edges++;
-      #(edges * core_period / 2.0 - $realtime);
+      #(origin + edges * core_period / 2.0 - $realtime);
       core_clk = ~core_clk;
     end
   end
 
   initial begin
     longint edges;
+    realtime origin;
     apb_pclk = 1'b0;
     edges = 0;
+    origin = 0.0;
     wait (settings_done);
     forever begin
+      if (clocks_held && !apb_pclk) begin
+        wait (!clocks_held);
+        origin = $realtime;
+        edges = 0;
+      end
       edges++;
-      #(0.7 + edges * apb_period / 2.0 - $realtime);
+      #(origin + 0.7 + edges * apb_period / 2.0 - $realtime);
       apb_pclk = ~apb_pclk;
     end
   end
@@ -1218,6 +1237,15 @@ module aoa_harness
     #200;
     tbase_rst_n = 1'b1;
     apb_presetn = 1'b1;
+
+    // A time base that runs ahead of the core reaches its high count bits within the run. The core
+    // and APB clocks stop meanwhile, since both sides are idle and simulating them only costs time.
+    if (tbase_lead > 0) begin
+      clocks_held = 1'b1;
+      wait (tbase_count >= 32'(tbase_lead));
+      clocks_held = 1'b0;
+      $display("time base at %0d ticks when the core clock starts", tbase_count);
+    end
     release_core_at_channel(37);
   endtask
 
@@ -1884,7 +1912,7 @@ module aoa_harness
       "exhaust": run_exhaust();
       "manifold": run_manifold();
       "timebase": run_timebase();
-      "sf12": run_case_plain();
+      "sf12", "low_bits": run_case_plain();
       "core_reset": run_core_reset();
       "domain_resets": run_domain_resets();
       "all_resets": run_all_resets();
