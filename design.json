@@ -84,6 +84,7 @@
       "+test=random +seed=1",
       "+test=exhaust",
       "+test=manifold",
+      "+test=low_bits",
       "+test=timebase",
       "+test=core_reset +seed=1",
       "+test=domain_resets +seed=1",
