@@ -59,10 +59,26 @@ set_input_delay {*}$tbase -min 0.0 [get_ports tbase_sync]
 # SCAN PORTS
 # They carry no data in functional mode: the scan enable is held low, which turns the
 # flops' scan inputs off. The delays only keep every port constrained, at 40% of the period.
-set_input_delay {*}$core -max 3.0 [get_ports scan_in[*]]
-set_input_delay {*}$core -min 0.0 [get_ports scan_in[*]]
-set_output_delay {*}$core -max 3.0 [get_ports scan_out[*]]
-set_output_delay {*}$core -min 0.0 [get_ports scan_out[*]]
+# Each bit takes the clock of its chain's flops, as in shift: bit 58 the APB clock, bit
+# 59 the time-base clock, the others the core clock.
+set core_bits {}
+for {set bit 0} {$bit < 58} {incr bit} {
+    lappend core_bits $bit
+}
+set core_scan_in [get_ports [lmap bit $core_bits {string cat "scan_in\[$bit\]"}]]
+set core_scan_out [get_ports [lmap bit $core_bits {string cat "scan_out\[$bit\]"}]]
+set_input_delay {*}$core -max 3.0 $core_scan_in
+set_input_delay {*}$core -min 0.0 $core_scan_in
+set_output_delay {*}$core -max 3.0 $core_scan_out
+set_output_delay {*}$core -min 0.0 $core_scan_out
+set_input_delay {*}$apb -max 8.0 [get_ports scan_in[58]]
+set_input_delay {*}$apb -min 0.0 [get_ports scan_in[58]]
+set_output_delay {*}$apb -max 8.0 [get_ports scan_out[58]]
+set_output_delay {*}$apb -min 0.0 [get_ports scan_out[58]]
+set_input_delay {*}$tbase -max 12.5 [get_ports scan_in[59]]
+set_input_delay {*}$tbase -min 0.0 [get_ports scan_in[59]]
+set_output_delay {*}$tbase -max 12.5 [get_ports scan_out[59]]
+set_output_delay {*}$tbase -min 0.0 [get_ports scan_out[59]]
 
 # RESETS
 # The three resets are asynchronous and reach only reset synchronizers, whose release

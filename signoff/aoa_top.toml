@@ -60,6 +60,11 @@ input_ns = [0.0, 16.0]
 [decks]
 extra_rules = false
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are 32-bit words, so the byte address bits are unused; an access starts at its setup phase (apb_psel) and is held by apb_pready, so the enable phase needs no decoding"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -84,5 +89,5 @@ reason = "toggle request and acknowledge of the capture and register handshakes"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_time_base.hold_value*", "u_time_base.hold_count*", "u_apb_regs.access_*", "u_apb_regs.core_rdata*"]
+from = ["u_time_base.hold_value*", "u_apb_regs.access_*", "u_apb_regs.core_rdata*"]
 reason = "data held stable from the request toggle until the acknowledge returns"
