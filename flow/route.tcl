@@ -16,6 +16,10 @@ set_propagated_clock [all_clocks]
 set_kit_parasitics
 set_dont_use $dont_use_cells
 
+# PORT BUFFERS
+buffer_bare_inputs sg13g2_buf_2
+detailed_placement
+
 # BLOCK PIN DIODES
 # The partition's abstract has no antenna values, so the router cannot see a long wire
 # into one of its inputs or from one of its outputs. Each such pin, and each gate that a

@@ -160,3 +160,32 @@ proc port_buffers {} {
     }
     return [lsort -unique $found]
 }
+
+# Inputs whose net reaches logic other than one buffer get a buffer of their own, kept
+# from repair. Repair and scan stitching can leave such inputs, and sign-off wants a
+# buffer at every port.
+proc buffer_bare_inputs {master} {
+    set added 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        set logic [lmap iterm $loads {
+            expr {[string match sg13g2_antennanp [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}
+        }]
+        if {![llength $logic] || ([llength $logic] == 1 &&
+                [string match sg13g2_buf_* [[[[lindex $logic 0] getInst] getMaster] getName]])} {
+            continue
+        }
+        if {[sta::is_clock [sta::get_port_pin [get_ports [$bterm getName]]]]} {
+            continue
+        }
+        set buffer [insert_buffer -buffer_cell $master -net [get_nets [$net getName]] -buffer_name port_buffer]
+        set_dont_touch $buffer
+        incr added
+    }
+    puts "ports: $added inputs buffered"
+    return $added
+}
