@@ -28,11 +28,33 @@ if {[file exists $build/$design.spef] && $stage eq "routed"} {
     estimate_parasitics -placement
 }
 
+# A miss listed in signoff/pending under its key (block-layout-item, no colon) is reported
+# as open and does not fail the check. A listed key that does not miss fails it, so the
+# list stays true.
+set pending_keys {}
+if {[file exists signoff/pending]} {
+    set handle [open signoff/pending]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^(\S+)} $line -> key] && ![string match "#*" $key]} {
+            lappend pending_keys $key
+        }
+    }
+    close $handle
+}
 set violations 0
-proc check {ok text} {
-    global violations
-    if {$ok} {
+set open_items 0
+proc check {item ok text} {
+    global violations open_items pending_keys block_name
+    set key "$block_name-layout-$item"
+    set listed [expr {$key in $pending_keys}]
+    if {$ok && $listed} {
+        puts "VIOLATION: $text (listed in signoff/pending as $key, but met: remove the row)"
+        incr violations
+    } elseif {$ok} {
         puts "ok:        $text"
+    } elseif {$listed} {
+        puts "OPEN:      $text (signoff/pending: $key)"
+        incr open_items
     } else {
         puts "VIOLATION: $text"
         incr violations
@@ -55,7 +77,7 @@ foreach {group clock pins offset} [offset_groups] {
         set low [tcl::mathfunc::min {*}$realized]
         set high [tcl::mathfunc::max {*}$realized]
         set worst [expr {max(abs($low - $offset), abs($high - $offset))}]
-        check [expr {$worst <= $offset_limit}] [format "%-5s %-4s %3d pins, offset %+.3f to %+.3f ns, intended %+.2f, worst error %.3f ns" \
+        check "offset-$group-$corner" [expr {$worst <= $offset_limit}] [format "%-5s %-4s %3d pins, offset %+.3f to %+.3f ns, intended %+.2f, worst error %.3f ns" \
             $group $corner [llength $pins] $low $high $offset $worst]
     }
 }
@@ -71,10 +93,10 @@ foreach clock [all_clocks] {
     }
     foreach corner $corners {
         lassign [arrival_spread $pins $corner] low high
-        check [expr {$high - $low <= $tree_skew_limit}] [format "%-10s %-4s skew %.3f ns over %d registers (limit %.2f)" \
+        check "skew-$name-$corner" [expr {$high - $low <= $tree_skew_limit}] [format "%-10s %-4s skew %.3f ns over %d registers (limit %.2f)" \
             $name $corner [expr {$high - $low}] [llength $pins] $tree_skew_limit]
         if {$name eq "core_clk" && $corner eq "slow"} {
-            check [expr {$high <= $insertion_limit}] [format "%-10s %-4s insertion %.3f ns at the latest register (limit %.1f)" \
+            check "insertion-$name" [expr {$high <= $insertion_limit}] [format "%-10s %-4s insertion %.3f ns at the latest register (limit %.1f)" \
                 $name $corner $high $insertion_limit]
         }
     }
@@ -82,14 +104,14 @@ foreach clock [all_clocks] {
 if {[info exists trunk_limit]} {
     foreach pin [partition_clock_pins] {
         set arrival [pin_clock_arrival $pin slow]
-        check [expr {$arrival <= $trunk_limit}] [format "trunk to %s %.3f ns (limit %.1f)" $pin $arrival $trunk_limit]
+        check "trunk-[lindex [split $pin /] 0]" [expr {$arrival <= $trunk_limit}] [format "trunk to %s %.3f ns (limit %.1f)" $pin $arrival $trunk_limit]
     }
 }
 
 # HOLD BUFFERS
 set cells [logic_cell_area]
 set hold [logic_cell_area hold*]
-check [expr {$hold <= $hold_area_limit * $cells}] [format "hold buffers %.0f um2, %.2f%% of %.0f um2 of cells (limit %.0f%%)" \
+check "hold-buffers" [expr {$hold <= $hold_area_limit * $cells}] [format "hold buffers %.0f um2, %.2f%% of %.0f um2 of cells (limit %.0f%%)" \
     $hold [expr {100 * $hold / $cells}] $cells [expr {100 * $hold_area_limit}]]
 
 # UTILIZATION AND CHANNELS
@@ -104,7 +126,7 @@ set parts [lsort -real -index 1 [lmap inst [block_instances] {
 }]]
 for {set index 1} {$index < [llength $parts]} {incr index} {
     set gap [expr {[lindex $parts $index 1] - [lindex $parts [expr {$index - 1}] 2]}]
-    check [expr {$gap <= $channel_limit}] [format "channel %s to %s %.2f um (limit %.0f)" \
+    check "channel-$index" [expr {$gap <= $channel_limit}] [format "channel %s to %s %.2f um (limit %.0f)" \
         [[lindex $parts [expr {$index - 1}] 0] getName] [[lindex $parts $index 0] getName] $gap $channel_limit]
 }
 
@@ -112,4 +134,8 @@ if {$violations} {
     puts "layout check: $violations violations"
     exit 1
 }
-puts "layout check: pass"
+if {$open_items} {
+    puts "layout check: pass, $open_items open items listed in signoff/pending"
+} else {
+    puts "layout check: pass"
+}
