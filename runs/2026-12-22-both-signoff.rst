@@ -26,7 +26,27 @@ layout passed every layout, timing and deck check::
 The partition is tested through the top's bench, whose RTL stops on the covariance
 unit's RAM schedule assertion from the third random start, 4,000 ns into every run. The
 all-ones start and the first random start pass. This is in the pending list for the
-top's RTL.
+top's RTL. The run ended ``SIGNOFF FAIL`` with 27 checks passed, and failed only
+``gatesim`` and ``record`` (no row in ``runs/signoff.csv``, since the run was made
+without ``--record``). Both are now pending, so the next whole run reads OPEN.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack
+     - +0.677 ns
+   * - hold slack
+     - +0.040 ns
+   * - clock latency, skew
+     - 1.543 ns, 0.306 ns
+   * - utilization
+     - 63.1%
+   * - power, IR drop
+     - 55.4 mW, 0.074%
+   * - router violations
+     - 0
 
 Top
 ===

@@ -19,3 +19,5 @@ date,commit,block,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-22,68f2235,aoa_part,route,0.675,0.000,0.060,0,0,742859,port buffers kept and chain ends buffered; sign-off slack and electrical PASS (+0.804 / +0.062 ns); offsets within 0.142 ns
 2026-12-22,68f2235,aoa_top,route,0.208,0.000,0.052,0,0,1457417,first top route; loop group 0.153 ns off at slow
 2026-12-22,68f2235,aoa_top,route,0.193,0.000,0.091,0,0,1452231,loop group tuned to 0.05 ns at slow; still 0.174 ns off after routing; sram within 0.137 ns
+2026-12-22,68f2235,aoa_part,signoff,0.677,0.000,0.040,0,0,742840,whole run FAIL: 27 passed; gatesim (top RTL assertion from a random start) and record open
+2026-12-22,68f2235,aoa_top,route,-0.077,-0.092,0.088,0,0,1451141,every bare input buffered; sign-off electrical PASS, setup -0.039 ns at one eigen endpoint
