@@ -85,7 +85,12 @@ With every input buffered the top was routed again (``/var/cache/aoa/pd/b5``). I
     fail setup/func/slow_1p08V_125C: -0.039006 ns (at least 0), u_eigen.g_cmul[3].u_cmul.u_shared.low_part[0]$_DFF_P_/Q to u_eigen.w_re[3][34]$_DFF_P_/D
     figures: period_ns=7.8125 setup_slack_ns=-0.039006 hold_slack_ns=0.10505
 
-The layout before that change met setup at every corner (45 of 45 items). The ``rtl``
+The layout before that change met setup at every corner (45 of 45 items). The first
+whole run also failed ``exceptions`` (ten exceptions matching no path, two without a
+reason), but the functional SDC had been edited while it ran, so its line numbers no
+longer matched. On the edited SDC and the rerouted top, ``exceptions`` passes (3 of 3
+items) and ``grid`` reads OPEN on its two pending items. The top's ``gatesim`` passed
+all 20 runs in the first whole run. The ``rtl``
 check also fails on 604 registers of the eigen multipliers, whose next states it cannot
 match to the RTL, while ``equiv`` proves the final netlist equal to the synthesized one.
 Every open item is in ``signoff/pending`` with its figure. A whole run of the top with
