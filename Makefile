@@ -180,11 +180,11 @@ flow: aoa_part-place aoa_top-place
 flow-routed: aoa_part-gds aoa_part-abstract aoa_top-gds
 
 # CHECKS
-.PHONY: bench early check-floorplan check-layout model images ci clean
+.PHONY: bench early check-floorplan check-layout model images ci clean equiv-synth equiv-routed equiv-ci xprop
 
 bench:
-	$(SIGNOFF) run signoff/aoa_part.toml --only $(SIGNOFF_CHECKS)
-	$(SIGNOFF) run signoff/aoa_top.toml --only $(SIGNOFF_CHECKS)
+	$(SIGNOFF) run signoff/aoa_part.toml -j $(THREADS) --only $(SIGNOFF_CHECKS)
+	$(SIGNOFF) run signoff/aoa_top.toml -j $(THREADS) --only $(SIGNOFF_CHECKS)
 
 early: $(PART)/placed.odb $(TOP)/placed.odb
 	$(SIGNOFF) run signoff/aoa_part.toml --early $(PART)/placed.def
@@ -211,7 +211,32 @@ images: $(PART)/routed.odb $(TOP)/routed.odb
 	$(foreach stage,placed routed,BLOCK=aoa_top BUILD_DIR=$(TOP) STAGE=$(stage) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/image.tcl;)
 
-ci: bench flow flow-routed early check-floorplan check-layout
+# EQUIVALENCE
+# Each netlist against its level's RTL, guided by the stages of its synthesis.
+equiv_check = $(call logged,$(BUILD)/$(1)/equiv_$(2).log,EQUIV_TOP=$(1) EQUIV_FILES="$(3)" EQUIV_LIBS="$(4)" \
+  EQUIV_CLOCKS="$(5)" EQUIV_NETLIST=$(BUILD)/$(1)/$(2).v EQUIV_STAGES=$(BUILD)/$(1)/stages \
+  EQUIV_OUT=$(BUILD)/$(1)/equiv_$(2) THREADS=$(THREADS) $(EQUIV_RUN))
+TOP_CLOCKS := core_clk apb_pclk tbase_clk
+
+equiv-synth: $(PART)/synth.v $(TOP)/synth.v
+	$(call equiv_check,aoa_part,synth,$(PART_RTL),$(SLOW_LIBS),core_clk)
+	$(call equiv_check,aoa_top,synth,$(TOP_RTL),$(TOP_LIBS),$(TOP_CLOCKS))
+
+equiv-routed: $(PART)/routed.odb $(TOP)/routed.odb
+	$(call equiv_check,aoa_part,routed,$(PART_RTL),$(SLOW_LIBS),core_clk)
+	$(call equiv_check,aoa_top,routed,$(TOP_RTL),$(TOP_LIBS),$(TOP_CLOCKS))
+
+# CI proves the partition's routed netlist and the top's synthesized one. The top's routed
+# netlist had not finished after 34 minutes on 4 threads, so it stays out of CI for now.
+equiv-ci: $(PART)/routed.odb $(TOP)/synth.v
+	$(call equiv_check,aoa_part,routed,$(PART_RTL),$(SLOW_LIBS),core_clk)
+	$(call equiv_check,aoa_top,synth,$(TOP_RTL),$(TOP_LIBS),$(TOP_CLOCKS))
+
+# No control output unknown after reset, in four states, on the RTL and the netlists.
+xprop: $(PART)/synth.v $(TOP)/synth.v
+	NETLIST_BUILD=$(BUILD) XPROP_BUILD=$(BUILD)/xprop tests/xprop/run.sh
+
+ci: model bench flow flow-routed early check-floorplan check-layout equiv-ci xprop
 
 clean:
 	rm -rf $(PART) $(TOP)

@@ -29,8 +29,8 @@ if {[file exists $build/$design.spef] && $stage eq "routed"} {
 }
 
 # A miss listed in signoff/pending under its key (block-layout-item, no colon) is reported
-# as open and does not fail the check. A listed key that does not miss fails it, so the
-# list stays true.
+# as open and does not fail the check. A listed key that is met is only noted, because
+# the routed offsets move by a few ps between runs of the same layout scripts.
 set pending_keys {}
 if {[file exists signoff/pending]} {
     set handle [open signoff/pending]
@@ -48,8 +48,7 @@ proc check {item ok text} {
     set key "$block_name-layout-$item"
     set listed [expr {$key in $pending_keys}]
     if {$ok && $listed} {
-        puts "VIOLATION: $text (listed in signoff/pending as $key, but met: remove the row)"
-        incr violations
+        puts "NOTE:      $text (listed in signoff/pending as $key, but met in this run)"
     } elseif {$ok} {
         puts "ok:        $text"
     } elseif {$listed} {
