@@ -979,6 +979,20 @@ takes the larger share because its TopMetal2 straps carry the current of all fou
 partitions across up to half the die's width.
 
 
+
+Partition port budgets
+----------------------
+
+The partition's budgets are derived from the top's. The open and snapshot links,
+``chunk_tick`` and the reset fan-out start and end on registers at both levels. After the
+0.23 ns setup uncertainty and about 0.35 ns of variation on the clock branches that the
+two levels do not share, each side of such a link gets (7.8125 - 0.23 - 0.35) / 2 = 3.62
+ns. The partition's port delay is the other side's share plus the 0.35 ns, rounded to
+4.0 ns maximum and 0.0 ns minimum, for inputs and outputs. The sample ports take the
+top's 5.1 ns plus 0.2 ns for the top's port buffer and the short wire from the south pins,
+so 5.3 ns maximum and 1.0 ns minimum. In shift, every port gets 16 ns of the 40 ns period,
+and the samples keep their 1.0 ns minimum, since the same drivers feed them in every mode.
+
 Sizing
 ======
 
