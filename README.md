@@ -38,8 +38,11 @@ Open (each listed in signoff/pending with its figure):
   reported cut off at the west end of the band (`grid`), 604 eigen multiplier registers
   that the RTL check cannot match (`rtl`), and no whole sign-off run of the top has yet
   ended with all its checks.
-- The top's loop group misses its +0.20 ns offset at the slow corner by 0.153 to 0.174 ns
-  (window 0.15 ns).
+- The top's loop group misses its +0.20 ns offset at the slow corner by 0.153 to 0.193 ns
+  (window 0.15 ns). In the layout placed from the unit regions (the flow as committed),
+  the SRAM group misses too, by 0.168 ns at both corners; that layout routes with a
+  worst setup slack of +0.10 ns in the flow's own report (CI run of commit 822d333 in a
+  fresh clone).
 - The die is 3.84 x 2.60 mm (1.48:1), not near 2:1, because the partition (35,300 cells)
   and the top (86,700 cells) came out above the plan's 25,000 and 34,000 (see the
   specification's Sizing section). RTL freeze is not declared yet.
@@ -56,7 +59,7 @@ Open (each listed in signoff/pending with its figure):
 | Core clock | 7.8125 ns at the slow corner, 0.23 ns setup uncertainty, 5% OCV | partition +0.677 ns setup, +0.040 ns hold (fast); top -0.039 ns setup, +0.105 ns hold | sign-off runs in runs/2026-12-22-both-signoff.rst |
 | Placed WNS | no worse than -0.39 ns | partition +0.366 ns; top -0.355 ns with unit regions | runs/2026-12-22-aoa_part-place.rst, runs/2026-12-22-aoa_top-regions.rst |
 | Deadline | 120 packets within 600 us (76,800 cycles) | 33,978 cycles, 120 packets | bench run +test=workload at 34e66c4 |
-| Skew schedule | sram -0.25, loop +0.2, port +0.2 ns, each within +/-0.15 ns at slow and fast | partition within 0.142 ns; top sram within 0.137 ns, loop 0.153 to 0.174 ns off at slow | runs/2026-12-22-aoa_part-route.rst, runs/2026-12-22-aoa_top-route.rst |
+| Skew schedule | sram -0.25, loop +0.2, port +0.2 ns, each within +/-0.15 ns at slow and fast | partition within 0.142 ns; top sram within 0.137 ns (0.168 ns off with the unit regions), loop 0.153 to 0.193 ns off at slow | runs/2026-12-22-aoa_part-route.rst, runs/2026-12-22-aoa_top-route.rst |
 | Skew per domain | 0.6 ns | partition 0.31 ns; top 0.47 ns (core), 0.09 ns (time base) | same |
 | Insertion delay | 2.7 ns in a partition, 5.1 ns through the hierarchy | 1.65 ns; 2.86 to 2.94 ns | same |
 | Hold buffers | under 2% of cell area per level | 0.69%; 0.73 to 0.86% | same |
