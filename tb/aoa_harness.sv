@@ -1230,7 +1230,13 @@ module aoa_harness
 
   // RESETS
 
+  // Each reset falls from high, so that asynchronous resets see an edge from any start state, as a
+  // level-sensitive reset in silicon would hold them.
   task automatic power_up();
+    core_rst_n = 1'b1;
+    apb_presetn = 1'b1;
+    tbase_rst_n = 1'b1;
+    #0.1;
     core_rst_n = 1'b0;
     apb_presetn = 1'b0;
     tbase_rst_n = 1'b0;
