@@ -222,6 +222,13 @@ if {$block_name eq "aoa_part"} {
     expect {$target_utilization == 0.64} "target utilization is 64% (setting [expr {100 * $target_utilization}]%)"
     expect {abs($utilization - 0.64) <= 0.03} [format "placed utilization of the top's own area %.1f%% is within 3 points of 64%%" [expr {100 * $utilization}]]
 
+    # OUTLINE
+    # Near 2:1 is taken as within 5% of it.
+    lassign [box_um [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
+    set aspect [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
+    expect {abs($aspect - 2.0) <= 0.1} [format "die of %.1f x %.1f um is %.2f:1, near 2:1" \
+        [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $aspect]
+
     # PARTITIONS
     set previous ""
     foreach part $partitions {

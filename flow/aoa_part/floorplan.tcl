@@ -12,9 +12,10 @@ link_design $design
 read_sdc $func_sdc
 
 # OUTLINE
-# The width holds one 512x64 RAM beside a pin column. The height follows from the
-# placed area at the target utilization: cells after the scan swap, grown by what
-# placement adds, plus the RAMs.
+# The width is the one that the die's 2:1 outline asks of four partitions in a row, and
+# holds at least one 512x64 RAM beside a pin column. The height follows from the placed
+# area at the target utilization: cells after the scan swap, grown by what placement
+# adds, plus the RAMs.
 set chunk_ram [find_macro u_chunk_ram*]
 set state_ram [find_macro u_state_ram*]
 set snap_ram [find_macro u_snap_ram*]
@@ -24,7 +25,7 @@ lassign [macro_size $snap_ram] snap_width snap_height
 set cell_area [std_cell_area]
 set scan_growth [scan_area_growth]
 set placed_area [expr {($cell_area + $scan_growth) * $placement_growth + [macro_area]}]
-set core_width [snap_up [expr {$ram_width + $pin_column}] 0.48]
+set core_width [snap_up [expr {max($ram_width + $pin_column, $outline_width)}] 0.48]
 set core_height [snap_up [expr {$placed_area / $target_utilization / $core_width}] 3.78]
 set core_x [snap_up $core_margin 0.48]
 set core_y $core_margin

@@ -9,6 +9,7 @@ set target_utilization 0.62
 set placement_growth 1.035     ;# port buffers and repair after synthesis, as measured
 set core_margin 3.78           ;# one row between the core and the die edge
 set pin_column 150.0           ;# west: sample pins and port registers; east: north pins
+set outline_width 1097.28      ;# core width that gives the die its 2:1 outline
 set macro_halo_x 10.0
 set macro_halo_y 20.0          ;# pin edges face along y
 set pin_field_gap 60.0         ;# state RAM pins to snapshot RAM
