@@ -60,6 +60,52 @@ proc check {item ok text} {
     }
 }
 
+# ROUTING
+# The router's own report lists one violation in each block of lines that it writes.
+if {$stage eq "routed"} {
+    set report $build/route_drc.rpt
+    if {![file exists $report]} {
+        check "drc" 0 "router DRC report $report is missing"
+    } else {
+        set handle [open $report]
+        set drc_count [regexp -all -line {^\s*violation type:} [read $handle]]
+        close $handle
+        check "drc" [expr {$drc_count == 0}] "router DRC: $drc_count violations"
+    }
+    set unrouted {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+            lappend unrouted [$net getName]
+        }
+    }
+    check "unrouted" [expr {![llength $unrouted]}] [format "unrouted nets: %d %s" [llength $unrouted] [lrange $unrouted 0 4]]
+}
+
+# SLACK
+# The route stage's figures, taken at each corner with the extracted parasitics.
+set summary $build/${stage}_summary.txt
+set figures [dict create]
+if {[file exists $summary]} {
+    set handle [open $summary]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^(\S+)\s+(\S+)$} $line -> name value]} {
+            dict set figures $name $value
+        }
+    }
+    close $handle
+}
+foreach {item name} {slack-setup-slow wns_slow_ns slack-hold-slow hold_slow_ns slack-setup-fast wns_fast_ns slack-hold-fast hold_fast_ns} {
+    if {![dict exists $figures $name] || ![string is double -strict [dict get $figures $name]]} {
+        check $item 0 "$name is missing from $summary"
+    } else {
+        set value [dict get $figures $name]
+        check $item [expr {$value >= 0.0}] [format "%-16s %+.3f ns" $item $value]
+    }
+}
+
 # SKEW SCHEDULE
 # Each pin of a group against the mean of the clock's other registers, at both corners.
 set group_pins {}
