@@ -709,21 +709,82 @@ off.
 Floorplan
 =========
 
-All sizes in this section are first estimates from the plan, to be replaced by the
-synthesized figures so that the partitions reach 62% utilization and the top's own area
-64%. The die is about 3.9 x 2.0 mm, a rectangle near 2:1.
+The die is 4,487.5 x 2,237.8 um (2.01:1). The partitions are filled to 62% and the
+top's own area to 64%, and the outline below is derived from the synthesized netlists of
+the frozen RTL.
+
+Outline
+-------
+
+The placed area of each level is its synthesized cell area, plus the growth from the scan
+swap, times the growth that placement and repair add, plus the SRAMs. The top's figure
+excludes the partitions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Partition
+     - Top
+   * - Synthesized cells
+     - 599,730 um2
+     - 1,907,199 um2 with scan, growth and RAMs
+   * - Scan swap
+     - 98,021 um2
+     -
+   * - Placement growth
+     - 1.035
+     - 1.04
+   * - SRAMs
+     - 349,693 um2
+     -
+   * - Placed area
+     - 1,071,866 um2
+     - 1,907,199 um2
+   * - Utilization
+     - 62%
+     - 64%
+   * - Core area
+     - 1,728,816 um2
+     - 2,980,000 um2 outside the partitions
+
+The four partitions stand in a row with 20 um channels. Below them runs a sample strip of
+22.68 um, and above them the top's band. Each level keeps one row of margin (3.84 um
+across, 3.78 um up). With a partition core of width w and area A, the die is
+4 (w + 7.68) + 67.68 um wide, and its height follows from the band that holds the top's
+core area across that width. A die of 2:1 needs w = 1,097 um, which we round to the
+site grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - Core (um)
+     - Die (um)
+   * - Partition
+     - 1,097.28 x 1,576.26
+     - 1,104.96 x 1,583.82
+   * - Top
+     - 4,479.84 x 2,230.20, band 623.70
+     - 4,487.52 x 2,237.76
+
+The earlier partition width, 934.56 um (one 784 um SRAM beside a 150 um pin column),
+gave a die of 3,836.6 x 2,619.5 um (1.46:1). The floorplan check holds the die within 5%
+of 2:1.
 
 Partition
 ---------
 
-The partition is about 0.94 x 1.5 mm. Its sample pins are on the south edge and
-everything else on the north edge.
+Its sample pins are on the south edge and everything else on the north edge.
 
 - The chunk RAM (784 x 191 um) stands on the south edge in MX, pins up, east-aligned. That
-  leaves a west column of about 150 um for the sample pins and the port registers.
+  leaves a west column of 313 um, whose western 150 um hold the sample pins and the port
+  registers.
 - The state RAM (784 x 191 um) stands on the north edge in R0, pins down,
-  west-aligned. That leaves an east column for all north pins, the clock pin included,
-  and the link registers.
+  west-aligned. That leaves an east column whose eastern 150 um hold all north pins, the
+  clock pin included, and the link registers.
 - The snapshot RAM (417 x 119 um) stands against the east edge below the state RAM's pin
   field, in R0.
 - Signals route on Metal1 to Metal5, with pins on Metal2 and Metal4. The grid is Metal5
@@ -735,7 +796,7 @@ Top
 
 - The four partitions sit in a row along the south edge, at most 30 um apart, each above
   its own sample pins.
-- The top's logic is a band of about 0.43 mm along the north edge. From west to east it
+- The top's logic is a band of 0.62 mm along the north edge. From west to east it
   holds the descriptor intake at the west edge, both covariance RAMs, the clock, reset
   and scan pins at the middle, the manifold RAM with the APB pins beside it, and the
   result RAM with the result pins at the east. The snapshot join sits at the middle,
@@ -1064,7 +1125,13 @@ size: the eigen engine needs 4 complex and 2 real multipliers to keep a step wit
 cycles, and the search 4 complex multipliers and 2 squarers to score two packets per
 sweep, which the deadline at LANES = 4 needs.
 
-The die follows from these sizes: the partitions' width is fixed by the 784 um SRAMs and
-the 150 um pin column, so at 62% they are 1.85 mm tall, and the top's band at 64% makes a
-die of about 3.84 x 2.60 mm (1.48:1), not the near 2:1 of the plan. The outline is
-derived again at RTL freeze.
+The outline that these sizes give is derived in the Floorplan section.
+
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 68f2235: the files in ``rtl/`` stand as they are at that
+commit, and the outline above comes from their synthesis. A later change to ``rtl/`` needs
+a reason from a sign-off report, a review finding or a failing test, and is listed in this
+section with that reason. None has been made so far.
