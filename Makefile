@@ -180,7 +180,7 @@ flow: aoa_part-place aoa_top-place
 flow-routed: aoa_part-gds aoa_part-abstract aoa_top-gds
 
 # CHECKS
-.PHONY: bench early check-floorplan check-layout model images ci clean equiv-synth equiv-routed equiv-ci xprop
+.PHONY: bench early check-floorplan check-layout check-flat model images ci clean equiv-synth equiv-routed equiv-ci xprop
 
 bench:
 	$(SIGNOFF) run signoff/aoa_part.toml -j $(THREADS) --only $(SIGNOFF_CHECKS)
@@ -199,6 +199,15 @@ check-floorplan: $(PART)/placed.odb $(TOP)/placed.odb
 check-layout: $(PART)/routed.odb $(TOP)/routed.odb
 	BLOCK=aoa_part BUILD_DIR=$(PART) $(PNR_RUN) checks/layout_check.tcl
 	BLOCK=aoa_top BUILD_DIR=$(TOP) $(PNR_RUN) checks/layout_check.tcl
+
+# Setup and hold of the routed top with the four routed partitions linked in, each with
+# its own parasitics. A session of its own for each mode and corner keeps the corners'
+# clock latencies apart. FLAT_SDC replaces the mode's constraints.
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= slow fast
+check-flat: $(PART)/routed.odb $(TOP)/routed.odb
+	@failed=0; $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),MODE=$(mode) CORNER=$(corner) \
+	  PART_BUILD=$(PART) TOP_BUILD=$(TOP) $(PNR_RUN) checks/flat_timing.tcl || failed=1;)) exit $$failed
 
 # The reference model's own tests, where they exist.
 model:

@@ -1,0 +1,116 @@
+source flow/lib/kit.tcl
+
+proc setting {name default} {
+    expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+set mode [setting MODE func]
+set corner [setting CORNER slow]
+set part_build [setting PART_BUILD build/aoa_part]
+set top_build [setting TOP_BUILD build/aoa_top]
+set sdc [setting FLAT_SDC constraints/aoa_top_$mode.sdc]
+
+# NETLISTS
+# Without the partition's timing view, each partition instance links to the partition's
+# routed netlist. The hierarchy is kept so that each instance takes its own parasitics.
+read_libs $corner
+read_verilog $part_build/routed.v
+read_verilog $top_build/routed.v
+link_design -hier aoa_top
+set partitions [lmap cell [get_cells -filter "ref_name == aoa_part"] {get_full_name $cell}]
+if {![llength $partitions]} {
+    error "flat timing: the top instantiates no partition"
+}
+foreach partition $partitions {
+    if {![llength [get_cells -quiet $partition/*]]} {
+        error "flat timing: $partition is linked as a leaf cell, not as the partition's netlist"
+    }
+}
+
+# PARASITICS
+read_spef $top_build/aoa_top.spef
+foreach partition $partitions {
+    read_spef -path $partition $part_build/aoa_part.spef
+}
+
+# A driver that the files leave out may only be one without loads, such as an unused RAM
+# output or a clock leaf that the tree left empty.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set bare_drivers {}
+foreach line [split $annotation "\n"] {
+    if {![regexp {^\s+(\S+)\s*$} $line -> name]} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects [sta::find_pin $name]]
+    if {$net ne "" && [llength [get_pins -of_objects $net]] > 1} {
+        lappend bare_drivers $name
+    }
+}
+
+# CONSTRAINTS
+# Linked flat, the partitions' registers count into the mean clock arrival that the port
+# budgets start from, so a port's reference register can differ from the top's own run.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# PENDING ITEMS
+set pending_keys {}
+if {[file exists signoff/pending]} {
+    set handle [open signoff/pending]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^(\S+)} $line -> key] && ![string match "#*" $key]} {
+            lappend pending_keys $key
+        }
+    }
+    close $handle
+}
+set violations 0
+set open_items 0
+proc check {item ok text} {
+    global violations open_items pending_keys
+    set key "aoa_top-flat-$item"
+    set listed [expr {$key in $pending_keys}]
+    if {$ok && $listed} {
+        puts "NOTE:      $text (listed in signoff/pending as $key, but met in this run)"
+    } elseif {$ok} {
+        puts "ok:        $text"
+    } elseif {$listed} {
+        puts "OPEN:      $text (signoff/pending: $key)"
+        incr open_items
+    } else {
+        puts "VIOLATION: $text"
+        incr violations
+    }
+}
+
+# ANNOTATION
+if {[llength $bare_drivers]} {
+    puts "VIOLATION: [llength $bare_drivers] loaded drivers have no parasitics, first [lrange $bare_drivers 0 4]"
+    incr violations
+}
+
+# SLACK
+set endpoints [sta::endpoint_count]
+foreach {item side} {setup max hold min} {
+    set paths [lrange [find_timing_paths -path_delay $side -group_path_count 3 -sort_by_slack] 0 2]
+    if {!$endpoints || ![llength $paths]} {
+        error "flat timing: no $item path is timed in $mode at $corner"
+    }
+    set worst [sta::worst_slack -$side]
+    check "$mode-$corner-$item" [expr {$worst >= 0.0}] [format "%-5s %-4s %-5s WNS %+.3f ns  TNS %.3f ns  %d of %d endpoints failing" \
+        $mode $corner $item $worst [sta::total_negative_slack -$side] [sta::endpoint_violation_count $side] $endpoints]
+    foreach path $paths {
+        puts [format "           %+.3f ns  %s -> %s" [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+}
+
+if {$violations} {
+    puts "flat timing: FAIL, $mode $corner, $violations violations"
+    exit 1
+}
+if {$open_items} {
+    puts "flat timing: pass, $mode $corner, $open_items open items listed in signoff/pending"
+} else {
+    puts "flat timing: pass, $mode $corner"
+}
