@@ -45,9 +45,11 @@ set tree_cluster_size 8        ;# the kit's fanout limit holds on clocks too
 set tree_skew_limit 0.6
 set insertion_limit 2.7
 set offset_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-# Share of the 0.15 ns that each group is tuned to, per corner. Routing moved the offsets
-# by up to 0.05 ns at the slow corner and little at the fast one.
-set offset_allowance {sram {slow 0.10 fast 0.15} port {slow 0.10 fast 0.15}}
+# Share of the 0.15 ns that each group is tuned to, per corner. An offset here comes out
+# at about 0.4 of its slow value at the fast corner, so both corners meet the window only
+# with the slow offset beyond its intended value. Equal shares balance the two errors,
+# where a tighter slow share left the fast corner 0.141 ns off before routing.
+set offset_allowance {sram {slow 0.15 fast 0.15} port {slow 0.15 fast 0.15}}
 set hold_margin 0.1            ;# SRAM inputs need it at sign-off
 
 # GLOBAL ROUTING
