@@ -245,7 +245,7 @@ equiv-ci: $(PART)/routed.odb $(TOP)/synth.v
 xprop: $(PART)/synth.v $(TOP)/synth.v
 	NETLIST_BUILD=$(BUILD) XPROP_BUILD=$(BUILD)/xprop tests/xprop/run.sh
 
-ci: model bench flow flow-routed early check-floorplan check-layout equiv-ci xprop
+ci: model bench flow flow-routed early check-floorplan check-layout check-flat equiv-ci xprop
 
 clean:
 	rm -rf $(PART) $(TOP)
