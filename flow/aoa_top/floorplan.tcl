@@ -126,7 +126,9 @@ source flow/aoa_top/regions.tcl
 # TopMetal2 straps run over the whole die and are fed at both ends, where the chip's
 # ring meets them. They join each partition's TopMetal1 supply pins, and in the band
 # TopMetal1 straps that carry the Metal1 rails. Metal5 straps cross the RAMs' Metal4
-# supply pins.
+# supply pins. No strap crosses the partitions' row, which left the sample strip, the
+# partitions and the band as three parts of each net. A ring round the core joins them:
+# the TopMetal2 straps cross its sides, and the TopMetal1 straps run out to it.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VDD -pin_pattern {^VDD!$}
 add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
@@ -136,8 +138,11 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing \
+    -core_offsets $ring_offset
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $band_strap_width -pitch $band_strap_pitch -offset $band_strap_offset
+add_pdn_stripe -grid core -layer TopMetal1 -width $band_strap_width -pitch $band_strap_pitch -offset $band_strap_offset \
+    -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $die_strap_width -pitch $die_strap_pitch \
     -offset [expr {$die_strap_pitch / 2}] -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}

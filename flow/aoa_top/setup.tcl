@@ -9,7 +9,7 @@ set blocks [list [dict create lef $part_build/aoa_part.lef \
 # FLOORPLAN
 set target_utilization 0.64    ;# cells and RAMs over the core less the partitions
 set placement_growth 1.04      ;# port buffers and repair after synthesis, as measured
-set core_margin 3.78
+set core_margin 18.90          ;# holds the supply ring
 set sample_strip 22.68         ;# six rows below the partitions, five left for the sample port buffers
 set sample_reach 20.0          ;# strip open beyond the partition's sample pins
 set min_band 300.0             ;# RAM row and its pin field
@@ -31,6 +31,9 @@ set scan_late_registers $loop_registers
 
 # POWER GRID
 set rail_width 0.44
+set ring_width 5.0             ;# TopMetal1 sides, TopMetal2 top and bottom
+set ring_spacing 2.0
+set ring_offset 4.5            ;# nearer, the inner ring lost its vias beside the partitions
 set band_strap_width 2.2       ;# TopMetal1 in the top's own rows
 set band_strap_pitch 75.6
 set band_strap_offset 13.6
