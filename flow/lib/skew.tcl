@@ -98,9 +98,14 @@ proc offset_error {pins goals allowance} {
 # the delay cell that lands nearest, and more while they gain.
 proc apply_offset {name clock pins offset cells allowance} {
     set others [lmap pin [register_clock_pins $clock] {expr {$pin in $pins ? [continue] : $pin}}]
+    # A group that routing moves by a measured amount is tuned that much short of its offset.
+    set drift [expr {[info exists ::offset_drift] && [dict exists $::offset_drift $name] ? [dict get $::offset_drift $name] : {}}]
     set goals [dict create]
+    set means [dict create]
     foreach scene [lmap scene [sta::scenes] {$scene name}] {
-        dict set goals $scene [expr {[mean_arrival $others $scene] + $offset}]
+        set shift [expr {[dict exists $drift $scene] ? [dict get $drift $scene] : 0.0}]
+        dict set means $scene [mean_arrival $others $scene]
+        dict set goals $scene [expr {[dict get $means $scene] + $offset - $shift}]
     }
     puts "skew: group $name, [llength $pins] pins, goals $goals"
 
@@ -153,7 +158,7 @@ proc apply_offset {name clock pins offset cells allowance} {
 
     dict for {scene goal} $goals {
         lassign [arrival_spread $pins $scene] low high
-        set offset_mean [expr {$goal - $offset}]
+        set offset_mean [dict get $means $scene]
         puts [format "skew: group %s at %s, offsets %.3f to %.3f ns (intended %.2f)" \
             $name $scene [expr {$low - $offset_mean}] [expr {$high - $offset_mean}] $offset]
     }
