@@ -19,19 +19,24 @@ mkdir -p "$out/in"
 # REFERENCE
 # The scan outputs are tied off in the RTL and driven by the chains in the layout, so
 # they are left out on both sides. Library cells, the partition's among them, are
-# compared at their pins.
+# compared at their pins. With EQUIV_GOLDEN set, the reference is that netlist, and
+# registers are paired one to one.
 lib_args=()
 libs=()
 for lib in $EQUIV_LIBS; do
     lib_args+=(--lib "$(realpath "$lib")")
     libs+=("$(realpath "$lib")")
 done
-gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out --threads "$threads" \
-    --findings "$out/in/findings.txt" -o "$out/in/ref.v" $EQUIV_FILES > "$out/ref.log" 2>&1 \
-    || { tail -n 20 "$out/ref.log"; exit 4; }
+golden=${EQUIV_GOLDEN:-}
+if [ -z "$golden" ]; then
+    gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out --threads "$threads" \
+        --findings "$out/in/findings.txt" -o "$out/in/ref.v" $EQUIV_FILES > "$out/ref.log" 2>&1 \
+        || { tail -n 20 "$out/ref.log"; exit 4; }
+fi
 
-# NETLIST
-python3 - "$netlist" "$out/in/net.v" <<'PYTHON'
+# NETLISTS
+without_scan_out() {
+python3 - "$1" "$2" <<'PYTHON'
 import re
 import sys
 
@@ -45,15 +50,23 @@ if count != 1:
     sys.exit("no scan_out output in " + sys.argv[1])
 open(sys.argv[2], "w").write(text)
 PYTHON
-
-# HINTS
-cp -r "$stages" "$out/in/stages"
+}
+without_scan_out "$netlist" "$out/in/net.v"
+if [ -n "$golden" ]; then
+    without_scan_out "$(realpath "$golden")" "$out/in/golden.v"
+fi
 
 # JOB
 quoted() { local item list=""; for item in "$@"; do list+="${list:+, }'$item'"; done; echo "$list"; }
+if [ -n "$golden" ]; then
+    template=$tools/equiv_netlist_job.yaml
+else
+    template=$tools/equiv_job.yaml
+    cp -r "$stages" "$out/in/stages"
+fi
 sed -e "s|@TOP@|$top|g" -e "s|@LIBS@|$(quoted "${libs[@]}")|" \
     -e "s|@CLOCKS@|$(quoted $clocks)|" -e "s|@THREADS@|$threads|" -e "s|@WALL@|$wall|" \
-    "$tools/equiv_job.yaml" > "$out/job.yaml"
+    "$template" > "$out/job.yaml"
 
 # CHECK
 # Only exit 0 is a proof. 1 is a difference, 2 no answer within the budget.
