@@ -227,6 +227,11 @@ equiv_check = $(call logged,$(BUILD)/$(1)/equiv_$(2).log,EQUIV_TOP=$(1) EQUIV_FI
   EQUIV_OUT=$(BUILD)/$(1)/equiv_$(2) THREADS=$(THREADS) $(EQUIV_RUN))
 TOP_CLOCKS := core_clk apb_pclk tbase_clk
 
+# A routed netlist against its level's synthesized one, register by register.
+equiv_netlists = $(call logged,$(BUILD)/$(1)/equiv_$(3)_$(2).log,EQUIV_TOP=$(1) EQUIV_LIBS="$(4)" \
+  EQUIV_CLOCKS="$(5)" EQUIV_GOLDEN=$(BUILD)/$(1)/$(2).v EQUIV_NETLIST=$(BUILD)/$(1)/$(3).v \
+  EQUIV_OUT=$(BUILD)/$(1)/equiv_$(3)_$(2) THREADS=$(THREADS) $(EQUIV_RUN))
+
 equiv-synth: $(PART)/synth.v $(TOP)/synth.v
 	$(call equiv_check,aoa_part,synth,$(PART_RTL),$(SLOW_LIBS),core_clk)
 	$(call equiv_check,aoa_top,synth,$(TOP_RTL),$(TOP_LIBS),$(TOP_CLOCKS))
@@ -235,11 +240,13 @@ equiv-routed: $(PART)/routed.odb $(TOP)/routed.odb
 	$(call equiv_check,aoa_part,routed,$(PART_RTL),$(SLOW_LIBS),core_clk)
 	$(call equiv_check,aoa_top,routed,$(TOP_RTL),$(TOP_LIBS),$(TOP_CLOCKS))
 
-# CI proves the partition's routed netlist and the top's synthesized one. The top's routed
-# netlist had not finished after 34 minutes on 4 threads, so it stays out of CI for now.
-equiv-ci: $(PART)/routed.odb $(TOP)/synth.v
+# CI proves the partition's routed netlist against its RTL, and the top's routed netlist in
+# two steps: synthesized against the RTL, then routed against synthesized. The direct proof
+# of the routed top against its RTL had not finished after 34 minutes on 4 threads.
+equiv-ci: $(PART)/routed.odb $(TOP)/routed.odb
 	$(call equiv_check,aoa_part,routed,$(PART_RTL),$(SLOW_LIBS),core_clk)
 	$(call equiv_check,aoa_top,synth,$(TOP_RTL),$(TOP_LIBS),$(TOP_CLOCKS))
+	$(call equiv_netlists,aoa_top,synth,routed,$(TOP_LIBS),$(TOP_CLOCKS))
 
 # No control output unknown after reset, in four states, on the RTL and the netlists.
 xprop: $(PART)/synth.v $(TOP)/synth.v
