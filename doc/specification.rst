@@ -709,7 +709,7 @@ off.
 Floorplan
 =========
 
-The die is 4,487.5 x 2,237.8 um (2.01:1). The partitions are filled to 62% and the
+The die is 4,518.2 x 2,268.0 um (1.99:1). The partitions are filled to 62% and the
 top's own area to 64%, and the outline below is derived from the synthesized netlists of
 the frozen RTL.
 
@@ -750,9 +750,10 @@ excludes the partitions.
      - 2,980,000 um2 outside the partitions
 
 The four partitions stand in a row with 20 um channels. Below them runs a sample strip of
-22.68 um, and above them the top's band. Each level keeps one row of margin (3.84 um
-across, 3.78 um up). With a partition core of width w and area A, the die is
-4 (w + 7.68) + 67.68 um wide, and its height follows from the band that holds the top's
+22.68 um, and above them the top's band. The partition keeps one row of margin (3.84 um
+across, 3.78 um up); the top keeps 19.20 um across and 18.90 um up, which holds its
+supply ring. With a partition core of width w and area A, the die is
+4 (w + 7.68) + 98.40 um wide, and its height follows from the band that holds the top's
 core area across that width. A die of 2:1 needs w = 1,097 um, which we round to the
 site grid.
 
@@ -768,7 +769,7 @@ site grid.
      - 1,104.96 x 1,583.82
    * - Top
      - 4,479.84 x 2,230.20, band 623.70
-     - 4,487.52 x 2,237.76
+     - 4,518.24 x 2,268.00
 
 The earlier partition width, 934.56 um (one 784 um SRAM beside a 150 um pin column),
 gave a die of 3,836.6 x 2,619.5 um (1.46:1). The floorplan check holds the die within 5%
