@@ -7,6 +7,25 @@ proc scd_loads {net} {
     return [lmap iterm [$net getITerms] {expr {[[$iterm getMTerm] getName] eq "SCD" ? $iterm : [continue]}}]
 }
 
+# The first scan input down a net, through the buffers and delay cells that hold repair
+# puts on shift paths.
+proc next_scd {net} {
+    set loads [scd_loads $net]
+    if {[llength $loads]} {
+        return [lindex $loads 0]
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+            set found [next_scd [[$inst findITerm X] getNet]]
+            if {$found ne ""} {
+                return $found
+            }
+        }
+    }
+    return {}
+}
+
 # First flop of a chain, if the level's own flops start it.
 proc chain_head {bit} {
     set net [[[ord::get_db_block] findBTerm "scan_in\[$bit\]"] getNet]
@@ -35,7 +54,10 @@ foreach iterm [scd_loads $moved_q] {
 # SPLICE IN
 set head [[chain_head $into] getInst]
 set head_q [[$head findITerm Q] getNet]
-set after [lindex [scd_loads $head_q] 0]
+set after [next_scd $head_q]
+if {$after eq ""} {
+    error "no scan input follows [$head getName]"
+}
 $after disconnect
 $after connect $moved_q
 [$moved findITerm SCD] disconnect
