@@ -93,15 +93,41 @@ global_connect
 check_placement -verbose
 
 # DETAILED ROUTING
+file delete -force $build/route_eco_drc.rpt
 detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer $min_signal_layer \
     -top_routing_layer $max_signal_layer
-write_db $build/routed.odb
-write_def $build/routed.def
-write_verilog $build/routed.v
 
 # EXTRACTION
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/$design.spef
 read_spef $build/$design.spef
+
+# ECO ON THE EXTRACTED WIRES
+# A routed wire can be far longer than its global route: in the 2:1 partition the
+# detailed router took one snapshot RAM output round the RAM (2,669 um for 150 um),
+# four times over the RAM pin's 0.06 pF limit. Capacitance and slew misses on the
+# extracted wires are repaired, the changed nets routed again, and the block extracted
+# anew. The router's report of this round is route_eco_drc.rpt.
+set electrical [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]}]
+puts "route: $electrical capacitance and slew misses on the extracted wires"
+if {$electrical > 0} {
+    remove_fillers
+    global_route -start_incremental
+    repair_design
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $build/route_eco_drc.rpt -bottom_routing_layer $min_signal_layer \
+        -top_routing_layer $max_signal_layer
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build/$design.spef
+    read_spef $build/$design.spef
+    puts "route: [sta::max_capacitance_violation_count] capacitance and [sta::max_slew_violation_count] slew misses after the ECO"
+}
+write_db $build/routed.odb
+write_def $build/routed.def
+write_verilog $build/routed.v
 report_tree $build/routed_tree.txt
 report_stage $build routed
