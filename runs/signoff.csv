@@ -1,0 +1,15 @@
+name,figure,value
+aoa_part,bench_report_cycles,33978
+aoa_part,bench_reported_packets,120
+aoa_part,cell_area_um2,745239
+aoa_part,core_area_um2,1.7296e+06
+aoa_part,die_area_um2,1.75006e+06
+aoa_part,excepted_endpoints,0
+aoa_part,exceptions,4
+aoa_part,hold_slack_ns,0.059512
+aoa_part,period_ns,7.8125
+aoa_part,power_mw,55.8518
+aoa_part,setup_slack_ns,0.107401
+aoa_part,synth_cells,35483
+aoa_part,timed_endpoints,28296
+aoa_part,wire_length_um,1.9708e+06
