@@ -88,7 +88,7 @@ $(PART)/clocked.stamp: $(PART)/placed.odb flow/clock_tree.tcl flow/aoa_part/setu
 $(PART)/clocked.odb: $(PART)/clocked.stamp
 	$(call logged,$(PART)/clock.log,BUILD_DIR=$(PART) BLOCK=aoa_part $(PNR_RUN) flow/clock_tree.tcl)
 
-$(PART)/routed.stamp: $(PART)/clocked.odb flow/route.tcl flow/aoa_part/setup.tcl \
+$(PART)/routed.stamp: $(PART)/clocked.odb flow/route.tcl flow/aoa_part/setup.tcl flow/aoa_part/clock.tcl \
                       constraints/aoa_part_func.sdc $(FLOW_LIB) FORCE
 	$(stamp)
 
@@ -142,7 +142,7 @@ $(TOP)/clocked.stamp: $(TOP)/placed.odb flow/clock_tree.tcl flow/aoa_top/setup.t
 $(TOP)/clocked.odb: $(TOP)/clocked.stamp
 	$(call logged,$(TOP)/clock.log,BUILD_DIR=$(TOP) BLOCK=aoa_top $(PNR_RUN) flow/clock_tree.tcl)
 
-$(TOP)/routed.stamp: $(TOP)/clocked.odb flow/route.tcl flow/aoa_top/setup.tcl flow/aoa_top/loop_registers.tcl \
+$(TOP)/routed.stamp: $(TOP)/clocked.odb flow/route.tcl flow/aoa_top/setup.tcl flow/aoa_top/clock.tcl flow/aoa_top/loop_registers.tcl \
                      constraints/aoa_top_func.sdc $(FLOW_LIB) FORCE
 	$(stamp)
 

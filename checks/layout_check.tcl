@@ -63,13 +63,13 @@ proc check {item ok text} {
 # ROUTING
 # The router's own report lists one violation in each block of lines that it writes.
 if {$stage eq "routed"} {
-    # The ECO round on the extracted wires, where there was one, has a report of its own.
+    # Each ECO round on the extracted wires has a report of its own.
     set report $build/route_drc.rpt
     if {![file exists $report]} {
         check "drc" 0 "router DRC report $report is missing"
     } else {
         set drc_count 0
-        foreach file [list $report $build/route_eco_drc.rpt] {
+        foreach file [list $report {*}[glob -nocomplain $build/route_eco*_drc.rpt]] {
             if {[file exists $file]} {
                 set handle [open $file]
                 incr drc_count [regexp -all -line {^\s*violation type:} [read $handle]]

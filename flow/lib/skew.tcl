@@ -165,3 +165,139 @@ proc apply_offset {name clock pins offset cells allowance} {
     puts "skew: group $name, $added delay cells"
     return $added
 }
+
+# ROUTED RETUNING
+# Group pins below one delay cell of the group, through the cells chained after it.
+proc offset_pins_below {inst name pins} {
+    set below {}
+    set net [[$inst findITerm X] getNet]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        set pin [$load getName]/[[$iterm getMTerm] getName]
+        if {$pin in $pins} {
+            lappend below $pin
+        } elseif {[string match skew_${name}* [$load getName]]} {
+            lappend below {*}[offset_pins_below $load $name $pins]
+        }
+    }
+    return $below
+}
+
+# Routed wires move a group's pins by different amounts, which placement's estimate
+# cannot foresee. On the extracted wires each delay cell of the group takes the master
+# that gives the least error over the pins below it, or goes. Returns the number of
+# cells changed.
+proc retune_offset {name clock pins offset cells allowance} {
+    set others [lmap pin [register_clock_pins $clock] {expr {$pin in $pins ? [continue] : $pin}}]
+    set goals [dict create]
+    foreach scene [lmap scene [sta::scenes] {$scene name}] {
+        dict set goals $scene [expr {[mean_arrival $others $scene] + $offset}]
+    }
+    set before [offset_error $pins $goals $allowance]
+
+    set changed 0
+    set cells_of_group [lmap inst [[ord::get_db_block] getInsts] {
+        expr {[string match skew_${name}* [$inst getName]] ? $inst : [continue]}
+    }]
+    set remove {}
+    set moved_pins {}
+    foreach inst $cells_of_group {
+        set below [offset_pins_below $inst $name $pins]
+        if {![llength $below]} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        set best [list $master [offset_error $below $goals $allowance]]
+
+        # Without the cell, its pins come earlier by about its delay.
+        set removed 0.0
+        dict for {scene goal} $goals {
+            set delay [expr {[pin_clock_arrival [$inst getName]/X $scene] - [pin_clock_arrival [$inst getName]/A $scene]}]
+            foreach pin $below {
+                set error [expr {abs([pin_clock_arrival $pin $scene] - $delay - $goal) / [dict get $allowance $scene]}]
+                set removed [expr {max($removed, $error)}]
+            }
+        }
+        set overlap [llength [lmap pin $below {expr {$pin in $moved_pins ? $pin : [continue]}}]]
+        if {!$overlap && $removed < [lindex $best 1] - 0.001} {
+            set best [list {} $removed]
+        }
+
+        foreach cell $cells {
+            replace_cell [get_cells [$inst getName]] $cell
+            set error [offset_error $below $goals $allowance]
+            if {$error < [lindex $best 1] - 0.001} {
+                set best [list $cell $error]
+            }
+        }
+        if {[lindex $best 0] eq ""} {
+            replace_cell [get_cells [$inst getName]] $master
+            lappend remove [$inst getName]
+            lappend moved_pins {*}$below
+            incr changed
+            continue
+        }
+        replace_cell [get_cells [$inst getName]] [lindex $best 0]
+        if {[lindex $best 0] ne $master} {
+            incr changed
+        }
+    }
+    if {[llength $remove]} {
+        remove_buffers {*}$remove
+    }
+
+    # A macro's pin may take a delay cell, or climb one more buffer and take one, since a
+    # climb alone moves it about twice as far at the slow corner as at the fast one.
+    foreach pin $pins {
+        set iterm [skew_iterm $pin]
+        set driver [scan_driver [$iterm getNet]]
+        if {![[[$iterm getInst] getMaster] isBlock] || ($driver ne "NULL" && [string match skew_${name}* [[$driver getInst] getName]])} {
+            continue
+        }
+        set home [$iterm getNet]
+        set best [list 0 {} [offset_error [list $pin] $goals $allowance]]
+        foreach climb {0 1} {
+            if {$climb && ![skew_raise $pin]} {
+                break
+            }
+            if {$climb} {
+                set error [offset_error [list $pin] $goals $allowance]
+                if {$error < [lindex $best 2] - 0.001} {
+                    set best [list 1 {} $error]
+                }
+            }
+            set buffer [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [list [get_pins $pin]] \
+                -buffer_name skew_${name} -net_name skew_${name}]
+            foreach cell $cells {
+                replace_cell $buffer $cell
+                set error [offset_error [list $pin] $goals $allowance]
+                if {$error < [lindex $best 2] - 0.001} {
+                    set best [list $climb $cell $error]
+                }
+            }
+            remove_buffers [list [get_full_name $buffer]]
+        }
+
+        # Back home, then the best choice.
+        set iterm [skew_iterm $pin]
+        $iterm disconnect
+        $iterm connect $home
+        lassign $best climb cell
+        if {$climb} {
+            skew_raise $pin
+        }
+        if {$cell ne ""} {
+            set buffer [insert_buffer -buffer_cell $cell -load_pins [list [get_pins $pin]] \
+                -buffer_name skew_${name} -net_name skew_${name}]
+        }
+        if {$climb || $cell ne ""} {
+            incr changed
+        }
+    }
+    puts [format "skew: group %s retuned on routed wires, %d cells changed, worst error %.2f to %.2f of the allowance" \
+        $name $changed $before [offset_error $pins $goals $allowance]]
+    return $changed
+}
