@@ -152,8 +152,10 @@ def write_case(name, directory):
             for word in words:
                 handle.write(f"{word:08x}\n")
 
-    with open(os.path.join(directory, "args.txt"), "w") as handle:
-        handle.write(f"+samples={chunks * 512} +opens={len(opens)} +expected={3 * len(events)}\n")
+    hold_from, hold_to = case.get("hold", (-1, -1))
+    with open(os.path.join(directory, "settings.txt"), "w") as handle:
+        handle.write(f"samples {chunks * 512}\nopens {len(opens)}\nexpected {3 * len(events)}\n")
+        handle.write(f"hold_from {hold_from}\nhold_to {hold_to}\n")
 
     codes = sorted({event[3] for event in events})
     print(f"{name}: {chunks} chunks, {len(tracks)} slots, {len(events)} snapshots, shift codes {codes}")

@@ -36,19 +36,45 @@ module tb;
   logic [95:0] opens [MAX_OPENS];
   logic [31:0] expected [MAX_WORDS];
   string       directory;
-  int          sample_count;
-  int          open_count;
-  int          word_count;
-  int          ready_percent;
-  int          gap_at;        // one extra idle cycle after this sample breaks the cadence
+  int          sample_count = 0;
+  int          open_count = 0;
+  int          word_count = 0;
+  int          ready_percent = 70;
+  int          gap_at = -1;      // one extra idle cycle after this sample breaks the cadence
+  int          hold_from = -1;   // snap_ready held low from this chunk
+  int          hold_to = -1;     // up to this one
+
+  function automatic void read_settings(string path);
+    int    fd;
+    string key;
+    int    value;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      return;
+    end
+    while ($fscanf(fd, "%s %d", key, value) == 2) begin
+      case (key)
+        "samples": sample_count = value;
+        "opens": open_count = value;
+        "expected": word_count = value;
+        "ready": ready_percent = value;
+        "gap_at": gap_at = value;
+        "hold_from": hold_from = value;
+        "hold_to": hold_to = value;
+        default: $error("unknown setting %s in %s", key, path);
+      endcase
+    end
+    $fclose(fd);
+  endfunction
 
   initial begin
     if (!$value$plusargs("dir=%s", directory)) directory = ".";
-    if (!$value$plusargs("samples=%d", sample_count)) sample_count = 0;
-    if (!$value$plusargs("opens=%d", open_count)) open_count = 0;
-    if (!$value$plusargs("expected=%d", word_count)) word_count = 0;
-    if (!$value$plusargs("ready=%d", ready_percent)) ready_percent = 70;
-    if (!$value$plusargs("gap_at=%d", gap_at)) gap_at = -1;
+    read_settings({directory, "/settings.txt"});
+    void'($value$plusargs("samples=%d", sample_count));
+    void'($value$plusargs("opens=%d", open_count));
+    void'($value$plusargs("expected=%d", word_count));
+    void'($value$plusargs("ready=%d", ready_percent));
+    void'($value$plusargs("gap_at=%d", gap_at));
     $readmemh({directory, "/samples.hex"}, samples, 0, sample_count - 1);
     $readmemh({directory, "/opens.hex"}, opens, 0, open_count - 1);
     $readmemh({directory, "/expected.hex"}, expected, 0, word_count - 1);
@@ -58,7 +84,7 @@ module tb;
   int chunk_now = -1;
 
   always @(posedge core_clk) begin
-    if (chunk_tick) begin
+    if (core_rst_n && chunk_tick) begin
       chunk_now <= chunk_now + 1;
     end
   end
@@ -111,7 +137,7 @@ module tb;
   int errors = 0;
 
   always @(posedge core_clk) begin
-    snap_ready <= ($urandom % 100) < ready_percent;
+    snap_ready <= ($urandom % 100) < ready_percent && !(chunk_now >= hold_from && chunk_now < hold_to);
     if (snap_valid && snap_ready) begin
       if (received >= word_count) begin
         $error("snapshot word %0d (%08x) beyond the %0d expected", received, snap_data, word_count);
@@ -137,10 +163,11 @@ module tb;
       $error("%0d of %0d opens accepted", open_index, open_count);
       errors++;
     end
+    $display("%0d snapshot words, %0d opens, %0d chunks", received, open_index, chunk_now + 1);
     if (errors == 0) begin
-      $display("PASS %0d snapshot words, %0d opens, %0d chunks", received, open_index, chunk_now + 1);
+      $display("BENCH PASS");
     end else begin
-      $display("FAIL %0d errors", errors);
+      $display("BENCH FAIL: %0d errors", errors);
     end
     $finish;
   end

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Usage: tests/unit/part/run.sh CASE [BUILD_DIR] (from the repository root), CASE = short, raise or sf12.
+# Usage: tests/unit/part/run.sh CASE [BUILD_DIR] (from the repository root), CASE = short, raise, sf12 or full.
 set -e
 case_name=${1:-short}
 build=${2:-build/part_unit}
@@ -15,4 +15,4 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --assert --time
   "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" > "$build/verilate.log"
 
-"$build/obj/part_tb" +dir="$build/$case_name" $(cat "$build/$case_name/args.txt")
+"$build/obj/part_tb" +dir="$build/$case_name"
