@@ -6,9 +6,11 @@ import pytest
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
+sys.path.insert(0, os.path.join(ROOT, "tests", "unit", "part"))
 
 import aoa_model as model  # noqa: E402
 import gen_cases  # noqa: E402
+import part_cases  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
 
@@ -324,4 +326,11 @@ def test_committed_case_matches_generator(name, tmp_path):
     gen_cases.build(name, str(tmp_path))
     for file_name in os.listdir(tmp_path):
         with open(tmp_path / file_name) as fresh, open(os.path.join(CASES, name, file_name)) as committed:
+            assert fresh.read() == committed.read(), file_name
+
+
+def test_committed_partition_case_matches_generator(tmp_path):
+    part_cases.write_case("held", str(tmp_path))
+    for file_name in os.listdir(tmp_path):
+        with open(tmp_path / file_name) as fresh, open(os.path.join(CASES, "part_held", file_name)) as committed:
             assert fresh.read() == committed.read(), file_name

@@ -46,6 +46,9 @@ class Track:
 # raise: a full-scale SF10 tone that takes the shift code to 3, next to a weak SF9 one.
 # sf12: one full-scale SF12 symbol (4096 chunks, about 4.2 million cycles).
 # full: all 120 slots at once, SF5 and SF6, every slot ending its symbols in the same chunk.
+# held: 85 SF5 slots end in chunk 33 while snap_ready is held low, so all 85 snapshots wait
+# in the FIFO at once. Then two late opens in chunk 37: slot 38 (lane 2), whose range ended long
+# ago, and an SF11 slot on lane 1 that joins its symbol three chunks before the end.
 CASES = {
     "short": {
         "chunks": 300,
@@ -90,6 +93,19 @@ CASES = {
             for slot in range(120)
         ],
     },
+    "held": {
+        "chunks": 42,
+        "seed": 0x51A7E0F5,
+        "noise_bits": 4,
+        "hold": (34, 36),
+        "tracks": [
+            Track(slot, 100 + slot, slot % 64, 0, (slot * 7) % 32, 0, 2, 0, 300 + 20 * slot, (slot * 53) % 1024, slot % 8)
+            for slot in range(85)
+        ] + [
+            Track(38, 7, 12, 0, 5, 0, 3, 37, 1800, 0, 0),
+            Track(85, 9, 50, 6, 700, 0, 37 - 2046, 37, 2047, 250, 3),
+        ],
+    },
 }
 
 
@@ -106,20 +122,28 @@ def expected_words(tracks, stimulus, chunks):
     events = []
     for track in tracks:
         n = 1 << track.sf
+        late = track.begin < track.open_chunk
+        # The bench offers an open as its chunk begins, before the lane window of the chunk
+        # before starts, so a late open is first processed in that chunk.
+        first = max(track.begin, track.open_chunk - 1) if late else track.begin
+        if first > track.last_chunk():
+            empty = model.lane_snapshot(model.LaneState())
+            events.append((first, track.slot, empty.words(track.slot, track.entry, track.symbols_minus1, True, True), 0))
+            continue
         assert track.last_chunk() <= chunks - 3, "track ends too close to the end of the stream"
         state = model.LaneState()
-        for c in range(track.begin, track.last_chunk() + 1):
+        for c in range(first, track.last_chunk() + 1):
             offset = c - track.begin
             cs = offset % n
             symbol = offset // n
-            if cs == 0:
+            if cs == 0 or c == first:
                 state = model.LaneState()
             samples = stimulus.samples(track.channel, 8 * c, 8)[0]
             model.lane_chunk(state, samples, track.sf, track.bin, cs)
             if cs == n - 1:
                 snapshot = model.lane_snapshot(state)
                 last = symbol == track.symbols_minus1
-                words = snapshot.words(track.slot, track.entry, symbol, last, False)
+                words = snapshot.words(track.slot, track.entry, symbol, last, late)
                 events.append((c, track.slot, words, snapshot.g))
     events.sort(key=lambda event: (event[0], event[1]))
     return events
