@@ -48,7 +48,9 @@ not among the sign-off bench's runs. The relay test is ``tests/relay/run.sh``.
        and ``+test=exhaust`` (a descriptor taken 3 cycles before its send chunk ends, the
        latest that the two-chunk margin of the begin rule allows at the top). An open in
        the very last cycle before its begin chunk reaches a partition only through its own
-       unit bench, whose opens come one chunk ahead; that exact cycle is not yet tested
+       unit bench, whose opens come one chunk ahead; that exact cycle is not yet tested.
+       Late opens, which the top never sends, are tested by the partition bench's case
+       ``held`` (one joining a symbol midway, one whose range has passed)
    * - DR-4
      - Two state words that also hold a chunk and a symbol counter leave 18 bits per
        accumulator, while a full-scale SF12 symbol needs 27 bits and even SF5 needs 20.

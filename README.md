@@ -67,7 +67,7 @@ Open (each listed in signoff/pending with its figure):
 | Channels | at most 30 um | 19.7 to 20.2 um | same |
 | IR drop | 1% in a partition, 2% at the top | 0.074% in the partition; top not yet run | partition sign-off run |
 | Cells | 25,000 per partition, 34,000 at the top (plan) | 35,305 and 86,696 | synthesis at 514b828 |
-| Mutants | 85% of 30, 70% of 20 in control logic | partition pass; top 27 of 30 and 19 of 20 | runs/2026-12-22-aoa_top-mutants.rst |
+| Mutants | 85% of 30, 70% of 20 in control logic | partition 29 of 30 and 19 of 20 (26 of 30 by the top's bench alone); top 27 of 30 and 19 of 20 | runs/2026-12-23-aoa_part-mutants.rst, runs/2026-12-22-aoa_top-mutants.rst |
 
 ## Using the repository
 
