@@ -47,10 +47,46 @@ foreach line [split $annotation "\n"] {
 }
 
 # CONSTRAINTS
-# Linked flat, the partitions' registers count into the mean clock arrival that the port
-# budgets start from, so a port's reference register can differ from the top's own run.
+# Port budgets count from the mean clock arrival at the top's own registers, as in the
+# top's sign-off, where each partition is a timing view. Linked flat, the partitions'
+# registers would count too and move the reference by up to 0.27 ns, so the SDC's
+# reference is taken from the top's registers alone (names without a '/').
+proc top_reference {clock} {
+    set_propagated_clock [get_clocks $clock]
+    set arrivals {}
+    foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        if {[string first / [get_full_name [$pin instance]]] >= 0} {
+            continue
+        }
+        with_output_to_variable text {report_arrival -digits 6 $pin}
+        if {[regexp {\((\S+) \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> edge early late]} {
+            lappend arrivals [list $name $pin [expr {($early + $late) / 2.0}]]
+        }
+    }
+    if {![llength $arrivals]} {
+        error "flat timing: no register of the top on $clock"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 2}]] / [llength $arrivals]}]
+    set ranked [lsort -real -index 0 [lsort -index 1 [lmap item $arrivals {
+        list [expr {abs([lindex $item 2] - $mean)}] [lindex $item 0] [lindex $item 1]
+    }]]]
+    puts [format "flat timing: %s reference %s, mean arrival %.3f ns over %d registers of the top" \
+        $clock [lindex $ranked 0 1] $mean [llength $arrivals]]
+    return [list -clock $clock -reference_pin [lindex $ranked 0 2]]
+}
+set handle [open $sdc]
+set text [read $handle]
+close $handle
+if {![regsub {(source \S+/sdc\.tcl\n)} $text "\\1proc at_mean_arrival {clock} {top_reference \$clock}\n" text]} {
+    error "flat timing: $sdc sources no port budget helper"
+}
+set flat_sdc $top_build/flat_$mode.sdc
+set handle [open $flat_sdc w]
+puts -nonewline $handle $text
+close $handle
 set ::clock_tree_built 1
-read_sdc $sdc
+read_sdc $flat_sdc
 set_propagated_clock [all_clocks]
 
 # PENDING ITEMS
