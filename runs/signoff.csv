@@ -8,7 +8,7 @@ aoa_part,excepted_endpoints,0
 aoa_part,exceptions,4
 aoa_part,hold_slack_ns,0.059512
 aoa_part,period_ns,7.8125
-aoa_part,power_mw,55.8518
+aoa_part,power_mw,55.8563
 aoa_part,setup_slack_ns,0.107401
 aoa_part,synth_cells,35483
 aoa_part,timed_endpoints,28296
