@@ -134,12 +134,12 @@ for {set round 1} {$round <= 2} {incr round} {
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
-    if {$retuned == 0 && $electrical == 0} {
-        break
-    }
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $build/$design.spef
     read_spef $build/$design.spef
+    if {$retuned == 0 && $electrical == 0} {
+        break
+    }
 }
 puts "route: [sta::max_capacitance_violation_count] capacitance and [sta::max_slew_violation_count] slew misses after the ECO"
 write_db $build/routed.odb
