@@ -173,21 +173,21 @@ sees only the ``port`` group, through the setup and hold of the sample ports.
    * - ``sram``
      - clock pins of all 16 SRAMs
      - -0.25 ns
-     - -0.366 to -0.279 ns
-     - -0.150 to -0.111 ns
+     - -0.365 to -0.283 ns
+     - -0.148 to -0.111 ns
    * - ``loop``
      - power-iteration stage registers whose next stage has slack
      - +0.2 ns
-     - +0.193 to +0.338 ns
-     - +0.079 to +0.131 ns
+     - +0.209 to +0.316 ns
+     - +0.079 to +0.135 ns
    * - ``port``
      - sample capture registers in the partitions
      - +0.2 ns
-     - +0.185 to +0.236 ns
-     - +0.069 to +0.096 ns
+     - +0.230 to +0.307 ns
+     - +0.086 to +0.127 ns
 
-The routed figures are from the layout check on the layouts of commit 06ffd65, both
-levels together. The hand-off document "Skew schedule: hand-off" gives the members, how
+The routed figures are from the layout check on the layouts of commit 7c3c012, the
+worst of both levels. The hand-off document "Skew schedule: hand-off" gives the members, how
 the offsets are built and what integration must keep.
 
 The reasons and the derivation of the 0.25 ns limit are in the specification.

@@ -69,9 +69,15 @@ balanced the tree and before timing repair, so that repair sees them:
    average at the slow corner and 0.036 ns at the fast one (measured routed against
    clocked on the same layout). The loop group is tuned short by those amounts
    (``offset_drift`` in ``flow/aoa_top/setup.tcl``).
+5. Single pins still move by 0 to 0.11 ns in routing. The route stage therefore ends with
+   up to two ECO rounds on the extracted wires (``retune_offset`` in
+   ``flow/lib/skew.tcl``): each delay cell takes the master of the list that gives the
+   least error over the pins below it against the 0.15 ns window, or is removed, and an
+   SRAM pin may take a cell, or climb one more tree buffer and take one. The changed nets
+   are routed again and the block extracted anew.
 
 The inserted cells are named ``skew_<group><number>``. In the routed layouts of commit
-06ffd65:
+7c3c012:
 
 .. list-table::
    :header-rows: 1
@@ -85,19 +91,20 @@ The inserted cells are named ``skew_<group><number>``. In the routed layouts of 
      - one ``sg13g2_buf_1``; the other two pins raised in the tree
    * - ``aoa_part``
      - ``port``
-     - eight ``sg13g2_dlygate4sd1_1``, two ``sg13g2_dlygate4sd2_1``
+     - ten ``sg13g2_dlygate4sd2_1``
    * - ``aoa_top``
      - ``sram``
-     - none; the four pins raised in the tree
+     - one ``sg13g2_buf_2`` and two ``sg13g2_dlygate4sd1_1``, after the pins were raised
    * - ``aoa_top``
      - ``loop``
-     - 13 ``sg13g2_buf_1``, 9 ``sg13g2_buf_2``, 16 ``sg13g2_dlygate4sd1_1``
+     - 6 ``sg13g2_buf_1``, 7 ``sg13g2_buf_2``, 14 ``sg13g2_dlygate4sd1_1``,
+       6 ``sg13g2_dlygate4sd2_1``
 
 Realized offsets
 ================
 
-From ``make check-layout`` on the routed layouts of commit 06ffd65 (RTL 68f2235), recorded
-in runs/2026-12-23-both-route.rst.
+From ``make check-layout`` on the routed layouts of commit 7c3c012 (RTL 68f2235), built at
+8 threads and recorded in runs/2026-12-23-both-route.rst.
 
 .. list-table::
    :header-rows: 1
@@ -118,26 +125,25 @@ in runs/2026-12-23-both-route.rst.
    * - ``aoa_part``
      - ``port``
      - +0.20 ns
-     - +0.185 to +0.236 ns
-     - +0.069 to +0.096 ns
-     - 0.131 ns (fast)
+     - +0.230 to +0.307 ns
+     - +0.086 to +0.127 ns
+     - 0.114 ns (fast)
    * - ``aoa_top``
      - ``sram``
      - -0.25 ns
-     - -0.366 to -0.279 ns
-     - -0.150 to -0.114 ns
-     - 0.136 ns (fast)
+     - -0.346 to -0.308 ns
+     - -0.148 to -0.112 ns
+     - 0.138 ns (fast)
    * - ``aoa_top``
      - ``loop``
      - +0.20 ns
-     - +0.193 to +0.338 ns
-     - +0.079 to +0.131 ns
-     - 0.138 ns (slow)
+     - +0.209 to +0.316 ns
+     - +0.079 to +0.135 ns
+     - 0.121 ns (fast)
 
-All four groups are within +/-0.15 ns at both corners, but with 11 to 19 ps to spare:
-the fast corner lies near the edge of the window by the corner ratio of step 3, and the
-loop group's slow spread (0.145 ns) by routing. A layout change that moves the loop
-group's wires can take it out of the window; the layout check then fails.
+All four groups are within +/-0.15 ns at both corners, with 11 to 36 ps to spare. The
+fast corner lies near the edge of the window by the corner ratio of step 3. Before the
+ECO rounds, the same top missed the loop window by 0.004 ns at the slow corner.
 
 Clock figures of the same layouts:
 
@@ -150,16 +156,16 @@ Clock figures of the same layouts:
      - ``aoa_top``
      - Limit
    * - skew of ``core_clk``, slow (fast)
-     - 0.341 (0.148) ns
-     - 0.448 (0.170) ns
+     - 0.412 (0.179) ns
+     - 0.411 (0.170) ns
      - 0.6 ns
    * - insertion delay to the latest register, slow
-     - 1.834 ns
-     - 2.824 ns through the hierarchy
+     - 1.905 ns
+     - 2.967 ns through the hierarchy
      - 2.7 ns; 5.1 ns
    * - trunk to the partitions' clock pins, slow
      -
-     - 0.721 to 0.774 ns
+     - 0.762 to 0.824 ns
      - 2.4 ns
 
 What chip integration must keep
@@ -180,8 +186,9 @@ What chip integration must keep
 Known weaknesses
 ================
 
-- The drift of the loop group under routing is a mean over its pins (0.03 to 0.12 ns at
-  the slow corner); tuning on extracted wires with a routing ECO would be exact, and is
-  not done.
-- The measured offsets come from one nominal extraction, scaled by the sign-off
-  command's RC corners; the layout check itself reads the flow's extraction.
+- The offsets are judged on the flow's nominal extraction. The sign-off command does not
+  judge the schedule, so the layout check is its only measure.
+- The fast corner keeps 11 to 12 ps of the window in both SRAM groups, because
+  buffer delay there is about half that at the slow corner. A group that needs more
+  margin needs delay cells with a higher fast-to-slow ratio, which the library does not
+  offer among the cells in use.

@@ -2,24 +2,74 @@
 Both levels routed on the 2:1 outline with the supply ring
 ==========================================================
 
-Flow commit 06ffd65, RTL 68f2235. One ``make -j2 flow-routed THREADS=7`` from an empty
-build folder took both levels from RTL through synthesis, scan, the clock trees with the
-skew schedule, routing, GDS and the partition's three timing views in 3 minutes 4 seconds
-of wall time (9.5 minutes of CPU). The checks below ran on those layouts.
+RTL 68f2235. ``make flow-routed`` at the default 8 threads takes both levels from RTL
+through synthesis, scan, the clock trees with the skew schedule, routing, the ECO rounds,
+GDS and the partition's three timing views in about 3.5 minutes of wall time (11 minutes
+of CPU). The final figures below come from flow commit 7c3c012, built from an empty
+folder. The same layouts are signed off in runs/2026-12-23-both-signoff.rst.
 
 What changed since the last routed runs
 =======================================
 
 - The partition's core is 1,097.28 um wide, which gives the die a 2:1 outline at 62% in
   the partitions and 64% in the top's own area (specification, Floorplan).
-- The partition's offset groups are tuned to equal shares of the 0.15 ns window at both
-  corners.
 - The top has a supply ring round its core, with the TopMetal1 straps run out to it. No
   strap had crossed the partitions' row, so the sample strip, the partitions and the
-  band were three parts of each supply net; the ring joins them. The core margin grew to
-  19.20 um across and 18.90 um up, and the die to 4,518.24 x 2,268.00 um (1.99:1).
-- The top's loop group is tuned short of its offset by the drift that routing adds to
-  its pins (0.077 ns slow, 0.036 ns fast).
+  band were three parts of each supply net. The core margin grew to 19.20 um across and
+  18.90 um up, and the die to 4,518.24 x 2,268.00 um (1.99:1).
+- The top's loop group is tuned short of its offset by the drift that routing adds to its
+  pins on average (0.077 ns slow, 0.036 ns fast).
+- The route stage ends with up to two ECO rounds on the extracted wires (commits 0a7921a,
+  5da026b and 7c3c012): capacitance and slew misses are repaired, and the offset groups'
+  cells are sized again.
+
+Why the ECO rounds
+==================
+
+The first layouts of this outline (commit 06ffd65, placed at 7 threads) passed the
+layout check, but with little to spare, and two problems came out after them:
+
+- The partition's first whole sign-off run failed ``electrical`` on
+  ``u_snap_ram.u_macro/A_DOUT[30]``: 277 fF at the slow corner against the RAM pin's
+  64 fF. The flow's routed report showed the same miss, global route had not. The
+  detailed router had taken the net round the snapshot RAM, which stands flush with the
+  east edge: 2,669 um of wire between pins 150 um apart. One repair buffer now drives it.
+- Built from an empty folder at 8 threads, the top placed differently, and its loop group
+  missed the window at the slow corner by 0.004 ns::
+
+      VIOLATION: loop  slow  64 pins, offset +0.141 to +0.354 ns, intended +0.20, worst error 0.154 ns
+
+  Routing had moved single pins by 0 to 0.11 ns against the clock stage's estimate. The
+  latest pins were behind ``sg13g2_buf_2``, the fastest cell on the list, so only
+  removing their cell could help. The ECO round now lets each delay cell take any master
+  of the list, or go, on the extracted wires, and lets an SRAM pin take a cell, or climb
+  one more tree buffer and take one. A second round sizes the cells added in the first on
+  their own wires.
+
+.. list-table:: Worst offset error (limit 0.15 ns), top built at 8 threads
+   :header-rows: 1
+
+   * - Group, corner
+     - Before the rounds
+     - After
+   * - loop, slow
+     - 0.154 ns
+     - 0.116 ns
+   * - loop, fast
+     - 0.128 ns
+     - 0.121 ns
+   * - sram, slow
+     - 0.111 ns (0.167 ns once the partition's views changed)
+     - 0.096 ns
+   * - sram, fast
+     - 0.129 ns
+     - 0.138 ns
+
+The rounds take about 20 s at the top and add 3 SRAM cells, resize 24 loop cells and
+remove 3. In the partition they add the repair buffer and resize 8 port cells (worst port
+error 0.131 to 0.114 ns). A first version sized the top's SRAM cells against the clock
+stage's shares (0.10 ns slow, 0.15 ns fast) and left the fast corner 0.174 ns off; the
+rounds now size against the 0.15 ns window at both corners.
 
 Layout check (make check-layout)
 ================================
@@ -35,38 +85,38 @@ Layout check (make check-layout)
      - 0, 0
      - 0, 0
    * - setup slack slow / fast
-     - +0.047 / +2.035 ns
-     - +0.507 / +1.885 ns
+     - +0.047 / +2.072 ns
+     - +0.250 / +1.816 ns
    * - hold slack slow / fast
      - +0.149 / +0.048 ns
-     - +0.207 / +0.085 ns
+     - +0.077 / +0.028 ns
    * - sram offset slow / fast (intended -0.25)
      - -0.365 to -0.283 / -0.148 to -0.111 ns
-     - -0.366 to -0.279 / -0.150 to -0.114 ns
+     - -0.346 to -0.308 / -0.148 to -0.112 ns
    * - port offset slow / fast (intended +0.20)
-     - +0.185 to +0.236 / +0.069 to +0.096 ns
+     - +0.230 to +0.307 / +0.086 to +0.127 ns
      -
    * - loop offset slow / fast (intended +0.20)
      -
-     - +0.193 to +0.338 / +0.079 to +0.131 ns
+     - +0.209 to +0.316 / +0.079 to +0.135 ns
    * - worst offset error (limit 0.15)
      - 0.139 ns
      - 0.138 ns
    * - core_clk skew slow / fast (limit 0.6)
-     - 0.341 / 0.148 ns
-     - 0.448 / 0.170 ns
+     - 0.412 / 0.179 ns
+     - 0.411 / 0.170 ns
    * - insertion delay, latest register (limit 2.7 / 5.1)
-     - 1.834 ns
-     - 2.824 ns
+     - 1.905 ns
+     - 2.967 ns
    * - trunk to partition clock pins (limit 2.4)
      -
-     - 0.721 to 0.774 ns
+     - 0.762 to 0.824 ns
    * - apb_pclk, tbase_clk skew slow
      -
-     - 0.006, 0.061 ns
+     - 0.002, 0.019 ns
    * - hold buffers (limit 2% of cell area)
      - 6,780 um2, 0.91%
-     - 8,357 um2, 0.57%
+     - 10,905 um2, 0.75%
    * - channels between partitions (limit 30)
      -
      - 19.68, 20.16, 20.16 um
@@ -74,33 +124,37 @@ Layout check (make check-layout)
      - pass
      - pass
 
-The top's utilization line in the layout check (89.8%) counts the partitions as macros;
-the top's own area is 64.1% placed (floorplan check).
+The top's utilization line in the layout check (89.6%) counts the partitions as macros.
+The top's own area is 64.0% placed and the partition 62.0% (floorplan check).
 
 Excerpt of the top's report::
 
-    ok:        sram  fast   4 pins, offset -0.150 to -0.114 ns, intended -0.25, worst error 0.136 ns
-    ok:        loop  fast  64 pins, offset +0.079 to +0.131 ns, intended +0.20, worst error 0.121 ns
-    NOTE:      loop  slow  64 pins, offset +0.193 to +0.338 ns, intended +0.20, worst error 0.138 ns
-               (listed in signoff/pending as aoa_top-layout-offset-loop-slow, but met in this run)
-    ok:        core_clk   slow skew 0.448 ns over 9495 registers (limit 0.60)
-    ok:        hold buffers 8357 um2, 0.57% of 1469571 um2 of cells (limit 2%)
+    ok:        sram  fast   4 pins, offset -0.148 to -0.112 ns, intended -0.25, worst error 0.138 ns
+    ok:        loop  slow  64 pins, offset +0.209 to +0.316 ns, intended +0.20, worst error 0.116 ns
+    ok:        loop  fast  64 pins, offset +0.079 to +0.135 ns, intended +0.20, worst error 0.121 ns
+    ok:        core_clk   slow insertion 2.967 ns at the latest register (limit 5.1)
+    ok:        hold buffers 10905 um2, 0.75% of 1453519 um2 of cells (limit 2%)
     layout check: pass
 
-The pending rows for the offsets were removed after this run.
+With its offset window narrowed to 0.10 ns in a scratch copy, the check failed on the
+routed partition with three violations. Given a router report of this round with one
+short, it failed on ``router DRC: 1 violations``.
 
 Floorplan check (make check-floorplan)
 ======================================
 
 Both levels PASS: every instance placed, every flop a scan flop reached by scan_en,
-placed utilization 62.0% (partition) and 64.1% (top's own area), the top's die
+placed utilization 62.0% (partition) and 64.0% (top's own area), the top's die
 4,518.2 x 2,268.0 um at 1.99:1, macros and pins where the specification puts them.
 
 Flat timing (make check-flat)
 =============================
 
 The routed top with its four routed partitions and their parasitics, one session for
-each mode and corner (25 s in all on 6 threads):
+each mode and corner (25 s in all on 4 threads). The port budgets count from the top's
+own registers, as in the top's sign-off. On these layouts the partitions' registers had
+moved that reference, and a scan input read 0.197 ns short of hold at the slow corner
+that the top alone meets by 0.077 ns (commit c917e38 changed the reference).
 
 .. list-table::
    :header-rows: 1
@@ -111,29 +165,35 @@ each mode and corner (25 s in all on 6 threads):
      - Endpoints
    * - func, slow
      - +0.047 ns
-     - +0.149 ns
-     - 78,514
+     - +0.070 ns
+     - 78,507
    * - func, fast
-     - +1.930 ns
-     - +0.048 ns
-     - 78,514
+     - +1.822 ns
+     - +0.020 ns
+     - 78,507
    * - shift, slow
-     - +20.211 ns
-     - +0.149 ns
-     - 75,660
+     - +19.946 ns
+     - +0.070 ns
+     - 75,653
    * - shift, fast
-     - +22.280 ns
-     - +0.048 ns
-     - 75,660
+     - +22.222 ns
+     - +0.020 ns
+     - 75,653
 
-The worst paths at every mode and corner lie inside a partition and equal the
-partition's own figures; the paths across the partition edge have more slack. The check
-reads one nominal extraction of each level for both corners.
+The worst setup paths lie inside a partition and equal the partition's own figure. The
+check reads one nominal extraction of each level for both corners.
 
-Equivalence
-===========
+Scan, equivalence and four-state reset
+======================================
 
-The routed top against its synthesized netlist, register by register, with scan_en and
-scan_mode held at 0: equivalent in 3 s. The checker dropped 94,586 instances of the routed
-side, 94,585 of them filler cells. A copy of the routed netlist with one NAND2 turned into a NOR2 was found
-not equivalent (exit 1), with the changed instance named as the suspect.
+- ``tests/scan/run.sh``: 11 chains shift at the partition and 60 at the top, and both
+  benches fail against a wrong chain length. The chain check fails on a chain with one
+  flop spliced in from another clock's chain (``chain 46 (core_clk) holds
+  u_time_base.gray[18] of tbase_clk``).
+- ``make equiv-ci``: the routed partition against its RTL, the synthesized top against
+  its RTL, and the routed top against the synthesized top, each proved equivalent. The
+  last takes 3 s, register by register. A copy of the routed top with one NAND2 turned
+  into a NOR2 was found not equivalent (exit 1), with the changed instance named as the
+  suspect.
+- ``make xprop``: 24 control outputs known for 2,000 core cycles after reset, on the RTL
+  and the netlists.

@@ -21,3 +21,12 @@ date,commit,block,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-22,68f2235,aoa_top,route,0.193,0.000,0.091,0,0,1452231,loop group tuned to 0.05 ns at slow; still 0.174 ns off after routing; sram within 0.137 ns
 2026-12-22,68f2235,aoa_part,signoff,0.677,0.000,0.040,0,0,742840,whole run FAIL: 27 passed; gatesim (top RTL assertion from a random start) and record open
 2026-12-22,68f2235,aoa_top,route,-0.077,-0.092,0.088,0,0,1451141,every bare input buffered; sign-off electrical PASS, setup -0.039 ns at one eigen endpoint
+2026-12-23,06ffd65,aoa_part,route,0.047,0.000,0.048,0,0,745292,2:1 outline (core 1097.28 um wide); offsets within 0.139 ns; layout check pass
+2026-12-23,06ffd65,aoa_top,route,0.507,0.000,0.085,0,0,1469571,supply ring; loop tuned short by routing drift; offsets within 0.138 ns; layout check pass; flat timing +0.047 / +0.048 ns
+2026-12-23,06ffd65,aoa_part,signoff,0.107,0.000,0.060,0,0,745230,whole run FAIL: electrical (snapshot RAM output 277 fF over 64 fF after a detour round the RAM); gatesim now passes
+2026-12-23,0a7921a,aoa_part,route,0.047,0.000,0.048,0,0,745239,ECO round on extracted wires adds one buffer; no capacitance or slew miss
+2026-12-23,90e82a1,aoa_part,signoff,0.107,0.000,0.060,0,0,745240,whole run SIGNOFF PASS (28 checks); recorded in runs/signoff.csv
+2026-12-23,a13ce27,aoa_top,route,0.486,0.000,0.019,0,0,,built at 8 threads from an empty folder: loop group 0.154 ns off at slow (placed differently from the 7-thread layout)
+2026-12-23,88bf90b,aoa_part,signoff,0.107,0.000,0.060,0,0,745240,8-thread layout with routed retuning and the extra bench held: whole run SIGNOFF PASS (28 checks)
+2026-12-23,7c3c012,aoa_part,route,0.047,0.000,0.048,0,0,745239,ECO rounds resize 8 port cells; worst offset error 0.139 ns; layout check pass
+2026-12-23,7c3c012,aoa_top,route,0.250,0.000,0.028,0,0,1453519,ECO rounds: 3 SRAM cells, 24 loop cells resized, 3 removed; worst offset error 0.138 ns; layout and flat checks pass
