@@ -56,5 +56,10 @@ if empty:
 result = pya.Layout()
 result.dbu = merged.dbu
 result.create_cell(top.name).copy_tree(top)
-result.write(out)
+
+# Without time stamps, the same layout gives the same file, so that a signed-off
+# partition's GDS still matches after its views are rebuilt.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+result.write(out, save)
 print("gds: wrote %s, top cell %s, %d cells" % (out, top.name, result.cells()), flush=True)
