@@ -30,3 +30,5 @@ date,commit,block,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-23,88bf90b,aoa_part,signoff,0.107,0.000,0.060,0,0,745240,8-thread layout with routed retuning and the extra bench held: whole run SIGNOFF PASS (28 checks)
 2026-12-23,7c3c012,aoa_part,route,0.047,0.000,0.048,0,0,745239,ECO rounds resize 8 port cells; worst offset error 0.139 ns; layout check pass
 2026-12-23,7c3c012,aoa_top,route,0.250,0.000,0.028,0,0,1453519,ECO rounds: 3 SRAM cells, 24 loop cells resized, 3 removed; worst offset error 0.138 ns; layout and flat checks pass
+2026-12-23,6e7e741,aoa_part,signoff,0.107,0.000,0.060,0,0,745240,GDS without time stamps: whole run SIGNOFF PASS (28 checks)
+2026-12-23,6e7e741,aoa_top,signoff,0.007,0.000,0.053,0,0,1453500,whole run SIGNOFF OPEN: 29 checks pass; rtl open (tool: random runs cannot start the power iteration)
