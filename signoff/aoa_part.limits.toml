@@ -22,3 +22,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.23]
+
+# OUTLINE AT RTL FREEZE: 62% UTILIZATION, DIE 1,104.96 X 1,583.82 UM
+[[goal]]
+figure = "die_area_um2"
+max = 1750100

@@ -75,3 +75,8 @@ max = 76800
 [[goal]]
 figure = "bench_reported_packets"
 min = 120
+
+# OUTLINE AT RTL FREEZE: 64% UTILIZATION OF THE TOP'S OWN AREA, DIE 4,518.24 X 2,268.00 UM (1.99:1)
+[[goal]]
+figure = "die_area_um2"
+max = 10247400
