@@ -152,6 +152,13 @@ module lanes_tb;
   int received = 0;
   int last_word_cycle = 0;
   int per_slot [256];
+  int fifo_peak = 0;             // words, of the FIFO's 255
+
+  always @(posedge core_clk) begin
+    if (int'(dut.u_snapshot_fifo.occupancy) > fifo_peak) begin
+      fifo_peak <= int'(dut.u_snapshot_fifo.occupancy);
+    end
+  end
 
   always @(posedge core_clk) begin
     snap_ready <= ($urandom % 100) < ready_percent;
@@ -197,8 +204,8 @@ module lanes_tb;
       for (int slot = lane; slot < SLOTS; slot += LANES) snapshots += per_slot[slot];
       $display("lane %0d: %0d slots, %0d snapshots", lane, SLOTS_PER_LANE, snapshots);
     end
-    $display("LANES %0d, SLOTS %0d: %0d packets, %0d snapshot words, %0d chunks, last word at cycle %0d of %0d",
-             LANES, SLOTS, open_index, received, chunk_now + 1, last_word_cycle, cycle);
+    $display("LANES %0d, SLOTS %0d: %0d packets, %0d snapshot words, %0d chunks, last word at cycle %0d of %0d, FIFO peak %0d words",
+             LANES, SLOTS, open_index, received, chunk_now + 1, last_word_cycle, cycle, fifo_peak);
     if (errors == 0) begin
       $display("LANES PASS");
     end else begin
