@@ -1116,11 +1116,45 @@ and 34,000 at the top.
      - 34,000
      - 86,696
 
-LANES stays at 3. With two lanes the partition would come to about 26,000 cells, nearest
-to the 25,000 estimate, but it would carry only 80 packets, and the sustained workload
-(120 packets ending in one symbol) is an exit criterion. LANES = 4 would add about 8,400
-cells. The partition is therefore 41% over the plan's estimate and the top 2.5 times, which
-is within the 1.5 times of the planned cells that the sign-off size check allows for the
+LANES stays at 3. The partition was also synthesized at the other accepted values, from a
+copy of the package with the same script and constraints (``make lanes`` at commit
+f3a1413, run record "aoa_part at LANES = 1, 2 and 4"):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 34 30
+
+   * - LANES
+     - Cells
+     - Area with the three SRAMs
+     - Slow-corner estimate
+   * - 1
+     - 16,911
+     - 687,844 um2
+     - met, +0.09 ns
+   * - 2
+     - 25,791
+     - 816,300 um2
+     - met, +0.10 ns
+   * - 3
+     - 35,486
+     - 949,240 um2
+     - met, +0.08 ns
+   * - 4
+     - 46,198
+     - 1,089,492 um2
+     - missed by 1.11 ns
+
+A lane with its rotator is about 8,500 cells and 1,089 registers. Two lanes come nearest to
+the 25,000 estimate, but carry only 80 packets, and the sustained workload (120 packets
+ending in one symbol) is an exit criterion. At LANES = 4 synthesis builds the lane once for
+all four places, each lane grows to 8,959 cells, and the lane's path from ``bin_count`` to
+the table index ``a_index`` misses the clock (0.83 ns at high effort). That path, or the
+way the lanes are built, has to change before LANES = 4 is laid out. Full-slot simulations at LANES = 1 and
+4, every lane holding its 40 packets, match the reference model.
+
+At LANES = 3 the partition is 41% over the plan's estimate and the top 2.5 times, which is
+within the 1.5 times of the planned cells that the sign-off size check allows for the
 partition (50,000 planned) and 1.27 times the top's 68,000. The top's multipliers set its
 size: the eigen engine needs 4 complex and 2 real multipliers to keep a step within 16
 cycles, and the search 4 complex multipliers and 2 squarers to score two packets per
