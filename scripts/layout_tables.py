@@ -154,8 +154,8 @@ def read_figures(path, design, stage):
                 figures["member"][fields[1]].append(fields[2])
             elif kind == "clock":
                 name, corner, count = fields[1], fields[2], int(fields[3])
-                earliest, latest = float(fields[4]), float(fields[5])
-                figures["clock"].append((name, corner, count, earliest, latest))
+                earliest, latest, mean = float(fields[4]), float(fields[5]), float(fields[6])
+                figures["clock"].append((name, corner, count, earliest, latest, mean))
             elif kind == "trunk":
                 figures["trunk"].append((fields[1], fields[2], float(fields[3])))
             elif kind == "scan_enable":
@@ -277,6 +277,13 @@ def edge_of(shape, die):
     if len(edges) != 1:
         raise TableError(f"pin shape {shape} touches edges {edges}")
     return edges[0]
+
+
+def pin_place(pin, die, scale):
+    shape = pin.shapes[0]
+    edge = edge_of(shape, die)
+    along = (shape[1] + shape[3]) / 2 if edge in ("north", "south") else (shape[2] + shape[4]) / 2
+    return f"{edge}, {shape[0]}, {'x' if edge in ('north', 'south') else 'y'} {um(along, scale)}"
 
 
 def pin_rows(pins, die, scale):
@@ -455,16 +462,22 @@ def main():
     write(out / "supply_pins.rst", lines)
 
     # CLOCKS
-    rows = [["Level", "Clock", "Registers", "Slow: arrival, skew", "Fast: arrival, skew"]]
+    rows = [["Level", "Clock pin", "Registers", "Slow: earliest, mean, latest; skew",
+             "Fast: earliest, mean, latest; skew"]]
     for level in LEVELS:
+        layout = layouts[level]
+        pins = lef_pins if level == "aoa_part" else layout["pins"]
         by_clock = collections.OrderedDict()
-        for name, corner, count, earliest, latest in layouts[level]["figures"]["clock"]:
-            by_clock.setdefault(name, {})[corner] = (count, earliest, latest)
+        for name, corner, count, earliest, latest, mean in layout["figures"]["clock"]:
+            by_clock.setdefault(name, {})[corner] = (count, earliest, latest, mean)
         for name, corners in by_clock.items():
-            cells = [f"``{level}``", f"``{name}``", str(corners["slow"][0])]
+            if name not in pins:
+                raise TableError(f"{level}: clock {name} has no pin")
+            cells = [f"``{level}``", f"``{name}`` ({pin_place(pins[name], layout['die'], layout['scale'])})",
+                     str(corners["slow"][0])]
             for corner in CORNERS:
-                _, earliest, latest = corners[corner]
-                cells.append(f"{earliest:.3f} to {latest:.3f} ns, {latest - earliest:.3f} ns")
+                _, earliest, latest, mean = corners[corner]
+                cells.append(f"{earliest:.3f}, {mean:.3f}, {latest:.3f} ns; {latest - earliest:.3f} ns")
             rows.append(cells)
     trunk_rows = [["Partition clock pin", "Slow", "Fast"]]
     trunks = collections.OrderedDict()
@@ -477,7 +490,7 @@ def main():
     lines.append("Clock arrival in ns from the level's own clock pin, at the registers outside the offset "
                  f"groups, with propagated clocks and the extracted wires ({'; '.join(sources)}).")
     lines.append("")
-    lines += list_table("Clock arrival and skew", [10, 12, 10, 34, 34], rows)
+    lines += list_table("Clock arrival and skew", [10, 26, 10, 27, 27], rows)
     lines += list_table("Trunk of ``aoa_top`` to the partitions' clock pins", [40, 30, 30], trunk_rows)
     write(out / "clocks.rst", lines)
 
