@@ -2,11 +2,146 @@
 Integration notes
 =================
 
-``aoa_top`` is a hard block of about 3.9 x 2.0 mm (first estimate) that takes four
-antennas' channelized samples from the channelizer, descriptors from the demodulator, and
-an APB bus, and returns one 64-bit result per packet with its bearing and arrival time.
-These notes cover what the chip has to provide and what it gets back. Port and register
-details are in the interface specification.
+``aoa_top`` is a hard block that takes four antennas' channelized samples from the
+channelizer, descriptors from the demodulator and an APB bus, and returns one 64-bit result
+per packet with its bearing and arrival time. It holds four placements of the hardened
+partition ``aoa_part`` (``u_part0`` to ``u_part3``) along its south edge and the top's own
+logic and RAMs in a band along its north edge. These notes give what the chip has to
+provide and keep, and what it gets. Port and register behaviour is in the interface
+specification, and the offsets of the clock tree in the hand-off document "Skew schedule:
+hand-off".
+
+Every figure below that comes from a layout is in a generated table, written by
+``make doc-tables`` from the layouts that the table names. The tables are rewritten from the
+released layouts when those are built.
+
+
+Hand-off views
+==============
+
+``make views`` writes the views of each level into ``build/views/aoa_top/`` and
+``build/views/aoa_part/``. They are written from the level's final layout, and each is
+read back before the folder's manifest lists it with its checksum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - File
+     - Content
+   * - ``LEVEL.gds``
+     - the layout. The top's GDS has the four partitions merged in.
+   * - ``LEVEL.lef``
+     - the abstract: size, pins, the supply straps as pins, and every layer in use closed
+       over the whole block
+   * - ``LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing views, one per corner, each written in a session of its own with only that
+       corner's libraries loaded, from the functional constraints without their driving
+       cell and with the extracted wires of that corner. They carry the clock tree's
+       insertion delay and the offsets.
+   * - ``LEVEL.v``, ``LEVEL.pg.v``
+     - the netlist without and with supply pins, with the scan chains stitched. Cells
+       without a signal pin, such as fill, are left out.
+   * - ``LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - parasitics of each corner, the maximum extraction at slow and the minimum at fast,
+       as sign-off extracts them
+   * - ``LEVEL_func_CORNER.sdc``, ``LEVEL_shift_CORNER.sdc``
+     - stand-alone constraints of each mode, one file per corner. They need no helper
+       script, and each port delay is written as a number from the clock's edge at its
+       port (below).
+   * - ``MANIFEST``
+     - the checksums of the views and the commit they were written at
+
+The corners are those of the kit's libraries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 22 44
+
+   * - Corner
+     - Supply
+     - Temperature
+     - Use
+   * - slow
+     - 1.08 V
+     - 125 C
+     - setup, the clock period
+   * - typical
+     - 1.2 V
+     - 25 C
+     - power, IR drop
+   * - fast
+     - 1.32 V
+     - -40 C (SRAMs -55 C)
+     - hold
+
+The SRAMs' fast view is characterized at -55 C and the cells' at -40 C, and both are used
+together at the fast corner. The constraint files of the repository
+(``constraints/aoa_top_func.sdc`` and ``_shift.sdc``, and the same for ``aoa_part``) are the
+sources of the stand-alone files. They use the sign-off helper for their port delays and
+are not meant for the chip.
+
+Until the block is signed off, the views come from the best routed layout, and the
+project's overview says so.
+
+
+Pins
+====
+
+All pins are on the die edge. The sample pins of antenna N lie on the south edge below
+``u_partN``, the descriptor port on the west edge, and every other pin on the north edge:
+the clocks, resets and scan pins at its middle, APB beside the manifold RAM and the result
+port at its east end.
+
+.. include:: generated/pins_aoa_top.rst
+
+The partition's own pins matter only where ``aoa_part`` is used on its own. Its samples
+enter on its south edge, in its west column, and all other pins leave on its north edge, in
+its east column.
+
+.. include:: generated/pins_aoa_part.rst
+
+Port budgets
+------------
+
+Every port but the samples is registered inside the block. The budgets are external
+delays, counted from the mean arrival of the port's clock at the block's own registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Ports
+     - Budget
+     - Notes
+   * - ``smpN_*``
+     - 5.1 ns max, 1.0 ns min
+     - The channelizer drives them from its rounding adder without an output register.
+       Its clock-to-output, the adder and the wire must fit in that window.
+   * - ``desc_*``
+     - 3.52 ns (45%)
+     - valid/ready, with ``desc_chunk``
+   * - ``res_*``
+     - 3.91 ns (50%)
+     - valid/ready
+   * - ``apb_*``
+     - 8.0 ns (40%)
+     - against ``apb_pclk``
+   * - ``tbase_sync``
+     - 12.5 ns (40%)
+     - against ``tbase_clk``, rising edges at least 500 ns apart
+   * - ``scan_*``
+     - 16 ns of 40 ns in shift
+     - against the chain's clock, ``scan_in[58]`` on ``apb_pclk`` and ``scan_in[59]`` on
+       ``tbase_clk``
+
+The stand-alone SDC turns each budget into a delay from the clock's edge at the port, by
+adding the registers' arrival to an input's budget and taking it from an output's. The
+chip therefore times the block from its pin with the arrivals of the clock table below.
+
+The block relies on the channelizer's cadence. Each sample port carries the channels 0 to
+63 in turn with exactly one valid sample on every second core cycle, and all four antennas
+present a sample on the same cycle. Nothing checks this.
 
 
 Clocks
@@ -16,13 +151,13 @@ Clocks
    :header-rows: 1
    :widths: 16 14 70
 
-   * - Port
+   * - Pin
      - Frequency
      - What the chip provides
    * - ``core_clk``
      - 128 MHz
-     - the clock from the chip's clock pad, the same clock that times the channelizer's
-       sample outputs and the demodulator's descriptor port
+     - the clock from the chip's clock pad, which also times the channelizer's sample
+       outputs and the demodulator's descriptor port
    * - ``apb_pclk``
      - 50 MHz
      - the APB bus clock, asynchronous to the core
@@ -30,43 +165,61 @@ Clocks
      - 32 MHz
      - the GPS-disciplined TCXO, asynchronous to the core
 
-All three clock pins are at the middle of the north edge. The block generates no clocks
-and needs no phase relation between the three. In scan shift every clock runs at 25 MHz.
+The block generates no clocks and needs no phase relation between the three. In scan
+shift every clock runs at 25 MHz.
 
-The block's ``core_clk`` tree has up to 5.1 ns of insertion delay from the pin (at most
-2.4 ns to each partition's pin and 2.7 ns inside a partition). The chip's tree must
-treat the pin as one sink with that latency, which the block's timing views carry.
+``core_clk`` reaches the partitions' clock pins through a trunk in the top's band, and each
+partition has a tree of its own. The top's own registers are balanced to the partitions'
+registers. The arrivals below are counted from each level's own clock pin, at every
+register outside the offset groups. The mean is the reference of the port budgets, so it is
+the clock pin latency that the chip's tree must allow for at the block's pin.
+
+.. include:: generated/clocks.rst
+
+The limits are 0.6 ns of skew per domain, 2.7 ns of insertion delay in a partition and
+5.1 ns through the hierarchy, and 2.4 ns of trunk.
+
+The core tree is not balanced to zero. Three groups of clock pins are offset on purpose
+(``sram`` -0.25 ns, ``loop`` +0.2 ns, ``port`` +0.2 ns), each within +/-0.15 ns at the slow
+and the fast corner. The offsets stay inside the block, and the timing views include them.
+The chip sees only the ``port`` group, through the setup and hold of the sample ports,
+which the 1.0 ns and 5.1 ns budgets already allow for. The realized offsets are in the
+hand-off document "Skew schedule: hand-off".
 
 
 Resets
 ======
 
-Each reset is active low, may be asserted at any time without a clock, and may be
-released in any order. The block synchronizes every release itself.
+Each reset is active low, may be asserted at any time without a clock and may be released
+in any order. The block synchronizes every release in its own domains.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 60
+   :widths: 16 14 70
 
    * - Reset
-     - Minimum low time
-     - Used for
+     - Minimum low
+     - What it does alone
    * - ``core_rst_n``
      - 80 ns
-     - the whole data path, the partitions and the registers
+     - Clears the whole data path, the partitions and the registers. Packets in flight and
+       queued results are lost, and the chunk numbering restarts. The time-base counter
+       runs on, and APB accesses end with PSLVERR while the APB side sees the reset.
    * - ``apb_presetn``
      - 80 ns
-     - the APB side only, normally the bus reset
+     - Clears the APB side and both sides of the register handshake. An access in flight
+       is abandoned, the registers keep their values and the core goes on working.
    * - ``tbase_rst_n``
      - 125 ns
-     - the time-base counter and its capture
+     - Clears the time-base counter and its capture. The core goes on, takes a new anchor
+       at the first chunk after the reset and flags the time stamps that cross it.
 
-All three together need 125 ns. A reset of one domain leaves the others working. The
-register values survive an APB reset, and the core goes on through a time-base reset,
-flagging the time stamps that cross it. The manifold RAM is not cleared by any reset and
-holds no defined values at power-up, so software must load it before the first results
-are used. ``scan_mode`` must be 0 in functional operation, because it holds the internal
-resets off.
+The minimum is four periods of the slowest clock that must see the reset (``apb_pclk`` for
+the core and APB resets, ``tbase_clk`` for the time base), and all three together need
+125 ns. The interface specification, section "Resets", gives the effects cycle by cycle.
+The manifold RAM is cleared by no reset and holds no defined values at power-up, so
+software must load it before the first results are used. ``scan_mode`` must be 0 in
+functional operation, because it holds the internal resets off.
 
 
 Chunk numbering and desc_chunk
@@ -75,158 +228,107 @@ Chunk numbering and desc_chunk
 The block numbers time in chunks of 1024 core cycles (8 us, one chip of a 125 kHz
 channel). Chunk 0 starts at the first channel-0 sample after the core reset ends, and the
 number counts up modulo 2^20 from there. ``desc_chunk[19:0]`` shows the current chunk
-number at every cycle (registered, 0 until the first chunk has started). The demodulator
-must number chunks from this output and never from its own reset, because the two resets
-need not end in the same pass of the channels.
+number (registered, 0 until the first chunk has started). The demodulator must number
+chunks from this output and never from its own reset, because the two resets need not end
+in the same pass of the channels.
 
 A descriptor's start chunk is the chunk in which the packet's first symbol begins, and its
 symbol count covers the whole packet from there. The block tracks the packet from the
-first symbol boundary that is at least two chunks after the chunk in which it takes the
-descriptor. Earlier symbols are skipped, so a descriptor sent soon after the preamble is
-detected loses only the symbols already past. If the packet's last symbol begins less
-than two chunks after the chunk in which the descriptor is taken, the block answers with a
-late result and counts it in ERRORS.
+first symbol boundary at least two chunks after the chunk in which it takes the
+descriptor, so a descriptor sent soon after the preamble is detected loses only the symbols
+already past. A packet whose last symbol begins earlier gets a late result and is counted
+in ERRORS.
 
 ``desc_ready`` is low before the first chunk, while CTRL.enable is 0, and while no slot,
 covariance entry or result place is free. The demodulator must hold the descriptor until
 it is taken.
 
 Time stamps stay correct for packets reported less than 2^19 chunks (4.19 s) after their
-start chunk, which covers SF12 packets of up to 127 symbols. For the first 2^w chunks after
-a core reset (0.52 s at the reset window w = 16) stamps use the nominal 256 ticks per
-chunk, and STATUS[1] shows when the measured ratio is in use.
+start chunk. For the first 2^w chunks after a core reset (0.52 s at the reset window
+w = 16) stamps use the nominal 256 ticks per chunk, and STATUS[1] shows when the measured
+ratio is in use.
 
 
-Sample ports
-============
+Supply and power grid
+=====================
 
-Each antenna N drives ``smpN_valid``, ``smpN_chan[5:0]``, ``smpN_i[11:0]`` and
-``smpN_q[11:0]``. The pins are on the south edge below partition ``u_partN``, in a west
-column of about 150 um of that partition.
+The block has one supply, ``VDD`` and ``VSS`` at 1.2 V. Its supply pins are TopMetal2 straps
+that run east to west over the whole die, fed at both ends. The chip's grid meets them only
+at the die's west and east edges: the chip's ring on those sides must join every strap
+that ends there, at both ends, on TopMetal2. The chip must route no wire of its own over
+the block on TopMetal2 or any layer below it, since the block's abstract closes every layer
+that the block uses.
 
-The channelizer drives these ports straight from its rounding adder, without an output
-register, to save detection latency. The block therefore allows an input delay of 5.1 ns
-at most (65% of the period) and 1.0 ns at least, measured from the ``core_clk`` edge at
-the block's clock pin. The chip must keep the channelizer's clock-to-output, its adder and
-the wire to the pins within that window. The block registers the samples at once, with
-their capture registers clocked 0.2 ns late, which leaves 2.7 ns inside the block and
-pays the hold from the 1.0 ns minimum.
+Each partition takes its supply from the top's TopMetal2 straps through its own TopMetal1
+straps, which are the partition's supply pins. Where ``aoa_part`` is used on its own, its
+host must cross those TopMetal1 straps with TopMetal2 straps of its own.
 
-The block relies on the channelizer's cadence. Each port carries the channels 0 to 63 in
-turn with exactly one valid sample on every second core cycle, and all four antennas
-present their samples on the same cycle.
+.. include:: generated/supply_pins.rst
 
-
-Other ports
-===========
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 12 18 46
-
-   * - Ports
-     - Side
-     - External delay
-     - Notes
-   * - ``desc_*``
-     - west
-     - 3.52 ns (45%)
-     - valid/ready, 64-bit descriptor, and ``desc_chunk``
-   * - ``res_*``
-     - north, east end
-     - 3.91 ns (50%)
-     - valid/ready, 64-bit result
-   * - ``apb_*``
-     - north, beside the manifold RAM
-     - 8.0 ns (40%)
-     - APB with wait states and PSLVERR
-   * - ``tbase_sync``
-     - north
-     - 12.5 ns (40%)
-     - rising edge captures the time-base count, edges at least 500 ns apart
-   * - ``scan_*``
-     - north, middle
-     - shift only
-     - 60 chains, 44 through the partitions (11 each), 14 in the top's core, one APB and
-       one time-base chain
-
-Every port other than the samples is registered inside the block.
+The static IR-drop limit is 3% of the supply per rail, from the joints at the die edge to
+every cell. The drops of the two levels add, so the limit is shared as 1% inside each
+partition (12 mV) and 2% in the top's grid from its straps' ends to the partitions' pins
+(24 mV). The drop in the chip's own ring and pads comes on top of these 3% and is the
+chip's to budget.
 
 
-Skew schedule
-=============
+Scan
+====
 
-The block's core tree is not balanced to zero. Three groups are offset on purpose, and
-the routed layouts must meet each offset within +/-150 ps at the slow and the fast corner.
-The offsets stay inside the block, and the block's timing views include them. The chip
-sees only the ``port`` group, through the setup and hold of the sample ports.
+Scan is full scan, with chains per clock domain, so no chain crosses clocks. Each
+partition has 11 chains, which pass through the top unchanged on ``scan_in[11N+10:11N]``
+and ``scan_out[11N+10:11N]``. The top's own flops are on 14 core chains, one APB chain and
+one time-base chain. ``scan_en`` and ``scan_mode`` are common to all chains.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 34 14 20 20
+In the ``shift`` mode ``scan_en`` = ``scan_mode`` = 1, every clock runs at 25 MHz (40 ns),
+the clock gates are forced open and the internal resets are held off. The tester drives
+and strobes the chains at 40% of the shift period. A chain's clock is the one that its
+``scan_in`` bit is timed against, so the APB and time-base chains shift on ``apb_pclk`` and
+``tbase_clk``.
 
-   * - Group
-     - Members
-     - Intended offset
-     - Slow corner, routed
-     - Fast corner, routed
-   * - ``sram``
-     - clock pins of all 16 SRAMs
-     - -0.25 ns
-     - -0.365 to -0.283 ns
-     - -0.148 to -0.111 ns
-   * - ``loop``
-     - power-iteration stage registers whose next stage has slack
-     - +0.2 ns
-     - +0.209 to +0.316 ns
-     - +0.079 to +0.135 ns
-   * - ``port``
-     - sample capture registers in the partitions
-     - +0.2 ns
-     - +0.230 to +0.307 ns
-     - +0.086 to +0.127 ns
+.. include:: generated/scan_chains.rst
 
-The routed figures are from the layout check on the layouts of commit 7c3c012, the
-worst of both levels. The hand-off document "Skew schedule: hand-off" gives the members, how
-the offsets are built and what integration must keep.
-
-The reasons and the derivation of the 0.25 ns limit are in the specification.
+The chain lengths are traced in the layout by the chain check (``checks/scan_chains.tcl``).
+On the routed layouts that check also reports scan flops whose SCE is not reached from
+``scan_en`` through buffers alone. Timing repair put inverter pairs into the scan enable
+tree, which the check does not follow. The notes below the table count the inverters on
+every path from ``scan_en``. The scan shift simulation runs on the placed netlist with its
+stitched chains, not on the routed one.
 
 
-IR drop
-=======
+What integration must keep
+==========================
 
-The static IR-drop limit is 3% of the supply per rail, shared as 1.0% inside each
-partition and 2.0% in the top's grid, because the two drops add. The top's TopMetal2
-straps run over the whole die and are fed at both ends, east and west, where the chip's
-ring meets them. The chip must join every strap to the ring at both ends. The block's 3%
-is counted from those joints, and the drop in the chip's own ring and pads comes on top.
+- The clock pin latency. The chip times the block from its pins with the arrivals of the
+  clock table, and balances its own tree to those, because every port budget counts from
+  them. The block's trees, their buffers and the ``skew_*`` cells must stay as delivered.
+  Rebuilding or re-balancing them removes the skew schedule, and the block's own SRAM,
+  loop and sample paths then fail.
+- The offsets. They are built into the layout and judged on it, and an ECO inside the
+  block must not resize or remove a ``skew_*`` cell nor add cells on a leaf net of an
+  offset group without measuring the offsets again.
+- The reset pins. Each reset reaches only reset synchronizers, and the chip drives each one
+  low for at least its minimum. The three resets may come from separate sources.
+- The scan pins. ``scan_mode`` and ``scan_en`` are tied low in functional operation, and
+  the chains' order and lengths are those of the table above.
+- The supply straps. Every TopMetal2 strap is joined at both ends, and nothing of the chip
+  is routed over the block.
 
 
-Hand-off views
-==============
+Open items
+==========
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 86
+The project's overview keeps the list of open items, with their figures. Those that reach
+integration are these.
 
-   * - View
-     - Content
-   * - GDS
-     - ``aoa_top`` with the four partitions merged in, and ``aoa_part`` alone
-   * - LEF
-     - abstracts of ``aoa_top`` and ``aoa_part``, with pins, blockages and the supply
-       pins (TopMetal2 straps at the top, TopMetal1 in the partition)
-   * - Liberty
-     - timing views of ``aoa_top`` and ``aoa_part`` at the slow and the fast corner, one
-       per corner, written from the routed layout and an SDC without driving cells
-   * - Netlist
-     - routed Verilog of both levels, with the scan chains stitched
-   * - SPEF
-     - parasitics of both levels at the slow and the fast corner
-   * - SDC
-     - ``constraints/aoa_top_func.sdc``, ``constraints/aoa_top_shift.sdc``,
-       ``constraints/aoa_part_func.sdc`` and ``constraints/aoa_part_shift.sdc``
-
-The Makefile builds all of them from the routed databases. Until the block is signed off,
-they come from the best routed database, and the README says so.
+- The top is not signed off. Its whole sign-off run ends open on the RTL check alone,
+  whose random runs never start the power iteration. The equivalence proofs stand in for
+  it. The partition is signed off.
+- The top's setup slack in sign-off is only +0.007 ns at the slow corner, on a descriptor
+  bin into partition 3's open relay.
+- The kit's extra DRC rules and the density rules are not run in sign-off. Antenna faults
+  on wires into a partition's pins are not seen by sign-off, and the stricter check that
+  found none there was not seen to fail on a bad input.
+- The offsets are judged on the flow's own extraction, and the sign-off command does not
+  judge the schedule. Both SRAM groups keep only a few ps of the window at the fast corner.
+- Flat timing reads one nominal extraction of each level for both corners.
