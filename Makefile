@@ -10,7 +10,7 @@ THREADS ?= 8
 BUILD ?= build
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
-OPENROAD ?= openroad
+export OPENROAD ?= openroad
 SIGNOFF ?= signoff
 SIGNOFF_CHECKS ?= lock,design,bench
 
@@ -28,7 +28,9 @@ comma := ,
 commas = $(subst $(space),$(comma),$(strip $(1)))
 export TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 export SC_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
-SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+# Liberty as sign-off times it: the cells from the flow platform's copy, the SRAMs from the
+# kit (flow/lib/kit.tcl gives the reason).
+SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(foreach ram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(ram)_slow_1p08V_125C.lib)
 
 # Cells that neither synthesis nor the router may pick. Scan flops come only from the
@@ -88,20 +90,28 @@ $(PART)/clocked.stamp: $(PART)/placed.odb flow/clock_tree.tcl flow/aoa_part/setu
 $(PART)/clocked.odb: $(PART)/clocked.stamp
 	$(call logged,$(PART)/clock.log,BUILD_DIR=$(PART) BLOCK=aoa_part $(PNR_RUN) flow/clock_tree.tcl)
 
-$(PART)/routed.stamp: $(PART)/clocked.odb flow/route.tcl flow/aoa_part/setup.tcl flow/aoa_part/clock.tcl \
+$(PART)/routed.stamp: $(PART)/clocked.odb flow/route.tcl flow/extract.tcl flow/aoa_part/setup.tcl flow/aoa_part/clock.tcl \
                       constraints/aoa_part_func.sdc $(FLOW_LIB) FORCE
 	$(stamp)
 
 $(PART)/routed.odb: $(PART)/routed.stamp
 	$(call logged,$(PART)/route.log,BUILD_DIR=$(PART) BLOCK=aoa_part $(PNR_RUN) flow/route.tcl)
 
-$(PART)/aoa_part.gds: $(PART)/routed.odb flow/gds.py
-	$(call logged,$(PART)/gds.log,$(KLAYOUT) -zz -r flow/gds.py -rd def=$(PART)/routed.def \
+# The ECO stage takes the routed database to the final one, on extracted wires.
+$(PART)/final.stamp: $(PART)/routed.odb flow/eco.tcl flow/extract.tcl flow/aoa_part/eco.tcl flow/aoa_part/setup.tcl \
+                     flow/aoa_part/clock.tcl constraints/aoa_part_func.sdc $(FLOW_LIB) FORCE
+	$(stamp)
+
+$(PART)/final.odb: $(PART)/final.stamp
+	$(call logged,$(PART)/eco.log,BUILD_DIR=$(PART) BLOCK=aoa_part $(PNR_RUN) flow/eco.tcl)
+
+$(PART)/aoa_part.gds: $(PART)/final.odb flow/gds.py
+	$(call logged,$(PART)/gds.log,$(KLAYOUT) -zz -r flow/gds.py -rd def=$(PART)/final.def \
 	  -rd lefs=$(call commas,$(KIT_LEFS)) -rd gds=$(call commas,$(KIT_GDS)) -rd out=$@)
 
 # The views are written from a copy of the constraints without the driving cell, which
 # would count into every arc, and each corner in a session of its own.
-$(PART)/abstract.stamp: $(PART)/routed.odb flow/abstract.tcl flow/aoa_part/setup.tcl \
+$(PART)/abstract.stamp: $(PART)/final.odb flow/abstract.tcl flow/aoa_part/setup.tcl \
                         constraints/aoa_part_func.sdc $(FLOW_LIB) FORCE
 	$(stamp)
 
@@ -142,15 +152,22 @@ $(TOP)/clocked.stamp: $(TOP)/placed.odb flow/clock_tree.tcl flow/aoa_top/setup.t
 $(TOP)/clocked.odb: $(TOP)/clocked.stamp
 	$(call logged,$(TOP)/clock.log,BUILD_DIR=$(TOP) BLOCK=aoa_top $(PNR_RUN) flow/clock_tree.tcl)
 
-$(TOP)/routed.stamp: $(TOP)/clocked.odb flow/route.tcl flow/aoa_top/setup.tcl flow/aoa_top/clock.tcl flow/aoa_top/loop_registers.tcl \
-                     constraints/aoa_top_func.sdc $(FLOW_LIB) FORCE
+$(TOP)/routed.stamp: $(TOP)/clocked.odb flow/route.tcl flow/extract.tcl flow/aoa_top/setup.tcl flow/aoa_top/clock.tcl \
+                     flow/aoa_top/loop_registers.tcl constraints/aoa_top_func.sdc $(FLOW_LIB) FORCE
 	$(stamp)
 
 $(TOP)/routed.odb: $(TOP)/routed.stamp
 	$(call logged,$(TOP)/route.log,BUILD_DIR=$(TOP) BLOCK=aoa_top $(PNR_RUN) flow/route.tcl)
 
-$(TOP)/aoa_top.gds: $(TOP)/routed.odb $(PART)/aoa_part.gds flow/gds.py
-	$(call logged,$(TOP)/gds.log,$(KLAYOUT) -zz -r flow/gds.py -rd def=$(TOP)/routed.def \
+$(TOP)/final.stamp: $(TOP)/routed.odb flow/eco.tcl flow/extract.tcl flow/aoa_top/eco.tcl flow/aoa_top/setup.tcl \
+                    flow/aoa_top/clock.tcl flow/aoa_top/loop_registers.tcl constraints/aoa_top_func.sdc $(FLOW_LIB) FORCE
+	$(stamp)
+
+$(TOP)/final.odb: $(TOP)/final.stamp
+	$(call logged,$(TOP)/eco.log,BUILD_DIR=$(TOP) BLOCK=aoa_top $(PNR_RUN) flow/eco.tcl)
+
+$(TOP)/aoa_top.gds: $(TOP)/final.odb $(PART)/aoa_part.gds flow/gds.py
+	$(call logged,$(TOP)/gds.log,$(KLAYOUT) -zz -r flow/gds.py -rd def=$(TOP)/final.def \
 	  -rd lefs=$(call commas,$(KIT_LEFS) $(PART)/aoa_part.lef) \
 	  -rd gds=$(call commas,$(KIT_GDS) $(PART)/aoa_part.gds) -rd out=$@)
 
@@ -161,13 +178,14 @@ loop-registers: $(TOP)/placed.odb
 	$(call logged,$(TOP)/loop_registers.log,BUILD_DIR=$(TOP) $(PNR_RUN) flow/loop_registers.tcl)
 
 # STAGE TARGETS
-.PHONY: aoa_part-synth aoa_part-floorplan aoa_part-place aoa_part-clock aoa_part-route aoa_part-gds aoa_part-abstract
-.PHONY: aoa_top-synth aoa_top-floorplan aoa_top-place aoa_top-clock aoa_top-route aoa_top-gds flow flow-routed
+.PHONY: aoa_part-synth aoa_part-floorplan aoa_part-place aoa_part-clock aoa_part-route aoa_part-eco aoa_part-gds aoa_part-abstract
+.PHONY: aoa_top-synth aoa_top-floorplan aoa_top-place aoa_top-clock aoa_top-route aoa_top-eco aoa_top-gds flow flow-routed
 aoa_part-synth: $(PART)/synth.v
 aoa_part-floorplan: $(PART)/floorplan.odb
 aoa_part-place: $(PART)/placed.odb
 aoa_part-clock: $(PART)/clocked.odb
 aoa_part-route: $(PART)/routed.odb
+aoa_part-eco: $(PART)/final.odb
 aoa_part-gds: $(PART)/aoa_part.gds
 aoa_part-abstract: $(PART)/aoa_part_slow.lib
 aoa_top-synth: $(TOP)/synth.v
@@ -175,12 +193,13 @@ aoa_top-floorplan: $(TOP)/floorplan.odb
 aoa_top-place: $(TOP)/placed.odb
 aoa_top-clock: $(TOP)/clocked.odb
 aoa_top-route: $(TOP)/routed.odb
+aoa_top-eco: $(TOP)/final.odb
 aoa_top-gds: $(TOP)/aoa_top.gds
 flow: aoa_part-place aoa_top-place
 flow-routed: aoa_part-gds aoa_part-abstract aoa_top-gds
 
 # CHECKS
-.PHONY: bench early check-floorplan check-layout check-flat model images ci clean equiv-synth equiv-routed equiv-ci xprop
+.PHONY: bench early check-floorplan check-layout check-flat model images ci clean equiv-synth equiv-final equiv-ci xprop
 
 bench:
 	$(SIGNOFF) run signoff/aoa_part.toml -j $(THREADS) --only $(SIGNOFF_CHECKS)
@@ -196,7 +215,7 @@ check-floorplan: $(PART)/placed.odb $(TOP)/placed.odb
 
 # Skew schedule, skew and insertion delay, hold-buffer area, utilization and channels of
 # the routed levels.
-check-layout: $(PART)/routed.odb $(TOP)/routed.odb
+check-layout: $(PART)/final.odb $(TOP)/final.odb
 	BLOCK=aoa_part BUILD_DIR=$(PART) $(PNR_RUN) checks/layout_check.tcl
 	BLOCK=aoa_top BUILD_DIR=$(TOP) $(PNR_RUN) checks/layout_check.tcl
 
@@ -205,7 +224,7 @@ check-layout: $(PART)/routed.odb $(TOP)/routed.odb
 # clock latencies apart. FLAT_SDC replaces the mode's constraints.
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
-check-flat: $(PART)/routed.odb $(TOP)/routed.odb
+check-flat: $(PART)/final.odb $(TOP)/final.odb
 	@failed=0; $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),MODE=$(mode) CORNER=$(corner) \
 	  PART_BUILD=$(PART) TOP_BUILD=$(TOP) $(PNR_RUN) checks/flat_timing.tcl || failed=1;)) exit $$failed
 
@@ -213,11 +232,11 @@ check-flat: $(PART)/routed.odb $(TOP)/routed.odb
 model:
 	@if [ -f tests/test_model.py ]; then python3 -m pytest -q tests/test_model.py; else echo "no model tests yet"; fi
 
-images: $(PART)/routed.odb $(TOP)/routed.odb
+images: $(PART)/final.odb $(TOP)/final.odb
 	mkdir -p doc/images
-	$(foreach stage,placed routed,BLOCK=aoa_part BUILD_DIR=$(PART) STAGE=$(stage) QT_QPA_PLATFORM=offscreen \
+	$(foreach stage,placed final,BLOCK=aoa_part BUILD_DIR=$(PART) STAGE=$(stage) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/image.tcl;)
-	$(foreach stage,placed routed,BLOCK=aoa_top BUILD_DIR=$(TOP) STAGE=$(stage) QT_QPA_PLATFORM=offscreen \
+	$(foreach stage,placed final,BLOCK=aoa_top BUILD_DIR=$(TOP) STAGE=$(stage) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/image.tcl;)
 
 # EQUIVALENCE
@@ -227,7 +246,7 @@ equiv_check = $(call logged,$(BUILD)/$(1)/equiv_$(2).log,EQUIV_TOP=$(1) EQUIV_FI
   EQUIV_OUT=$(BUILD)/$(1)/equiv_$(2) THREADS=$(THREADS) $(EQUIV_RUN))
 TOP_CLOCKS := core_clk apb_pclk tbase_clk
 
-# A routed netlist against its level's synthesized one, register by register.
+# A final netlist against its level's synthesized one, register by register.
 equiv_netlists = $(call logged,$(BUILD)/$(1)/equiv_$(3)_$(2).log,EQUIV_TOP=$(1) EQUIV_LIBS="$(4)" \
   EQUIV_CLOCKS="$(5)" EQUIV_GOLDEN=$(BUILD)/$(1)/$(2).v EQUIV_NETLIST=$(BUILD)/$(1)/$(3).v \
   EQUIV_OUT=$(BUILD)/$(1)/equiv_$(3)_$(2) THREADS=$(THREADS) $(EQUIV_RUN))
@@ -236,23 +255,54 @@ equiv-synth: $(PART)/synth.v $(TOP)/synth.v
 	$(call equiv_check,aoa_part,synth,$(PART_RTL),$(SLOW_LIBS),core_clk)
 	$(call equiv_check,aoa_top,synth,$(TOP_RTL),$(TOP_LIBS),$(TOP_CLOCKS))
 
-equiv-routed: $(PART)/routed.odb $(TOP)/routed.odb
-	$(call equiv_check,aoa_part,routed,$(PART_RTL),$(SLOW_LIBS),core_clk)
-	$(call equiv_check,aoa_top,routed,$(TOP_RTL),$(TOP_LIBS),$(TOP_CLOCKS))
+equiv-final: $(PART)/final.odb $(TOP)/final.odb
+	$(call equiv_check,aoa_part,final,$(PART_RTL),$(SLOW_LIBS),core_clk)
+	$(call equiv_check,aoa_top,final,$(TOP_RTL),$(TOP_LIBS),$(TOP_CLOCKS))
 
-# CI proves the partition's routed netlist against its RTL, and the top's routed netlist in
-# two steps: synthesized against the RTL, then routed against synthesized. The direct proof
+# CI proves the partition's final netlist against its RTL, and the top's final netlist in
+# two steps: synthesized against the RTL, then final against synthesized. The direct proof
 # of the routed top against its RTL had not finished after 34 minutes on 4 threads.
-equiv-ci: $(PART)/routed.odb $(TOP)/routed.odb
-	$(call equiv_check,aoa_part,routed,$(PART_RTL),$(SLOW_LIBS),core_clk)
+equiv-ci: $(PART)/final.odb $(TOP)/final.odb
+	$(call equiv_check,aoa_part,final,$(PART_RTL),$(SLOW_LIBS),core_clk)
 	$(call equiv_check,aoa_top,synth,$(TOP_RTL),$(TOP_LIBS),$(TOP_CLOCKS))
-	$(call equiv_netlists,aoa_top,synth,routed,$(TOP_LIBS),$(TOP_CLOCKS))
+	$(call equiv_netlists,aoa_top,synth,final,$(TOP_LIBS),$(TOP_CLOCKS))
 
 # No control output unknown after reset, in four states, on the RTL and the netlists.
 xprop: $(PART)/synth.v $(TOP)/synth.v
 	NETLIST_BUILD=$(BUILD) XPROP_BUILD=$(BUILD)/xprop tests/xprop/run.sh
 
+# Shift through every chain of the stitched netlists.
+scan-shift: $(PART)/placed.odb $(TOP)/placed.odb
+	FLOW_BUILD=$(BUILD) SCAN_BUILD=$(BUILD)/scan tests/scan/run.sh
+
 ci: model bench flow flow-routed early check-floorplan check-layout check-flat equiv-ci xprop
+
+# LANES SWEEP, HAND-OFF VIEWS
+include tests/lanes/lanes.mk
+
+# SIGN-OFF
+# Every level from an empty build folder to GDS, ECO stages included, then the whole
+# sign-off of the partition and of the top, each in both modes, and the project's own
+# checks. Every step runs; the target fails when any of them failed. SIGNOFF_ARGS takes
+# --record or --release.
+SIGNOFF_JOBS ?= 12
+SIGNOFF_ARGS ?=
+OWN_CHECKS := scan-shift xprop check-flat check-layout check-floorplan
+.PHONY: signoff scan-shift
+signoff:
+	rm -rf $(PART) $(TOP) $(BUILD)/signoff $(BUILD)/scan $(BUILD)/xprop
+	$(MAKE) flow-routed
+	@failed=""; \
+	$(SIGNOFF) run signoff/aoa_part.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/aoa_part \
+	  $(SIGNOFF_ARGS) || failed="$$failed aoa_part"; \
+	$(SIGNOFF) run signoff/aoa_top.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) -D reports=$(BUILD)/signoff \
+	  --out $(BUILD)/signoff/aoa_top $(SIGNOFF_ARGS) || failed="$$failed aoa_top"; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > $(BUILD)/signoff/$$check.log 2>&1 || failed="$$failed $$check"; \
+	  tail -n 30 $(BUILD)/signoff/$$check.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: both levels and every own check passed"
 
 clean:
 	rm -rf $(PART) $(TOP)

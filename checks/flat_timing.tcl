@@ -11,10 +11,10 @@ set sdc [setting FLAT_SDC constraints/aoa_top_$mode.sdc]
 
 # NETLISTS
 # Without the partition's timing view, each partition instance links to the partition's
-# routed netlist. The hierarchy is kept so that each instance takes its own parasitics.
+# final netlist. The hierarchy is kept so that each instance takes its own parasitics.
 read_libs $corner
-read_verilog $part_build/routed.v
-read_verilog $top_build/routed.v
+read_verilog $part_build/final.v
+read_verilog $top_build/final.v
 link_design -hier aoa_top
 set partitions [lmap cell [get_cells -filter "ref_name == aoa_part"] {get_full_name $cell}]
 if {![llength $partitions]} {
@@ -27,9 +27,10 @@ foreach partition $partitions {
 }
 
 # PARASITICS
-read_spef $top_build/aoa_top.spef
+# Each level's extraction at this corner: maximum RC at the slow corner, minimum at the fast.
+read_spef $top_build/final_$corner.spef
 foreach partition $partitions {
-    read_spef -path $partition $part_build/aoa_part.spef
+    read_spef -path $partition $part_build/final_$corner.spef
 }
 
 # A driver that the files leave out may only be one without loads, such as an unused RAM

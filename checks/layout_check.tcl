@@ -7,7 +7,7 @@ set block_name $::env(BLOCK)
 source flow/$block_name/setup.tcl
 source flow/$block_name/clock.tcl
 set build $::env(BUILD_DIR)
-set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "routed"}]
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
 
 # LIMITS
 set offset_limit 0.15
@@ -21,9 +21,11 @@ read_db $build/$stage.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
-set_kit_parasitics
-if {[file exists $build/$design.spef] && $stage eq "routed"} {
-    read_spef $build/$design.spef
+set_kit_parasitics $corners
+if {$stage eq "final"} {
+    foreach corner $corners {
+        read_spef -corner $corner $build/final_$corner.spef
+    }
 } else {
     estimate_parasitics -placement
 }
@@ -62,14 +64,14 @@ proc check {item ok text} {
 
 # ROUTING
 # The router's own report lists one violation in each block of lines that it writes.
-if {$stage eq "routed"} {
+if {$stage eq "final"} {
     # Each ECO round on the extracted wires has a report of its own.
     set report $build/route_drc.rpt
     if {![file exists $report]} {
         check "drc" 0 "router DRC report $report is missing"
     } else {
         set drc_count 0
-        foreach file [list $report {*}[glob -nocomplain $build/route_eco*_drc.rpt]] {
+        foreach file [list $report {*}[glob -nocomplain $build/eco*_drc.rpt]] {
             if {[file exists $file]} {
                 set handle [open $file]
                 incr drc_count [regexp -all -line {^\s*violation type:} [read $handle]]
@@ -91,7 +93,7 @@ if {$stage eq "routed"} {
 }
 
 # SLACK
-# The route stage's figures, taken at each corner with the extracted parasitics.
+# The ECO stage's figures, taken at each corner with its extracted parasitics.
 set summary $build/${stage}_summary.txt
 set figures [dict create]
 if {[file exists $summary]} {

@@ -5,15 +5,15 @@ set build $::env(BUILD_DIR)
 set corner $::env(CORNER)
 
 # DATABASE
-# The routed layout with its extracted wires and the built tree, so that the views carry
-# the tree's insertion delay.
+# The final layout with the corner's extracted wires and the built tree, so that the views
+# carry the tree's insertion delay.
 read_libs $corner
-read_db $build/routed.odb
+read_db $build/final.odb
 set ::clock_tree_built 1
 read_sdc $build/abstract.sdc
 set_propagated_clock [all_clocks]
-set_kit_parasitics
-read_spef $build/$design.spef
+set_kit_parasitics $corner
+read_spef $build/final_$corner.spef
 
 # VIEWS
 # Every layer in use is closed over the whole block, so the top routes no signal

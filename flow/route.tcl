@@ -14,7 +14,7 @@ read_db $build/clocked.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
-set_kit_parasitics
+set_kit_parasitics {slow fast}
 set_dont_use $dont_use_cells
 
 # PORT BUFFERS
@@ -94,56 +94,13 @@ global_connect
 check_placement -verbose
 
 # DETAILED ROUTING
-file delete -force {*}[glob -nocomplain $build/route_eco*_drc.rpt]
 detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer $min_signal_layer \
     -top_routing_layer $max_signal_layer
-
-# EXTRACTION
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/$design.spef
-read_spef $build/$design.spef
-
-# ECO ON THE EXTRACTED WIRES
-# A routed wire can be far longer than its global route: in the 2:1 partition the
-# detailed router took one snapshot RAM output round the RAM (2,669 um for 150 um), four
-# times over the RAM pin's 0.06 pF limit. Routing also moves the offset groups' pins by
-# different amounts (0 to 0.11 ns in the top's loop group at the slow corner). On the
-# extracted wires each group's cells are sized again against the 0.15 ns window,
-# capacitance and slew misses are repaired, the changed nets routed again, and the block
-# extracted anew. A cell added in one round is sized again in the next, on its own
-# extracted wire. The router's report of each round is route_eco<round>_drc.rpt.
-for {set round 1} {$round <= 2} {incr round} {
-    set electrical [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]}]
-    puts "route: ECO round $round, $electrical capacitance and slew misses on the extracted wires"
-    remove_fillers
-    global_route -start_incremental
-    set retuned 0
-    foreach {group clock pins offset} [offset_groups] {
-        if {[llength $pins]} {
-            incr retuned [retune_offset $group $clock $pins $offset $offset_cells {slow 0.15 fast 0.15}]
-        }
-    }
-    if {$electrical > 0} {
-        repair_design
-    }
-    detailed_placement
-    global_route -end_incremental
-    # Cells tried and put back leave their nets to be routed again too.
-    detailed_route -output_drc $build/route_eco${round}_drc.rpt -bottom_routing_layer $min_signal_layer \
-        -top_routing_layer $max_signal_layer
-    filler_placement $fill_cells
-    global_connect
-    check_placement -verbose
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $build/$design.spef
-    read_spef $build/$design.spef
-    if {$retuned == 0 && $electrical == 0} {
-        break
-    }
-}
-puts "route: [sta::max_capacitance_violation_count] capacitance and [sta::max_slew_violation_count] slew misses after the ECO"
 write_db $build/routed.odb
 write_def $build/routed.def
 write_verilog $build/routed.v
+
+# EXTRACTION
+extract_corners $build/routed.def $build/routed $blocks
 report_tree $build/routed_tree.txt
 report_stage $build routed

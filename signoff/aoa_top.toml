@@ -19,7 +19,7 @@ reports = "build/signoff"     # where the partition's whole run left its report
 
 [files]
 synth = "$build/aoa_top/synth.v"
-def = "$build/aoa_top/routed.def"
+def = "$build/aoa_top/final.def"
 gds = "$build/aoa_top/aoa_top.gds"
 
 [[mode]]
