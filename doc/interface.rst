@@ -223,7 +223,7 @@ goes to a register first.
      - scan shift enable, scan mode
    * - ``scan_in[10:0]``, ``scan_out[10:0]``
      - in, out
-     - 8 each
+     - 11 each
      - scan chains (stitched in the layout, ``scan_out`` tied 0 in the RTL)
    * - ``smp_valid``, ``smp_chan[5:0]``, ``smp_i[11:0]``, ``smp_q[11:0]``
      - in
@@ -240,9 +240,11 @@ goes to a register first.
    * - ``chunk_tick``
      - out
      - 1
-     - one-cycle pulse on the cycle after sample index 0 of channel 0 is captured
+     - one-cycle pulse, two cycles after the first channel-0 sample of a chunk is on
+       ``smp_*``
 
-``open_ready`` is low while the previous open is not yet written to the state RAM.
+``open_ready`` is high at most every other cycle, and it stays low from a transfer until
+that open is written to the state RAM.
 
 
 Message formats
@@ -296,9 +298,11 @@ Slot-open message
    * - [63:61]
      - 0
 
-The partition extends the begin chunk as the specification gives. An open accepted after
-its begin chunk has started to arrive is late, and every snapshot of that slot carries
-late = 1.
+The partition extends the begin chunk with the chunk it is receiving when it takes the
+open, as the specification gives. An open is late when its begin chunk lies before that
+chunk, that is, once the chunk after the begin chunk has started to arrive. Every snapshot
+of a late slot carries late = 1. An open whose begin chunk is the chunk being received is
+on time.
 
 Snapshot
 --------
@@ -337,8 +341,8 @@ Result
    * - [55:24]
      - arrival time in time-base ticks
    * - [56]
-     - time_flag: no anchor yet, time base in reset at the conversion, or arrival before
-       the last time-base re-anchor
+     - time_flag: no anchor yet, a time-base reset seen and no new anchor yet at the
+       conversion, or arrival before the last time-base re-anchor
    * - [57]
      - link_flag: a late open in some partition (a header's late bit)
    * - [58]
@@ -349,12 +353,20 @@ Result
 Every descriptor that is taken gives exactly one result, an error result if it is late
 and a full result otherwise. The order of results is free, and they are matched by tag.
 
+The intake reads the chunk number in the cycle after the transfer, so a descriptor taken
+in the last cycle of chunk c counts as taken in chunk c + 1. With that chunk c_now the
+begin chunk is the first symbol boundary start + k N (k >= 0) at or after c_now + 2, with
+the differences taken as signed 20-bit numbers, so the start chunk must lie less than 2^19
+chunks from c_now. The descriptor is late when k > symbol count - 1, that is, when its
+last symbol begins before c_now + 2. The intake takes at most one descriptor every five
+cycles, and ``desc_ready`` is registered.
+
 
 Registers
 =========
 
-The registers are 32 bits wide at byte addresses on ``apb_paddr``. They live in the core
-domain, except the APB side of the handshake.
+The registers are 32 bits wide at byte addresses on ``apb_paddr``, and ``apb_paddr[1:0]``
+is ignored. They live in the core domain, except the APB side of the handshake.
 
 .. list-table::
    :header-rows: 1
@@ -421,9 +433,12 @@ Unused bits read 0. A write to a read-only register is ignored, except ERRORS, w
 write clears.
 
 Every access crosses into the core domain by a toggle handshake, so an access has wait
-states that depend on the phases of the two clocks. An access while the core is in reset,
-as seen in the APB domain, ends in its first access cycle with ``apb_pslverr`` = 1, and its
-read data has no meaning. Every other access ends with ``apb_pslverr`` = 0.
+states that depend on the phases of the two clocks. ``apb_pready`` is high for one cycle
+per access, and a write returns ``apb_prdata`` = 0. An access while the core is in reset,
+as seen in the APB domain, ends in its first access cycle with ``apb_pslverr`` = 1 and
+``apb_prdata`` = 0. An access in flight when the APB domain sees the core enter reset ends
+the same way, and a write in it may or may not have been done. Every other access ends
+with ``apb_pslverr`` = 0.
 
 The manifold is loaded by writing MAN_ADDR once and then MAN_LO and MAN_HI for each word.
 Row a is word 2a ``{ant1.Q, ant1.I, ant0.Q, ant0.I}`` and word 2a+1
@@ -467,8 +482,9 @@ Where requests meet
        ended before the write uses the old row values, and one scored in a later sweep the
        new ones.
    * - Result RAM, ring writes, ended appends and pops, result reads
-     - Nothing is lost. A search result and an error result that are ready in the same
-       cycle are written in either order.
+     - Nothing is lost. The RAM takes one access a cycle, appends first, then ring writes,
+       then reads. A search result and an error result that are ready in the same cycle
+       are both written, the error result first.
    * - Full result ring
      - The search holds its results and starts no sweep, then the eigen engine holds. The
        join and the covariance unit do not wait for it, and ended entries go on into the
@@ -494,8 +510,13 @@ Where requests meet
        result and its slot and entry stay taken until a core reset.
    * - Packets that end in the same chunk
      - The order of their results is free. They are matched by tag.
+   * - Two register accesses, or an APB write and the core's own update of one register
+     - Never meet. The slave serves one access at a time, and MAN_ADDR advances after a
+       manifold write before that access completes. ERRORS is the one register that the
+       core also changes, below.
    * - An ERRORS write and a count in the same core cycle
-     - Either order. The count is kept or cleared.
+     - The clear acts first and the event is then counted, so a counter with an event in
+       that cycle reads 1 and the other reads 0.
    * - A CTRL.window write
      - The window restarts at the next chunk tick. The ratio keeps its value until that
        window completes.
@@ -539,18 +560,20 @@ fan-out to the partitions adds only one core cycle.
      - 80 ns (4 ``apb_pclk`` cycles)
      - ``apb_pclk``, ``core_clk``
      - Clears the APB side and the handshake on both sides. An access in flight is
-       abandoned. A write whose request had reached the core is done once, and any other
-       is not done. No write is replayed and none is made up. The core registers keep their
-       values and the core goes on working.
+       abandoned. A write that the core has already served is done once, and any other is
+       not done. A MAN_HI write that still waits for a sweep to end is dropped with its
+       manifold word, and MAN_ADDR does not advance. No write is replayed and none is made
+       up. The core registers keep their values and the core goes on working.
    * - ``tbase_rst_n``
      - 125 ns (4 ``tbase_clk`` cycles)
      - ``tbase_clk``, ``core_clk``
      - Clears the time-base counter, its capture and its handshake. The core stops
-       latching the time base while it sees the reset, takes a new anchor and window
-       start at the first chunk tick after it (ratio kept), and sets STATUS[2]. Results
-       converted while the core sees the reset, and results whose start chunk lies before
-       the new anchor's chunk, carry time_flag = 1. TBASE_CAPTURE and TBASE_CAPTURES keep
-       their values.
+       latching the time base while it sees the reset, and takes a new anchor and window
+       start at the first chunk tick after it (ratio kept). If an anchor had been taken
+       before, STATUS[2] is set, results converted from the moment the core sees the reset
+       until the new anchor is taken carry time_flag = 1, and so do later results whose
+       start chunk lies before the new anchor's chunk. TBASE_CAPTURE and TBASE_CAPTURES
+       keep their values.
 
 All three resets together must last at least 125 ns, and then clear everything but the
 RAM contents. Resets may be released in any order. In ``shift`` (``scan_mode`` = 1) the
@@ -559,11 +582,11 @@ internal resets are held off.
 The first cycles after a reset
 ------------------------------
 
-- After ``core_rst_n`` rises, the APB domain sees the core in reset for up to 3 core cycles
-  and 3 ``apb_pclk`` cycles more. An access in that time still ends with PSLVERR, and an
-  access that starts 5 ``apb_pclk`` cycles (100 ns) or more after the rise completes
-  normally. The partitions leave reset within 4 core cycles of the rise, and chunk 0
-  starts at the first channel-0 sample after that. ``desc_ready`` stays low until the
+- After ``core_rst_n`` rises, the APB domain sees the core in reset for up to four more
+  ``apb_pclk`` cycles (two synchronizers of two stages). An access in that time still ends
+  with PSLVERR, and an access that starts 5 ``apb_pclk`` cycles (100 ns) or more after the
+  rise completes normally. The partitions leave reset within 4 core cycles of the rise, and
+  chunk 0 starts at the first channel-0 sample after that. ``desc_ready`` stays low until the
   first chunk tick, so a descriptor in the first cycle waits.
 - After ``apb_presetn`` rises, an access that starts in the first cycle is held with
   ``apb_pready`` low until both handshake sides are out of reset, and then completes
