@@ -1,0 +1,70 @@
+import argparse
+import fnmatch
+import sys
+
+
+def read(path):
+    """{(side, kind, port): slack in ns} from a views table or from sign-off's sta.tsv."""
+    slacks = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "slack":
+                side, port_end, slack, end, start = fields[1], fields[3], float(fields[4]), fields[5], fields[6]
+                if port_end == "1":
+                    key = (side, "output", end)
+                elif "/" not in start and start:
+                    key = (side, "input", start)
+                else:
+                    continue
+            elif fields[0] in ("max", "min") and len(fields) == 4:
+                key, slack = (fields[0], fields[1], fields[2]), float(fields[3])
+            else:
+                continue
+            slacks[key] = min(slack, slacks.get(key, slack))
+    if not slacks:
+        sys.exit(f"views: no port slack in {path}")
+    return slacks
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("views")
+parser.add_argument("reference")
+parser.add_argument("--margin", type=float, required=True)
+parser.add_argument("--label", default="")
+parser.add_argument("--skip", action="append", default=[])
+arguments = parser.parse_args()
+
+views = read(arguments.views)
+reference = read(arguments.reference)
+skipped = {key for key in views.keys() | reference.keys() if any(fnmatch.fnmatchcase(key[2], glob) for glob in arguments.skip)}
+shared = sorted(views.keys() & reference.keys() - skipped)
+failures = []
+
+# GROUPS
+print(f"views: {arguments.label}: {len(shared)} port checks compared, {len(skipped)} skipped")
+print("side  kind    ports  mean diff  worst diff  port")
+for side in ("max", "min"):
+    for kind in ("input", "output"):
+        keys = [key for key in shared if key[:2] == (side, kind)]
+        if not keys:
+            continue
+        differences = [views[key] - reference[key] for key in keys]
+        worst = max(range(len(keys)), key=lambda at: abs(differences[at]))
+        print(f"{side:5} {kind:7} {len(keys):5}  {sum(differences) / len(keys):+9.4f}  {differences[worst]:+10.4f}  {keys[worst][2]}")
+for key in shared:
+    difference = views[key] - reference[key]
+    if abs(difference) > arguments.margin:
+        failures.append(f"{key[0]} {key[1]} {key[2]}: {views[key]:.4f} against {reference[key]:.4f} ns ({difference:+.4f})")
+
+# Every port that the reference times is timed by the views too.
+missing = sorted(reference.keys() - views.keys() - skipped)
+for key in missing:
+    failures.append(f"{key[0]} {key[1]} {key[2]} is timed in {arguments.reference} but not in {arguments.views}")
+
+if failures:
+    for failure in failures[:20]:
+        print(f"views: FAIL {arguments.label}: {failure}")
+    print(f"views: FAIL {arguments.label}: {len(failures)} port checks beyond {arguments.margin} ns or missing")
+    sys.exit(1)
+print(f"views: PASS {arguments.label}: every port within {arguments.margin} ns")

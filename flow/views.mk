@@ -1,0 +1,160 @@
+# Hand-off views of both levels, each read back. Included after the Makefile's own rules,
+# whose BUILD, CORNERS, stamp and logged it takes.
+
+# SETTINGS
+# The database and GDS that the views come from: the ECO stage's final layout.
+VIEW_DB ?= final
+VIEWS := $(BUILD)/views
+VIEWS_WORK := $(BUILD)/views_work
+VIEW_MODES := func shift
+VIEW_COMMIT := $(shell git rev-parse --short HEAD)
+VIEW_SCRIPTS := $(wildcard flow/views/*.tcl) flow/lib/kit.tcl
+VIEW_CHECKS := $(wildcard checks/views_*)
+OPENSTA ?= sta
+
+# The numbers of a hand-off SDC lose the timer's credit for the clock path that the
+# reference register shares with each port's register.
+VIEW_SDC_MARGIN ?= 0.010
+
+# The top's Liberty against the top's own sign-off port slacks, in ns, as measured.
+SIGNOFF_REPORTS ?= $(BUILD)/signoff
+PORT_MARGIN ?= 0.060
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_typ := typ_1p20V_25C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+
+# Each level: its hardened blocks and its highest signal layer.
+VIEW_BLOCKS_aoa_part :=
+VIEW_BLOCKS_aoa_top := aoa_part
+VIEW_TOP_LAYER_aoa_part := Metal5
+VIEW_TOP_LAYER_aoa_top := TopMetal1
+
+view_env = VIEW_BLOCK=$(1) VIEW_DB=$(VIEW_DB) VIEW_COMMIT=$(VIEW_COMMIT) VIEW_ODB=$(BUILD)/$(1)/$(VIEW_DB).odb \
+  VIEW_WORK=$(VIEWS_WORK)/$(1) VIEW_DIR=$(VIEWS)/$(1) VIEW_MACROS="$(foreach block,$(VIEW_BLOCKS_$(1)),$(VIEWS)/$(block))" \
+  VIEW_TOP_LAYER=$(VIEW_TOP_LAYER_$(1))
+block_views = $(foreach block,$(VIEW_BLOCKS_$(1)),$(VIEWS)/$(block)/$(block).lef \
+  $(foreach corner,$(CORNERS),$(VIEWS)/$(block)/$(block)_$(corner).lib))
+
+define level_views
+# LAYOUT INTO THE VIEWS
+# The views take the level's database and GDS as they stand, and never rebuild the layout.
+# Their checksums join the stamp, so the views follow a new layout.
+$(VIEWS_WORK)/$(1)/views.stamp: $(VIEW_SCRIPTS) constraints/$(1)_func.sdc constraints/$(1)_shift.sdc \
+                                $(call block_views,$(1)) FORCE
+	@mkdir -p $$(@D) $(VIEWS)/$(1)
+	@sha256sum $(BUILD)/$(1)/$(VIEW_DB).odb $(BUILD)/$(1)/$(1).gds $$(filter-out FORCE,$$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(VIEWS_WORK)/$(1)/final.def $(VIEWS)/$(1)/$(1).lef &: $(VIEWS_WORK)/$(1)/views.stamp
+	$$(call logged,$(VIEWS_WORK)/$(1)/export.log,$(call view_env,$(1)) $$(PNR_RUN) flow/views/export.tcl)
+
+$(foreach corner,$(CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).spef) $(VIEWS)/$(1)/$(1).v $(VIEWS)/$(1)/$(1).pg.v \
+$(VIEWS_WORK)/$(1)/final.odb &: $(VIEWS_WORK)/$(1)/final.def
+	$$(call logged,$(VIEWS_WORK)/$(1)/extract.log,$(call view_env,$(1)) $$(OPENROAD) -threads $$(THREADS) -no_splash \
+	  -exit flow/views/extract.tcl)
+
+$(VIEWS)/$(1)/$(1).gds: $(VIEWS_WORK)/$(1)/views.stamp
+	cp $(BUILD)/$(1)/$(1).gds $$@
+
+# One session for each mode and corner, so that each corner's clock arrivals stand alone.
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(CORNERS),
+$(VIEWS)/$(1)/$(1)_$(mode)_$(corner).sdc: $(VIEWS_WORK)/$(1)/final.odb $(VIEWS)/$(1)/$(1)_$(corner).spef
+	$$(call logged,$(VIEWS_WORK)/$(1)/sdc_$(mode)_$(corner).log,$(call view_env,$(1)) VIEW_MODE=$(mode) \
+	  VIEW_CORNER=$(corner) $$(OPENROAD) -threads $$(THREADS) -no_splash -exit flow/views/sdc.tcl)
+))
+
+$(foreach corner,$(CORNERS),
+$(VIEWS)/$(1)/$(1)_$(corner).lib: $(VIEWS)/$(1)/$(1)_func_$(corner).sdc $(VIEWS)/$(1)/$(1)_$(corner).spef
+	$$(call logged,$(VIEWS_WORK)/$(1)/liberty_$(corner).log,$(call view_env,$(1)) VIEW_CORNER=$(corner) \
+	  $$(PNR_RUN) flow/views/liberty.tcl)
+)
+
+# READ-BACK
+$(foreach corner,$(CORNERS),
+$(VIEWS_WORK)/$(1)/abstract_$(corner).pass: $(VIEWS)/$(1)/$(1).lef $(VIEWS)/$(1)/$(1)_$(corner).lib \
+                                            $(VIEWS)/$(1)/$(1)_func_$(corner).sdc $(VIEW_CHECKS)
+	$$(call logged,$(VIEWS_WORK)/$(1)/abstract_$(corner).log,$(call view_env,$(1)) VIEW_CORNER=$(corner) \
+	  $$(OPENROAD) -no_splash -exit checks/views_abstract.tcl)
+	touch $$@
+)
+
+# The netlist with each corner's SPEF and each hand-off SDC, whose port slacks must match
+# those of the source SDC with its reference registers.
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(CORNERS),
+$(VIEWS_WORK)/$(1)/netlist_$(mode)_$(corner).pass: $(VIEWS)/$(1)/$(1).v $(VIEWS)/$(1)/$(1)_$(corner).spef \
+                                                   $(VIEWS)/$(1)/$(1)_$(mode)_$(corner).sdc $(call block_views,$(1)) $(VIEW_CHECKS)
+	$$(call logged,$(VIEWS_WORK)/$(1)/netlist_$(mode)_$(corner).log,$(call view_env,$(1)) VIEW_CORNER=$(corner) \
+	  VIEW_SDC=$(VIEWS)/$(1)/$(1)_$(mode)_$(corner).sdc VIEW_SLACKS=$(VIEWS_WORK)/$(1)/handoff_ports_$(mode)_$(corner).tsv \
+	  $(OPENSTA) -no_splash -exit checks/views_netlist.tcl)
+	$$(call logged,$(VIEWS_WORK)/$(1)/source_$(mode)_$(corner).log,$(call view_env,$(1)) VIEW_CORNER=$(corner) \
+	  VIEW_SDC=constraints/$(1)_$(mode).sdc VIEW_SLACKS=$(VIEWS_WORK)/$(1)/source_ports_$(mode)_$(corner).tsv \
+	  $(OPENSTA) -no_splash -exit checks/views_netlist.tcl)
+	python3 checks/views_ports.py $(VIEWS_WORK)/$(1)/handoff_ports_$(mode)_$(corner).tsv \
+	  $(VIEWS_WORK)/$(1)/source_ports_$(mode)_$(corner).tsv --margin $(VIEW_SDC_MARGIN) \
+	  --label "$(1) $(mode) $(corner) hand-off SDC against its source" | tee $(VIEWS_WORK)/$(1)/sdc_ports_$(mode)_$(corner).txt
+	touch $$@
+))
+
+$(VIEWS_WORK)/$(1)/powered.pass: $(VIEWS)/$(1)/$(1).pg.v $(VIEWS)/$(1)/$(1).v $(call block_views,$(1)) $(VIEW_CHECKS)
+	$$(call logged,$(VIEWS_WORK)/$(1)/powered.log,$(call view_env,$(1)) $$(OPENROAD) -no_splash -exit checks/views_powered.tcl)
+	touch $$@
+
+$(VIEWS_WORK)/$(1)/gds.pass: $(VIEWS)/$(1)/$(1).gds $(VIEWS)/$(1)/$(1).lef $(VIEW_CHECKS)
+	$$(call logged,$(VIEWS_WORK)/$(1)/gds_check.log,$$(KLAYOUT) -zz -r checks/views_gds.py -rd gds=$(VIEWS)/$(1)/$(1).gds \
+	  -rd lef=$(VIEWS)/$(1)/$(1).lef -rd top=$(1))
+	touch $$@
+
+# MANIFEST
+# The GDS cannot say where it came from, so every view is listed with its checksum.
+$(VIEWS)/$(1)/MANIFEST: $(VIEWS_WORK)/$(1)/gds.pass $(VIEWS_WORK)/$(1)/powered.pass \
+                        $(foreach corner,$(CORNERS),$(VIEWS_WORK)/$(1)/abstract_$(corner).pass \
+                          $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/$(1)/netlist_$(mode)_$(corner).pass))
+	{ echo "# Generated by flow/views.mk from the $(VIEW_DB) layout of $(1) at commit $(VIEW_COMMIT)."; \
+	  echo "# Every view below was read back by checks/views_*."; \
+	  cd $(VIEWS)/$(1) && sha256sum $$$$(ls | grep -v '^MANIFEST$$$$'); } > $$@.new
+	mv $$@.new $$@
+endef
+
+$(foreach level,aoa_part aoa_top,$(eval $(call level_views,$(level))))
+
+.PHONY: views views-ports views-broken
+views: $(VIEWS)/aoa_part/MANIFEST $(VIEWS)/aoa_top/MANIFEST
+
+# PORT SLACKS AGAINST SIGN-OFF
+# Each level's Liberty cell, timed by its own hand-off SDC, against the ports of the
+# level's last whole sign-off run, which must have judged the same layout.
+views-ports: views
+	@failed=0; $(foreach level,aoa_part aoa_top,$(foreach corner,$(CORNERS),python3 checks/views_ports.py \
+	  $(VIEWS_WORK)/$(level)/liberty_ports_$(corner).tsv \
+	  $(SIGNOFF_REPORTS)/$(level)/timing/func/$(SIGNOFF_CORNER_$(corner))/sta.tsv --margin $(PORT_MARGIN) \
+	  --label "$(level) func $(corner) Liberty against sign-off" || failed=1;)) exit $$failed
+
+# BROKEN VIEWS
+# Each check must fail on a broken copy of a good view: a SPEF cut short, a LEF without
+# one pin, a GDS without one pin label and an SDC that still sources the helper.
+BROKEN := $(VIEWS_WORK)/broken
+views-broken: $(VIEWS)/aoa_part/MANIFEST
+	rm -rf $(BROKEN) && mkdir -p $(BROKEN)/aoa_part
+	ln -s $(abspath $(VIEWS))/aoa_part/* $(BROKEN)/aoa_part/
+	rm $(BROKEN)/aoa_part/aoa_part_slow.spef $(BROKEN)/aoa_part/aoa_part.lef $(BROKEN)/aoa_part/aoa_part_func_slow.sdc
+	head -c $$(( $$(stat -c %s $(VIEWS)/aoa_part/aoa_part_slow.spef) / 2 )) $(VIEWS)/aoa_part/aoa_part_slow.spef \
+	  > $(BROKEN)/aoa_part/aoa_part_slow.spef
+	awk '/^  PIN snap_ready$$/{skip=1} !skip{print} skip&&/^  END snap_ready$$/{skip=0}' $(VIEWS)/aoa_part/aoa_part.lef \
+	  > $(BROKEN)/aoa_part/aoa_part.lef
+	{ echo "source /opt/signoff/sdc.tcl"; cat $(VIEWS)/aoa_part/aoa_part_func_slow.sdc; } > $(BROKEN)/aoa_part/aoa_part_func_slow.sdc
+	$(KLAYOUT) -zz -r checks/views_broken_gds.py -rd gds=$(VIEWS)/aoa_part/aoa_part.gds \
+	  -rd out=$(BROKEN)/aoa_part/aoa_part_unlabelled.gds -rd label=snap_ready
+	@failed=0; \
+	if $(call view_env,aoa_part) VIEW_DIR=$(BROKEN)/aoa_part VIEW_WORK=$(BROKEN) VIEW_CORNER=slow VIEW_SDC= \
+	  $(OPENSTA) -no_splash -exit checks/views_netlist.tcl > $(BROKEN)/spef.log 2>&1; then \
+	  echo "views: the cut SPEF passed"; failed=1; else echo "views: the cut SPEF failed, as it must"; fi; \
+	if $(call view_env,aoa_part) VIEW_DIR=$(BROKEN)/aoa_part VIEW_WORK=$(BROKEN) VIEW_CORNER=slow \
+	  $(OPENROAD) -no_splash -exit checks/views_abstract.tcl > $(BROKEN)/lef.log 2>&1; then \
+	  echo "views: the LEF without snap_ready passed"; failed=1; else echo "views: the LEF without snap_ready failed, as it must"; fi; \
+	if $(call view_env,aoa_part) VIEW_DIR=$(BROKEN)/aoa_part VIEW_WORK=$(BROKEN) VIEW_CORNER=slow VIEW_SDC=$(BROKEN)/aoa_part/aoa_part_func_slow.sdc \
+	  VIEW_SLACKS=$(BROKEN)/ports.tsv $(OPENSTA) -no_splash -exit checks/views_netlist.tcl > $(BROKEN)/sdc.log 2>&1; then \
+	  echo "views: the SDC that sources the helper passed"; failed=1; else echo "views: the SDC that sources the helper failed, as it must"; fi; \
+	if $(KLAYOUT) -zz -r checks/views_gds.py -rd gds=$(BROKEN)/aoa_part/aoa_part_unlabelled.gds \
+	  -rd lef=$(VIEWS)/aoa_part/aoa_part.lef -rd top=aoa_part > $(BROKEN)/gds.log 2>&1; then \
+	  echo "views: the GDS without a label passed"; failed=1; else echo "views: the GDS without a label failed, as it must"; fi; \
+	grep -h "views: FAIL\|Error" $(BROKEN)/*.log | head -n 20; exit $$failed
