@@ -104,8 +104,9 @@ its east column.
 Port budgets
 ------------
 
-Every port but the samples is registered inside the block. The budgets are external
-delays, counted from the mean arrival of the port's clock at the block's own registers.
+Every port goes to or comes from a register inside the block, the samples straight to the
+capture registers of the ``port`` offset group. The budgets are external delays, counted
+from the mean arrival of the port's clock at the block's own registers.
 
 .. list-table::
    :header-rows: 1

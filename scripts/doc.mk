@@ -12,7 +12,7 @@ $(DOC_WORK)/aoa_part_figures.txt: $(PART)/$(DOC_STAGE).odb scripts/layout_figure
 	$(call logged,$(DOC_WORK)/aoa_part_figures.log,BLOCK=aoa_part BUILD_DIR=$(PART) STAGE=$(DOC_STAGE) \
 	  FIGURES=$@ $(PNR_RUN) scripts/layout_figures.tcl)
 
-$(DOC_WORK)/aoa_top_figures.txt: $(TOP)/$(DOC_STAGE).odb $(PART)/aoa_part_slow.lib scripts/layout_figures.tcl $(FLOW_LIB)
+$(DOC_WORK)/aoa_top_figures.txt: $(TOP)/$(DOC_STAGE).odb scripts/layout_figures.tcl $(FLOW_LIB)
 	@mkdir -p $(@D)
 	$(call logged,$(DOC_WORK)/aoa_top_figures.log,BLOCK=aoa_top BUILD_DIR=$(TOP) STAGE=$(DOC_STAGE) \
 	  FIGURES=$@ $(PNR_RUN) scripts/layout_figures.tcl)
@@ -25,7 +25,7 @@ $(DOC_WORK)/aoa_part_scan.txt: $(PART)/$(DOC_STAGE).odb checks/scan_chains.tcl
 	BLOCK=aoa_part BUILD_DIR=$(PART) DEF=$(PART)/$(DOC_STAGE).def $(PNR_RUN) checks/scan_chains.tcl > $@.new 2>&1 || true
 	mv $@.new $@
 
-$(DOC_WORK)/aoa_top_scan.txt: $(TOP)/$(DOC_STAGE).odb $(PART)/aoa_part_slow.lib checks/scan_chains.tcl
+$(DOC_WORK)/aoa_top_scan.txt: $(TOP)/$(DOC_STAGE).odb checks/scan_chains.tcl
 	@mkdir -p $(@D)
 	BLOCK=aoa_top BUILD_DIR=$(TOP) DEF=$(TOP)/$(DOC_STAGE).def $(PNR_RUN) checks/scan_chains.tcl > $@.new 2>&1 || true
 	mv $@.new $@
