@@ -49,6 +49,8 @@ module top_result_queue
   } read_t;
 
   // ended list
+  logic        ended_offered;      // ended_valid of the last cycle
+  logic        ended_ready_last;
   logic        ended_hold_valid;
   logic [7:0]  ended_hold;
   logic [7:0]  ended_tail;
@@ -59,6 +61,13 @@ module top_result_queue
   logic        ended_popped;       // pop of the last cycle
 
   // result ring
+  logic        rq_offered;         // valids of the last cycle
+  logic        err_offered;
+  logic        rq_granted;
+  logic        err_granted;
+  logic        rq_granted_last;
+  logic        err_granted_last;
+  logic        grant_next;
   logic        result_hold_valid;
   logic        result_hold_high;   // word 1 of the held result is next
   logic [63:0] result_hold;
@@ -88,12 +97,24 @@ module top_result_queue
   logic [31:0] rdata_q;
 
   // REQUESTS
+  // The covariance unit, the descriptor and the time stamp lie across the die. Each ready
+  // leaves from a register, and the queue takes an entry or a result in the cycle after
+  // the handshake, from registered copies of the valid and the ready. Logic that used a
+  // remote valid with the queue's own ready in the same cycle was shared by synthesis with
+  // the source's handshake, and the ready's path crossed the die twice.
   assign full = (results_queued == 8'(RESULT_DEPTH));
-  assign err_ready = !result_hold_valid && !full;
-  assign rq_ready = !result_hold_valid && !full && !err_valid;
-  assign take_error = err_valid && err_ready;
-  assign take_result = rq_valid && rq_ready;
+  assign err_ready = err_granted;
+  assign rq_ready = rq_granted && !err_valid;
+  assign take_error = err_offered && err_granted_last;
+  assign take_result = rq_offered && rq_granted_last && !err_offered;
   assign pop = res_valid && res_ready;
+
+  // A result ready is out for one cycle at a time, and only while the hold register is
+  // free for the next cycle and the ring has room. Errors go first.
+  assign grant_next = !err_granted && !rq_granted && !take_error && !take_result &&
+                      (!result_hold_valid || (grant_write && result_hold_high)) &&
+                      (results_queued - 8'(popped) != 8'(RESULT_DEPTH));
+  assign ended_hold_valid = ended_offered && ended_ready_last;
 
   // One RAM access a cycle. Appends and writes come first, so the covariance and the
   // result sources never wait behind reads; the read clients use the cycles left over.
@@ -109,7 +130,8 @@ module top_result_queue
   // ENDED LIST AND RESULT STATE
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      ended_hold_valid <= 1'b0;
+      ended_offered <= 1'b0;
+      ended_ready_last <= 1'b0;
       ended_ready <= 1'b1;
       ended_tail <= '0;
       ended_head <= '0;
@@ -117,6 +139,12 @@ module top_result_queue
       ended_fetching <= 1'b0;
       next_valid <= 1'b0;
       ended_popped <= 1'b0;
+      rq_offered <= 1'b0;
+      err_offered <= 1'b0;
+      rq_granted <= 1'b0;
+      err_granted <= 1'b0;
+      rq_granted_last <= 1'b0;
+      err_granted_last <= 1'b0;
       result_hold_valid <= 1'b0;
       result_hold_high <= 1'b0;
       ring_tail <= '0;
@@ -129,14 +157,11 @@ module top_result_queue
       results_queued <= '0;
     end else begin
       // ended appends
-      // The ready is a register of its own, because the covariance unit lies across the
-      // die. It equals the hold register's free flag and the list's room.
-      ended_ready <= !(ended_valid && ended_ready) && (ended_count_next != 9'(ENDED_DEPTH));
-      if (ended_valid && ended_ready) begin
-        ended_hold_valid <= 1'b1;
-      end else if (grant_append) begin
-        ended_hold_valid <= 1'b0;
-      end
+      // An append always wins the RAM, so the ready stays up while the list has room for
+      // the entry that may be in flight and one more.
+      ended_offered <= ended_valid;
+      ended_ready_last <= ended_ready;
+      ended_ready <= (ended_count_next + 9'(ended_ready)) < 9'(ENDED_DEPTH);
       if (grant_append) begin
         ended_tail <= ended_tail + 8'd1;
       end
@@ -159,6 +184,14 @@ module top_result_queue
         ended_head <= ended_head + 8'd1;
       end
       ended_count <= ended_count_next;
+
+      // result handshakes
+      rq_offered <= rq_valid;
+      err_offered <= err_valid;
+      err_granted <= grant_next && err_offered;
+      rq_granted <= grant_next && !err_offered && rq_offered;
+      err_granted_last <= err_granted;
+      rq_granted_last <= rq_granted;
 
       // result writes
       if (take_error || take_result) begin
@@ -200,15 +233,15 @@ module top_result_queue
     end
   end
 
+  // The hold registers load in the handshake cycle, and the take in the next cycle keeps
+  // them.
   always_ff @(posedge core_clk) begin
-    if (take_error) begin
+    if (err_granted) begin
       result_hold <= err_data;
-    end else if (take_result) begin
+    end else if (rq_granted) begin
       result_hold <= rq_data;
     end
-    if (ended_valid && ended_ready) begin
-      ended_hold <= ended_entry;
-    end
+    ended_hold <= ended_entry;
   end
 
   // RAM COMMAND REGISTERS
