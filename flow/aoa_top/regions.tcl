@@ -174,16 +174,25 @@ foreach ram [concat $cov_rams [list $manifold_ram $result_ram]] {
 }
 
 # RELAY STATIONS
-# Each link's relays stand on its partition's north edge, over the link pins.
+# Each link's relays stand on its partition's north edge, over the link pins. Partition
+# 3's pins lie 4.1 mm from the join at the west end of the band, and the snapshot ready
+# and valid each cross that in one cycle, with the relay's data enables behind the ready.
+# Placed, that link swung between +0.9 and -0.7 ns from one netlist to the next. Its
+# relays stand at the partition's west corner instead, which moves 0.9 mm of the wire to
+# the partition side, where the pin paths had 2.3 ns or more to spare.
 set part_master [[lindex $partitions 0] getMaster]
 lassign [master_pin_span $part_master open_*] open_low open_high
 lassign [master_pin_span $part_master snap_*] snap_low snap_high
 set link_low [expr {min($open_low, $snap_low)}]
 set link_high [expr {max($open_high, $snap_high)}]
+set west_relays {3}
 foreach part $partitions index {0 1 2 3} {
     set part_x [microns [[$part getBBox] xMin]]
     set x0 [expr {$part_x + $link_low - 20.0}]
-    set x1 [expr {min($core_right, $part_x + $link_high + 10.0)}]
+    if {$index in $west_relays} {
+        set x0 $part_x
+    }
+    set x1 [expr {min($core_right, $x0 + $link_high - $link_low + 30.0)}]
     set height [expr {[unit_area relay$index] / $region_density / ($x1 - $x0)}]
     set box [list $x0 $band_low $x1 [expr {$band_low + $height}]]
     make_region relay$index [list $box]
