@@ -24,8 +24,8 @@ Groups
      - -0.25 ns
      - both
      - The 512x64 RAM's clock-to-output of 6.48 ns at the slow corner leaves 0.36 ns of the
-       period for the logic behind it. An early RAM clock gives that logic 0.25 ns more, and
-       eases the RAM's input hold of 0.85 to 1.05 ns by the same amount.
+       period without the offset. An early RAM clock gives the paths from the RAM 0.25 ns
+       more, and eases the RAM's input hold of 0.85 to 1.05 ns by the same amount.
    * - ``loop``
      - +0.20 ns
      - top
@@ -88,8 +88,8 @@ the slow corner and 0.036 ns at the fast one, since its cells drive longer wires
 clock stage tunes that group short by those amounts (``offset_drift`` in
 ``flow/aoa_top/setup.tcl``).
 
-The inserted cells are named ``skew_<group><number>``. The RAM pins that climbed the tree
-keep no cell of their own and show only in their offset.
+The inserted cells are named ``skew_<group><number>``. A RAM pin that climbed the tree shows
+the climb only in its offset.
 
 
 Realized offsets

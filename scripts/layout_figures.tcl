@@ -45,7 +45,7 @@ foreach {group clock pins offset} [offset_groups] {
     foreach corner $corners {
         set mean [mean_arrival $others $corner]
         set realized [lmap pin $pins {expr {[pin_clock_arrival $pin $corner] - $mean}}]
-        puts $figures [format "offset %s %s %d %.4f %.4f %.2f %.4f" $group $corner [llength $pins] \
+        puts $figures [format "offset %s %s %d %.6f %.6f %.2f %.6f" $group $corner [llength $pins] \
             [tcl::mathfunc::min {*}$realized] [tcl::mathfunc::max {*}$realized] $offset $mean]
     }
     foreach pin $pins {
@@ -63,14 +63,14 @@ foreach clock [all_clocks] {
     }
     foreach corner $corners {
         lassign [arrival_spread $pins $corner] low high
-        puts $figures [format "clock %s %s %d %.4f %.4f %.4f" $name $corner [llength $pins] $low $high \
+        puts $figures [format "clock %s %s %d %.6f %.6f %.6f" $name $corner [llength $pins] $low $high \
             [mean_arrival $pins $corner]]
     }
 }
 if {[llength [info procs partition_clock_pins]]} {
     foreach pin [partition_clock_pins] {
         foreach corner $corners {
-            puts $figures [format "trunk %s %s %.4f" $pin $corner [pin_clock_arrival $pin $corner]]
+            puts $figures [format "trunk %s %s %.6f" $pin $corner [pin_clock_arrival $pin $corner]]
         }
     }
 }

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the documents' generated tables from the layouts of one stage."""
-
 import argparse
 import collections
 import pathlib
@@ -447,7 +445,7 @@ def main():
                      f"{um(die[3] - die[1], layout['scale'])} um. Positions are pin centres in um from "
                      "the die's lower left corner, along the pin's edge.")
         lines.append("")
-        lines += list_table(f"Signal pins of ``{level}``", [26, 6, 8, 10, 6, 26],
+        lines += list_table(f"Signal pins of ``{level}``, {stage} layout", [26, 6, 8, 10, 6, 26],
                             [["Pins", "Dir", "Edge", "Layer", "Count", "Position"]] + pin_rows(pins, die, layout["scale"]))
         write(out / f"pins_{level}.rst", lines)
 
@@ -458,7 +456,7 @@ def main():
         pins = lef_pins if level == "aoa_part" else layout["pins"]
         rows += supply_rows(level, pins, layout["die"], layout["scale"])
     lines = header(stage, ["aoa_part/aoa_part.lef", f"aoa_top/{stage}.def"])
-    lines += list_table("Supply pins: straps across the die", [10, 7, 10, 35, 8, 8, 22], rows)
+    lines += list_table(f"Supply pins: straps across the die, {stage} layouts", [10, 7, 10, 35, 8, 8, 22], rows)
     write(out / "supply_pins.rst", lines)
 
     # CLOCKS
@@ -490,8 +488,8 @@ def main():
     lines.append("Clock arrival in ns from the level's own clock pin, at the registers outside the offset "
                  f"groups, with propagated clocks and the extracted wires ({'; '.join(sources)}).")
     lines.append("")
-    lines += list_table("Clock arrival and skew", [10, 26, 10, 27, 27], rows)
-    lines += list_table("Trunk of ``aoa_top`` to the partitions' clock pins", [40, 30, 30], trunk_rows)
+    lines += list_table(f"Clock arrival and skew, {stage} layouts", [10, 26, 10, 27, 27], rows)
+    lines += list_table(f"Trunk of ``aoa_top`` to the partitions' clock pins, {stage} layout", [40, 30, 30], trunk_rows)
     write(out / "clocks.rst", lines)
 
     # OFFSETS
@@ -511,7 +509,7 @@ def main():
     lines.append("Offset of each pin's clock arrival from the mean arrival at the other registers of "
                  f"``core_clk`` in the same level, on the extracted wires ({'; '.join(sources)}).")
     lines.append("")
-    lines += list_table("Realized offsets", [9, 7, 5, 9, 18, 18, 16, 10], rows)
+    lines += list_table(f"Realized offsets, {stage} layouts", [9, 7, 5, 9, 18, 18, 16, 10], rows)
     write(out / "offsets.rst", lines)
 
     # OFFSET MEMBERS AND CELLS
@@ -530,8 +528,8 @@ def main():
             text = ", ".join(f"{count} ``{master}``" for master, count in sorted(counts.items())) or "none"
             cell_rows.append([f"``{level}``", f"``{group}``", text])
     lines = header(stage, [f"{level}/{stage}.odb" for level in LEVELS] + [f"{level}/{stage}.def" for level in LEVELS])
-    lines += list_table("Members of the offset groups", [10, 8, 6, 76], rows)
-    lines += list_table("Delay cells of the offset groups (``skew_*``)", [12, 10, 78], cell_rows)
+    lines += list_table(f"Members of the offset groups, {stage} layouts", [10, 8, 6, 76], rows)
+    lines += list_table(f"Delay cells of the offset groups (``skew_*``), {stage} layouts", [12, 10, 78], cell_rows)
     write(out / "offset_groups.rst", lines)
 
     # SCAN CHAINS
@@ -572,7 +570,7 @@ def main():
         for violation in violations:
             notes.append(f"  It reports: {violation}.")
     lines = header(stage, [f"{level}/{stage}.def" for level in LEVELS] + ["checks/scan_chains.tcl"])
-    lines += list_table("Scan chains, traced in the layout", [10, 7, 22, 20, 14, 10], rows)
+    lines += list_table(f"Scan chains traced in the {stage} layouts", [10, 7, 22, 20, 14, 10], rows)
     lines += notes
     write(out / "scan_chains.rst", lines)
 
