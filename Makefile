@@ -306,3 +306,6 @@ signoff:
 
 clean:
 	rm -rf $(PART) $(TOP)
+
+# LAYOUT TABLES OF THE DOCUMENTS
+include scripts/doc.mk

@@ -32,3 +32,7 @@ date,commit,block,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-23,7c3c012,aoa_top,route,0.250,0.000,0.028,0,0,1453519,ECO rounds: 3 SRAM cells, 24 loop cells resized, 3 removed; worst offset error 0.138 ns; layout and flat checks pass
 2026-12-23,6e7e741,aoa_part,signoff,0.107,0.000,0.060,0,0,745240,GDS without time stamps: whole run SIGNOFF PASS (28 checks)
 2026-12-23,6e7e741,aoa_top,signoff,0.007,0.000,0.053,0,0,1453500,whole run SIGNOFF OPEN: 29 checks pass; rtl open (tool: random runs cannot start the power iteration)
+2026-12-23,7b3fd6f,aoa_part,eco,0.687,0.000,0.071,0,0,745544,flow timed as sign-off (platform Liberty; max RC slow; min RC fast; extraction as sign-off); 2 ECO rounds; worst offset error 0.121 ns
+2026-12-23,7b3fd6f,aoa_top,eco,0.410,0.000,0.047,0,0,1474394,same flow; result queue of 7c3c012 (placed WNS -1.675); 3 ECO rounds; worst offset error 0.140 ns (sram fast)
+2026-12-23,7b3fd6f,aoa_part,signoff,0.687,0.000,0.070,,,745544,--only slack and electrical on the eco layout; flow within 0.013 ns at each corner
+2026-12-23,7b3fd6f,aoa_top,signoff,0.410,0.000,0.045,,,1474394,--only slack and electrical on the eco layout; flow within 0.003 ns at each corner
