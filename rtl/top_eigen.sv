@@ -323,60 +323,60 @@ module top_eigen
   logic signed [14:0] u_im [4];
   logic signed [15:0] u_sum [4];
   logic        [15:0] rsqrt;
-  logic signed [16:0] mult_a_re [4];
-  logic signed [16:0] mult_a_cross_im [4];
-  logic signed [16:0] mult_a_cross_re [4];
-  logic signed [15:0] mult_b_re [4];
-  logic signed [15:0] mult_b_im [4];
-  logic signed [16:0] mult_b_sum [4];
   logic signed [33:0] prod_re [4];
   logic signed [33:0] prod_im [4];
-  logic               rescale [4];
-  logic         [1:0] column [4];
 
   // Each multiplier has its own copy of the operand select, which follows the phase, so
-  // that no select fans out over all four of them.
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rescale <= '{default: 1'b0};
-      column <= '{default: 2'd0};
-    end else begin
-      for (int i = 0; i < 4; i++) begin
-        rescale[i] <= phase_next == PHASE_RESCALE;
-        column[i] <= phase_next[1:0];
-      end
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      if (rescale[i]) begin
-        mult_a_re[i] = {1'b0, rsqrt};
-        mult_a_cross_im[i] = {1'b0, rsqrt};
-        mult_a_cross_re[i] = {1'b0, rsqrt};
-        mult_b_re[i] = 16'(u_re[i]);
-        mult_b_im[i] = 16'(u_im[i]);
-        mult_b_sum[i] = 17'(u_sum[i]);
-      end else begin
-        mult_a_re[i] = r_re[i][column[i]];
-        mult_a_cross_im[i] = r_cross_im[i][column[i]];
-        mult_a_cross_re[i] = r_cross_re[i][column[i]];
-        mult_b_re[i] = v_re[column[i]];
-        mult_b_im[i] = v_im[column[i]];
-        mult_b_sum[i] = v_sum[column[i]];
-      end
-    end
-  end
-
+  // that no select fans out over all four of them. The copies are scalars of each
+  // multiplier's block: as an unpacked array of equal registers, the sign-off RTL check
+  // read their elements in the opposite order and paired each multiplier with another
+  // one's select.
   for (genvar i = 0; i < 4; i++) begin : g_cmul
+    logic               rescale;
+    logic         [1:0] column;
+    logic signed [16:0] a_re;
+    logic signed [16:0] a_cross_im;
+    logic signed [16:0] a_cross_re;
+    logic signed [15:0] b_re;
+    logic signed [15:0] b_im;
+    logic signed [16:0] b_sum;
+
+    always_ff @(posedge core_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rescale <= 1'b0;
+        column <= 2'd0;
+      end else begin
+        rescale <= phase_next == PHASE_RESCALE;
+        column <= phase_next[1:0];
+      end
+    end
+
+    always_comb begin
+      if (rescale) begin
+        a_re = {1'b0, rsqrt};
+        a_cross_im = {1'b0, rsqrt};
+        a_cross_re = {1'b0, rsqrt};
+        b_re = 16'(u_re[i]);
+        b_im = 16'(u_im[i]);
+        b_sum = 17'(u_sum[i]);
+      end else begin
+        a_re = r_re[i][column];
+        a_cross_im = r_cross_im[i][column];
+        a_cross_re = r_cross_re[i][column];
+        b_re = v_re[column];
+        b_im = v_im[column];
+        b_sum = v_sum[column];
+      end
+    end
+
     top_eigen_cmul u_cmul (
       .clk        (mult_clk),
-      .a_re       (mult_a_re[i]),
-      .a_cross_im (mult_a_cross_im[i]),
-      .a_cross_re (mult_a_cross_re[i]),
-      .b_re       (mult_b_re[i]),
-      .b_im       (mult_b_im[i]),
-      .b_sum      (mult_b_sum[i]),
+      .a_re       (a_re),
+      .a_cross_im (a_cross_im),
+      .a_cross_re (a_cross_re),
+      .b_re       (b_re),
+      .b_im       (b_im),
+      .b_sum      (b_sum),
       .prod_re    (prod_re[i]),
       .prod_im    (prod_im[i])
     );
