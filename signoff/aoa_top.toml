@@ -7,12 +7,6 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
-# The equivalence proof of the synthesized top against the RTL (tools/) covers these
-# registers, which the register-by-register check cannot pair.
-[[retimed]]
-registers = ["u_eigen.g_cmul*"]
-reason = "synthesis restructures the power iteration's split multipliers across their partial-product registers, so their next states no longer match the RTL's bit by bit; the synthesized top is proved equal to the RTL as a whole"
-
 [vars]
 build = "build"               # -D build=... for another build folder
 reports = "build/signoff"     # where the partition's whole run left its report
