@@ -42,16 +42,22 @@ shared = sorted(views.keys() & reference.keys() - skipped)
 failures = []
 
 # GROUPS
-print(f"views: {arguments.label}: {len(shared)} port checks compared, {len(skipped)} skipped")
-print("side  kind    ports  mean diff  worst diff  port")
+# A positive difference is slack that the views show and the reference does not.
+print(f"views: {arguments.label}: {len(shared)} port checks compared")
+print("side  kind    ports  mean diff  most optimistic        most pessimistic")
 for side in ("max", "min"):
     for kind in ("input", "output"):
         keys = [key for key in shared if key[:2] == (side, kind)]
         if not keys:
             continue
-        differences = [views[key] - reference[key] for key in keys]
-        worst = max(range(len(keys)), key=lambda at: abs(differences[at]))
-        print(f"{side:5} {kind:7} {len(keys):5}  {sum(differences) / len(keys):+9.4f}  {differences[worst]:+10.4f}  {keys[worst][2]}")
+        differences = {key: views[key] - reference[key] for key in keys}
+        high = max(keys, key=differences.get)
+        low = min(keys, key=differences.get)
+        print(f"{side:5} {kind:7} {len(keys):5}  {sum(differences.values()) / len(keys):+9.4f}  "
+              f"{differences[high]:+8.4f} {high[2]:13} {differences[low]:+8.4f} {low[2]}")
+for key in sorted(skipped & views.keys() & reference.keys()):
+    print(f"skipped {key[0]} {key[1]} {key[2]}: {views[key]:.4f} against {reference[key]:.4f} ns "
+          f"({views[key] - reference[key]:+.4f})")
 for key in shared:
     difference = views[key] - reference[key]
     if abs(difference) > arguments.margin:
@@ -63,7 +69,7 @@ for key in missing:
     failures.append(f"{key[0]} {key[1]} {key[2]} is timed in {arguments.reference} but not in {arguments.views}")
 
 if failures:
-    for failure in failures[:20]:
+    for failure in failures[:10]:
         print(f"views: FAIL {arguments.label}: {failure}")
     print(f"views: FAIL {arguments.label}: {len(failures)} port checks beyond {arguments.margin} ns or missing")
     sys.exit(1)

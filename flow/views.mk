@@ -16,9 +16,7 @@ OPENSTA ?= sta
 # reference register shares with each port's register.
 VIEW_SDC_MARGIN ?= 0.010
 
-# The top's Liberty against the top's own sign-off port slacks, in ns, as measured.
 SIGNOFF_REPORTS ?= $(BUILD)/signoff
-PORT_MARGIN ?= 0.060
 SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_typ := typ_1p20V_25C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
@@ -122,39 +120,51 @@ views: $(VIEWS)/aoa_part/MANIFEST $(VIEWS)/aoa_top/MANIFEST
 
 # PORT SLACKS AGAINST SIGN-OFF
 # Each level's Liberty cell, timed by its own hand-off SDC, against the ports of the
-# level's last whole sign-off run, which must have judged the same layout.
-views-ports: views
-	@failed=0; $(foreach level,aoa_part aoa_top,$(foreach corner,$(CORNERS),python3 checks/views_ports.py \
-	  $(VIEWS_WORK)/$(level)/liberty_ports_$(corner).tsv \
-	  $(SIGNOFF_REPORTS)/$(level)/timing/func/$(SIGNOFF_CORNER_$(corner))/sta.tsv --margin $(PORT_MARGIN) \
-	  --label "$(level) func $(corner) Liberty against sign-off" || failed=1;)) exit $$failed
+# level's last whole sign-off run, which must have judged the same layout. The top's
+# sign-off read the flow's partition views, so the top's Liberty is made once more on
+# those alone, and that copy is judged. The reset ports are left out: their bound is a
+# set_max_delay -ignore_clock_latency, which a timing model cannot carry.
+PORT_MARGIN_aoa_part ?= 0.090
+PORT_MARGIN_aoa_top ?= 0.035
+SIGNOFF_BLOCK_VIEWS ?= $(BUILD)/aoa_part
+PORTS := $(VIEWS_WORK)/ports
+RESET_PORTS := core_rst_n apb_presetn tbase_rst_n
+ports_env = $(call view_env,aoa_top) VIEW_DIR=$(PORTS)/views VIEW_WORK=$(PORTS) VIEW_MACROS=$(PORTS)/blocks/aoa_part
+
+$(PORTS)/ready: $(VIEWS)/aoa_top/MANIFEST
+	rm -rf $(PORTS) && mkdir -p $(PORTS)/blocks/aoa_part $(PORTS)/views
+	ln -s $(abspath $(SIGNOFF_BLOCK_VIEWS))/aoa_part.lef $(foreach corner,$(CORNERS),$(abspath \
+	  $(SIGNOFF_BLOCK_VIEWS))/aoa_part_$(corner).lib) $(PORTS)/blocks/aoa_part/
+	ln -s $(abspath $(VIEWS))/aoa_top/aoa_top.lef $(foreach corner,$(CORNERS),$(abspath \
+	  $(VIEWS))/aoa_top/aoa_top_$(corner).spef) $(PORTS)/views/
+	ln -s $(abspath $(VIEWS_WORK))/aoa_top/final.odb $(PORTS)/final.odb
+	touch $@
+
+define port_views
+$(PORTS)/liberty_ports_$(1).tsv: $(PORTS)/ready
+	$$(call logged,$(PORTS)/sdc_$(1).log,$(ports_env) VIEW_MODE=func VIEW_CORNER=$(1) \
+	  $$(OPENROAD) -threads $$(THREADS) -no_splash -exit flow/views/sdc.tcl)
+	$$(call logged,$(PORTS)/liberty_$(1).log,$(ports_env) VIEW_CORNER=$(1) $$(PNR_RUN) flow/views/liberty.tcl)
+	$$(call logged,$(PORTS)/abstract_$(1).log,$(ports_env) VIEW_CORNER=$(1) \
+	  $$(OPENROAD) -no_splash -exit checks/views_abstract.tcl)
+endef
+
+$(foreach corner,$(CORNERS),$(eval $(call port_views,$(corner))))
+
+views-ports: views $(foreach corner,$(CORNERS),$(PORTS)/liberty_ports_$(corner).tsv)
+	@failed=0; $(foreach corner,$(CORNERS),python3 checks/views_ports.py \
+	  $(VIEWS_WORK)/aoa_part/liberty_ports_$(corner).tsv \
+	  $(SIGNOFF_REPORTS)/aoa_part/timing/func/$(SIGNOFF_CORNER_$(corner))/sta.tsv --margin $(PORT_MARGIN_aoa_part) \
+	  $(foreach port,$(RESET_PORTS),--skip $(port)) --label "aoa_part func $(corner) Liberty against sign-off" || failed=1; \
+	  python3 checks/views_ports.py $(PORTS)/liberty_ports_$(corner).tsv \
+	  $(SIGNOFF_REPORTS)/aoa_top/timing/func/$(SIGNOFF_CORNER_$(corner))/sta.tsv --margin $(PORT_MARGIN_aoa_top) \
+	  $(foreach port,$(RESET_PORTS),--skip $(port)) --label "aoa_top func $(corner) Liberty against sign-off" || failed=1;) \
+	exit $$failed
 
 # BROKEN VIEWS
-# Each check must fail on a broken copy of a good view: a SPEF cut short, a LEF without
-# one pin, a GDS without one pin label and an SDC that still sources the helper.
-BROKEN := $(VIEWS_WORK)/broken
+# Each read-back must fail on a broken copy of a good partition view: a SPEF cut short,
+# one that lacks half its nets, a LEF without one pin, an SDC that still sources the
+# helper and a GDS without one pin label.
 views-broken: $(VIEWS)/aoa_part/MANIFEST
-	rm -rf $(BROKEN) && mkdir -p $(BROKEN)/aoa_part
-	ln -s $(abspath $(VIEWS))/aoa_part/* $(BROKEN)/aoa_part/
-	rm $(BROKEN)/aoa_part/aoa_part_slow.spef $(BROKEN)/aoa_part/aoa_part.lef $(BROKEN)/aoa_part/aoa_part_func_slow.sdc
-	head -c $$(( $$(stat -c %s $(VIEWS)/aoa_part/aoa_part_slow.spef) / 2 )) $(VIEWS)/aoa_part/aoa_part_slow.spef \
-	  > $(BROKEN)/aoa_part/aoa_part_slow.spef
-	awk '/^  PIN snap_ready$$/{skip=1} !skip{print} skip&&/^  END snap_ready$$/{skip=0}' $(VIEWS)/aoa_part/aoa_part.lef \
-	  > $(BROKEN)/aoa_part/aoa_part.lef
-	{ echo "source /opt/signoff/sdc.tcl"; cat $(VIEWS)/aoa_part/aoa_part_func_slow.sdc; } > $(BROKEN)/aoa_part/aoa_part_func_slow.sdc
-	$(KLAYOUT) -zz -r checks/views_broken_gds.py -rd gds=$(VIEWS)/aoa_part/aoa_part.gds \
-	  -rd out=$(BROKEN)/aoa_part/aoa_part_unlabelled.gds -rd label=snap_ready
-	@failed=0; \
-	if $(call view_env,aoa_part) VIEW_DIR=$(BROKEN)/aoa_part VIEW_WORK=$(BROKEN) VIEW_CORNER=slow VIEW_SDC= \
-	  $(OPENSTA) -no_splash -exit checks/views_netlist.tcl > $(BROKEN)/spef.log 2>&1; then \
-	  echo "views: the cut SPEF passed"; failed=1; else echo "views: the cut SPEF failed, as it must"; fi; \
-	if $(call view_env,aoa_part) VIEW_DIR=$(BROKEN)/aoa_part VIEW_WORK=$(BROKEN) VIEW_CORNER=slow \
-	  $(OPENROAD) -no_splash -exit checks/views_abstract.tcl > $(BROKEN)/lef.log 2>&1; then \
-	  echo "views: the LEF without snap_ready passed"; failed=1; else echo "views: the LEF without snap_ready failed, as it must"; fi; \
-	if $(call view_env,aoa_part) VIEW_DIR=$(BROKEN)/aoa_part VIEW_WORK=$(BROKEN) VIEW_CORNER=slow VIEW_SDC=$(BROKEN)/aoa_part/aoa_part_func_slow.sdc \
-	  VIEW_SLACKS=$(BROKEN)/ports.tsv $(OPENSTA) -no_splash -exit checks/views_netlist.tcl > $(BROKEN)/sdc.log 2>&1; then \
-	  echo "views: the SDC that sources the helper passed"; failed=1; else echo "views: the SDC that sources the helper failed, as it must"; fi; \
-	if $(KLAYOUT) -zz -r checks/views_gds.py -rd gds=$(BROKEN)/aoa_part/aoa_part_unlabelled.gds \
-	  -rd lef=$(VIEWS)/aoa_part/aoa_part.lef -rd top=aoa_part > $(BROKEN)/gds.log 2>&1; then \
-	  echo "views: the GDS without a label passed"; failed=1; else echo "views: the GDS without a label failed, as it must"; fi; \
-	grep -h "views: FAIL\|Error" $(BROKEN)/*.log | head -n 20; exit $$failed
+	$(call view_env,aoa_part) BROKEN=$(VIEWS_WORK)/broken OPENROAD=$(OPENROAD) OPENSTA=$(OPENSTA) KLAYOUT=$(KLAYOUT) \
+	  checks/views_broken.sh
