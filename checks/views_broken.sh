@@ -34,6 +34,10 @@ sdc=$(broken_copy sdc aoa_part_func_slow.sdc)
 gds=$(broken_copy gds aoa_part.gds)
 $KLAYOUT -zz -r checks/views_broken_gds.py -rd gds="$views/aoa_part.gds" -rd out="$gds" -rd label=snap_ready
 
+# A fast view that holds the slow corner's delays.
+fast=$(broken_copy corners aoa_part_fast.lib)
+cp "$views/aoa_part_slow.lib" "$fast"
+
 # CHECKS
 expect_failure() {
     local name=$1 pattern=$2 log=$BROKEN/$1.log
@@ -58,4 +62,6 @@ expect_failure sdc "holds 'source" run sdc VIEW_SDC="$sdc" VIEW_SLACKS="$BROKEN/
     $OPENSTA -no_splash -exit checks/views_netlist.tcl
 expect_failure gds "LEF pins without a label" $KLAYOUT -zz -r checks/views_gds.py -rd gds="$gds" \
     -rd lef="$views/aoa_part.lef" -rd top=aoa_part
+expect_failure corners "at slow, typical, fast" python3 checks/views_corners.py "$BROKEN/corners/aoa_part/aoa_part_slow.lib" \
+    "$BROKEN/corners/aoa_part/aoa_part_typ.lib" "$fast"
 exit $failed

@@ -11,6 +11,15 @@ read_verilog $views/$design.v
 link_design $design
 read_spef $views/${design}_$corner.spef
 
+# The corner's capacitance scale, as sign-off sets it.
+set handle [open $views/${design}_$corner.spef]
+set head [read $handle 4000]
+close $handle
+set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+if {![regexp -line "^\\*C_UNIT $scale PF\$" $head]} {
+    lappend failures "the SPEF does not give capacitance in $scale PF"
+}
+
 # A driver that the SPEF leaves out may only be one without loads, such as an unused RAM
 # output or a clock leaf that the tree left empty.
 sta::redirect_string_begin
