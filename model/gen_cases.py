@@ -130,8 +130,8 @@ def case_random():
     packets = []
     tag = 1
     send = 2
-    while send < 110:
-        sf = rng.choice((5, 5, 6, 6, 7) if send < 70 else (5, 5, 6))
+    while send < 44:
+        sf = rng.choice((5, 5, 6, 6, 7) if send < 16 else (5, 5, 6) if send < 30 else (5, 5))
         n = 1 << sf
         symbols = rng.choice((1, 2, 3)[:8 - sf])
         choice = rng.random()
@@ -148,7 +148,7 @@ def case_random():
         packets.append(packet(send, rng.randrange(64), sf, start, b, symbols, tag, rng.randrange(100, 1200),
                               rng.randrange(model.ROWS), rng.randrange(4)))
         tag += 1
-        send += rng.randrange(1, 6)
+        send += rng.randrange(1, 4)
     config = {"seed": 0x9E3779B9, "noise_bits": 6, "tbase_period_ps": 31250, "window_log2": 16, "res_stall": 1}
     return config, manifold_words(), packets, {}
 
@@ -188,7 +188,7 @@ def case_manifold():
     rows = rng.sample(range(64, model.ROWS), 40)
     packets = []
     for index in range(40):
-        last = 40 + (index * 5) // 2
+        last = 40 + (index * 5) // 4
         start = last - 31
         packets.append(packet(start - 6, index % 64, 5, start, rng.randrange(32), 1, index + 1,
                               rng.randrange(400, 1200), rows[index], rng.randrange(4)))
@@ -200,7 +200,7 @@ def case_manifold():
 
 def case_timebase():
     rng = random.Random(505)
-    layout = ((5, 1, 6), (6, 2, 14), (7, 1, 30), (5, 3, 60), (7, 1, 70), (6, 1, 90), (5, 2, 120))
+    layout = ((5, 1, 6), (6, 2, 14), (7, 1, 24), (5, 3, 50), (6, 1, 58), (6, 1, 70), (5, 2, 90))
     packets = []
     for tag, (sf, symbols, start) in enumerate(layout, 1):
         n = 1 << sf
@@ -226,7 +226,7 @@ def case_resets():
     rng = random.Random(707)
     packets = []
     for index in range(30):
-        start = 8 + 3 * index
+        start = 6 + index
         packets.append(packet(start - 5, rng.randrange(64), 5, start, rng.randrange(32), rng.choice((1, 2)),
                               index + 1, rng.randrange(400, 1200), rng.randrange(model.ROWS), rng.randrange(4)))
     config = {"seed": 0x7F4A7C15, "noise_bits": 4, "tbase_period_ps": 31250, "window_log2": 16, "res_stall": 0}
@@ -243,6 +243,21 @@ def case_resets():
 # worth 3.9 ticks, so a fraction off by two steps shows in the time.
 # The time base runs 2^19 ticks ahead of the core, so every time stamp of the case has Gray
 # bit 19 set.
+# BEGIN EDGE
+# One-symbol packets that begin two chunks after their send chunk, each the only descriptor of
+# its chunk. The bench presents them so that they are taken in the last cycle in which desc_chunk
+# shows the send chunk, or one cycle before it, in turn. One cycle later each would be late.
+def case_begin_edge():
+    rng = random.Random(808)
+    packets = []
+    for tag in range(1, 7):
+        send = 2 + 4 * tag
+        packets.append(packet(send, rng.randrange(64), 5, send + 2, rng.randrange(32), 1, tag, rng.randrange(500, 1200),
+                              rng.randrange(model.ROWS), rng.randrange(4)))
+    config = {"seed": 0x1B873593, "noise_bits": 4, "tbase_period_ps": 31250, "window_log2": 16, "res_stall": 0}
+    return config, manifold_words(), packets, {"waits": {item.tag: item.send_chunk for item in packets}}
+
+
 def case_low_bits():
     config = {"seed": 0x0051A7E5, "noise_bits": 4, "tbase_period_ps": 16000, "window_log2": 4, "res_stall": 0,
               "tbase_lead": 1 << 19}
@@ -298,6 +313,7 @@ CASES = {
     "sf12": case_sf12,
     "resets": case_resets,
     "low_bits": case_low_bits,
+    "begin_edge": case_begin_edge,
 }
 
 ORDER_KEYS = ("seed", "noise_bits", "chunks", "tbase_period_ps", "window_log2", "res_stall")
@@ -311,7 +327,7 @@ def acceptance_window(item, options):
     latest = options.get("waits", {}).get(item.tag)
     if latest is None:
         latest = item.send_chunk + ACCEPT_SLACK
-    else:
+    elif latest > item.send_chunk:
         latest = max(latest, item.send_chunk + 1)
     return range(item.send_chunk, latest + 1)
 

@@ -62,6 +62,7 @@ module aoa_harness
   localparam int MANIFOLD_WORDS = 512;
   localparam int REPORTED_MISSES = 20;
   localparam int APB_WAIT_LIMIT = 4000;
+  localparam int DRAIN_CYCLES = 512;  // after the last result, in which no other may come
 
   // REGISTER ADDRESSES
   localparam logic [11:0] REG_ID = 12'h000;
@@ -616,6 +617,7 @@ module aoa_harness
   bit     core_was_in_reset = 1'b1;
   bit     core_reset_earlier = 1'b1;
   int     last_desc_chunk = 0;
+  int     desc_lag = -1;      // cycles from a chunk's first sample to its desc_chunk
 
   // time base anchor bookkeeping, in chunks of the session
   int     window_start_low = 0;
@@ -676,6 +678,9 @@ module aoa_harness
       end
       note_chunk(int'(desc_chunk));
       last_desc_chunk = int'(desc_chunk);
+      if (stream_chunk > 0) begin
+        desc_lag = int'(core_cycle - chunk_start_cycle[stream_chunk]);
+      end
     end else if (stream_on && stream_chunk > 0 && stream_chunk < MAX_CHUNKS &&
                  core_cycle == chunk_start_cycle[stream_chunk] + 17 && last_desc_chunk != stream_chunk) begin
       miss($sformatf("desc_chunk stays %0d after chunk %0d began", last_desc_chunk, stream_chunk));
@@ -690,6 +695,7 @@ module aoa_harness
   bit     first_early = 1'b0;
   bit     tight_opens = 1'b0;
   int     tight_taken = 0;
+  bit     edge_opens = 1'b0;
   int     packet_accept_chunk [MAX_PACKETS];
   longint last_accept_cycle = 0;
 
@@ -710,14 +716,41 @@ module aoa_harness
   endfunction
 
   // A packet that begins two chunks after its send chunk is presented 4 cycles before the next chunk's
-  // first sample, so it is taken in the last cycles that still give that begin chunk (DR-3).
+  // first sample, so it is taken in the last cycles that still give that begin chunk (DR-3). In the
+  // begin_edge run it is taken in the last cycle in which desc_chunk still shows its send chunk, or one
+  // cycle before it, in turn. desc_chunk moves desc_lag cycles after a chunk's first sample is driven.
+  function automatic int edge_offset();
+    return (tight_taken % 2 == 0) ? 1 : 0;
+  endfunction
+
   function automatic bit held_to_chunk_end(int p);
     int send;
     send = packet_send[p];
     if (!tight_opens || packet_start[p] != send + 2 || !stream_on || send >= MAX_CHUNKS || stream_chunk < send) begin
       return 1'b0;
     end
+    if (edge_opens) begin
+      return stream_chunk <= send + 1 && (desc_lag < 0 || core_cycle < chunk_start_cycle[send] + 1024 + desc_lag - 2 - edge_offset());
+    end
     return stream_chunk == send && core_cycle < chunk_start_cycle[send] + 1020;
+  endfunction
+
+  function automatic void note_tight(int p);
+    int send;
+    int before_last;
+    send = packet_send[p];
+    before_last = int'(chunk_start_cycle[send] + 1024 + desc_lag - 1 - core_cycle);
+    if (!edge_opens) begin
+      $display("tag %0d taken %0d cycles before chunk %0d began", packet_tag[p], chunk_start_cycle[send] + 1024 - core_cycle,
+               send + 1);
+    end else if (int'(desc_chunk) == send && before_last == edge_offset()) begin
+      $display("tag %0d taken %0s the last cycle in which desc_chunk shows chunk %0d", packet_tag[p],
+               before_last == 0 ? "in" : "one cycle before", send);
+    end else begin
+      miss($sformatf("tag %0d taken with desc_chunk %0d, %0d cycles before the last cycle of chunk %0d, not %0d", packet_tag[p],
+                     desc_chunk, before_last, send, edge_offset()));
+    end
+    tight_taken++;
   endfunction
 
   function automatic void drive_descriptors();
@@ -728,9 +761,7 @@ module aoa_harness
       end else if (next_packet < packet_count) begin
         packet_accept_chunk[next_packet] = int'(desc_chunk);
         if (tight_opens && packet_start[next_packet] == packet_send[next_packet] + 2) begin
-          tight_taken++;
-          $display("tag %0d taken %0d cycles before chunk %0d began", packet_tag[next_packet],
-                   chunk_start_cycle[packet_send[next_packet]] + 1024 - core_cycle, packet_send[next_packet] + 1);
+          note_tight(next_packet);
         end
         if (int'(desc_chunk) > packet_send[next_packet] + 1) begin
           $display("note: tag %0d accepted in chunk %0d, sent from chunk %0d", packet_tag[next_packet], desc_chunk,
@@ -1435,7 +1466,7 @@ module aoa_harness
   task automatic run_case_plain();
     configure_session();
     wait_case_done();
-    wait_cycles(2048);
+    wait_cycles(DRAIN_CYCLES);
     report_missing();
   endtask
 
@@ -1529,12 +1560,22 @@ module aoa_harness
     configure_session();
     hold_results_until_full();
     wait_case_done();
-    wait_cycles(2048);
+    wait_cycles(DRAIN_CYCLES);
     report_missing();
     check_error_counts();
     apb_expect(REG_STATUS, 32'h0000_FF01, 32'h0000_0001, "STATUS at the end");
     if (tight_taken == 0) begin
       miss("the case has no packet that begins two chunks after its send chunk");
+    end
+  endtask
+
+  // Descriptors at the begin rule's edge (DR-3), each alone in its send chunk.
+  task automatic run_begin_edge();
+    tight_opens = 1'b1;
+    edge_opens = 1'b1;
+    run_case_plain();
+    if (tight_taken != packet_count) begin
+      miss($sformatf("%0d of %0d descriptors were taken at the begin rule's edge", tight_taken, packet_count));
     end
   endtask
 
@@ -1550,7 +1591,7 @@ module aoa_harness
     $display("manifold rewritten from cycle %0d to %0d, longest PREADY wait %0d cycles", rewrite_start_cycle,
              rewrite_done_cycle, apb_longest);
     wait_case_done();
-    wait_cycles(2048);
+    wait_cycles(DRAIN_CYCLES);
     report_missing();
     $display("angles under the old manifold %0d, under the new one %0d", angles_old, angles_new);
   endtask
@@ -1582,7 +1623,7 @@ module aoa_harness
       miss($sformatf("RATIO is %0.5f ticks a chunk, the time base gives %0.5f", real'(ratio) / 65536.0, rate));
     end
     wait_case_done();
-    wait_cycles(2048);
+    wait_cycles(DRAIN_CYCLES);
     report_missing();
   endtask
 
@@ -1613,7 +1654,7 @@ module aoa_harness
     apb_expect(REG_TBASE_CAPTURES, 32'hFFFF_FFFF, 32'd0, "TBASE_CAPTURES after core reset");
     apb_expect(REG_TBASE_CAPTURE, 32'hFFFF_FFFF, 32'd0, "TBASE_CAPTURE after core reset");
     wait_case_done();
-    wait_cycles(2048);
+    wait_cycles(DRAIN_CYCLES);
     report_missing();
   endtask
 
@@ -1791,7 +1832,7 @@ module aoa_harness
     end
 
     wait_case_done();
-    wait_cycles(2048);
+    wait_cycles(DRAIN_CYCLES);
     report_missing();
     check_error_counts();
 
@@ -1844,7 +1885,7 @@ module aoa_harness
       miss($sformatf("TBASE_CAPTURES reads %0d after all resets and one pulse", data));
     end
     wait_case_done();
-    wait_cycles(2048);
+    wait_cycles(DRAIN_CYCLES);
     report_missing();
   endtask
 
@@ -1919,6 +1960,7 @@ module aoa_harness
       "manifold": run_manifold();
       "timebase": run_timebase();
       "sf12", "low_bits": run_case_plain();
+      "begin_edge": run_begin_edge();
       "core_reset": run_core_reset();
       "domain_resets": run_domain_resets();
       "all_resets": run_all_resets();
