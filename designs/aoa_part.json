@@ -31,43 +31,28 @@
     "sync": false
   },
   "bench": {
-    "top": "aoa_tb",
+    "top": "part_bench",
     "files": [
-      "rtl/top_apb_regs.sv",
-      "rtl/top_covariance.sv",
-      "rtl/top_descriptor.sv",
-      "rtl/top_eigen.sv",
-      "rtl/top_eigen_cmul.sv",
-      "rtl/top_eigen_mult.sv",
-      "rtl/top_lowest_free.sv",
-      "rtl/top_reset.sv",
-      "rtl/top_result_queue.sv",
-      "rtl/top_search.sv",
-      "rtl/top_search_cmul.sv",
-      "rtl/top_search_square.sv",
-      "rtl/top_snapshot_join.sv",
-      "rtl/top_time_base.sv",
-      "rtl/top_timestamp.sv",
-      "rtl/aoa_top.sv",
-      "tb/aoa_harness.sv",
-      "tb/aoa_tb.sv"
+      "tb/part_bench.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload",
-      "+test=random +seed=1",
-      "+test=exhaust",
-      "+test=manifold",
-      "+test=timebase",
-      "+test=core_reset +seed=1",
-      "+test=domain_resets +seed=1",
-      "+test=all_resets +seed=1",
-      "+test=all_resets +seed=2"
+      "+case=workload",
+      "+case=random +seed=1",
+      "+case=exhaust",
+      "+case=exhaust +seed=2 +ready=100",
+      "+case=manifold",
+      "+case=timebase",
+      "+case=low_bits",
+      "+case=resets +reset=37 +seed=1",
+      "+case=resets +reset=5 +seed=2 +reset_words=30",
+      "+case=part_held",
+      "+case=part_exact",
+      "+case=part_raise"
     ]
   },
   "spec": "doc/specification.rst",

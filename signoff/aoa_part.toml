@@ -79,12 +79,3 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched in the layout"
-
-# PARTITION BENCH
-# Drives the partition's own ports: snapshot backpressure that the top never applies, and
-# late opens, which the top's begin margin never produces.
-[[extra_bench]]
-top = "tb"
-files = ["tests/unit/part/part_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+dir=tests/cases/part_held"]

@@ -1,26 +1,38 @@
 #!/bin/bash
-# Runs the bench outside sign-off: tests/run_bench.sh [--long] [--sim] ["+test=NAME +seed=N" ...]
+# Runs the bench outside sign-off: tests/run_bench.sh [--long] [--sim] [--part] ["+test=NAME +seed=N" ...]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 build=${BUILD:-build}/bench
 long=0
 sim=0
+part=0
 picked=()
 for argument in "$@"; do
   case $argument in
     --long) long=1 ;;
     --sim) sim=1 ;;
+    --part) part=1 ;;
     *) picked+=("$argument") ;;
   esac
 done
 
 # RUNS
-# design.json's runs, and with --long the SF12 symbol (4.2 million cycles, about five minutes).
+# design.json's runs, and with --long the SF12 symbol (4.2 million cycles, about five minutes). With
+# --part, the partition bench and the runs of designs/aoa_part.json.
+design=design.json
+top=aoa_tb
+bench_files=(tb/aoa_harness.sv tb/aoa_tb.sv)
+if [ $part = 1 ]; then
+  design=designs/aoa_part.json
+  top=part_bench
+  bench_files=(tb/part_bench.sv)
+  build=$build/part
+fi
 if [ ${#picked[@]} -gt 0 ]; then
   runs=("${picked[@]}")
 else
-  mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
-  [ $long = 1 ] && runs+=("+test=sf12")
+  mapfile -t runs < <(python3 -c "import json; print('\n'.join(json.load(open('$design'))['bench']['plusargs']))")
+  [ $long = 1 ] && [ $part = 0 ] && runs+=("+test=sf12")
 fi
 mkdir -p "$build/logs"
 
@@ -34,7 +46,7 @@ verdict() {
 }
 
 # VERILATOR, four runs at a time
-tests/build_bench.sh "$build/verilator" aoa_tb tb/aoa_harness.sv tb/aoa_tb.sv
+tests/build_bench.sh "$build/verilator" $top "${bench_files[@]}"
 for run in "${runs[@]}"; do
   name=$(echo "$run" | tr -c 'A-Za-z0-9=\n' '_')
   # shellcheck disable=SC2086
@@ -57,7 +69,7 @@ for run in "${runs[@]}"; do
 done
 
 # SIMULATOR SMOKE RUN, four-state, with the command that tools/tools.mk names
-if [ $sim = 1 ]; then
+if [ $sim = 1 ] && [ $part = 0 ]; then
   simulator=$(make -s --no-print-directory -f tools/tools.mk -f <(printf 'show:\n\t@echo $(SIM_RUN)\n') show)
   sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
   {
