@@ -67,7 +67,8 @@ module top_descriptor
   logic [14:0]           tag;
 
   logic [11:0]           bin_mask;
-  logic signed [CHUNK_BITS-1:0] ahead;      // start - (chunk_now + 2)
+  logic [CHUNK_BITS-1:0] taken_chunk;       // chunk in which the descriptor was accepted
+  logic signed [CHUNK_BITS-1:0] ahead;      // start - (taken_chunk + 2)
   logic [CHUNK_BITS-1:0] behind;
   logic [14:0]           skip;              // whole symbols already missed
   logic                  late;
@@ -180,11 +181,12 @@ module top_descriptor
       bin <= desc_data[DESC_BIN_LSB +: 12];
       symbols <= desc_data[DESC_SYMBOLS_LSB +: 8];
       tag <= desc_data[DESC_TAG_LSB +: 15];
+      taken_chunk <= chunk_now;
     end
 
     if (state == DIFFERENCE) begin
       bin <= bin & bin_mask;
-      ahead <= start - (chunk_now + CHUNK_BITS'(2));
+      ahead <= start - (taken_chunk + CHUNK_BITS'(2));
     end
 
     if (state == SPAN) begin
