@@ -86,6 +86,7 @@
       "+test=manifold",
       "+test=low_bits",
       "+test=timebase",
+      "+test=begin_edge",
       "+test=core_reset +seed=1",
       "+test=domain_resets +seed=1",
       "+test=all_resets +seed=1",
