@@ -12,7 +12,7 @@ build = "build"               # -D build=... for another build folder
 
 [files]
 synth = "$build/aoa_part/synth.v"
-def = "$build/aoa_part/routed.def"
+def = "$build/aoa_part/final.def"
 gds = "$build/aoa_part/aoa_part.gds"
 
 [[mode]]
