@@ -1169,4 +1169,29 @@ RTL freeze
 The RTL is frozen at commit 68f2235: the files in ``rtl/`` stand as they are at that
 commit, and the outline above comes from their synthesis. A later change to ``rtl/`` needs
 a reason from a sign-off report, a review finding or a failing test, and is listed in this
-section with that reason. None has been made so far.
+section with that reason. Three have been made:
+
+``f14fed6``, result queue (``rtl/top_result_queue.sv``)
+    Reason: the top's placement timing report. Synthesis shared the queue's use of each
+    remote valid with the source's own handshake logic, so ``ended_ready`` ran out to the
+    covariance unit and back (-1.918 ns at placement) and the time stamp's state ran out
+    to the queue and back (-1.114 ns). The queue now takes ended entries and results in
+    the cycle after their handshake, from registered copies of the valid and the ready,
+    and sends every ready from a register. Both loops are gone; the bench's results are
+    unchanged, with 120 packets in 34,101 cycles where there were 33,978.
+
+``1e0f74f``, eigen engine (``rtl/top_eigen.sv``)
+    Reason: the sign-off RTL check's report, which failed all 604 partial-product
+    registers of ``u_eigen.g_cmul*``. Each multiplier's operand selects (rescale, column)
+    were two unpacked arrays of four equal registers, which that check read with their
+    elements in the opposite order, so it paired each multiplier with another one's
+    select. They are now scalars of each multiplier's own generate block. The synthesized
+    netlist is the same but for twelve register names, and the check passes with no
+    retimed entry.
+
+``d2023bb``, descriptor intake (``rtl/top_descriptor.sv``)
+    Reason: a failing test, the bench's ``begin_edge`` run (review finding DR-3). The
+    intake judged the begin rule from the chunk count one cycle after the transfer, so a
+    descriptor taken in the last cycle of a chunk was judged from the next chunk, and a
+    packet whose symbol began exactly two chunks after its send chunk came back late. The
+    intake now registers the chunk number at acceptance and judges from it.
