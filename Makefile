@@ -279,6 +279,7 @@ ci: model bench flow flow-routed early check-floorplan check-layout check-flat e
 
 # LANES SWEEP, HAND-OFF VIEWS
 include tests/lanes/lanes.mk
+include flow/views.mk
 
 # SIGN-OFF
 # Every level from an empty build folder to GDS, ECO stages included, then the whole

@@ -4,14 +4,14 @@ set design $::env(VIEW_BLOCK)
 set views $::env(VIEW_DIR)
 set work $::env(VIEW_WORK)
 set corner $::env(VIEW_CORNER)
-set lef [expr {[info exists ::env(VIEW_LEF)] ? $::env(VIEW_LEF) : "$views/$design.lef"}]
-set lib [expr {[info exists ::env(VIEW_LIB)] ? $::env(VIEW_LIB) : "$views/${design}_$corner.lib"}]
+set lef $views/$design.lef
+set lib $views/${design}_$corner.lib
 set failures {}
 
 # VIEWS
 read_lefs [view_blocks]
 read_lef $lef
-read_views_libs $corner
+read_libs $corner
 read_liberty $lib
 set master [[ord::get_db] findMaster $design]
 if {$master eq "NULL"} {

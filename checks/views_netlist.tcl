@@ -6,7 +6,7 @@ set corner $::env(VIEW_CORNER)
 set failures {}
 
 # NETLIST AND PARASITICS
-read_views_libs $corner [view_blocks]
+read_libs $corner [view_blocks]
 read_verilog $views/$design.v
 link_design $design
 read_spef $views/${design}_$corner.spef
@@ -15,8 +15,8 @@ read_spef $views/${design}_$corner.spef
 set handle [open $views/${design}_$corner.spef]
 set head [read $handle 4000]
 close $handle
-set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
-if {![regexp -line "^\\*C_UNIT $scale PF\$" $head]} {
+set scale [dict get $rc_scale $corner]
+if {![regexp -line {^\*C_UNIT ([\d.]+) PF$} $head -> unit] || $unit != $scale} {
     lappend failures "the SPEF does not give capacitance in $scale PF"
 }
 

@@ -39,6 +39,8 @@ define level_views
 # Their checksums join the stamp, so the views follow a new layout.
 $(VIEWS_WORK)/$(1)/views.stamp: $(VIEW_SCRIPTS) constraints/$(1)_func.sdc constraints/$(1)_shift.sdc \
                                 $(call block_views,$(1)) FORCE
+	@for file in $(BUILD)/$(1)/$(VIEW_DB).odb $(BUILD)/$(1)/$(1).gds; do \
+	  [ -f $$$$file ] || { echo "views: no $$$$file, build the layout first"; exit 1; }; done
 	@mkdir -p $$(@D) $(VIEWS)/$(1)
 	@sha256sum $(BUILD)/$(1)/$(VIEW_DB).odb $(BUILD)/$(1)/$(1).gds $$(filter-out FORCE,$$^) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi

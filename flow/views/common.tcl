@@ -53,21 +53,3 @@ proc port_slacks {path} {
     }
     close $out
 }
-
-# Liberty of one corner, as sign-off reads it: the flow platform's copy of a kit view
-# where it has one, else the kit's own. The platform's cells differ from the kit's newer
-# release by some 35 ps on the partition's port paths at the slow corner.
-proc read_views_libs {corner {blocks {}}} {
-    global kit_dir platform_dir sram_masters cell_corner sram_corner
-    set files [list sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corner $corner].lib]
-    foreach master $sram_masters {
-        lappend files sg13g2_sram/lib/${master}_[dict get $sram_corner $corner].lib
-    }
-    foreach file $files {
-        set platform_file $platform_dir/lib/[file tail $file]
-        read_liberty [expr {[file exists $platform_file] ? $platform_file : "$kit_dir/$file"}]
-    }
-    foreach block $blocks {
-        read_liberty [dict get $block $corner]
-    }
-}

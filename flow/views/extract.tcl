@@ -14,38 +14,20 @@ if {[[ord::get_db_block] getName] ne $design} {
 }
 
 # CUT RESISTANCE
-# The router's database carries the platform's per-via figures of the flow's own RC
-# settings, ten times below the technology LEF's. Sign-off takes the LEF's, so they are
-# set from it here.
-set handle [open $tech_lef]
-set layer ""
-set cuts 0
-while {[gets $handle line] >= 0} {
-    set line [regsub {#.*$} $line ""]
-    if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
-        set layer $name
-        set type ""
-    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+(\S+)} $line -> type]} {
-    } elseif {$layer ne "" && $type eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-        puts "views: $layer $ohms ohm a cut"
-        incr cuts
-        set layer ""
-    } elseif {$layer ne "" && [regexp "^\\s*END\\s+$layer\\M" $line]} {
-        if {$type eq "CUT"} {
-            error "views: cut layer $layer has no resistance in $tech_lef"
-        }
-        set layer ""
-    }
+# The router's database carries the per-via figures of the platform's estimate script,
+# a tenth of the technology LEF's. Sign-off takes the LEF's, so they are set from it.
+set cuts [lef_cut_resistances]
+if {![dict size $cuts]} {
+    error "views: no cut resistance found in $tech_lef"
 }
-close $handle
-if {$cuts == 0} {
-    error "views: no cut layer found in $tech_lef"
+dict for {name ohms} $cuts {
+    [[ord::get_db_tech] findLayer $name] setResistance $ohms
 }
+puts "views: cut resistances [join [lmap {name ohms} $cuts {string cat $name " " $ohms}] {, }] ohm"
 
 # EXTRACTION
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+extract_parasitics -ext_model_file $extraction_rules
 write_spef $work/raw.spef
 
 # CORNER PARASITICS
@@ -68,10 +50,10 @@ close $handle
 if {[lsearch -glob $head {\*C_UNIT 1 PF}] < 0} {
     error "views: the extracted SPEF does not give capacitance in 1 PF"
 }
-foreach {corner scale} {slow 1.12 typ 1 fast 0.88} {
+dict for {corner scale} $rc_scale {
     set lines [lmap line $head {
         if {[string match {\*C_UNIT *} $line]} {
-            set line "*C_UNIT $scale PF"
+            set line "*C_UNIT [format %g $scale] PF"
         }
         # The layout is flat, so a slash would be read as a step into a module.
         if {$flat_slash && $line eq "*DIVIDER /"} {

@@ -19,7 +19,7 @@ close $handle
 
 # DESIGN AT THE CORNER
 # One corner alone is loaded, or the fast view would take the slow corner's delays.
-read_views_libs $corner [view_blocks]
+read_libs $corner [view_blocks]
 read_db $::env(VIEW_ODB)
 read_sdc $sdc
 set_propagated_clock [all_clocks]

@@ -8,7 +8,7 @@ set corner $::env(VIEW_CORNER)
 set source_sdc constraints/${design}_$mode.sdc
 
 # DESIGN AT THE CORNER
-read_views_libs $corner [view_blocks]
+read_libs $corner [view_blocks]
 read_db $work/final.odb
 read_spef $views/${design}_$corner.spef
 set ::clock_tree_built 1
@@ -81,7 +81,8 @@ puts $out "#"
 puts $out "# Mode $mode at the $corner corner, from $source_sdc. Port delays count from the clock's"
 puts $out "# edge at its port. Each is the budget counted from the clock's arrival at the register"
 puts $out "# nearest the mean arrival in this layout: an input's budget plus that arrival, an"
-puts $out "# output's budget less it, late for -max and early for -min."
+puts $out "# output's budget less it, late for -max and early for -min. The source file gives the"
+puts $out "# reason for each exception."
 puts $out "# $replaced delays were so written. Clock, reference register, early and late arrival in ns:"
 dict for {name values} $references {
     lassign $values label early late
