@@ -309,6 +309,22 @@ proc scan_port_net {name} {
     return [$bterm getNet]
 }
 
+proc scan_distance {from to} {
+    lassign [scan_center $from] x0 y0
+    lassign [scan_center $to] x1 y1
+    return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+
+# A buffer beside the source flop takes the hop's wire off the flop's own net.
+proc scan_hop_buffer {source net master index} {
+    lassign [scan_center $source] x y
+    set buffer [scan_new_buffer $master scan_hop_buffer_$index $x [[$source getBBox] yMin]]
+    set hop_net [odb::dbNet_create [ord::get_db_block] scan_hop_$index]
+    [lindex [scan_pins $buffer in] 0] connect $net
+    [lindex [scan_pins $buffer out] 0] connect $hop_net
+    return $hop_net
+}
+
 # Chain order: the late offset group first, because a shift from a later-clocked flop
 # into an earlier one only eases hold, then the rest in serpentine order. A
 # synchronizer's first stage never ends a chain.
@@ -345,7 +361,8 @@ proc scan_order_chain {flops late} {
 # late offset group. late_registers: further late registers by instance name.
 proc stitch_scan_chains {args} {
     set options [dict create -enable scan_en -chains {} -late_inputs {} -late_registers {} \
-        -in_port scan_in -out_port scan_out -fanout 8 -out_buffer sg13g2_buf_2]
+        -in_port scan_in -out_port scan_out -fanout 8 -out_buffer sg13g2_buf_2 \
+        -hop_length 100.0 -hop_buffer sg13g2_buf_2]
     foreach {option value} $args {
         if {![dict exists $options $option]} {
             error "scan: unknown option $option"
@@ -384,7 +401,12 @@ proc stitch_scan_chains {args} {
 
     # CHAINS
     # Each domain's serpentine is cut into as many runs of equal length as it has chains.
+    # A hop that crosses a macro or a channel gets a buffer beside its source flop, so that
+    # the flop's functional net does not carry the hop's wire.
     set report {}
+    set hops 0
+    set hop_length [expr {round([dict get $options -hop_length] * [$block getDbUnitsPerMicron])}]
+    set hop_master [[ord::get_db] findMaster [dict get $options -hop_buffer]]
     dict for {root bits} [dict get $options -chains] {
         if {![dict exists $domains $root]} {
             error "scan: no flops clocked from $root"
@@ -399,11 +421,17 @@ proc stitch_scan_chains {args} {
             set bit [lindex $bits $index]
 
             set previous [scan_port_net "[dict get $options -in_port]\[$bit\]"]
+            set source NULL
             foreach inst $chain {
                 set scd [$inst findITerm SCD]
                 $scd disconnect
+                if {$source ne "NULL" && [scan_distance $source $inst] > $hop_length} {
+                    set previous [scan_hop_buffer $source $previous $hop_master $hops]
+                    incr hops
+                }
                 $scd connect $previous
                 set previous [scan_q_net $inst]
+                set source $inst
             }
 
             set out [$block findBTerm "[dict get $options -out_port]\[$bit\]"]
@@ -425,6 +453,7 @@ proc stitch_scan_chains {args} {
         }
     }
 
+    puts "scan: $hops hops longer than [dict get $options -hop_length] um start at a buffer"
     buffer_scan_enable [dict get $options -enable] [dict get $options -fanout]
 
     foreach line [lsort -integer -index 0 $report] {
