@@ -45,8 +45,12 @@ stitch_scan_chains -enable $scan_enable_port -chains $scan_chains \
 set_dont_touch [get_cells [port_buffers]]
 
 # REPAIR
+# Length repair buffers long wires with the smallest buffer, and a one-cycle link across
+# the band then reads over 3 ns of them, which the clock stage mends by sizing. Setup
+# repair here sizes them already, so that placement predicts the routed slack.
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
+repair_timing -setup
 
 # DETAILED PLACEMENT
 detailed_placement
