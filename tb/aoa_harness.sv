@@ -1103,6 +1103,7 @@ module aoa_harness
   bit          apb_done_aborted = 1'b0;
   int          apb_accesses = 0;
   int          apb_longest = 0;
+  realtime     apb_setup_time = 0.0;   // when PSEL last rose
 
   function automatic void apb_end(bit aborted);
     apb_done_aborted = aborted;
@@ -1148,6 +1149,7 @@ module aoa_harness
         if (apb_request && (apb_presetn || apb_request_at_release)) begin
           apb_request = 1'b0;
           apb_holding = !apb_presetn;
+          apb_setup_time = $realtime;
           apb_psel <= 1'b1;
           apb_penable <= 1'b0;
           apb_pwrite <= apb_request_write;
@@ -1218,11 +1220,13 @@ module aoa_harness
     miss("the core never answered over APB after reset");
   endtask
 
-  task automatic load_manifold(input bit new_one);
+  // Words from first_word to the end of the manifold. The manifold counts as loaded once its last
+  // word is written.
+  task automatic load_manifold(input bit new_one, input int first_word = 0);
     int loaded_session;
     loaded_session = session;
-    apb_write(REG_MAN_ADDR, 32'd0);
-    for (int w = 0; w < MANIFOLD_WORDS && session == loaded_session; w++) begin
+    apb_write(REG_MAN_ADDR, 32'(first_word));
+    for (int w = first_word; w < MANIFOLD_WORDS && session == loaded_session; w++) begin
       apb_write(REG_MAN_LO, new_one ? manifold_new[w][31:0] : manifold[w][31:0]);
       if (new_one && w == 0) begin
         rewrite_start_cycle = core_cycle;
@@ -1230,9 +1234,20 @@ module aoa_harness
       apb_write(REG_MAN_HI, new_one ? manifold_new[w][63:32] : manifold[w][63:32]);
     end
     if (session == loaded_session) begin
-      apb_expect(REG_MAN_ADDR, 32'h1FF, 32'd0, "MAN_ADDR after 512 words");
+      apb_expect(REG_MAN_ADDR, 32'h1FF, 32'd0, "MAN_ADDR after the last word");
       manifold_loaded = 1'b1;
     end
+  endtask
+
+  // The first words only, for a session that a core reset will end. The next session writes the
+  // rest, so its results also show that the RAM kept these words through the reset.
+  task automatic load_manifold_head(input int words);
+    apb_write(REG_MAN_ADDR, 32'd0);
+    for (int w = 0; w < words; w++) begin
+      apb_write(REG_MAN_LO, manifold[w][31:0]);
+      apb_write(REG_MAN_HI, manifold[w][63:32]);
+    end
+    apb_expect(REG_MAN_ADDR, 32'h1FF, 32'(words), "MAN_ADDR after the first words");
   endtask
 
   // Window restarts at the next chunk tick after the write.
@@ -1246,7 +1261,6 @@ module aoa_harness
     anchor_before_high = window_start_high;
   endtask
 
-  // The manifold RAM keeps its contents through every reset, so a later session may skip the load.
   task automatic configure_session(input bit load = 1'b1);
     apb_wait_core();
     if (window_log2 != 16) begin
@@ -1254,8 +1268,6 @@ module aoa_harness
     end
     if (load) begin
       load_manifold(1'b0);
-    end else begin
-      manifold_loaded = 1'b1;
     end
   endtask
 
@@ -1277,8 +1289,11 @@ module aoa_harness
 
     // A time base that runs ahead of the core reaches its high count bits within the run. The core
     // and APB clocks stop meanwhile, since both sides are idle and simulating them only costs time.
+    // Most of the lead is a plain delay, which wakes no process on every tick. The last ticks are
+    // counted, so that the core clock starts on the tick that completes the lead.
     if (tbase_lead > 0) begin
       clocks_held = 1'b1;
+      #((tbase_lead - 16) * tbase_period);
       wait (tbase_count >= 32'(tbase_lead));
       clocks_held = 1'b0;
       $display("time base at %0d ticks when the core clock starts", tbase_count);
@@ -1638,7 +1653,8 @@ module aoa_harness
   // Core reset alone, released while channel 37 is on the sample ports (C3). The next session's first
   // descriptor is presented through the reset, so it is on the port in the first cycle after it.
   task automatic run_core_reset();
-    configure_session();
+    configure_session(1'b0);
+    load_manifold_head(MANIFOLD_WORDS / 2);
     wait_mid_traffic();
     $display("core reset in chunk %0d with %0d results in", stream_chunk, results_unique);
     first_early = packet_start[0] >= 2;
@@ -1653,6 +1669,7 @@ module aoa_harness
     apb_expect(REG_RATIO, 32'hFFFF_FFFF, RATIO_RESET, "RATIO after core reset");
     apb_expect(REG_TBASE_CAPTURES, 32'hFFFF_FFFF, 32'd0, "TBASE_CAPTURES after core reset");
     apb_expect(REG_TBASE_CAPTURE, 32'hFFFF_FFFF, 32'd0, "TBASE_CAPTURE after core reset");
+    load_manifold(1'b0, MANIFOLD_WORDS / 2);
     wait_case_done();
     wait_cycles(DRAIN_CYCLES);
     report_missing();
@@ -1732,6 +1749,54 @@ module aoa_harness
     apb_expect(REG_CTRL, 32'hFFFF_FFFF, CTRL_RESET, "CTRL after a write in core reset");
   endtask
 
+  // Core resets alone of about the minimum length, each asserted while a read waits for the core and
+  // released at one of five phases of the APB clock (and so of the core clock), then a read of ID
+  // whose setup phase starts k APB cycles after the rise. The read in flight completes or ends with
+  // PSLVERR. A read that starts 100 ns or more after the rise must complete normally.
+  task automatic core_release_phases();
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    realtime     rise;
+    realtime     after;
+    int          first_normal;
+    for (int phase = 0; phase < 5; phase++) begin
+      first_normal = -1;
+      for (int k = 0; k <= 6; k++) begin
+        fork
+          apb_access(1'b0, REG_ID, '0, data, error, aborted);
+          begin
+            wait (apb_psel);
+            @(posedge apb_pclk);
+            #(1.0 + 1.7 * k);
+            core_rst_n = 1'b0;
+          end
+        join
+        if (aborted || (!error && data != ID_VALUE)) begin
+          miss($sformatf("a read in flight at a core reset gave %08h%s", data, aborted ? " and no PREADY" : ""));
+        end
+        #80;
+        @(posedge apb_pclk);
+        #(0.3 + phase * apb_period / 5.0);
+        core_rst_n = 1'b1;
+        rise = $realtime;
+        #(k * apb_period);
+        apb_access(1'b0, REG_ID, '0, data, error, aborted);
+        after = apb_setup_time - rise;
+        if (aborted || (!error && data != ID_VALUE)) begin
+          miss($sformatf("ID read %0.1f ns after a core reset gave %08h%s", after, data, aborted ? " and no PREADY" : ""));
+        end else if (error && after >= 100.0) begin
+          miss($sformatf("ID read %0.1f ns after a core reset ended with PSLVERR", after));
+        end else if (!error && first_normal < 0) begin
+          first_normal = k;
+        end
+      end
+      $display("core reset released %0.1f ns after an APB edge: reads from %0d cycles after the rise complete",
+               0.3 + phase * apb_period / 5.0, first_normal);
+    end
+    apb_wait_core();
+  endtask
+
   task automatic check_register_map();
     apb_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
     apb_write(REG_ID, 32'h0);
@@ -1750,7 +1815,7 @@ module aoa_harness
     // intake stops while CTRL.enable is low
     apb_write(REG_CTRL, 32'h0000_1000);
     desc_ready_low_wanted = 1'b1;
-    wait_cycles(2000);
+    wait_cycles(512);
     desc_ready_low_wanted = 1'b0;
     apb_write(REG_CTRL, CTRL_RESET);
     wait_cycles(64);
@@ -1760,7 +1825,8 @@ module aoa_harness
   endtask
 
   // APB and time-base resets alone in mid-traffic, the time base at every phase against the chunk tick,
-  // then both sides of the APB handshake reset at every cycle.
+  // then both sides of the APB handshake reset at every cycle, and core resets released at several
+  // phases of the APB clock.
   task automatic run_domain_resets();
     logic [31:0] data;
     logic [31:0] captures;
@@ -1799,7 +1865,7 @@ module aoa_harness
     // tbase_sync at every phase against the chunk tick, one pulse a chunk
     for (int phase = -4; phase <= 4; phase++) begin
       apb_read(REG_TBASE_CAPTURES, captures);
-      chunk = stream_chunk + 2;
+      chunk = stream_chunk + (core_cycle < chunk_start_cycle[stream_chunk] + 768 ? 1 : 2);
       wait_chunk(chunk - 1);
       wait (core_cycle >= chunk_start_cycle[chunk - 1] + 1024 + 4 * phase);
       sync_pulse(2, 1'b0);
@@ -1844,6 +1910,7 @@ module aoa_harness
       handshake_reset(k, 1'b1);
     end
     access_in_core_reset();
+    core_release_phases();
   endtask
 
   // All three resets together at their common minimum of 125 ns, at a random time in mid-traffic. The
@@ -1852,7 +1919,8 @@ module aoa_harness
     logic [31:0] data;
     bit          error;
     bit          aborted;
-    configure_session();
+    configure_session(1'b0);
+    load_manifold_head(MANIFOLD_WORDS / 2);
     wait_mid_traffic();
     while (cadence_channel == 0 || cadence_channel > 40) begin
       @(posedge core_clk);
@@ -1884,6 +1952,7 @@ module aoa_harness
     if (data > 32'd1) begin
       miss($sformatf("TBASE_CAPTURES reads %0d after all resets and one pulse", data));
     end
+    load_manifold(1'b0, MANIFOLD_WORDS / 2);
     wait_case_done();
     wait_cycles(DRAIN_CYCLES);
     report_missing();
