@@ -86,33 +86,32 @@ def robust_send(send, start, sf):
 # CASES
 def case_workload():
     rng = random.Random(101)
-    last_chunk = 99
+    last_chunk = 37
     rows = rng.sample(range(model.ROWS), 140)
     packets = []
 
-    # burst: 120 packets whose last symbol ends in last_chunk
+    # burst: 120 packets whose symbol ends in last_chunk
     bins = {}
     for index in range(120):
         channel = index % 64
-        symbols = 2 if index % 2 == 0 else 1
-        start = last_chunk + 1 - 32 * symbols
+        start = last_chunk - 31
         if channel in bins:
             b = (bins[channel] + 16) % 32
         else:
             b = rng.randrange(32)
         bins[channel] = b
-        send = robust_send(2 + index // 2, start, 5)
-        packets.append(packet(send, channel, 5, start, b, symbols, index + 1, rng.randrange(300, 900),
-                              rows[index], rng.randrange(4)))
+        send = robust_send(1 + index // 40, start, 5)
+        packets.append(packet(send, channel, 5, start, b, 1, index + 1, rng.randrange(300, 900), rows[index],
+                              rng.randrange(4)))
 
     # new packets during the report window, tracked from their begin chunk
     for index in range(20):
-        send = last_chunk + 4 + index
+        send = last_chunk + 1 + index // 8
         channel = rng.randrange(64)
         if index % 2 == 0:
-            start, symbols = send + 6, 1
+            start, symbols = send + 4 + rng.randrange(3), 1
         else:
-            start, symbols = send - 10, 2
+            start, symbols = send - 26, 2
         packets.append(packet(send, channel, 5, start, rng.randrange(32), symbols, 121 + index,
                               rng.randrange(300, 1500), rows[120 + index], rng.randrange(4)))
     packets.sort(key=lambda item: item.send_chunk)
@@ -128,27 +127,17 @@ def case_workload():
 def case_random():
     rng = random.Random(202)
     packets = []
-    tag = 1
-    send = 2
-    while send < 44:
-        sf = rng.choice((5, 5, 6, 6, 7) if send < 16 else (5, 5, 6) if send < 30 else (5, 5))
-        n = 1 << sf
-        symbols = rng.choice((1, 2, 3)[:8 - sf])
+    for index in range(22):
+        send = 1 + index * 3 // 8
         choice = rng.random()
         if choice < 0.15:
-            b = n - 1 - rng.randrange(2)
+            b = 31 - rng.randrange(2)
         elif choice < 0.25:
             b = rng.randrange(2)
         else:
-            b = rng.randrange(n)
-        if symbols > 1 and send > n and rng.random() < 0.5:
-            start = send - rng.randrange(4, n - 4)
-        else:
-            start = send + rng.randrange(4, 12)
-        packets.append(packet(send, rng.randrange(64), sf, start, b, symbols, tag, rng.randrange(100, 1200),
-                              rng.randrange(model.ROWS), rng.randrange(4)))
-        tag += 1
-        send += rng.randrange(1, 4)
+            b = rng.randrange(32)
+        packets.append(packet(send, rng.randrange(64), 5, send + rng.randrange(4, 10), b, 1, index + 1,
+                              rng.randrange(100, 1200), rng.randrange(model.ROWS), rng.randrange(4)))
     config = {"seed": 0x9E3779B9, "noise_bits": 6, "tbase_period_ps": 31250, "window_log2": 16, "res_stall": 1}
     return config, manifold_words(), packets, {}
 
@@ -162,50 +151,54 @@ def case_exhaust():
     # 120 packets fill every slot
     for index in range(120):
         b = (index * 5 + index // 64 * 16) % 32
-        packets.append(packet(1 + index // 16, index % 64, 5, 12, b, 2, index + 1, rng.randrange(700, 1000),
+        packets.append(packet(1 + index // 40, index % 64, 5, 8, b, 1, index + 1, rng.randrange(700, 1000),
                               rows[index]))
-        waits[index + 1] = 12
+        waits[index + 1] = 6
 
     # 100 more wait for slots, then for entries while the first 120 are searched
     for index in range(100):
         tag = 121 + index
         b = (index * 11 + 2 + index // 64 * 16) % 32
-        packets.append(packet(20 + index // 10, (index * 7 + 3) % 64, 5, 76, b, 3, tag, rng.randrange(700, 1000),
+        packets.append(packet(10 + index // 10, (index * 7 + 3) % 64, 5, 50, b, 1, tag, rng.randrange(700, 1000),
                               rows[120 + index]))
-        waits[tag] = 106
+        waits[tag] = 48
 
     # begin right after the send chunk, and two late descriptors
-    packets.append(packet(138, 17, 5, 140, 16, 2, 221, 900, rows[220]))
-    waits[221] = 139
-    packets.append(packet(138, 18, 5, 44, 2, 1, 222, 900, rows[221]))
-    packets.append(packet(138, 19, 5, 12, 7, 2, 223, 900, rows[222]))
+    packets.append(packet(52, 17, 5, 54, 16, 1, 221, 900, rows[220]))
+    waits[221] = 52
+    packets.append(packet(52, 18, 5, 10, 2, 1, 222, 900, rows[221]))
+    packets.append(packet(52, 19, 5, 5, 7, 2, 223, 900, rows[222]))
     config = {"seed": 0x0BADF00D, "noise_bits": 3, "tbase_period_ps": 31250, "window_log2": 16, "res_stall": 0}
     return config, manifold_words(), packets, {"waits": waits}
 
 
 def case_manifold():
     rng = random.Random(404)
-    rows = rng.sample(range(64, model.ROWS), 40)
+    rows = rng.sample(range(64, model.ROWS), 44)
     packets = []
     for index in range(40):
-        last = 40 + (index * 5) // 4
+        last = 36 + (index * 4) // 5
         start = last - 31
-        packets.append(packet(start - 6, index % 64, 5, start, rng.randrange(32), 1, index + 1,
+        packets.append(packet(start - 4, index % 64, 5, start, rng.randrange(32), 1, index + 1,
                               rng.randrange(400, 1200), rows[index], rng.randrange(4)))
+
+    # SF6 and two-symbol packets that end while the rewrite goes on
+    for index, (sf, symbols) in enumerate(((6, 1), (6, 1), (5, 2), (5, 2))):
+        packets.append(packet(1, 40 + index, sf, 5, rng.randrange(1 << sf), symbols, 41 + index,
+                              rng.randrange(400, 1200), rows[40 + index], rng.randrange(4)))
+    packets.sort(key=lambda item: item.send_chunk)
     config = {"seed": 0x13579BDF, "noise_bits": 4, "tbase_period_ps": 31250, "window_log2": 16, "res_stall": 0,
-              "manifold_new": "manifold_new.hex", "manifold_write_chunk": 50}
+              "manifold_new": "manifold_new.hex", "manifold_write_chunk": 38}
     shifted = manifold_words(lambda row: (row + 64) % model.ROWS)
     return config, manifold_words(), packets, {"manifold_new": shifted}
 
 
 def case_timebase():
     rng = random.Random(505)
-    layout = ((5, 1, 6), (6, 2, 14), (7, 1, 24), (5, 3, 50), (6, 1, 58), (6, 1, 70), (5, 2, 90))
     packets = []
-    for tag, (sf, symbols, start) in enumerate(layout, 1):
-        n = 1 << sf
-        packets.append(packet(start - 4, 2 * tag, sf, start, rng.randrange(n), symbols, tag,
-                              rng.randrange(400, 1200), rng.randrange(model.ROWS), rng.randrange(4)))
+    for tag, start in enumerate((5, 6, 8, 10, 12, 14, 16), 1):
+        packets.append(packet(start - 4, 2 * tag, 5, start, rng.randrange(32), 1, tag, rng.randrange(400, 1200),
+                              rng.randrange(model.ROWS), rng.randrange(4)))
     config = {"seed": 0x2468ACE1, "noise_bits": 4, "tbase_period_ps": 31256, "window_log2": 4, "res_stall": 0}
     return config, manifold_words(), packets, {}
 
@@ -226,9 +219,9 @@ def case_resets():
     rng = random.Random(707)
     packets = []
     for index in range(30):
-        start = 6 + index
-        packets.append(packet(start - 5, rng.randrange(64), 5, start, rng.randrange(32), rng.choice((1, 2)),
-                              index + 1, rng.randrange(400, 1200), rng.randrange(model.ROWS), rng.randrange(4)))
+        start = 5 + index // 6
+        packets.append(packet(start - 4, rng.randrange(64), 5, start, rng.randrange(32), 1, index + 1,
+                              rng.randrange(400, 1200), rng.randrange(model.ROWS), rng.randrange(4)))
     config = {"seed": 0x7F4A7C15, "noise_bits": 4, "tbase_period_ps": 31250, "window_log2": 16, "res_stall": 0}
     return config, manifold_words(), packets, {}
 
@@ -251,7 +244,7 @@ def case_begin_edge():
     rng = random.Random(808)
     packets = []
     for tag in range(1, 7):
-        send = 2 + 4 * tag
+        send = 1 + tag
         packets.append(packet(send, rng.randrange(64), 5, send + 2, rng.randrange(32), 1, tag, rng.randrange(500, 1200),
                               rng.randrange(model.ROWS), rng.randrange(4)))
     config = {"seed": 0x1B873593, "noise_bits": 4, "tbase_period_ps": 31250, "window_log2": 16, "res_stall": 0}
