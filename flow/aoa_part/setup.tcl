@@ -45,6 +45,7 @@ set tree_cluster_size 8        ;# the kit's fanout limit holds on clocks too
 set tree_skew_limit 0.6
 set insertion_limit 2.7
 set offset_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set offset_max_slew 0.20      ;# ns at the slow corner, worst clock pin below an offset cell
 # Share of the 0.15 ns that each group is tuned to, per corner. An offset here comes out
 # at about 0.4 of its slow value at the fast corner, so both corners meet the window only
 # with the slow offset beyond its intended value. Equal shares balance the two errors,

@@ -60,6 +60,7 @@ set tree_skew_limit 0.6
 set insertion_limit 5.1        ;# the top's registers, balanced to the partitions' registers
 set trunk_limit 2.4            ;# to the partitions' clock pins
 set offset_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set offset_max_slew 0.20      ;# ns at the slow corner, worst clock pin below an offset cell
 # Share of the 0.15 ns that each group is tuned to, per corner. Routing made the loop
 # group's pins later by 0.077 ns on average at the slow corner and 0.036 ns at the fast
 # one (0.03 to 0.12 and 0.00 to 0.07 ns), since its delay cells drive longer wires than

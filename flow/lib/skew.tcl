@@ -91,6 +91,19 @@ proc offset_error {pins goals allowance} {
     return $worst
 }
 
+# Worst slew at a group's clock pins over the corners loaded. Sign-off holds clock pins
+# to 150 ps at the typical corner, about 0.24 ns at the slow one, and a delay cell that
+# drives a whole leaf net comes close to it.
+proc offset_slew_ok {pins} {
+    set limit [expr {[info exists ::offset_max_slew] ? $::offset_max_slew : 0.20}]
+    foreach pin $pins {
+        if {[get_property [get_pins $pin] slew_max] > $limit} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Sets one group of clock pins to its offset from the mean arrival of the other registers
 # of the clock, at every corner loaded. Buffer delay at the fast corner is about half
 # that at the slow one, so each move is kept only where it lowers the worst error over
@@ -140,12 +153,15 @@ proc apply_offset {name clock pins offset cells allowance} {
             foreach cell $cells {
                 replace_cell $buffer $cell
                 estimate_parasitics -placement
+                if {![offset_slew_ok $group]} {
+                    continue
+                }
                 set error [offset_error $group $goals $allowance]
                 if {$best eq "" || $error < [lindex $best 1]} {
                     set best [list $cell $error]
                 }
             }
-            if {[lindex $best 1] >= $before} {
+            if {$best eq "" || [lindex $best 1] >= $before} {
                 remove_buffers [list [get_full_name $buffer]]
                 estimate_parasitics -placement
                 break
@@ -211,6 +227,9 @@ proc retune_offset {name clock pins offset cells allowance} {
         }
         set master [[$inst getMaster] getName]
         set best [list $master [offset_error $below $goals $allowance]]
+        if {![offset_slew_ok $below]} {
+            set best [list $master 1e9]
+        }
 
         # Without the cell, its pins come earlier by about its delay.
         set removed 0.0
@@ -228,6 +247,9 @@ proc retune_offset {name clock pins offset cells allowance} {
 
         foreach cell $cells {
             replace_cell [get_cells [$inst getName]] $cell
+            if {![offset_slew_ok $below]} {
+                continue
+            }
             set error [offset_error $below $goals $allowance]
             if {$error < [lindex $best 1] - 0.001} {
                 set best [list $cell $error]
