@@ -36,3 +36,6 @@ date,commit,block,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-23,7b3fd6f,aoa_top,eco,0.410,0.000,0.047,0,0,1474394,same flow; result queue of 7c3c012 (placed WNS -1.675); 3 ECO rounds; worst offset error 0.140 ns (sram fast)
 2026-12-23,7b3fd6f,aoa_part,signoff,0.687,0.000,0.070,,,745544,--only slack and electrical on the eco layout; flow within 0.013 ns at each corner
 2026-12-23,7b3fd6f,aoa_top,signoff,0.410,0.000,0.045,,,1474394,--only slack and electrical on the eco layout; flow within 0.003 ns at each corner
+2026-12-23,59e02e5,aoa_top,bench,,,,,,,bench before shortening: 11 runs; 1396707 core cycles; 113 s (102 s earlier) by the sign-off's figure; lines 99.1% branches 98.0%; mutants 27 of 30 and 19 of 20
+2026-12-23,27c8948,aoa_top,bench,,,,,,,shortened cases and reset loads: 705354 core cycles; 59 s back to back with the 113 s; same coverage; same draw with 27 of 30 and 19 of 20 caught; partition 29 of 30 and 19 of 20 as before
+2026-12-23,27c8948,aoa_top,bench,,,,,,,tests/run_bench.sh --long +test=sf12: BENCH PASS; about 4.2 million core cycles (33 ms); 368 s CPU
