@@ -123,12 +123,13 @@ machine busy: 59e02e5 at 08:42 (``signoff run signoff/aoa_top.toml --only design
      - 112.9
      - 59.1
 
-The command's note reads ``the runs took 59 s in all`` after and 113 s before. The cycles
-halve. ``low_bits`` keeps its lead, since mutant 22 (Gray bit 19 of the time-stamp
+The command's note reads ``the runs took 59 s in all`` after and 113 s before. A second
+pair at 09:21, with the machine nearly idle, gave 121 s before and 65 s after (70 s in a
+run a minute earlier). The cycles halve. ``low_bits`` keeps its lead, since mutant 22 (Gray bit 19 of the time-stamp
 synchronizer stuck at 0) needs a count of at least 2^19, and the delay saved less than the
 machine's noise. On this machine the bench is still over the 40 s that the command asks
-for. The same machine measured the old bench at 102 s and at 113 s within an hour, so we
-compare only runs made back to back.
+for. The same machine measured the old bench at 102, 113 and 121 s within two hours, so
+we compare only runs made back to back.
 
 Coverage is unchanged: 99.115% of lines (2127 of 2146) and 97.987% of branches (925 of
 944), before at 59e02e5 and after at 27c8948.
@@ -253,7 +254,8 @@ The case is 4108 chunks long, and the run stopped after 33 ms of simulated time,
 Open
 ====
 
-- The bench still takes 59 s on this machine, against the 40 s that the command asks for.
+- The bench still takes 59 to 70 s on this machine, against the 40 s that the command
+  asks for.
   Of that, about 6 s is the lead of ``low_bits`` and 9 s is ``exhaust``, whose 223 results
   pass through the search one after another.
 - gatesim was not run with the new runs. They are shorter, but the lead of ``low_bits``
