@@ -1,5 +1,6 @@
 import os
 import random
+import shutil
 import sys
 
 import pytest
@@ -329,8 +330,14 @@ def test_committed_case_matches_generator(name, tmp_path):
             assert fresh.read() == committed.read(), file_name
 
 
-def test_committed_partition_case_matches_generator(tmp_path):
-    part_cases.write_case("held", str(tmp_path))
-    for file_name in os.listdir(tmp_path):
-        with open(tmp_path / file_name) as fresh, open(os.path.join(CASES, "part_held", file_name)) as committed:
-            assert fresh.read() == committed.read(), file_name
+def test_committed_partition_cases_match_generator(tmp_path, monkeypatch):
+    shutil.copytree(CASES, tmp_path / "tests" / "cases")
+    monkeypatch.setattr(part_cases, "ROOT", str(tmp_path))
+    for folder in list(part_cases.TOP_CASES) + list(part_cases.OWN_CASES):
+        part_cases.write_bench_case(folder)
+        for file_name in os.listdir(tmp_path / "tests" / "cases" / folder):
+            if not file_name.startswith("part_") and folder in part_cases.TOP_CASES:
+                continue
+            with open(tmp_path / "tests" / "cases" / folder / file_name) as fresh, \
+                    open(os.path.join(CASES, folder, file_name)) as committed:
+                assert fresh.read() == committed.read(), f"{folder}/{file_name}"
