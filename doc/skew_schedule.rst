@@ -58,7 +58,7 @@ ordered with it before the tree exists.
 How an offset is built
 ======================
 
-The offsets are built in three steps of the flow, all with the procedures of
+The offsets are built in two steps of the flow, both with the procedures of
 ``flow/lib/skew.tcl``.
 
 1. Clock stage (``flow/clock_tree.tcl``). After the tree builder has balanced the tree, and
@@ -66,19 +66,21 @@ The offsets are built in three steps of the flow, all with the procedures of
    (``sram``) climbs the tree a buffer at a time, from its leaf net to the net above the leaf
    buffer, until it arrives ahead of its goal. Then every leaf net of the group (every RAM
    pin on its own) gets delay cells from ``offset_cells`` in the level's setup
-   (``sg13g2_buf_1``, ``sg13g2_buf_2`` and ``sg13g2_dlygate4sd1_1`` to ``sd3_1``). A cell is
+   (``sg13g2_buf_1`` to ``sg13g2_buf_8`` and ``sg13g2_dlygate4sd1_1`` to ``sd3_1``). A cell
+   that leaves a clock pin below it with more than 0.20 ns of slew at the slow corner
+   (``offset_max_slew``) is never taken, since sign-off holds clock pins to 150 ps at the
+   typical corner and a ``sg13g2_buf_1`` on a leaf net of seven flops gave 164 ps. A cell is
    kept only where it lowers the worst error over both corners, each error taken as a share
    of the group's allowance at that corner (``offset_allowance``), and cells are added while
    they gain.
-2. Route stage (``flow/route.tcl``). Routed wires move single pins by up to about 0.1 ns,
-   which placement's estimate does not foresee. The stage therefore ends with up to two
-   ECO rounds on the extracted wires, in which ``retune_offset`` gives each delay cell of a
-   group the master with the least error over the pins below it, or removes it, and lets a
-   RAM pin take a cell or climb one more buffer and take one. The changed nets are routed
-   again and the block is extracted anew after every round.
-3. ECO stage (``flow/eco.tcl``). It works on the routed database and writes the final
-   layouts from which the views are made. The offsets of those layouts are measured again
-   for the table below.
+2. ECO stage (``flow/eco.tcl``), on the routed database. Routed wires move single pins by
+   up to about 0.1 ns, which placement's estimate does not foresee. In each of up to three
+   rounds on the extracted wires, ``retune_offset`` gives each delay cell of a group the
+   master with the least error over the pins below it within the same slew limit, or
+   removes it, and lets a RAM pin take a cell or climb one more buffer and take one. The
+   changed nets are routed again and the block is extracted anew after every round. The
+   stage writes the final layouts from which the views are made, and the offsets of those
+   layouts are measured again for the table below.
 
 Buffer delay at the fast corner is 0.47 to 0.55 of that at the slow one, so no group can be
 exact at both corners. The allowances split the error between the corners, which places
