@@ -14,7 +14,8 @@ broken_copy() {
     echo "$BROKEN/$1/aoa_part/$2"
 }
 
-# A SPEF cut short on a line boundary, and one cut after half its nets, which still parses.
+# A SPEF cut short in mid-line, which the reader either rejects or reads as far as the
+# cut, and one cut after half its nets, which still parses.
 spef=aoa_part_slow.spef
 cut=$(broken_copy spef_cut $spef)
 head -c $(($(stat -c %s "$views/$spef") / 2)) "$views/$spef" > "$cut"
@@ -55,7 +56,7 @@ expect_failure() {
 run() {
     env VIEW_DIR="$BROKEN/$1/aoa_part" VIEW_WORK="$BROKEN/$1" VIEW_CORNER=slow "${@:2}"
 }
-expect_failure spef_cut "syntax error" run spef_cut VIEW_SDC= $OPENSTA -no_splash -exit checks/views_netlist.tcl
+expect_failure spef_cut "syntax error\|loaded drivers without parasitics" run spef_cut VIEW_SDC= $OPENSTA -no_splash -exit checks/views_netlist.tcl
 expect_failure spef_half "loaded drivers without parasitics" run spef_half VIEW_SDC= $OPENSTA -no_splash -exit checks/views_netlist.tcl
 expect_failure lef "snap_ready is not in the LEF" run lef $OPENROAD -no_splash -exit checks/views_abstract.tcl
 expect_failure sdc "holds 'source" run sdc VIEW_SDC="$sdc" VIEW_SLACKS="$BROKEN/sdc/ports.tsv" \
