@@ -81,8 +81,15 @@ together at the fast corner. The constraint files of the repository
 sources of the stand-alone files. They use the sign-off helper for their port delays and
 are not meant for the chip.
 
-Until the block is signed off, the views come from the best routed layout, and the
-project's overview says so.
+Inside ``make views`` each view is read back as integration reads it: the LEF and
+Liberty by the timer, the GDS by KLayout, and the netlist with each corner's SPEF linked
+together. ``make views-broken`` shows each read-back failing on a broken copy of a good
+view. ``make views-ports`` times each level's Liberty cell with its stand-alone SDC and
+compares every port's worst slack with that of the level's last whole sign-off run on the
+same layout. The top's timing view must reproduce the top's sign-off port slacks within
+0.035 ns, and the partition's within 0.090 ns, at every corner. The reset inputs are left out,
+since their bound is a ``set_max_delay -ignore_clock_latency`` that a timing model cannot
+carry.
 
 
 Pins
@@ -322,14 +329,14 @@ Open items
 The project's overview keeps the list of open items, with their figures. Those that reach
 integration are these.
 
-- The top is not signed off. Its whole sign-off run ends open on the RTL check alone,
-  whose random runs never start the power iteration. The equivalence proofs stand in for
-  it. The partition is signed off.
-- The top's setup slack in sign-off is only +0.007 ns at the slow corner, on a descriptor
-  bin into partition 3's open relay.
-- The kit's extra DRC rules and the density rules are not run in sign-off. Antenna faults
-  on wires into a partition's pins are not seen by sign-off, and the stricter check that
-  found none there was not seen to fail on a bad input.
-- The offsets are judged on the flow's own extraction, and the sign-off command does not
-  judge the schedule. Both SRAM groups keep only a few ps of the window at the fast corner.
-- Flat timing reads one nominal extraction of each level for both corners.
+- Both levels are signed off at the release bars. The kit's extra DRC rules and the
+  density rules are not run in sign-off. Antenna faults on wires into a partition's pins
+  are not seen by sign-off.
+- The top's timing view reproduces the top's sign-off port slacks within 0.035 ns at
+  every port but ``scan_in[38]``, which differs by 0.040 ns at the slow corner and
+  0.035 ns at the typical one. Its path runs through partition 3's timing view.
+- The top keeps +0.026 ns of hold at the fast corner and +0.146 ns of setup at the slow
+  one.
+- The offsets are judged on the flow's extraction by the layout check alone, since the
+  sign-off command does not judge the schedule. The worst error is 0.128 ns of the
+  0.15 ns window (the top's SRAM group at the fast corner).

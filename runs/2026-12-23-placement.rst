@@ -93,3 +93,7 @@ reports (``place_summary.txt``, ``final_summary.txt``).
 Placement now predicts the routed setup slack within 0.07 ns at the top and 0.18 ns in
 the partition. Setup repair at placement rebuilt 994 cones of logic at the top, which the
 equivalence proofs of the routed netlists must cover again.
+
+The clock-slew limit on offset cells (commit 8194dfc) changed the partition's final
+layout and with it its timing views, and the released top (a64ebda) places at +0.369 ns
+and ends at +0.145 ns in the flow (+0.146 ns in sign-off).

@@ -39,3 +39,7 @@ date,commit,block,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-23,59e02e5,aoa_top,bench,,,,,,,bench before shortening: 11 runs; 1396707 core cycles; 113 s (102 s earlier) by the sign-off's figure; lines 99.1% branches 98.0%; mutants 27 of 30 and 19 of 20
 2026-12-23,27c8948,aoa_top,bench,,,,,,,shortened cases and reset loads: 705354 core cycles; 59 s back to back with the 113 s; same coverage; same draw with 27 of 30 and 19 of 20 caught; partition 29 of 30 and 19 of 20 as before
 2026-12-23,27c8948,aoa_top,bench,,,,,,,tests/run_bench.sh --long +test=sf12: BENCH PASS; about 4.2 million core cycles (33 ms); 368 s CPU
+2026-12-23,a64ebda,aoa_part,signoff,0.655,0.000,0.092,,0,750175,make signoff in a fresh clone with --record: SIGNOFF PASS; flow final +0.655/+0.075
+2026-12-23,a64ebda,aoa_top,signoff,0.146,0.000,0.026,,0,1462942,make signoff in a fresh clone with --record: SIGNOFF PASS; placed +0.369; every own check passed
+2026-12-23,0c47b4d,aoa_part,release,0.655,0.000,0.092,,0,750175,signoff run --release: SIGNOFF PASS
+2026-12-23,0c47b4d,aoa_top,release,0.146,0.000,0.026,,0,1462942,signoff run --release: SIGNOFF PASS

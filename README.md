@@ -9,122 +9,110 @@ packet's 4x4 covariance, finds its principal eigenvector by power iteration, sea
 calibrated 256-angle manifold for the bearing and stamps the arrival time against a
 GPS-disciplined time base. Results leave as 64-bit valid/ready words.
 
-![routed aoa_top](doc/images/aoa_top_routed.png)
+![final aoa_top](doc/images/aoa_top_final.png)
 
-The routed top of commit 7c3c012 (RTL 68f2235): four partitions along the south edge, the
-top's logic and its four SRAMs in the band along the north edge, inside the supply ring.
-Placed and routed pictures of both levels are in doc/images/, made by `make images`.
+The final (post-ECO) top of release 1.0: four partitions along the south edge, the top's
+logic and its four SRAMs in the band along the north edge. Placed and final pictures of
+both levels are in doc/images/, made by `make images`.
 
 ## Status
 
-Layout figures below come from commit 7c3c012 (RTL frozen at 68f2235), built from an
-empty folder at 8 threads, unless a row names another run. The sign-off runs judged the
-same layouts at commit 6e7e741, whose only change is a GDS without time stamps. runs/ has
-the records.
+Release 1.0 (tag `v1.0`). Every figure below comes from one `make signoff
+SIGNOFF_ARGS=--record` run in a fresh clone of commit a64ebda (60 minutes at 8 threads),
+and the release runs of both levels at commit 0c47b4d, which changed only the record
+(runs/2026-12-23-make-signoff.rst).
 
-- The RTL is frozen at commit 68f2235. The specification's sections "RTL freeze" and
-  "Floorplan" give the freeze and the outline that 62% in the partitions and 64% in the
-  top's own area give: a partition die of 1,105.0 x 1,583.8 um and a top die of
-  4,518.2 x 2,268.0 um (1.99:1).
-- The partition is signed off: its whole sign-off run, both modes, ends SIGNOFF PASS
-  (28 checks, runs/2026-12-23-both-signoff.rst).
-- The top's whole sign-off run, both modes, ends SIGNOFF OPEN: 29 checks pass, and the
-  only open one (`rtl`) is listed in signoff/pending with a reason that starts with
-  'tool:' (below). The top is therefore not signed off.
-- Both levels go from RTL through routing and GDS from make in about 3.5 minutes, and
-  their routed layouts pass the project's own checks: the layout check (router DRC,
-  unrouted nets, routed slack, the skew schedule, skew, insertion delay, trunk, hold
-  buffers, channels), the floorplan check (utilization, outline, macros, pins, scan), flat
-  timing across the hierarchy in both modes at both corners, the scan shift simulation,
-  the equivalence proofs and the four-state reset simulation
-  (runs/2026-12-23-both-route.rst).
-- The skew schedule is met at both levels, at both corners, within 0.139 ns of each
-  intended offset. The hand-off document is doc/skew_schedule.rst.
-- The workload: 120 packets ending in one symbol are reported in 33,978 cycles against
-  the 76,800-cycle deadline.
+- Both levels are signed off. `aoa_part` and `aoa_top` end SIGNOFF PASS, both modes in
+  each run, with `--record` and again with `--release`. signoff/pending is empty.
+- Every own check of `make signoff` passed: the scan shift through every chain of both
+  levels, the four-state reset run, flat timing in both modes at both corners, and the
+  layout and floorplan checks.
+- The RTL is frozen at commit 68f2235 with three later changes, each listed with its
+  reason in the specification's "RTL freeze" section.
+- Placement predicts the routed result: the top places at +0.369 ns and ends at +0.146 ns
+  in sign-off (runs/2026-12-23-placement.rst).
+- The flow times both corners as sign-off does and agrees with it within 0.02 ns on the
+  same layout (runs/2026-12-23-flow-corners.rst).
+- The hand-off views of both levels (`make views`) are built from the final layouts and
+  read back, and a broken copy of each view fails its read-back (runs/2026-12-23-views.rst).
+- CI's script `.ci/run` passed in a fresh clone with an empty HOME at commit 0c47b4d.
 
 Open:
-- The top's `rtl` check: its random runs never start the power iteration, which runs
-  only on a whole packet from the covariance unit, so nothing behind the eigen multipliers
-  that synthesis restructured moves, and the check stops with an error (without the
-  `[[retimed]]` entry it failed on the same 604 registers). The row is a 'tool:' row in
-  signoff/pending. The equivalence proofs of `make equiv-ci` stand in: the synthesized
-  top against its RTL, and the routed top against the synthesized one, register by
-  register, both in CI.
-- The top's setup slack in sign-off is only +0.007 ns at the slow corner (a descriptor
-  bin into partition 3's open relay), against +0.250 ns in the flow's own figure.
-- The top's placed WNS is -1.918 ns against the specification's -0.39 ns. The worst path
-  (u_result_queue.ended_ready, a loop out to the band's far end and back) is built from
-  weak length buffers at placement. Repair after the clock tree mends it, and the routed
-  top meets setup by +0.250 ns in the flow and +0.007 ns in sign-off.
-- The bench takes 85 to 105 s of CPU for its ten runs, against the 40 s that the sign-off
-  command would like; gate-level runs and mutants are slow because of it. The SF12 run
-  (4.2 million cycles) runs only in `tests/run_bench.sh --long`.
-- Mutants that survive: at the partition, two that cannot change a port, with their
-  reasons in runs/2026-12-23-aoa_part-mutants.rst; at the top, four that still need a
-  better test (the core link's reset synchronizer's first stage never reset, a search
-  squarer bit, partition 2's snap_write_first inverted, the covariance unit's
-  info_wait[0] stuck at 0; runs/2026-12-23-both-signoff.rst). The partition's extra
-  case `held` catches three earlier survivors, but the release figure counts the design's
-  own bench alone (26 of 30).
-- The DR-3 case of an open arriving in the last cycle before its begin chunk is covered
-  only approximately (3 cycles before), and LANES = 4 is not simulated.
-- The kit's extra DRC rules and the density rules are not run in sign-off (the command
-  leaves them out above 10,000 cells). The sign-off command does not see antenna faults
-  on wires into a partition's pins; a stricter copy of the kit's antenna deck, which
-  counts only diodes, reported no violation on the top's GDS of 7c3c012 (39 minutes),
-  but was not seen to fail on a bad input.
-- Flat timing reads one nominal extraction of each level for both corners.
-- The offsets are judged on the flow's own extraction; the sign-off command does not judge
-  the schedule. Both SRAM groups keep only 11 to 12 ps of the window at the fast corner.
+- The top's timing view reproduces its sign-off port slacks within the stated 0.035 ns at
+  every port but `scan_in[38]`, which is off by 0.040 ns at the slow corner and 0.035 ns at
+  the typical one; `make views-ports` fails on it and the cause is not found
+  (runs/2026-12-23-views.rst).
+- The bench takes 68 to 76 s of CPU against the 40 s that the sign-off command asks for,
+  half of what it took before (runs/2026-12-23-bench.rst). The command notes this and
+  passes.
+- Mutant survivors keep written reasons: four at the top (20, 23, 28, 94) and two in the
+  partition. None changes an output that the interface specifies.
+- The top's hold margin at the fast corner is +0.026 ns.
+- The kit's extra DRC rules and density are not run by sign-off above 10,000 cells. The
+  offsets are judged only by the layout check.
+- LANES = 4 misses the slow-corner estimate by 1.11 ns and needs a change before layout;
+  the release is built at LANES = 3 (runs/2026-12-23-lanes.rst).
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 7.8125 ns at the slow corner, 0.23 ns setup uncertainty, 5% OCV | partition +0.107 ns setup, +0.060 ns hold; top +0.007 ns setup, +0.053 ns hold | sign-off runs, runs/2026-12-23-both-signoff.rst |
-| Routed slack, flow | met at slow and fast | partition +0.047 / +0.048 ns (setup slow / hold fast); top +0.250 / +0.028 ns | runs/2026-12-23-both-route.rst |
-| Flat timing | met in both modes at both corners | setup +0.047 ns, hold +0.020 ns (inside a partition and at a scan input) | same |
-| Placed WNS | no worse than -0.39 ns | partition +0.371 ns; top -1.918 ns | flow's placement report at 7c3c012 |
-| Deadline | 120 packets within 600 us (76,800 cycles) | 33,978 cycles, 120 packets | sign-off bench at both levels |
-| Skew schedule | sram -0.25, loop +0.2, port +0.2 ns, each within +/-0.15 ns at slow and fast | worst error 0.139 ns (partition sram, fast); top 0.138 ns (sram, fast) | runs/2026-12-23-both-route.rst |
-| Skew per domain | 0.6 ns | partition 0.412 ns; top 0.411 ns (core), 0.002 ns (APB), 0.019 ns (time base) | same |
-| Insertion delay | 2.7 ns in a partition, 5.1 ns through the hierarchy | 1.905 ns; 2.967 ns | same |
-| Trunk | 2.4 ns to the partitions' clock pins | 0.762 to 0.824 ns | same |
-| Hold buffers | under 2% of cell area per level | 0.91%; 0.75% | same |
-| Utilization | 62% partitions, 64% top's own area | 62.0%; 64.0% placed | same |
-| Channels | at most 30 um | 19.7 to 20.2 um | same |
-| Outline | near 2:1 | 4,518.2 x 2,268.0 um, 1.99:1 | floorplan check |
-| IR drop | 1% in a partition, 2% at the top | 0.095% in the partition; top 0.104%, inside u_part0 | sign-off runs |
-| Power | reported | partition 55.9 mW on the workload (typical corner); top 269.2 mW, 225.7 mW of it in the partitions | sign-off runs |
-| Coverage | 90% of lines and branches | partition 98.4% and 97.9%; top 99.1% and 97.9% | sign-off runs |
-| Cells | 25,000 per partition, 34,000 at the top (plan) | 35,483 and 87,397 synthesized (220,056 over all levels) | sign-off runs |
-| Mutants | 85% of 30, 70% of 20 in control logic | partition 29 of 30 and 19 of 20 (26 of 30 by the design's bench alone); top 27 of 30 and 19 of 20 | runs/2026-12-23-aoa_part-mutants.rst, sign-off runs |
+| Core clock | 7.8125 ns at the slow corner, 0.23 ns setup uncertainty | partition +0.655 ns setup, +0.092 ns hold (fast); top +0.146 ns setup, +0.026 ns hold (fast) | make signoff, a64ebda |
+| Flow against sign-off | within 0.02 ns | partition within 0.019 ns at each corner; top within 0.003 ns | runs/2026-12-23-flow-corners.rst, make signoff |
+| Flat timing | met in both modes at both corners | worst setup +0.146 ns, worst hold +0.026 ns | make signoff |
+| Placed WNS | no worse than -0.39 ns | partition +0.460 ns; top +0.369 ns | flow reports, a64ebda |
+| Deadline | 120 packets within 600 us (76,800 cycles) | 34,101 cycles, 120 packets | top bench, make signoff |
+| Skew schedule | sram -0.25, loop +0.2, port +0.2 ns, each within +/-0.15 ns at slow and fast | worst error 0.128 ns (top sram, fast); partition 0.115 ns | layout check, make signoff |
+| Skew per domain | 0.6 ns | partition 0.375 ns; top 0.422 ns (core) | sign-off |
+| Clock-pin slew | 150 ps at typical | partition 95 ps; top 103 ps | sign-off |
+| Insertion delay | 2.7 ns in a partition, 5.1 ns through the hierarchy | 1.563 ns; 2.647 ns | sign-off |
+| Hold buffers | under 2% of cell area per level | 0.81%; 0.50% | layout check |
+| Utilization | 62% partitions, 64% top's own area | 63.6% final (62.0% placed); 89.7% of the top's core with the partitions | sign-off, floorplan check |
+| Channels | at most 30 um | 19.7 to 20.2 um | layout check |
+| Outline | near 2:1 | 4,518.2 x 2,268.0 um, 1.99:1; partition 1,105.0 x 1,583.8 um | sign-off goals |
+| IR drop | 1% in a partition, 2% at the top | 0.099%; 0.111% | sign-off |
+| Power | reported | partition 59.5 mW (typical, workload); top 297.0 mW, 242.3 mW of it in the partitions | sign-off |
+| Coverage | 90% of lines and branches | partition 99.06% and 98.58%; top 99.11% and 97.99% | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control logic | partition 29 of 30, 19 of 20; top 27 of 30, 19 of 20 | sign-off, --release |
+| Cells | 25,000 per partition, 34,000 at the top (plan) | 35,293 and 87,436 synthesized (218,930 over all levels) | sign-off |
 
 ## Using the repository
 
 - `make ci` is the test command (CI runs it through `.ci/run`): the model's tests; the
   testbench, coverage and mutants under the sign-off command at both levels; the flow at
-  full size through routing and GDS at both levels; the early sign-off run on each placed
-  level; the floorplan, routed layout and flat timing checks; the equivalence proofs; and
+  full size through the ECO stage and GDS at both levels; the early sign-off run on each
+  placed level; the floorplan, layout and flat timing checks; the equivalence proofs; and
   the four-state reset simulation.
-- `make flow-routed` builds both levels through GDS and the partition's timing views
-  under `build/` (a stage reruns when the content of its inputs changes); `make flow`
-  stops after placement. `make check-layout`, `check-floorplan`, `check-flat`,
-  `equiv-ci`, `xprop` and `images` run the own checks and draw the pictures.
-- `signoff run signoff/aoa_part.toml`, then `signoff run signoff/aoa_top.toml`, is the
-  whole sign-off of each level on those layouts (the top reads the partition's report).
-- `make model` runs the reference model's own tests; `python3 model/gen_cases.py`
-  regenerates `tests/cases/`.
-- `tests/run_bench.sh` runs the whole-design bench outside sign-off (`--long` adds the
-  SF12 run, `--sim` the four-state simulator); `tests/relay/run.sh` runs the relay test;
-  `tests/unit/*/run.sh` the unit benches (`tests/unit/part/run.sh held` is the
-  partition's extra sign-off bench); `tests/scan/run.sh` the scan shift simulation.
+- `make signoff` rebuilds both levels from an empty build folder, runs the whole sign-off
+  of `aoa_part` and then of `aoa_top`, and the own checks (`scan-shift`, `xprop`,
+  `check-flat`, `check-layout`, `check-floorplan`), and fails if any of them fails.
+  `SIGNOFF_ARGS=--record` renews runs/signoff.csv, `--release` applies the release bars.
+- `make flow-routed` builds both levels through the ECO stage, GDS and the partition's
+  timing views under `build/` (a stage reruns when the content of its inputs changes);
+  `make flow` stops after placement. `make images` draws the pictures.
+- `make views` writes the hand-off views of both levels into `build/views/`, each read
+  back; `make views-broken` shows each read-back failing on a broken view, and
+  `make views-ports SIGNOFF_REPORTS=...` compares the timing views with a sign-off run.
+- `make doc-tables` regenerates the layout tables of the documents, `make lanes` the
+  LANES sweep, `make model` the reference model's tests.
+- `tests/run_bench.sh` runs the bench outside sign-off (`--long` adds the SF12 run,
+  `--part` the partition's bench); `tests/relay/run.sh`, `tests/unit/*/run.sh` and
+  `tests/scan/run.sh` run the relay, unit and scan shift benches.
 
 The project needs the machine's `signoff` command, which is its sign-off; only SIGNOFF
 PASS counts as signed off. Synthesis, place-and-route, simulation and equivalence tools
 are named only in `tools/` (see `tools/README.rst` for versions and which tool runs each
-step). Open tools do the pictures and what the sign-off command runs.
+step). Open tools do the extraction, the pictures, the views' read-back and what the
+sign-off command runs.
+
+## Release 1.0
+
+Tag `v1.0` marks the released repository. Its layouts are those built at a64ebda and
+signed off with `--release` at 0c47b4d; the commits after it change documents and run
+records only. Integration takes from `make views` the GDS, LEF, Liberty (slow, typical,
+fast), netlists with and without supplies, SPEF per corner and the stand-alone SDC of
+each mode, for both levels, and the notes in doc/integration.rst and
+doc/skew_schedule.rst. The views are built files and are not committed.
 
 ## Documents
 
