@@ -2,6 +2,7 @@ source flow/lib/kit.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/report.tcl
 source flow/lib/scan_stitch.tcl
+source flow/lib/spares.tcl
 set block_name $::env(BLOCK)
 source flow/$block_name/setup.tcl
 set build $::env(BUILD_DIR)
@@ -34,6 +35,11 @@ if {$seeded > 0} {
 } else {
     global_placement -timing_driven -density $density
 }
+
+# SPARE CELLS
+# Placed on their grid before the chains are stitched, so that the spare flops join the
+# core clock's chains. The detailed placement below legalizes them with the rest.
+insert_spares -clock core_clk -enable $scan_enable_port
 
 # SCAN CHAINS
 # Stitched by location once the flops have their places, before repair buffers the
