@@ -440,11 +440,19 @@ proc stitch_scan_chains {args} {
                 $out disconnect
                 scan_remove_dead $old
             }
-            # The chain's last Q also feeds logic, so the port gets a buffer of its own.
-            set port_net [odb::dbNet_create $block "scan_out_$bit"]
+            # The chain's last Q also feeds logic, so the chain ends at a buffer beside its
+            # last flop. The port buffer stands at the port, since port buffers are kept
+            # from repair, and the wire between the two is left to repair.
+            set out_master [[ord::get_db] findMaster [dict get $options -out_buffer]]
+            set end_net [odb::dbNet_create $block "scan_out_end_$bit"]
             lassign [scan_center [lindex $chain end]] x y
-            set buffer [scan_new_buffer [[ord::get_db] findMaster [dict get $options -out_buffer]] scan_out_buffer_$bit $x $y]
+            set buffer [scan_new_buffer $out_master scan_out_end_$bit $x $y]
             [$buffer findITerm A] connect $previous
+            [$buffer findITerm X] connect $end_net
+            set port_net [odb::dbNet_create $block "scan_out_$bit"]
+            lassign [scan_center $out] x y
+            set buffer [scan_new_buffer $out_master scan_out_buffer_$bit $x $y]
+            [$buffer findITerm A] connect $end_net
             [$buffer findITerm X] connect $port_net
             $out connect $port_net
 
