@@ -41,6 +41,6 @@ the slow and typical corners on one port::
     FAIL aoa_top func typ Liberty against sign-off: max input scan_in[38]: 2.3664 against 2.4015 ns (-0.0351)
 
 ``scan_in[38]`` passes through the top into partition 3's chain 5, so its path in the
-top's timing model goes through the partition's own timing view. The cause of the extra
-5 ps was not found in this session. The target still fails, the margin is left at
-0.035 ns, and the item is open in the integration notes.
+top's timing model goes through the partition's own timing view. This run did not find
+the cause of the extra 5 ps. The target still fails, the margin is left at 0.035 ns, and
+the item is open in the integration notes.
