@@ -33,10 +33,31 @@ parser.add_argument("reference")
 parser.add_argument("--margin", type=float, required=True)
 parser.add_argument("--label", default="")
 parser.add_argument("--skip", action="append", default=[])
+parser.add_argument("--wires", help="each input's pin wire delay, which widens that input's margin")
 arguments = parser.parse_args()
 
 views = read(arguments.views)
 reference = read(arguments.reference)
+
+# PIN WIRES
+# A timing view hangs an input's wire from the pin to its first cells on the pin as one
+# capacitance, which the driver outside sees unshielded, and times the same wire again
+# inside the arc. The view is then later than the flat path by a share of the wire's
+# delay, so each input may differ by that delay on top of the margin.
+wires = {}
+if arguments.wires:
+    with open(arguments.wires) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "wire":
+                wires[fields[1]] = float(fields[2])
+    if not wires:
+        sys.exit(f"views: no pin wire in {arguments.wires}")
+
+
+def margin(key):
+    return arguments.margin + (wires.get(key[2], 0.0) if key[1] == "input" else 0.0)
+
 skipped = {key for key in views.keys() | reference.keys() if any(fnmatch.fnmatchcase(key[2], glob) for glob in arguments.skip)}
 shared = sorted(views.keys() & reference.keys() - skipped)
 failures = []
@@ -60,17 +81,24 @@ for key in sorted(skipped & views.keys() & reference.keys()):
           f"({views[key] - reference[key]:+.4f})")
 for key in shared:
     difference = views[key] - reference[key]
-    if abs(difference) > arguments.margin:
-        failures.append(f"{key[0]} {key[1]} {key[2]}: {views[key]:.4f} against {reference[key]:.4f} ns ({difference:+.4f})")
+    if abs(difference) > margin(key):
+        failures.append(f"{key[0]} {key[1]} {key[2]}: {views[key]:.4f} against {reference[key]:.4f} ns "
+                        f"({difference:+.4f}, margin {margin(key):.4f})")
+if wires:
+    widest = max((key for key in shared if key[1] == "input"), key=margin, default=None)
+    if widest:
+        print(f"views: {arguments.label}: inputs widened by their pin wire, the most {widest[2]} "
+              f"to {margin(widest):.4f} ns")
 
 # Every port that the reference times is timed by the views too.
 missing = sorted(reference.keys() - views.keys() - skipped)
 for key in missing:
     failures.append(f"{key[0]} {key[1]} {key[2]} is timed in {arguments.reference} but not in {arguments.views}")
 
+bound = f"{arguments.margin} ns" + (" and its pin wire's delay" if wires else "")
 if failures:
     for failure in failures[:10]:
         print(f"views: FAIL {arguments.label}: {failure}")
-    print(f"views: FAIL {arguments.label}: {len(failures)} port checks beyond {arguments.margin} ns or missing")
+    print(f"views: FAIL {arguments.label}: {len(failures)} port checks beyond {bound} or missing")
     sys.exit(1)
-print(f"views: PASS {arguments.label}: every port within {arguments.margin} ns")
+print(f"views: PASS {arguments.label}: every port within {bound}")

@@ -130,7 +130,9 @@ views: $(VIEWS)/aoa_part/MANIFEST $(VIEWS)/aoa_top/MANIFEST
 # level's last whole sign-off run, which must have judged the same layout. The top's
 # sign-off read the flow's partition views, so the top's Liberty is made once more on
 # those alone, and that copy is judged. The reset ports are left out: their bound is a
-# set_max_delay -ignore_clock_latency, which a timing model cannot carry.
+# set_max_delay -ignore_clock_latency, which a timing model cannot carry. Each of the
+# top's inputs may also differ by the delay of its own wire from the pin to its first
+# cells, which the view counts twice.
 PORT_MARGIN_aoa_part ?= 0.090
 PORT_MARGIN_aoa_top ?= 0.035
 SIGNOFF_BLOCK_VIEWS ?= $(BUILD)/aoa_part
@@ -154,6 +156,8 @@ $(PORTS)/liberty_ports_$(1).tsv: $(PORTS)/ready
 	$$(call logged,$(PORTS)/liberty_$(1).log,$(ports_env) VIEW_CORNER=$(1) $$(PNR_RUN) flow/views/liberty.tcl)
 	$$(call logged,$(PORTS)/abstract_$(1).log,$(ports_env) VIEW_CORNER=$(1) \
 	  $$(OPENROAD) -no_splash -exit checks/views_abstract.tcl)
+	$$(call logged,$(PORTS)/port_wires_$(1).log,$(ports_env) VIEW_CORNER=$(1) \
+	  $$(OPENROAD) -no_splash -exit checks/views_port_wires.tcl)
 endef
 
 $(foreach corner,$(CORNERS),$(eval $(call port_views,$(corner))))
@@ -165,6 +169,7 @@ views-ports: views $(foreach corner,$(CORNERS),$(PORTS)/liberty_ports_$(corner).
 	  $(foreach port,$(RESET_PORTS),--skip $(port)) --label "aoa_part func $(corner) Liberty against sign-off" || failed=1; \
 	  python3 checks/views_ports.py $(PORTS)/liberty_ports_$(corner).tsv \
 	  $(SIGNOFF_REPORTS)/aoa_top/timing/func/$(SIGNOFF_CORNER_$(corner))/sta.tsv --margin $(PORT_MARGIN_aoa_top) \
+	  --wires $(PORTS)/port_wires_$(corner).tsv \
 	  $(foreach port,$(RESET_PORTS),--skip $(port)) --label "aoa_top func $(corner) Liberty against sign-off" || failed=1;) \
 	exit $$failed
 
