@@ -19,6 +19,9 @@ set_case_analysis 0 [get_ports scan_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.01 [all_outputs]
 set_max_fanout 8 [current_design]
+# Data slew stays under a tenth of the period and near the slew range that the
+# library's tables characterize densely. Clock pins are held tighter by the tree.
+set_max_transition 0.75 [current_design]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]

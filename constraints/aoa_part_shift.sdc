@@ -19,6 +19,8 @@ set_case_analysis 1 [get_ports scan_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.01 [all_outputs]
 set_max_fanout 8 [current_design]
+# The functional data slew limit, since shift runs on the same nets.
+set_max_transition 0.75 [current_design]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]

@@ -21,6 +21,9 @@ set_case_analysis 0 [get_ports scan_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.01 [all_outputs]
 set_max_fanout 8 [current_design]
+# Data slew stays under a tenth of the period and near the slew range that the
+# library's tables characterize densely. Clock pins are held tighter by the tree.
+set_max_transition 0.75 [current_design]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
@@ -88,23 +91,43 @@ set_max_delay 7.8125 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # CROSSINGS
-# The time-base Gray count and the capture handshake enter the core through
-# synchronizers, and the held capture value is read only after the request toggle has
-# passed them. Each path is bounded by one time-base period.
+# Every crossing passes a two-flop synchronizer. The held data of the two toggle
+# handshakes is taken on the core edge after the synchronized toggle, at the earliest
+# 2 x 7.8125 ns after its launch. The bounds leave out clock latency, so each is that
+# time less the setup uncertainty and 1.2 ns for the skew within the two domains.
+
+# TIME BASE TO CORE
+# The request toggle carries no data, and its delay only adds to the capture latency.
+# Bounded by one time-base period.
 set_max_delay 31.25 -ignore_clock_latency -from [get_clocks tbase_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks tbase_clk] -to [get_clocks core_clk]
 
-# The capture acknowledge returns to the time base through a synchronizer, bounded by
-# one core period.
+# Gray count into its synchronizers. With the clock skew of both domains the bits stay
+# within half a core period of each other, so the core sees at most one step per sample.
+set_max_delay 2.5 -ignore_clock_latency -from [get_cells {u_time_base.gray*}] \
+    -to [get_cells {u_timestamp.g_gray_sync*stage1*}]
+
+# hold_value is loaded with the request toggle and taken by capture_value 15.6 ns after
+# launch at the earliest.
+set_max_delay 14.0 -ignore_clock_latency -from [get_cells {u_time_base.hold_value*}] \
+    -to [get_cells {u_time_base.capture_value*}]
+
+# CORE TO TIME BASE
+# The capture acknowledge toggle alone, bounded by one core period.
 set_max_delay 7.8125 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tbase_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tbase_clk]
 
-# The APB request toggle enters the core through a synchronizer, and the access address
-# and data are held until the acknowledge returns. Bounded by one APB period.
+# APB TO CORE
+# The request toggle carries no data. Bounded by one APB period.
 set_max_delay 20.0 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
 
-# The acknowledge toggle returns through a synchronizer, and the read data is held until
-# the APB side has taken it. Bounded by one core period.
+# access_addr, access_write and access_wdata are loaded with the request toggle and used
+# on the core edge after request_seen changes, 15.6 ns after launch at the earliest.
+set_max_delay 14.0 -ignore_clock_latency -from [get_cells {u_apb_regs.access_*}] -to [get_clocks core_clk]
+
+# CORE TO APB
+# The acknowledge toggle and the read data. core_rdata is loaded with the toggle and taken
+# into apb_prdata 40 ns after launch at the earliest, so one core period is ample.
 set_max_delay 7.8125 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]

@@ -21,6 +21,8 @@ set_case_analysis 1 [get_ports scan_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.01 [all_outputs]
 set_max_fanout 8 [current_design]
+# The functional data slew limit, since shift runs on the same nets.
+set_max_transition 0.75 [current_design]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
@@ -82,7 +84,8 @@ set_false_path -hold -from $resets
 
 # CROSSINGS
 # The functional crossings between the three clocks keep their synchronizers in shift.
-# Each is bounded by one shift period.
+# Each is bounded by one shift period. No handshake runs while every flop takes its scan
+# input, so the held data needs no tighter bound here.
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks tbase_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks tbase_clk] -to [get_clocks core_clk]
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tbase_clk]

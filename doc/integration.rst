@@ -195,6 +195,62 @@ which the 1.0 ns and 5.1 ns budgets already allow for. The realized offsets are 
 hand-off document "Skew schedule: hand-off".
 
 
+Crossings and constraint limits
+===============================
+
+The three clocks meet inside the top's band, at the time-base count and at two toggle
+handshakes (the time-base capture and the APB registers). Each crossing passes a two-flop
+synchronizer and is bounded by a ``set_max_delay -ignore_clock_latency`` with its hold
+check removed. The stand-alone SDC carries the same bounds with every register written
+out, but without comments, so the reasons stand here. The specification, section
+"Clocks, resets and crossings", derives each bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - From, to
+     - Bound
+     - Reason
+   * - ``u_time_base.gray*`` to ``u_timestamp.g_gray_sync*`` first stages
+     - 2.5 ns
+     - With the skew of both clocks the bits of one count arrive within half a core
+       period of each other, so the core never samples two steps at once.
+   * - ``u_time_base.hold_value*`` to ``u_time_base.capture_value*``
+     - 14.0 ns
+     - The held capture is taken two core cycles after the toggle can first reach the
+       synchronizer, 15.6 ns after launch at the earliest.
+   * - ``u_apb_regs.access_*`` to ``core_clk``
+     - 14.0 ns
+     - The held address, direction and write data are used 15.6 ns after launch at the
+       earliest, for the same reason.
+   * - the rest of ``tbase_clk`` to ``core_clk`` (the capture request)
+     - 31.25 ns
+     - A toggle carries no data, and its delay only adds latency.
+   * - the rest of ``apb_pclk`` to ``core_clk`` (the access request)
+     - 20.0 ns
+     - A toggle, as above.
+   * - ``core_clk`` to ``tbase_clk`` (the capture acknowledge)
+     - 7.8125 ns
+     - A toggle, as above.
+   * - ``core_clk`` to ``apb_pclk`` (the access acknowledge and ``core_rdata``)
+     - 7.8125 ns
+     - The read data is taken 40 ns after launch at the earliest, far beyond the bound.
+   * - ``core_rst_n``, ``apb_presetn``, ``tbase_rst_n``
+     - 7.8125 ns
+     - They reach only reset synchronizers, and the bound keeps their wires short.
+
+In shift every crossing is bounded by one shift period (40 ns), since no handshake runs.
+The register bounds match cells of the block's netlist. Timed from the Liberty view the
+crossings lie inside the model, so the timer warns that those cells are not found and the
+bounds do not apply there. A chip-level change inside the block must keep them, and must
+not time these paths as synchronous ones.
+
+The constraints also hold every data net to 0.75 ns of slew (``set_max_transition``)
+and every net to a fanout of 8, at both levels and in both modes. The stand-alone SDC
+carries both limits.
+
+
 Resets
 ======
 

@@ -686,9 +686,8 @@ There are no divided or generated clocks. Samples are qualified by ``smpN_valid`
 The crossings are these, and every one goes through ``lib_sync`` or ``lib_reset_sync``.
 
 - Time base to core. The free-running Gray count passes through a two-flop synchronizer
-  per bit. Each bit has a maximum delay of one ``tbase_clk`` period, so the core sees at
-  most one bit change per tick. The RTL asserts that the decoded count steps forward by
-  at most one between samples, except across a time-base reset.
+  per bit. The RTL asserts that the decoded count steps forward by at most one between
+  samples, except across a time-base reset.
 - Time-base capture to core. ``tbase_sync`` captures the count in the time-base domain,
   and the value crosses by a toggle handshake with the data held until acknowledged.
 - APB to core and back. Every access crosses by a toggle request and acknowledge through
@@ -704,6 +703,84 @@ A reset of one domain leaves the other domains running, and every handshake acro
 returns to idle. The effect and the minimum length of each reset are given in the
 interface specification. In ``shift`` (``scan_mode`` = 1) the internal resets are held
 off.
+
+Crossing bounds
+---------------
+
+Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` and has no hold
+check. The bound covers the data path from the launch register's clock pin to the capture
+register's data pin, and the timer takes the capture register's setup out of it. Clock
+latency is left out, so we subtract the skew within each domain from the time that the
+scheme allows. We allow 1.0 ns of skew in the core domain and 0.2 ns in each of the APB
+and time-base domains. On the 1.0 layout at the slow corner the core registers spread
+over 0.66 ns (offset groups included), and the crossings' own core registers over
+0.43 ns with 5% OCV on their clock paths. The APB and time-base registers of the
+crossings spread over 0.04 and 0.11 ns.
+
+- Held data. Both handshakes load their data on the source edge that toggles the request.
+  The first synchronizer stage can take the toggle on the next core edge, ``request_seen``
+  changes one edge later, and the data is taken on the edge after that (by
+  ``capture_value``, or by every register that ``serving`` enables). The earliest capture
+  is therefore 2 x 7.8125 = 15.625 ns after launch. Less the 0.23 ns setup uncertainty
+  and 1.2 ns of skew, 14.2 ns is left, and the bound is 14.0 ns.
+- Read data. ``core_rdata`` is loaded with the acknowledge toggle and taken into
+  ``apb_prdata`` two APB edges after the first stage takes the toggle, at the earliest
+  40 ns after launch, which leaves 38.5 ns. One core period lies well inside this and is
+  kept.
+- Gray count. The launch registers change one bit a tick, 31.25 ns apart. If two bits of
+  consecutive counts arrived within one core period of each other, one sample could take
+  both changes and the decoded count would step by two. The bit skew must therefore stay
+  below 31.25 - 7.8125 = 23.4 ns. We hold it to half a core period (3.9 ns), far inside
+  that, so that no bit of a count is sampled more than one core cycle after another. The
+  data delay lies anywhere between 0 and the bound, and the skew of both domains adds
+  1.2 ns, which leaves 2.7 ns. The bound is 2.5 ns.
+- Toggles. A request or acknowledge toggle carries no data, and the data bounds above
+  assume no minimum delay for it, so its bound only sets the latency of the handshake.
+  The requests keep one period of their own clock and the acknowledges one core period.
+  A capture round trip then takes at most about 160 ns, inside the 500 ns between the
+  ``tbase_sync`` edges that are each captured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 30 20
+
+   * - Crossing
+     - Launch
+     - Capture
+     - Bound
+   * - Gray count
+     - ``u_time_base.gray``
+     - first stage of ``u_timestamp.g_gray_sync``
+     - 2.5 ns
+   * - Capture value
+     - ``u_time_base.hold_value``
+     - ``u_time_base.capture_value``
+     - 14.0 ns
+   * - Capture request
+     - ``u_time_base.request``
+     - first stage of ``u_time_base.u_request_sync``
+     - 31.25 ns
+   * - Capture acknowledge
+     - ``u_time_base.acknowledge``
+     - first stage of ``u_time_base.u_acknowledge_sync``
+     - 7.8125 ns
+   * - APB access
+     - ``u_apb_regs.access_addr``, ``access_write``, ``access_wdata``
+     - core registers of ``u_apb_regs``
+     - 14.0 ns
+   * - APB request
+     - ``u_apb_regs.request``
+     - first stage of ``u_apb_regs.u_request_sync``
+     - 20.0 ns
+   * - APB acknowledge and read data
+     - ``u_apb_regs.acknowledge``, ``core_rdata``
+     - first stage of ``u_apb_regs.u_acknowledge_sync``, ``apb_prdata``
+     - 7.8125 ns
+
+In ``shift`` no handshake runs, because every flop takes its scan input, and every
+crossing keeps one shift period (40 ns). The crossing check (``make check-crossings``)
+times each row at the slow and the fast corner on the routed top, and fails on a negative
+slack, on a row that times no path, and on a path between two clocks that no row names.
 
 
 Floorplan
@@ -1054,6 +1131,25 @@ ns. The partition's port delay is the other side's share plus the 0.35 ns, round
 top's 5.1 ns plus 0.2 ns for the top's port buffer and the short wire from the south pins,
 so 5.3 ns maximum and 1.0 ns minimum. In shift, every port gets 16 ns of the 40 ns period,
 and the samples keep their 1.0 ns minimum, since the same drivers feed them in every mode.
+
+Data slew limit
+---------------
+
+Data nets at both levels are held to 0.75 ns of slew, in the constraints of every mode
+(``set_max_transition``) and in sign-off (``max_slew_ns``). Without it only the library's
+2.51 ns applies, which is a third of the period. The figure follows from the period and
+from the slews at which the slow library is characterized.
+
+- A tenth of the 7.8125 ns period is 0.78 ns.
+- The delay tables are characterized at input slews of 0.019, 0.097, 0.174, 0.329,
+  0.641, 1.263 and 2.507 ns, and the flops' setup and hold tables at 0.019, 0.516, 1.263
+  and 2.507 ns. Above 0.641 ns every delay is interpolated across a step of 0.62 ns, and
+  above 0.516 ns every flop constraint across one of 0.75 ns.
+
+We take 0.75 ns, under a tenth of the period and within the first fifth of the step
+above 0.641 ns, where an interpolated delay stays close to a characterized one. Clock
+pins are held tighter (0.15 ns at the typical corner in sign-off, 0.20 ns below offset
+cells in the flow), so the limit binds only data nets.
 
 Sizing
 ======

@@ -24,6 +24,9 @@ sdc = ["constraints/aoa_part_func.sdc"]
 name = "shift"
 sdc = ["constraints/aoa_part_shift.sdc"]
 
+[timing]
+max_slew_ns = 0.75            # data nets, as the SDC's set_max_transition
+
 # PORT BUDGETS
 # Derived from the top's: links and the reset fan-out start and end on registers at
 # both levels, and the samples carry the top's 5.1 ns plus its port buffer.

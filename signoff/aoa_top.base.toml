@@ -32,6 +32,9 @@ gds = "$build/aoa_part/aoa_part.gds"
 report = "$reports/aoa_part/report.json"
 lib = { slow = "$build/aoa_part/aoa_part_slow.lib", typical = "$build/aoa_part/aoa_part_typ.lib", fast = "$build/aoa_part/aoa_part_fast.lib" }
 
+[timing]
+max_slew_ns = 0.75            # data nets, as the SDC's set_max_transition
+
 # PORT DRIVERS AND LOADS
 [[timing.port]]
 name = ["*"]
