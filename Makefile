@@ -199,7 +199,7 @@ flow: aoa_part-place aoa_top-place
 flow-routed: aoa_part-gds aoa_part-abstract aoa_top-gds
 
 # CHECKS
-.PHONY: bench early check-floorplan check-layout check-flat model images ci clean equiv-synth equiv-final equiv-ci xprop
+.PHONY: bench early check-floorplan check-layout check-flat check-crossings model images ci clean equiv-synth equiv-final equiv-ci xprop
 
 bench:
 	$(SIGNOFF) run signoff/aoa_part.toml -j $(THREADS) --only $(SIGNOFF_CHECKS)
@@ -228,6 +228,11 @@ check-flat: $(PART)/final.odb $(TOP)/final.odb
 	@failed=0; $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),MODE=$(mode) CORNER=$(corner) \
 	  PART_BUILD=$(PART) TOP_BUILD=$(TOP) $(PNR_RUN) checks/flat_timing.tcl || failed=1;)) exit $$failed
 
+# Slack of each clock-domain crossing of the routed top at the slow and fast corner, with
+# the partitions as their timing views. CROSSINGS_SDC replaces the functional constraints.
+check-crossings: $(TOP)/final.odb $(PART)/aoa_part_slow.lib
+	BUILD_DIR=$(TOP) $(PNR_RUN) checks/crossings.tcl
+
 # The reference model's own tests, where they exist.
 model:
 	@if [ -f tests/test_model.py ]; then python3 -m pytest -q tests/test_model.py; else echo "no model tests yet"; fi
@@ -238,6 +243,16 @@ images: $(PART)/final.odb $(TOP)/final.odb
 	  $(OPENROAD) -no_splash -exit flow/image.tcl;)
 	$(foreach stage,placed final,BLOCK=aoa_top BUILD_DIR=$(TOP) STAGE=$(stage) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/image.tcl;)
+
+# FINGERPRINT
+# Placed cells and a digest of the base layers of each level's final layout. Committed at
+# a release, they show that a later metal-only change kept every base layer.
+FINGERPRINT_DIR ?= signoff/fingerprint
+FINGERPRINT_PYTHON ?= python3
+.PHONY: fingerprint
+fingerprint: $(PART)/aoa_part.gds $(TOP)/aoa_top.gds
+	$(foreach level,aoa_part aoa_top,$(FINGERPRINT_PYTHON) scripts/fingerprint.py --def $(BUILD)/$(level)/final.def \
+	  --gds $(BUILD)/$(level)/$(level).gds --out $(FINGERPRINT_DIR)/$(level) --threads $(THREADS);)
 
 # EQUIVALENCE
 # Each netlist against its level's RTL, guided by the stages of its synthesis.
