@@ -13,8 +13,12 @@ PNR_RUN        = $(PNR) -threads $(THREADS) -no_splash -exit
 export PNR_HOOKS := tools/pnr.tcl
 
 # SIMULATION
+# Runs are functional, with specify blocks off, because the SRAM models' hold checks fire
+# on the zero-delay edges of RTL. SIM_SEED and SIM_THREADS may be given on the command line.
 SIM           := poppy
-SIM_RUN        = $(SIM) sim
+SIM_SEED      ?= 1
+SIM_THREADS   ?= 4
+SIM_RUN        = $(SIM) sim -nospecify --seed $(SIM_SEED) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 
 # EQUIVALENCE
 EQUIV         := eqcheck
