@@ -97,7 +97,6 @@ simulate() {
     fi
     {
         echo "--timescale 1ns/1ps"
-        echo "-nospecify"
         echo "+define+FUNCTIONAL"
         echo "-v $KIT/sg13g2_stdcell/verilog/sg13g2_udp.v"
         echo "-v $KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
@@ -108,7 +107,7 @@ simulate() {
         echo "tests/lanes/lanes_tb.sv"
     } > "$run/files.f"
     local status=0
-    $SIM_RUN -f "$run/files.f" --top lanes_tb --seed 1 +dir="$run/case" > "$run/sim.log" 2>&1 || status=$?
+    $SIM_RUN -f "$run/files.f" --top lanes_tb +dir="$run/case" > "$run/sim.log" 2>&1 || status=$?
     local frame
     frame=$(grep -c 'chunk RAM write outside its frame slot' "$run/sim.log" || true)
     if [ "$status" = 0 ] && grep -qx 'LANES PASS' "$run/sim.log"; then

@@ -12,12 +12,8 @@ threads=4
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 # TOOLS
-# Commands as the make include defines them.
-tool() {
-    make --no-print-directory -s -f tools/tools.mk -f - value THREADS=$threads <<< "value: ; @echo \$($1)"
-}
-pnr=$(tool PNR_RUN)
-sim=$(tool SIM_RUN)
+pnr=$(tests/tool.sh PNR_RUN THREADS=$threads)
+sim=$(tests/tool.sh SIM_RUN SIM_THREADS=$threads)
 export DONT_USE_CELLS=${DONT_USE_CELLS:-}
 
 failures=0
@@ -31,7 +27,6 @@ simulate() {
     local level=$1 chains=$2 log=$3
     local files=$scan_build/$level/files.f
     {
-        echo "-nospecify"
         echo "--timescale 1ns/1ps"
         echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
         echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
@@ -45,7 +40,7 @@ simulate() {
     } > "$files"
     local plusargs=(+chains=$chains)
     [ "$level" = aoa_top ] && plusargs+=(+part_chains=$scan_build/aoa_part/chains.txt)
-    $sim -f "$files" --top tb --seed 1 --threads $threads "${plusargs[@]}" > "$log" 2>&1 &&
+    $sim -f "$files" --top tb "${plusargs[@]}" > "$log" 2>&1 &&
         grep -q "^scan: pass" "$log"
 }
 

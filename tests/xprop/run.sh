@@ -11,9 +11,7 @@ swap=${XPROP_SWAP:-}                    # RTL_FILE=COPY puts a copy in place of 
 threads=4
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
-# SIMULATOR
-# The command as the make include defines it.
-sim=$(make --no-print-directory -s -f tools/tools.mk -f - value <<< 'value: ; @echo $(SIM_RUN)')
+sim=$(tests/tool.sh SIM_RUN SIM_THREADS=$threads)
 
 mkdir -p "$out"
 failures=0
@@ -25,7 +23,6 @@ for view in "${views[@]}"; do
     # The SRAMs use the kit's functional models and the cells the kit's models without
     # their timing, so every register starts unknown.
     {
-        echo "-nospecify"
         echo "--timescale 1ns/1ps"
         echo "+define+FUNCTIONAL"
         echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
@@ -58,7 +55,7 @@ for view in "${views[@]}"; do
 
     # RUN
     start=$SECONDS
-    if $sim -f "$files" --top tb --seed 1 --threads $threads > "$log" 2>&1 &&
+    if $sim -f "$files" --top tb > "$log" 2>&1 &&
         grep -q "^xprop: pass" "$log"; then
         echo "$view: $(grep '^xprop: pass' "$log") ($((SECONDS - start)) s)"
     else

@@ -8,7 +8,12 @@ shift 2 2>/dev/null || shift $#
 mkdir -p "$build"
 python3 tests/unit/cov/make_vectors.py --seed "$seed" -o "$build/seed$seed"
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --assert --timescale 1ns/1ps --top-module tb \
-  -Mdir "$build/obj" -o cov_tb -f tests/unit/cov/files.f > "$build/verilate.log"
-
-"$build/obj/cov_tb" +vectors="$build/seed$seed" +verilator+seed+"$seed" "$@"
+simulator=$(tests/tool.sh SIM_RUN SIM_SEED="$seed")
+status=0
+$simulator --timescale 1ns/1ps -f tests/unit/cov/files.f --top tb \
+  +vectors="$build/seed$seed" "$@" > "$build/sim.log" 2>&1 || status=$?
+cat "$build/sim.log"
+if [ "$status" != 0 ] || ! grep -q '^PASS' "$build/sim.log"; then
+  echo "cov: FAIL (exit $status, see $build/sim.log)"
+  exit 1
+fi

@@ -1,6 +1,5 @@
 #!/bin/sh
 # Usage: tests/unit/search/run.sh [SEED] [BUILD_DIR] [PLUSARGS..] (from the repository root).
-# With SIM_RUN set (see tools/tools.mk) the bench also runs in the simulator.
 set -e
 seed=${1:-1}
 build=${2:-build/search_unit}
@@ -9,13 +8,12 @@ shift 2 2>/dev/null || shift $#
 mkdir -p "$build"
 python3 tests/unit/search/make_vectors.py --seed "$seed" -o "$build/vectors$seed.hex"
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --assert --top-module top_search_tb \
-  -Mdir "$build/obj" -o tb -f tests/unit/search/files.f > "$build/verilate.log" 2>&1
-"$build/obj/tb" +vectors="$build/vectors$seed.hex" +seed="$seed" "$@" | tee "$build/verilator.log"
-grep -q '^BENCH PASS' "$build/verilator.log"
-
-if [ -n "$SIM_RUN" ]; then
-  $SIM_RUN -f tests/unit/search/files.f --top top_search_tb --seed "$seed" +vectors="$build/vectors$seed.hex" +seed="$seed" "$@" \
-    | tee "$build/sim.log"
-  grep -q '^BENCH PASS' "$build/sim.log"
+simulator=$(tests/tool.sh SIM_RUN SIM_SEED="$seed")
+status=0
+$simulator --timescale 1ns/1ps -f tests/unit/search/files.f --top top_search_tb \
+  +vectors="$build/vectors$seed.hex" +seed="$seed" "$@" > "$build/sim.log" 2>&1 || status=$?
+cat "$build/sim.log"
+if [ "$status" != 0 ] || ! grep -q '^BENCH PASS' "$build/sim.log"; then
+  echo "search: FAIL (exit $status, see $build/sim.log)"
+  exit 1
 fi
