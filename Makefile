@@ -244,16 +244,6 @@ images: $(PART)/final.odb $(TOP)/final.odb
 	$(foreach stage,placed final,BLOCK=aoa_top BUILD_DIR=$(TOP) STAGE=$(stage) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/image.tcl;)
 
-# FINGERPRINT
-# Placed cells and a digest of the base layers of each level's final layout. Committed at
-# a release, they show that a later metal-only change kept every base layer.
-FINGERPRINT_DIR ?= signoff/fingerprint
-FINGERPRINT_PYTHON ?= python3
-.PHONY: fingerprint
-fingerprint: $(PART)/aoa_part.gds $(TOP)/aoa_top.gds
-	$(foreach level,aoa_part aoa_top,$(FINGERPRINT_PYTHON) scripts/fingerprint.py --def $(BUILD)/$(level)/final.def \
-	  --gds $(BUILD)/$(level)/$(level).gds --out $(FINGERPRINT_DIR)/$(level) --threads $(THREADS);)
-
 # EQUIVALENCE
 # Each netlist against its level's RTL, guided by the stages of its synthesis.
 equiv_check = $(call logged,$(BUILD)/$(1)/equiv_$(2).log,EQUIV_TOP=$(1) EQUIV_FILES="$(3)" EQUIV_LIBS="$(4)" \
