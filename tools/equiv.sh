@@ -51,9 +51,66 @@ if count != 1:
 open(sys.argv[2], "w").write(text)
 PYTHON
 }
+# Spare cells (spare_*) have no partner in a synthesized netlist, and registers paired
+# one to one leave their flops unmatched (exit 2). The netlist proof therefore takes off
+# the copy each spare cell whose outputs reach nothing but scan data inputs, through
+# buffers, delay cells or inverters, and ties those inputs low. A spare that drives
+# logic stays and is compared.
+without_unused_spares() {
+python3 - "$1" <<'PYTHON'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+instance = re.compile(r"^ *(\w+) +(\\\S+ |[A-Za-z_][\w$]*) *\((.*?)\);\n", re.M | re.S)
+keywords = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
+outputs = {"X", "Y", "Q", "Q_N", "L_LO", "L_HI"}
+cells = []
+for match in instance.finditer(text):
+    if match.group(1) in keywords:
+        continue
+    pins = dict((pin, net.strip()) for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3)))
+    cells.append((match, match.group(1), match.group(2).strip(), pins))
+readers = {}
+for match, master, name, pins in cells:
+    for pin, net in pins.items():
+        if pin not in outputs:
+            readers.setdefault(net, []).append((master, name, pin, pins))
+
+def scan_only(net, seen):
+    if net in seen or net.startswith("scan_out["):
+        return True
+    seen.add(net)
+    for master, name, pin, pins in readers.get(net, []):
+        if name.startswith("spare_") or pin == "SCD":
+            continue
+        repeater = re.match(r"sg13g2_(buf|dlygate|inv)", master)
+        if repeater and pin == "A" and scan_only(pins.get("X", pins.get("Y", "")), seen):
+            continue
+        return False
+    return True
+
+spares = [cell for cell in cells if cell[2].startswith("spare_")]
+nets = set()
+for match, master, name, pins in spares:
+    for pin, net in pins.items():
+        if pin in outputs:
+            if not scan_only(net, set()):
+                sys.exit(f"spare cell {name} drives {net}, which reaches logic")
+            nets.add(net)
+for match, master, name, pins in reversed(spares):
+    text = text[:match.start()] + text[match.end():]
+text = re.sub(r"\.(\w+)\(([^()]*)\)",
+              lambda pin: f".{pin.group(1)}(1'b0)" if pin.group(2).strip() in nets else pin.group(0), text)
+open(sys.argv[1], "w").write(text)
+print(f"{len(spares)} unused spare cells taken off {sys.argv[1]}")
+PYTHON
+}
 without_scan_out "$netlist" "$out/in/net.v"
 if [ -n "$golden" ]; then
     without_scan_out "$(realpath "$golden")" "$out/in/golden.v"
+    without_unused_spares "$out/in/net.v" > "$out/spares.log" || exit 4
+    cat "$out/spares.log"
 fi
 
 # JOB
