@@ -110,7 +110,11 @@ if {[llength $late_registers] != 16 || [llength $link_registers] != 16} {
 set errors_pins [get_pins [lmap name $errors_registers {string cat $name /D}]]
 proc report_errors {file} {
     global errors_pins
-    report_checks -path_delay max -scenes slow -to $errors_pins -group_path_count 40 -format end > $file
+    set summary [open $file w]
+    puts $summary [format "design setup slow %+.3f ns, hold fast %+.3f ns" \
+        [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast]]
+    close $summary
+    report_checks -path_delay max -scenes slow -to $errors_pins -group_path_count 40 -format end >> $file
     report_checks -path_delay min -scenes fast -to $errors_pins -group_path_count 40 -format end >> $file
 }
 if {[file exists $layout/final_slow.spef] && [file exists $layout/final_fast.spef]} {
