@@ -4,8 +4,10 @@ Design review
 
 The plan was reviewed before any design work, from the requirements and the plan alone,
 by working concrete cases through it. Only faults shown by a failing case were kept.
-DR-1 to DR-12 are that review's findings. A second review of the fixed plan found the
-cases DR-13 to DR-18. The plan and the specification carry every fix below.
+DR-1 to DR-12 are that review's findings. A second pass over the fixed plan found the
+cases FP-1 to FP-6. The plan and the specification carry every fix below. DR-13 to DR-17
+come from the review of the spare-cell and metal-only ECO plans after release 1.0, and
+are listed in their own table at the end.
 
 Bench runs are the testbench's plusargs (``+test=NAME``). The SF12 run lasts about 4.2
 million cycles (326 s in Verilator), so it runs only in ``tests/run_bench.sh --long`` and
@@ -57,7 +59,7 @@ not among the sign-off bench's runs. The relay test is ``tests/relay/run.sh``.
      - high
      - Chunk-in-symbol and symbol index are derived from the chunk counter and the begin
        chunk, so the state words hold six 21-bit accumulators, and the rotator output is
-       scaled with rounding (see DR-18).
+       scaled with rounding (see FP-6).
      - the SF12 run of ``tests/run_bench.sh --long`` against the model with a full-scale
        tone and with a weak tone in noise, the partition unit bench's SF12 case, and the
        model's figure of the SF12 loss
@@ -132,7 +134,7 @@ not among the sign-off bench's runs. The relay test is ``tests/relay/run.sh``.
      - The manifold is reached through an address register and two data registers.
      - ``+test=manifold`` (loading during a search, with the outcome that the interface
        specification gives)
-   * - DR-13
+   * - FP-1
      - With results allocated at packet end, a result port held low fills the result
        queue, which stops the covariance unit and the join. The snapshot FIFOs then
        overflow, because the lanes cannot wait.
@@ -143,7 +145,7 @@ not among the sign-off bench's runs. The relay test is ``tests/relay/run.sh``.
      - ``+test=random`` with ``res_ready`` held low in bursts, ``+test=exhaust`` with the
        result queue held full for 16 chunks, and the RTL assertion that the snapshot FIFO
        never overflows
-   * - DR-14
+   * - FP-2
      - 204 entries with 3 of their 5 words in one RAM need 612 words there. Entries from
        170 on wrap around and overwrite entries 0 to 33.
      - high
@@ -151,7 +153,7 @@ not among the sign-off bench's runs. The relay test is ``tests/relay/run.sh``.
        puts 510 words in each RAM.
      - the covariance unit bench with all 204 entries in use, the RTL assertion that
        addresses stay below 510, and ``+test=exhaust``
-   * - DR-15
+   * - FP-3
      - Chunks counted from reset put the chunk boundary wherever the reset ends, for
        example with channel 37 on the ports, and the demodulator has no way to know our
        chunk numbers.
@@ -160,7 +162,7 @@ not among the sign-off bench's runs. The relay test is ``tests/relay/run.sh``.
        gives the demodulator the block's numbering.
      - ``+test=core_reset`` (core reset released while channel 37 is on the ports), and every
        run, which sends descriptors by ``desc_chunk``
-   * - DR-16
+   * - FP-4
      - A chirp at peak bin b wraps from the top of the band to the bottom at chip N - b.
        A reference without the wrap dechirps the rest of the symbol at the wrong
        frequency, which spreads a high bin's energy and spoils its bearing and fraction.
@@ -169,7 +171,7 @@ not among the sign-off bench's runs. The relay test is ``tests/relay/run.sh``.
        wrap term of the phase).
      - ``+test=random`` (high bins near N, against the model), and the partition unit
        bench at SF7 with a high bin
-   * - DR-17
+   * - FP-5
      - With a 64-entry pairing store every pair is written in the odd passes, two words
        every 4 cycles there. With the lanes' reads that is 24 accesses in the 24-cycle
        frame at LANES = 3 and 28 at LANES = 4.
@@ -178,7 +180,7 @@ not among the sign-off bench's runs. The relay test is ``tests/relay/run.sh``.
        write every 4 cycles. The store grows to 64 + 32 entries.
      - the RTL assertion that the chunk RAM never has two accesses in one cycle and
        serves every scheduled one (every bench run)
-   * - DR-18
+   * - FP-6
      - A fixed SF-dependent scaling either drops a weak SF12 packet's signal to a few
        bits or overflows a strong one, and one scale cannot suit four antennas at
        different levels.
@@ -190,3 +192,73 @@ not among the sign-off bench's runs. The relay test is ``tests/relay/run.sh``.
        partition unit bench's raise and SF12 cases, the RTL assertion that no
        accumulator leaves 21 bits, and the model's 21-bit check over a full-scale SF12
        symbol
+
+Spare cells and the metal-only ECO
+==================================
+
+The spare-cell plan of release 1.1 and the plan of the metal-only ERRORS change (release
+1.2) were reviewed after release 1.0. Rows DR-15 and DR-16 are fixed in 1.1 by what the
+spare mix and the release records hold; the checks that use them belong to the ECO and
+have not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-13
+     - Spare flops on no scan chain fail the scan chain check, the register-by-register
+       equivalence finds no partner for them in the synthesized netlist, a protected
+       spare flop stops the tree builder, and one with a tied clock is an unclocked
+       endpoint. One tie cell on many spare inputs breaks the fanout limit of 8.
+     - high
+     - Spare gates are kept from repair. Spare flops are left free, clocked from the
+       core clock's nearest leaf and stitched into the chains. Each own check treats the
+       spares with a written reason, and a tie cell feeds at most eight inputs.
+     - the scan shift through every chain, the equivalence runs and the layout check on
+       the 1.1 layouts (``make signoff``), and the spare check failing on a layout with
+       one cluster removed (runs/2026-12-23-spares.rst)
+   * - DR-14
+     - Both levels already place at 62.0% and 64.0% in an outline without headroom, so
+       spares at 2% of the cell area move utilization off its target.
+     - high
+     - The spares take about 1% of each level's cell area, the planned utilization stays
+       62% and 64%, and the placed figure with spares stays inside the floorplan check's
+       band. README gives it with and without spares.
+     - the floorplan check on the 1.1 layouts (``make signoff``)
+   * - DR-15
+     - The router moves neighbouring wires and clock trunks during an ECO, so the
+       rerouted nets exceed what the change needs and the clock arrivals move away from
+       the table that the chip's tree was balanced to. With no cell added, an antenna
+       on a rerouted net has no diode.
+     - high
+     - Antenna diodes are part of every spare cluster (1.1). The ECO holds untouched nets
+       as they are, splices in only the changed nets and compares every clock pin's
+       arrival with 1.1's (1.2).
+     - the spare counts of the layout check (1.1); the ECO's frozen figures and its
+       clock-arrival comparison at both corners (1.2, not run yet)
+   * - DR-16
+     - Nothing ties the ECO's start to the released base layers. build/ is rebuilt from
+       scratch, so a changed tool or step would give another 1.1, and the metal-only
+       claim would be proved against it.
+     - high
+     - At release 1.1 each level's placed cell list and a digest of its GDS base layers
+       are committed (``make fingerprint``, signoff/fingerprint/). The ECO first holds
+       the rebuilt start to them.
+     - the committed fingerprint (1.1); the fingerprint check at the start of the ECO's
+       make target (1.2, not run yet)
+   * - DR-17
+     - The clear of ERRORS has more loads than the fanout limit, so it sits behind a
+       buffer tree or a per-bit decode, and the change may need more gates than one
+       cluster holds. The test list missed the likeliest wiring mistake, an event on the
+       count that is not cleared, in the write's cycle.
+     - high
+     - The spare mix is sized by a dry run of the ERRORS change on the 1.1 candidate top.
+       The bench adds that event case, a write with neither bit during an event and a
+       clear at saturation.
+     - the dry run (``make spare-dry-run``, runs/2026-12-23-spare-dry-run.rst); the
+       bench's new checks on RTL and on the ECO netlist (1.2, not run yet)
