@@ -3,6 +3,7 @@ source flow/lib/floorplan.tcl
 source flow/lib/report.tcl
 source flow/lib/scan_stitch.tcl
 source flow/lib/skew.tcl
+source flow/lib/spares.tcl
 set block_name $::env(BLOCK)
 source flow/$block_name/setup.tcl
 source flow/$block_name/clock.tcl
@@ -13,6 +14,8 @@ set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
 set offset_limit 0.15
 set hold_area_limit 0.02
 set channel_limit 30.0
+set spare_reach_limit 150.0    ;# um from any register to the nearest full spare cluster
+set spare_spread_limit 40.0    ;# um from a cluster's centre to any of its cells
 set corners {slow fast}
 
 # LAYOUT
@@ -167,12 +170,127 @@ set hold [logic_cell_area hold*]
 check "hold-buffers" [expr {$hold <= $hold_area_limit * $cells}] [format "hold buffers %.0f um2, %.2f%% of %.0f um2 of cells (limit %.0f%%)" \
     $hold [expr {100 * $hold / $cells}] $cells [expr {100 * $hold_area_limit}]]
 
+# SPARE CELLS
+# Cells named spare_COLUMN_ROW_* form one cluster. A cluster is full when it holds every
+# cell of the mix in flow/lib/spares.tcl with its tie cells. Its cells must also stay
+# together and tied as inserted, and all but the flops kept from repair.
+set expected [dict create]
+foreach name [spare_cluster_masters] {
+    dict incr expected $name
+}
+set clusters [dict create]
+set kinds [dict create]
+set spare_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(spare_\d+_\d+)_} [$inst getName] -> cluster]} {
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    dict lappend clusters $cluster $inst
+    dict incr kinds $master
+    set spare_area [expr {$spare_area + [master_area [$inst getMaster]]}]
+}
+puts [format "%-18s %6s %8s" cell count cluster]
+foreach name [lsort [dict keys $expected]] {
+    set count [expr {[dict exists $kinds $name] ? [dict get $kinds $name] : 0}]
+    puts [format "%-18s %6d %8d" $name $count [dict get $expected $name]]
+}
+foreach name [lsort [dict keys $kinds]] {
+    if {![dict exists $expected $name]} {
+        puts [format "%-18s %6d %8s" $name [dict get $kinds $name] none]
+    }
+}
+
+set full {}
+set incomplete {}
+set faults {}
+dict for {cluster insts} $clusters {
+    set count [dict create]
+    set xs {}
+    set ys {}
+    foreach inst $insts {
+        dict incr count [[$inst getMaster] getName]
+        lassign [scan_center $inst] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[lsort -stride 2 $count] ne [lsort -stride 2 $expected]} {
+        lappend incomplete $cluster
+        continue
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    lappend full [list $cluster $x $y]
+
+    # Together, kept from repair, tied within the fanout, flops on the core clock
+    foreach inst $insts {
+        set name [$inst getName]
+        set master [$inst getMaster]
+        lassign [scan_center $inst] cell_x cell_y
+        if {[microns [expr {hypot($cell_x - $x, $cell_y - $y)}]] > $spare_spread_limit} {
+            lappend faults "$name lies [format %.0f [microns [expr {hypot($cell_x - $x, $cell_y - $y)}]]] um from its cluster"
+        }
+        if {[spare_is_flop $master]} {
+            if {[scan_clock_root [$inst findITerm CLK]] ne "core_clk"} {
+                lappend faults "$name is clocked from [scan_clock_root [$inst findITerm CLK]]"
+            }
+        } elseif {![$inst isDoNotTouch]} {
+            lappend faults "$name is not kept from repair"
+        }
+        foreach tied [spare_tied_pins $master] {
+            lassign $tied pin level
+            set net [[$inst findITerm $pin] getNet]
+            set driver [expr {$net eq "NULL" ? "NULL" : [scan_driver $net]}]
+            set tie [expr {$level eq "high" ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+            if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $tie ||
+                    ![string match ${cluster}_* [[$driver getInst] getName]]} {
+                lappend faults "$name/$pin is not tied $level in its cluster"
+            } elseif {[llength [$net getITerms]] - 1 > $spare_tie_fanout} {
+                lappend faults "[$net getName] holds [expr {[llength [$net getITerms]] - 1}] loads"
+            }
+        }
+    }
+}
+set faults [lsort -unique $faults]
+set spare_count [tcl::mathop::+ 0 {*}[dict values $kinds]]
+check "spares-clusters" [expr {[llength $full] > 0 && ![llength $incomplete]}] [format "spare clusters: %d full, %d incomplete %s (%d cells, %.0f um2)" \
+    [llength $full] [llength $incomplete] [lrange $incomplete 0 4] $spare_count $spare_area]
+check "spares-cells" [expr {![llength $faults]}] [format "spare cells: %d faults %s" [llength $faults] [lrange $faults 0 2]]
+
+# Registers are the flops outside the clusters. A partition's registers are measured at
+# its own level.
+set worst 0.0
+set worst_register {}
+set sum 0.0
+set registers 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![spare_is_flop $master] || [string match spare_* [$inst getName]]} {
+        continue
+    }
+    lassign [scan_center $inst] x y
+    set nearest 1e30
+    foreach cluster $full {
+        set nearest [expr {min($nearest, hypot([lindex $cluster 1] - $x, [lindex $cluster 2] - $y))}]
+    }
+    set nearest [microns $nearest]
+    set sum [expr {$sum + $nearest}]
+    incr registers
+    if {$nearest > $worst} {
+        set worst $nearest
+        set worst_register [format "%s at (%.1f, %.1f)" [$inst getName] [microns $x] [microns $y]]
+    }
+}
+check "spares-distance" [expr {$registers > 0 && $worst <= $spare_reach_limit}] [format "spare reach: %d registers, nearest full cluster %.1f um on average, %.1f um at worst (%s; limit %.0f)" \
+    $registers [expr {$registers ? $sum / $registers : 0}] $worst $worst_register $spare_reach_limit]
+
 # UTILIZATION AND CHANNELS
 # Channels are the gaps between hardened blocks that stand side by side.
 set core [[ord::get_db_block] getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-puts [format "utilization: %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
-    [expr {100 * ($cells + [macro_area]) / $core_area}] $cells [macro_area] $core_area]
+puts [format "utilization: %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), %.1f%% without the spare cells" \
+    [expr {100 * ($cells + [macro_area]) / $core_area}] $cells [macro_area] $core_area \
+    [expr {100 * ($cells - $spare_area + [macro_area]) / $core_area}]]
 set parts [lsort -real -index 1 [lmap inst [block_instances] {
     expr {[[[$inst getMaster] getLib] getName] eq "aoa_part" || [[$inst getMaster] getName] eq "aoa_part" ?
         [list $inst [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] xMax]]] : [continue]}

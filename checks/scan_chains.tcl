@@ -241,6 +241,33 @@ if {$off > 20} {
     violation "[expr {$off - 20}] more flops are on no chain"
 }
 
+# SPARE FLOPS
+# The spare flops (spare_*) are scan flops of the core clock with D tied low, and are
+# chain members like any other flop, so that full scan holds and shift tests them.
+set spare_flops 0
+set spare_chains [dict create]
+foreach inst $flops {
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+        continue
+    }
+    incr spare_flops
+    if {[dict get $domain $name] ne "core_clk"} {
+        violation "spare flop $name is clocked from [dict get $domain $name], not core_clk"
+    }
+    if {[dict exists $on_chain $name]} {
+        dict incr spare_chains [dict get $on_chain $name]
+    }
+}
+if {$spare_flops} {
+    set per_chain [dict values $spare_chains]
+    puts [format "spare flops: %d, %d on %d chains, %d to %d a chain" $spare_flops \
+        [tcl::mathop::+ 0 {*}$per_chain] [dict size $spare_chains] \
+        [tcl::mathfunc::min {*}$per_chain] [tcl::mathfunc::max {*}$per_chain]]
+} else {
+    puts "spare flops: none"
+}
+
 # SCAN ENABLE
 # Every scan flop's SCE is reached from scan_en through buffers, none with more loads
 # than the fanout limit.
