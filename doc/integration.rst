@@ -91,6 +91,25 @@ same layout. The top's timing view must reproduce the top's sign-off port slacks
 since their bound is a ``set_max_delay -ignore_clock_latency`` that a timing model cannot
 carry.
 
+Each of the top's inputs may differ by the delay of its own pin wire on top of the
+0.035 ns. This is the wire from the pin to the first cells, which the timing view carries
+twice:
+
+- as one capacitance on the pin, which the driving cell outside charges without the
+  shielding of the wire's resistance, and
+- inside the arc, which starts from an ideal ramp at the pin.
+
+The view is therefore late on a long pin wire, pessimistic in setup and optimistic in
+hold. Any Liberty view of an input does this, so integration sees the same when it drives
+such a pin. The allowance is measured on the layout at each corner as the delay from the
+pin to the wire's latest load for a step at the pin, so it follows the port paths of each
+release. On the 1.0 layouts (``make views-ports`` at commit e4633ab) the longest pin wire
+is that of ``scan_in[38]``, 838 um of wire before its first buffer and 0.050 ns at the
+slow corner, where the view is 0.040 ns from sign-off. Over the 25 to 27 inputs whose pin
+wire is longer than 5 ps, the view differs by 0.05 to 0.80 of that delay at the three
+corners. Partition 3's view, which that path passes through, is read by the top's
+sign-off too and adds nothing, so the partition's margin does not enter the top's.
+
 
 Pins
 ====
