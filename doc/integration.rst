@@ -104,8 +104,8 @@ hold. Any Liberty view of an input does this, so integration sees the same when 
 such a pin. The allowance is measured on the layout at each corner as the delay from the
 pin to the wire's latest load for a step at the pin, so it follows the port paths of each
 release. On the 1.0 layouts (``make views-ports`` at commit e4633ab) the longest pin wire
-is that of ``scan_in[38]``, 838 um of wire before its first buffer and 0.050 ns at the
-slow corner, where the view is 0.040 ns from sign-off. Over the 25 to 27 inputs whose pin
+is that of ``scan_in[38]``, whose first buffer is placed 838 um from the pin. Its wire
+takes 0.050 ns at the slow corner, and the view is 0.040 ns from sign-off there. Over the 25 to 27 inputs whose pin
 wire is longer than 5 ps, the view differs by 0.05 to 0.80 of that delay at the three
 corners. Partition 3's view, which that path passes through, is read by the top's
 sign-off too and adds nothing, so the partition's margin does not enter the top's.
