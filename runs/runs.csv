@@ -46,3 +46,4 @@ date,commit,block,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-23,e675b11,aoa_part,timing,0.655,0.000,0.092,,,,1.0 layout with the 1.1 constraints (signoff --only electrical/sdc/exceptions/constrained/slack): slew over 0.75 ns on 768 pins (201 nets) at slow; the rest passes
 2026-12-23,e675b11,aoa_top,timing,0.146,0.000,0.026,,,,1.0 layout with the 1.1 constraints: slew over 0.75 ns on 7353 pins (2013 nets) at slow; make check-crossings passes (Gray count +1.223 ns)
 2026-12-23,e4633ab,aoa_top,views,,,,,,,make views-ports on the 1.0 views: PASS at all corners; scan_in[38] 0.0397 ns from sign-off at slow against 0.0848 ns (0.035 plus its 0.0498 ns pin wire)
+2026-12-23,81f5005,aoa_top,bench,,,,,,,own simulation scripts in the simulator: top bench 11 of 11 and partition bench 12 of 12 pass with the results of Verilator (tests/run_bench.sh --verilator); 186 s of CPU against 206; SF12 96 s against 383
