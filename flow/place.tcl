@@ -2,6 +2,7 @@ source flow/lib/kit.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/report.tcl
 source flow/lib/scan_stitch.tcl
+source flow/lib/ties.tcl
 source flow/lib/spares.tcl
 set block_name $::env(BLOCK)
 source flow/$block_name/setup.tcl
@@ -46,6 +47,9 @@ insert_spares -clock core_clk -enable $scan_enable_port
 # scan enable's loads.
 stitch_scan_chains -enable $scan_enable_port -chains $scan_chains \
     -late_inputs $scan_late_inputs -late_registers $scan_late_registers
+
+# TIE CELLS
+split_tie_nets
 
 # Sign-off wants a buffer at every port, and repair would take some out on late paths.
 set_dont_touch [get_cells [port_buffers]]

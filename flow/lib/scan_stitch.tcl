@@ -446,7 +446,7 @@ proc stitch_scan_chains {args} {
             set out_master [[ord::get_db] findMaster [dict get $options -out_buffer]]
             set end_net [odb::dbNet_create $block "scan_out_end_$bit"]
             lassign [scan_center [lindex $chain end]] x y
-            set buffer [scan_new_buffer $out_master scan_out_end_$bit $x $y]
+            set buffer [scan_new_buffer $out_master scan_end_buffer_$bit $x $y]
             [$buffer findITerm A] connect $previous
             [$buffer findITerm X] connect $end_net
             set port_net [odb::dbNet_create $block "scan_out_$bit"]
