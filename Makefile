@@ -213,8 +213,8 @@ check-floorplan: $(PART)/placed.odb $(TOP)/placed.odb
 	BLOCK=aoa_part BUILD_DIR=$(PART) $(OPENROAD) -no_splash -exit checks/floorplan_check.tcl
 	BLOCK=aoa_top BUILD_DIR=$(TOP) $(OPENROAD) -no_splash -exit checks/floorplan_check.tcl
 
-# Skew schedule, skew and insertion delay, hold-buffer area, utilization and channels of
-# the routed levels.
+# Skew schedule, skew and insertion delay, hold-buffer area, utilization, channels and
+# spare cells of the routed levels.
 check-layout: $(PART)/final.odb $(TOP)/final.odb
 	BLOCK=aoa_part BUILD_DIR=$(PART) $(PNR_RUN) checks/layout_check.tcl
 	BLOCK=aoa_top BUILD_DIR=$(TOP) $(PNR_RUN) checks/layout_check.tcl
@@ -243,6 +243,16 @@ images: $(PART)/final.odb $(TOP)/final.odb
 	  $(OPENROAD) -no_splash -exit flow/image.tcl;)
 	$(foreach stage,placed final,BLOCK=aoa_top BUILD_DIR=$(TOP) STAGE=$(stage) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/image.tcl;)
+
+# FINGERPRINT
+# Placed cells and a digest of the base layers of each level's final layout. Committed at
+# a release, they show that a later metal-only change kept every base layer.
+FINGERPRINT_DIR ?= signoff/fingerprint
+FINGERPRINT_PYTHON ?= python3
+.PHONY: fingerprint
+fingerprint: $(PART)/aoa_part.gds $(TOP)/aoa_top.gds
+	$(foreach level,aoa_part aoa_top,$(FINGERPRINT_PYTHON) scripts/fingerprint.py --def $(BUILD)/$(level)/final.def \
+	  --gds $(BUILD)/$(level)/$(level).gds --out $(FINGERPRINT_DIR)/$(level) --threads $(THREADS);)
 
 # EQUIVALENCE
 # Each netlist against its level's RTL, guided by the stages of its synthesis.
