@@ -379,6 +379,64 @@ every path from ``scan_en``. The scan shift simulation runs on the placed netlis
 stitched chains, not on the routed one.
 
 
+Spare cells
+===========
+
+Both levels carry spare cells for metal-only fixes. They stand in clusters of 24 cells on a
+grid over the level's standard-cell area, and every register of the level has a full
+cluster within 150 um. A cluster holds two each of ``sg13g2_inv_1``, ``sg13g2_nand2_1``,
+``sg13g2_nor2_1``, ``sg13g2_and2_1`` and ``sg13g2_buf_4``, one each of ``sg13g2_or2_1``,
+``sg13g2_xor2_1``, ``sg13g2_mux2_1``, ``sg13g2_a21oi_1`` and ``sg13g2_o21ai_1``, two
+``sg13g2_antennanp`` diodes and two ``sg13g2_sdfrbp_1`` flops, with four ``sg13g2_tielo``
+and one ``sg13g2_tiehi`` for their inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 20 20 20
+
+   * - Level
+     - Clusters
+     - Pitch
+     - Spare cells
+     - Nearest cluster, worst
+   * - ``aoa_part``, each of four
+     - 42
+     - 216 x 171 um
+     - 1,008 (13,945 um2)
+     - 136.9 um
+   * - ``aoa_top``, its own band
+     - 62
+     - 186 x 205 um
+     - 1,488 (20,586 um2)
+     - 139.3 um
+
+The figures are those of the final layouts of commit 46f0853 (``make aoa_part-gds
+aoa_part-abstract aoa_top-gds``), with the distances from the layout check. The layout
+tables do not carry them yet. The specification's section "Spare cells" derives the grid.
+
+Cells and nets of a cluster are named ``spare_COLUMN_ROW_*``. A gate's inputs are on the
+cluster's tie nets (``spare_COLUMN_ROW_low_N`` and ``_high_N``), and its output is open. The
+flops are clocked from a leaf of ``core_clk``, their ``SCE`` is on the scan enable tree, and
+they are members of the core chains, with ``D`` tied low and ``RESET_B`` tied high. The
+diodes' pin is open.
+
+A metal-only fix takes the nearest full cluster to the logic that it changes:
+
+- A gate input is cut from its tie net and wired to its new source, and the output is wired
+  to its loads. A buffer drives a long new wire.
+- A spare flop already has its clock and its place in the chain. Its ``D`` is cut from the
+  tie net, and ``RESET_B`` goes to the domain's reset where the register needs one. The
+  chain order and lengths stay as delivered.
+- A diode is wired to a rerouted net that breaks an antenna rule.
+- A used cell keeps its name. The layout check then reports it as no longer tied, which
+  the fix's own sign-off configuration lists.
+
+Such a fix changes only metal and via layers. ``make fingerprint`` writes each level's
+placed cells and a digest of its base layers (every layer of the kit but the metal and via
+stack) from the final layouts into ``signoff/fingerprint/``. The files of a release are
+committed with it, and a fix must leave the base digest unchanged.
+
+
 What integration must keep
 ==========================
 

@@ -969,6 +969,135 @@ The chains are stitched in the layout, so ``scan_in`` is unread and ``scan_out``
 0 in the RTL, except the partition bits, which come from the partitions.
 
 
+Spare cells
+===========
+
+Each level carries clusters of spare cells, so that a fix can be made in the metal layers
+alone. A cluster holds the cells below. Every input is tied low through a tie cell, but
+the flops' ``RESET_B``, which is tied high, and a tie cell feeds at most eight inputs, its
+fanout limit in Liberty. Outputs are left open. Every instance and net of a cluster is named
+``spare_COLUMN_ROW_*`` after its grid point. The mix is one table in the placement library
+(``spare_mix`` in ``flow/lib/spares.tcl``), and the tie cells follow from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Cell
+     - Per cluster
+     - Connection
+   * - ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_and2_1``
+     - 2 each
+     - inputs low, output open
+   * - ``sg13g2_or2_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``,
+       ``sg13g2_o21ai_1``
+     - 1 each
+     - inputs low, output open
+   * - ``sg13g2_buf_4``
+     - 2
+     - input low, output open
+   * - ``sg13g2_antennanp``
+     - 2
+     - pin ``A`` open
+   * - ``sg13g2_sdfrbp_1``
+     - 2
+     - ``D`` low, ``RESET_B`` high, ``CLK`` on ``core_clk``, ``SCE`` on ``scan_en``,
+       ``SCD`` and ``Q`` in a core chain
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4, 1
+     - 31 low inputs and 2 high ones
+   * - Cluster
+     - 24 cells
+     - 332.0 um2
+
+The spare flops are scan flops with reset, like every flop of the design after the scan
+swap. They sit on their nearest leaf of the core clock and in a core chain, so that full
+scan holds and shift tests them. The gates, tie cells and diodes are kept from repair
+(``set_dont_touch``), and the flag stays in the database through the clock, routing and
+ECO stages. The flops are not, since the tree builder does not take a flop that is kept
+from repair (ODB-0370).
+
+Grid
+----
+
+The clusters are inserted after global placement and before scan stitching, on a grid over
+the box that the level's registers span: the partition's core and the top's band. No
+register should lie farther than 150 um from a full cluster. With pitches px and py no point
+of the box is farther than sqrt(px^2 + py^2) / 2 from a grid point, and we take the fewest
+points for which that is at most 140 um. The other 10 um are kept for legalization and for
+clusters moved off the RAMs. A grid point where no cluster fits in free rows is moved to the
+nearest free rows within half a pitch, or dropped where there are none, as under the
+partition's chunk RAM and the top's RAMs. A cluster is packed into rows 19.2 um wide, which
+fits the 19.7 um gaps between the top's RAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Partition
+     - Top
+   * - Grid, points
+     - 5 x 9 over 1,080 x 1,539 um
+     - 24 x 3 over 4,463 x 616 um
+   * - Pitch
+     - 216.1 x 171.0 um
+     - 186.0 x 205.5 um
+   * - Clusters (dropped grid points)
+     - 42 (3)
+     - 62 (10)
+   * - Spare cells, area
+     - 1,008, 13,945 um2
+     - 1,488, 20,586 um2
+   * - Share of the cells before them
+     - 1.95%
+     - 1.47%
+   * - Utilization as placed, without spares
+     - 62.7%, 61.9%
+     - 64.5%, 63.8% of the top's own area
+   * - Register to nearest full cluster, mean and worst
+     - 72.6 um, 136.9 um
+     - 74.3 um, 139.3 um
+
+The figures are those of the spare build (commit 46f0853, ``make aoa_part-gds
+aoa_part-abstract aoa_top-gds``), and the distances are the layout check's on the final
+layouts. The spares take about twice the 1% of cell area that we had planned. At 1% the
+partition would hold about 21 clusters and the top about 42, and the grid's farthest point
+would then lie about 185 um and 180 um from a cluster. We keep the distance, since a fix
+far from its spare pays in wire what it saves in cells. The placed utilization stays within
+the floorplan check's 3 points of the target at both levels.
+
+Exceptions
+----------
+
+The spares add cells that do nothing until a fix uses them. Each kind of exception, and how
+the checks treat it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Exception
+     - Reason and treatment
+   * - Gates with tied inputs and open outputs
+     - A fix cuts an input from its tie net and connects the output. An open output is no
+       net, so sign-off's structure check finds no constant output, and the tie nets hold
+       no more than the tie cell's fanout of 8. No entry is needed.
+   * - Diodes with pin ``A`` unconnected
+     - A rerouted net whose antenna ratio grows is mended by wiring a diode to it. An
+       unconnected pin is no net and gives the electrical and structure checks nothing to
+       judge. No entry is needed.
+   * - Spare flops with ``D`` tied low
+     - With ``scan_en`` at 0 nothing reads them, and in shift they are ordinary chain
+       members. Their ``D`` is a constant and no spare pin is an unconstrained endpoint,
+       at either level or in flat timing, in either mode.
+   * - Spare flops without a partner in the synthesized netlist
+     - The register-by-register proof of the routed top against its synthesized netlist
+       removes from its copy the spare cells that reach only scan data inputs, and refuses
+       a spare that drives logic. The proofs against the RTL and sign-off's own equivalence
+       check pass without any setting.
+
+
 Sizes and margins
 =================
 
