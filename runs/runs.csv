@@ -47,3 +47,7 @@ date,commit,block,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-23,e675b11,aoa_top,timing,0.146,0.000,0.026,,,,1.0 layout with the 1.1 constraints: slew over 0.75 ns on 7353 pins (2013 nets) at slow; make check-crossings passes (Gray count +1.223 ns)
 2026-12-23,e4633ab,aoa_top,views,,,,,,,make views-ports on the 1.0 views: PASS at all corners; scan_in[38] 0.0397 ns from sign-off at slow against 0.0848 ns (0.035 plus its 0.0498 ns pin wire)
 2026-12-23,81f5005,aoa_top,bench,,,,,,,own simulation scripts in the simulator: top bench 11 of 11 and partition bench 12 of 12 pass with the results of Verilator (tests/run_bench.sh --verilator); 186 s of CPU against 206; SF12 96 s against 383
+2026-12-23,46f0853,aoa_part,place,0.393,0.000,,,,734162,spare cells: 42 clusters (13945 um2; 1.95% of cells); utilization 62.7% (61.9% without)
+2026-12-23,46f0853,aoa_part,final,0.693,0.000,0.039,,0,762090,spare cells; worst register 136.9 um from a full cluster; make check-layout passes
+2026-12-23,46f0853,aoa_top,place,0.451,0.000,,,,1429566,spare cells: 62 clusters (20586 um2; 1.47% of cells); own-area utilization 64.5% (63.8% without)
+2026-12-23,46f0853,aoa_top,final,0.565,0.000,0.053,,0,1505292,spare cells; worst register 139.3 um from a full cluster; make equiv-ci passes with unused spares removed before the paired proof

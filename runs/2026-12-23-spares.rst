@@ -1,0 +1,211 @@
+=====================
+Spare cells for 1.1
+=====================
+
+Release 1.0 had no spare cells, so a fix after tape-out would have needed new base layers.
+Both levels now get clusters of spare cells at placement (commit 46f0853), and the own
+checks, the equivalence script and a base-layer fingerprint know them. This record covers
+the first build with them: ``make aoa_part-gds aoa_part-abstract aoa_top-gds`` at 8 threads
+on a copy of the 1.0 build, from the sources of 17cd3b4 with the spare cells added, which
+is the tree of 46f0853. The later tie-cell change of the placement (d8ac0b5) is not in it.
+
+Design
+======
+
+A cluster holds 15 gates, two antenna diodes and two ``sg13g2_sdfrbp_1`` flops, with four
+``sg13g2_tielo`` and one ``sg13g2_tiehi``: 24 cells, 332.0 um2. The clusters stand on a grid
+over the box of the registers after global placement, with the fewest points that leave no
+point of the box farther than 140 um from one. They are inserted before scan stitching and
+legalized by the detailed placement. The gates, ties and diodes are kept from repair, and
+the flops join the core chains. The specification's section "Spare cells" gives the
+derivation and the reasons for each exception.
+
+A first trial on the 1.0 placed layouts packed each cluster 24 um wide. The top's registers
+in the 19.7 um gaps between its RAMs then lay up to 260 um from a cluster, because no
+cluster fit there. Packed 19.2 um wide, a cluster fits the gaps and the worst register came
+to 141 um. A farthest grid point of 150 um instead of 140 gave the partition 37 clusters
+but left a register at 147.8 um, too near the check's limit.
+
+The placement log of each level::
+
+    spares: grid of 5 x 9 over 1080.5 x 1539.3 um from (12.2, 9.0), pitch 216.1 x 171.0 um, 137.8 um from its farthest point
+    spares: 42 clusters of 24 cells (332.0 um2 each), 7 moved off their grid point, 3 dropped {(552, 95)} {(769, 95)} {(985, 95)}
+    spares: 13945 um2, 1.95% of 714239 um2 of cells before them
+
+    spares: grid of 24 x 3 over 4463.0 x 616.4 um from (27.6, 1630.8), pitch 186.0 x 205.5 um, 138.6 um from its farthest point
+    spares: 62 clusters of 24 cells (332.0 um2 each), 4 moved off their grid point, 10 dropped {(307, 2144)} ...
+    spares: 20586 um2, 1.47% of 1400650 um2 of cells before them
+
+Counts, area and utilization
+============================
+
+The layout check (``make check-layout``) counts every kind at the expected multiple of the
+cluster count: 42 and 62 full clusters, none incomplete, no spare cell moved off its
+cluster, untied, open to repair or off the core clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - Clusters, spare cells
+     - 42, 1,008
+     - 62, 1,488
+   * - Spare area, share of the cells before them
+     - 13,945 um2, 1.95%
+     - 20,586 um2, 1.47%
+   * - Placed utilization, with and without spares
+     - 62.7%, 61.9%
+     - 64.5%, 63.8% of the top's own area
+   * - Final utilization, with and without spares
+     - 64.3%, 63.5%
+     - 67.0%, 66.4% of the top's own area
+   * - Register to nearest full cluster, mean and worst
+     - 72.6 um, 136.9 um
+     - 74.3 um, 139.3 um
+   * - Worst register
+     - ``u_sample_in.odd_store[48][20]`` at (1092.7, 349.6)
+     - ``u_join.peak[10]`` at (214.3, 1631.1)
+
+The spare area is about twice the planned 1%. At 1% the grid would leave points about
+185 um (partition) and 180 um (top) from a cluster, so the distance was kept. The
+floorplan check (``make check-floorplan``) passes at both levels, 62.7% against the band of
+62 +/- 3 and 64.5% against 64 +/- 3.
+
+Timing and chains
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition 1.0
+     - Partition spares
+     - Top 1.0
+     - Top spares
+   * - Placed WNS
+     - +0.460
+     - +0.393
+     - +0.369
+     - +0.451
+   * - Routed setup, slow
+     - +0.630
+     - +0.693
+     - -0.179
+     - +0.565
+   * - Routed hold, fast
+     - +0.075
+     - +0.039
+     - +0.046
+     - +0.045
+   * - Final setup, slow
+     - +0.655
+     - +0.693
+     - +0.145
+     - +0.565
+   * - Final hold, fast
+     - +0.075
+     - +0.039
+     - +0.026
+     - +0.053
+   * - Hold buffers (um2)
+     - 6,082
+     - 5,142
+     - 7,366
+     - 7,120
+
+Slack in ns, from each build's ``place_summary.txt``, ``routed_summary.txt`` and
+``final_summary.txt``. The top was synthesized again, since its partition view changed,
+so its netlist is not the one of 1.0. Router DRC was 0 at both levels, and the ECO
+stage ended with no capacitance or slew miss. Flat timing (``make check-flat``) passes in
+both modes at both corners (func slow +0.565 ns setup, func fast +0.039 ns hold).
+
+The chains stay balanced: the partition's 6,837 flops in 11 chains of 621 and 622 (613 and
+614 in 1.0), the top's core flops in 14 chains of 689 and 690, with the 84 and 124 spare
+flops on core_clk chains. The scan shift simulation passes at the top (60 chains, 818
+cycles) and, with its chain check bypassed, in the partition (11 chains, 750 cycles).
+
+No spare pin is an unconstrained endpoint (``check_setup -unconstrained_endpoints`` on the
+final layouts of both levels in both modes, and in the flat session of the flat timing
+check). The only ones, ``apb_paddr[1:0]`` and ``apb_penable``, are the top's unread APB
+inputs, as in 1.0.
+
+Sign-off's structure, electrical and equivalence checks pass at both levels on the spare
+build (``signoff run signoff/LEVEL.toml -D build=... --only electrical,structure,equiv``):
+structure 7 of 7, electrical 19 of 19 and equiv 6 of 6 items at each level, with no new
+``[[allow]]`` entry. The open outputs and diode pins are no nets, so they give these checks
+nothing to judge.
+
+Failing cluster
+===============
+
+The layout check was run on copies of the final partition with one cluster taken out
+(``spare_2_4_*``, 24 cells) and with one cell taken out (``spare_1_1_xor2_1_1``)::
+
+    ok:        spare clusters: 41 full, 0 incomplete  (984 cells, 13613 um2)
+    VIOLATION: spare reach: 6753 registers, nearest full cluster 74.1 um on average, 175.1 um at worst (g_lane\[1\].u_lane.a_index\[9\]$_DFF_P_ at (584.9, 780.6); limit 150)
+    layout check: 1 violations
+
+    VIOLATION: spare clusters: 41 full, 1 incomplete spare_1_1 (1007 cells, 13931 um2)
+    VIOLATION: spare reach: 6753 registers, nearest full cluster 75.2 um on average, 179.0 um at worst (u_sample_in.even_store\[11\]\[4\]$_DFF_P_ at (367.9, 258.9); limit 150)
+    layout check: 2 violations
+
+Both exit 1. Removing the cells needed their dont_touch flag cleared first (ODB-0372),
+which shows that the flag survives to the final database.
+
+Equivalence
+===========
+
+The partition's final netlist against its RTL (the ``equiv_check`` recipe of ``equiv-ci``)
+passes without any setting, in 89 s: mode replace frees the registers, and with
+``scan_en`` held at 0 the spare flops are read by nothing. The top's routed netlist
+against its synthesized one pairs registers one to one and, before the change in tools/,
+ended in exit 2::
+
+    diagnosis: registers without partner (none found): candidate spare_0_0_sdfrbp_1_1, candidate spare_0_0_sdfrbp_1_2, ... and 120 more
+    Verdict: INCONCLUSIVE (exit 2): unmatched-registers ...
+
+The checker's ``unread: spare`` was refused for this design: it needs a reset on every
+register, and 9,724 of the top's 9,912 have none (exit 3). ``ignored_cells`` drops cells by
+kind, and with ``sg13g2_sdfrbp_1`` dropped the job was refused on the undriven chain net
+after the first spare flop (exit 3). The script now removes the unused spare cells from
+its copy of the routed netlist before the paired proof (commit 73bc0f4), and the same proof
+passes (exit 0, 37 s, 1,488 spare cells removed). A copy in which one spare flop drives a
+functional flop's ``D`` is refused (exit 4, ``spare cell spare_10_2_sdfrbp_1_2 drives
+spare_10_2_sdfrbp_1_2_scan_q, which reaches logic``). On the 1.0 top the script removes no
+cell and the proof passes as before. ``make equiv-ci`` on the spare build then passed all
+three proofs in 2 min 40 s: the partition's final netlist against its RTL, the top's
+synthesized netlist against its RTL, and the top's routed netlist against the synthesized
+one.
+
+Fingerprint
+===========
+
+``make fingerprint FINGERPRINT_DIR=...`` twice on the spare build gave the same files
+(about 6 minutes a run, 5 of them for the top)::
+
+    c56f128692cb6349f351c4f4c32d4b2b9e499a41a63addb9d56e31ab0e22bc35  base layers of aoa_part.gds
+    7a4f3f8b2b0964162193eaa8cd21f0727b63fc93515eadc51a79a871ac74f880  base layers of aoa_top.gds
+
+A copy of the partition's GDS with its top level flattened one step (450,530 instances
+into shapes) gave the same digest. A copy with one ``Activ`` polygon of
+``RSC_IHPSG13_MX2IX1$1``, a cell placed once, moved by 10 nm changed the ``Activ`` line and
+the digest (``0442f28d...``), and no other layer's line. The files under
+``signoff/fingerprint/`` are not written yet; they are made and committed at the release.
+
+Open
+====
+
+- The placed partition's chain check fails: placement's setup repair put an inverter pair
+  into the scan enable tree ahead of 119 flops, and the check follows buffers only. The
+  floorplan check, which follows inverter pairs, passes, and so does the shift
+  simulation, but ``make scan-shift`` stops at the chain check. The 1.0 placement had
+  no such pair. The routed layouts of both builds have it (6,516 flops in 1.0).
+- The spare area is 1.95% and 1.47% of the cell area, not the planned 1%.
+- The layout tables (``make doc-tables``) do not count the spare cells, and the generated
+  scan chain table still gives the 1.0 chain lengths.
+- This build predates d8ac0b5 (local tie cells); both levels were not built again with it.
+- Not run on the spare build: the whole sign-off (DRC and LVS of the GDS among it, where
+  an open diode pin and tie-fed gates have not been seen by the kit's decks), and the
+  hand-off views.
