@@ -158,26 +158,19 @@ Equivalence
 ===========
 
 The partition's final netlist against its RTL (the ``equiv_check`` recipe of ``equiv-ci``)
-passes without any setting, in 89 s: mode replace frees the registers, and with
-``scan_en`` held at 0 the spare flops are read by nothing. The top's routed netlist
-against its synthesized one pairs registers one to one and, before the change in tools/,
-ended in exit 2::
-
-    diagnosis: registers without partner (none found): candidate spare_0_0_sdfrbp_1_1, candidate spare_0_0_sdfrbp_1_2, ... and 120 more
-    Verdict: INCONCLUSIVE (exit 2): unmatched-registers ...
-
-The checker's ``unread: spare`` was refused for this design: it needs a reset on every
-register, and 9,724 of the top's 9,912 have none (exit 3). ``ignored_cells`` drops cells by
-kind, and with ``sg13g2_sdfrbp_1`` dropped the job was refused on the undriven chain net
-after the first spare flop (exit 3). The script now removes the unused spare cells from
-its copy of the routed netlist before the paired proof (commit 73bc0f4), and the same proof
-passes (exit 0, 37 s, 1,488 spare cells removed). A copy in which one spare flop drives a
-functional flop's ``D`` is refused (exit 4, ``spare cell spare_10_2_sdfrbp_1_2 drives
-spare_10_2_sdfrbp_1_2_scan_q, which reaches logic``). On the 1.0 top the script removes no
-cell and the proof passes as before. ``make equiv-ci`` on the spare build then passed all
-three proofs in 2 min 40 s: the partition's final netlist against its RTL, the top's
-synthesized netlist against its RTL, and the top's routed netlist against the synthesized
-one.
+passes without any setting, in 89 s. That proof lets registers differ, and with
+``scan_en`` held at 0 nothing reads the spare flops. The top's routed netlist against its
+synthesized one pairs registers one to one, and it stopped without a verdict on the 124
+spare flops, which have no partner. The checker's own ways to let such registers off did
+not fit this design; the tools notes (section "Equivalence") give the settings tried and
+the checker's replies. The equivalence script now removes the unused spare cells from its
+copy of the routed netlist before the paired proof (commit 73bc0f4), and the same proof
+passes in 37 s with 1,488 spare cells removed. A copy in which one spare flop drives a
+functional flop's ``D`` is refused, since that spare reaches logic. On the 1.0 top the
+script removes no cell and the proof passes as before. ``make equiv-ci`` on the spare build
+then passed all three proofs in 2 min 40 s: the partition's final netlist against its RTL,
+the top's synthesized netlist against its RTL, and the top's routed netlist against the
+synthesized one.
 
 Fingerprint
 ===========
