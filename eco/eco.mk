@@ -11,6 +11,7 @@ ERRORS_ECO := $(ECO_BUILD)/errors_clear
 ERRORS_RTL := $(patsubst rtl/%,$(ERRORS_ECO)/rtl/%,$(TOP_RTL))
 ERRORS_BASE_RTL := $(patsubst rtl/%,$(ERRORS_ECO)/base/rtl/%,$(TOP_RTL))
 ERRORS_LIBS := $(SLOW_LIBS) $(SPARE_PART)/aoa_part_slow.lib
+ERRORS_WALL_S ?= 3600
 
 eco_synth = $(call logged,$(1)/synth.log,SYNTH_TOP=aoa_top SYNTH_FILES="$(2)" \
   SYNTH_SDC=$(3) SYNTH_LIBS="$(ERRORS_LIBS)" SYNTH_BLACKBOXES=aoa_part \
@@ -48,8 +49,8 @@ $(ERRORS_ECO)/base/aoa_top/synth.v: $(ERRORS_BASE_RTL) $(ERRORS_ECO)/aoa_top_fun
 # Of the base and patched netlists, and of the candidate layout's netlist.
 $(ERRORS_ECO)/cones.txt: $(ERRORS_ECO)/base/aoa_top/synth.v $(ERRORS_ECO)/aoa_top/synth.v $(SPARE_LAYOUT)/final.v \
                          eco/errors_clear/clear_cone.py
-	$(foreach netlist,$(filter %.v,$^),echo "== $(netlist)"; \
-	  python3 eco/errors_clear/clear_cone.py $(netlist) --liberty $(firstword $(SLOW_LIBS));) > $@.new
+	{ $(foreach netlist,$(filter %.v,$^),echo "== $(netlist)"; \
+	  python3 eco/errors_clear/clear_cone.py $(netlist) --liberty $(firstword $(SLOW_LIBS));) } > $@.new
 	mv $@.new $@
 
 # DRY RUN
@@ -67,32 +68,24 @@ $(ERRORS_ECO)/equiv_synth.pass: $(ERRORS_ECO)/aoa_top/synth.v
 	  EQUIV_STAGES=$(ERRORS_ECO)/aoa_top/stages EQUIV_OUT=$(ERRORS_ECO)/equiv_synth $(EQUIV_RUN))
 	touch $@
 
-# The layout's spare flops have no partner in a synthesized netlist, and the checker gives
-# no answer (exit 2) on a layout that holds them. Each golden below is therefore a copy of
-# a synthesized netlist with those flops added as inserted.
-$(ERRORS_ECO)/golden.v: $(ERRORS_ECO)/aoa_top/synth.v $(SPARE_LAYOUT)/final.v eco/spare_golden.py
-	python3 eco/spare_golden.py $< $(SPARE_LAYOUT)/final.v $@
-
-$(ERRORS_ECO)/base/golden.v: $(ERRORS_ECO)/base/aoa_top/synth.v $(SPARE_LAYOUT)/final.v eco/spare_golden.py
-	python3 eco/spare_golden.py $< $(SPARE_LAYOUT)/final.v $@
-
-# The candidate as it stands against its own sources, which shows the added flops to be
-# the only difference of the copy.
-$(ERRORS_ECO)/equiv_base.pass: $(SPARE_LAYOUT)/final.v $(ERRORS_ECO)/base/golden.v
-	$(call logged,$(ERRORS_ECO)/equiv_base.log,$(eco_equiv) EQUIV_GOLDEN=$(ERRORS_ECO)/base/golden.v \
+# The candidate as it stands against its own synthesized netlist, as CI proves a layout.
+$(ERRORS_ECO)/equiv_base.pass: $(SPARE_LAYOUT)/final.v $(ERRORS_ECO)/base/aoa_top/synth.v
+	$(call logged,$(ERRORS_ECO)/equiv_base.log,$(eco_equiv) EQUIV_GOLDEN=$(ERRORS_ECO)/base/aoa_top/synth.v \
 	  EQUIV_NETLIST=$< EQUIV_OUT=$(ERRORS_ECO)/equiv_base $(EQUIV_RUN))
 	touch $@
 
-# The edited layout against the patched netlist, register by register.
-$(ERRORS_ECO)/equiv_edited.pass: $(ERRORS_ECO)/edited.v $(ERRORS_ECO)/golden.v
-	$(call logged,$(ERRORS_ECO)/equiv_edited.log,$(eco_equiv) EQUIV_GOLDEN=$(ERRORS_ECO)/golden.v \
-	  EQUIV_NETLIST=$< EQUIV_OUT=$(ERRORS_ECO)/equiv_edited $(EQUIV_RUN))
+# The edited layout against the patched RTL, guided by the patched synthesis. Register by
+# register against a netlist, the proof refuses a spare cell that drives logic.
+$(ERRORS_ECO)/equiv_edited.pass: $(ERRORS_ECO)/edited.v $(ERRORS_ECO)/aoa_top/synth.v
+	$(call logged,$(ERRORS_ECO)/equiv_edited.log,$(eco_equiv) EQUIV_FILES="$(ERRORS_RTL)" EQUIV_NETLIST=$< \
+	  EQUIV_STAGES=$(ERRORS_ECO)/aoa_top/stages EQUIV_OUT=$(ERRORS_ECO)/equiv_edited EQUIV_WALL_S=$(ERRORS_WALL_S) \
+	  $(EQUIV_RUN))
 	touch $@
 
 # The candidate as it stands must differ from the patched netlist, or the proof above
 # shows nothing. Only exit 1, a difference, passes here.
-$(ERRORS_ECO)/equiv_unedited.fail: $(SPARE_LAYOUT)/final.v $(ERRORS_ECO)/golden.v
-	status=0; $(eco_equiv) EQUIV_GOLDEN=$(ERRORS_ECO)/golden.v EQUIV_NETLIST=$< \
+$(ERRORS_ECO)/equiv_unedited.fail: $(SPARE_LAYOUT)/final.v $(ERRORS_ECO)/aoa_top/synth.v
+	status=0; $(eco_equiv) EQUIV_GOLDEN=$(ERRORS_ECO)/aoa_top/synth.v EQUIV_NETLIST=$< \
 	  EQUIV_OUT=$(ERRORS_ECO)/equiv_unedited $(EQUIV_RUN) > $(ERRORS_ECO)/equiv_unedited.log 2>&1 || status=$$?; \
 	  tail -n 3 $(ERRORS_ECO)/equiv_unedited.log; \
 	  if [ $$status -ne 1 ]; then echo "spare dry run: the unedited layout gave exit $$status, not 1"; exit 1; fi
@@ -100,6 +93,6 @@ $(ERRORS_ECO)/equiv_unedited.fail: $(SPARE_LAYOUT)/final.v $(ERRORS_ECO)/golden.
 
 .PHONY: spare-dry-run
 spare-dry-run: $(ERRORS_ECO)/cones.txt $(ERRORS_ECO)/equiv_synth.pass $(ERRORS_ECO)/equiv_base.pass \
-               $(ERRORS_ECO)/equiv_edited.pass $(ERRORS_ECO)/equiv_unedited.fail
+               $(ERRORS_ECO)/equiv_unedited.fail $(ERRORS_ECO)/equiv_edited.pass
 	@cat $(ERRORS_ECO)/spares.txt
 	@echo "spare dry run: edit in $(ERRORS_ECO)/edit.txt, timing in $(ERRORS_ECO)/timing_extracted.txt"

@@ -111,8 +111,9 @@ set errors_pins [get_pins [lmap name $errors_registers {string cat $name /D}]]
 proc report_errors {file} {
     global errors_pins
     set summary [open $file w]
-    puts $summary [format "design setup slow %+.3f ns, hold fast %+.3f ns" \
-        [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast]]
+    puts $summary [format "design setup slow %+.3f ns, hold fast %+.3f ns, %d slew and %d capacitance misses" \
+        [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast] \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
     close $summary
     report_checks -path_delay max -scenes slow -to $errors_pins -group_path_count 40 -format end >> $file
     report_checks -path_delay min -scenes fast -to $errors_pins -group_path_count 40 -format end >> $file
