@@ -269,13 +269,15 @@ if {$spare_flops} {
 }
 
 # SCAN ENABLE
-# Every scan flop's SCE is reached from scan_en through buffers, none with more loads
-# than the fanout limit.
+# Every scan flop's SCE is reached from scan_en through buffers and inverter pairs, none
+# with more loads than the fanout limit. Repair may put an inverter pair into the tree,
+# so inverters are followed and counted, and an odd count at an SCE is a violation.
 set reached [dict create]
+set inverted 0
 set widest 0
-set pending [list [[$block findBTerm scan_en] getNet]]
+set pending [list [list [[$block findBTerm scan_en] getNet] 0]]
 while {[llength $pending]} {
-    set net [lindex $pending end]
+    lassign [lindex $pending end] net parity
     set pending [lrange $pending 0 end-1]
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     set widest [expr {max($widest, [llength $loads])}]
@@ -284,12 +286,20 @@ while {[llength $pending]} {
     }
     foreach iterm $loads {
         set inst [$iterm getInst]
-        if {[is_repeater $inst] && ![string match *inv* [[$inst getMaster] getName]]} {
-            lappend pending [[lindex [signal_pins $inst out] 0] getNet]
+        if {[is_repeater $inst]} {
+            set inverter [string match *inv* [[$inst getMaster] getName]]
+            lappend pending [list [[lindex [signal_pins $inst out] 0] getNet] [expr {$parity ^ $inverter}]]
         } elseif {[[$iterm getMTerm] getName] eq "SCE"} {
-            dict set reached [$inst getName] 1
+            if {$parity} {
+                incr inverted
+            } else {
+                dict set reached [$inst getName] 1
+            }
         }
     }
+}
+if {$inverted} {
+    violation "$inverted scan flops' SCE are reached from scan_en through an odd number of inverters"
 }
 set missed 0
 foreach inst $flops {
@@ -298,7 +308,7 @@ foreach inst $flops {
     }
 }
 if {$missed} {
-    violation "$missed scan flops' SCE are not driven from scan_en through buffers"
+    violation "$missed scan flops' SCE are not driven from scan_en through buffers and inverter pairs"
 }
 
 # SUMMARY
