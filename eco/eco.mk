@@ -11,7 +11,6 @@ ERRORS_ECO := $(ECO_BUILD)/errors_clear
 ERRORS_RTL := $(patsubst rtl/%,$(ERRORS_ECO)/rtl/%,$(TOP_RTL))
 ERRORS_BASE_RTL := $(patsubst rtl/%,$(ERRORS_ECO)/base/rtl/%,$(TOP_RTL))
 ERRORS_LIBS := $(SLOW_LIBS) $(SPARE_PART)/aoa_part_slow.lib
-ERRORS_WALL_S ?= 3600
 
 eco_synth = $(call logged,$(1)/synth.log,SYNTH_TOP=aoa_top SYNTH_FILES="$(2)" \
   SYNTH_SDC=$(3) SYNTH_LIBS="$(ERRORS_LIBS)" SYNTH_BLACKBOXES=aoa_part \
@@ -74,12 +73,11 @@ $(ERRORS_ECO)/equiv_base.pass: $(SPARE_LAYOUT)/final.v $(ERRORS_ECO)/base/aoa_to
 	  EQUIV_NETLIST=$< EQUIV_OUT=$(ERRORS_ECO)/equiv_base $(EQUIV_RUN))
 	touch $@
 
-# The edited layout against the patched RTL, guided by the patched synthesis. Register by
-# register against a netlist, the proof refuses a spare cell that drives logic.
+# The edited layout against the patched netlist, register by register. The equivalence
+# script takes the unused spares off its copy of the layout.
 $(ERRORS_ECO)/equiv_edited.pass: $(ERRORS_ECO)/edited.v $(ERRORS_ECO)/aoa_top/synth.v
-	$(call logged,$(ERRORS_ECO)/equiv_edited.log,$(eco_equiv) EQUIV_FILES="$(ERRORS_RTL)" EQUIV_NETLIST=$< \
-	  EQUIV_STAGES=$(ERRORS_ECO)/aoa_top/stages EQUIV_OUT=$(ERRORS_ECO)/equiv_edited EQUIV_WALL_S=$(ERRORS_WALL_S) \
-	  $(EQUIV_RUN))
+	$(call logged,$(ERRORS_ECO)/equiv_edited.log,$(eco_equiv) EQUIV_GOLDEN=$(ERRORS_ECO)/aoa_top/synth.v \
+	  EQUIV_NETLIST=$< EQUIV_OUT=$(ERRORS_ECO)/equiv_edited $(EQUIV_RUN))
 	touch $@
 
 # The candidate as it stands must differ from the patched netlist, or the proof above
