@@ -290,11 +290,12 @@ xprop: $(PART)/synth.v $(TOP)/synth.v
 scan-shift: $(PART)/placed.odb $(TOP)/placed.odb
 	FLOW_BUILD=$(BUILD) SCAN_BUILD=$(BUILD)/scan tests/scan/run.sh
 
-ci: model bench flow flow-routed early check-floorplan check-layout check-flat equiv-ci xprop
+ci: model bench flow flow-routed early check-floorplan check-layout check-flat check-crossings equiv-ci xprop
 
 # LANES SWEEP, HAND-OFF VIEWS
 include tests/lanes/lanes.mk
 include flow/views.mk
+include eco/eco.mk
 
 # SIGN-OFF
 # Every level from an empty build folder to GDS, ECO stages included, then the whole
@@ -303,7 +304,7 @@ include flow/views.mk
 # --record or --release.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_ARGS ?=
-OWN_CHECKS := scan-shift xprop check-flat check-layout check-floorplan
+OWN_CHECKS := scan-shift xprop check-flat check-crossings check-layout check-floorplan equiv-ci
 .PHONY: signoff scan-shift
 signoff:
 	rm -rf $(PART) $(TOP) $(BUILD)/signoff $(BUILD)/scan $(BUILD)/xprop

@@ -2,18 +2,18 @@
 
 # One cluster: kit cells and their counts. Tie cells for the inputs come on top.
 set spare_mix {
-    sg13g2_inv_1      2
-    sg13g2_nand2_1    2
-    sg13g2_nor2_1     2
+    sg13g2_inv_1      1
+    sg13g2_nand2_1    1
+    sg13g2_nor2_1     1
     sg13g2_and2_1     2
     sg13g2_or2_1      1
     sg13g2_xor2_1     1
     sg13g2_mux2_1     1
     sg13g2_a21oi_1    1
     sg13g2_o21ai_1    1
-    sg13g2_buf_4      2
+    sg13g2_buf_2      1
     sg13g2_antennanp  2
-    sg13g2_sdfrbp_1   2
+    sg13g2_sdfrbp_1   1
 }
 set spare_high_pins {RESET_B}     ;# tied high, every other input low
 set spare_tie_fanout 8            ;# max_fanout of the tie cells in Liberty
