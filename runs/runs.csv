@@ -51,3 +51,4 @@ date,commit,block,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-23,46f0853,aoa_part,final,0.693,0.000,0.039,,0,762090,spare cells; worst register 136.9 um from a full cluster; make check-layout passes
 2026-12-23,46f0853,aoa_top,place,0.451,0.000,,,,1429566,spare cells: 62 clusters (20586 um2; 1.47% of cells); own-area utilization 64.5% (63.8% without)
 2026-12-23,46f0853,aoa_top,final,0.565,0.000,0.053,,0,1505292,spare cells; worst register 139.3 um from a full cluster; make equiv-ci passes with unused spares removed before the paired proof
+2026-12-23,382b142,aoa_top,spare-dry-run,-1.843,,-1.073,,0,1505292,ERRORS clear change on the 46f0853 spare build with 4 spares (2 NAND2; 2 AND2) and no new cell; design slacks under newer constraints and unchanged by the edit; edited paths +3.46 setup and +0.65 hold; proof of the edited layout refused (used spare)
