@@ -54,8 +54,7 @@ PYTHON
 # Spare cells (spare_*) have no partner in a synthesized netlist, and registers paired
 # one to one leave their flops unmatched (exit 2). The netlist proof therefore takes off
 # the copy each spare cell whose outputs reach nothing but scan data inputs, through
-# buffers, delay cells or inverters, and ties those inputs low. A spare that drives
-# logic stays and is compared.
+# buffers, delay cells or inverters, and ties those inputs low.
 without_unused_spares() {
 python3 - "$1" <<'PYTHON'
 import re
@@ -82,7 +81,7 @@ def scan_only(net, seen):
         return True
     seen.add(net)
     for master, name, pin, pins in readers.get(net, []):
-        if name.startswith("spare_") or pin == "SCD":
+        if (name.startswith("spare_") and name not in used) or pin == "SCD":
             continue
         repeater = re.match(r"sg13g2_(buf|dlygate|inv)", master)
         if repeater and pin == "A" and scan_only(pins.get("X", pins.get("Y", "")), seen):
@@ -90,20 +89,28 @@ def scan_only(net, seen):
         return False
     return True
 
+# A spare that an ECO wired into logic is used, and so is every spare that feeds a used
+# one (its tie cells, say). Used spares stay and are compared like any other cell.
+used = set()
 spares = [cell for cell in cells if cell[2].startswith("spare_")]
+while True:
+    found = {name for match, master, name, pins in spares if name not in used and
+             any(pin in outputs and not scan_only(net, set()) for pin, net in pins.items())}
+    if not found:
+        break
+    used |= found
+spares = [cell for cell in spares if cell[2] not in used]
 nets = set()
 for match, master, name, pins in spares:
     for pin, net in pins.items():
         if pin in outputs:
-            if not scan_only(net, set()):
-                sys.exit(f"spare cell {name} drives {net}, which reaches logic")
             nets.add(net)
 for match, master, name, pins in reversed(spares):
     text = text[:match.start()] + text[match.end():]
 text = re.sub(r"\.(\w+)\(([^()]*)\)",
               lambda pin: f".{pin.group(1)}(1'b0)" if pin.group(2).strip() in nets else pin.group(0), text)
 open(sys.argv[1], "w").write(text)
-print(f"{len(spares)} unused spare cells taken off {sys.argv[1]}")
+print(f"{len(spares)} unused spare cells taken off {sys.argv[1]}, {len(used)} used ones kept")
 PYTHON
 }
 without_scan_out "$netlist" "$out/in/net.v"
