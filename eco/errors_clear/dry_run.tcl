@@ -445,7 +445,7 @@ set placement_before [placement]
 
 # EDIT
 # Per half, a NAND2 of the clear and the half's write bit gives the active-low clear and
-# an AND2 the active-high one. A net over the fanout limit is split by a spare buf_4.
+# an AND2 the active-high one. A net over the fanout limit is split by a spare buffer.
 set spare_rows {}
 foreach half {late link} {
     foreach polarity {high low} {
@@ -466,7 +466,7 @@ foreach half {late link} {
         while {[llength $pins] + $branches > $fanout_limit} {
             set group [lrange $pins end-[expr {$fanout_limit - 1}] end]
             set pins [lrange $pins 0 end-$fanout_limit]
-            set buffer [nearest_spare {^sg13g2_buf_4$} [lmap iterm $group {center [$iterm getInst]}]]
+            set buffer [nearest_spare {^sg13g2_buf_\d+$} [lmap iterm $group {center [$iterm getInst]}]]
             set branch [use_spare $buffer [list $net] ${name}_[incr branches]]
             foreach iterm $group {
                 move_pin $iterm $branch
