@@ -21,6 +21,17 @@ foreach corner {slow fast} {
     read_spef -corner $corner $build/routed_$corner.spef
 }
 
+# The scan enable is held by case analysis in both modes, so the timer gives its tree no
+# slew, while sign-off holds that tree to the slew limit too (0.89 ns at clock gates' SCE
+# in the top). Electrical counts and their repair run with the enable free.
+proc with_scan_enable_free {script} {
+    global scan_enable_port
+    unset_case_analysis [get_ports $scan_enable_port]
+    set code [catch {uplevel 1 $script} result]
+    set_case_analysis 0 [get_ports $scan_enable_port]
+    return -code $code $result
+}
+
 # ROUNDS ON THE EXTRACTED WIRES
 # A routed wire can be far longer than its global route: in the 2:1 partition the
 # detailed router took one snapshot RAM output round the RAM (2,669 um for 150 um), four
@@ -32,7 +43,7 @@ foreach corner {slow fast} {
 # extracted wire. The router's report of each round is eco<round>_drc.rpt.
 file delete -force {*}[glob -nocomplain $build/eco*_drc.rpt]
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-    set electrical [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]}]
+    set electrical [with_scan_enable_free {expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]}}]
     set setup [expr {min([sta::worst_slack -max -scene slow], [sta::worst_slack -max -scene fast])}]
     set hold [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}]
     puts [format "eco: round %d, %d capacitance and slew misses, setup %+.3f ns, hold %+.3f ns" \
@@ -46,7 +57,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         }
     }
     if {$electrical > 0} {
-        repair_design
+        with_scan_enable_free repair_design
         incr changed
     }
     if {$setup < $eco_setup_margin} {
@@ -76,7 +87,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
 }
 puts [format "eco: %d capacitance and %d slew misses, setup %+.3f ns, hold %+.3f ns after the rounds" \
-    [sta::max_capacitance_violation_count] [sta::max_slew_violation_count] \
+    {*}[with_scan_enable_free {list [sta::max_capacitance_violation_count] [sta::max_slew_violation_count]}] \
     [expr {min([sta::worst_slack -max -scene slow], [sta::worst_slack -max -scene fast])}] \
     [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}]]
 
