@@ -11,6 +11,7 @@ set dbu 1000.0
 read_corner_libs {slow fast} $blocks
 read_db $layout/final.odb
 set block [ord::get_db_block]
+set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 set_kit_parasitics {slow fast}
