@@ -233,15 +233,105 @@ inverter after each NAND2 (2 per cluster) could stand in for an AND2. The table 
 ``flow/lib/spares.tcl`` needs no change for this edit, and as far as this dry run goes
 the mix can be frozen.
 
+On the 1.1 top
+==============
+
+The mix above was then cut to one NAND2, two AND2 and one buf_2 a cluster (74cf613), to
+bring the spares near 1% of the cell area, and the dry run was run again on the final top
+of release 1.1, the layout of ``make signoff`` in a fresh clone of b4a7b7f, with the
+script fixes of 5a883b4 (any spare buffer may split a net) and of the following commit
+(constraints read with the tree taken as built) and the equivalence script of 77a478c,
+which keeps used spares::
+
+    make spare-dry-run BUILD=<folder> SPARE_LAYOUT=<release build>/aoa_top THREADS=4
+
+In this layout the clear tree differs from the candidate's. Its root is NAND2
+``u_apb_regs._1057_`` (net ``_0113_``, active low) with 27 loads behind one inverter and
+four buffers, and one half's active-high branch has 10 loads, so that half needs a buffer.
+The edit takes five spare cells from three clusters and changes 31 pin connections:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 12 24 8 16
+
+   * - Spare
+     - Kind
+     - Cluster
+     - Drives
+     - Loads
+     - Farthest load
+   * - spare_19_2_and2_1_2
+     - AND2
+     - spare_19_2
+     - ``late_clear``
+     - 2
+     - 143.6 um
+   * - spare_20_2_buf_2_1
+     - buf_2
+     - spare_20_2
+     - ``late_clear_1``
+     - 8
+     - 167.5 um
+   * - spare_19_2_nand2_1_1
+     - NAND2
+     - spare_19_2
+     - ``late_clear_n``
+     - 5
+     - 208.0 um
+   * - spare_19_3_and2_1_2
+     - AND2
+     - spare_19_3
+     - ``link_clear``
+     - 1
+     - 209.5 um
+   * - spare_19_3_nand2_1_1
+     - NAND2
+     - spare_19_3
+     - ``link_clear_n``
+     - 1
+     - 175.7 um
+
+The link half moves two existing buffers (``rebuffer11693``, ``fanout17822``) with their
+subtrees onto the new nets. The touched nets were routed again in the session with no
+router DRC violation, no cell added or moved.
+
+.. list-table:: Timing on the extracted wires, worst slack of the 32 ERRORS registers, ns
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Paths
+     - Before
+     - After
+   * - APB access crossing into ERRORS (max delay 14.0 ns), slow
+     - +9.37
+     - +8.97
+   * - Core clock into ERRORS, setup, slow
+     - +3.03
+     - +3.08
+   * - Core clock into ERRORS, hold, fast
+     - +0.26
+     - +0.95
+   * - Whole top, setup slow / hold fast
+     - +0.611 / +0.048
+     - +0.612 / +0.048
+
+Equivalence in the same run: the patched netlist against the patched RTL, exit 0; the
+unedited top against the patched netlist, exit 1 (a difference at the ERRORS inputs, as
+it must); the edited top against the patched netlist, register by register, exit 0, with
+1,165 unused spare cells taken off the copy and the 5 used ones compared.
+
+The dry run fits the 1.1 mix. It uses two of a cluster's kinds more than once across
+clusters (NAND2 and AND2 from spare_19_2 and spare_19_3), and one buffer. The mix of
+``flow/lib/spares.tcl`` is frozen as it is in release 1.1.
+
 Not run or not met
 ==================
 
-- ``make spare-dry-run`` fails at the proof of the edited layout until the equivalence
-  script keeps a used spare and compares it.
 - No sign-off of the edited layout: shift mode, the typical corner, the clock arrivals
   against 1.1 (DR-15) and the base-layer fingerprint (DR-16) were not checked, and no
-  GDS was written.
+  GDS was written. These belong to the metal-only ECO of release 1.2.
 - The patched RTL was not simulated, and the bench has no test of the new rule yet
   (DR-17's cases are for 1.2).
-- The candidate is one snapshot of the spare build. A later build must be run through
-  the target again.
+- The farthest load of the edit lies 209.5 um from its spare, beyond the 150 um that the
+  grid keeps between a register and its nearest cluster, since the clear's loads spread
+  over more than one cluster's reach.
