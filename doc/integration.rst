@@ -355,6 +355,31 @@ partition (12 mV) and 2% in the top's grid from its straps' ends to the partitio
 chip's to budget.
 
 
+Metal density and fill
+======================
+
+The block carries no metal fill, and its density is checked at chip level once the chip's
+fill is in. The sign-off of each level runs the kit's main and extra DRC rules but not its
+density rules. The kit's density deck, run on each level's final 1.1 GDS on its own, gives
+the densities below over the level's outline. No layer is above its maximum, and the chip's
+fill must bring every layer listed with a minimum up to it, in every window that the deck
+checks. The block keeps no fill exclusion of its own. Fill over the partitions and the
+SRAMs follows the kit's rules for fill over macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Layer
+     - ``aoa_part``
+     - ``aoa_top``, partitions included
+     - Kit's limits
+@DENSITY_ROWS@
+
+The figures come from the kit's density deck run by KLayout on the GDS of commit
+@COMMIT@ (runs/2026-12-23-drc.rst).
+
+
 Scan
 ====
 
@@ -382,12 +407,12 @@ stitched chains, not on the routed one.
 Spare cells
 ===========
 
-Both levels carry spare cells for metal-only fixes. They stand in clusters of 24 cells on a
+Both levels carry spare cells for metal-only fixes. They stand in clusters of 18 cells on a
 grid over the level's standard-cell area, and every register of the level has a full
-cluster within 150 um. A cluster holds two each of ``sg13g2_inv_1``, ``sg13g2_nand2_1``,
-``sg13g2_nor2_1``, ``sg13g2_and2_1`` and ``sg13g2_buf_4``, one each of ``sg13g2_or2_1``,
-``sg13g2_xor2_1``, ``sg13g2_mux2_1``, ``sg13g2_a21oi_1`` and ``sg13g2_o21ai_1``, two
-``sg13g2_antennanp`` diodes and two ``sg13g2_sdfrbp_1`` flops, with four ``sg13g2_tielo``
+cluster within 150 um. A cluster holds one each of ``sg13g2_inv_1``, ``sg13g2_nand2_1``,
+``sg13g2_nor2_1``, ``sg13g2_or2_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``,
+``sg13g2_a21oi_1``, ``sg13g2_o21ai_1`` and ``sg13g2_buf_2``, two ``sg13g2_and2_1``, two
+``sg13g2_antennanp`` diodes and one ``sg13g2_sdfrbp_1`` flop, with three ``sg13g2_tielo``
 and one ``sg13g2_tiehi`` for their inputs.
 
 .. list-table::
@@ -401,18 +426,17 @@ and one ``sg13g2_tiehi`` for their inputs.
      - Nearest cluster, worst
    * - ``aoa_part``, each of four
      - 42
-     - 216 x 171 um
-     - 1,008 (13,945 um2)
-     - 136.9 um
+     - 216 x 172 um
+     - 756 (9,068 um2)
+     - 141.0 um
    * - ``aoa_top``, its own band
-     - 62
-     - 186 x 205 um
-     - 1,488 (20,586 um2)
-     - 139.3 um
+     - 65
+     - 179 x 214 um
+     - 1,170 (14,034 um2)
+     - 140.8 um
 
-The figures are those of the final layouts of commit 46f0853 (``make aoa_part-gds
-aoa_part-abstract aoa_top-gds``), with the distances from the layout check. The layout
-tables do not carry them yet. The specification's section "Spare cells" derives the grid.
+The figures are those of release 1.1 (``make signoff``, placement log and layout check).
+The specification's section "Spare cells" derives the grid and the mix.
 
 Cells and nets of a cluster are named ``spare_COLUMN_ROW_*``. A gate's inputs are on the
 cluster's tie nets (``spare_COLUMN_ROW_low_N`` and ``_high_N``), and its output is open. The

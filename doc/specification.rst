@@ -986,29 +986,33 @@ fanout limit in Liberty. Outputs are left open. Every instance and net of a clus
    * - Cell
      - Per cluster
      - Connection
-   * - ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_and2_1``
-     - 2 each
-     - inputs low, output open
-   * - ``sg13g2_or2_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``,
-       ``sg13g2_o21ai_1``
+   * - ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_or2_1``,
+       ``sg13g2_xor2_1``, ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
+       ``sg13g2_buf_2``
      - 1 each
      - inputs low, output open
-   * - ``sg13g2_buf_4``
+   * - ``sg13g2_and2_1``
      - 2
-     - input low, output open
+     - inputs low, output open
    * - ``sg13g2_antennanp``
      - 2
      - pin ``A`` open
    * - ``sg13g2_sdfrbp_1``
-     - 2
+     - 1
      - ``D`` low, ``RESET_B`` high, ``CLK`` on ``core_clk``, ``SCE`` on ``scan_en``,
        ``SCD`` and ``Q`` in a core chain
    * - ``sg13g2_tielo``, ``sg13g2_tiehi``
-     - 4, 1
-     - 31 low inputs and 2 high ones
+     - 3, 1
+     - 24 low inputs and 1 high one
    * - Cluster
-     - 24 cells
-     - 332.0 um2
+     - 18 cells
+     - 215.9 um2
+
+The mix was sized by a dry run of the one change that is known, the per-count clear of
+ERRORS (runs/2026-12-23-spare-dry-run.rst). On the 1.1 top it takes two NAND2, two AND2 and
+one buffer from the three clusters nearest the ERRORS registers. A first mix of 24 cells
+(two flops, two buf_4, two of each two-input gate) took 1.95% of the partition's cell area
+and 1.47% of the top's, against the 1% budget, and was cut to this one.
 
 The spare flops are scan flops with reset, like every flop of the design after the scan
 swap. They sit on their nearest leaf of the core clock and in a core chain, so that full
@@ -1038,34 +1042,32 @@ fits the 19.7 um gaps between the top's RAMs.
      - Partition
      - Top
    * - Grid, points
-     - 5 x 9 over 1,080 x 1,539 um
-     - 24 x 3 over 4,463 x 616 um
+     - 5 x 9 over 1,081 x 1,545 um
+     - 25 x 4 over 4,463 x 857 um
    * - Pitch
-     - 216.1 x 171.0 um
-     - 186.0 x 205.5 um
+     - 216.1 x 171.6 um
+     - 178.5 x 214.3 um
    * - Clusters (dropped grid points)
      - 42 (3)
-     - 62 (10)
+     - 65 (35)
    * - Spare cells, area
-     - 1,008, 13,945 um2
-     - 1,488, 20,586 um2
+     - 756, 9,068 um2
+     - 1,170, 14,034 um2
    * - Share of the cells before them
-     - 1.95%
-     - 1.47%
-   * - Utilization as placed, without spares
-     - 62.7%, 61.9%
-     - 64.5%, 63.8% of the top's own area
+     - 1.26%
+     - 0.97%
+   * - Utilization as placed, with and without spares
+     - 62.7%, 62.2%
+     - 65.9%, 65.4% of the top's own area
    * - Register to nearest full cluster, mean and worst
-     - 72.6 um, 136.9 um
-     - 74.3 um, 139.3 um
+     - 72.9 um, 141.0 um
+     - 73.4 um, 140.8 um
 
-The figures are those of the spare build (commit 46f0853, ``make aoa_part-gds
-aoa_part-abstract aoa_top-gds``), and the distances are the layout check's on the final
-layouts. The spares take about twice the 1% of cell area that we had planned. At 1% the
-partition would hold about 21 clusters and the top about 42, and the grid's farthest point
-would then lie about 185 um and 180 um from a cluster. We keep the distance, since a fix
-far from its spare pays in wire what it saves in cells. The placed utilization stays within
-the floorplan check's 3 points of the target at both levels.
+The figures are those of ``make signoff`` on release 1.1 (placement log, floorplan and
+layout checks). The partition's 42 clusters take 1.26% of its cells, slightly over the 1%
+budget, since its grid is set by the distance and not by the area. Fewer clusters would
+leave the farthest register about 185 um from one. The placed utilization stays within the
+floorplan check's 3 points of the target at both levels.
 
 Exceptions
 ----------

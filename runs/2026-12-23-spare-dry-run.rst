@@ -239,7 +239,7 @@ On the 1.1 top
 The mix above was then cut to one NAND2, two AND2 and one buf_2 a cluster (74cf613), to
 bring the spares near 1% of the cell area, and the dry run was run again on the final top
 of release 1.1, the layout of ``make signoff`` in a fresh clone of b4a7b7f, with the
-script fixes of 5a883b4 (any spare buffer may split a net) and of the following commit
+script fixes of 5a883b4 (any spare buffer may split a net) and 9924a04
 (constraints read with the tree taken as built) and the equivalence script of 77a478c,
 which keeps used spares::
 
