@@ -17,6 +17,9 @@ read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 set_kit_parasitics {slow fast}
 set_dont_use $dont_use_cells
+if {[info exists eco_max_slew]} {
+    set_max_transition $eco_max_slew [current_design]
+}
 foreach corner {slow fast} {
     read_spef -corner $corner $build/routed_$corner.spef
 }
