@@ -117,8 +117,13 @@ late with the 5% derates.
 Results on the 1.1 layout
 -------------------------
 
-Not measured yet. The 1.1 layouts are built by a later run with these constraints, and
-``make check-crossings`` on that build gives the figures for this table.
+``make check-crossings`` in the whole ``make signoff`` run of a fresh clone of 6d6b6c6, the
+release 1.1 layouts (``build/signoff/check-crossings.log``)::
+
+    ok:        tbase-gray     slow   32 endpoints, slack +0.991 ns (arrival 1.107, required 2.098)  u_time_base.gray[2]$_DFF_PP0_ -> u_timestamp.g_gray_sync[2].u_sync.stage1$_DFF_PP0_
+    ok:        tbase-capture  slow   32 endpoints, slack +12.843 ns (arrival 0.818, required 13.661)  u_time_base.hold_value[10]$_DFFE_PP_ -> u_time_base.capture_value[10]$_DFFE_PP0P_
+    ok:        apb-access     slow  179 endpoints, slack +8.577 ns (arrival 5.094, required 13.670)  u_apb_regs.access_addr[8]$_DFFE_PP_ -> u_apb_regs.core_rdata[17]$_DFFE_PP_
+    ok:        0 paths between clocks outside the groups
 
 .. list-table:: Worst slack of each crossing group on the 1.1 layout, ns
    :header-rows: 1
@@ -126,18 +131,34 @@ Not measured yet. The 1.1 layouts are built by a later run with these constraint
    * - Group
      - Slow
      - Fast
-   * - Gray count
-     - to be measured
-     - to be measured
-   * - capture value
-     - to be measured
-     - to be measured
-   * - APB access
-     - to be measured
-     - to be measured
-   * - toggles and read data
-     - to be measured
-     - to be measured
+   * - Gray count (32)
+     - +0.991
+     - +1.956
+   * - capture value (32)
+     - +12.843
+     - +13.557
+   * - APB access (179)
+     - +8.577
+     - +11.966
+   * - time-base request toggle (1)
+     - +30.465
+     - +30.933
+   * - time-base return toggle (1)
+     - +7.102
+     - +7.531
+   * - APB request toggle (1)
+     - +19.277
+     - +19.708
+   * - APB read data (32)
+     - +6.718
+     - +7.389
+   * - APB return toggle (1)
+     - +6.989
+     - +7.484
+
+Sign-off's own crossings check passed on the same layouts (6 of 6 items at the top, 2 of 2
+in the partition), and so did its exceptions check, which now counts 27 exceptions over
+1,431 endpoints and 115.56 ns of maximum delay (``runs/signoff.csv``, 8f1564c).
 
 The other views of the constraints
 ----------------------------------
@@ -249,15 +270,75 @@ nets over a limit goes as follows, counted by each net's worst pin to 10 ps.
      - 134
 
 The flow's repair steps read the limit from the constraints. The layouts with it are
-run separately, and their figures join this record under a heading of their own.
+run separately, and their figures follow.
+
+After
+-----
+
+The release 1.1 layouts, built by ``make signoff`` in a fresh clone of 6d6b6c6 with the
+limit in the constraints: every repair step of the flow reads it, and the top's ECO stage
+repairs to 0.72 ns (6d6b6c6), since the fresh clone of b4a7b7f had left one top pin at
+0.7519 ns that the router's own reading put under 0.75. Sign-off's electrical check of that
+run, both modes, gives:
+
+.. list-table:: Worst data slew on the 1.1 final layouts
+   :header-rows: 1
+
+   * - Level, corner
+     - Pins over
+     - Worst slew
+   * - aoa_part, slow
+     - 0
+     - 0.710 ns at ``remap8322`` B1 (limit 0.75)
+   * - aoa_part, typical
+     - 0
+     - 0.424 ns at ``remap8322`` B1 (limit 0.75)
+   * - aoa_part, fast
+     - 0
+     - 0.072 ns at ``u_snap_ram.u_macro`` A_DIN[5] (limit 0.38, the RAM's)
+   * - aoa_top, slow
+     - 0
+     - 0.745 ns at ``_4321_`` A (limit 0.75)
+   * - aoa_top, typical
+     - 0
+     - 0.203 ns at ``u_cov_ram0.u_macro`` A_DIN[37] (limit 0.476, the RAM's)
+   * - aoa_top, fast
+     - 0
+     - 0.120 ns at ``u_cov_ram0.u_macro`` A_DIN[37] (limit 0.38, the RAM's)
+
+The path of the 1.0 sign-off's worst setup, into
+``u_eigen.g_cmul[1].u_cmul.u_re_part.low_part[20]``, timed at slow in a router session on
+the 1.1 final top with the functional constraints and the slow extraction
+(``report_checks -to`` that pin, and ``-from`` the ``rescale`` register):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 sign-off
+     - 1.1 final top
+   * - Worst path into ``low_part[20]``
+     - +0.146 ns, from ``g_cmul[1].rescale``
+     - +1.056 ns, from ``g_cmul[1].column[1]``
+   * - Worst path from ``g_cmul[1].rescale``
+     - +0.146 ns
+     - +1.015 ns, into ``u_im_part.high_part[24]``
+   * - Slowest stage of the path
+     - sg13g2_a21oi_1 on 98 fF, 1.27 ns slew, 1.02 ns delay
+     - sg13g2_and2_2 on 100 fF, 0.330 ns slew, 0.447 ns delay
+   * - Stage after it
+     - sg13g2_inv_1 on eight loads, 0.67 ns
+     - sg13g2_inv_2 on seven loads, 0.250 ns, then two inverters of 0.303 and 0.267 ns
+
+The design's worst setup path at the top is now an SRAM read, ``u_manifold_ram`` into
+``u_search.manifold_word[63]``, at +0.612 ns, and the partition's +0.652 ns.
 
 Open and not checked
 ====================
 
 - The 1.0 layouts fail sign-off's electrical check on slew under the new limit, as the
-  table shows. Sign-off passes again only with layouts repaired to it.
-- The sign-off record check compares the exception figures with ``runs/signoff.csv``
-  (24 exceptions, 1,188 endpoints, 99.06 ns), which the new constraints change to 27,
-  1,431 and 115.56. The next recorded sign-off run must write them.
-- The crossing check does not run in CI or in ``make signoff``; it runs by hand.
+  first table shows; the 1.1 layouts pass it.
+- The sign-off record (``runs/signoff.csv``) holds the new exception figures since
+  8f1564c.
+- The crossing check runs in CI and in ``make signoff`` since 74cf613.
 - The check's case of a group that times no path was not made to fail.
