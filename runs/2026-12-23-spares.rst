@@ -187,18 +187,72 @@ into shapes) gave the same digest. A copy with one ``Activ`` polygon of
 the digest (``0442f28d...``), and no other layer's line. The files under
 ``signoff/fingerprint/`` are not written yet; they are made and committed at the release.
 
+Release 1.1
+===========
+
+The mix was trimmed after the ECO dry run (74cf613) to one flop, one inverter, NAND2, NOR2,
+two AND2, OR2, XOR2, MUX2, AOI21, OAI21, one buf_2 and two diodes, with three low and one
+high tie cell: 18 cells, 215.9 um2 a cluster. Inverter pairs in the scan enable tree are
+followed by the chain check (c0ea8d8), and constants get local tie cells (d8ac0b5). The
+figures below come from the whole ``make signoff`` run of a fresh clone of 6d6b6c6, the
+release 1.1 layouts (placement logs, ``make check-layout``, ``make check-floorplan``)::
+
+    spares: grid of 5 x 9 over 1080.5 x 1544.8 um from (12.2, 9.0), pitch 216.1 x 171.6 um, 138.0 um from its farthest point
+    spares: 42 clusters of 18 cells (215.9 um2 each), 7 moved off their grid point, 3 dropped {(552, 95)} {(769, 95)} {(985, 95)}
+    spares: 9068 um2, 1.26% of 721529 um2 of cells before them
+
+    spares: grid of 25 x 4 over 4463.0 x 857.2 um from (27.6, 1390.0), pitch 178.5 x 214.3 um, 139.5 um from its farthest point
+    spares: 65 clusters of 18 cells (215.9 um2 each), 7 moved off their grid point, 35 dropped ...
+    spares: 14034 um2, 0.97% of 1447937 um2 of cells before them
+
+    ok:        spare clusters: 42 full, 0 incomplete  (756 cells, 9068 um2)
+    ok:        spare cells: 0 faults
+    ok:        spare reach: 6753 registers, nearest full cluster 72.9 um on average, 141.0 um at worst (u_sample_in.odd_store\[19\]\[1\]$_DFF_P_ at (12.7, 349.6); limit 150)
+    utilization: 64.4% (cells 764848 um2, macros 349693 um2, core 1729599 um2), 63.9% without the spare cells
+
+    ok:        spare clusters: 65 full, 0 incomplete  (1170 cells, 14034 um2)
+    ok:        spare cells: 0 faults
+    ok:        spare reach: 9753 registers, nearest full cluster 73.4 um on average, 140.8 um at worst (u_join.stage_size_q\[46\]$_DFFE_PP_ at (30.0, 2031.8); limit 150)
+    utilization: 90.4% (cells 1530831 um2, macros 7500027 um2, core 9990939 um2), 90.3% without the spare cells
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - Clusters, spare cells
+     - 42, 756
+     - 65, 1,170
+   * - Spare area, share of the cells before them
+     - 9,068 um2, 1.26%
+     - 14,034 um2, 0.97%
+   * - Placed utilization (floorplan check), with and without spares
+     - 62.7%, 62.2%
+     - 65.9%, 65.4% of the top's own area
+   * - Final utilization (layout check), with and without spares
+     - 64.4%, 63.9%
+     - 90.4%, 90.3% of the core with the partitions
+   * - Register to nearest full cluster, mean and worst
+     - 72.9 um, 141.0 um
+     - 73.4 um, 140.8 um
+   * - Final setup at slow, hold at fast (sign-off)
+     - +0.652 ns, +0.051 ns
+     - +0.612 ns, +0.055 ns
+
+The scan shift simulation passes at both levels with the chain check on (``make
+scan-shift``), the equivalence proofs of ``make equiv-ci`` pass with the unused spares
+taken off the layout's copy, and sign-off's structure, electrical and equivalence checks
+pass with no new ``[[allow]]`` entry. The fingerprints of these layouts are committed in
+``signoff/fingerprint/``.
+
 Open
 ====
 
-- The placed partition's chain check fails: placement's setup repair put an inverter pair
-  into the scan enable tree ahead of 119 flops, and the check follows buffers only. The
-  floorplan check, which follows inverter pairs, passes, and so does the shift
-  simulation, but ``make scan-shift`` stops at the chain check. The 1.0 placement had
-  no such pair. The routed layouts of both builds have it (6,516 flops in 1.0).
-- The spare area is 1.95% and 1.47% of the cell area, not the planned 1%.
-- The layout tables (``make doc-tables``) do not count the spare cells, and the generated
-  scan chain table still gives the 1.0 chain lengths.
-- This build predates d8ac0b5 (local tie cells); both levels were not built again with it.
-- Not run on the spare build: the whole sign-off (DRC and LVS of the GDS among it, where
-  an open diode pin and tie-fed gates have not been seen by the kit's decks), and the
-  hand-off views.
+- The partition's spares take 1.26% of its cells, over the planned 1%, since its grid is
+  set by the 140 um distance; the top's take 0.97%.
+- The layout tables (``make doc-tables``) give no spare figures; the integration notes'
+  spare table and the specification's section "Spare cells" give them. The scan chain
+  table counts the spare flops as chain members.
+- The first build's open item, the placed partition's chain check stopping on an inverter
+  pair in the scan enable tree, is closed by c0ea8d8.
