@@ -26,5 +26,10 @@ set_propagated_clock [all_clocks]
 read_spef $views/${design}_$corner.spef
 
 # TIMING MODEL
+# The model must time as sign-off does, so the timer's own terms are set alike where the
+# tool in use has any.
+if {[llength [info procs tool_setup]]} {
+    tool_setup timing_model
+}
 write_timing_model -library_name ${design}_$corner -cell_name $design $work/raw_$corner.lib
 write_generated $work/raw_$corner.lib $views/${design}_$corner.lib flow/views/liberty.tcl /* " */"
