@@ -324,6 +324,21 @@ The dry run fits the 1.1 mix. It uses two of a cluster's kinds more than once ac
 clusters (NAND2 and AND2 from spare_19_2 and spare_19_3), and one buffer. The mix of
 ``flow/lib/spares.tcl`` is frozen as it is in release 1.1.
 
+On the release's final top
+--------------------------
+
+The top's ECO stage was changed once more before the release (6d6b6c6, repair to 0.72 ns of
+slew), so ``make spare-dry-run THREADS=4`` ran again on the final top of a fresh clone of
+6d6b6c6. It found the same clear tree and made the same edit (the five spares above, 31
+pin connections), with no router violation. The ERRORS paths gave the same slacks
+(+8.97 ns worst on the APB access bound after the edit), the whole top +0.611 / +0.048 ns
+before and +0.612 / +0.048 ns after, and the proofs the same exits (patched netlist
+against patched RTL 0, unedited top 1, edited top 0)::
+
+    dry run: 5 spare cells, 31 pin connections
+    design setup slow +0.611 ns, hold fast +0.048 ns, 0 slew and 0 capacitance misses
+    design setup slow +0.612 ns, hold fast +0.048 ns, 0 slew and 0 capacitance misses
+
 Not run or not met
 ==================
 
