@@ -164,12 +164,13 @@ The check was seen to fail on bad inputs:
 Commands
 ========
 
-From the repository, with ``/var/cache/aoa/exp/env.sh`` sourced, one session at a time::
+From the repository, with the flow's environment set, one session at a time. ``ROUTER``
+stands for the router's command of ``tools/tools.mk`` (``PNR``)::
 
     openroad -threads 4 -no_splash -exit flat.tcl      # flat, sign-off's timer
-    laypnr -threads 4 -no_splash -exit stages.tcl      # flat and arc sessions, per corner
+    $ROUTER -threads 4 -no_splash -exit stages.tcl     # flat and arc sessions, per corner
     openroad -no_splash -exit model.tcl                # the view in the read-back's wrapper
-    laypnr -threads 4 -no_splash -exit grid.tcl        # arc session at the table's slews
+    $ROUTER -threads 4 -no_splash -exit grid.tcl       # arc session at the table's slews
     make views-ports BUILD=/var/cache/aoa/h3/build THREADS=4 VIEW_COMMIT=e4633ab \
       SIGNOFF_REPORTS=<sign-off reports of release 1.0>
 
@@ -179,8 +180,10 @@ at slow and typical, ran side by side at 4 threads each.
 Not checked
 ===========
 
-- The 1.1 layouts, which were not built in this run. The allowance will be measured on
-  them when they are.
+- The 1.1 layouts, which were not built in this run. On them ``make views-ports`` first
+  failed at ``desc_valid`` (hold, slow) for another cause, the router's joint-input term,
+  and passed at every corner once the views' models were written without it
+  (runs/2026-12-24-release-1.1.rst).
 - The shift mode's views, which ``make views-ports`` does not compare.
 - Why the model writer's setup table lies below the timer for a rising input.
 - A driving cell other than ``sg13g2_buf_4``. The share of the wire's delay depends on
