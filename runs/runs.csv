@@ -52,3 +52,9 @@ date,commit,block,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-23,46f0853,aoa_top,place,0.451,0.000,,,,1429566,spare cells: 62 clusters (20586 um2; 1.47% of cells); own-area utilization 64.5% (63.8% without)
 2026-12-23,46f0853,aoa_top,final,0.565,0.000,0.053,,0,1505292,spare cells; worst register 139.3 um from a full cluster; make equiv-ci passes with unused spares removed before the paired proof
 2026-12-23,382b142,aoa_top,spare-dry-run,-1.843,,-1.073,,0,1505292,ERRORS clear change on the 46f0853 spare build with 4 spares (2 NAND2; 2 AND2) and no new cell; design slacks under newer constraints and unchanged by the edit; edited paths +3.46 setup and +0.65 hold; proof of the edited layout refused (used spare)
+2026-12-24,6d6b6c6,aoa_part,final,0.652,0.000,0.051,,0,764848,make signoff --record in a fresh clone: SIGNOFF PASS; 42 spare clusters (1.26% of cells); worst data slew 0.710 ns; utilization 64.4% (63.9% without spares)
+2026-12-24,6d6b6c6,aoa_top,final,0.612,0.000,0.055,,0,1530831,make signoff --record in a fresh clone: SIGNOFF PASS and every own check passed (37 min); 65 spare clusters (0.97%); worst data slew 0.745 ns; crossings worst +0.991 ns
+2026-12-24,8f1564c,aoa_part,release,0.652,0.000,0.051,,0,764848,signoff --release on the 6d6b6c6 layouts: SIGNOFF PASS (12 min)
+2026-12-24,8f1564c,aoa_top,release,0.612,0.000,0.055,,0,1530831,signoff --release on the 6d6b6c6 layouts: SIGNOFF PASS (21 min)
+2026-12-24,6d6b6c6,aoa_top,spare-dry-run,0.612,,0.048,,0,1530831,ERRORS clear change on the release's final top: 5 spares from 3 clusters; 31 pin connections; edited top proved equal to the patched netlist
+2026-12-24,25f0b2f,aoa_top,views,,,,,,,make views-ports on the 1.1 views with joint inputs off for the timing models: PASS at all corners (desc_valid had failed by 0.6 ps with them on)
