@@ -109,6 +109,15 @@ takes 0.050 ns at the slow corner, and the view is 0.040 ns from sign-off there.
 wire is longer than 5 ps, the view differs by 0.05 to 0.80 of that delay at the three
 corners. Partition 3's view, which that path passes through, is read by the top's
 sign-off too and adds nothing, so the partition's margin does not enter the top's.
+On the 1.1 layouts (``make views-ports`` at commit 25f0b2f) the longest pin wire is that
+of ``scan_in[37]``, which widens its allowance to 0.060 ns at slow, and every input of
+the top lies within -0.010 and +0.017 ns of sign-off at slow.
+
+The views' timing models are written with the router's joint-input term off. That term
+speeds up a gate whose inputs carry one signal, on its early side, and sign-off has no
+such term. With it on, the slow view put ``desc_valid``'s hold 0.036 ns under sign-off
+(runs/2026-12-24-release-1.1.rst). The partition's views that the flow writes for the
+top's own timing keep the term, which makes them slightly pessimistic for hold.
 
 
 Pins
@@ -359,8 +368,8 @@ Metal density and fill
 ======================
 
 The block carries no metal fill, and its density is checked at chip level once the chip's
-fill is in. The sign-off of each level runs the kit's main and extra DRC rules but not its
-density rules. The kit's density deck, run on each level's final 1.1 GDS on its own, gives
+fill is in. The sign-off of each level runs the kit's main DRC rules, and the extra rules
+run once a release on each level's final GDS. Neither runs the density rules. The kit's density deck, run on each level's final 1.1 GDS on its own, gives
 the densities below over the level's outline. No layer is above its maximum, and the chip's
 fill must bring every layer listed with a minimum up to it, in every window that the deck
 checks. The block keeps no fill exclusion of its own. Fill over the partitions and the
@@ -374,10 +383,48 @@ SRAMs follows the kit's rules for fill over macros.
      - ``aoa_part``
      - ``aoa_top``, partitions included
      - Kit's limits
-@DENSITY_ROWS@
+   * - Activ
+     - 34.6%
+     - 33.7%
+     - 35 to 55% over the chip, 25 to 65% in any 800 um window
+   * - GatPoly
+     - over 15%, no marker
+     - over 15%, no marker
+     - at least 15%
+   * - Metal1
+     - 29.6%
+     - 29.2%
+     - 35 to 60%
+   * - Metal2
+     - 14.2%
+     - 13.9%
+     - 35 to 60%, at least 25% in any 800 um window
+   * - Metal3
+     - 17.2%
+     - 17.5%
+     - as Metal2
+   * - Metal4
+     - 14.3%
+     - 14.2%
+     - as Metal2
+   * - Metal5
+     - 7.1%
+     - 9.9%
+     - as Metal2
+   * - TopMetal1
+     - 5.7%
+     - 6.9%
+     - 25 to 70%
+   * - TopMetal2
+     - 0.0%
+     - 20.5%
+     - 25 to 70%
 
-The figures come from the kit's density deck run by KLayout on the GDS of commit
-@COMMIT@ (runs/2026-12-23-drc.rst).
+The figures come from the kit's density deck run by KLayout on the final GDS of commit
+6d6b6c6 (runs/2026-12-23-drc.rst). The deck reads the density of a layer only where it
+misses a limit, so GatPoly, which meets its minimum, has no figure. Metal2 to Metal5 are
+also under 25% in 6 of the partition's 800 um windows and in 53 to 55 of the top's, which
+the same fill brings up.
 
 
 Scan

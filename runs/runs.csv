@@ -58,3 +58,5 @@ date,commit,block,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-24,8f1564c,aoa_top,release,0.612,0.000,0.055,,0,1530831,signoff --release on the 6d6b6c6 layouts: SIGNOFF PASS (21 min)
 2026-12-24,6d6b6c6,aoa_top,spare-dry-run,0.612,,0.048,,0,1530831,ERRORS clear change on the release's final top: 5 spares from 3 clusters; 31 pin connections; edited top proved equal to the patched netlist
 2026-12-24,25f0b2f,aoa_top,views,,,,,,,make views-ports on the 1.1 views with joint inputs off for the timing models: PASS at all corners (desc_valid had failed by 0.6 ps with them on)
+2026-12-24,6d6b6c6,aoa_top,drc,,,,,0,,the kit's whole DRC deck with extra rules (aoa_top_drc.toml --only drc): PASS in 4638 s with no marker; partition GDS the same file as its 2002 s PASS
+2026-12-24,6d6b6c6,aoa_top,density,,,,,,,density deck alone on both final GDS: every metal under its minimum (block carries no fill); Activ 34.6% and 33.7% against 35%
