@@ -105,6 +105,17 @@ say.
      - 20.5%
      - 25 to 70%
 
+Antennas at the partitions' pins
+================================
+
+Sign-off takes each partition as a black box at the top, so a wire from the top into a
+partition's pin is judged there by neither level, and the kit's antenna deck counts a
+diode that only a higher metal joins. A copy of the
+deck made at run time outside the repository, with that diode credit taken out, ran once
+in KLayout on the top's final 1.1 GDS of 6d6b6c6, partitions merged in (41 minutes). Its
+report holds the deck's 31 rule categories and no marker. The run was not seen to fail on
+a broken copy of the layout, so its result is a reading and not a proven check.
+
 Not run
 =======
 
