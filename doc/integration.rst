@@ -533,14 +533,19 @@ Open items
 The project's overview keeps the list of open items, with their figures. Those that reach
 integration are these.
 
-- Both levels are signed off at the release bars. The kit's extra DRC rules and the
-  density rules are not run in sign-off. Antenna faults on wires into a partition's pins
-  are not seen by sign-off.
-- The top's timing view reproduces the top's sign-off port slacks within 0.035 ns at
-  every port but ``scan_in[38]``, which differs by 0.040 ns at the slow corner and
-  0.035 ns at the typical one. Its path runs through partition 3's timing view.
-- The top keeps +0.026 ns of hold at the fast corner and +0.146 ns of setup at the slow
-  one.
+- Both levels are signed off at the release bars. The kit's extra DRC rules run once a
+  release outside sign-off and pass on both levels' 1.1 GDS. Density is left to the
+  chip's fill (section "Metal density and fill").
+- Antenna faults on wires into a partition's pins are not judged by sign-off, which takes
+  the partition as a black box. A stricter run of the kit's antenna deck, which gives no
+  credit to a diode that only a higher metal joins, found no marker on the top's 1.1 GDS
+  with the partitions merged in (runs/2026-12-23-drc.rst). That run was not shown to fail
+  on a broken copy.
+- The top keeps +0.055 ns of hold at the fast corner and +0.612 ns of setup at the slow
+  one in sign-off, and +0.051 ns of hold in flat timing.
 - The offsets are judged on the flow's extraction by the layout check alone, since the
-  sign-off command does not judge the schedule. The worst error is 0.128 ns of the
-  0.15 ns window (the top's SRAM group at the fast corner).
+  sign-off command does not judge the schedule. The worst error is 0.142 ns of the
+  0.15 ns window (the top's loop group at the fast corner).
+- The partition's timing views that the flow writes for the top's own timing keep the
+  router's joint-input term, which makes them slightly pessimistic for hold. The hand-off
+  views are written without it.
