@@ -11,45 +11,53 @@ GPS-disciplined time base. Results leave as 64-bit valid/ready words.
 
 ![final aoa_top](doc/images/aoa_top_final.png)
 
-The final (post-ECO) top of release 1.0: four partitions along the south edge, the top's
-logic and its four SRAMs in the band along the north edge. Placed and final pictures of
-both levels are in doc/images/, made by `make images`.
+The final top of release 1.1: four partitions along the south edge, the top's logic and
+its four SRAMs in the band along the north edge. Placed and final pictures of both levels
+are in doc/images/, made by `make images`.
 
 ## Status
 
-Release 1.0 (tag `v1.0`). Every figure below comes from one `make signoff
-SIGNOFF_ARGS=--record` run in a fresh clone of commit a64ebda (60 minutes at 8 threads),
-and the release runs of both levels at commit 0c47b4d, which changed only the record
-(runs/2026-12-23-make-signoff.rst).
+Release 1.1. Its layouts are built from commit 6d6b6c6. Every figure below comes from one
+`make signoff SIGNOFF_ARGS=--record` run in a fresh clone of 6d6b6c6 (37 minutes at 8
+threads) and from the release runs of both levels at commit 8f1564c, which changed only
+the record (runs/2026-12-24-release-1.1.rst).
 
 - Both levels are signed off. `aoa_part` and `aoa_top` end SIGNOFF PASS, both modes in
   each run, with `--record` and again with `--release`. signoff/pending is empty.
 - Every own check of `make signoff` passed: the scan shift through every chain of both
-  levels, the four-state reset run, flat timing in both modes at both corners, and the
-  layout and floorplan checks.
+  levels, the four-state reset run, flat timing in both modes at both corners, the
+  crossing bounds, the layout and floorplan checks and the equivalence proofs.
+- Both levels carry spare cells for metal-only fixes (42 and 65 clusters, 1.26% and 0.97%
+  of cell area, every register within 141 um of a full cluster), and the layout
+  fingerprints of the release are in signoff/fingerprint/ (runs/2026-12-23-spares.rst).
+  A dry run of the next known fix on the release's top fits the spares
+  (runs/2026-12-23-spare-dry-run.rst).
+- The crossings into the core have bounds derived from their handshakes, and data nets
+  have a 0.75 ns slew limit (runs/2026-12-23-crossings.rst).
+- The kit's whole DRC deck, extra rules included, passes on both levels' final GDS with
+  no marker (runs/2026-12-23-drc.rst).
+- The hand-off views of both levels (`make views`) are built from the final layouts and
+  each is read back, and `make views-ports` passes at every corner: the top's timing view
+  reproduces its sign-off port slacks within 0.035 ns and each input's pin wire.
 - The RTL is frozen at commit 68f2235 with three later changes, each listed with its
   reason in the specification's "RTL freeze" section.
-- Placement predicts the routed result: the top places at +0.369 ns and ends at +0.146 ns
-  in sign-off (runs/2026-12-23-placement.rst).
-- The flow times both corners as sign-off does and agrees with it within 0.02 ns on the
-  same layout (runs/2026-12-23-flow-corners.rst).
-- The hand-off views of both levels (`make views`) are built from the final layouts and
-  read back, and a broken copy of each view fails its read-back (runs/2026-12-23-views.rst).
-- CI's script `.ci/run` passed in a fresh clone with an empty HOME at commit 0c47b4d.
 
 Open:
-- The top's timing view reproduces its sign-off port slacks within the stated 0.035 ns at
-  every port but `scan_in[38]`, which is off by 0.040 ns at the slow corner and 0.035 ns at
-  the typical one; `make views-ports` fails on it and the cause is not found
-  (runs/2026-12-23-views.rst).
-- The bench takes 68 to 76 s of CPU against the 40 s that the sign-off command asks for,
-  half of what it took before (runs/2026-12-23-bench.rst). The command notes this and
-  passes.
+- The top's bench runs take 42 to 49 s of CPU against the 40 s that the sign-off command
+  asks for (runs/2026-12-24-release-1.1.rst). The command notes this and passes.
 - Mutant survivors keep written reasons: four at the top (20, 23, 28, 94) and two in the
-  partition. None changes an output that the interface specifies.
-- The top's hold margin at the fast corner is +0.026 ns.
-- The kit's extra DRC rules and density are not run by sign-off above 10,000 cells. The
-  offsets are judged only by the layout check.
+  partition (1, 90). None changes an output that the interface specifies.
+- The offsets are judged only by the layout check, on the flow's extraction. The worst
+  error is 0.142 ns of the 0.15 ns window (the top's loop group at the fast corner).
+- The block carries no metal fill, and every metal layer lies under the kit's density
+  minimum until the chip's fill is in (doc/integration.rst, "Metal density and fill").
+- A stricter antenna run at the partitions' pins found no marker, but it was not seen to
+  fail on a broken copy (runs/2026-12-23-drc.rst).
+- The partition's timing views that the flow writes for the top keep the router's
+  joint-input term, which makes the top's timing slightly pessimistic for hold; the
+  hand-off views are written without it.
+- The ERRORS rule of the next release is tried on the spares as a dry run only; its edited
+  top is not signed off.
 - LANES = 4 misses the slow-corner estimate by 1.11 ns and needs a change before layout;
   the release is built at LANES = 3 (runs/2026-12-23-lanes.rst).
 
@@ -57,47 +65,56 @@ Open:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 7.8125 ns at the slow corner, 0.23 ns setup uncertainty | partition +0.655 ns setup, +0.092 ns hold (fast); top +0.146 ns setup, +0.026 ns hold (fast) | make signoff, a64ebda |
-| Flow against sign-off | within 0.02 ns | partition within 0.019 ns at each corner; top within 0.003 ns | runs/2026-12-23-flow-corners.rst, make signoff |
-| Flat timing | met in both modes at both corners | worst setup +0.146 ns, worst hold +0.026 ns | make signoff |
-| Placed WNS | no worse than -0.39 ns | partition +0.460 ns; top +0.369 ns | flow reports, a64ebda |
+| Core clock | 7.8125 ns at the slow corner, 0.23 ns setup uncertainty | partition +0.652 ns setup, +0.051 ns hold (fast); top +0.612 ns setup, +0.055 ns hold (fast) | make signoff, 6d6b6c6 |
+| Flat timing | met in both modes at both corners | worst setup +0.611 ns, worst hold +0.051 ns | make signoff |
+| Crossing bounds | derived per handshake | worst +0.991 ns (Gray count, slow) | make signoff |
+| Data slew | 0.75 ns | partition 0.710 ns; top 0.745 ns (slow) | sign-off |
 | Deadline | 120 packets within 600 us (76,800 cycles) | 34,101 cycles, 120 packets | top bench, make signoff |
-| Skew schedule | sram -0.25, loop +0.2, port +0.2 ns, each within +/-0.15 ns at slow and fast | worst error 0.128 ns (top sram, fast); partition 0.115 ns | layout check, make signoff |
-| Skew per domain | 0.6 ns | partition 0.375 ns; top 0.422 ns (core) | sign-off |
-| Clock-pin slew | 150 ps at typical | partition 95 ps; top 103 ps | sign-off |
-| Insertion delay | 2.7 ns in a partition, 5.1 ns through the hierarchy | 1.563 ns; 2.647 ns | sign-off |
-| Hold buffers | under 2% of cell area per level | 0.81%; 0.50% | layout check |
-| Utilization | 62% partitions, 64% top's own area | 63.6% final (62.0% placed); 89.7% of the top's core with the partitions | sign-off, floorplan check |
+| Skew schedule | sram -0.25, loop +0.2, port +0.2 ns, each within +/-0.15 ns at slow and fast | worst error 0.142 ns (top loop, fast); partition 0.124 ns | layout check, make signoff |
+| Skew per domain | 0.6 ns | partition 0.387 ns; top 0.443 ns (core) | sign-off |
+| Clock-pin slew | 150 ps at typical | partition 100 ps; top 120 ps | sign-off |
+| Insertion delay | 2.7 ns in a partition, 5.1 ns through the hierarchy | 1.860 ns; 2.883 ns at the latest register | layout check |
+| Hold buffers | under 2% of cell area per level | 0.68%; 0.26% | layout check |
+| Spare cells | about 1% of cell area, a full cluster within 150 um of every register | 1.26%, 141.0 um; 0.97%, 140.8 um | layout check |
+| Utilization | 62% partitions, 64% top's own area, placed within 3 points | placed 62.7% (62.2% without spares); top's own area 65.9% (65.4%) | floorplan check |
 | Channels | at most 30 um | 19.7 to 20.2 um | layout check |
 | Outline | near 2:1 | 4,518.2 x 2,268.0 um, 1.99:1; partition 1,105.0 x 1,583.8 um | sign-off goals |
-| IR drop | 1% in a partition, 2% at the top | 0.099%; 0.111% | sign-off |
-| Power | reported | partition 59.5 mW (typical, workload); top 297.0 mW, 242.3 mW of it in the partitions | sign-off |
+| IR drop | 1% in a partition, 2% at the top | 0.120%; 0.112% | sign-off |
+| Power | reported | partition 59.8 mW (typical, workload); top 299.3 mW, 239.4 mW of it in the partitions | sign-off |
 | Coverage | 90% of lines and branches | partition 99.06% and 98.58%; top 99.11% and 97.99% | sign-off |
 | Mutants | 26 of 30, 14 of 20 in control logic | partition 29 of 30, 19 of 20; top 27 of 30, 19 of 20 | sign-off, --release |
-| Cells | 25,000 per partition, 34,000 at the top (plan) | 35,293 and 87,436 synthesized (218,930 over all levels) | sign-off |
+| Cells | 25,000 per partition, 34,000 at the top (plan) | 35,293 and 87,482 synthesized (228,654 over all levels) | sign-off |
+
+Final utilization is 64.4% in the partition (63.9% without spares) and 90.4% of the top's
+core with the partitions (90.3%).
 
 ## Using the repository
 
 - `make ci` is the test command (CI runs it through `.ci/run`): the model's tests; the
   testbench, coverage and mutants under the sign-off command at both levels; the flow at
   full size through the ECO stage and GDS at both levels; the early sign-off run on each
-  placed level; the floorplan, layout and flat timing checks; the equivalence proofs; and
-  the four-state reset simulation.
+  placed level; the floorplan, layout, flat timing and crossing checks; the equivalence
+  proofs; and the four-state reset simulation.
 - `make signoff` rebuilds both levels from an empty build folder, runs the whole sign-off
   of `aoa_part` and then of `aoa_top`, and the own checks (`scan-shift`, `xprop`,
-  `check-flat`, `check-layout`, `check-floorplan`), and fails if any of them fails.
-  `SIGNOFF_ARGS=--record` renews runs/signoff.csv, `--release` applies the release bars.
+  `check-flat`, `check-crossings`, `check-layout`, `check-floorplan`, `equiv-ci`), and
+  fails if any of them fails. `SIGNOFF_ARGS=--record` renews runs/signoff.csv,
+  `--release` applies the release bars.
 - `make flow-routed` builds both levels through the ECO stage, GDS and the partition's
   timing views under `build/` (a stage reruns when the content of its inputs changes);
   `make flow` stops after placement. `make images` draws the pictures.
 - `make views` writes the hand-off views of both levels into `build/views/`, each read
   back; `make views-broken` shows each read-back failing on a broken view, and
   `make views-ports SIGNOFF_REPORTS=...` compares the timing views with a sign-off run.
+- `make fingerprint` writes each level's placed cells and base-layer digest, and
+  `make spare-dry-run` tries the next release's register change on the spare cells.
 - `make doc-tables` regenerates the layout tables of the documents, `make lanes` the
   LANES sweep, `make model` the reference model's tests.
 - `tests/run_bench.sh` runs the bench outside sign-off (`--long` adds the SF12 run,
   `--part` the partition's bench); `tests/relay/run.sh`, `tests/unit/*/run.sh` and
   `tests/scan/run.sh` run the relay, unit and scan shift benches.
+- The kit's whole DRC deck runs once a release with `signoff run signoff/LEVEL_drc.toml
+  --only drc` (runs/2026-12-23-drc.rst).
 
 The project needs the machine's `signoff` command, which is its sign-off; only SIGNOFF
 PASS counts as signed off. Synthesis, place-and-route, simulation and equivalence tools
@@ -105,19 +122,25 @@ are named only in `tools/` (see `tools/README.rst` for versions and which tool r
 step). Open tools do the extraction, the pictures, the views' read-back and what the
 sign-off command runs.
 
-## Release 1.0
+## Releases
 
-Tag `v1.0` marks the released repository. Its layouts are those built at a64ebda and
-signed off with `--release` at 0c47b4d; the commits after it change documents and run
-records only. Integration takes from `make views` the GDS, LEF, Liberty (slow, typical,
-fast), netlists with and without supplies, SPEF per corner and the stand-alone SDC of
-each mode, for both levels, and the notes in doc/integration.rst and
-doc/skew_schedule.rst. The views are built files and are not committed.
+A tag is not carried with the repository, so each release is named by its commits: the
+commit whose sources built the layouts, the commit at which the release runs were made,
+and the last commit of the release's records, which this overview's own commit follows.
+Integration takes from `make views` the GDS, LEF, Liberty (slow, typical, fast), netlists
+with and without supplies, SPEF per corner and the stand-alone SDC of each mode, for both
+levels, and the notes in doc/integration.rst and doc/skew_schedule.rst. The views are
+built files and are not committed.
+
+| Release | Layouts | Release runs | Last record | What changed |
+|---|---|---|---|---|
+| 1.0 | a64ebda | 0c47b4d | b508e8b | first signed-off release |
+| 1.1 | 6d6b6c6 | 8f1564c | 647aa19 | crossing bounds derived from the handshakes; a 0.75 ns data slew limit; spare cells at both levels and the layout fingerprints; the kit's whole DRC deck run on both levels; local tie cells for constants; the timing view's pin-wire allowance at the top's inputs; the simulator as default of the own simulation scripts |
 
 ## Documents
 
 - `doc/specification.rst`: the specification (data flow, arithmetic, floorplan,
-  clocking, skew schedule, sizes and margins)
+  clocking, skew schedule, sizes and margins, spare cells)
 - `doc/interface.rst`: ports, registers, message formats, collision outcomes and resets
 - `doc/design_review.rst`: review findings with their fixes and covering tests
 - `doc/integration.rst`: notes for chip integration
