@@ -539,8 +539,8 @@ integration are these.
 - Antenna faults on wires into a partition's pins are not judged by sign-off, which takes
   the partition as a black box. A stricter run of the kit's antenna deck, which gives no
   credit to a diode that only a higher metal joins, found no marker on the top's 1.1 GDS
-  with the partitions merged in (runs/2026-12-23-drc.rst). That run was not shown to fail
-  on a broken copy.
+  with the partitions merged in, and 186 markers on a copy without its diodes
+  (runs/2026-12-23-drc.rst).
 - The top keeps +0.055 ns of hold at the fast corner and +0.612 ns of setup at the slow
   one in sign-off, and +0.051 ns of hold in flat timing.
 - The offsets are judged on the flow's extraction by the layout check alone, since the

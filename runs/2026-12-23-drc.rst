@@ -113,8 +113,11 @@ partition's pin is judged there by neither level, and the kit's antenna deck cou
 diode that only a higher metal joins. A copy of the
 deck made at run time outside the repository, with that diode credit taken out, ran once
 in KLayout on the top's final 1.1 GDS of 6d6b6c6, partitions merged in (41 minutes). Its
-report holds the deck's 31 rule categories and no marker. The run was not seen to fail on
-a broken copy of the layout, so its result is a reading and not a proven check.
+report holds the deck's 31 rule categories and no marker.
+
+The same run on a copy of that GDS with the ``sg13g2_antennanp`` cell emptied, so that no
+diode is left at either level, gave 186 markers (Ant.b on Metal3 4, Metal4 25, Metal5 31,
+TopMetal1 63, TopMetal2 63), so the run finds nets that the diodes protect.
 
 Not run
 =======

@@ -60,4 +60,4 @@ date,commit,block,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-24,25f0b2f,aoa_top,views,,,,,,,make views-ports on the 1.1 views with joint inputs off for the timing models: PASS at all corners (desc_valid had failed by 0.6 ps with them on)
 2026-12-24,6d6b6c6,aoa_top,drc,,,,,0,,the kit's whole DRC deck with extra rules (aoa_top_drc.toml --only drc): PASS in 4638 s with no marker; partition GDS the same file as its 2002 s PASS
 2026-12-24,6d6b6c6,aoa_top,density,,,,,,,density deck alone on both final GDS: every metal under its minimum (block carries no fill); Activ 34.6% and 33.7% against 35%
-2026-12-24,6d6b6c6,aoa_top,antenna,,,,,0,,stricter copy of the kit's antenna deck (no credit for a diode joined only from a higher metal) on the final top GDS with the partitions: no marker (41 min); not seen to fail on a broken copy
+2026-12-24,6d6b6c6,aoa_top,antenna,,,,,0,,stricter copy of the kit's antenna deck (no credit for a diode joined only from a higher metal) on the final top GDS with the partitions: no marker (41 min); 186 markers on a copy with the diode cell emptied
