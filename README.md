@@ -35,7 +35,8 @@ the record (runs/2026-12-24-release-1.1.rst).
 - The crossings into the core have bounds derived from their handshakes, and data nets
   have a 0.75 ns slew limit (runs/2026-12-23-crossings.rst).
 - The kit's whole DRC deck, extra rules included, passes on both levels' final GDS with
-  no marker (runs/2026-12-23-drc.rst).
+  no marker. A stricter antenna run over the top with its partitions, outside sign-off,
+  also finds no marker, and 186 on a copy without diodes (runs/2026-12-23-drc.rst).
 - The hand-off views of both levels (`make views`) are built from the final layouts and
   each is read back, and `make views-ports` passes at every corner: the top's timing view
   reproduces its sign-off port slacks within 0.035 ns and each input's pin wire.
@@ -51,8 +52,6 @@ Open:
   error is 0.142 ns of the 0.15 ns window (the top's loop group at the fast corner).
 - The block carries no metal fill, and every metal layer lies under the kit's density
   minimum until the chip's fill is in (doc/integration.rst, "Metal density and fill").
-- A stricter antenna run at the partitions' pins found no marker, but it was not seen to
-  fail on a broken copy (runs/2026-12-23-drc.rst).
 - The partition's timing views that the flow writes for the top keep the router's
   joint-input term, which makes the top's timing slightly pessimistic for hold; the
   hand-off views are written without it.
@@ -135,7 +134,7 @@ built files and are not committed.
 | Release | Layouts | Release runs | Last record | What changed |
 |---|---|---|---|---|
 | 1.0 | a64ebda | 0c47b4d | b508e8b | first signed-off release |
-| 1.1 | 6d6b6c6 | 8f1564c | 647aa19 | crossing bounds derived from the handshakes; a 0.75 ns data slew limit; spare cells at both levels and the layout fingerprints; the kit's whole DRC deck run on both levels; local tie cells for constants; the timing view's pin-wire allowance at the top's inputs; the simulator as default of the own simulation scripts |
+| 1.1 | 6d6b6c6 | 8f1564c | f398bc9 | crossing bounds derived from the handshakes; a 0.75 ns data slew limit; spare cells at both levels and the layout fingerprints; the kit's whole DRC deck run on both levels; local tie cells for constants; the timing view's pin-wire allowance at the top's inputs; the simulator as default of the own simulation scripts |
 
 ## Documents
 
