@@ -392,9 +392,11 @@ is ignored. They live in the core domain, except the APB side of the handshake.
        results queued (0 to 96)
    * - 0x00C
      - ERRORS
-     - RO, a write clears
+     - RO, a write clears per count
      - [15:0] late descriptors, [31:16] link errors (snapshot sets with a late bit, header
-       mismatches). Both saturate.
+       mismatches). Both saturate at 0xFFFF. From release 1.2 a write clears [15:0] when
+       its bit 0 is 1 and [31:16] when its bit 16 is 1, and nothing when both are 0; its
+       other bits are ignored. In release 1.1 any write clears both.
    * - 0x010
      - MAN_ADDR
      - RW
@@ -429,8 +431,9 @@ is ignored. They live in the core domain, except the APB side of the handshake.
      -
      - read 0, a write is ignored, no error
 
-Unused bits read 0. A write to a read-only register is ignored, except ERRORS, which any
-write clears.
+Unused bits read 0. A write to a read-only register is ignored, except ERRORS, whose
+counts a write clears by bits 0 and 16 of its data (release 1.2; in 1.1 any write clears
+both).
 
 Every access crosses into the core domain by a toggle handshake, so an access has wait
 states that depend on the phases of the two clocks. ``apb_pready`` is high for one cycle
@@ -515,8 +518,11 @@ Where requests meet
        manifold write before that access completes. ERRORS is the one register that the
        core also changes, below.
    * - An ERRORS write and a count in the same core cycle
-     - The clear acts first and the event is then counted, so a counter with an event in
-       that cycle reads 1 and the other reads 0.
+     - The clear acts first and the event is then counted: a count that the write clears
+       and that has an event in that cycle reads 1, and one that it clears without an
+       event reads 0. A count that the write does not clear (its bit is 0) counts the
+       event as in any other cycle, up to 0xFFFF. In release 1.1 every write clears both
+       counts.
    * - A CTRL.window write
      - The window restarts at the next chunk tick. The ratio keeps its value until that
        window completes.

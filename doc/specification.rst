@@ -641,6 +641,23 @@ Windows of 2^8 chunks or more are no worse than the nominal ratio at 20 ppm. The
 windows are there to test the measurement in a short simulation. Before the first window
 completes (STATUS.ratio valid = 0) stamps use the nominal ratio.
 
+Error counters
+--------------
+
+``u_apb_regs`` keeps two 16-bit counts in the core domain, read together as ERRORS:
+[15:0] counts late descriptors (the descriptor unit's error results) and [31:16] counts
+link errors (the join's dropped and late sets). Each adds one per event and stays at
+0xFFFF. From release 1.2 a write to ERRORS clears each count on its own bit of the
+written data, as the interface specification's register table gives:
+
+- bit 0 = 1 clears [15:0], bit 16 = 1 clears [31:16]; both bits clear both, and with both
+  bits 0 the write changes nothing. The other bits are ignored.
+- A count cleared in a cycle with one of its own events restarts at 1. A count that the
+  write leaves counts its events through the write, saturation included.
+
+Release 1.1 clears both counts on any write. Release 1.2 is a metal-only change of the
+1.1 top (``eco/errors_clear``, the RTL freeze below).
+
 Result queue and ended list
 ---------------------------
 
@@ -1396,7 +1413,8 @@ RTL freeze
 The RTL is frozen at commit 68f2235: the files in ``rtl/`` stand as they are at that
 commit, and the outline above comes from their synthesis. A later change to ``rtl/`` needs
 a reason from a sign-off report, a review finding or a failing test, and is listed in this
-section with that reason. Three have been made:
+section with that reason. Three have been made in ``rtl/``, and a fourth is a patch for
+release 1.2:
 
 ``f14fed6``, result queue (``rtl/top_result_queue.sv``)
     Reason: the top's placement timing report. Synthesis shared the queue's use of each
@@ -1422,3 +1440,10 @@ section with that reason. Three have been made:
     descriptor taken in the last cycle of a chunk was judged from the next chunk, and a
     packet whose symbol began exactly two chunks after its send chunk came back late. The
     intake now registers the chunk number at acceptance and judges from it.
+
+``eco/errors_clear``, ERRORS clear per count (``rtl/top_apb_regs.sv``, release 1.2)
+    Reason: the gateway firmware logs late descriptors and link errors on different
+    schedules, and a write that clears both counts loses one of them. Release 1.2 clears
+    each count on its own bit (Error counters, above). The change is a patch that make
+    applies to a copy of the sources, with the bench and reference model changes, so
+    that ``rtl/`` still builds release 1.1, whose base layers the 1.2 layout keeps.
