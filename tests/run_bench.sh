@@ -1,25 +1,33 @@
 #!/bin/bash
-# Runs the bench outside sign-off: tests/run_bench.sh [--long] [--part] [--verilator] ["+test=NAME +seed=N" ...]
+# Runs the bench outside sign-off: tests/run_bench.sh [--long] [--part] [--verilator] [--design FILE] ["+test=NAME +seed=N" ...]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 build=${BUILD:-build}/bench
 long=0
 part=0
 verilator=0
+given_design=
 picked=()
-for argument in "$@"; do
-  case $argument in
+while [ $# -gt 0 ]; do
+  case $1 in
     --long) long=1 ;;
     --part) part=1 ;;
     --verilator) verilator=1 ;;
-    --*) echo "unknown option $argument" >&2; exit 2 ;;
-    *) picked+=("$argument") ;;
+    --design)
+      [ $# -ge 2 ] || { echo "--design needs a file" >&2; exit 2; }
+      given_design=$2
+      shift
+      ;;
+    --*) echo "unknown option $1" >&2; exit 2 ;;
+    *) picked+=("$1") ;;
   esac
+  shift
 done
 
 # RUNS
 # design.json's runs, and with --long the SF12 symbol (4.2 million cycles). With --part, the
-# partition bench and the runs of designs/aoa_part.json.
+# partition bench and the runs of designs/aoa_part.json. With --design, the RTL, the bench
+# and the runs of another design file of aoa_top, such as an ECO's patched copy.
 design=design.json
 top=aoa_tb
 bench_files=(tb/aoa_harness.sv tb/aoa_tb.sv)
@@ -29,12 +37,23 @@ if [ $part = 1 ]; then
   bench_files=(tb/part_bench.sv)
   build=$build/part
 fi
+if [ -n "$given_design" ]; then
+  if [ $part = 1 ] || [ $verilator = 1 ]; then
+    echo "--design takes neither --part nor --verilator" >&2
+    exit 2
+  fi
+  [ -f "$given_design" ] || { echo "no design file $given_design" >&2; exit 2; }
+  design=$given_design
+  top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$design")
+  mapfile -t bench_files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
+fi
 if [ ${#picked[@]} -gt 0 ]; then
   runs=("${picked[@]}")
 else
-  mapfile -t runs < <(python3 -c "import json; print('\n'.join(json.load(open('$design'))['bench']['plusargs']))")
+  mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
   [ $long = 1 ] && [ $part = 0 ] && runs+=("+test=sf12")
 fi
+[ ${#runs[@]} -gt 0 ] || { echo "no runs in $design" >&2; exit 2; }
 mkdir -p "$build/logs"
 
 verdict() {
@@ -60,7 +79,7 @@ count() {
 # Four-state, one run after another on four threads.
 if [ $verilator = 0 ]; then
   simulator=$(tests/tool.sh SIM_RUN SIM_THREADS=4)
-  tests/bench_files.sh "${bench_files[@]}" > "$build/files.f"
+  tests/bench_files.sh --design "${given_design:-design.json}" "${bench_files[@]}" > "$build/files.f"
   for run in "${runs[@]}"; do
     name=$(echo "$run" | tr -c 'A-Za-z0-9=\n' '_')
     # shellcheck disable=SC2086
