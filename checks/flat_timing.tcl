@@ -8,6 +8,7 @@ set corner [setting CORNER slow]
 set part_build [setting PART_BUILD build/aoa_part]
 set top_build [setting TOP_BUILD build/aoa_top]
 set sdc [setting FLAT_SDC constraints/aoa_top_$mode.sdc]
+set out [setting FLAT_OUT $top_build]     ;# takes the flat copy of the constraints
 
 # NETLISTS
 # Without the partition's timing view, each partition instance links to the partition's
@@ -82,7 +83,8 @@ close $handle
 if {![regsub {(source \S+/sdc\.tcl\n)} $text "\\1proc at_mean_arrival {clock} {top_reference \$clock}\n" text]} {
     error "flat timing: $sdc sources no port budget helper"
 }
-set flat_sdc $top_build/flat_$mode.sdc
+file mkdir $out
+set flat_sdc $out/flat_$mode.sdc
 set handle [open $flat_sdc w]
 puts -nonewline $handle $text
 close $handle

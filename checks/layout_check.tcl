@@ -9,6 +9,20 @@ source flow/$block_name/setup.tcl
 source flow/$block_name/clock.tcl
 set build $::env(BUILD_DIR)
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
+proc setting {name default} {
+    expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+
+# SOURCES
+# A top outside the build folder names its partition's folder, since the setup looks for
+# it beside the top.
+set part_views [setting PART_BUILD {}]
+if {$part_views ne "" && [llength $blocks]} {
+    set blocks [lmap block $blocks {dict map {view file} $block {file join $part_views [file tail $file]}}]
+}
+set drc_reports [setting LAYOUT_DRC [list $build/route_drc.rpt {*}[glob -nocomplain $build/eco*_drc.rpt]]]
+set slack_source [setting LAYOUT_SLACK summary]   ;# or timer: the worst slack of the database as read here
+set spares_used [setting LAYOUT_SPARES_USED {}]    ;# a list whose lines start with the spare cells a change took
 
 # LIMITS
 set offset_limit 0.15
@@ -69,17 +83,15 @@ proc check {item ok text} {
 # The router's own report lists one violation in each block of lines that it writes.
 if {$stage eq "final"} {
     # Each ECO round on the extracted wires has a report of its own.
-    set report $build/route_drc.rpt
-    if {![file exists $report]} {
-        check "drc" 0 "router DRC report $report is missing"
+    set missing [lmap report $drc_reports {expr {[file exists $report] ? [continue] : $report}}]
+    if {[llength $missing]} {
+        check "drc" 0 "router DRC report [lindex $missing 0] is missing"
     } else {
         set drc_count 0
-        foreach file [list $report {*}[glob -nocomplain $build/eco*_drc.rpt]] {
-            if {[file exists $file]} {
-                set handle [open $file]
-                incr drc_count [regexp -all -line {^\s*violation type:} [read $handle]]
-                close $handle
-            }
+        foreach file $drc_reports {
+            set handle [open $file]
+            incr drc_count [regexp -all -line {^\s*violation type:} [read $handle]]
+            close $handle
         }
         check "drc" [expr {$drc_count == 0}] "router DRC: $drc_count violations"
     }
@@ -96,10 +108,20 @@ if {$stage eq "final"} {
 }
 
 # SLACK
-# The ECO stage's figures, taken at each corner with its extracted parasitics.
+# The ECO stage's figures, taken at each corner with its extracted parasitics. A layout
+# that a later change edited is timed here instead, on the database and parasitics read
+# above.
 set summary $build/${stage}_summary.txt
 set figures [dict create]
-if {[file exists $summary]} {
+if {$slack_source eq "timer"} {
+    set summary "the timer"
+    foreach corner $corners {
+        dict set figures wns_${corner}_ns [format %.3f [sta::worst_slack -max -scene $corner]]
+        dict set figures hold_${corner}_ns [format %.3f [sta::worst_slack -min -scene $corner]]
+    }
+} elseif {$slack_source ne "summary"} {
+    error "layout check: LAYOUT_SLACK is $slack_source, not summary or timer"
+} elseif {[file exists $summary]} {
     set handle [open $summary]
     foreach line [split [read $handle] "\n"] {
         if {[regexp {^(\S+)\s+(\S+)$} $line -> name value]} {
@@ -201,9 +223,31 @@ foreach name [lsort [dict keys $kinds]] {
     }
 }
 
-set full {}
-set incomplete {}
+# Spare cells that a metal-only change took are logic now. They are held to their
+# cluster and kept from repair, but no longer tied, and their cluster is no longer full.
+set used [dict create]
 set faults {}
+if {$spares_used ne "" && ![file exists $spares_used]} {
+    lappend faults "the list of taken spare cells $spares_used is missing"
+} elseif {$spares_used ne ""} {
+    set handle [open $spares_used]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^(spare_\d+_\d+_\S+)} $line -> name]} {
+            dict set used $name 1
+            if {[[ord::get_db_block] findInst $name] eq "NULL"} {
+                lappend faults "$name of $spares_used is not in the layout"
+            }
+        }
+    }
+    close $handle
+    if {![dict size $used]} {
+        lappend faults "$spares_used lists no spare cell"
+    }
+}
+
+set full {}
+set taken {}
+set incomplete {}
 dict for {cluster insts} $clusters {
     set count [dict create]
     set xs {}
@@ -220,7 +264,11 @@ dict for {cluster insts} $clusters {
     }
     set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
     set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-    lappend full [list $cluster $x $y]
+    if {[llength [lmap inst $insts {expr {[dict exists $used [$inst getName]] ? $inst : [continue]}}]]} {
+        lappend taken [list $cluster $x $y]
+    } else {
+        lappend full [list $cluster $x $y]
+    }
 
     # Together, kept from repair, tied within the fanout, flops on the core clock
     foreach inst $insts {
@@ -236,6 +284,20 @@ dict for {cluster insts} $clusters {
             }
         } elseif {![$inst isDoNotTouch]} {
             lappend faults "$name is not kept from repair"
+        }
+        if {[dict exists $used $name]} {
+            set still_tied 1
+            foreach tied [spare_tied_pins $master] {
+                set net [[$inst findITerm [lindex $tied 0]] getNet]
+                set driver [expr {$net eq "NULL" ? "NULL" : [scan_driver $net]}]
+                if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+                    set still_tied 0
+                }
+            }
+            if {$still_tied} {
+                lappend faults "$name is listed as taken but still tied"
+            }
+            continue
         }
         foreach tied [spare_tied_pins $master] {
             lassign $tied pin level
@@ -253,36 +315,54 @@ dict for {cluster insts} $clusters {
 }
 set faults [lsort -unique $faults]
 set spare_count [tcl::mathop::+ 0 {*}[dict values $kinds]]
-check "spares-clusters" [expr {[llength $full] > 0 && ![llength $incomplete]}] [format "spare clusters: %d full, %d incomplete %s (%d cells, %.0f um2)" \
-    [llength $full] [llength $incomplete] [lrange $incomplete 0 4] $spare_count $spare_area]
+check "spares-clusters" [expr {[llength $full] > 0 && ![llength $incomplete]}] [format "spare clusters: %d full, %d incomplete %s (%d cells, %.0f um2)%s" \
+    [llength $full] [llength $incomplete] [lrange $incomplete 0 4] $spare_count $spare_area \
+    [expr {[dict size $used] ? ", [llength $taken] with [dict size $used] cells taken" : ""}]]
 check "spares-cells" [expr {![llength $faults]}] [format "spare cells: %d faults %s" [llength $faults] [lrange $faults 0 2]]
 
 # Registers are the flops outside the clusters. A partition's registers are measured at
 # its own level.
-set worst 0.0
-set worst_register {}
-set sum 0.0
-set registers 0
-foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || ![spare_is_flop $master] || [string match spare_* [$inst getName]]} {
-        continue
+proc spare_reach {clusters} {
+    set worst 0.0
+    set worst_register {}
+    set sum 0.0
+    set registers 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![spare_is_flop $master] || [string match spare_* [$inst getName]]} {
+            continue
+        }
+        lassign [scan_center $inst] x y
+        set nearest 1e30
+        foreach cluster $clusters {
+            set nearest [expr {min($nearest, hypot([lindex $cluster 1] - $x, [lindex $cluster 2] - $y))}]
+        }
+        set nearest [microns $nearest]
+        set sum [expr {$sum + $nearest}]
+        incr registers
+        if {$nearest > $worst} {
+            set worst $nearest
+            set worst_register [format "%s at (%.1f, %.1f)" [$inst getName] [microns $x] [microns $y]]
+        }
     }
-    lassign [scan_center $inst] x y
-    set nearest 1e30
-    foreach cluster $full {
-        set nearest [expr {min($nearest, hypot([lindex $cluster 1] - $x, [lindex $cluster 2] - $y))}]
-    }
-    set nearest [microns $nearest]
-    set sum [expr {$sum + $nearest}]
-    incr registers
-    if {$nearest > $worst} {
-        set worst $nearest
-        set worst_register [format "%s at (%.1f, %.1f)" [$inst getName] [microns $x] [microns $y]]
-    }
+    list $registers [expr {$registers ? $sum / $registers : 0}] $worst $worst_register
 }
-check "spares-distance" [expr {$registers > 0 && $worst <= $spare_reach_limit}] [format "spare reach: %d registers, nearest full cluster %.1f um on average, %.1f um at worst (%s; limit %.0f)" \
-    $registers [expr {$registers ? $sum / $registers : 0}] $worst $worst_register $spare_reach_limit]
+
+# A metal-only change keeps the clusters where the base layers put them, so its reach is
+# judged on the clusters as placed. The reach to clusters with no cell taken is printed
+# and not judged, since only a new base layout can restore it.
+if {[dict size $used]} {
+    lassign [spare_reach $full] registers mean worst worst_register
+    puts [format "spare reach after the change: %d registers, nearest cluster with no cell taken %.1f um on average, %.1f um at worst (%s; not judged)" \
+        $registers $mean $worst $worst_register]
+    lassign [spare_reach [concat $full $taken]] registers mean worst worst_register
+    set reached "cluster as placed"
+} else {
+    lassign [spare_reach $full] registers mean worst worst_register
+    set reached "full cluster"
+}
+check "spares-distance" [expr {$registers > 0 && $worst <= $spare_reach_limit}] [format "spare reach: %d registers, nearest %s %.1f um on average, %.1f um at worst (%s; limit %.0f)" \
+    $registers $reached $mean $worst $worst_register $spare_reach_limit]
 
 # UTILIZATION AND CHANNELS
 # Channels are the gaps between hardened blocks that stand side by side.

@@ -7,6 +7,7 @@ levels=("$@")
 [ ${#levels[@]} -gt 0 ] || levels=(aoa_part aoa_top)
 flow_build=${FLOW_BUILD:-build}        # holds LEVEL/placed.odb
 scan_build=${SCAN_BUILD:-build/scan}
+top_final=${SCAN_TOP_FINAL:-}          # a top folder whose final.odb and final.v are shifted as they stand
 stitch=${STITCH:-0}                    # 1: stitch a database that was placed without chains
 threads=4
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
@@ -34,7 +35,7 @@ simulate() {
         echo "-v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
         echo "-v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
         [ "$level" = aoa_top ] && echo "$scan_build/aoa_part/netlist.v"
-        echo "$scan_build/$level/netlist.v"
+        echo "$netlist"
         echo "tests/scan/scan_check.sv"
         echo "tests/scan/tb_${level#aoa_}.sv"
     } > "$files"
@@ -49,12 +50,27 @@ for level in "${levels[@]}"; do
     mkdir -p "$out"
 
     # NETLIST
-    DB=$flow_build/$level/placed.odb OUT=$out STITCH=$stitch \
-        $pnr tests/scan/netlist.tcl > "$out/netlist.log" 2>&1 || { tail -n 20 "$out/netlist.log"; exit 1; }
-    grep "^scan:" "$out/netlist.log" || true
+    # A metal-only change edits the top's netlist after the flow, so a final top is read as
+    # it stands and not stitched again from its placement.
+    layout=$flow_build/$level
+    if [ "$level" = aoa_top ] && [ -n "$top_final" ]; then
+        layout=$top_final
+        database=$top_final/final.odb
+        netlist=$top_final/final.v
+        for file in "$database" "$netlist"; do
+            [ -s "$file" ] || { fail "$level: $file is missing"; continue 2; }
+        done
+        echo "$level: chains of $database, shift of $netlist"
+    else
+        database=$out/stitched.odb
+        netlist=$out/netlist.v
+        DB=$flow_build/$level/placed.odb OUT=$out STITCH=$stitch \
+            $pnr tests/scan/netlist.tcl > "$out/netlist.log" 2>&1 || { tail -n 20 "$out/netlist.log"; exit 1; }
+        grep "^scan:" "$out/netlist.log" || true
+    fi
 
     # CHAIN CHECK
-    if BLOCK=$level BUILD_DIR=$flow_build/$level ODB=$out/stitched.odb SCAN_CHAIN_FILE=$out/chains.txt \
+    if BLOCK=$level BUILD_DIR=$layout ODB=$database SCAN_CHAIN_FILE=$out/chains.txt \
         $pnr checks/scan_chains.tcl > "$out/check.log" 2>&1; then
         grep -A 100 "^chain " "$out/check.log" | grep -v "^\[INFO"
     else
@@ -82,9 +98,9 @@ for level in "${levels[@]}"; do
 
     # The chain check must refuse a chain with a flop of another chain spliced in.
     if [ "$level" = aoa_top ]; then
-        OUT=$out $pnr tests/scan/splice.tcl > "$out/splice.log" 2>&1 || { tail -n 20 "$out/splice.log"; exit 1; }
+        DB=$database OUT=$out $pnr tests/scan/splice.tcl > "$out/splice.log" 2>&1 || { tail -n 20 "$out/splice.log"; exit 1; }
         grep "^splice:" "$out/splice.log"
-        if BLOCK=$level BUILD_DIR=$flow_build/$level ODB=$out/spliced.odb \
+        if BLOCK=$level BUILD_DIR=$layout ODB=$out/spliced.odb \
             $pnr checks/scan_chains.tcl > "$out/check_spliced.log" 2>&1; then
             fail "$level chain check passed a spliced chain"
         else

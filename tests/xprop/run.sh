@@ -6,6 +6,8 @@ cd "$(dirname "$0")/../.."
 views=("$@")
 [ ${#views[@]} -gt 0 ] || views=(rtl netlist)
 netlist_build=${NETLIST_BUILD:-build}   # holds aoa_part/synth.v and aoa_top/synth.v
+netlists=${XPROP_NETLISTS:-$netlist_build/aoa_part/synth.v $netlist_build/aoa_top/synth.v}
+rtl=${XPROP_RTL:-}                      # RTL files in place of those that design.json lists
 out=${XPROP_BUILD:-build/xprop}
 swap=${XPROP_SWAP:-}                    # RTL_FILE=COPY puts a copy in place of one RTL file
 threads=4
@@ -32,7 +34,11 @@ for view in "${views[@]}"; do
         echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
         case $view in
             rtl)
-                python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' |
+                if [ -n "$rtl" ]; then
+                    printf '%s\n' $rtl
+                else
+                    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'
+                fi |
                     while read -r file; do
                         if [ -n "$swap" ] && [ "$file" = "${swap%%=*}" ]; then
                             echo "${swap#*=}"
@@ -42,8 +48,7 @@ for view in "${views[@]}"; do
                     done
                 ;;
             netlist)
-                echo "$netlist_build/aoa_part/synth.v"
-                echo "$netlist_build/aoa_top/synth.v"
+                printf '%s\n' $netlists
                 ;;
             *)
                 echo "unknown view $view" >&2
