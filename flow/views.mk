@@ -27,53 +27,57 @@ VIEW_BLOCKS_aoa_top := aoa_part
 VIEW_TOP_LAYER_aoa_part := Metal5
 VIEW_TOP_LAYER_aoa_top := TopMetal1
 
-view_env = VIEW_BLOCK=$(1) VIEW_DB=$(VIEW_DB) VIEW_COMMIT=$(VIEW_COMMIT) VIEW_ODB=$(BUILD)/$(1)/$(VIEW_DB).odb \
-  VIEW_WORK=$(VIEWS_WORK)/$(1) VIEW_DIR=$(VIEWS)/$(1) VIEW_MACROS="$(foreach block,$(VIEW_BLOCKS_$(1)),$(VIEWS)/$(block))" \
+# A level's views come from its layout folder, $(BUILD)/LEVEL unless another is named, and
+# go to a views folder where its blocks' views stand beside its own. level_views takes the
+# level, the layout, views and work folders, and a note for the manifest.
+view_env = VIEW_BLOCK=$(1) VIEW_DB=$(VIEW_DB) VIEW_COMMIT=$(VIEW_COMMIT) \
+  VIEW_ODB=$(or $(2),$(BUILD)/$(1))/$(VIEW_DB).odb VIEW_WORK=$(or $(4),$(VIEWS_WORK))/$(1) \
+  VIEW_DIR=$(or $(3),$(VIEWS))/$(1) VIEW_MACROS="$(foreach block,$(VIEW_BLOCKS_$(1)),$(or $(3),$(VIEWS))/$(block))" \
   VIEW_TOP_LAYER=$(VIEW_TOP_LAYER_$(1))
-block_views = $(foreach block,$(VIEW_BLOCKS_$(1)),$(VIEWS)/$(block)/$(block).lef \
-  $(foreach corner,$(CORNERS),$(VIEWS)/$(block)/$(block)_$(corner).lib))
+block_views = $(foreach block,$(VIEW_BLOCKS_$(1)),$(or $(2),$(VIEWS))/$(block)/$(block).lef \
+  $(foreach corner,$(CORNERS),$(or $(2),$(VIEWS))/$(block)/$(block)_$(corner).lib))
 
 define level_views
 # LAYOUT INTO THE VIEWS
 # The views take the level's database and GDS as they stand, and never rebuild the layout.
 # Their checksums join the stamp, so the views follow a new layout.
-$(VIEWS_WORK)/$(1)/views.stamp: $(VIEW_SCRIPTS) constraints/$(1)_func.sdc constraints/$(1)_shift.sdc \
-                                $(call block_views,$(1)) FORCE
-	@for file in $(BUILD)/$(1)/$(VIEW_DB).odb $(BUILD)/$(1)/$(1).gds; do \
+$(4)/$(1)/views.stamp: $(VIEW_SCRIPTS) constraints/$(1)_func.sdc constraints/$(1)_shift.sdc \
+                       $(call block_views,$(1),$(3)) FORCE
+	@for file in $(2)/$(VIEW_DB).odb $(2)/$(1).gds; do \
 	  [ -f $$$$file ] || { echo "views: no $$$$file, build the layout first"; exit 1; }; done
-	@mkdir -p $$(@D) $(VIEWS)/$(1)
-	@sha256sum $(BUILD)/$(1)/$(VIEW_DB).odb $(BUILD)/$(1)/$(1).gds $$(filter-out FORCE,$$^) > $$@.new
+	@mkdir -p $$(@D) $(3)/$(1)
+	@sha256sum $(2)/$(VIEW_DB).odb $(2)/$(1).gds $$(filter-out FORCE,$$^) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(VIEWS_WORK)/$(1)/final.def $(VIEWS)/$(1)/$(1).lef &: $(VIEWS_WORK)/$(1)/views.stamp
-	$$(call logged,$(VIEWS_WORK)/$(1)/export.log,$(call view_env,$(1)) $$(PNR_RUN) flow/views/export.tcl)
+$(4)/$(1)/final.def $(3)/$(1)/$(1).lef &: $(4)/$(1)/views.stamp
+	$$(call logged,$(4)/$(1)/export.log,$(call view_env,$(1),$(2),$(3),$(4)) $$(PNR_RUN) flow/views/export.tcl)
 
-$(foreach corner,$(CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).spef) $(VIEWS)/$(1)/$(1).v $(VIEWS)/$(1)/$(1).pg.v \
-$(VIEWS_WORK)/$(1)/final.odb &: $(VIEWS_WORK)/$(1)/final.def
-	$$(call logged,$(VIEWS_WORK)/$(1)/extract.log,$(call view_env,$(1)) $$(OPENROAD) -threads $$(THREADS) -no_splash \
+$(foreach corner,$(CORNERS),$(3)/$(1)/$(1)_$(corner).spef) $(3)/$(1)/$(1).v $(3)/$(1)/$(1).pg.v \
+$(4)/$(1)/final.odb &: $(4)/$(1)/final.def
+	$$(call logged,$(4)/$(1)/extract.log,$(call view_env,$(1),$(2),$(3),$(4)) $$(OPENROAD) -threads $$(THREADS) -no_splash \
 	  -exit flow/views/extract.tcl)
 
-$(VIEWS)/$(1)/$(1).gds: $(VIEWS_WORK)/$(1)/views.stamp
-	cp $(BUILD)/$(1)/$(1).gds $$@
+$(3)/$(1)/$(1).gds: $(4)/$(1)/views.stamp
+	cp $(2)/$(1).gds $$@
 
 # One session for each mode and corner, so that each corner's clock arrivals stand alone.
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(CORNERS),
-$(VIEWS)/$(1)/$(1)_$(mode)_$(corner).sdc: $(VIEWS_WORK)/$(1)/final.odb $(VIEWS)/$(1)/$(1)_$(corner).spef
-	$$(call logged,$(VIEWS_WORK)/$(1)/sdc_$(mode)_$(corner).log,$(call view_env,$(1)) VIEW_MODE=$(mode) \
+$(3)/$(1)/$(1)_$(mode)_$(corner).sdc: $(4)/$(1)/final.odb $(3)/$(1)/$(1)_$(corner).spef
+	$$(call logged,$(4)/$(1)/sdc_$(mode)_$(corner).log,$(call view_env,$(1),$(2),$(3),$(4)) VIEW_MODE=$(mode) \
 	  VIEW_CORNER=$(corner) $$(OPENROAD) -threads $$(THREADS) -no_splash -exit flow/views/sdc.tcl)
 ))
 
 $(foreach corner,$(CORNERS),
-$(VIEWS)/$(1)/$(1)_$(corner).lib: $(VIEWS)/$(1)/$(1)_func_$(corner).sdc $(VIEWS)/$(1)/$(1)_$(corner).spef
-	$$(call logged,$(VIEWS_WORK)/$(1)/liberty_$(corner).log,$(call view_env,$(1)) VIEW_CORNER=$(corner) \
+$(3)/$(1)/$(1)_$(corner).lib: $(3)/$(1)/$(1)_func_$(corner).sdc $(3)/$(1)/$(1)_$(corner).spef
+	$$(call logged,$(4)/$(1)/liberty_$(corner).log,$(call view_env,$(1),$(2),$(3),$(4)) VIEW_CORNER=$(corner) \
 	  $$(PNR_RUN) flow/views/liberty.tcl)
 )
 
 # READ-BACK
 $(foreach corner,$(CORNERS),
-$(VIEWS_WORK)/$(1)/abstract_$(corner).pass: $(VIEWS)/$(1)/$(1).lef $(VIEWS)/$(1)/$(1)_$(corner).lib \
-                                            $(VIEWS)/$(1)/$(1)_func_$(corner).sdc $(VIEW_CHECKS)
-	$$(call logged,$(VIEWS_WORK)/$(1)/abstract_$(corner).log,$(call view_env,$(1)) VIEW_CORNER=$(corner) \
+$(4)/$(1)/abstract_$(corner).pass: $(3)/$(1)/$(1).lef $(3)/$(1)/$(1)_$(corner).lib \
+                                   $(3)/$(1)/$(1)_func_$(corner).sdc $(VIEW_CHECKS)
+	$$(call logged,$(4)/$(1)/abstract_$(corner).log,$(call view_env,$(1),$(2),$(3),$(4)) VIEW_CORNER=$(corner) \
 	  $$(OPENROAD) -no_splash -exit checks/views_abstract.tcl)
 	touch $$@
 )
@@ -81,46 +85,46 @@ $(VIEWS_WORK)/$(1)/abstract_$(corner).pass: $(VIEWS)/$(1)/$(1).lef $(VIEWS)/$(1)
 # The netlist with each corner's SPEF and each hand-off SDC, whose port slacks must match
 # those of the source SDC with its reference registers.
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(CORNERS),
-$(VIEWS_WORK)/$(1)/netlist_$(mode)_$(corner).pass: $(VIEWS)/$(1)/$(1).v $(VIEWS)/$(1)/$(1)_$(corner).spef \
-                                                   $(VIEWS)/$(1)/$(1)_$(mode)_$(corner).sdc $(call block_views,$(1)) $(VIEW_CHECKS)
-	$$(call logged,$(VIEWS_WORK)/$(1)/netlist_$(mode)_$(corner).log,$(call view_env,$(1)) VIEW_CORNER=$(corner) \
-	  VIEW_SDC=$(VIEWS)/$(1)/$(1)_$(mode)_$(corner).sdc VIEW_SLACKS=$(VIEWS_WORK)/$(1)/handoff_ports_$(mode)_$(corner).tsv \
+$(4)/$(1)/netlist_$(mode)_$(corner).pass: $(3)/$(1)/$(1).v $(3)/$(1)/$(1)_$(corner).spef \
+                                          $(3)/$(1)/$(1)_$(mode)_$(corner).sdc $(call block_views,$(1),$(3)) $(VIEW_CHECKS)
+	$$(call logged,$(4)/$(1)/netlist_$(mode)_$(corner).log,$(call view_env,$(1),$(2),$(3),$(4)) VIEW_CORNER=$(corner) \
+	  VIEW_SDC=$(3)/$(1)/$(1)_$(mode)_$(corner).sdc VIEW_SLACKS=$(4)/$(1)/handoff_ports_$(mode)_$(corner).tsv \
 	  $(OPENSTA) -no_splash -exit checks/views_netlist.tcl)
-	$$(call logged,$(VIEWS_WORK)/$(1)/source_$(mode)_$(corner).log,$(call view_env,$(1)) VIEW_CORNER=$(corner) \
-	  VIEW_SDC=constraints/$(1)_$(mode).sdc VIEW_SLACKS=$(VIEWS_WORK)/$(1)/source_ports_$(mode)_$(corner).tsv \
+	$$(call logged,$(4)/$(1)/source_$(mode)_$(corner).log,$(call view_env,$(1),$(2),$(3),$(4)) VIEW_CORNER=$(corner) \
+	  VIEW_SDC=constraints/$(1)_$(mode).sdc VIEW_SLACKS=$(4)/$(1)/source_ports_$(mode)_$(corner).tsv \
 	  $(OPENSTA) -no_splash -exit checks/views_netlist.tcl)
-	python3 checks/views_ports.py $(VIEWS_WORK)/$(1)/handoff_ports_$(mode)_$(corner).tsv \
-	  $(VIEWS_WORK)/$(1)/source_ports_$(mode)_$(corner).tsv --margin $(VIEW_SDC_MARGIN) \
-	  --label "$(1) $(mode) $(corner) hand-off SDC against its source" | tee $(VIEWS_WORK)/$(1)/sdc_ports_$(mode)_$(corner).txt
+	python3 checks/views_ports.py $(4)/$(1)/handoff_ports_$(mode)_$(corner).tsv \
+	  $(4)/$(1)/source_ports_$(mode)_$(corner).tsv --margin $(VIEW_SDC_MARGIN) \
+	  --label "$(1) $(mode) $(corner) hand-off SDC against its source" | tee $(4)/$(1)/sdc_ports_$(mode)_$(corner).txt
 	touch $$@
 ))
 
-$(VIEWS_WORK)/$(1)/powered.pass: $(VIEWS)/$(1)/$(1).pg.v $(VIEWS)/$(1)/$(1).v $(call block_views,$(1)) $(VIEW_CHECKS)
-	$$(call logged,$(VIEWS_WORK)/$(1)/powered.log,$(call view_env,$(1)) $$(OPENROAD) -no_splash -exit checks/views_powered.tcl)
+$(4)/$(1)/powered.pass: $(3)/$(1)/$(1).pg.v $(3)/$(1)/$(1).v $(call block_views,$(1),$(3)) $(VIEW_CHECKS)
+	$$(call logged,$(4)/$(1)/powered.log,$(call view_env,$(1),$(2),$(3),$(4)) $$(OPENROAD) -no_splash -exit checks/views_powered.tcl)
 	touch $$@
 
-$(VIEWS_WORK)/$(1)/gds.pass: $(VIEWS)/$(1)/$(1).gds $(VIEWS)/$(1)/$(1).lef $(VIEW_CHECKS)
-	$$(call logged,$(VIEWS_WORK)/$(1)/gds_check.log,$$(KLAYOUT) -zz -r checks/views_gds.py -rd gds=$(VIEWS)/$(1)/$(1).gds \
-	  -rd lef=$(VIEWS)/$(1)/$(1).lef -rd top=$(1))
+$(4)/$(1)/gds.pass: $(3)/$(1)/$(1).gds $(3)/$(1)/$(1).lef $(VIEW_CHECKS)
+	$$(call logged,$(4)/$(1)/gds_check.log,$$(KLAYOUT) -zz -r checks/views_gds.py -rd gds=$(3)/$(1)/$(1).gds \
+	  -rd lef=$(3)/$(1)/$(1).lef -rd top=$(1))
 	touch $$@
 
-$(VIEWS_WORK)/$(1)/corners.pass: $(foreach corner,$(CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).lib) $(VIEW_CHECKS)
-	python3 checks/views_corners.py $(foreach corner,slow typ fast,$(VIEWS)/$(1)/$(1)_$(corner).lib) \
-	  | tee $(VIEWS_WORK)/$(1)/corners.txt
+$(4)/$(1)/corners.pass: $(foreach corner,$(CORNERS),$(3)/$(1)/$(1)_$(corner).lib) $(VIEW_CHECKS)
+	python3 checks/views_corners.py $(foreach corner,slow typ fast,$(3)/$(1)/$(1)_$(corner).lib) \
+	  | tee $(4)/$(1)/corners.txt
 	touch $$@
 
 # MANIFEST
 # The GDS cannot say where it came from, so every view is listed with its checksum.
-$(VIEWS)/$(1)/MANIFEST: $(VIEWS_WORK)/$(1)/gds.pass $(VIEWS_WORK)/$(1)/powered.pass $(VIEWS_WORK)/$(1)/corners.pass \
-                        $(foreach corner,$(CORNERS),$(VIEWS_WORK)/$(1)/abstract_$(corner).pass \
-                          $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/$(1)/netlist_$(mode)_$(corner).pass))
-	{ echo "# Generated by flow/views.mk from the $(VIEW_DB) layout of $(1). Every view below was"; \
+$(3)/$(1)/MANIFEST: $(4)/$(1)/gds.pass $(4)/$(1)/powered.pass $(4)/$(1)/corners.pass \
+                    $(foreach corner,$(CORNERS),$(4)/$(1)/abstract_$(corner).pass \
+                      $(foreach mode,$(VIEW_MODES),$(4)/$(1)/netlist_$(mode)_$(corner).pass))
+	{ echo "# Generated by flow/views.mk from the $(VIEW_DB) layout of $(1)$(5). Every view below was"; \
 	  echo "# read back by checks/views_*."; \
-	  cd $(VIEWS)/$(1) && sha256sum $$$$(ls | grep -v '^MANIFEST$$$$'); } > $(VIEWS_WORK)/$(1)/MANIFEST
-	cp $(VIEWS_WORK)/$(1)/MANIFEST $$@
+	  cd $(3)/$(1) && sha256sum $$$$(ls | grep -v '^MANIFEST$$$$'); } > $(4)/$(1)/MANIFEST
+	cp $(4)/$(1)/MANIFEST $$@
 endef
 
-$(foreach level,aoa_part aoa_top,$(eval $(call level_views,$(level))))
+$(foreach level,aoa_part aoa_top,$(eval $(call level_views,$(level),$(BUILD)/$(level),$(VIEWS),$(VIEWS_WORK))))
 
 .PHONY: views views-ports views-broken
 views: $(VIEWS)/aoa_part/MANIFEST $(VIEWS)/aoa_top/MANIFEST
