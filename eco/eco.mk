@@ -20,11 +20,12 @@ eco_equiv = EQUIV_TOP=aoa_top EQUIV_LIBS="$(ERRORS_LIBS)" EQUIV_CLOCKS="$(TOP_CL
 # PATCHED AND BASE SOURCES
 # Each copy takes the constraints as they were when it was made, so that both netlists
 # see the same ones.
-$(ERRORS_ECO)/rtl.stamp: $(TOP_RTL) constraints/aoa_top_func.sdc eco/errors_clear/rtl.patch \
+ERRORS_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py)) design.json
+$(ERRORS_ECO)/rtl.stamp: $(ERRORS_SOURCES) constraints/aoa_top_func.sdc $(wildcard eco/errors_clear/*.patch) \
                          eco/errors_clear/apply.sh FORCE
 	$(stamp)
 
-$(ERRORS_RTL) $(ERRORS_ECO)/aoa_top_func.sdc &: $(ERRORS_ECO)/rtl.stamp
+$(ERRORS_RTL) $(ERRORS_ECO)/design.json $(ERRORS_ECO)/aoa_top_func.sdc &: $(ERRORS_ECO)/rtl.stamp
 	eco/errors_clear/apply.sh $(ERRORS_ECO)
 	cp constraints/aoa_top_func.sdc $(ERRORS_ECO)/aoa_top_func.sdc
 
@@ -94,3 +95,96 @@ spare-dry-run: $(ERRORS_ECO)/cones.txt $(ERRORS_ECO)/equiv_synth.pass $(ERRORS_E
                $(ERRORS_ECO)/equiv_unedited.fail $(ERRORS_ECO)/equiv_edited.pass
 	@cat $(ERRORS_ECO)/spares.txt
 	@echo "spare dry run: edit in $(ERRORS_ECO)/edit.txt, timing in $(ERRORS_ECO)/timing_extracted.txt"
+
+include eco/errors_clear/checks.mk
+
+include eco/errors_clear/clock.mk
+include eco/errors_clear/views.mk
+
+# RELEASE 1.2: THE ECO ON 1.1'S FINAL TOP
+# The ECO starts from this build's 1.1 top, once it is proved to hold the committed 1.1
+# fingerprint, and writes its own top folder. The partition stays 1.1's.
+ERRORS_TOP := $(ERRORS_ECO)/aoa_top
+ERRORS_LAYOUT := eco/errors_clear/edit.tcl eco/errors_clear/layout.tcl eco/errors_clear/route.tcl \
+                 eco/errors_clear/finish.tcl eco/errors_clear/splice.py
+FINGERPRINTS := $(wildcard signoff/fingerprint/*.cells signoff/fingerprint/*.base.sha256)
+eco_env = BUILD_DIR=$(TOP) ECO_BASE=$(TOP) ECO_DIR=$(ERRORS_TOP)
+
+# FINGERPRINT OF THE REBUILT 1.1
+$(ERRORS_ECO)/fingerprint.stamp: $(PART)/final.def $(PART)/aoa_part.gds $(TOP)/final.def $(TOP)/aoa_top.gds \
+                                 scripts/fingerprint.py $(FINGERPRINTS) FORCE
+	$(stamp)
+
+$(ERRORS_ECO)/fingerprint.pass: $(ERRORS_ECO)/fingerprint.stamp
+	rm -rf $(ERRORS_ECO)/fingerprint $@
+	$(foreach level,aoa_part aoa_top,$(FINGERPRINT_PYTHON) scripts/fingerprint.py --def $(BUILD)/$(level)/final.def \
+	  --gds $(BUILD)/$(level)/$(level).gds --out $(ERRORS_ECO)/fingerprint/$(level) --threads $(THREADS);)
+	@$(foreach level,aoa_part aoa_top,$(foreach kind,cells base.sha256,\
+	  cmp $(ERRORS_ECO)/fingerprint/$(level).$(kind) signoff/fingerprint/$(level).$(kind) || \
+	  { echo "fingerprint: the rebuilt $(level) is not release 1.1's ($(level).$(kind) differs)"; exit 1; };))
+	@echo "fingerprint: both levels hold release 1.1's cells and base layers"
+	touch $@
+
+# EDIT, ROUTING AND SPLICE
+$(ERRORS_TOP)/eco.stamp: $(ERRORS_ECO)/fingerprint.pass $(TOP)/final.odb $(TOP)/final.def \
+                         $(TOP)/final_slow.spef $(TOP)/final_fast.spef $(PART)/aoa_part.lef \
+                         $(foreach corner,$(CORNERS),$(PART)/aoa_part_$(corner).lib) $(ERRORS_LAYOUT) \
+                         flow/aoa_top/setup.tcl constraints/aoa_top_func.sdc $(FLOW_LIB) FORCE
+	$(stamp)
+
+$(ERRORS_TOP)/edited.def: $(ERRORS_TOP)/eco.stamp
+	$(call logged,$(ERRORS_TOP)/layout.log,$(eco_env) $(PNR_RUN) eco/errors_clear/layout.tcl)
+
+$(ERRORS_TOP)/routed.def: $(ERRORS_TOP)/edited.def
+	$(call logged,$(ERRORS_TOP)/route.log,$(eco_env) $(PNR_RUN) eco/errors_clear/route.tcl)
+
+$(ERRORS_TOP)/final.def: $(ERRORS_TOP)/routed.def
+	python3 eco/errors_clear/splice.py --base $(TOP)/final.def --edited $(ERRORS_TOP)/edited.def --routed $< \
+	  --nets $(ERRORS_TOP)/nets.txt --out $@ --report $(ERRORS_TOP)/splice.txt
+
+$(ERRORS_TOP)/final.odb: $(ERRORS_TOP)/final.def
+	$(call logged,$(ERRORS_TOP)/finish.log,$(eco_env) $(PNR_RUN) eco/errors_clear/finish.tcl)
+
+$(ERRORS_TOP)/aoa_top.gds: $(ERRORS_TOP)/final.odb $(PART)/aoa_part.gds flow/gds.py
+	$(call logged,$(ERRORS_TOP)/gds.log,$(KLAYOUT) -zz -r flow/gds.py -rd def=$(ERRORS_TOP)/final.def \
+	  -rd lefs=$(call commas,$(KIT_LEFS) $(PART)/aoa_part.lef) \
+	  -rd gds=$(call commas,$(KIT_GDS) $(PART)/aoa_part.gds) -rd out=$@)
+
+# EQUIVALENCE OF THE ECO
+# The ECO netlist against the patched synthesis, register by register; the patched
+# synthesis against the patched RTL is equiv_synth.pass above.
+$(ERRORS_ECO)/equiv_eco.pass: $(ERRORS_TOP)/final.odb $(ERRORS_TOP)/synth.v
+	$(call logged,$(ERRORS_ECO)/equiv_eco.log,$(eco_equiv) EQUIV_GOLDEN=$(ERRORS_TOP)/synth.v \
+	  EQUIV_NETLIST=$(ERRORS_TOP)/final.v EQUIV_OUT=$(ERRORS_ECO)/equiv_eco $(EQUIV_RUN))
+	touch $@
+
+.PHONY: eco eco-equiv
+eco: $(ERRORS_TOP)/aoa_top.gds $(ERRORS_TOP)/synth.v $(ERRORS_RTL)
+eco-equiv: $(ERRORS_ECO)/equiv_synth.pass $(ERRORS_ECO)/equiv_eco.pass $(ERRORS_ECO)/equiv_unedited.fail
+
+# The patched reference model's tests of the new rule.
+.PHONY: eco-model
+eco-model: $(ERRORS_RTL)
+	cd $(ERRORS_ECO) && python3 -m pytest -q -p no:cacheprovider tests/test_errors.py
+
+# Layers whose drawn area differs from 1.1's top, partitions merged in. Fails if a base
+# layer is among them.
+$(ERRORS_ECO)/layer_changes.txt: $(TOP)/aoa_top.gds $(ERRORS_TOP)/aoa_top.gds scripts/layer_changes.py scripts/fingerprint.py
+	$(FINGERPRINT_PYTHON) scripts/layer_changes.py --before $(TOP)/aoa_top.gds --after $(ERRORS_TOP)/aoa_top.gds \
+	  --out $@.new --threads $(THREADS)
+	mv $@.new $@
+
+.PHONY: eco-layers eco-ci
+eco-layers: $(ERRORS_ECO)/layer_changes.txt
+	@cat $<
+
+# The checks of the 1.2 top and sources that make signoff runs after sign-off, and CI.
+ECO_OWN_CHECKS := eco-checks check-clock-equal eco-equiv eco-model eco-layers
+eco-ci: eco
+	@failed=""; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	$(SIGNOFF) run signoff/aoa_top_eco.toml -j $(THREADS) -D build=$(BUILD) --out $(ERRORS_ECO)/signoff \
+	  --only $(SIGNOFF_CHECKS) || failed="$$failed aoa_top_eco"; \
+	if [ -n "$$failed" ]; then echo "eco-ci: failed:$$failed"; exit 1; fi
