@@ -1,6 +1,7 @@
-# The aoa_top configuration without its [decks] table, which the sign-off configuration
-# (aoa_top.toml) and the whole-deck variant (aoa_top_drc.toml) each add.
-design = "design.json"
+# The aoa_top configuration without its sources, layout files and [decks] table. Release
+# 1.1 takes its sources and files from aoa_top.files.toml and release 1.2 from
+# aoa_top_eco.files.toml. Each sign-off configuration and its whole-deck variant adds the
+# [decks] table.
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -11,11 +12,6 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [vars]
 build = "build"               # -D build=... for another build folder
 reports = "build/signoff"     # where the partition's whole run left its report
-
-[files]
-synth = "$build/aoa_top/synth.v"
-def = "$build/aoa_top/final.def"
-gds = "$build/aoa_top/aoa_top.gds"
 
 [[mode]]
 name = "func"

@@ -1,6 +1,6 @@
 # The kit's whole DRC deck, extra rules included, on the same files as aoa_top.toml. Run
 # once a release as: signoff run signoff/aoa_top_drc.toml --only drc --out DIR
-include = ["signoff/aoa_top.limits.toml", "signoff/aoa_top.base.toml"]
+include = ["signoff/aoa_top.limits.toml", "signoff/aoa_top.base.toml", "signoff/aoa_top.files.toml"]
 name = "aoa_top_drc"
 
 [decks]
