@@ -26,3 +26,18 @@ aoa_top,setup_slack_ns,0.612108
 aoa_top,synth_cells,87482
 aoa_top,timed_endpoints,42297
 aoa_top,wire_length_um,6.0253e+06
+aoa_top_eco,bench_report_cycles,34101
+aoa_top_eco,bench_reported_packets,120
+aoa_top_eco,cell_area_um2,1.53083e+06
+aoa_top_eco,core_area_um2,9.99094e+06
+aoa_top_eco,die_area_um2,1.02474e+07
+aoa_top_eco,excepted_endpoints,1431
+aoa_top_eco,exceptions,27
+aoa_top_eco,hold_slack_ns,0.054867
+aoa_top_eco,max_delays_ns,115.562
+aoa_top_eco,period_ns,7.8125
+aoa_top_eco,power_mw,299.305
+aoa_top_eco,setup_slack_ns,0.612202
+aoa_top_eco,synth_cells,87337
+aoa_top_eco,timed_endpoints,42297
+aoa_top_eco,wire_length_um,6.02684e+06
