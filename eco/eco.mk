@@ -179,12 +179,15 @@ eco-layers: $(ERRORS_ECO)/layer_changes.txt
 	@cat $<
 
 # The checks of the 1.2 top and sources that make signoff runs after sign-off, and CI.
+# CI runs the bench of the patched sources under sign-off; their coverage and mutants
+# take 30 minutes and run in make signoff.
 ECO_OWN_CHECKS := eco-checks check-clock-equal eco-equiv eco-model eco-layers
+ECO_SIGNOFF_CHECKS ?= lock,design,bench
 eco-ci: eco
 	@failed=""; \
 	for check in $(ECO_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	$(SIGNOFF) run signoff/aoa_top_eco.toml -j $(THREADS) -D build=$(BUILD) --out $(ERRORS_ECO)/signoff \
-	  --only $(SIGNOFF_CHECKS) || failed="$$failed aoa_top_eco"; \
+	  --only $(ECO_SIGNOFF_CHECKS) || failed="$$failed aoa_top_eco"; \
 	if [ -n "$$failed" ]; then echo "eco-ci: failed:$$failed"; exit 1; fi
