@@ -191,3 +191,10 @@ eco-ci: eco
 	$(SIGNOFF) run signoff/aoa_top_eco.toml -j $(THREADS) -D build=$(BUILD) --out $(ERRORS_ECO)/signoff \
 	  --only $(ECO_SIGNOFF_CHECKS) || failed="$$failed aoa_top_eco"; \
 	if [ -n "$$failed" ]; then echo "eco-ci: failed:$$failed"; exit 1; fi
+
+# The rerouted nets and the spare cells on them, for the documents. The picture needs the
+# viewer's selection, so it runs with the GUI on an offscreen display.
+.PHONY: eco-image
+eco-image: $(ERRORS_TOP)/final.def
+	mkdir -p doc/images
+	BUILD_DIR=$(TOP) ECO_DIR=$(ERRORS_TOP) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash eco/errors_clear/image.tcl
