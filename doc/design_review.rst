@@ -198,8 +198,8 @@ Spare cells and the metal-only ECO
 
 The spare-cell plan of release 1.1 and the plan of the metal-only ERRORS change (release
 1.2) were reviewed after release 1.0. Rows DR-15 and DR-16 are fixed in 1.1 by what the
-spare mix and the release records hold; the checks that use them belong to the ECO and
-have not been run yet.
+spare mix and the release records hold, and the checks that use them ran with the 1.2 ECO
+(runs/2026-12-24-errors-eco.rst).
 
 .. list-table::
    :header-rows: 1
@@ -239,8 +239,9 @@ have not been run yet.
      - Antenna diodes are part of every spare cluster (1.1). The ECO holds untouched nets
        as they are, splices in only the changed nets and compares every clock pin's
        arrival with 1.1's (1.2).
-     - the spare counts of the layout check (1.1); the ECO's frozen figures and its
-       clock-arrival comparison at both corners (1.2, not run yet)
+     - the spare counts of the layout check (1.1); the ECO's frozen figures (16 nets
+       rerouted, no cell added, moved or resized) and its clock-arrival comparison at
+       both corners (within 0.71 ps), with no antenna on a rerouted net (1.2)
    * - DR-16
      - Nothing ties the ECO's start to the released base layers. build/ is rebuilt from
        scratch, so a changed tool or step would give another 1.1, and the metal-only
@@ -250,7 +251,7 @@ have not been run yet.
        are committed (``make fingerprint``, signoff/fingerprint/). The ECO first holds
        the rebuilt start to them.
      - the committed fingerprint (1.1); the fingerprint check at the start of the ECO's
-       make target (1.2, not run yet)
+       make target, which passed on the rebuilt 1.1 of the release's ``make signoff`` (1.2)
    * - DR-17
      - The clear of ERRORS has more loads than the fanout limit, so it sits behind a
        buffer tree or a per-bit decode, and the change may need more gates than one
@@ -261,4 +262,6 @@ have not been run yet.
        The bench adds that event case, a write with neither bit during an event and a
        clear at saturation.
      - the dry run (``make spare-dry-run``, runs/2026-12-23-spare-dry-run.rst); the
-       bench's new checks on RTL and on the ECO netlist (1.2, not run yet)
+       bench's ``errors_clear`` run on the patched RTL and, in sign-off's gate-level runs,
+       on the ECO netlist (1.2). A link error in the cycle of a bit-0 write is not placed
+       exactly from the ports.

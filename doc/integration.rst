@@ -508,6 +508,29 @@ stack) from the final layouts into ``signoff/fingerprint/``. The files of a rele
 committed with it, and a fix must leave the base digest unchanged.
 
 
+Release 1.2
+===========
+
+Release 1.2 changes one rule of the ERRORS register (a write clears each count on its own
+data bit, in the interface specification's register table) as a metal-only ECO of the
+1.1 top. Five spare cells of three clusters near ``u_apb_regs`` carry it, and 16 nets
+were rerouted, all in ``u_apb_regs`` and those clusters (runs/2026-12-24-errors-eco.rst).
+
+- Masks. Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5 differ from 1.1's,
+  each in at most four 200 um tiles. Metal1, TopVia1, TopMetal1, TopVia2, TopMetal2 and
+  every base layer are 1.1's, and the partition is 1.1's to the byte.
+- Clock table. Every clock pin's arrival is 1.1's within 1 ps at slow and fast (0.71 ps
+  and 0.25 ps at worst), and the clock wires are 1.1's, so a chip tree balanced to 1.1's
+  clock table needs no change.
+- Views. The top's hand-off views come from the ECO's database
+  (``make errors-clear-views``, into ``build/eco/errors_clear/views/``), beside the
+  partition's 1.1 views. Pins, ports and outline are 1.1's.
+- Spares. After the ECO the worst register of the top is 224.1 um from a cluster with no
+  cell taken (140.8 um from a cluster as placed). Clusters ``spare_19_2`` and
+  ``spare_19_3`` are left with one AND2 and no NAND2, and ``spare_20_2`` without its
+  buffer.
+
+
 What integration must keep
 ==========================
 
@@ -533,9 +556,10 @@ Open items
 The project's overview keeps the list of open items, with their figures. Those that reach
 integration are these.
 
-- Both levels are signed off at the release bars. The kit's extra DRC rules run once a
-  release outside sign-off and pass on both levels' 1.1 GDS. Density is left to the
-  chip's fill (section "Metal density and fill").
+- Both levels are signed off at the release bars, the top as 1.1 and as 1.2. The kit's
+  extra DRC rules run once a release outside sign-off and pass on both levels' 1.1 GDS
+  and on the 1.2 top's GDS. Density is left to the chip's fill (section "Metal density
+  and fill").
 - Antenna faults on wires into a partition's pins are not judged by sign-off, which takes
   the partition as a black box. A stricter run of the kit's antenna deck, which gives no
   credit to a diode that only a higher metal joins, found no marker on the top's 1.1 GDS

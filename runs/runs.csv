@@ -61,3 +61,8 @@ date,commit,block,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-24,6d6b6c6,aoa_top,drc,,,,,0,,the kit's whole DRC deck with extra rules (aoa_top_drc.toml --only drc): PASS in 4638 s with no marker; partition GDS the same file as its 2002 s PASS
 2026-12-24,6d6b6c6,aoa_top,density,,,,,,,density deck alone on both final GDS: every metal under its minimum (block carries no fill); Activ 34.6% and 33.7% against 35%
 2026-12-24,6d6b6c6,aoa_top,antenna,,,,,0,,stricter copy of the kit's antenna deck (no credit for a diode joined only from a higher metal) on the final top GDS with the partitions: no marker (41 min); 186 markers on a copy with the diode cell emptied
+2026-12-24,4912d4e,aoa_top_eco,eco,0.611,,0.048,,0,1530831,ERRORS clear per count on the 1.1 top: 5 spares of 3 clusters; 31 pin connections; 16 nets rerouted with every other net held; clock pins within 0.709 ps (slow) and 0.249 ps (fast) of 1.1; changed layers Via1 to Metal5
+2026-12-24,4912d4e,aoa_top_eco,signoff,0.612,,0.055,,0,1530831,make signoff --record in a fresh clone (79 min): partition; 1.1 top and 1.2 top SIGNOFF PASS; frozen 0 cells added/removed/moved/resized and 16 nets rerouted; every own check of both tops passed
+2026-12-24,4912d4e,aoa_top_eco,drc,,,,,0,,the kit's whole DRC deck with extra rules (aoa_top_eco_drc.toml --only drc) on the 1.2 GDS: PASS in 4808 s with no marker
+2026-12-24,4912d4e,aoa_top_eco,antenna,,,,,0,,stricter copy of the kit's antenna deck on the 1.2 top GDS with the partitions: no marker (49 min)
+2026-12-24,2b123f8,aoa_top_eco,release,0.612,,0.055,,0,1530831,signoff run signoff/aoa_top_eco.toml --release in the record run's clone: SIGNOFF PASS with the partition's 1.1 report; bench runs 91 s of CPU
