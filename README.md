@@ -11,43 +11,66 @@ GPS-disciplined time base. Results leave as 64-bit valid/ready words.
 
 ![final aoa_top](doc/images/aoa_top_final.png)
 
-The final top of release 1.1: four partitions along the south edge, the top's logic and
-its four SRAMs in the band along the north edge. Placed and final pictures of both levels
-are in doc/images/, made by `make images`.
+The final top of release 1.1, whose cells and base layers release 1.2 keeps: four
+partitions along the south edge, the top's logic and its four SRAMs in the band along the
+north edge. Placed and final pictures of both levels are in doc/images/, made by
+`make images`.
 
 ## Status
 
-Release 1.1. Its layouts are built from commit 6d6b6c6. Every figure below comes from one
-`make signoff SIGNOFF_ARGS=--record` run in a fresh clone of 6d6b6c6 (37 minutes at 8
-threads) and from the release runs of both levels at commit 8f1564c, which changed only
-the record (runs/2026-12-24-release-1.1.rst).
+Release 1.2 is release 1.1 with one change of the ERRORS register, made as a metal-only
+ECO of the 1.1 top with its spare cells: a write clears ERRORS[15:0] only when its bit 0
+is 1 and ERRORS[31:16] only when its bit 16 is 1. The partition and every base layer are
+1.1's. The layouts are built from commit 4912d4e, and the figures below come from
+one `make signoff SIGNOFF_ARGS=--record` run in a fresh clone of it (79 minutes
+at 8 threads), which rebuilt 1.1, held it to the 1.1 fingerprint, ran the ECO and signed
+off the partition, the 1.1 top and the 1.2 top, and from the release run of the 1.2 top
+at 2b123f8 (runs/2026-12-24-errors-eco.rst).
 
-- Both levels are signed off. `aoa_part` and `aoa_top` end SIGNOFF PASS, both modes in
-  each run, with `--record` and again with `--release`. signoff/pending is empty.
-- Every own check of `make signoff` passed: the scan shift through every chain of both
-  levels, the four-state reset run, flat timing in both modes at both corners, the
-  crossing bounds, the layout and floorplan checks and the equivalence proofs.
-- Both levels carry spare cells for metal-only fixes (42 and 65 clusters, 1.26% and 0.97%
-  of cell area, every register within 141 um of a full cluster), and the layout
-  fingerprints of the release are in signoff/fingerprint/ (runs/2026-12-23-spares.rst).
-  A dry run of the next known fix on the release's top fits the spares
-  (runs/2026-12-23-spare-dry-run.rst).
-- The crossings into the core have bounds derived from their handshakes, and data nets
-  have a 0.75 ns slew limit (runs/2026-12-23-crossings.rst).
-- The kit's whole DRC deck, extra rules included, passes on both levels' final GDS with
-  no marker. A stricter antenna run over the top with its partitions, outside sign-off,
-  also finds no marker, and 186 on a copy without diodes (runs/2026-12-23-drc.rst).
-- The hand-off views of both levels (`make views`) are built from the final layouts and
-  each is read back, and `make views-ports` passes at every corner: the top's timing view
-  reproduces its sign-off port slacks within 0.035 ns and each input's pin wire.
-- The RTL is frozen at commit 68f2235 with three later changes, each listed with its
-  reason in the specification's "RTL freeze" section.
+- The 1.2 top (`signoff/aoa_top_eco.toml`) ends SIGNOFF PASS in both modes, with
+  `--record` and again with `--release`, with the partition's 1.1 report. The partition
+  and the 1.1 top end SIGNOFF PASS in the same run. signoff/pending is empty.
+- The frozen check proves a metal-only change against the 1.1 top of the same build,
+  which make first holds to the committed 1.1 fingerprint: no cell added, removed, moved
+  or resized, ports, pins, pin order, outline, clock tree and base layers unchanged, and
+  16 nets rerouted, each named in the run record.
+- The clock tree keeps 1.1's wires, and every clock pin's arrival is within 0.71 ps of
+  1.1's at slow and 0.25 ps at fast (`make check-clock-equal`, limit 1 ps).
+- The new rule is checked by a bench run of its own on the patched RTL and, in sign-off's
+  gate-level runs, on the synthesized and the ECO netlists. The ECO netlist is proved
+  equal to the patched RTL's synthesis, and that to the patched RTL.
+- Every own check passed on both tops: scan shift through every chain, the four-state
+  reset run, flat timing in both modes at both corners, the crossing bounds (1.1), the
+  layout and floorplan checks and the equivalence proofs.
+- The kit's whole DRC deck, extra rules included, passes on the 1.2 GDS (862 rules, no
+  marker, 4,808 s). The metal masks Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and
+  Metal5 differ from 1.1's; Metal1, TopVia1, TopMetal1, TopVia2, TopMetal2 and every
+  base layer do not.
+- The hand-off views of the 1.2 top are written from the ECO's database
+  (`make errors-clear-views`), each read back, beside the partition's 1.1 views.
+- The RTL in `rtl/` is release 1.1's. Release 1.2's sources are the patches in
+  `eco/errors_clear/`, which make applies to a copy; the specification's "RTL freeze"
+  section lists the change with its reason.
+
+![release 1.2 ECO](doc/images/aoa_top_eco.png)
+
+The ECO of release 1.2 in the east of the top's band, around `u_apb_regs`: the 16
+rerouted nets (green) and the five spare cells that carry the new clears (yellow), over
+the 1.1 cells. Every other wire is 1.1's (`make eco-image`, layouts of 4912d4e).
 
 Open:
-- The top's bench runs take 42 to 49 s of CPU against the 40 s that the sign-off command
-  asks for (runs/2026-12-24-release-1.1.rst). The command notes this and passes.
-- Mutant survivors keep written reasons: four at the top (20, 23, 28, 94) and two in the
-  partition (1, 90). None changes an output that the interface specifies.
+- The top's bench runs take 70 to 91 s of CPU against the 40 s that the sign-off
+  command asks for, since the new run saturates a count with 65,535 events. The command
+  notes this and passes.
+- Two cases of the new rule are not exact from the ports: that a clear acts before an
+  event of the same count in its cycle, and a link error in the cycle of a write that
+  clears only the other count (runs/2026-12-24-errors-eco.rst).
+- After the ECO, three spare clusters are partly taken, and the worst register is
+  224.1 um from a cluster with no cell taken. The layout check judges spare reach on the
+  clusters as placed (140.8 um, limit 150 um) and prints this figure unjudged.
+- Mutant survivors keep written reasons: four at the top (20, 23, 28, 94, the same on
+  the 1.2 top) and two in the partition (1, 90). None changes an output that the
+  interface specifies.
 - The offsets are judged only by the layout check, on the flow's extraction. The worst
   error is 0.142 ns of the 0.15 ns window (the top's loop group at the fast corner).
 - The block carries no metal fill, and every metal layer lies under the kit's density
@@ -55,8 +78,6 @@ Open:
 - The partition's timing views that the flow writes for the top keep the router's
   joint-input term, which makes the top's timing slightly pessimistic for hold; the
   hand-off views are written without it.
-- The ERRORS rule of the next release is tried on the spares as a dry run only; its edited
-  top is not signed off.
 - LANES = 4 misses the slow-corner estimate by 1.11 ns and needs a change before layout;
   the release is built at LANES = 3 (runs/2026-12-23-lanes.rst).
 
@@ -64,8 +85,10 @@ Open:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 7.8125 ns at the slow corner, 0.23 ns setup uncertainty | partition +0.652 ns setup, +0.051 ns hold (fast); top +0.612 ns setup, +0.055 ns hold (fast) | make signoff, 6d6b6c6 |
-| Flat timing | met in both modes at both corners | worst setup +0.611 ns, worst hold +0.051 ns | make signoff |
+| Core clock | 7.8125 ns at the slow corner, 0.23 ns setup uncertainty | partition +0.652 ns setup, +0.051 ns hold (fast); 1.1 top +0.612 ns setup, +0.055 ns hold (fast); 1.2 top +0.612 ns, +0.055 ns | make signoff, 4912d4e |
+| Flat timing | met in both modes at both corners | worst setup +0.611 ns, worst hold +0.051 ns, both tops | make signoff |
+| Metal-only ECO (1.2) | no cell added, removed, moved or resized; base layers, ports, pins, outline and clock tree kept; rerouted nets only those the change needs | 0, 0, 0, 0; all kept; 16 nets | sign-off frozen check, make signoff |
+| Clock arrivals (1.2) | every clock pin within 1 ps of 1.1 at slow and fast | 0.709 ps; 0.249 ps | make check-clock-equal, make signoff |
 | Crossing bounds | derived per handshake | worst +0.991 ns (Gray count, slow) | make signoff |
 | Data slew | 0.75 ns | partition 0.710 ns; top 0.745 ns (slow) | sign-off |
 | Deadline | 120 packets within 600 us (76,800 cycles) | 34,101 cycles, 120 packets | top bench, make signoff |
@@ -74,15 +97,15 @@ Open:
 | Clock-pin slew | 150 ps at typical | partition 100 ps; top 120 ps | sign-off |
 | Insertion delay | 2.7 ns in a partition, 5.1 ns through the hierarchy | 1.860 ns; 2.883 ns at the latest register | layout check |
 | Hold buffers | under 2% of cell area per level | 0.68%; 0.26% | layout check |
-| Spare cells | about 1% of cell area, a full cluster within 150 um of every register | 1.26%, 141.0 um; 0.97%, 140.8 um | layout check |
+| Spare cells | about 1% of cell area, a full cluster within 150 um of every register | 1.26%, 141.0 um; 0.97%, 140.8 um (1.2: 140.8 um to a cluster as placed, 224.1 um to one with no cell taken) | layout check |
 | Utilization | 62% partitions, 64% top's own area, placed within 3 points | placed 62.7% (62.2% without spares); top's own area 65.9% (65.4%) | floorplan check |
 | Channels | at most 30 um | 19.7 to 20.2 um | layout check |
 | Outline | near 2:1 | 4,518.2 x 2,268.0 um, 1.99:1; partition 1,105.0 x 1,583.8 um | sign-off goals |
 | IR drop | 1% in a partition, 2% at the top | 0.120%; 0.112% | sign-off |
 | Power | reported | partition 59.8 mW (typical, workload); top 299.3 mW, 239.4 mW of it in the partitions | sign-off |
-| Coverage | 90% of lines and branches | partition 99.06% and 98.58%; top 99.11% and 97.99% | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control logic | partition 29 of 30, 19 of 20; top 27 of 30, 19 of 20 | sign-off, --release |
-| Cells | 25,000 per partition, 34,000 at the top (plan) | 35,293 and 87,482 synthesized (228,654 over all levels) | sign-off |
+| Coverage | 90% of lines and branches | partition 99.06% and 98.58%; top 99.11% and 97.99%; 1.2 top 99.30% and 98.31% | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control logic | partition 29 of 30, 19 of 20; top 27 of 30, 19 of 20 (1.2 top the same) | sign-off |
+| Cells | 25,000 per partition, 34,000 at the top (plan) | 35,293 and 87,482 synthesized (228,654 over all levels); the patched top 87,337 | sign-off |
 
 Final utilization is 64.4% in the partition (63.9% without spares) and 90.4% of the top's
 core with the partitions (90.3%).
@@ -93,12 +116,21 @@ core with the partitions (90.3%).
   testbench, coverage and mutants under the sign-off command at both levels; the flow at
   full size through the ECO stage and GDS at both levels; the early sign-off run on each
   placed level; the floorplan, layout, flat timing and crossing checks; the equivalence
-  proofs; and the four-state reset simulation.
-- `make signoff` rebuilds both levels from an empty build folder, runs the whole sign-off
-  of `aoa_part` and then of `aoa_top`, and the own checks (`scan-shift`, `xprop`,
-  `check-flat`, `check-crossings`, `check-layout`, `check-floorplan`, `equiv-ci`), and
-  fails if any of them fails. `SIGNOFF_ARGS=--record` renews runs/signoff.csv,
-  `--release` applies the release bars.
+  proofs; the four-state reset simulation; and release 1.2's ECO on the rebuilt 1.1 top,
+  with its own checks and the bench of its patched sources (`make eco-ci`).
+- `make signoff` rebuilds both levels from an empty build folder, checks the rebuilt 1.1
+  against its fingerprint and runs the 1.2 ECO, runs the whole sign-off of `aoa_part`,
+  of the 1.1 top (`signoff/aoa_top.toml`) and of the 1.2 top
+  (`signoff/aoa_top_eco.toml`), and the own checks of both tops (`scan-shift`, `xprop`,
+  `check-flat`, `check-crossings`, `check-layout`, `check-floorplan`, `equiv-ci`;
+  `eco-checks`, `check-clock-equal`, `eco-equiv`, `eco-model`, `eco-layers`), and fails
+  if any of them fails. `SIGNOFF_ARGS=--record` renews runs/signoff.csv, `--release`
+  applies the release bars.
+- `make eco` builds release 1.2 on this build's 1.1 top: the fingerprint check, the
+  patched copy of the sources in `build/eco/errors_clear/`, its synthesis, and the ECO's
+  database, DEF, netlist, SPEF per corner and GDS in `build/eco/errors_clear/aoa_top/`
+  (`eco/eco.mk`, scripts in `eco/errors_clear/`). `make errors-clear-views` writes the
+  1.2 top's hand-off views, and `make eco-ci` runs the ECO and its checks as CI does.
 - `make flow-routed` builds both levels through the ECO stage, GDS and the partition's
   timing views under `build/` (a stage reruns when the content of its inputs changes);
   `make flow` stops after placement. `make images` draws the pictures.
@@ -110,10 +142,12 @@ core with the partitions (90.3%).
 - `make doc-tables` regenerates the layout tables of the documents, `make lanes` the
   LANES sweep, `make model` the reference model's tests.
 - `tests/run_bench.sh` runs the bench outside sign-off (`--long` adds the SF12 run,
-  `--part` the partition's bench); `tests/relay/run.sh`, `tests/unit/*/run.sh` and
+  `--part` the partition's bench, `--design build/eco/errors_clear/design.json` the 1.2
+  sources); `tests/relay/run.sh`, `tests/unit/*/run.sh` and
   `tests/scan/run.sh` run the relay, unit and scan shift benches.
 - The kit's whole DRC deck runs once a release with `signoff run signoff/LEVEL_drc.toml
-  --only drc` (runs/2026-12-23-drc.rst).
+  --only drc` (runs/2026-12-23-drc.rst), for release 1.2 with
+  `signoff/aoa_top_eco_drc.toml`.
 
 The project needs the machine's `signoff` command, which is its sign-off; only SIGNOFF
 PASS counts as signed off. Synthesis, place-and-route, simulation and equivalence tools
@@ -128,13 +162,15 @@ commit whose sources built the layouts, the commit at which the release runs wer
 and the last commit of the release's records, which this overview's own commit follows.
 Integration takes from `make views` the GDS, LEF, Liberty (slow, typical, fast), netlists
 with and without supplies, SPEF per corner and the stand-alone SDC of each mode, for both
-levels, and the notes in doc/integration.rst and doc/skew_schedule.rst. The views are
-built files and are not committed.
+levels, and the notes in doc/integration.rst and doc/skew_schedule.rst. From release 1.2
+the top's views come from `make errors-clear-views`. The views are built files and are
+not committed.
 
 | Release | Layouts | Release runs | Last record | What changed |
 |---|---|---|---|---|
 | 1.0 | a64ebda | 0c47b4d | b508e8b | first signed-off release |
 | 1.1 | 6d6b6c6 | 8f1564c | f398bc9 | crossing bounds derived from the handshakes; a 0.75 ns data slew limit; spare cells at both levels and the layout fingerprints; the kit's whole DRC deck run on both levels; local tie cells for constants; the timing view's pin-wire allowance at the top's inputs; the simulator as default of the own simulation scripts |
+| 1.2 | 4912d4e | 2b123f8 | 1697dd6 | ERRORS cleared per count (bit 0, bit 16) as a metal-only ECO of the 1.1 top on five spare cells; new masks Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5 of the top, every other layer and the partition as 1.1 |
 
 ## Documents
 
