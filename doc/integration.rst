@@ -499,8 +499,8 @@ A metal-only fix takes the nearest full cluster to the logic that it changes:
   tie net, and ``RESET_B`` goes to the domain's reset where the register needs one. The
   chain order and lengths stay as delivered.
 - A diode is wired to a rerouted net that breaks an antenna rule.
-- A used cell keeps its name. The layout check then reports it as no longer tied, which
-  the fix's own sign-off configuration lists.
+- A used cell keeps its name. The fix lists its used cells (``spares.txt`` of the ECO),
+  and the layout check holds those to be untied and every other spare to be tied.
 
 Such a fix changes only metal and via layers. ``make fingerprint`` writes each level's
 placed cells and a digest of its base layers (every layer of the kit but the metal and via
