@@ -235,7 +235,7 @@ check-crossings: $(TOP)/final.odb $(PART)/aoa_part_slow.lib
 
 # The reference model's own tests, where they exist.
 model:
-	@if [ -f tests/test_model.py ]; then python3 -m pytest -q tests/test_model.py; else echo "no model tests yet"; fi
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_errors.py
 
 images: $(PART)/final.odb $(TOP)/final.odb
 	mkdir -p doc/images
@@ -290,7 +290,7 @@ xprop: $(PART)/synth.v $(TOP)/synth.v
 scan-shift: $(PART)/placed.odb $(TOP)/placed.odb
 	FLOW_BUILD=$(BUILD) SCAN_BUILD=$(BUILD)/scan tests/scan/run.sh
 
-ci: model bench flow flow-routed early check-floorplan check-layout check-flat check-crossings equiv-ci xprop eco-ci
+ci: model bench flow flow-routed early check-floorplan check-layout check-flat check-crossings equiv-ci xprop
 
 # LANES SWEEP, HAND-OFF VIEWS
 include tests/lanes/lanes.mk
@@ -298,33 +298,28 @@ include flow/views.mk
 include eco/eco.mk
 
 # SIGN-OFF
-# Every level from an empty build folder to GDS, ECO stages included, and release 1.2's
-# ECO on the rebuilt 1.1 top once its fingerprint holds. Then the whole sign-off of the
-# partition, of the 1.1 top and of the 1.2 top, each in both modes, and the project's own
-# checks of both tops. Every step runs; the target fails when any of them failed.
+# Every level from an empty build folder to GDS, ECO stages included. Then the whole
+# sign-off of the partition and of the top, each in both modes, and the project's own
+# checks. Every step runs; the target fails when any of them failed.
 # SIGNOFF_ARGS takes --record or --release.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_ARGS ?=
-OWN_CHECKS := scan-shift xprop check-flat check-crossings check-layout check-floorplan equiv-ci
+OWN_CHECKS := model scan-shift xprop check-flat check-crossings check-layout check-floorplan equiv-ci
 .PHONY: signoff scan-shift
 signoff:
-	rm -rf $(PART) $(TOP) $(BUILD)/signoff $(BUILD)/scan $(BUILD)/xprop $(ERRORS_ECO)
+	rm -rf $(PART) $(TOP) $(BUILD)/signoff $(BUILD)/scan $(BUILD)/xprop
 	$(MAKE) flow-routed
 	@mkdir -p $(BUILD)/signoff; failed=""; \
-	$(MAKE) --no-print-directory eco > $(BUILD)/signoff/eco.log 2>&1 || failed="$$failed eco"; \
-	grep -E '^(fingerprint|errors eco|splice):' $(BUILD)/signoff/eco.log || true; \
 	$(SIGNOFF) run signoff/aoa_part.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/aoa_part \
 	  $(SIGNOFF_ARGS) || failed="$$failed aoa_part"; \
 	$(SIGNOFF) run signoff/aoa_top.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) -D reports=$(BUILD)/signoff \
 	  --out $(BUILD)/signoff/aoa_top $(SIGNOFF_ARGS) || failed="$$failed aoa_top"; \
-	$(SIGNOFF) run signoff/aoa_top_eco.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) -D reports=$(BUILD)/signoff \
-	  --out $(BUILD)/signoff/aoa_top_eco $(SIGNOFF_ARGS) || failed="$$failed aoa_top_eco"; \
-	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS); do \
+	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check > $(BUILD)/signoff/$$check.log 2>&1 || failed="$$failed $$check"; \
 	  tail -n 30 $(BUILD)/signoff/$$check.log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: the partition, both tops and every own check passed"
+	echo "make signoff: the partition, the top and every own check passed"
 
 clean:
 	rm -rf $(PART) $(TOP)

@@ -90,7 +90,8 @@
       "+test=core_reset +seed=1",
       "+test=domain_resets +seed=1",
       "+test=all_resets +seed=1",
-      "+test=all_resets +seed=2"
+      "+test=all_resets +seed=2",
+      "+test=errors_clear"
     ]
   },
   "spec": "doc/specification.rst",

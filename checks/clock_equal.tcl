@@ -2,9 +2,9 @@ proc setting {name default} {
     expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
 }
 set base_build [setting BASE_BUILD build/aoa_top]
-set eco_build [setting ECO_BUILD build/eco/errors_clear/aoa_top]
+set eco_build [setting ECO_BUILD build/eco/aoa_top]
 set part_build [setting PART_BUILD build/aoa_part]
-set work [setting CLOCK_WORK build/eco/errors_clear/clock_equal]
+set work [setting CLOCK_WORK build/eco/clock_equal]
 set layout [setting LAYOUT ""]
 set corners [setting CLOCK_CORNERS {slow fast}]
 set limit 0.001                ;# ns, each arrival against the base layout

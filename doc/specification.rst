@@ -655,8 +655,8 @@ written data, as the interface specification's register table gives:
 - A count cleared in a cycle with one of its own events restarts at 1. A count that the
   write leaves counts its events through the write, saturation included.
 
-Release 1.1 clears both counts on any write. Release 1.2 is a metal-only change of the
-1.1 top (``eco/errors_clear``, the RTL freeze below).
+Release 1.1 clears both counts on any write. Release 1.2 was a metal-only change of the
+1.1 top; from release 1.3 the rule stands in ``rtl/`` (the RTL freeze below).
 
 Result queue and ended list
 ---------------------------
@@ -1413,8 +1413,7 @@ RTL freeze
 The RTL is frozen at commit 68f2235: the files in ``rtl/`` stand as they are at that
 commit, and the outline above comes from their synthesis. A later change to ``rtl/`` needs
 a reason from a sign-off report, a review finding or a failing test, and is listed in this
-section with that reason. Three have been made in ``rtl/``, and a fourth is a patch for
-release 1.2:
+section with that reason. The changes:
 
 ``f14fed6``, result queue (``rtl/top_result_queue.sv``)
     Reason: the top's placement timing report. Synthesis shared the queue's use of each
@@ -1444,6 +1443,13 @@ release 1.2:
 ``eco/errors_clear``, ERRORS clear per count (``rtl/top_apb_regs.sv``, release 1.2)
     Reason: the gateway firmware logs late descriptors and link errors on different
     schedules, and a write that clears both counts loses one of them. Release 1.2 clears
-    each count on its own bit (Error counters, above). The change is a patch that make
-    applies to a copy of the sources, with the bench and reference model changes, so
-    that ``rtl/`` still builds release 1.1, whose base layers the 1.2 layout keeps.
+    each count on its own bit (Error counters, above). In release 1.2 the change was a
+    patch that make applied to a copy of the sources, with the bench and reference model
+    changes, so that ``rtl/`` still built release 1.1, whose base layers the 1.2 layout kept.
+
+Fold of release 1.2 (``rtl/top_apb_regs.sv``, ``tb/aoa_harness.sv``, ``model/``, ``tests/``, release 1.3)
+    Reason: release 1.3 is a full-layer spin with 1.2's function. The release 1.2 RTL,
+    model and bench patches are applied to the sources themselves, the bench's
+    ``+test=errors_clear`` run joins design.json, and the patches leave the tree.
+    ``make signoff`` builds release 1.3 only; release 1.2 is rebuilt from the commit of its
+    layouts (README, release history).

@@ -459,6 +459,29 @@ def unpack_result(word):
     }
 
 
+# ERROR COUNTS
+# ERRORS[15:0] counts late descriptors and ERRORS[31:16] link errors. From release 1.2 a
+# write clears a count only when its own bit (0 or 16) of the data is 1.
+ERRORS_LATE_CLEAR_BIT = 0
+ERRORS_LINK_CLEAR_BIT = 16
+ERRORS_COUNT_MAX = 0xFFFF
+
+
+def count_cycle(count, event, clear):
+    """A count after one core cycle: the clear acts first, then the event, up to 0xFFFF."""
+    count = 0 if clear else count
+    return min(count + int(event), ERRORS_COUNT_MAX)
+
+
+def errors_cycle(errors, late_event=False, link_event=False, write=None):
+    """ERRORS after one core cycle with its events and the data of a write to it, if any."""
+    late_clear = write is not None and bool(write >> ERRORS_LATE_CLEAR_BIT & 1)
+    link_clear = write is not None and bool(write >> ERRORS_LINK_CLEAR_BIT & 1)
+    late = count_cycle(errors & 0xFFFF, late_event, late_clear)
+    link = count_cycle(errors >> 16 & 0xFFFF, link_event, link_clear)
+    return link << 16 | late
+
+
 # NOISE
 def xorshift(state):
     state ^= (state << 13) & 0xFFFFFFFF

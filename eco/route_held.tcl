@@ -1,3 +1,6 @@
+# Held-net routing for a metal-only change of a routed top: ECO_DIR holds the edited DEF
+# (edited.def) and the names of the nets whose pins changed (nets.txt). Only those nets are
+# routed; every other wire is held, and eco/splice.py puts the new wires into the edited DEF.
 source flow/lib/kit.tcl
 source flow/aoa_top/setup.tcl
 set out $::env(ECO_DIR)
@@ -22,7 +25,7 @@ foreach net [$block getNets] {
         continue
     }
     if {[$net getName] in $touched} {
-        error "errors eco: touched net [$net getName] still has wires"
+        error "held-net route: touched net [$net getName] still has wires"
     }
     set special [odb::dbSWire_create $net ROUTED]
     odb::dbWireShapeItr_begin $shapes $wire
@@ -46,7 +49,7 @@ foreach net [$block getNets] {
     $net setSpecial
     incr held
 }
-puts "errors eco: $held nets held as $boxes special shapes"
+puts "held-net route: $held nets held as $boxes special shapes"
 
 # CLOCK KEEPOUT
 # A new wire that runs beside a clock wire adds coupling to it and moves the arrivals
@@ -92,7 +95,7 @@ foreach net [$block getNets] {
         }
     }
 }
-puts "errors eco: [llength $keepouts] clock wire keepouts of $clock_keepout um"
+puts "held-net route: [llength $keepouts] clock wire keepouts of $clock_keepout um"
 
 # ROUTING
 foreach {layer adjustment} $layer_adjustments {
@@ -130,14 +133,14 @@ if {[llength $kept]} {
     puts $handle [join $kept "\n"]
 }
 close $handle
-puts "errors eco: [expr {[llength $kept] / 3}] router violations, $dropped of held nets in clock keepouts left out"
+puts "held-net route: [expr {[llength $kept] / 3}] router violations, $dropped of held nets in clock keepouts left out"
 check_antennas -report_file $out/antennas.txt
 
 # ROUTED NETS
 foreach name $touched {
     set net [$block findNet $name]
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-        error "errors eco: $name is left without a route"
+        error "held-net route: $name is left without a route"
     }
 }
 # TOUCHED NETS ALONE

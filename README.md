@@ -18,6 +18,12 @@ north edge. Placed and final pictures of both levels are in doc/images/, made by
 
 ## Status
 
+Release 1.3 (power recovery at the sustained workload) is in work on main. Release 1.2's
+sources are folded into `rtl/`, `tb/`, `model/` and `tests/`, so main now builds 1.2's
+function as a full-layer spin; the figures below are still those of release 1.2, built
+from 4912d4e. Release 1.2 is rebuilt with `git checkout 4912d4e && make signoff` (it
+rebuilds 1.1, holds it to the 1.1 fingerprint and runs the ECO).
+
 Release 1.2 is release 1.1 with one change of the ERRORS register, made as a metal-only
 ECO of the 1.1 top with its spare cells: a write clears ERRORS[15:0] only when its bit 0
 is 1 and ERRORS[31:16] only when its bit 16 is 1. The partition and every base layer are
@@ -48,15 +54,10 @@ at 2b123f8 (runs/2026-12-24-errors-eco.rst).
   base layer do not.
 - The hand-off views of the 1.2 top are written from the ECO's database
   (`make errors-clear-views`), each read back, beside the partition's 1.1 views.
-- The RTL in `rtl/` is release 1.1's. Release 1.2's sources are the patches in
-  `eco/errors_clear/`, which make applies to a copy; the specification's "RTL freeze"
-  section lists the change with its reason.
-
-![release 1.2 ECO](doc/images/aoa_top_eco.png)
-
-The ECO of release 1.2 in the east of the top's band, around `u_apb_regs`: the 16
-rerouted nets (green) and the five spare cells that carry the new clears (yellow), over
-the 1.1 cells. Every other wire is 1.1's (`make eco-image`, layouts of 4912d4e).
+- At 4912d4e the RTL in `rtl/` was release 1.1's, and release 1.2's sources were
+  patches that make applied to a copy; on main they are folded into the sources (the
+  specification's "RTL freeze" section). The picture of the 1.2 ECO, with its generator,
+  is in the tree at 3a9da51 (`doc/images/aoa_top_eco.png`, `make eco-image`).
 
 Open:
 - The top's bench runs take 70 to 91 s of CPU against the 40 s that the sign-off
@@ -116,38 +117,30 @@ core with the partitions (90.3%).
   testbench, coverage and mutants under the sign-off command at both levels; the flow at
   full size through the ECO stage and GDS at both levels; the early sign-off run on each
   placed level; the floorplan, layout, flat timing and crossing checks; the equivalence
-  proofs; the four-state reset simulation; and release 1.2's ECO on the rebuilt 1.1 top,
-  with its own checks and the bench of its patched sources (`make eco-ci`).
-- `make signoff` rebuilds both levels from an empty build folder, checks the rebuilt 1.1
-  against its fingerprint and runs the 1.2 ECO, runs the whole sign-off of `aoa_part`,
-  of the 1.1 top (`signoff/aoa_top.toml`) and of the 1.2 top
-  (`signoff/aoa_top_eco.toml`), and the own checks of both tops (`scan-shift`, `xprop`,
-  `check-flat`, `check-crossings`, `check-layout`, `check-floorplan`, `equiv-ci`;
-  `eco-checks`, `check-clock-equal`, `eco-equiv`, `eco-model`, `eco-layers`), and fails
-  if any of them fails. `SIGNOFF_ARGS=--record` renews runs/signoff.csv, `--release`
-  applies the release bars.
-- `make eco` builds release 1.2 on this build's 1.1 top: the fingerprint check, the
-  patched copy of the sources in `build/eco/errors_clear/`, its synthesis, and the ECO's
-  database, DEF, netlist, SPEF per corner and GDS in `build/eco/errors_clear/aoa_top/`
-  (`eco/eco.mk`, scripts in `eco/errors_clear/`). `make errors-clear-views` writes the
-  1.2 top's hand-off views, and `make eco-ci` runs the ECO and its checks as CI does.
+  proofs; and the four-state reset simulation.
+- `make signoff` rebuilds both levels from an empty build folder, runs the whole sign-off
+  of `aoa_part` and `aoa_top` and the own checks (`model`, `scan-shift`, `xprop`,
+  `check-flat`, `check-crossings`, `check-layout`, `check-floorplan`, `equiv-ci`), and
+  fails if any of them fails. `SIGNOFF_ARGS=--record` renews runs/signoff.csv, `--release`
+  applies the release bars. The model's tests need Python's pytest, which `.ci/run`
+  installs (`python3 -m pip install pytest`).
+- `eco/` keeps the general parts of a metal-only change: `make fingerprint-check` (the
+  rebuilt layouts against signoff/fingerprint), held-net routing (`eco/route_held.tcl`,
+  `eco/splice.py`) and `make check-clock-equal` (clock arrivals against the base layout).
 - `make flow-routed` builds both levels through the ECO stage, GDS and the partition's
   timing views under `build/` (a stage reruns when the content of its inputs changes);
   `make flow` stops after placement. `make images` draws the pictures.
 - `make views` writes the hand-off views of both levels into `build/views/`, each read
   back; `make views-broken` shows each read-back failing on a broken view, and
   `make views-ports SIGNOFF_REPORTS=...` compares the timing views with a sign-off run.
-- `make fingerprint` writes each level's placed cells and base-layer digest, and
-  `make spare-dry-run` tries the next release's register change on the spare cells.
+- `make fingerprint` writes each level's placed cells and base-layer digest.
 - `make doc-tables` regenerates the layout tables of the documents, `make lanes` the
   LANES sweep, `make model` the reference model's tests.
 - `tests/run_bench.sh` runs the bench outside sign-off (`--long` adds the SF12 run,
-  `--part` the partition's bench, `--design build/eco/errors_clear/design.json` the 1.2
-  sources); `tests/relay/run.sh`, `tests/unit/*/run.sh` and
+  `--part` the partition's bench); `tests/relay/run.sh`, `tests/unit/*/run.sh` and
   `tests/scan/run.sh` run the relay, unit and scan shift benches.
 - The kit's whole DRC deck runs once a release with `signoff run signoff/LEVEL_drc.toml
-  --only drc` (runs/2026-12-23-drc.rst), for release 1.2 with
-  `signoff/aoa_top_eco_drc.toml`.
+  --only drc` (runs/2026-12-23-drc.rst).
 
 The project needs the machine's `signoff` command, which is its sign-off; only SIGNOFF
 PASS counts as signed off. Synthesis, place-and-route, simulation and equivalence tools
@@ -162,8 +155,8 @@ commit whose sources built the layouts, the commit at which the release runs wer
 and the last commit of the release's records, which this overview's own commit follows.
 Integration takes from `make views` the GDS, LEF, Liberty (slow, typical, fast), netlists
 with and without supplies, SPEF per corner and the stand-alone SDC of each mode, for both
-levels, and the notes in doc/integration.rst and doc/skew_schedule.rst. From release 1.2
-the top's views come from `make errors-clear-views`. The views are built files and are
+levels, and the notes in doc/integration.rst and doc/skew_schedule.rst. Release 1.2's
+top views came from its ECO database (`make errors-clear-views` at 4912d4e). The views are built files and are
 not committed.
 
 | Release | Layouts | Release runs | Last record | What changed |
