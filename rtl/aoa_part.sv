@@ -131,6 +131,7 @@ module aoa_part
   logic [31:0]                 snap_write_data;
 
   part_tracker u_tracker (
+    .scan_en (scan_en),
     .clk                (core_clk),
     .rst_n              (core_rst_n),
     .chunk_write_valid  (chunk_write_valid),
@@ -186,6 +187,7 @@ module aoa_part
   // LANES
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     part_lane u_lane (
+      .scan_en (scan_en),
       .clk            (core_clk),
       .rst_n          (core_rst_n),
       .phase          (lane_phase[lane]),
@@ -219,6 +221,7 @@ module aoa_part
 
   // FINISH
   part_finish u_finish (
+    .scan_en (scan_en),
     .clk            (core_clk),
     .rst_n          (core_rst_n),
     .capture        (finish_capture),
@@ -251,6 +254,7 @@ module aoa_part
   logic [31:0] snap_ram_rdata;
 
   part_snapshot_fifo u_snapshot_fifo (
+    .scan_en (scan_en),
     .clk         (core_clk),
     .rst_n       (core_rst_n),
     .write_valid (snap_write_valid),

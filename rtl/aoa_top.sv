@@ -348,6 +348,7 @@ module aoa_top
         ) u_relay (
           .clk       (core_clk),
           .rst_n     (core_reset_n),
+          .scan_en   (scan_en),
           .in_valid  (g_point[stage].opening_valid),
           .in_ready  (g_point[stage].opening_ready),
           .in_data   (g_point[stage].opening_data),
@@ -367,6 +368,7 @@ module aoa_top
         ) u_relay (
           .clk       (core_clk),
           .rst_n     (core_reset_n),
+          .scan_en   (scan_en),
           .in_valid  (g_point[stage].snapshot_valid),
           .in_ready  (g_point[stage].snapshot_ready),
           .in_data   (g_point[stage].snapshot_data),
@@ -384,6 +386,7 @@ module aoa_top
 
   // DESCRIPTOR INTAKE
   top_descriptor u_descriptor (
+    .scan_en (scan_en),
     .core_clk          (core_clk),
     .rst_n             (core_reset_n),
     .desc_valid        (desc_valid),
@@ -415,6 +418,7 @@ module aoa_top
 
   // SNAPSHOT JOIN
   top_snapshot_join u_join (
+    .scan_en (scan_en),
     .core_clk         (core_clk),
     .rst_n            (core_reset_n),
     .snap_valid       (snap_valid),
@@ -564,6 +568,7 @@ module aoa_top
 
   // TIME STAMP
   top_timestamp u_timestamp (
+    .scan_en (scan_en),
     .core_clk            (core_clk),
     .rst_n               (core_reset_n),
     .gray                (tbase_gray),
@@ -590,6 +595,7 @@ module aoa_top
 
   // RESULT QUEUE
   top_result_queue u_result_queue (
+    .scan_en (scan_en),
     .core_clk       (core_clk),
     .rst_n          (core_reset_n),
     .ended_valid    (ended_valid),
@@ -629,6 +635,7 @@ module aoa_top
 
   // TIME BASE
   top_time_base u_time_base (
+    .scan_en (scan_en),
     .tbase_clk          (tbase_clk),
     .tbase_rst_n        (tbase_reset_n),
     .tbase_link_rst_n   (tbase_link_reset_n),
@@ -643,6 +650,7 @@ module aoa_top
 
   // APB REGISTERS
   top_apb_regs u_apb_regs (
+    .scan_en (scan_en),
     .apb_pclk          (apb_pclk),
     .apb_rst_n         (apb_reset_n),
     .apb_link_rst_n    (apb_link_reset_n),

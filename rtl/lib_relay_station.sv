@@ -3,6 +3,7 @@ module lib_relay_station #(
   parameter int WIDTH = 32
 ) (
   input  logic             clk,
+  input  logic             scan_en, // forces the clock gates open in shift
   input  logic             rst_n,
   input  logic             in_valid,
   output logic             in_ready,
@@ -35,17 +36,37 @@ module lib_relay_station #(
     end
   end
 
-  // Data registers carry no reset; their valid bits guard them.
-  always_ff @(posedge clk) begin
-    if (out_ready || !main_full) begin
-      if (spare_full) begin
-        main_data <= spare_data;
-      end else if (in_valid) begin
-        main_data <= in_data;
-      end
-    end else if (in_valid && !spare_full) begin
-      spare_data <= in_data;
-    end
+  // DATA REGISTERS
+  // Each holds in most cycles, so each is clocked only when it loads. Their valid bits
+  // guard them, so they carry no reset.
+  logic main_load;
+  logic spare_load;
+  logic main_clk;
+  logic spare_clk;
+
+  assign main_load = (out_ready | ~main_full) & (spare_full | in_valid);
+  assign spare_load = ~(out_ready | ~main_full) & in_valid & ~spare_full;
+
+  lib_clock_gate u_main_gate (
+    .clk       (clk),
+    .enable    (main_load),
+    .scan_en   (scan_en),
+    .gated_clk (main_clk)
+  );
+
+  lib_clock_gate u_spare_gate (
+    .clk       (clk),
+    .enable    (spare_load),
+    .scan_en   (scan_en),
+    .gated_clk (spare_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    main_data <= spare_full ? spare_data : in_data;
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= in_data;
   end
 
 endmodule

@@ -3,6 +3,7 @@ module part_finish
   import aoa_pkg::*;
 (
   input  logic                     clk,
+  input  logic                     scan_en, // forces the clock gates open in shift
   input  logic                     rst_n,
 
   // LANE TAILS

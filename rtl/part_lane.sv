@@ -3,6 +3,7 @@ module part_lane
   import aoa_pkg::*;
 (
   input  logic                  clk,
+  input  logic                  scan_en, // forces the clock gates open in shift
   input  logic                  rst_n,
   input  logic [4:0]            phase,          // slot cycle modulo 24
   input  logic [CHUNK_BITS-1:0] data_chunk,

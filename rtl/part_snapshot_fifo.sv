@@ -1,6 +1,7 @@
 // Snapshot FIFO of 85 three-word snapshots in the 256x32 RAM, driving the snapshot link.
 module part_snapshot_fifo (
   input  logic        clk,
+  input  logic        scan_en, // forces the clock gates open in shift
   input  logic        rst_n,
 
   // LANE WRITES, ONE CYCLE AHEAD
@@ -103,6 +104,7 @@ module part_snapshot_fifo (
   ) u_link (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (capture_valid),
     .in_ready  (capture_ready),
     .in_data   (capture),

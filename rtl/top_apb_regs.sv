@@ -4,6 +4,7 @@ module top_apb_regs
 (
   // APB DOMAIN
   input  logic                  apb_pclk,
+  input  logic                  scan_en,  // forces the clock gates open in shift
   input  logic                  apb_rst_n,
   input  logic                  apb_link_rst_n,
   input  logic                  core_rst_n_in_apb,

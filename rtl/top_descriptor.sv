@@ -3,6 +3,7 @@ module top_descriptor
   import aoa_pkg::*;
 (
   input  logic                  core_clk,
+  input  logic                  scan_en,  // forces the clock gates open in shift
   input  logic                  rst_n,
 
   // DESCRIPTOR PORT

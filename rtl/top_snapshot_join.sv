@@ -3,6 +3,7 @@ module top_snapshot_join
   import aoa_pkg::*;
 (
   input  logic             core_clk,
+  input  logic             scan_en,  // forces the clock gates open in shift
   input  logic             rst_n,
 
   // SNAPSHOT LINKS

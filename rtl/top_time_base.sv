@@ -2,6 +2,7 @@
 module top_time_base (
   // TIME-BASE DOMAIN
   input  logic        tbase_clk,
+  input  logic        scan_en,   // forces the clock gates open in shift
   input  logic        tbase_rst_n,
   input  logic        tbase_link_rst_n,
   input  logic        tbase_sync,
