@@ -80,3 +80,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched in the layout"
+
+# POWER GOAL OF RELEASE 1.3
+# On the workload at the typical corner (59.8 mW in 1.2).
+[[goal]]
+figure = "power_mw"
+max = 50.0

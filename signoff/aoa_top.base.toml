@@ -1,7 +1,6 @@
-# The aoa_top configuration without its sources, layout files and [decks] table. Release
-# 1.1 takes its sources and files from aoa_top.files.toml and release 1.2 from
-# aoa_top_eco.files.toml. Each sign-off configuration and its whole-deck variant adds the
-# [decks] table.
+# The aoa_top configuration without its sources, layout files and [decks] table, which
+# come from aoa_top.files.toml. Each sign-off configuration and its whole-deck variant adds
+# the [decks] table.
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -88,3 +87,9 @@ reason = "toggle request and acknowledge of the capture and register handshakes"
 scheme = "qualified"
 from = ["u_time_base.hold_value*", "u_apb_regs.access_*", "u_apb_regs.core_rdata*"]
 reason = "data held stable from the request toggle until the acknowledge returns"
+
+# POWER GOAL OF RELEASE 1.3
+# On the workload at the typical corner, the four partitions included (299.3 mW in 1.2).
+[[goal]]
+figure = "power_mw"
+max = 250.0
