@@ -4,6 +4,7 @@ source flow/lib/report.tcl
 source flow/lib/scan_stitch.tcl
 source flow/lib/ties.tcl
 source flow/lib/spares.tcl
+source flow/lib/gates.tcl
 set block_name $::env(BLOCK)
 source flow/$block_name/setup.tcl
 set build $::env(BUILD_DIR)
@@ -37,6 +38,9 @@ if {$seeded > 0} {
     global_placement -timing_driven -density $density
 }
 
+# CLOCK GATES
+place_gates_beside_banks
+
 # SPARE CELLS
 # Placed on their grid before the chains are stitched, so that the spare flops join the
 # core clock's chains. The detailed placement below legalizes them with the rest.
@@ -69,5 +73,6 @@ estimate_parasitics -placement
 
 # REPORTS
 report_placed $build
+report_gate_spread $build/gates_placed.txt
 write_db $build/placed.odb
 write_def $build/placed.def
