@@ -296,6 +296,7 @@ ci: model bench flow flow-routed early check-floorplan check-layout check-flat c
 include tests/lanes/lanes.mk
 include flow/views.mk
 include eco/eco.mk
+include scripts/shift_power.mk
 
 # SIGN-OFF
 # Every level from an empty build folder to GDS, ECO stages included. Then the whole

@@ -8,6 +8,8 @@ levels=("$@")
 flow_build=${FLOW_BUILD:-build}        # holds LEVEL/placed.odb
 scan_build=${SCAN_BUILD:-build/scan}
 top_final=${SCAN_TOP_FINAL:-}          # a top folder whose final.odb and final.v are shifted as they stand
+part_final=${SCAN_PART_FINAL:-}        # the same for the partition, whose netlist the top then takes
+dump=${SCAN_DUMP:-0}                   # 1: the shift run writes LEVEL/shift.vcd over the full chains
 stitch=${STITCH:-0}                    # 1: stitch a database that was placed without chains
 threads=4
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
@@ -23,9 +25,13 @@ fail() {
     failures=$((failures + 1))
 }
 
+part_netlist=$scan_build/aoa_part/netlist.v
+[ -z "$part_final" ] || part_netlist=$part_final/final.v
+
 # Runs the shift bench on a chain file; the result is the bench's last line.
 simulate() {
     local level=$1 chains=$2 log=$3
+    shift 3
     local files=$scan_build/$level/files.f
     {
         echo "--timescale 1ns/1ps"
@@ -34,12 +40,12 @@ simulate() {
         echo "-v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
         echo "-v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
         echo "-v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
-        [ "$level" = aoa_top ] && echo "$scan_build/aoa_part/netlist.v"
+        [ "$level" = aoa_top ] && echo "$part_netlist"
         echo "$netlist"
         echo "tests/scan/scan_check.sv"
         echo "tests/scan/tb_${level#aoa_}.sv"
     } > "$files"
-    local plusargs=(+chains=$chains)
+    local plusargs=(+chains=$chains "$@")
     [ "$level" = aoa_top ] && plusargs+=(+part_chains=$scan_build/aoa_part/chains.txt)
     $sim -f "$files" --top tb "${plusargs[@]}" > "$log" 2>&1 &&
         grep -q "^scan: pass" "$log"
@@ -50,13 +56,16 @@ for level in "${levels[@]}"; do
     mkdir -p "$out"
 
     # NETLIST
-    # A metal-only change edits the top's netlist after the flow, so a final top is read as
-    # it stands and not stitched again from its placement.
+    # A final layout is read as it stands and not stitched again from its placement. A
+    # metal-only change edits the top's netlist after the flow, and shift power is
+    # estimated on the final netlists.
     layout=$flow_build/$level
-    if [ "$level" = aoa_top ] && [ -n "$top_final" ]; then
-        layout=$top_final
-        database=$top_final/final.odb
-        netlist=$top_final/final.v
+    final=$part_final
+    [ "$level" = aoa_top ] && final=$top_final
+    if [ -n "$final" ]; then
+        layout=$final
+        database=$final/final.odb
+        netlist=$final/final.v
         for file in "$database" "$netlist"; do
             [ -s "$file" ] || { fail "$level: $file is missing"; continue 2; }
         done
@@ -80,7 +89,9 @@ for level in "${levels[@]}"; do
     fi
 
     # SHIFT
-    if simulate "$level" "$out/chains.txt" "$out/sim.log"; then
+    dump_args=()
+    [ "$dump" = 1 ] && dump_args=(+dump=$out/shift.vcd)
+    if simulate "$level" "$out/chains.txt" "$out/sim.log" "${dump_args[@]}"; then
         tail -n 1 "$out/sim.log"
     else
         grep "^scan:\|ERROR\|rror" "$out/sim.log" | head -n 20

@@ -18,6 +18,7 @@ module scan_check #(
   int          part_pass [CHAINS];
   int          errors;
   int          cycles;
+  bit          filled;     // every flop holds a bit of the pattern
 
   // CHAIN FILE
   // One line a chain: bit, length, partition chain passed through (-1: none), inversion.
@@ -83,6 +84,7 @@ module scan_check #(
     // SHIFT
     // Before a falling edge's new input, the output holds the bit sent length edges ago.
     for (int cycle = 0; cycle < cycles; cycle++) begin
+      filled = cycle >= longest;
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (cycle >= length[chain] && cycle < length[chain] + CHECKED) begin
           if (scan_out[chain] !== (sent[chain][cycle - length[chain]] ^ inverted[chain])) begin

@@ -39,4 +39,16 @@ module tb;
 
   aoa_part u_dut (.*);
 
+  // ACTIVITY DUMP
+  // The dump starts once every chain is full, so that it holds shift cycles only and no
+  // unknown flop.
+  initial begin
+    string dump;
+    if ($value$plusargs("dump=%s", dump)) begin
+      wait (u_check.filled);
+      $dumpfile(dump);
+      $dumpvars(1, u_dut);
+    end
+  end
+
 endmodule
