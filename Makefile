@@ -297,6 +297,7 @@ include tests/lanes/lanes.mk
 include flow/views.mk
 include eco/eco.mk
 include scripts/shift_power.mk
+include scripts/power.mk
 
 # SIGN-OFF
 # Every level from an empty build folder to GDS, ECO stages included. Then the whole
