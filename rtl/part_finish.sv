@@ -95,7 +95,6 @@ module part_finish
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid <= 1'b0;
       step1 <= 1'b0;
       step2 <= 1'b0;
       step3 <= 1'b0;
@@ -103,27 +102,40 @@ module part_finish
       step1 <= capture;
       step2 <= step1;
       step3 <= step2;
-      if (capture) begin
-        valid <= lane_process;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      for (int k = 0; k < 6; k++) begin
-        fin[k] <= raise ? raised(value[k], first_raise) : value[k];
-      end
-      code <= raise ? lane_code + 2'd1 : lane_code;
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (capture_lane == 2'(lane)) begin
-          slot <= tail_slot[lane];
-          entry <= tail_entry[lane];
-          symbol <= tail_symbol[lane];
-          snap <= tail_snap[lane];
-          last <= tail_last[lane];
-          late <= tail_late[lane];
-        end
+  // CAPTURE GATE
+  logic capture_clk;
+
+  lib_clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (capture),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid <= 1'b0;
+    end else begin
+      valid <= lane_process;
+    end
+  end
+
+  always_ff @(posedge capture_clk) begin
+    for (int k = 0; k < 6; k++) begin
+      fin[k] <= raise ? raised(value[k], first_raise) : value[k];
+    end
+    code <= raise ? lane_code + 2'd1 : lane_code;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (capture_lane == 2'(lane)) begin
+        slot <= tail_slot[lane];
+        entry <= tail_entry[lane];
+        symbol <= tail_symbol[lane];
+        snap <= tail_snap[lane];
+        last <= tail_last[lane];
+        late <= tail_late[lane];
       end
     end
   end

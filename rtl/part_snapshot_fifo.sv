@@ -48,10 +48,42 @@ module part_snapshot_fifo (
   assign fetch = ~store & (occupancy != 8'd0) & (items <= 3'd2);
   assign pop = snap_valid & snap_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // POINTER GATES
+  logic write_clk;
+  logic read_clk;
+
+  lib_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (store),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  lib_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (fetch),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= 8'd0;
+    end else begin
+      write_pointer <= write_pointer + 8'd1;
+    end
+  end
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
       read_pointer <= 8'd0;
+    end else begin
+      read_pointer <= read_pointer + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       discard <= 1'b0;
       items <= 3'd0;
       ram_enable <= 1'b0;
@@ -61,12 +93,6 @@ module part_snapshot_fifo (
     end else begin
       if (write_valid && write_first) begin
         discard <= ~room;
-      end
-      if (store) begin
-        write_pointer <= write_pointer + 8'd1;
-      end
-      if (fetch) begin
-        read_pointer <= read_pointer + 8'd1;
       end
       items <= items + 3'(fetch) - 3'(pop);
       ram_enable <= store | fetch;
