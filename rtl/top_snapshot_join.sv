@@ -61,14 +61,51 @@ module top_snapshot_join
       end
     end
 
-    always_ff @(posedge core_clk) begin
-      if (snap_valid[a] && snap_ready[a]) begin
-        case (word_count[a])
-          2'd0: header[a] <= snap_data[a][29:0];
-          2'd1: peak[a] <= snap_data[a];
-          default: neighbors[a] <= snap_data[a];
-        endcase
-      end
+    // Word registers
+    logic take;
+    logic header_load;
+    logic peak_load;
+    logic neighbors_load;
+    logic header_clk;
+    logic peak_clk;
+    logic neighbors_clk;
+
+    assign take = snap_valid[a] & snap_ready[a];
+    assign header_load = take & (word_count[a] == 2'd0);
+    assign peak_load = take & (word_count[a] == 2'd1);
+    assign neighbors_load = take & (word_count[a] == 2'd2);
+
+    lib_clock_gate u_header_gate (
+      .clk       (core_clk),
+      .enable    (header_load),
+      .scan_en   (scan_en),
+      .gated_clk (header_clk)
+    );
+
+    lib_clock_gate u_peak_gate (
+      .clk       (core_clk),
+      .enable    (peak_load),
+      .scan_en   (scan_en),
+      .gated_clk (peak_clk)
+    );
+
+    lib_clock_gate u_neighbors_gate (
+      .clk       (core_clk),
+      .enable    (neighbors_load),
+      .scan_en   (scan_en),
+      .gated_clk (neighbors_clk)
+    );
+
+    always_ff @(posedge header_clk) begin
+      header[a] <= snap_data[a][29:0];
+    end
+
+    always_ff @(posedge peak_clk) begin
+      peak[a] <= snap_data[a];
+    end
+
+    always_ff @(posedge neighbors_clk) begin
+      neighbors[a] <= snap_data[a];
     end
   end
 
@@ -139,21 +176,29 @@ module top_snapshot_join
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (fire) begin
-      stage_entry <= header[0][SNAP_ENTRY_LSB +: 8];
-      stage_symbol <= header[0][SNAP_SYMBOL_LSB +: 8];
-      stage_last <= header[0][SNAP_LAST_BIT];
-      stage_late <= late_any;
-      stage_exp <= exp_max;
-      for (int a = 0; a < 4; a++) begin
-        stage_x[32*a +: 32] <= {aligned_q[a], aligned_i[a]};
-      end
-      stage_size_i <= size_i;
-      stage_size_q <= size_q;
-      stage_m_lo <= sum_lo;
-      stage_m_hi <= sum_hi;
+  // Stage and slot number registers
+  logic fire_clk;
+
+  lib_clock_gate u_fire_gate (
+    .clk       (core_clk),
+    .enable    (fire),
+    .scan_en   (scan_en),
+    .gated_clk (fire_clk)
+  );
+
+  always_ff @(posedge fire_clk) begin
+    stage_entry <= header[0][SNAP_ENTRY_LSB +: 8];
+    stage_symbol <= header[0][SNAP_SYMBOL_LSB +: 8];
+    stage_last <= header[0][SNAP_LAST_BIT];
+    stage_late <= late_any;
+    stage_exp <= exp_max;
+    for (int a = 0; a < 4; a++) begin
+      stage_x[32*a +: 32] <= {aligned_q[a], aligned_i[a]};
     end
+    stage_size_i <= size_i;
+    stage_size_q <= size_q;
+    stage_m_lo <= sum_lo;
+    stage_m_hi <= sum_hi;
   end
 
   // PEAK MAGNITUDE
@@ -179,18 +224,29 @@ module top_snapshot_join
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (advance && stage_valid) begin
-      set_entry <= stage_entry;
-      set_symbol <= stage_symbol;
-      set_last <= stage_last;
-      set_late <= stage_late;
-      set_exp <= stage_exp;
-      set_x <= stage_x;
-      set_m_lo <= stage_m_lo;
-      set_m_hi <= stage_m_hi;
-      set_m_peak <= sum_peak;
-    end
+  // Output registers
+  logic output_load;
+  logic output_clk;
+
+  assign output_load = advance & stage_valid;
+
+  lib_clock_gate u_output_gate (
+    .clk       (core_clk),
+    .enable    (output_load),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    set_entry <= stage_entry;
+    set_symbol <= stage_symbol;
+    set_last <= stage_last;
+    set_late <= stage_late;
+    set_exp <= stage_exp;
+    set_x <= stage_x;
+    set_m_lo <= stage_m_lo;
+    set_m_hi <= stage_m_hi;
+    set_m_peak <= sum_peak;
   end
 
   // SLOT FREE AND LINK ERRORS
@@ -204,10 +260,8 @@ module top_snapshot_join
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (fire) begin
-      slot_free_id <= header[0][SNAP_SLOT_LSB +: 8];
-    end
+  always_ff @(posedge fire_clk) begin
+    slot_free_id <= header[0][SNAP_SLOT_LSB +: 8];
   end
 
 endmodule

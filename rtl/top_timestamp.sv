@@ -142,14 +142,6 @@ module top_timestamp
       anchor_valid <= 1'b0;
       lost <= 1'b0;
       restart <= 1'b0;
-      anchor_chunk <= '0;
-      anchor_time <= '0;
-      window_chunk <= '0;
-      window_time <= '0;
-      epoch_chunk <= '0;
-      ratio <= 25'd256 << 16;
-      ratio_valid <= 1'b0;
-      reanchored <= 1'b0;
     end else begin
       if (window_write) begin
         restart <= 1'b1;
@@ -162,31 +154,109 @@ module top_timestamp
       if (chunk_pulse && usable) begin
         if (!anchor_valid || lost) begin
           anchor_valid <= 1'b1;
-          anchor_chunk <= chunk_now;
-          anchor_time <= time_now;
-          window_chunk <= chunk_now;
-          window_time <= time_now;
           restart <= 1'b0;
           if (lost) begin
             lost <= 1'b0;
-            reanchored <= 1'b1;
-            epoch_chunk <= chunk_now;
           end
-        end else if (restart || window_write) begin
-          if (!window_write) begin
-            window_chunk <= chunk_now;
-            window_time <= time_now;
-            restart <= 1'b0;
-          end
-        end else if (window_span == window_length) begin
-          ratio <= ratio_measured;
-          ratio_valid <= 1'b1;
-          anchor_chunk <= chunk_now;
-          anchor_time <= time_now;
-          window_chunk <= chunk_now;
-          window_time <= time_now;
+        end else if (restart && !window_write) begin
+          restart <= 1'b0;
         end
       end
+    end
+  end
+
+  // Load conditions at a chunk tick
+  // The gates of these reset banks also open in reset. A two-state bench that starts with
+  // the reset low sees no reset edge, and resets the banks only at a clock edge.
+  logic tick;
+  logic take_anchor;
+  logic window_end;
+  logic anchor_load;
+  logic window_load;
+  logic epoch_load;
+  logic ratio_load;
+  logic anchor_clk;
+  logic window_clk;
+  logic epoch_clk;
+  logic ratio_clk;
+
+  assign tick = chunk_pulse & usable;
+  assign take_anchor = ~anchor_valid | lost;
+  assign window_end = (window_span == window_length);
+  assign ratio_load = tick & ~take_anchor & ~restart & ~window_write & window_end;
+  assign anchor_load = (tick & take_anchor) | ratio_load;
+  assign window_load = tick & (take_anchor | (~window_write & (restart | window_end)));
+  assign epoch_load = tick & lost;
+
+  // Anchor registers
+  lib_clock_gate u_anchor_gate (
+    .clk       (core_clk),
+    .enable    (anchor_load | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (anchor_clk)
+  );
+
+  always_ff @(posedge anchor_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      anchor_chunk <= '0;
+      anchor_time <= '0;
+    end else begin
+      anchor_chunk <= chunk_now;
+      anchor_time <= time_now;
+    end
+  end
+
+  // Window start registers
+  lib_clock_gate u_window_gate (
+    .clk       (core_clk),
+    .enable    (window_load | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_chunk <= '0;
+      window_time <= '0;
+    end else begin
+      window_chunk <= chunk_now;
+      window_time <= time_now;
+    end
+  end
+
+  // Epoch registers
+  lib_clock_gate u_epoch_gate (
+    .clk       (core_clk),
+    .enable    (epoch_load | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (epoch_clk)
+  );
+
+  always_ff @(posedge epoch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      epoch_chunk <= '0;
+      reanchored <= 1'b0;
+    end else begin
+      epoch_chunk <= chunk_now;
+      reanchored <= 1'b1;
+    end
+  end
+
+  // Ratio registers
+  lib_clock_gate u_ratio_gate (
+    .clk       (core_clk),
+    .enable    (ratio_load | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (ratio_clk)
+  );
+
+  always_ff @(posedge ratio_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ratio <= 25'd256 << 16;
+      ratio_valid <= 1'b0;
+    end else begin
+      ratio <= ratio_measured;
+      ratio_valid <= 1'b1;
     end
   end
 
@@ -241,40 +311,105 @@ module top_timestamp
 
   // Datapath registers need no reset: the state machine qualifies every one of them.
   always_ff @(posedge core_clk) begin
-    case (state)
-      IDLE: begin
-        entry <= found_entry;
-        angle <= found_angle;
-        weak_vector <= found_weak;
-        tag <= found_info[INFO_TAG_LSB +: 15];
-        start <= found_info[INFO_START_LSB +: CHUNK_BITS];
-        bin <= found_info[INFO_BIN_LSB +: 12];
-        sf_code <= found_info[INFO_SF_LSB +: 3];
-        frac <= found_info[INFO_FRAC_LSB +: 7];
-        link_flag <= found_info[INFO_LATE_BIT];
-      end
-      DIFFERENCE: begin
-        distance <= start - anchor_chunk;
-        offset <= (12'd0 - bin) & bin_mask;
-        stamp <= anchor_time;
-        time_flag <= !anchor_valid || lost || (reanchored && $signed(start - epoch_chunk) < 0);
-      end
-      SCALE: begin
-        arrival <= $signed({arrival_chunks, 7'd0}) - 28'(frac);
-        product <= {28'd0, ratio};
-      end
-      MULTIPLY: begin
-        product <= {partial, product[24:1]};
-      end
-      ROUND: begin
-        rounded <= $signed(product[52:23]) + $signed({29'd0, product[22]});
-      end
-      SUM: begin
-        stamp <= stamp + 32'(rounded);
-      end
-      default: begin
-      end
-    endcase
+    if (state == IDLE) begin
+      entry <= found_entry;
+      angle <= found_angle;
+      weak_vector <= found_weak;
+      tag <= found_info[INFO_TAG_LSB +: 15];
+      start <= found_info[INFO_START_LSB +: CHUNK_BITS];
+      bin <= found_info[INFO_BIN_LSB +: 12];
+      sf_code <= found_info[INFO_SF_LSB +: 3];
+      frac <= found_info[INFO_FRAC_LSB +: 7];
+      link_flag <= found_info[INFO_LATE_BIT];
+    end
+  end
+
+  // Conversion steps
+  logic difference_load;
+  logic stamp_load;
+  logic arrival_load;
+  logic product_load;
+  logic rounded_load;
+  logic difference_clk;
+  logic stamp_clk;
+  logic arrival_clk;
+  logic product_clk;
+  logic rounded_clk;
+
+  assign difference_load = (state == DIFFERENCE);
+  assign stamp_load = (state == DIFFERENCE) | (state == SUM);
+  assign arrival_load = (state == SCALE);
+  assign product_load = (state == SCALE) | (state == MULTIPLY);
+  assign rounded_load = (state == ROUND);
+
+  // Difference registers
+  lib_clock_gate u_difference_gate (
+    .clk       (core_clk),
+    .enable    (difference_load),
+    .scan_en   (scan_en),
+    .gated_clk (difference_clk)
+  );
+
+  always_ff @(posedge difference_clk) begin
+    distance <= start - anchor_chunk;
+    offset <= (12'd0 - bin) & bin_mask;
+    time_flag <= !anchor_valid || lost || (reanchored && $signed(start - epoch_chunk) < 0);
+  end
+
+  // Stamp register
+  lib_clock_gate u_stamp_gate (
+    .clk       (core_clk),
+    .enable    (stamp_load),
+    .scan_en   (scan_en),
+    .gated_clk (stamp_clk)
+  );
+
+  always_ff @(posedge stamp_clk) begin
+    if (state == SUM) begin
+      stamp <= stamp + 32'(rounded);
+    end else begin
+      stamp <= anchor_time;
+    end
+  end
+
+  // Arrival register
+  lib_clock_gate u_arrival_gate (
+    .clk       (core_clk),
+    .enable    (arrival_load),
+    .scan_en   (scan_en),
+    .gated_clk (arrival_clk)
+  );
+
+  always_ff @(posedge arrival_clk) begin
+    arrival <= $signed({arrival_chunks, 7'd0}) - 28'(frac);
+  end
+
+  // Product register
+  lib_clock_gate u_product_gate (
+    .clk       (core_clk),
+    .enable    (product_load),
+    .scan_en   (scan_en),
+    .gated_clk (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    if (state == MULTIPLY) begin
+      product <= {partial, product[24:1]};
+    end else begin
+      product <= {28'd0, ratio};
+    end
+  end
+
+  // Rounded register
+  lib_clock_gate u_rounded_gate (
+    .clk       (core_clk),
+    .enable    (rounded_load),
+    .scan_en   (scan_en),
+    .gated_clk (rounded_clk)
+  );
+
+  always_ff @(posedge rounded_clk) begin
+    rounded <= $signed(product[52:23]) + $signed({29'd0, product[22]});
   end
 
   assign entry_free_id = entry;
