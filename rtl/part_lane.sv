@@ -72,21 +72,43 @@ module part_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (desc_load) begin
-      prep_slot <= start_slot;
-      prep_running <= start_running;
-      prep_channel <= state_word[5:0];
-      prep_sf <= state_word[8:6];
-      prep_bin <= state_word[20:9];
-      prep_begin <= state_word[40:21];
-      prep_symbols <= state_word[48:41];
-      prep_entry <= state_word[56:49];
-      prep_late <= state_word[57];
-    end
-    if (phase == PHASE_OFFSET) begin
-      prep_offset <= data_chunk - prep_begin;
-    end
+  // Descriptor gate
+  logic descriptor_clk;
+
+  lib_clock_gate u_descriptor_gate (
+    .clk       (clk),
+    .enable    (desc_load),
+    .scan_en   (scan_en),
+    .gated_clk (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
+    prep_slot <= start_slot;
+    prep_running <= start_running;
+    prep_channel <= state_word[5:0];
+    prep_sf <= state_word[8:6];
+    prep_bin <= state_word[20:9];
+    prep_begin <= state_word[40:21];
+    prep_symbols <= state_word[48:41];
+    prep_entry <= state_word[56:49];
+    prep_late <= state_word[57];
+  end
+
+  // Offset gate
+  logic offset_load;
+  logic offset_clk;
+
+  assign offset_load = phase == PHASE_OFFSET;
+
+  lib_clock_gate u_offset_gate (
+    .clk       (clk),
+    .enable    (offset_load),
+    .scan_en   (scan_en),
+    .gated_clk (offset_clk)
+  );
+
+  always_ff @(posedge offset_clk) begin
+    prep_offset <= data_chunk - prep_begin;
   end
 
   // PREP: DECODE
@@ -118,24 +140,35 @@ module part_lane
   logic [11:0] prep_cs;
   logic        prep_wrap;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Decode gate
+  logic decode_load;
+  logic decode_clk;
+
+  assign decode_load = phase == PHASE_DECODE;
+
+  lib_clock_gate u_decode_gate (
+    .clk       (clk),
+    .enable    (decode_load),
+    .scan_en   (scan_en),
+    .gated_clk (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk or negedge rst_n) begin
     if (!rst_n) begin
       prep_process <= 1'b0;
-    end else if (phase == PHASE_DECODE) begin
+    end else begin
       prep_process <= prep_valid & ((tracking & in_range) | overdue);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase == PHASE_DECODE) begin
-      prep_zero <= overdue;
-      prep_fresh <= ~prep_running | (chunk_in_symbol == '0);
-      prep_snap <= last_chunk | overdue;
-      prep_last <= (last_chunk & (symbol_full[7:0] == prep_symbols)) | overdue;
-      prep_symbol <= overdue ? prep_symbols : symbol_full[7:0];
-      prep_cs <= chunk_in_symbol;
-      prep_wrap <= wrap_sum[sf_bits];
-    end
+  always_ff @(posedge decode_clk) begin
+    prep_zero <= overdue;
+    prep_fresh <= ~prep_running | (chunk_in_symbol == '0);
+    prep_snap <= last_chunk | overdue;
+    prep_last <= (last_chunk & (symbol_full[7:0] == prep_symbols)) | overdue;
+    prep_symbol <= overdue ? prep_symbols : symbol_full[7:0];
+    prep_cs <= chunk_in_symbol;
+    prep_wrap <= wrap_sum[sf_bits];
   end
 
   assign run_set = (phase == PHASE_RUN) & prep_process & ~prep_running & ~prep_zero;
@@ -189,27 +222,38 @@ module part_lane
   logic       comp_last;
   logic       comp_late;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Handoff gate, shared with the tail context
+  logic handoff_load;
+  logic handoff_clk;
+
+  assign handoff_load = phase == PHASE_HANDOFF;
+
+  lib_clock_gate u_handoff_gate (
+    .clk       (clk),
+    .enable    (handoff_load),
+    .scan_en   (scan_en),
+    .gated_clk (handoff_clk)
+  );
+
+  always_ff @(posedge handoff_clk or negedge rst_n) begin
     if (!rst_n) begin
       comp_process <= 1'b0;
-    end else if (phase == PHASE_HANDOFF) begin
+    end else begin
       comp_process <= prep_process;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase == PHASE_HANDOFF) begin
-      comp_zero <= prep_zero;
-      comp_fresh <= prep_fresh;
-      comp_sf <= prep_sf;
-      comp_channel <= prep_channel;
-      comp_slot <= prep_slot;
-      comp_entry <= prep_entry;
-      comp_symbol <= prep_symbol;
-      comp_snap <= prep_snap;
-      comp_last <= prep_last;
-      comp_late <= prep_late;
-    end
+  always_ff @(posedge handoff_clk) begin
+    comp_zero <= prep_zero;
+    comp_fresh <= prep_fresh;
+    comp_sf <= prep_sf;
+    comp_channel <= prep_channel;
+    comp_slot <= prep_slot;
+    comp_entry <= prep_entry;
+    comp_symbol <= prep_symbol;
+    comp_snap <= prep_snap;
+    comp_last <= prep_last;
+    comp_late <= prep_late;
   end
 
   // RAM WORDS
@@ -218,19 +262,59 @@ module part_lane
   logic [47:0] pair_even;
   logic [47:0] pair_odd;
 
-  always_ff @(posedge clk) begin
-    if (init0_load) begin
-      init_word0 <= state_word;
-    end
-    if (init1_load) begin
-      init_word1 <= state_word;
-    end
-    if (word_load && !word_odd) begin
-      pair_even <= chunk_word;
-    end
-    if (word_load && word_odd) begin
-      pair_odd <= chunk_word;
-    end
+  // Word gates
+  logic even_load;
+  logic odd_load;
+  logic init0_clk;
+  logic init1_clk;
+  logic even_clk;
+  logic odd_clk;
+
+  assign even_load = word_load & ~word_odd;
+  assign odd_load = word_load & word_odd;
+
+  lib_clock_gate u_init0_gate (
+    .clk       (clk),
+    .enable    (init0_load),
+    .scan_en   (scan_en),
+    .gated_clk (init0_clk)
+  );
+
+  lib_clock_gate u_init1_gate (
+    .clk       (clk),
+    .enable    (init1_load),
+    .scan_en   (scan_en),
+    .gated_clk (init1_clk)
+  );
+
+  lib_clock_gate u_even_gate (
+    .clk       (clk),
+    .enable    (even_load),
+    .scan_en   (scan_en),
+    .gated_clk (even_clk)
+  );
+
+  lib_clock_gate u_odd_gate (
+    .clk       (clk),
+    .enable    (odd_load),
+    .scan_en   (scan_en),
+    .gated_clk (odd_clk)
+  );
+
+  always_ff @(posedge init0_clk) begin
+    init_word0 <= state_word;
+  end
+
+  always_ff @(posedge init1_clk) begin
+    init_word1 <= state_word;
+  end
+
+  always_ff @(posedge even_clk) begin
+    pair_even <= chunk_word;
+  end
+
+  always_ff @(posedge odd_clk) begin
+    pair_odd <= chunk_word;
   end
 
   logic [1:0] shift_code;
@@ -248,21 +332,42 @@ module part_lane
   logic [1:0]  bin_count;      // 0: b-1, 1: b, 2: b+1
   logic [2:0]  sample_count;
 
-  always_ff @(posedge clk) begin
-    if (phase == PHASE_HANDOFF) begin
+  // The bin counter takes a reset so that the step gate's enable is known before the first
+  // handoff. Its value before then reaches no port.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_count <= 2'd0;
+    end else if (handoff_load || bin_count == 2'd2) begin
+      bin_count <= 2'd0;
+    end else begin
+      bin_count <= bin_count + 2'd1;
+    end
+  end
+
+  // Sample step gate
+  logic step_load;
+  logic step_clk;
+
+  assign step_load = handoff_load | (bin_count == 2'd2);
+
+  lib_clock_gate u_step_gate (
+    .clk       (clk),
+    .enable    (step_load),
+    .scan_en   (scan_en),
+    .gated_clk (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    if (handoff_load) begin
       peak_phase <= start_peak;
       peak_step <= start_step;
       bin_step <= start_bin_step;
-      bin_count <= 2'd0;
       sample_count <= 3'd0;
-    end else if (bin_count == 2'd2) begin
+    end else begin
       peak_phase <= peak_phase + peak_step;
       peak_step <= peak_step + 19'd2;
       bin_step <= bin_step + 19'd16;
-      bin_count <= 2'd0;
       sample_count <= sample_count + 3'd1;
-    end else begin
-      bin_count <= bin_count + 2'd1;
     end
   end
 
@@ -573,35 +678,50 @@ module part_lane
   assign sum_re = 22'(base_re) + 22'(f_re);
   assign sum_im = 22'(base_im) + 22'(f_im);
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 3; k++) begin
-      if (f_valid && f_bin == 2'(k)) begin
-        acc_re[k] <= sum_re[20:0];
-        acc_im[k] <= sum_im[20:0];
-      end
+  // Accumulator gates, one per bin
+  logic [2:0] acc_load;
+  logic [2:0] acc_clk;
+
+  for (genvar k = 0; k < 3; k++) begin : g_acc
+    logic signed [20:0] held_re;
+    logic signed [20:0] held_im;
+
+    assign acc_load[k] = f_valid & (f_bin == 2'(k));
+
+    lib_clock_gate u_acc_gate (
+      .clk       (clk),
+      .enable    (acc_load[k]),
+      .scan_en   (scan_en),
+      .gated_clk (acc_clk[k])
+    );
+
+    always_ff @(posedge acc_clk[k]) begin
+      held_re <= sum_re[20:0];
+      held_im <= sum_im[20:0];
     end
+
+    assign acc_re[k] = held_re;
+    assign acc_im[k] = held_im;
   end
 
   // TAIL CONTEXT
   // Held from cycle 44 while the last sums drain, until the finish unit takes them at cycle 50.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge handoff_clk or negedge rst_n) begin
     if (!rst_n) begin
       tail_process <= 1'b0;
-    end else if (phase == PHASE_HANDOFF) begin
+    end else begin
       tail_process <= comp_process;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase == PHASE_HANDOFF) begin
-      tail_slot <= comp_slot;
-      tail_entry <= comp_entry;
-      tail_symbol <= comp_symbol;
-      tail_snap <= comp_snap;
-      tail_last <= comp_last;
-      tail_late <= comp_late;
-      tail_code <= shift_code;
-    end
+  always_ff @(posedge handoff_clk) begin
+    tail_slot <= comp_slot;
+    tail_entry <= comp_entry;
+    tail_symbol <= comp_symbol;
+    tail_snap <= comp_snap;
+    tail_last <= comp_last;
+    tail_late <= comp_late;
+    tail_code <= shift_code;
   end
 
   assign sums = {acc_im[2], acc_re[2], acc_im[1], acc_re[1], acc_im[0], acc_re[0]};
