@@ -90,6 +90,9 @@ module top_apb_regs
   logic        link_clear;
   logic        ctrl_write;
   logic [4:0]  window_field;
+  logic        man_addr_write;
+  logic        man_lo_write;
+  logic        man_hi_write;
 
   // APB SIDE
   // The core reset is resynchronized as data, because its synchronizer asserts
@@ -133,7 +136,6 @@ module top_apb_regs
   always_ff @(posedge apb_pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       apb_state <= APB_IDLE;
-      apb_prdata <= '0;
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
     end else begin
@@ -143,7 +145,6 @@ module top_apb_regs
             apb_state <= APB_WAIT;
           end else if (apb_psel && !core_ok) begin
             apb_state <= APB_DONE;
-            apb_prdata <= '0;
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b1;
           end
@@ -151,12 +152,10 @@ module top_apb_regs
         APB_WAIT: begin
           if (acknowledged) begin
             apb_state <= APB_DONE;
-            apb_prdata <= core_rdata;
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b0;
           end else if (!core_ok) begin
             apb_state <= APB_DONE;
-            apb_prdata <= '0;
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b1;
           end
@@ -170,13 +169,48 @@ module top_apb_regs
     end
   end
 
-  // Held stable from the request toggle until the acknowledge returns.
-  always_ff @(posedge apb_pclk) begin
-    if (start) begin
-      access_addr <= apb_paddr[11:2];
-      access_write <= apb_pwrite;
-      access_wdata <= apb_pwdata;
+  // read data
+  // Loaded with the read word on the acknowledge, and with zero on an error response.
+  logic        read_done;
+  logic        error_done;
+  logic        response_load;
+  logic        response_clk;
+
+  assign read_done = (apb_state == APB_WAIT) && acknowledged;
+  assign error_done = !core_ok &&
+                      ((apb_state == APB_WAIT) || (apb_state == APB_IDLE && apb_psel));
+  assign response_load = read_done | error_done;
+
+  lib_clock_gate u_response_gate (
+    .clk       (apb_pclk),
+    .enable    (response_load),
+    .scan_en   (scan_en),
+    .gated_clk (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      apb_prdata <= '0;
+    end else begin
+      apb_prdata <= read_done ? core_rdata : '0;
     end
+  end
+
+  // access held for the core
+  // Held stable from the request toggle until the acknowledge returns.
+  logic        access_clk;
+
+  lib_clock_gate u_access_gate (
+    .clk       (apb_pclk),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .gated_clk (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_addr <= apb_paddr[11:2];
+    access_write <= apb_pwrite;
+    access_wdata <= apb_pwdata;
   end
 
   // CORE SIDE HANDSHAKE
@@ -208,10 +242,18 @@ module top_apb_regs
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (serving) begin
-      core_rdata <= access_write ? '0 : read_word;
-    end
+  // read word for the APB side
+  logic        rdata_clk;
+
+  lib_clock_gate u_rdata_gate (
+    .clk       (core_clk),
+    .enable    (serving),
+    .scan_en   (scan_en),
+    .gated_clk (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    core_rdata <= access_write ? '0 : read_word;
   end
 
   // CORE REGISTERS
@@ -219,6 +261,9 @@ module top_apb_regs
   assign errors_clear = serving && access_write && access_addr == ADDR_ERRORS;
   assign late_clear = errors_clear && access_wdata[0];
   assign link_clear = errors_clear && access_wdata[16];
+  assign man_addr_write = serving && access_write && access_addr == ADDR_MAN_ADDR;
+  assign man_lo_write = serving && access_write && access_addr == ADDR_MAN_LO;
+  assign man_hi_write = serving && access_write && access_addr == ADDR_MAN_HI;
 
   always_comb begin
     window_field = access_wdata[12:8];
@@ -234,41 +279,111 @@ module top_apb_regs
       ctrl_enable <= 1'b1;
       window_log2 <= 5'd16;
       window_write <= 1'b0;
-      man_wr_addr <= '0;
-      man_lo <= '0;
-      man_wr_data <= '0;
-      late_errors <= '0;
-      link_errors <= '0;
     end else begin
       window_write <= ctrl_write;
       if (ctrl_write) begin
         ctrl_enable <= access_wdata[0];
         window_log2 <= window_field;
       end
+    end
+  end
 
-      if (serving && access_write && access_addr == ADDR_MAN_ADDR) begin
-        man_wr_addr <= access_wdata[8:0];
-      end else if (man_wr_valid && man_wr_ready) begin
-        man_wr_addr <= man_wr_addr + 9'd1;
-      end
-      if (serving && access_write && access_addr == ADDR_MAN_LO) begin
-        man_lo <= access_wdata;
-      end
-      if (serving && access_write && access_addr == ADDR_MAN_HI) begin
-        man_wr_data <= {access_wdata, man_lo};
-      end
+  // manifold address, low word and write word
+  logic        man_addr_load;
+  logic        man_addr_clk;
+  logic        man_lo_clk;
+  logic        man_hi_clk;
 
-      // A clear and an event in one cycle leave a count of one.
-      if (late_clear) begin
-        late_errors <= 16'(late_count_pulse);
-      end else if (late_count_pulse && late_errors != 16'hffff) begin
-        late_errors <= late_errors + 16'd1;
-      end
-      if (link_clear) begin
-        link_errors <= 16'(link_error_pulse);
-      end else if (link_error_pulse && link_errors != 16'hffff) begin
-        link_errors <= link_errors + 16'd1;
-      end
+  assign man_addr_load = man_addr_write | (man_wr_valid & man_wr_ready);
+
+  lib_clock_gate u_man_addr_gate (
+    .clk       (core_clk),
+    .enable    (man_addr_load),
+    .scan_en   (scan_en),
+    .gated_clk (man_addr_clk)
+  );
+
+  lib_clock_gate u_man_lo_gate (
+    .clk       (core_clk),
+    .enable    (man_lo_write),
+    .scan_en   (scan_en),
+    .gated_clk (man_lo_clk)
+  );
+
+  lib_clock_gate u_man_hi_gate (
+    .clk       (core_clk),
+    .enable    (man_hi_write),
+    .scan_en   (scan_en),
+    .gated_clk (man_hi_clk)
+  );
+
+  always_ff @(posedge man_addr_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      man_wr_addr <= '0;
+    end else if (man_addr_write) begin
+      man_wr_addr <= access_wdata[8:0];
+    end else begin
+      man_wr_addr <= man_wr_addr + 9'd1;
+    end
+  end
+
+  always_ff @(posedge man_lo_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      man_lo <= '0;
+    end else begin
+      man_lo <= access_wdata;
+    end
+  end
+
+  always_ff @(posedge man_hi_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      man_wr_data <= '0;
+    end else begin
+      man_wr_data <= {access_wdata, man_lo};
+    end
+  end
+
+  // error counts
+  // A clear and an event in one cycle leave a count of one.
+  logic        late_change;
+  logic        link_change;
+  logic        late_clk;
+  logic        link_clk;
+
+  assign late_change = late_clear | late_count_pulse;
+  assign link_change = link_clear | link_error_pulse;
+
+  lib_clock_gate u_late_gate (
+    .clk       (core_clk),
+    .enable    (late_change),
+    .scan_en   (scan_en),
+    .gated_clk (late_clk)
+  );
+
+  lib_clock_gate u_link_gate (
+    .clk       (core_clk),
+    .enable    (link_change),
+    .scan_en   (scan_en),
+    .gated_clk (link_clk)
+  );
+
+  always_ff @(posedge late_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      late_errors <= '0;
+    end else if (late_clear) begin
+      late_errors <= 16'(late_count_pulse);
+    end else if (late_errors != 16'hffff) begin
+      late_errors <= late_errors + 16'd1;
+    end
+  end
+
+  always_ff @(posedge link_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      link_errors <= '0;
+    end else if (link_clear) begin
+      link_errors <= 16'(link_error_pulse);
+    end else if (link_errors != 16'hffff) begin
+      link_errors <= link_errors + 16'd1;
     end
   end
 

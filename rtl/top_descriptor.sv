@@ -86,21 +86,34 @@ module top_descriptor
   logic [7:0]            entry;
 
   // CHUNK COUNT
+  logic                  chunk_clk;
+
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       chunk_tick_port <= 1'b0;
-      chunk_now <= '0;
-      desc_chunk <= '0;
       chunk_pulse <= 1'b0;
-      started <= 1'b0;
     end else begin
       chunk_tick_port <= chunk_tick;
       chunk_pulse <= chunk_tick_port;
-      if (chunk_tick_port) begin
-        started <= 1'b1;
-        chunk_now <= started ? chunk_now + 1'b1 : '0;
-        desc_chunk <= started ? chunk_now + 1'b1 : '0;
-      end
+    end
+  end
+
+  lib_clock_gate u_chunk_gate (
+    .clk       (core_clk),
+    .enable    (chunk_tick_port),
+    .scan_en   (scan_en),
+    .gated_clk (chunk_clk)
+  );
+
+  always_ff @(posedge chunk_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chunk_now <= '0;
+      desc_chunk <= '0;
+      started <= 1'b0;
+    end else begin
+      started <= 1'b1;
+      chunk_now <= started ? chunk_now + 1'b1 : '0;
+      desc_chunk <= started ? chunk_now + 1'b1 : '0;
     end
   end
 
@@ -171,39 +184,97 @@ module top_descriptor
 
   // BEGIN CHUNK AND LATE RULE
   // Datapath registers carry no reset: the intake state qualifies them.
+  logic                  difference_step;
+  logic                  span_step;
+  logic                  decide_step;
+  logic                  bin_load;
+  logic                  accept_clk;
+  logic                  bin_clk;
+  logic                  difference_clk;
+  logic                  span_clk;
+  logic                  decide_clk;
+
   assign bin_mask = 12'hfff >> (3'd7 - sf_code);
   assign behind = CHUNK_BITS'(0) - CHUNK_BITS'(ahead);
+  assign difference_step = (state == DIFFERENCE);
+  assign span_step = (state == SPAN);
+  assign decide_step = (state == DECIDE);
+  assign bin_load = accept | difference_step;
 
-  always_ff @(posedge core_clk) begin
-    if (accept) begin
-      channel <= desc_data[DESC_CHAN_LSB +: 6];
-      sf_code <= desc_data[DESC_SF_LSB +: 3];
-      start <= desc_data[DESC_START_LSB +: CHUNK_BITS];
-      bin <= desc_data[DESC_BIN_LSB +: 12];
-      symbols <= desc_data[DESC_SYMBOLS_LSB +: 8];
-      tag <= desc_data[DESC_TAG_LSB +: 15];
-      taken_chunk <= chunk_now;
-    end
+  // descriptor fields
+  lib_clock_gate u_accept_gate (
+    .clk       (core_clk),
+    .enable    (accept),
+    .scan_en   (scan_en),
+    .gated_clk (accept_clk)
+  );
 
-    if (state == DIFFERENCE) begin
+  always_ff @(posedge accept_clk) begin
+    channel <= desc_data[DESC_CHAN_LSB +: 6];
+    sf_code <= desc_data[DESC_SF_LSB +: 3];
+    start <= desc_data[DESC_START_LSB +: CHUNK_BITS];
+    symbols <= desc_data[DESC_SYMBOLS_LSB +: 8];
+    tag <= desc_data[DESC_TAG_LSB +: 15];
+    taken_chunk <= chunk_now;
+  end
+
+  // peak bin
+  lib_clock_gate u_bin_gate (
+    .clk       (core_clk),
+    .enable    (bin_load),
+    .scan_en   (scan_en),
+    .gated_clk (bin_clk)
+  );
+
+  always_ff @(posedge bin_clk) begin
+    if (difference_step) begin
       bin <= bin & bin_mask;
-      ahead <= start - (taken_chunk + CHUNK_BITS'(2));
+    end else begin
+      bin <= desc_data[DESC_BIN_LSB +: 12];
     end
+  end
 
-    if (state == SPAN) begin
-      if (ahead < 0) begin
-        skip <= 15'((behind + CHUNK_BITS'(bin_mask)) >> (4'(sf_code) + 4'd5));
-      end else begin
-        skip <= '0;
-      end
-    end
+  // chunk difference
+  lib_clock_gate u_difference_gate (
+    .clk       (core_clk),
+    .enable    (difference_step),
+    .scan_en   (scan_en),
+    .gated_clk (difference_clk)
+  );
 
-    if (state == DECIDE) begin
-      begin_chunk <= start + (CHUNK_BITS'(skip[7:0]) << (4'(sf_code) + 4'd5));
-      track <= symbols - skip[7:0];
-      slot <= slot_pick;
-      entry <= entry_pick;
+  always_ff @(posedge difference_clk) begin
+    ahead <= start - (taken_chunk + CHUNK_BITS'(2));
+  end
+
+  // skipped symbols
+  lib_clock_gate u_span_gate (
+    .clk       (core_clk),
+    .enable    (span_step),
+    .scan_en   (scan_en),
+    .gated_clk (span_clk)
+  );
+
+  always_ff @(posedge span_clk) begin
+    if (ahead < 0) begin
+      skip <= 15'((behind + CHUNK_BITS'(bin_mask)) >> (4'(sf_code) + 4'd5));
+    end else begin
+      skip <= '0;
     end
+  end
+
+  // begin chunk, track count and picks
+  lib_clock_gate u_decide_gate (
+    .clk       (core_clk),
+    .enable    (decide_step),
+    .scan_en   (scan_en),
+    .gated_clk (decide_clk)
+  );
+
+  always_ff @(posedge decide_clk) begin
+    begin_chunk <= start + (CHUNK_BITS'(skip[7:0]) << (4'(sf_code) + 4'd5));
+    track <= symbols - skip[7:0];
+    slot <= slot_pick;
+    entry <= entry_pick;
   end
 
   // SLOT AND ENTRY MAPS
@@ -223,20 +294,50 @@ module top_descriptor
     .index (entry_pick)
   );
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  // The maps' enables cover every allocation step, late or not, so that the slow late
+  // compare stays off the gates' enable paths. A late step leaves the maps as they are.
+  logic                  slot_change;
+  logic                  entry_change;
+  logic                  slot_clk;
+  logic                  entry_clk;
+
+  assign slot_change = decide_step | slot_free_valid;
+  assign entry_change = decide_step | entry_free_valid;
+
+  lib_clock_gate u_slot_gate (
+    .clk       (core_clk),
+    .enable    (slot_change),
+    .scan_en   (scan_en),
+    .gated_clk (slot_clk)
+  );
+
+  lib_clock_gate u_entry_gate (
+    .clk       (core_clk),
+    .enable    (entry_change),
+    .scan_en   (scan_en),
+    .gated_clk (entry_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_busy <= '0;
-      entry_busy <= '0;
     end else begin
       for (int i = 0; i < SLOTS; i++) begin
-        if (state == DECIDE && !late && slot_pick == 8'(i)) begin
+        if (decide_step && !late && slot_pick == 8'(i)) begin
           slot_busy[i] <= 1'b1;
         end else if (slot_free_valid && slot_free_id == 8'(i)) begin
           slot_busy[i] <= 1'b0;
         end
       end
+    end
+  end
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_busy <= '0;
+    end else begin
       for (int i = 0; i < ENTRIES; i++) begin
-        if (state == DECIDE && !late && entry_pick == 8'(i)) begin
+        if (decide_step && !late && entry_pick == 8'(i)) begin
           entry_busy[i] <= 1'b1;
         end else if (entry_free_valid && entry_free_id == 8'(i)) begin
           entry_busy[i] <= 1'b0;

@@ -134,9 +134,6 @@ module top_result_queue
       ended_offered <= 1'b0;
       ended_ready_last <= 1'b0;
       ended_ready <= 1'b1;
-      ended_tail <= '0;
-      ended_head <= '0;
-      ended_count <= '0;
       ended_fetching <= 1'b0;
       next_valid <= 1'b0;
       ended_popped <= 1'b0;
@@ -148,14 +145,10 @@ module top_result_queue
       err_granted_last <= 1'b0;
       result_hold_valid <= 1'b0;
       result_hold_high <= 1'b0;
-      ring_tail <= '0;
-      ring_head <= '0;
-      ring_count <= '0;
       result_fetching <= 1'b0;
       result_fetch_high <= 1'b0;
       res_valid <= 1'b0;
       popped <= 1'b0;
-      results_queued <= '0;
     end else begin
       // ended appends
       // An append always wins the RAM, so the ready stays up while the list has room for
@@ -163,9 +156,6 @@ module top_result_queue
       ended_offered <= ended_valid;
       ended_ready_last <= ended_ready;
       ended_ready <= (ended_count_next + 9'(ended_ready)) < 9'(ENDED_DEPTH);
-      if (grant_append) begin
-        ended_tail <= ended_tail + 8'd1;
-      end
 
       // ended pops
       if (grant_ended_read) begin
@@ -181,10 +171,6 @@ module top_result_queue
       // The eigen engine's ready reaches only next_valid and ended_popped, and the list
       // position and count follow a cycle later. No read is issued in that cycle.
       ended_popped <= next_valid && next_ready;
-      if (ended_popped) begin
-        ended_head <= ended_head + 8'd1;
-      end
-      ended_count <= ended_count_next;
 
       // result handshakes
       rq_offered <= rq_valid;
@@ -203,9 +189,6 @@ module top_result_queue
       if (grant_write) begin
         result_hold_high <= !result_hold_high;
       end
-      if (grant_write && result_hold_high) begin
-        ring_tail <= (ring_tail == 7'(RESULT_DEPTH - 1)) ? '0 : ring_tail + 7'd1;
-      end
 
       // result fetches
       if (grant_result_read) begin
@@ -216,11 +199,6 @@ module top_result_queue
       end else if (read_returned == RESULT_HIGH) begin
         result_fetching <= 1'b0;
       end
-      if (grant_result_read && result_fetch_high) begin
-        ring_head <= (ring_head == 7'(RESULT_DEPTH - 1)) ? '0 : ring_head + 7'd1;
-      end
-      ring_count <= ring_count + 7'(grant_write && result_hold_high) -
-                    7'(grant_result_read && result_fetch_high);
       if (read_returned == RESULT_HIGH) begin
         res_valid <= 1'b1;
       end else if (res_ready) begin
@@ -230,18 +208,105 @@ module top_result_queue
       // The port's ready reaches only res_valid and this register. The count follows a
       // cycle later, so the queue shows full a cycle longer after a pop.
       popped <= pop;
+    end
+  end
+
+  // LIST AND RING POSITIONS
+  logic ended_move;
+  logic ring_move;
+  logic count_move;
+  logic ended_clk;
+  logic ring_clk;
+  logic count_clk;
+
+  assign ended_move = grant_append | ended_popped;
+  assign count_move = take_error | take_result | popped;
+
+  // The ring pointers move only in a cycle with a high word granted, and the high flags
+  // are registers, so they enable the gate directly.
+  assign ring_move = result_hold_high | result_fetch_high;
+
+  lib_clock_gate u_ended_gate (
+    .clk       (core_clk),
+    .enable    (ended_move),
+    .scan_en   (scan_en),
+    .gated_clk (ended_clk)
+  );
+
+  lib_clock_gate u_ring_gate (
+    .clk       (core_clk),
+    .enable    (ring_move),
+    .scan_en   (scan_en),
+    .gated_clk (ring_clk)
+  );
+
+  lib_clock_gate u_count_gate (
+    .clk       (core_clk),
+    .enable    (count_move),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge ended_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ended_tail <= '0;
+      ended_head <= '0;
+      ended_count <= '0;
+    end else begin
+      if (grant_append) begin
+        ended_tail <= ended_tail + 8'd1;
+      end
+      if (ended_popped) begin
+        ended_head <= ended_head + 8'd1;
+      end
+      ended_count <= ended_count_next;
+    end
+  end
+
+  always_ff @(posedge ring_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_tail <= '0;
+      ring_head <= '0;
+      ring_count <= '0;
+    end else begin
+      if (grant_write && result_hold_high) begin
+        ring_tail <= (ring_tail == 7'(RESULT_DEPTH - 1)) ? '0 : ring_tail + 7'd1;
+      end
+      if (grant_result_read && result_fetch_high) begin
+        ring_head <= (ring_head == 7'(RESULT_DEPTH - 1)) ? '0 : ring_head + 7'd1;
+      end
+      ring_count <= ring_count + 7'(grant_write && result_hold_high) -
+                    7'(grant_result_read && result_fetch_high);
+    end
+  end
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      results_queued <= '0;
+    end else begin
       results_queued <= results_queued + 8'(take_error || take_result) - 8'(popped);
     end
   end
 
-  // The hold registers load in the handshake cycle, and the take in the next cycle keeps
-  // them.
+  // HOLD REGISTERS
+  // The result hold loads in the handshake cycle, and the take in the next cycle keeps it.
+  logic hold_load;
+  logic hold_clk;
+
+  assign hold_load = err_granted | rq_granted;
+
+  lib_clock_gate u_hold_gate (
+    .clk       (core_clk),
+    .enable    (hold_load),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    result_hold <= err_granted ? err_data : rq_data;
+  end
+
   always_ff @(posedge core_clk) begin
-    if (err_granted) begin
-      result_hold <= err_data;
-    end else if (rq_granted) begin
-      result_hold <= rq_data;
-    end
     ended_hold <= ended_entry;
   end
 
@@ -279,12 +344,8 @@ module top_result_queue
     byte_returned <= byte_in_ram;
     if (grant_append) begin
       ram_addr <= 8'(RING_WORDS) + {2'd0, ended_tail[7:2]};
-      ram_wdata <= {4{ended_hold}};
-      ram_wmask <= 32'hff << {ended_tail[1:0], 3'd0};
     end else if (grant_write) begin
       ram_addr <= {ring_tail, result_hold_high};
-      ram_wdata <= result_hold_high ? result_hold[63:32] : result_hold[31:0];
-      ram_wmask <= '1;
     end else if (grant_ended_read) begin
       ram_addr <= 8'(RING_WORDS) + {2'd0, ended_head[7:2]};
     end else begin
@@ -292,18 +353,76 @@ module top_result_queue
     end
   end
 
+  // write data and mask
+  logic ram_store;
+  logic store_clk;
+
+  assign ram_store = grant_append | grant_write;
+
+  lib_clock_gate u_store_gate (
+    .clk       (core_clk),
+    .enable    (ram_store),
+    .scan_en   (scan_en),
+    .gated_clk (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
+    if (grant_append) begin
+      ram_wdata <= {4{ended_hold}};
+      ram_wmask <= 32'hff << {ended_tail[1:0], 3'd0};
+    end else begin
+      ram_wdata <= result_hold_high ? result_hold[63:32] : result_hold[31:0];
+      ram_wmask <= '1;
+    end
+  end
+
   // READ RETURN
+  logic entry_return;
+  logic low_return;
+  logic high_return;
+  logic entry_clk;
+  logic low_clk;
+  logic high_clk;
+
+  assign entry_return = (read_returned == ENDED_READ);
+  assign low_return = (read_returned == RESULT_LOW);
+  assign high_return = (read_returned == RESULT_HIGH);
+
   always_ff @(posedge core_clk) begin
     rdata_q <= ram_rdata;
-    if (read_returned == ENDED_READ) begin
-      next_entry <= rdata_q[{byte_returned, 3'd0} +: 8];
-    end
-    if (read_returned == RESULT_LOW) begin
-      res_data[31:0] <= rdata_q;
-    end
-    if (read_returned == RESULT_HIGH) begin
-      res_data[63:32] <= rdata_q;
-    end
+  end
+
+  lib_clock_gate u_entry_gate (
+    .clk       (core_clk),
+    .enable    (entry_return),
+    .scan_en   (scan_en),
+    .gated_clk (entry_clk)
+  );
+
+  lib_clock_gate u_low_gate (
+    .clk       (core_clk),
+    .enable    (low_return),
+    .scan_en   (scan_en),
+    .gated_clk (low_clk)
+  );
+
+  lib_clock_gate u_high_gate (
+    .clk       (core_clk),
+    .enable    (high_return),
+    .scan_en   (scan_en),
+    .gated_clk (high_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    next_entry <= rdata_q[{byte_returned, 3'd0} +: 8];
+  end
+
+  always_ff @(posedge low_clk) begin
+    res_data[31:0] <= rdata_q;
+  end
+
+  always_ff @(posedge high_clk) begin
+    res_data[63:32] <= rdata_q;
   end
 
 endmodule

@@ -28,6 +28,10 @@ module top_time_base (
   logic        acknowledge_seen;
   logic [31:0] hold_value;
   logic        launch;
+  logic        live_clk;
+  logic        hold_clk;
+  logic        capture_clk;
+  logic        delivered;
 
   // COUNTER AND GRAY CODE
   always_ff @(posedge tbase_clk or negedge tbase_rst_n) begin
@@ -45,17 +49,28 @@ module top_time_base (
     if (!tbase_rst_n) begin
       sync_port <= 1'b0;
       sync_prev <= 1'b0;
-      live_value <= '0;
     end else begin
       sync_port <= tbase_sync;
       sync_prev <= sync_port;
-      if (sync_rise) begin
-        live_value <= count;
-      end
     end
   end
 
   assign sync_rise = sync_port & ~sync_prev;
+
+  lib_clock_gate u_live_gate (
+    .clk       (tbase_clk),
+    .enable    (sync_rise),
+    .scan_en   (scan_en),
+    .gated_clk (live_clk)
+  );
+
+  always_ff @(posedge live_clk or negedge tbase_rst_n) begin
+    if (!tbase_rst_n) begin
+      live_value <= '0;
+    end else begin
+      live_value <= count;
+    end
+  end
 
   // HANDSHAKE, TIME-BASE SIDE
   // The latest capture is copied into the hold register, which stays stable until the
@@ -85,10 +100,15 @@ module top_time_base (
     end
   end
 
-  always_ff @(posedge tbase_clk) begin
-    if (launch) begin
-      hold_value <= live_value;
-    end
+  lib_clock_gate u_hold_gate (
+    .clk       (tbase_clk),
+    .enable    (launch),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_value <= live_value;
   end
 
   // HANDSHAKE, CORE SIDE
@@ -109,11 +129,20 @@ module top_time_base (
 
   // Captures are counted as they are delivered, so the count follows the core reset
   // alone and runs on across a time-base reset.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  assign delivered = (request_seen != acknowledge);
+
+  lib_clock_gate u_capture_gate (
+    .clk       (core_clk),
+    .enable    (delivered),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       capture_value <= '0;
       capture_count <= '0;
-    end else if (request_seen != acknowledge) begin
+    end else begin
       capture_value <= hold_value;
       capture_count <= capture_count + 8'd1;
     end
