@@ -59,6 +59,7 @@ module tb;
 
   top_snapshot_join u_join (
     .core_clk         (core_clk),
+    .scan_en          (1'b0),
     .rst_n            (rst_n),
     .snap_valid       (snap_valid),
     .snap_ready       (snap_ready),

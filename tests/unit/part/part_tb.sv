@@ -8,7 +8,7 @@ module tb;
 
   // CLOCK AND RESET
   logic core_clk = 1'b0;
-  logic core_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
 
   always #3.90625 core_clk = ~core_clk;
 
@@ -94,7 +94,11 @@ module tb;
   int  idle_cycles = 0;
   bit  stream_done = 1'b0;
 
+  // The reset falls just after time 0, because a flop behind a closed clock gate resets
+  // only on that edge of its asynchronous reset.
   initial begin
+    #0.1;
+    core_rst_n = 1'b0;
     repeat (8) @(posedge core_clk);
     core_rst_n = 1'b1;
   end

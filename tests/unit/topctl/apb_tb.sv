@@ -78,6 +78,7 @@ module tb;
 
   top_apb_regs u_apb (
     .apb_pclk          (apb_pclk),
+    .scan_en           (1'b0),
     .apb_rst_n         (apb_reset_n),
     .apb_link_rst_n    (apb_link_reset_n),
     .core_rst_n_in_apb (core_reset_n_in_apb),
@@ -199,6 +200,22 @@ module tb;
     end
   endtask
 
+  // ERROR EVENTS
+  task automatic count_errors(input int late, input int link);
+    repeat (late) begin
+      @(posedge core_clk);
+      late_pulse = 1;
+      @(posedge core_clk);
+      late_pulse = 0;
+    end
+    repeat (link) begin
+      @(posedge core_clk);
+      link_pulse = 1;
+      @(posedge core_clk);
+      link_pulse = 0;
+    end
+  endtask
+
   // RESET AT A GIVEN POINT OF A TRANSFER
   // kind 0: core reset, 1: APB reset, 2: both. The reset starts offset ns after the
   // setup phase of a MAN_LO write and lasts the minimum time.
@@ -305,18 +322,23 @@ module tb;
     expect_read(ADDR_MAN_HI, 32'h3333_4444);
 
     // error counters
-    repeat (3) begin
-      @(posedge core_clk);
-      late_pulse = 1;
-      @(posedge core_clk);
-      late_pulse = 0;
-    end
-    @(posedge core_clk);
-    link_pulse = 1;
-    @(posedge core_clk);
-    link_pulse = 0;
+    count_errors(3, 1);
     expect_read(ADDR_ERRORS, 32'h0001_0003);
+
+    // a write clears a count only where its bit 0 or bit 16 is set
     write_ok(ADDR_ERRORS, 32'h0);
+    expect_read(ADDR_ERRORS, 32'h0001_0003);
+    write_ok(ADDR_ERRORS, 32'hfffe_fffe);
+    expect_read(ADDR_ERRORS, 32'h0001_0003);
+    write_ok(ADDR_ERRORS, 32'h0000_0001);
+    expect_read(ADDR_ERRORS, 32'h0001_0000);
+    count_errors(2, 1);
+    expect_read(ADDR_ERRORS, 32'h0002_0002);
+    write_ok(ADDR_ERRORS, 32'h0001_0000);
+    expect_read(ADDR_ERRORS, 32'h0000_0002);
+    count_errors(0, 1);
+    expect_read(ADDR_ERRORS, 32'h0001_0002);
+    write_ok(ADDR_ERRORS, 32'h0001_0001);
     expect_read(ADDR_ERRORS, 32'h0);
 
     // RESETS AT EVERY POINT OF A TRANSFER

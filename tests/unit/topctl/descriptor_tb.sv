@@ -43,6 +43,7 @@ module tb;
 
   top_descriptor u_dut (
     .core_clk          (core_clk),
+    .scan_en           (1'b0),
     .rst_n             (rst_n),
     .desc_valid        (desc_valid),
     .desc_ready        (desc_ready),

@@ -77,6 +77,7 @@ module tb;
 
   top_time_base u_time_base (
     .tbase_clk          (tbase_clk),
+    .scan_en            (1'b0),
     .tbase_rst_n        (tbase_reset_n),
     .tbase_link_rst_n   (tbase_link_reset_n),
     .tbase_sync         (tbase_sync),
@@ -90,6 +91,7 @@ module tb;
 
   top_timestamp u_timestamp (
     .core_clk            (core_clk),
+    .scan_en             (1'b0),
     .rst_n               (core_reset_n),
     .gray                (gray),
     .tbase_rst_n_in_core (tbase_reset_n_in_core),

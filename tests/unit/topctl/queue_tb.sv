@@ -47,6 +47,7 @@ module tb;
 
   top_result_queue u_dut (
     .core_clk       (core_clk),
+    .scan_en        (1'b0),
     .rst_n          (rst_n),
     .ended_valid    (ended_valid),
     .ended_ready    (ended_ready),
