@@ -17,9 +17,12 @@ set_kit_parasitics
 set_dont_use $dont_use_cells
 
 # TREE
-# No buffer distance is given: the router's tree builder takes at least 151 um, and that
+# Leaves drive at most eight flops, often behind a gate, so the smaller leaf buffer serves:
+# it took the partition's tree from 7.01 to 6.11 mW at the same skew. No buffer distance is
+# given: the router's tree builder takes at least 151 um, and that
 # doubled the partition's insertion delay (3.6 ns against 1.6).
 clock_tree_synthesis -buf_list $tree_buffers -sink_clustering_size $tree_cluster_size \
+    -sink_clustering_buffer $tree_leaf_buffer \
     {*}[tool_options clock_tree_synthesis]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

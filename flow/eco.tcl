@@ -24,14 +24,16 @@ foreach corner {slow fast} {
     read_spef -corner $corner $build/routed_$corner.spef
 }
 
-# The scan enable is held by case analysis in both modes, so the timer gives its tree no
-# slew, while sign-off holds that tree to the slew limit too (0.89 ns at clock gates' SCE
-# in the top). Electrical counts and their repair run with the enable free.
+# The scan enable and the test mode are held by case analysis in both modes, so the timer
+# gives their trees no slew, while sign-off holds those trees to the slew limit too (0.89 ns
+# at clock gates' SCE in the top, 1.22 ns on the test mode's reset bypass between the time
+# base and the time stamp). Electrical counts and their repair run with both free.
 proc with_scan_enable_free {script} {
     global scan_enable_port
-    unset_case_analysis [get_ports $scan_enable_port]
+    set held [get_ports -quiet [list $scan_enable_port scan_mode]]
+    unset_case_analysis $held
     set code [catch {uplevel 1 $script} result]
-    set_case_analysis 0 [get_ports $scan_enable_port]
+    set_case_analysis 0 $held
     return -code $code $result
 }
 

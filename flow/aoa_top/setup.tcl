@@ -55,6 +55,7 @@ set max_wire_length 800.0      ;# repair buffers longer wires
 
 # CLOCK TREE
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_leaf_buffer sg13g2_buf_4
 set tree_cluster_size 8
 set tree_skew_limit 0.6
 set insertion_limit 5.1        ;# the top's registers, balanced to the partitions' registers
