@@ -7,7 +7,8 @@ by working concrete cases through it. Only faults shown by a failing case were k
 DR-1 to DR-12 are that review's findings. A second pass over the fixed plan found the
 cases FP-1 to FP-6. The plan and the specification carry every fix below. DR-13 to DR-17
 come from the review of the spare-cell and metal-only ECO plans after release 1.0, and
-are listed in their own table at the end.
+DR-18 from the review of the power plan of release 1.3. Each is listed in a table of its
+own at the end.
 
 Bench runs are the testbench's plusargs (``+test=NAME``). The SF12 run lasts about 4.2
 million cycles (326 s in Verilator), so it runs only in ``tests/run_bench.sh --long`` and
@@ -261,7 +262,37 @@ spare mix and the release records hold, and the checks that use them ran with th
      - The spare mix is sized by a dry run of the ERRORS change on the 1.1 candidate top.
        The bench adds that event case, a write with neither bit during an event and a
        clear at saturation.
-     - the dry run (``make spare-dry-run``, runs/2026-12-23-spare-dry-run.rst); the
+     - the dry run (``make spare-dry-run`` at 4912d4e, runs/2026-12-23-spare-dry-run.rst); the
        bench's ``errors_clear`` run on the patched RTL and, in sign-off's gate-level runs,
        on the ECO netlist (1.2). A link error in the cycle of a bit-0 write is not placed
        exactly from the ports.
+
+
+Power recovery
+==============
+
+The plan of release 1.3 (power recovery at the sustained workload) was reviewed before its
+RTL changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-18
+     - The plan counted on SRAM chip enables, but every SRAM of 1.2 is already enabled
+       only for an access: the chunk RAM's 3.8 mW is 32 M writes/s of the sample stream at
+       80 pJ and about 18 M lane reads/s, against 8.8 mW if it were enabled every cycle.
+       The goals of 9.8 mW per partition and 9.9 mW at the top would rest on means that
+       give nothing.
+     - medium
+     - SRAM enables leave the plan. A table of the holding banks (flops, load condition,
+       duty on the workload) is written before the RTL changes and shows where gating and
+       the in-place store save.
+     - the bank table of the 1.2 RTL on the workload (doc/power/banks_1.2.rst: 2,573
+       holding flops per partition, 4,594 at the top); sign-off's per-instance power of
+       the SRAMs and of each unit on 1.3 against 1.2 (runs/2026-12-24-power-recovery.rst)

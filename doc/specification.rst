@@ -125,6 +125,15 @@ The two samples of a pair arrive 128 cycles apart, so they meet in a pairing sto
 Every pass therefore has 32 writes, one every 4 cycles. The store holds 64 + 32
 entries of 24 bits.
 
+From release 1.3 the store is two rings written in place. Each sample is written once,
+into the entry at its ring's write pointer (5 bits for the 32 even entries, 6 bits for the
+64 odd ones), and each entry has its own clock gate. An even channel's previous sample is
+the entry at the even pointer; an odd channel's two previous samples are the entries at the
+odd pointer and at the odd pointer with bit 5 inverted. The pointers are reset, so after a
+core reset in mid-stream the stale samples that fill the first pass's odd pairs of chunk 0
+come from other entries than in 1.2. Those words go to the bank that chunk 1's window does
+not read, and chunk 2 writes them again before it does.
+
 The lanes read bank c mod 2 during the window of chunk c. Every write in that window goes
 to bank (c+1) mod 2, because the last pair of chunk c is written in pass 0 of chunk c+1,
 before the window starts, and the first pair of chunk c+2 is written in pass 1 of chunk
@@ -946,6 +955,35 @@ fast corner, and 0.53 d <= 0.15 ns gives d <= 0.28 ns. No intended offset exceed
 delay cell per data pin, within the 2% hold-buffer budget.
 
 
+Clock gating
+============
+
+Release 1.3 clocks each register bank that holds in most cycles of the workload through
+``lib_clock_gate`` (the kit's latch-based gate with a test enable), with the bank's load
+condition as the gate's enable. The bank's enable multiplexer goes, and its flops load on
+every edge of the gated clock.
+
+- Banks with one load condition share a gate. A bank of fewer than about eight flops, or
+  one that loads in most cycles, keeps the free clock.
+- A synchronous clear or load of a reset value is part of the enable. Asynchronous resets
+  stay on the flops. A gate whose bank has an asynchronous reset is also open while its
+  reset is asserted, because the bench's simulator resets such a flop only on a clock edge.
+- Every enable comes from reset registers or ports, so no enable is unknown after reset.
+  The four-state reset run checks this.
+- Synchronizer stages and the handshake registers of the crossings keep their clocks.
+- ``scan_en`` forces every gate open in ``shift``.
+- The gate's clock pin comes before its bank's flops on the tree, so each enable is timed
+  at the gate, with the gate's earlier arrival taken from its own slack.
+- Placement moves each gate to the mean place of its bank before legalization, and the
+  tree's leaves are buffered with ``sg13g2_buf_4``.
+
+The gates of each level, with the registers behind them, their flops, the enable and its
+duty on the workload run, are below. The per-instance power of each unit before and after
+is in the run record of release 1.3.
+
+.. include:: power/gates_1.3.rst
+
+
 Scan
 ====
 
@@ -1453,3 +1491,19 @@ Fold of release 1.2 (``rtl/top_apb_regs.sv``, ``tb/aoa_harness.sv``, ``model/``,
     ``+test=errors_clear`` run joins design.json, and the patches leave the tree.
     ``make signoff`` builds release 1.3 only; release 1.2 is rebuilt from the commit of its
     layouts (README, release history).
+
+Clock gating of holding banks (release 1.3)
+    Reason: sign-off's per-instance power of release 1.2 (59.8 mW per partition, 299.3 mW
+    at the top with the partitions) spent about 70% of each level's power in flops and
+    their clock tree, and the table of holding banks (doc/power/banks_1.2.rst) found 2,573
+    flops per partition and 4,594 at the top that change in under a quarter of the
+    workload's cycles. Every unit gets ``scan_en``, and the banks of the lanes, the tracker,
+    the finish unit, the snapshot FIFO, the relay stations, the snapshot join, the time
+    stamp, the descriptor intake, the result queue, the APB registers and the time base
+    are clocked through gates (Clock gating, above). Every bench run passes unchanged.
+
+Pairing store written in place (``rtl/part_sample_in.sv``, release 1.3)
+    Reason: the same power table. The store's two delay lines moved every stored sample on
+    every shift (575.6 flops clocked per cycle on the workload). Each sample is now written
+    once into its own entry under a gate per entry (12.0 flops per cycle), at the cost of
+    the read multiplexers (Sample intake and the chunk RAM, above).

@@ -540,14 +540,28 @@ def split_path(path):
 FLOP_NAME = re.compile(r"(.*)\$_(?:S?DFF|DFFE|SDFFE|ALDFF|DFFSR|DLATCH)\w*_")
 
 
+NETLIST_CELL = re.compile(r"\s*(\w+)\s+\\?(\S+)\s*\(\s*")
+
+
+def instance_names(path, handle):
+    """Instance names of a power table or of a flat synthesized Verilog netlist."""
+    if path.endswith(".v"):
+        for number, line in enumerate(handle, 1):
+            match = NETLIST_CELL.fullmatch(line)
+            if match and match.group(1) not in ("module", "assign"):
+                yield number, match.group(2)
+        return
+    if not handle.readline().startswith("instance\t"):
+        raise DutyError(f"{path}: neither a power table nor a Verilog netlist")
+    for number, line in enumerate(handle, 2):
+        yield number, line.split("\t", 1)[0]
+
+
 def netlist_flops(path):
-    """Flops of a sign-off power table by unit and bank, from the names that synthesis kept."""
+    """Flops by unit and bank, from the names that synthesis kept."""
     counts = collections.Counter()
     with open(path) as handle:
-        if not handle.readline().startswith("instance\t"):
-            raise DutyError(f"{path}: not a power table")
-        for number, line in enumerate(handle, 2):
-            name = line.split("\t", 1)[0]
+        for number, name in instance_names(path, handle):
             match = FLOP_NAME.fullmatch(name)
             if not match:
                 continue
@@ -723,12 +737,12 @@ def document(args):
         "every load cycle, so its duty is at least the change duty, and equal to it only where "
         "every load writes a new value.",
         f"A bank whose change duty is under {IDLE_DUTY:.0%} and whose clock has no gate in release "
-        f"1.2 is counted as holding. The saving is an estimate, at {GATED_FLOP_UW} uW for each "
+        f"{args.release} is counted as holding. The saving is an estimate, at {GATED_FLOP_UW} uW for each "
         "holding flop moved behind a gate. It leaves out the gate, its enable logic, the clock "
         "tree below it and the enable mux that goes. A holding bank that the RTL loads every "
         "cycle needs an enable of its own (such as the valid bit of its pipeline stage) before it "
         "can be gated.",
-        "Flops are the 1.2 netlist's, which lacks the bits that synthesis removed. Where the RTL "
+        f"Flops are the {args.release} netlist's, which lacks the bits that synthesis removed. Where the RTL "
         "declares more bits, their number follows in parentheses.",
         "A bank on apb_pclk or tbase_clk is marked with its clock. Its duty is still counted in "
         "core_clk cycles, and its flops toggle their clock pins less often than those on "
@@ -754,7 +768,7 @@ def document(args):
                     entry["every"] += row["flops"]
         total = {key: sum(entry[key] for entry in summary.values()) for key in ("flops", "gated", "holding", "every")}
         lines += ["Summary by unit", "~" * len("Summary by unit"), ""]
-        lines += table(("Unit", "Flops", "Gated in 1.2", "Holding", "Of these loaded every cycle", "Saving, estimate (mW)"), [
+        lines += table(("Unit", "Flops", f"Gated in {args.release}", "Holding", "Of these loaded every cycle", "Saving, estimate (mW)"), [
             (f"``{unit}``", f"{entry['flops']:,}", f"{entry['gated']:,}", f"{entry['holding']:,}", f"{entry['every']:,}",
              f"{entry['holding'] * GATED_FLOP_UW / 1000:.2f}")
             for unit, entry in summary.items()] + [
@@ -804,11 +818,13 @@ def main():
     run.add_argument("--level", required=True)
     run.add_argument("--unit", action="append", default=[], metavar="PATTERN",
                      help="unit to measure, in the document's order, '*' matching within a name; default every unit")
-    run.add_argument("--flops", help="sign-off power table (instances.tsv) whose flops are counted per bank")
+    run.add_argument("--flops", help="sign-off power table (instances.tsv) or synthesized netlist (.v) "
+                     "whose flops are counted per bank")
     run.add_argument("--out", required=True)
     write = commands.add_parser("document", help="reStructuredText tables from measured runs")
     write.add_argument("results", nargs="+")
     write.add_argument("--run", required=True, help="what was simulated, after 'simulations', such as 'of the RTL at ...'")
+    write.add_argument("--release", default="1.2", help="release whose netlist and gates are described")
     write.add_argument("--rst", required=True)
     args = parser.parse_args()
     try:
