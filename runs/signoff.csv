@@ -1,31 +1,31 @@
 name,figure,value
-aoa_part,cell_area_um2,764848
-aoa_part,core_area_um2,1.7296e+06
-aoa_part,die_area_um2,1.75006e+06
+aoa_part,cell_area_um2,767203
+aoa_part,core_area_um2,1.70886e+06
+aoa_part,die_area_um2,1.72917e+06
 aoa_part,excepted_endpoints,0
 aoa_part,exceptions,4
-aoa_part,hold_slack_ns,0.050858
+aoa_part,hold_slack_ns,0.071029
 aoa_part,period_ns,7.8125
-aoa_part,power_mw,59.8395
-aoa_part,setup_slack_ns,0.651672
-aoa_part,synth_cells,35293
-aoa_part,timed_endpoints,28380
-aoa_part,wire_length_um,1.93399e+06
+aoa_part,power_mw,44.4113
+aoa_part,setup_slack_ns,0.580449
+aoa_part,synth_cells,33406
+aoa_part,timed_endpoints,28728
+aoa_part,wire_length_um,2.17909e+06
 aoa_top,bench_report_cycles,34101
 aoa_top,bench_reported_packets,120
-aoa_top,cell_area_um2,1.53083e+06
-aoa_top,core_area_um2,9.99094e+06
-aoa_top,die_area_um2,1.02474e+07
-aoa_top,excepted_endpoints,1431
+aoa_top,cell_area_um2,1.50451e+06
+aoa_top,core_area_um2,9.85547e+06
+aoa_top,die_area_um2,1.01107e+07
+aoa_top,excepted_endpoints,1296
 aoa_top,exceptions,27
-aoa_top,hold_slack_ns,0.054865
+aoa_top,hold_slack_ns,0.062061
 aoa_top,max_delays_ns,115.562
 aoa_top,period_ns,7.8125
-aoa_top,power_mw,299.304
-aoa_top,setup_slack_ns,0.612108
-aoa_top,synth_cells,87482
-aoa_top,timed_endpoints,42297
-aoa_top,wire_length_um,6.0253e+06
+aoa_top,power_mw,217.634
+aoa_top,setup_slack_ns,0.437664
+aoa_top,synth_cells,82566
+aoa_top,timed_endpoints,42405
+aoa_top,wire_length_um,5.89173e+06
 aoa_top_eco,bench_report_cycles,34101
 aoa_top_eco,bench_reported_packets,120
 aoa_top_eco,cell_area_um2,1.53083e+06
