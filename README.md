@@ -18,11 +18,33 @@ north edge. Placed and final pictures of both levels are in doc/images/, made by
 
 ## Status
 
-Release 1.3 (power recovery at the sustained workload) is in work on main. Release 1.2's
-sources are folded into `rtl/`, `tb/`, `model/` and `tests/`, so main now builds 1.2's
-function as a full-layer spin; the figures below are still those of release 1.2, built
-from 4912d4e. Release 1.2 is rebuilt with `git checkout 4912d4e && make signoff` (it
-rebuilds 1.1, holds it to the 1.1 fingerprint and runs the ECO).
+Release 1.3 (power recovery at the sustained workload) is in work on main and is not
+released. Its layouts are built from 9b79337, and `make signoff SIGNOFF_ARGS=--record` ran
+once in a fresh clone of it (record d08aa91):
+
+| Level | Power 1.2 | Power 1.3 | Goal | Verdict |
+|---|---|---|---|---|
+| `aoa_part` | 59.8 mW | 44.41 mW | 50.0 mW | SIGNOFF PASS (setup +0.580 ns, hold +0.071 ns) |
+| `aoa_top`, partitions included | 299.3 mW | 217.63 mW | 250 mW | SIGNOFF FAIL: gatesim and mutants, both on signoff/pending |
+
+- 147 clock gates per partition clock 4,807 of its 6,764 flops, and 101 at the top clock
+  8,219 of 9,753 (doc/power/gates_1.3.rst). The pairing store is written in place.
+  Synthesized cells fell from 35,293 to 33,406 per partition and from 87,337 to 82,566 at
+  the top; the outline and die area are 1.2's.
+- Every own check of `make signoff` passed on the 1.3 layouts (scan shift, four-state
+  reset, flat timing, crossings, layout, floorplan, equivalence, model).
+- The kit's whole DRC deck passed on the 1.3 partition GDS. It was not yet run on the 1.3
+  top, nor were `make views`, `make views-ports`, `make doc-tables` and `make images`.
+- Open: the top's gate-level runs all fail from their second seed at the tracker's
+  assertion "chunk RAM read and write in one cycle" in a partition (cause not yet found),
+  and the top's mutants reach 80% against 85% with the bench held at 1.2's.
+- Power by class and unit of 1.2: doc/power/breakdown_1.2.rst; holding banks before and
+  after: doc/power/banks_1.2.rst and banks_1.3.rst; shift power: `make shift-power`.
+
+Release 1.2's sources are folded into `rtl/`, `tb/`, `model/` and `tests/`. The figures
+below are still those of release 1.2, built from 4912d4e. Release 1.2 is rebuilt with
+`git checkout 4912d4e && make signoff` (it rebuilds 1.1, holds it to the 1.1 fingerprint
+and runs the ECO).
 
 Release 1.2 is release 1.1 with one change of the ERRORS register, made as a metal-only
 ECO of the 1.1 top with its spare cells: a write clears ERRORS[15:0] only when its bit 0
