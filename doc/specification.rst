@@ -1507,3 +1507,17 @@ Pairing store written in place (``rtl/part_sample_in.sv``, release 1.3)
     every shift (575.6 flops clocked per cycle on the workload). Each sample is now written
     once into its own entry under a gate per entry (12.0 flops per cycle), at the cost of
     the read multiplexers (Sample intake and the chunk RAM, above).
+
+Gates open in reset (``rtl/part_*.sv``, ``rtl/top_*.sv``, release 1.3)
+    Reason: the record run of 9b79337 failed the top's gate-level runs (partitions as RTL)
+    on one random power-up state in four: a partition's reset synchronizer that powered
+    up at 0 gave its reset no falling edge, and the flops behind nine of a partition's
+    gate sites (tracker slot flags, lane starts, window; snapshot FIFO pointers; finish capture; lane
+    decode and hand-off; chunk count) kept their power-up values, since the simulator
+    resets an asynchronous-reset flop only on an edge of its clock or its reset. The same
+    RTL failed 5 of 6 random power-up states of the bench's workload run in Verilator;
+    release 1.2 passed the three of those states that were tried. Every gate whose bank has an asynchronous reset now also opens while that
+    reset is asserted, as the Clock gating rules already required and the time stamp's
+    gates already did (15 more gates per partition, 14 at the top). After reset the
+    function is unchanged, and the flops without a reset behind these gates are loaded
+    before they are read, as in release 1.2.

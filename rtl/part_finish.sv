@@ -110,7 +110,7 @@ module part_finish
 
   lib_clock_gate u_capture_gate (
     .clk       (clk),
-    .enable    (capture),
+    .enable    (capture | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (capture_clk)
   );

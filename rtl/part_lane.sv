@@ -148,7 +148,7 @@ module part_lane
 
   lib_clock_gate u_decode_gate (
     .clk       (clk),
-    .enable    (decode_load),
+    .enable    (decode_load | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (decode_clk)
   );
@@ -230,7 +230,7 @@ module part_lane
 
   lib_clock_gate u_handoff_gate (
     .clk       (clk),
-    .enable    (handoff_load),
+    .enable    (handoff_load | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (handoff_clk)
   );

@@ -62,7 +62,7 @@ module part_sample_in
   // Chunk counter gate
   lib_clock_gate u_chunk_gate (
     .clk       (clk),
-    .enable    (first_channel),
+    .enable    (first_channel | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (chunk_clk)
   );

@@ -54,14 +54,14 @@ module part_snapshot_fifo (
 
   lib_clock_gate u_write_gate (
     .clk       (clk),
-    .enable    (store),
+    .enable    (store | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (write_clk)
   );
 
   lib_clock_gate u_read_gate (
     .clk       (clk),
-    .enable    (fetch),
+    .enable    (fetch | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (read_clk)
   );

@@ -237,7 +237,7 @@ module part_tracker
 
   lib_clock_gate u_window_gate (
     .clk       (clk),
-    .enable    (window_start),
+    .enable    (window_start | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (window_clk)
   );
@@ -382,7 +382,7 @@ module part_tracker
 
   lib_clock_gate u_slot_gate (
     .clk       (clk),
-    .enable    (slot_event),
+    .enable    (slot_event | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (slot_clk)
   );
@@ -476,7 +476,7 @@ module part_tracker
 
     lib_clock_gate u_gate (
       .clk       (clk),
-      .enable    (start_load),
+      .enable    (start_load | ~rst_n),
       .scan_en   (scan_en),
       .gated_clk (start_clk)
     );

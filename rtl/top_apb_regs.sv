@@ -183,7 +183,7 @@ module top_apb_regs
 
   lib_clock_gate u_response_gate (
     .clk       (apb_pclk),
-    .enable    (response_load),
+    .enable    (response_load | ~apb_rst_n),
     .scan_en   (scan_en),
     .gated_clk (response_clk)
   );
@@ -298,21 +298,21 @@ module top_apb_regs
 
   lib_clock_gate u_man_addr_gate (
     .clk       (core_clk),
-    .enable    (man_addr_load),
+    .enable    (man_addr_load | ~core_rst_n),
     .scan_en   (scan_en),
     .gated_clk (man_addr_clk)
   );
 
   lib_clock_gate u_man_lo_gate (
     .clk       (core_clk),
-    .enable    (man_lo_write),
+    .enable    (man_lo_write | ~core_rst_n),
     .scan_en   (scan_en),
     .gated_clk (man_lo_clk)
   );
 
   lib_clock_gate u_man_hi_gate (
     .clk       (core_clk),
-    .enable    (man_hi_write),
+    .enable    (man_hi_write | ~core_rst_n),
     .scan_en   (scan_en),
     .gated_clk (man_hi_clk)
   );
@@ -355,14 +355,14 @@ module top_apb_regs
 
   lib_clock_gate u_late_gate (
     .clk       (core_clk),
-    .enable    (late_change),
+    .enable    (late_change | ~core_rst_n),
     .scan_en   (scan_en),
     .gated_clk (late_clk)
   );
 
   lib_clock_gate u_link_gate (
     .clk       (core_clk),
-    .enable    (link_change),
+    .enable    (link_change | ~core_rst_n),
     .scan_en   (scan_en),
     .gated_clk (link_clk)
   );

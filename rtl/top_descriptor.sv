@@ -100,7 +100,7 @@ module top_descriptor
 
   lib_clock_gate u_chunk_gate (
     .clk       (core_clk),
-    .enable    (chunk_tick_port),
+    .enable    (chunk_tick_port | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (chunk_clk)
   );
@@ -306,14 +306,14 @@ module top_descriptor
 
   lib_clock_gate u_slot_gate (
     .clk       (core_clk),
-    .enable    (slot_change),
+    .enable    (slot_change | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (slot_clk)
   );
 
   lib_clock_gate u_entry_gate (
     .clk       (core_clk),
-    .enable    (entry_change),
+    .enable    (entry_change | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (entry_clk)
   );

@@ -228,21 +228,21 @@ module top_result_queue
 
   lib_clock_gate u_ended_gate (
     .clk       (core_clk),
-    .enable    (ended_move),
+    .enable    (ended_move | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (ended_clk)
   );
 
   lib_clock_gate u_ring_gate (
     .clk       (core_clk),
-    .enable    (ring_move),
+    .enable    (ring_move | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (ring_clk)
   );
 
   lib_clock_gate u_count_gate (
     .clk       (core_clk),
-    .enable    (count_move),
+    .enable    (count_move | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (count_clk)
   );

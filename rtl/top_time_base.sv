@@ -59,7 +59,7 @@ module top_time_base (
 
   lib_clock_gate u_live_gate (
     .clk       (tbase_clk),
-    .enable    (sync_rise),
+    .enable    (sync_rise | ~tbase_rst_n),
     .scan_en   (scan_en),
     .gated_clk (live_clk)
   );
@@ -133,7 +133,7 @@ module top_time_base (
 
   lib_clock_gate u_capture_gate (
     .clk       (core_clk),
-    .enable    (delivered),
+    .enable    (delivered | ~core_rst_n),
     .scan_en   (scan_en),
     .gated_clk (capture_clk)
   );
