@@ -966,8 +966,12 @@ every edge of the gated clock.
 - Banks with one load condition share a gate. A bank of fewer than about eight flops, or
   one that loads in most cycles, keeps the free clock.
 - A synchronous clear or load of a reset value is part of the enable. Asynchronous resets
-  stay on the flops. A gate whose bank has an asynchronous reset is also open while its
-  reset is asserted, because the bench's simulator resets such a flop only on a clock edge.
+  stay on the flops. The simulator resets such a flop only on an edge of its clock or its
+  reset, so a gated one keeps its power-up value when the reset never falls after power-up.
+  At the top, a gate whose bank has an asynchronous reset is therefore also open while that
+  reset is asserted. In a partition, a bank with an asynchronous reset keeps the free clock,
+  because the partition's reset arrives 4.0 ns into the cycle and its recovery paths are the
+  partition's critical paths. A reset term in a gate's enable would load the same net.
 - Every enable comes from reset registers or ports, so no enable is unknown after reset.
   The four-state reset run checks this.
 - Synchronizer stages and the handshake registers of the crossings keep their clocks.
@@ -1508,16 +1512,18 @@ Pairing store written in place (``rtl/part_sample_in.sv``, release 1.3)
     once into its own entry under a gate per entry (12.0 flops per cycle), at the cost of
     the read multiplexers (Sample intake and the chunk RAM, above).
 
-Gates open in reset (``rtl/part_*.sv``, ``rtl/top_*.sv``, release 1.3)
+Reset banks off the gates (``rtl/part_*.sv``, ``rtl/top_*.sv``, release 1.3)
     Reason: the record run of 9b79337 failed the top's gate-level runs (partitions as RTL)
-    on one random power-up state in four: a partition's reset synchronizer that powered
-    up at 0 gave its reset no falling edge, and the flops behind nine of a partition's
-    gate sites (tracker slot flags, lane starts, window; snapshot FIFO pointers; finish capture; lane
-    decode and hand-off; chunk count) kept their power-up values, since the simulator
-    resets an asynchronous-reset flop only on an edge of its clock or its reset. The same
-    RTL failed 5 of 6 random power-up states of the bench's workload run in Verilator;
-    release 1.2 passed the three of those states that were tried. Every gate whose bank has an asynchronous reset now also opens while that
-    reset is asserted, as the Clock gating rules already required and the time stamp's
-    gates already did (15 more gates per partition, 14 at the top). After reset the
-    function is unchanged, and the flops without a reset behind these gates are loaded
-    before they are read, as in release 1.2.
+    on one random power-up state in four. A partition's reset came from a synchronizer
+    that had powered up at 0, so it never fell, and the flops with an asynchronous reset
+    behind nine of the partition's gate sites kept their power-up values (tracker slot
+    flags, lane starts and window, snapshot FIFO pointers, finish and lane valid bits,
+    chunk count). The simulator resets such a flop only on an edge of its clock or its
+    reset. The same RTL failed 5 of 6 random power-up states of the bench's workload run in
+    Verilator, and release 1.2 passed the three of those states that were tried. In the
+    partitions these banks are back on the free clock with their 1.2 enables (eight gates
+    fewer). With a reset term in those gates' enables instead (39eab19), the partition's
+    flow ended at -0.096 ns on its reset recovery paths, whose net then fed the gates too.
+    At the top, each gate whose bank has an asynchronous reset
+    also opens while that reset is asserted (14 gates), as the time stamp's gates already
+    did. The function after reset is unchanged.

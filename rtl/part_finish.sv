@@ -95,6 +95,7 @@ module part_finish
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      valid <= 1'b0;
       step1 <= 1'b0;
       step2 <= 1'b0;
       step3 <= 1'b0;
@@ -102,6 +103,9 @@ module part_finish
       step1 <= capture;
       step2 <= step1;
       step3 <= step2;
+      if (capture) begin
+        valid <= lane_process;
+      end
     end
   end
 
@@ -110,18 +114,10 @@ module part_finish
 
   lib_clock_gate u_capture_gate (
     .clk       (clk),
-    .enable    (capture | ~rst_n),
+    .enable    (capture),
     .scan_en   (scan_en),
     .gated_clk (capture_clk)
   );
-
-  always_ff @(posedge capture_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid <= 1'b0;
-    end else begin
-      valid <= lane_process;
-    end
-  end
 
   always_ff @(posedge capture_clk) begin
     for (int k = 0; k < 6; k++) begin

@@ -148,15 +148,15 @@ module part_lane
 
   lib_clock_gate u_decode_gate (
     .clk       (clk),
-    .enable    (decode_load | ~rst_n),
+    .enable    (decode_load),
     .scan_en   (scan_en),
     .gated_clk (decode_clk)
   );
 
-  always_ff @(posedge decode_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prep_process <= 1'b0;
-    end else begin
+    end else if (decode_load) begin
       prep_process <= prep_valid & ((tracking & in_range) | overdue);
     end
   end
@@ -230,15 +230,15 @@ module part_lane
 
   lib_clock_gate u_handoff_gate (
     .clk       (clk),
-    .enable    (handoff_load | ~rst_n),
+    .enable    (handoff_load),
     .scan_en   (scan_en),
     .gated_clk (handoff_clk)
   );
 
-  always_ff @(posedge handoff_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       comp_process <= 1'b0;
-    end else begin
+    end else if (handoff_load) begin
       comp_process <= prep_process;
     end
   end
@@ -706,10 +706,10 @@ module part_lane
 
   // TAIL CONTEXT
   // Held from cycle 44 while the last sums drain, until the finish unit takes them at cycle 50.
-  always_ff @(posedge handoff_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tail_process <= 1'b0;
-    end else begin
+    end else if (handoff_load) begin
       tail_process <= comp_process;
     end
   end

@@ -47,42 +47,29 @@ module part_sample_in
   logic       started;
   logic       primed;         // chunk 0 complete, so lane windows may run
   logic [2:0] sample_index;
-  logic       chunk_clk;
 
   assign first_channel = port_valid && port_chan == 6'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      chunk_tick <= 1'b0;
-    end else begin
-      chunk_tick <= first_channel & (~started | sample_index == 3'd7);
-    end
-  end
-
-  // Chunk counter gate
-  lib_clock_gate u_chunk_gate (
-    .clk       (clk),
-    .enable    (first_channel | ~rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (chunk_clk)
-  );
-
-  always_ff @(posedge chunk_clk or negedge rst_n) begin
-    if (!rst_n) begin
       started <= 1'b0;
       primed <= 1'b0;
       sample_index <= 3'd0;
       current_chunk <= '0;
+      chunk_tick <= 1'b0;
     end else begin
-      started <= 1'b1;
-      if (!started) begin
-        sample_index <= 3'd0;
-        current_chunk <= '0;
-      end else begin
-        sample_index <= sample_index + 3'd1;
-        if (sample_index == 3'd7) begin
-          current_chunk <= current_chunk + 1'b1;
-          primed <= 1'b1;
+      chunk_tick <= first_channel & (~started | sample_index == 3'd7);
+      if (first_channel) begin
+        started <= 1'b1;
+        if (!started) begin
+          sample_index <= 3'd0;
+          current_chunk <= '0;
+        end else begin
+          sample_index <= sample_index + 3'd1;
+          if (sample_index == 3'd7) begin
+            current_chunk <= current_chunk + 1'b1;
+            primed <= 1'b1;
+          end
         end
       end
     end

@@ -48,42 +48,10 @@ module part_snapshot_fifo (
   assign fetch = ~store & (occupancy != 8'd0) & (items <= 3'd2);
   assign pop = snap_valid & snap_ready;
 
-  // POINTER GATES
-  logic write_clk;
-  logic read_clk;
-
-  lib_clock_gate u_write_gate (
-    .clk       (clk),
-    .enable    (store | ~rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (write_clk)
-  );
-
-  lib_clock_gate u_read_gate (
-    .clk       (clk),
-    .enable    (fetch | ~rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (read_clk)
-  );
-
-  always_ff @(posedge write_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_pointer <= 8'd0;
-    end else begin
-      write_pointer <= write_pointer + 8'd1;
-    end
-  end
-
-  always_ff @(posedge read_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_pointer <= 8'd0;
-    end else begin
-      read_pointer <= read_pointer + 8'd1;
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      write_pointer <= 8'd0;
+      read_pointer <= 8'd0;
       discard <= 1'b0;
       items <= 3'd0;
       ram_enable <= 1'b0;
@@ -93,6 +61,12 @@ module part_snapshot_fifo (
     end else begin
       if (write_valid && write_first) begin
         discard <= ~room;
+      end
+      if (store) begin
+        write_pointer <= write_pointer + 8'd1;
+      end
+      if (fetch) begin
+        read_pointer <= read_pointer + 8'd1;
       end
       items <= items + 3'(fetch) - 3'(pop);
       ram_enable <= store | fetch;

@@ -226,29 +226,15 @@ module part_tracker
     if (!rst_n) begin
       frame_cycle <= 5'd0;
       frame_number <= 6'd63;
-    end else begin
-      frame_cycle <= cycle_next;
-      frame_number <= number_next;
-    end
-  end
-
-  // WINDOW CHUNK GATE
-  logic window_clk;
-
-  lib_clock_gate u_window_gate (
-    .clk       (clk),
-    .enable    (window_start | ~rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (window_clk)
-  );
-
-  always_ff @(posedge window_clk or negedge rst_n) begin
-    if (!rst_n) begin
       aligned <= 1'b0;
       data_chunk <= '0;
     end else begin
-      aligned <= 1'b1;
-      data_chunk <= window_chunk;
+      frame_cycle <= cycle_next;
+      frame_number <= number_next;
+      if (window_start) begin
+        aligned <= 1'b1;
+        data_chunk <= window_chunk;
+      end
     end
   end
 
@@ -377,21 +363,11 @@ module part_tracker
     end
   end
 
-  // SLOT FLAG GATE
-  logic slot_clk;
-
-  lib_clock_gate u_slot_gate (
-    .clk       (clk),
-    .enable    (slot_event | ~rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (slot_clk)
-  );
-
-  always_ff @(posedge slot_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= '0;
       running <= '0;
-    end else begin
+    end else if (slot_event) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (event_slot == 8'(slot)) begin
           active[slot] <= event_open | (active[slot] & ~event_done);
@@ -465,34 +441,18 @@ module part_tracker
     endcase
   end
 
-  // LANE START GATES
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_start
-    logic       start_load;
-    logic       start_clk;
-    logic [7:0] slot;
-    logic       slot_running;
-
-    assign start_load = state_op == STATE_DESC && position_valid && state_lane == 2'(lane);
-
-    lib_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (start_load | ~rst_n),
-      .scan_en   (scan_en),
-      .gated_clk (start_clk)
-    );
-
-    always_ff @(posedge start_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        slot <= '0;
-        slot_running <= 1'b0;
-      end else begin
-        slot <= position_slot;
-        slot_running <= start_running;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_start_slot <= '0;
+      lane_start_running <= '0;
+    end else if (state_op == STATE_DESC && position_valid) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (state_lane == 2'(lane)) begin
+          lane_start_slot[lane] <= position_slot;
+          lane_start_running[lane] <= start_running;
+        end
       end
     end
-
-    assign lane_start_slot[lane] = slot;
-    assign lane_start_running[lane] = slot_running;
   end
 
   // STATE RAM PORT
