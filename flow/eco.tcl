@@ -3,6 +3,7 @@ source flow/lib/floorplan.tcl
 source flow/lib/report.tcl
 source flow/lib/scan_stitch.tcl
 source flow/lib/skew.tcl
+source flow/lib/detour.tcl
 set block_name $::env(BLOCK)
 source flow/$block_name/setup.tcl
 source flow/$block_name/clock.tcl
@@ -49,6 +50,7 @@ proc with_scan_enable_free {script} {
 file delete -force {*}[glob -nocomplain $build/eco*_drc.rpt]
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     set electrical [with_scan_enable_free {expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]}}]
+    set slew_pins [with_scan_enable_free slew_violator_pins]
     set setup [expr {min([sta::worst_slack -max -scene slow], [sta::worst_slack -max -scene fast])}]
     set hold [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}]
     puts [format "eco: round %d, %d capacitance and slew misses, setup %+.3f ns, hold %+.3f ns" \
@@ -64,6 +66,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {$electrical > 0} {
         with_scan_enable_free repair_design
         incr changed
+    }
+    if {[llength $slew_pins]} {
+        incr changed [buffer_detoured_loads $slew_pins $detour_buffer_cell]
     }
     if {$setup < $eco_setup_margin} {
         repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again

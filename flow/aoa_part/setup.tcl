@@ -62,3 +62,4 @@ set route_slack_limit 0.3      ;# worst setup slack at global route that detaile
 
 # FILL
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set detour_buffer_cell sg13g2_buf_8 ;# on a wire routed round an SRAM (flow/lib/detour.tcl)
