@@ -20,7 +20,10 @@ set part_views [setting PART_BUILD {}]
 if {$part_views ne "" && [llength $blocks]} {
     set blocks [lmap block $blocks {dict map {view file} $block {file join $part_views [file tail $file]}}]
 }
-set drc_reports [setting LAYOUT_DRC [list $build/route_drc.rpt {*}[glob -nocomplain $build/eco*_drc.rpt]]]
+# Each detailed route reports what is left in the whole layout after it, so the last report
+# is the final layout's: the last ECO round's, or the route stage's without ECO rounds.
+set eco_reports [lsort -dictionary [glob -nocomplain $build/eco*_drc.rpt]]
+set drc_reports [setting LAYOUT_DRC [expr {[llength $eco_reports] ? [lindex $eco_reports end] : "$build/route_drc.rpt"}]]
 set slack_source [setting LAYOUT_SLACK summary]   ;# or timer: the worst slack of the database as read here
 set spares_used [setting LAYOUT_SPARES_USED {}]    ;# a list whose lines start with the spare cells a change took
 
