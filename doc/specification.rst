@@ -812,9 +812,10 @@ slack, on a row that times no path, and on a path between two clocks that no row
 Floorplan
 =========
 
-The die is 4,518.2 x 2,268.0 um (1.99:1). The partitions are filled to 62% and the
+The die is 4,518.2 x 2,234.0 um (2.02:1). The partitions are filled to 62% and the
 top's own area to 64%, and the outline below is derived from the synthesized netlists of
-the frozen RTL.
+the frozen RTL. The floorplan stage derives it anew from each synthesis, so release 1.3's
+gated netlists gave a die 34 um lower than release 1.2's (4,518.2 x 2,268.0 um).
 
 Outline
 -------
@@ -831,10 +832,10 @@ excludes the partitions.
      - Partition
      - Top
    * - Synthesized cells
-     - 599,730 um2
-     - 1,907,199 um2 with scan, growth and RAMs
+     - 587,254 um2
+     - 1,863,070 um2 with scan, growth and RAMs
    * - Scan swap
-     - 98,021 um2
+     - 98,181 um2
      -
    * - Placement growth
      - 1.035
@@ -843,14 +844,14 @@ excludes the partitions.
      - 349,693 um2
      -
    * - Placed area
-     - 1,071,866 um2
-     - 1,907,199 um2
+     - 1,059,118 um2
+     - 1,863,070 um2
    * - Utilization
      - 62%
      - 64%
    * - Core area
-     - 1,728,816 um2
-     - 2,980,000 um2 outside the partitions
+     - 1,708,860 um2
+     - 2,911,000 um2 outside the partitions
 
 The four partitions stand in a row with 20 um channels. Below them runs a sample strip of
 22.68 um, and above them the top's band. The partition keeps one row of margin (3.84 um
@@ -868,11 +869,11 @@ site grid.
      - Core (um)
      - Die (um)
    * - Partition
-     - 1,097.28 x 1,576.26
-     - 1,104.96 x 1,583.82
+     - 1,097.28 x 1,557.36
+     - 1,104.96 x 1,564.92
    * - Top
-     - 4,479.84 x 2,230.20, band 623.70
-     - 4,518.24 x 2,268.00
+     - 4,479.84 x 2,196.18, band 608.58
+     - 4,518.24 x 2,233.98
 
 The earlier partition width, 934.56 um (one 784 um SRAM beside a 150 um pin column),
 gave a die of 3,836.6 x 2,619.5 um (1.46:1). The floorplan check holds the die within 5%
