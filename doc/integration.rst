@@ -364,6 +364,47 @@ partition (12 mV) and 2% in the top's grid from its straps' ends to the partitio
 chip's to budget.
 
 
+Power
+=====
+
+The sign-off command measures power on the functional workload alone (120 packets in
+flight, sign-off's typical corner, activity of the RTL workload run) and the static drop
+with ideal supplies on every supply pin shape. In scan shift every clock gate is forced
+open and every flop toggles, so a gated block draws more in test, relative to its clock,
+than in operation. ``make shift-power`` estimates that case from the activity of the scan
+shift simulation through the final netlists (128 shift cycles at 25 MHz), with the
+router's power report at the typical corner, and runs the router's static grid analysis at
+that power. Its sources are the level's real feeds: the ends of the top's TopMetal2 straps
+at the west and east edges, and a partition's TopMetal1 pins.
+
+.. list-table:: Release 1.3 layouts (a4a96c0)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Workload, sign-off
+     - Drop, sign-off
+     - Shift, estimate
+     - Drop in shift
+   * - ``aoa_part``
+     - 46.19 mW
+     - 0.093%
+     - 19.60 mW
+     - 0.179% (limit 1%)
+   * - ``aoa_top``, partitions included
+     - 224.92 mW
+     - 0.082%
+     - 117.73 mW
+     - 0.459% (limit 2%)
+
+Shift at 25 MHz draws about half the workload's power at 128 MHz, so test sets no new
+supply or drop limit for the chip. The two drops are not taken from the same sources: fed
+only at the strap ends, the workload's power would give about twice the shift drop at the
+top, an estimate that scales the shift figure by power and was not run. Both levels stay
+within their shares by that estimate too. A tester that shifts faster than 25 MHz raises the
+shift figures in proportion.
+
+
 Metal density and fill
 ======================
 
