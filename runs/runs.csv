@@ -66,3 +66,17 @@ date,commit,block,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-24,4912d4e,aoa_top_eco,drc,,,,,0,,the kit's whole DRC deck with extra rules (aoa_top_eco_drc.toml --only drc) on the 1.2 GDS: PASS in 4808 s with no marker
 2026-12-24,4912d4e,aoa_top_eco,antenna,,,,,0,,stricter copy of the kit's antenna deck on the 1.2 top GDS with the partitions: no marker (49 min)
 2026-12-24,2b123f8,aoa_top_eco,release,0.612,,0.055,,0,1530831,signoff run signoff/aoa_top_eco.toml --release in the record run's clone: SIGNOFF PASS with the partition's 1.1 report; bench runs 91 s of CPU
+2026-12-24,51240fd,aoa_part,power,,,,,,,release 1.2's RTL rebuilt as a full layout: sign-off power check 59.64 mW
+2026-12-24,b51fda4,aoa_part,power,,,,,,,pairing store in place and tracker/finish/FIFO gates: sign-off power check 53.83 mW
+2026-12-24,9b2e040,aoa_part,power,0.633,,0.082,,,767660,lane gates: sign-off power 45.25 mW
+2026-12-24,9b79337,aoa_part,signoff,0.580,,0.071,,0,767203,record of make signoff: partition SIGNOFF PASS at 44.41 mW (gates beside banks and buf_4 leaves; tree 7.01 to 6.11 mW)
+2026-12-24,9b79337,aoa_top,signoff,0.438,,0.062,,0,1504510,record of make signoff: 217.63 mW; gate-level runs fail on one random power-up state in four (reset never falls in a partition); mutants 80%
+2026-12-24,39eab19,aoa_part,eco,-0.096,,0.052,,,772274,reset term in 15 partition gate enables: ECO rounds end at -0.096 ns on reset recovery; run stopped
+2026-12-24,29570d2,aoa_part,signoff,0.118,,0.034,,0,763390,reset banks back on the free clock: 46.18 mW; electrical fails on 2 slew pins (0.86 ns on a 2735 um wire round the snapshot RAM); top gate-level runs 24 of 24
+2026-12-24,493c255,aoa_part,eco,0.302,,0.034,,,,six ECO rounds: the same 0.86 ns miss stays through rounds 4 to 6; run stopped
+2026-12-24,a4a96c0,aoa_part,signoff,0.053,,0.034,,0,764006,make signoff --record in a fresh clone: SIGNOFF PASS at 46.19 mW; 26 detour buffers in two ECO rounds; check-layout failed on the superseded route-stage DRC report and passed after 74d9e2a
+2026-12-24,a4a96c0,aoa_top,signoff,0.498,,0.077,,0,1497161,make signoff --record in a fresh clone: SIGNOFF OPEN (mutants 76.7% of 85%) at 224.92 mW; gate-level runs 24 of 24; flat timing +0.334/+0.034 ns
+2026-12-24,a4a96c0,aoa_part,shift-power,,,,,,,make shift-power: 19.60 mW and 0.179% drop in scan shift
+2026-12-24,a4a96c0,aoa_top,shift-power,,,,,,,make shift-power: 117.73 mW with partitions and 0.459% drop in scan shift
+2026-12-24,a4a96c0,aoa_part,drc,,,,,0,,the kit's whole DRC deck (aoa_part_drc.toml --only drc) on the 1.3 GDS: PASS in 1367 s
+2026-12-24,9091a15,aoa_part,release,0.053,,0.034,,0,764006,signoff run signoff/aoa_part.toml --release in the record run's clone: SIGNOFF PASS
