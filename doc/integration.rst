@@ -113,6 +113,14 @@ On the 1.1 layouts (``make views-ports`` at commit 25f0b2f) the longest pin wire
 of ``scan_in[37]``, which widens its allowance to 0.060 ns at slow, and every input of
 the top lies within -0.010 and +0.017 ns of sign-off at slow.
 
+On the 1.3 layouts (``make views-ports`` at commit 9091a15) every port of the partition's
+view and of the top's fast view is within its bound, but the top's view misses it on one
+input, ``desc_valid``. There the view's slack is below sign-off's by 0.151 ns in setup and
+0.158 ns in hold at the slow corner, and by 0.079 ns in hold at the typical corner. The view
+is pessimistic on both sides, so integration that meets it also meets sign-off's timing.
+In release 1.3 ``desc_valid`` also drives the enable of the descriptor intake's clock gate,
+and the difference appeared with that gate; its cause in the timing model was not traced.
+
 The views' timing models are written with the router's joint-input term off. That term
 speeds up a gate whose inputs carry one signal, on its early side, and sign-off has no
 such term. With it on, the slow view put ``desc_valid``'s hold 0.036 ns under sign-off
