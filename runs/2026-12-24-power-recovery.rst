@@ -173,6 +173,44 @@ Scan shift, on the release layouts (``make shift-power``): 19.60 mW per partitio
 0.179% of drop against the 1% share, and 117.73 mW at the top with the partitions, 0.459%
 against 2% (doc/integration.rst, "Power").
 
+Release runs and views
+======================
+
+At the record commit 9091a15, ``signoff run ... --release`` in the record run's clone gave
+SIGNOFF PASS for ``aoa_part`` (29 checks) and SIGNOFF FAIL for ``aoa_top`` on its mutants
+alone (29 checks passed), since a release run does not take the pending list::
+
+    SIGNOFF PASS aoa_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF FAIL aoa_top (not signed off): 29 passed; failed: mutants; not applicable: lock, frozen, rebuilt, faults
+
+``make views`` passed in the same build, every view read back. ``make views-ports``
+passed for the partition at all three corners and for the top at the fast corner. It
+failed the top at slow and typical on ``desc_valid`` alone::
+
+    views: FAIL aoa_top func slow Liberty against sign-off: max input desc_valid: 1.6534 against 1.8043 ns (-0.1509, margin 0.0535)
+    views: FAIL aoa_top func slow Liberty against sign-off: min input desc_valid: 1.0726 against 1.2307 ns (-0.1581, margin 0.0535)
+    views: FAIL aoa_top func typ Liberty against sign-off: min input desc_valid: 0.6308 against 0.7100 ns (-0.0793, margin 0.0516)
+
+The view has less slack than sign-off on both sides, so it is pessimistic. ``desc_valid``
+now also drives the enable of the descriptor intake's accept gate, and the cause in the
+timing model was not traced.
+
+The kit's whole DRC deck (``signoff run signoff/LEVEL_drc.toml --only drc``) passed on the
+partition's 1.3 GDS in 1,367 s. On the top's GDS the first run, started while the record's
+top sign-off, the release runs and the views shared the machine, ended after 7,516 s::
+
+    ERROR drc          2 of 3 items passed, 7516 s
+            error run: klayout exited with -9: no output; see .../drc/extra4.log
+
+Its back-end deck had written 10,240 markers, all ``metal1_pin_Offgrid`` (vertices 1 or
+4 nm off the 5 nm grid), all inside the SRAMs of the four partitions. The merged top GDS
+names the partitions' SRAM cells ``RM_IHPSG13_1P_256x32_c2_bm_bist$1`` and
+``RM_IHPSG13_1P_512x64_c2_bm_bist$1``, since the top's own SRAMs took the plain names,
+and the deck black-boxes the kit's SRAMs by their plain names. The 1.1 top GDS has the
+same names and its run had no marker, so why the markers appear on 1.3 was not found. A
+second run on an otherwise idle machine had not ended when these records were written.
+The top's whole DRC deck is therefore open for release 1.3.
+
 Not checked or open
 ===================
 

@@ -80,3 +80,6 @@ date,commit,block,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-24,a4a96c0,aoa_top,shift-power,,,,,,,make shift-power: 117.73 mW with partitions and 0.459% drop in scan shift
 2026-12-24,a4a96c0,aoa_part,drc,,,,,0,,the kit's whole DRC deck (aoa_part_drc.toml --only drc) on the 1.3 GDS: PASS in 1367 s
 2026-12-24,9091a15,aoa_part,release,0.053,,0.034,,0,764006,signoff run signoff/aoa_part.toml --release in the record run's clone: SIGNOFF PASS
+2026-12-24,9091a15,aoa_top,release,0.498,,0.077,,0,1497161,signoff run signoff/aoa_top.toml --release in the record run's clone: SIGNOFF FAIL on mutants alone (76.7% of 85%)
+2026-12-24,9091a15,aoa_top,views,,,,,,,make views pass; make views-ports fails the top's slow and typical views on desc_valid (view 0.151 to 0.158 ns pessimistic)
+2026-12-24,a4a96c0,aoa_top,drc,,,,,,,the kit's whole DRC deck on the 1.3 top GDS: ERROR after 7516 s (extra4 killed by signal 9); back-end deck marked 10240 metal1_pin_Offgrid vertices inside the partitions' SRAM copies (cells named $1); rerun not ended at landing
