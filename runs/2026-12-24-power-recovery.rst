@@ -202,6 +202,8 @@ top sign-off, the release runs and the views shared the machine, ended after 7,5
     ERROR drc          2 of 3 items passed, 7516 s
             error run: klayout exited with -9: no output; see .../drc/extra4.log
 
+The kernel log shows the out-of-memory killer ending that klayout process at 10.7 GB.
+
 Its back-end deck had written 10,240 markers, all ``metal1_pin_Offgrid`` (vertices 1 or
 4 nm off the 5 nm grid), all inside the SRAMs of the four partitions. The merged top GDS
 names the partitions' SRAM cells ``RM_IHPSG13_1P_256x32_c2_bm_bist$1`` and
