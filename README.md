@@ -11,127 +11,132 @@ GPS-disciplined time base. Results leave as 64-bit valid/ready words.
 
 ![final aoa_top](doc/images/aoa_top_final.png)
 
-The final top of release 1.1, whose cells and base layers release 1.2 keeps: four
-partitions along the south edge, the top's logic and its four SRAMs in the band along the
-north edge. Placed and final pictures of both levels are in doc/images/, made by
-`make images`.
+The final top of release 1.3: four partitions along the south edge, the top's logic and
+its four SRAMs in the band along the north edge. Placed and final pictures of both levels
+are in doc/images/, made by `make images` on the layouts of a4a96c0.
 
 ## Status
 
-Release 1.3 (power recovery at the sustained workload) is in work on main and is not
-released. Its layouts are built from 9b79337, and `make signoff SIGNOFF_ARGS=--record` ran
-once in a fresh clone of it (record d08aa91):
+Release 1.3 (power recovery at the sustained workload) is the current release. Its layouts
+are built from a4a96c0. `make signoff SIGNOFF_ARGS=--record` ran once in a fresh clone of it (record
+9091a15), and `--release` then ran at both levels at 9091a15 (partition SIGNOFF PASS, top SIGNOFF FAIL on
+its mutants alone):
 
 | Level | Power 1.2 | Power 1.3 | Goal | Verdict |
 |---|---|---|---|---|
-| `aoa_part` | 59.8 mW | 44.41 mW | 50.0 mW | SIGNOFF PASS (setup +0.580 ns, hold +0.071 ns) |
-| `aoa_top`, partitions included | 299.3 mW | 217.63 mW | 250 mW | SIGNOFF FAIL: gatesim and mutants, both on signoff/pending |
+| `aoa_part` | 59.8 mW | 46.19 mW | 50.0 mW | SIGNOFF PASS (setup +0.053 ns, hold +0.034 ns) |
+| `aoa_top`, partitions included | 299.3 mW | 224.92 mW | 250 mW | SIGNOFF OPEN: mutants alone, on signoff/pending (setup +0.498 ns, hold +0.077 ns) |
 
-- 147 clock gates per partition clock 4,807 of its 6,764 flops, and 101 at the top clock
-  8,219 of 9,753 (doc/power/gates_1.3.rst). The pairing store is written in place.
-  Synthesized cells fell from 35,293 to 33,406 per partition and from 87,337 to 82,566 at
-  the top; the outline and die area are 1.2's.
-- Every own check of `make signoff` passed on the 1.3 layouts (scan shift, four-state
-  reset, flat timing, crossings, layout, floorplan, equivalence, model).
-- The kit's whole DRC deck passed on the 1.3 partition GDS. It was not yet run on the 1.3
-  top, nor were `make views`, `make views-ports`, `make doc-tables` and `make images`.
-- Open: the top's gate-level runs all fail from their second seed at the tracker's
-  assertion "chunk RAM read and write in one cycle" in a partition (cause not yet found),
-  and the top's mutants reach 80% against 85% with the bench held at 1.2's.
-- Power by class and unit of 1.2: doc/power/breakdown_1.2.rst; holding banks before and
-  after: doc/power/banks_1.2.rst and banks_1.3.rst; shift power: `make shift-power`.
-
-Release 1.2's sources are folded into `rtl/`, `tb/`, `model/` and `tests/`. The figures
-below are still those of release 1.2, built from 4912d4e. Release 1.2 is rebuilt with
-`git checkout 4912d4e && make signoff` (it rebuilds 1.1, holds it to the 1.1 fingerprint
-and runs the ECO).
-
-Release 1.2 is release 1.1 with one change of the ERRORS register, made as a metal-only
-ECO of the 1.1 top with its spare cells: a write clears ERRORS[15:0] only when its bit 0
-is 1 and ERRORS[31:16] only when its bit 16 is 1. The partition and every base layer are
-1.1's. The layouts are built from commit 4912d4e, and the figures below come from
-one `make signoff SIGNOFF_ARGS=--record` run in a fresh clone of it (79 minutes
-at 8 threads), which rebuilt 1.1, held it to the 1.1 fingerprint, ran the ECO and signed
-off the partition, the 1.1 top and the 1.2 top, and from the release run of the 1.2 top
-at 2b123f8 (runs/2026-12-24-errors-eco.rst).
-
-- The 1.2 top (`signoff/aoa_top_eco.toml`) ends SIGNOFF PASS in both modes, with
-  `--record` and again with `--release`, with the partition's 1.1 report. The partition
-  and the 1.1 top end SIGNOFF PASS in the same run. signoff/pending is empty.
-- The frozen check proves a metal-only change against the 1.1 top of the same build,
-  which make first holds to the committed 1.1 fingerprint: no cell added, removed, moved
-  or resized, ports, pins, pin order, outline, clock tree and base layers unchanged, and
-  16 nets rerouted, each named in the run record.
-- The clock tree keeps 1.1's wires, and every clock pin's arrival is within 0.71 ps of
-  1.1's at slow and 0.25 ps at fast (`make check-clock-equal`, limit 1 ps).
-- The new rule is checked by a bench run of its own on the patched RTL and, in sign-off's
-  gate-level runs, on the synthesized and the ECO netlists. The ECO netlist is proved
-  equal to the patched RTL's synthesis, and that to the patched RTL.
-- Every own check passed on both tops: scan shift through every chain, the four-state
-  reset run, flat timing in both modes at both corners, the crossing bounds (1.1), the
-  layout and floorplan checks and the equivalence proofs.
-- The kit's whole DRC deck, extra rules included, passes on the 1.2 GDS (862 rules, no
-  marker, 4,808 s). The metal masks Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and
-  Metal5 differ from 1.1's; Metal1, TopVia1, TopMetal1, TopVia2, TopMetal2 and every
-  base layer do not.
-- The hand-off views of the 1.2 top are written from the ECO's database
-  (`make errors-clear-views`), each read back, beside the partition's 1.1 views.
-- At 4912d4e the RTL in `rtl/` was release 1.1's, and release 1.2's sources were
-  patches that make applied to a copy; on main they are folded into the sources (the
-  specification's "RTL freeze" section). The picture of the 1.2 ECO, with its generator,
-  is in the tree at 3a9da51 (`doc/images/aoa_top_eco.png`, `make eco-image`).
+- 139 clock gates per partition clock 4,469 of its 6,764 flops, and 101 at the top clock
+  8,219 of 9,753 (doc/power/gates_1.3.rst). The pairing store is written in place. In
+  the partition the banks with an asynchronous reset keep the free clock; at the top each
+  such bank's gate also opens in reset (the specification's "Clock gating").
+- Synthesized cells fell from 35,293 to 33,576 per partition and from 87,337 to 81,612 at
+  the top, and cell area from 764,848 to 764,006 um2 in the partition and from 1,530,830
+  to 1,497,161 um2 at the top. The floorplan stage derived the outline
+  from the gated netlists: the die is 4,518.2 x 2,234.0 um (1.2: 4,518.2 x 2,268.0 um),
+  with partitions of 1,105.0 x 1,564.9 um (1.2: 1,105.0 x 1,583.8 um).
+- Power by class and unit before and after: doc/power/breakdown_1.2.rst and
+  breakdown_1.3.rst. Holding banks before and after: doc/power/banks_1.2.rst and
+  banks_1.3.rst. Steps, causes and the enable-path slacks: runs/2026-12-24-power-recovery.rst.
+- Scan shift draws an estimated 19.60 mW per partition and 117.73 mW at the top
+  (`make shift-power`), with 0.179% and 0.459% of static drop; doc/integration.rst
+  ("Power") compares them with the workload.
+- Every own check of `make signoff` passed on the 1.3 layouts (model, scan shift, four-state
+  reset, flat timing, crossings, floorplan, equivalence) except `check-layout`, which had
+  counted the route stage's superseded DRC report; fixed in 74d9e2a, it passed on the same
+  build (runs/2026-12-24-power-recovery.rst).
+- The kit's whole DRC deck passed on the 1.3 partition GDS (1,367 s). On the top's GDS it
+  is open: the first run ended in ERROR when the kernel's out-of-memory killer ended one
+  of its extra decks (10.7 GB) while the release runs shared the machine, and its
+  back-end deck marked 10,240 off-grid Metal1 pin vertices, all inside the SRAMs of the
+  four partitions. In the merged top GDS those SRAM cells carry a `$1` suffix, so the
+  deck's black-boxing of the kit's SRAMs, which goes by cell name, does not take them. A
+  second run had not ended at landing (runs/2026-12-24-power-recovery.rst).
+- `make views` passed on the 1.3 layouts, each view read back. `make views-ports` passed
+  for the partition at every corner and for the top at the fast corner, and failed the
+  top's slow and typical views on `desc_valid` alone, where the view is 0.151 to 0.158 ns
+  pessimistic against sign-off (doc/integration.rst, "Hand-off views").
 
 Open:
-- The top's bench runs take 70 to 91 s of CPU against the 40 s that the sign-off
-  command asks for, since the new run saturates a count with 65,535 events. The command
-  notes this and passes.
-- Two cases of the new rule are not exact from the ports: that a clear acts before an
-  event of the same count in its cycle, and a link error in the cycle of a write that
+- The kit's whole DRC deck on the top's 1.3 GDS (see above): not completed, and 10,240
+  off-grid markers inside the partitions' SRAM copies to be resolved, either by merging
+  the SRAM cells under their own names in the GDS step or by showing them to be the kit's.
+- The top is SIGNOFF FAIL at the release bars, on its mutants alone: the `--release` run
+  does not take the pending list.
+- `make views-ports` fails on the top's `desc_valid` at the slow and typical corners
+  (pessimistic, cause in the timing model not traced).
+- Top mutants: 76.7% (23 of 30) against 85%, with the bench held at release 1.2's
+  (signoff/pending). The survivors are listed there; a later release's tests take them.
+- The top's bench runs take about 140 s of CPU against the 40 s that the sign-off command
+  asks for (it notes this and passes), and a Verilator run that powers up with random
+  state still fails the top's bench at cycle 0 where the top's own reset synchronizer
+  starts deasserted (seed 13 of 15 tried); release 1.2 fails it the same way, and the
+  gate-level runs, which simulate the top as a netlist, pass.
+- Two cases of the ERRORS clear rule are not exact from the ports: a clear acting before
+  an event of the same count in its cycle, and a link error in the cycle of a write that
   clears only the other count (runs/2026-12-24-errors-eco.rst).
-- After the ECO, three spare clusters are partly taken, and the worst register is
-  224.1 um from a cluster with no cell taken. The layout check judges spare reach on the
-  clusters as placed (140.8 um, limit 150 um) and prints this figure unjudged.
-- Mutant survivors keep written reasons: four at the top (20, 23, 28, 94, the same on
-  the 1.2 top) and two in the partition (1, 90). None changes an output that the
-  interface specifies.
-- The offsets are judged only by the layout check, on the flow's extraction. The worst
-  error is 0.142 ns of the 0.15 ns window (the top's loop group at the fast corner).
+- Weaknesses of the gated RTL: the lanes' `bin_count` got a reset so that the step gate's
+  enable is never unknown, which leaves the proof against 1.2 inconclusive at that
+  counter; after a mid-stream core reset, the pairing store's stale first-pass words
+  differ from 1.2's in a bank that is rewritten before it is read; the bench cannot see
+  the `f_valid` term of the lanes' accumulator enables.
+- The reset's recovery paths are the partition's critical paths (setup +0.053 ns), and
+  the ECO rounds swing them by up to 0.5 ns from round to round.
+- The offsets are judged only by the layout check, on the flow's extraction.
 - The block carries no metal fill, and every metal layer lies under the kit's density
   minimum until the chip's fill is in (doc/integration.rst, "Metal density and fill").
-- The partition's timing views that the flow writes for the top keep the router's
-  joint-input term, which makes the top's timing slightly pessimistic for hold; the
-  hand-off views are written without it.
 - LANES = 4 misses the slow-corner estimate by 1.11 ns and needs a change before layout;
   the release is built at LANES = 3 (runs/2026-12-23-lanes.rst).
 
+Release 1.2 is rebuilt from the commit of its layouts: `git checkout 4912d4e && make
+signoff` rebuilds 1.1, holds it to the 1.1 fingerprint and runs the ECO. Its sources are
+folded into `rtl/`, `tb/`, `model/` and `tests/` on main (the specification's "RTL
+freeze").
+
 ## Targets and measured results
+
+Release 1.3, from the record run of make signoff on the layouts of a4a96c0 (record
+9091a15) and the layout check of the same build.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 7.8125 ns at the slow corner, 0.23 ns setup uncertainty | partition +0.652 ns setup, +0.051 ns hold (fast); 1.1 top +0.612 ns setup, +0.055 ns hold (fast); 1.2 top +0.612 ns, +0.055 ns | make signoff, 4912d4e |
-| Flat timing | met in both modes at both corners | worst setup +0.611 ns, worst hold +0.051 ns, both tops | make signoff |
-| Metal-only ECO (1.2) | no cell added, removed, moved or resized; base layers, ports, pins, outline and clock tree kept; rerouted nets only those the change needs | 0, 0, 0, 0; all kept; 16 nets | sign-off frozen check, make signoff |
-| Clock arrivals (1.2) | every clock pin within 1 ps of 1.1 at slow and fast | 0.709 ps; 0.249 ps | make check-clock-equal, make signoff |
-| Crossing bounds | derived per handshake | worst +0.991 ns (Gray count, slow) | make signoff |
-| Data slew | 0.75 ns | partition 0.710 ns; top 0.745 ns (slow) | sign-off |
-| Deadline | 120 packets within 600 us (76,800 cycles) | 34,101 cycles, 120 packets | top bench, make signoff |
-| Skew schedule | sram -0.25, loop +0.2, port +0.2 ns, each within +/-0.15 ns at slow and fast | worst error 0.142 ns (top loop, fast); partition 0.124 ns | layout check, make signoff |
-| Skew per domain | 0.6 ns | partition 0.387 ns; top 0.443 ns (core) | sign-off |
-| Clock-pin slew | 150 ps at typical | partition 100 ps; top 120 ps | sign-off |
-| Insertion delay | 2.7 ns in a partition, 5.1 ns through the hierarchy | 1.860 ns; 2.883 ns at the latest register | layout check |
-| Hold buffers | under 2% of cell area per level | 0.68%; 0.26% | layout check |
-| Spare cells | about 1% of cell area, a full cluster within 150 um of every register | 1.26%, 141.0 um; 0.97%, 140.8 um (1.2: 140.8 um to a cluster as placed, 224.1 um to one with no cell taken) | layout check |
-| Utilization | 62% partitions, 64% top's own area, placed within 3 points | placed 62.7% (62.2% without spares); top's own area 65.9% (65.4%) | floorplan check |
+| Power (project goal) | partition 50.0 mW, top with partitions 250 mW | 46.19 mW (1.2: 59.84); 224.92 mW (1.2: 299.31), of it 40.15 mW in the top's own logic (1.2: 59.95) | sign-off, typical corner, workload |
+| Core clock | 7.8125 ns at the slow corner, 0.23 ns setup uncertainty | partition +0.053 ns setup (slow), +0.034 ns hold (fast); top +0.498 ns, +0.077 ns | sign-off |
+| Flat timing | met in both modes at both corners | worst setup +0.334 ns, worst hold +0.034 ns | make signoff (check-flat) |
+| Clock-gate enables | timed at the gate | worst setup +2.213 ns (partition), +0.790 ns (top); worst hold +0.265 ns, +0.295 ns | scripts/gate_slack.py on sign-off |
+| Crossing bounds | derived per handshake | all rows met at slow and fast | make signoff (check-crossings) |
+| Deadline | 120 packets within 600 us (76,800 cycles) | 34,101 cycles, 120 packets | top bench |
+| Skew schedule | sram -0.25, loop +0.2, port +0.2 ns, each within +/-0.15 ns at slow and fast | worst error 0.125 ns (partition port, fast); 0.131 ns (top sram, slow) | layout check |
+| Skew per domain | 0.6 ns | partition 0.418 ns; top 0.422 ns (core) | layout check |
+| Clock-pin slew | 150 ps at typical | partition 74 ps; top 113 ps | sign-off |
+| Insertion delay | 2.7 ns in a partition, 5.1 ns through the hierarchy | 1.933 ns; 3.299 ns at the latest register | layout check |
+| Hold buffers | under 2% of cell area per level | 0.72%; 1.11% | layout check |
+| Spare cells | about 1% of cell area, a full cluster within 150 um of every register | 39 and 58 clusters; 138.3 um and 139.2 um at worst | layout check |
+| Utilization | 62% partitions, 64% top's own area, placed within 3 points | placed 63.2%; top's own area 66.0% | floorplan check |
 | Channels | at most 30 um | 19.7 to 20.2 um | layout check |
-| Outline | near 2:1 | 4,518.2 x 2,268.0 um, 1.99:1; partition 1,105.0 x 1,583.8 um | sign-off goals |
-| IR drop | 1% in a partition, 2% at the top | 0.120%; 0.112% | sign-off |
-| Power | reported | partition 59.8 mW (typical, workload); top 299.3 mW, 239.4 mW of it in the partitions | sign-off |
-| Coverage | 90% of lines and branches | partition 99.06% and 98.58%; top 99.11% and 97.99%; 1.2 top 99.30% and 98.31% | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control logic | partition 29 of 30, 19 of 20; top 27 of 30, 19 of 20 (1.2 top the same) | sign-off |
-| Cells | 25,000 per partition, 34,000 at the top (plan) | 35,293 and 87,482 synthesized (228,654 over all levels); the patched top 87,337 | sign-off |
+| Outline | near 2:1, die area within the locked ceilings | 4,518.2 x 2,234.0 um, 2.02:1 (1.2: 4,518.2 x 2,268.0 um); partition 1,105.0 x 1,564.9 um (1.2: 1,105.0 x 1,583.8 um) | sign-off goals |
+| IR drop | 1% in a partition, 2% at the top | 0.093%; 0.082% (ideal supplies); in scan shift 0.179% and 0.459% fed at the real feeds | sign-off; make shift-power |
+| Coverage | 90% of lines and branches | partition 99.06% and 98.51%; top 99.31% and 98.25% | sign-off |
+| Mutants | sign-off's bars, at least 85% of all mutants caught | partition 96.7% (control logic 90%); top 76.7% (control logic 90%), open | sign-off |
+| Cells | 25,000 per partition, 34,000 at the top (plan) | 33,576 and 81,612 synthesized (1.2: 35,293 and 87,337); cell area 764,006 um2 (1.2: 764,848) and 1,497,161 um2 (1.2: 1,530,830) | sign-off |
 
-Final utilization is 64.4% in the partition (63.9% without spares) and 90.4% of the top's
-core with the partitions (90.3%).
+Final utilization is 65.2% in the partition and 90.6% of the top's core with the
+partitions.
+
+Power by class, each partition and the top's own logic (doc/power/breakdown_1.2.rst and
+breakdown_1.3.rst, both totals equal to sign-off's):
+
+| Class (mW) | Partition 1.2 | Partition 1.3 | Top own 1.2 | Top own 1.3 |
+|---|---|---|---|---|
+| Flip-flops | 31.63 | 21.75 | 30.34 | 15.26 |
+| Clock gates | 0.01 (2) | 0.32 (139) | 0.07 (35) | 0.20 (101) |
+| Clock tree | 10.45 | 6.48 | 12.84 | 8.22 |
+| Combinational | 7.36 | 7.17 | 7.83 | 7.48 |
+| SRAMs | 6.65 | 6.65 | 4.31 | 4.31 |
+| Other buffers, inverters and delay cells | 3.74 | 3.82 | 4.56 | 4.67 |
+| Total | 59.84 | 46.19 | 59.95 | 40.15 |
+| With the four partitions | | | 299.31 | 224.92 |
 
 ## Using the repository
 
@@ -156,6 +161,11 @@ core with the partitions (90.3%).
   back; `make views-broken` shows each read-back failing on a broken view, and
   `make views-ports SIGNOFF_REPORTS=...` compares the timing views with a sign-off run.
 - `make fingerprint` writes each level's placed cells and base-layer digest.
+- `make shift-power` estimates each level's power and static drop in scan shift;
+  `make power-estimate LEVEL=... STAGE=...` gives the router's power on the workload at a
+  flow stage. `scripts/power_breakdown.py` sums sign-off's per-instance power by class and
+  unit, `scripts/bank_duty.py` and `scripts/gate_duty.py` write the bank and gate tables of
+  doc/power/, and `scripts/gate_slack.py` the gates' enable slacks from a sign-off run.
 - `make doc-tables` regenerates the layout tables of the documents, `make lanes` the
   LANES sweep, `make model` the reference model's tests.
 - `tests/run_bench.sh` runs the bench outside sign-off (`--long` adds the SF12 run,
@@ -178,14 +188,15 @@ and the last commit of the release's records, which this overview's own commit f
 Integration takes from `make views` the GDS, LEF, Liberty (slow, typical, fast), netlists
 with and without supplies, SPEF per corner and the stand-alone SDC of each mode, for both
 levels, and the notes in doc/integration.rst and doc/skew_schedule.rst. Release 1.2's
-top views came from its ECO database (`make errors-clear-views` at 4912d4e). The views are built files and are
-not committed.
+top views came from its ECO database (`make errors-clear-views` at 4912d4e). The views are
+built files and are not committed.
 
 | Release | Layouts | Release runs | Last record | What changed |
 |---|---|---|---|---|
 | 1.0 | a64ebda | 0c47b4d | b508e8b | first signed-off release |
 | 1.1 | 6d6b6c6 | 8f1564c | f398bc9 | crossing bounds derived from the handshakes; a 0.75 ns data slew limit; spare cells at both levels and the layout fingerprints; the kit's whole DRC deck run on both levels; local tie cells for constants; the timing view's pin-wire allowance at the top's inputs; the simulator as default of the own simulation scripts |
 | 1.2 | 4912d4e | 2b123f8 | 4ff856e | ERRORS cleared per count (bit 0, bit 16) as a metal-only ECO of the 1.1 top on five spare cells; new masks Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5 of the top, every other layer and the partition as 1.1 |
+| 1.3 | a4a96c0 | 9091a15 | ff062ba | power recovery: holding banks clocked through 139 gates per partition and 101 at the top, the pairing store written in place, gates placed beside their banks and buf_4 tree leaves; partition 59.8 to 46.19 mW, top 299.3 to 224.92 mW; the partition's reset banks on the free clock; ECO rounds that buffer detoured wires; the die 34 um lower; function and bench of 1.2 |
 
 ## Documents
 
