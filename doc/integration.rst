@@ -118,8 +118,25 @@ view and of the top's fast view is within its bound, but the top's view misses i
 input, ``desc_valid``. There the view's slack is below sign-off's by 0.151 ns in setup and
 0.158 ns in hold at the slow corner, and by 0.079 ns in hold at the typical corner. The view
 is pessimistic on both sides, so integration that meets it also meets sign-off's timing.
-In release 1.3 ``desc_valid`` also drives the enable of the descriptor intake's clock gate,
-and the difference appeared with that gate; its cause in the timing model was not traced.
+The cause is the pin wire. Placement moved ``desc_valid``'s input buffer (``input111``, a
+``sg13g2_buf_1``) 708 um from the pin, so the pin carries 720 um of wire, and the view gives
+the pin 0.114 pF. Outside the view, the driving cell charges that capacitance in full,
+which takes 0.149 ns at slow and gives a 0.197 ns slew at the pin. Sign-off's extraction
+shields most of it behind the wire's resistance. The view's arcs start from a ramp at the
+pin, and with such a ramp the worst falling path reaches ``u_descriptor.state[0]`` at least
+0.26 ns sooner than it does behind the driving cell and the wire. The view's tables recover only
+part of that difference, so the view is pessimistic in hold as well. With an ideal ramp at the pin
+the model's setup slack is 1.811 ns, against sign-off's 1.804 ns. The clock gates are not
+the cause, since the worst paths on both sides end at the intake's state registers, and
+the model is unchanged with the gates' checks turned off.
+
+A driver outside must therefore take 0.114 pF on ``desc_valid``. The other top inputs
+with over 500 um of pin wire are all scan inputs (30 of them, up to 0.155 pF on
+``scan_in[32]``), and their views stay within 0.024 ns of sign-off at slow. The partition has 22
+ports with over 100 um of pin wire, up to 641 um on ``smp_valid``. Placing every port
+buffer beside its pin after global placement is the fix for the next layout. The run
+record gives the numbers (runs/2026-12-24-power-recovery.rst, "desc_valid in the top's
+view").
 
 The views' timing models are written with the router's joint-input term off. That term
 speeds up a gate whose inputs carry one signal, on its early side, and sign-off has no
