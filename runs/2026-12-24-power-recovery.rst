@@ -212,6 +212,8 @@ and the deck black-boxes the kit's SRAMs by their plain names. The 1.1 top GDS h
 same names and its run had no marker, so why the markers appear on 1.3 was not found. A
 second run on an otherwise idle machine had not ended when these records were written.
 The top's whole DRC deck is therefore open for release 1.3.
+A later run on the same layouts, with the partition's drc and lvs report beside the build,
+passed with no marker (runs/2026-12-24-release-1.3-checks.rst).
 
 Not checked or open
 ===================

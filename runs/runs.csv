@@ -20,7 +20,7 @@ date,commit,block,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-22,68f2235,aoa_top,route,0.208,0.000,0.052,0,0,1457417,first top route; loop group 0.153 ns off at slow
 2026-12-22,68f2235,aoa_top,route,0.193,0.000,0.091,0,0,1452231,loop group tuned to 0.05 ns at slow; still 0.174 ns off after routing; sram within 0.137 ns
 2026-12-22,68f2235,aoa_part,signoff,0.677,0.000,0.040,0,0,742840,whole run FAIL: 27 passed; gatesim (top RTL assertion from a random start) and record open
-2026-12-22,68f2235,aoa_top,route,-0.077,-0.092,0.088,0,0,1451141,every bare input buffered; sign-off electrical PASS, setup -0.039 ns at one eigen endpoint
+2026-12-22,68f2235,aoa_top,route,-0.077,-0.092,0.088,0,0,1451141,"every bare input buffered; sign-off electrical PASS, setup -0.039 ns at one eigen endpoint"
 2026-12-23,06ffd65,aoa_part,route,0.047,0.000,0.048,0,0,745292,2:1 outline (core 1097.28 um wide); offsets within 0.139 ns; layout check pass
 2026-12-23,06ffd65,aoa_top,route,0.507,0.000,0.085,0,0,1469571,supply ring; loop tuned short by routing drift; offsets within 0.138 ns; layout check pass; flat timing +0.047 / +0.048 ns
 2026-12-23,06ffd65,aoa_part,signoff,0.107,0.000,0.060,0,0,745230,whole run FAIL: electrical (snapshot RAM output 277 fF over 64 fF after a detour round the RAM); gatesim now passes
@@ -29,7 +29,7 @@ date,commit,block,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-23,a13ce27,aoa_top,route,0.486,0.000,0.019,0,0,,built at 8 threads from an empty folder: loop group 0.154 ns off at slow (placed differently from the 7-thread layout)
 2026-12-23,88bf90b,aoa_part,signoff,0.107,0.000,0.060,0,0,745240,8-thread layout with routed retuning and the extra bench held: whole run SIGNOFF PASS (28 checks)
 2026-12-23,7c3c012,aoa_part,route,0.047,0.000,0.048,0,0,745239,ECO rounds resize 8 port cells; worst offset error 0.139 ns; layout check pass
-2026-12-23,7c3c012,aoa_top,route,0.250,0.000,0.028,0,0,1453519,ECO rounds: 3 SRAM cells, 24 loop cells resized, 3 removed; worst offset error 0.138 ns; layout and flat checks pass
+2026-12-23,7c3c012,aoa_top,route,0.250,0.000,0.028,0,0,1453519,"ECO rounds: 3 SRAM cells, 24 loop cells resized, 3 removed; worst offset error 0.138 ns; layout and flat checks pass"
 2026-12-23,6e7e741,aoa_part,signoff,0.107,0.000,0.060,0,0,745240,GDS without time stamps: whole run SIGNOFF PASS (28 checks)
 2026-12-23,6e7e741,aoa_top,signoff,0.007,0.000,0.053,0,0,1453500,whole run SIGNOFF OPEN: 29 checks pass; rtl open (tool: random runs cannot start the power iteration)
 2026-12-23,7b3fd6f,aoa_part,eco,0.687,0.000,0.071,0,0,745544,flow timed as sign-off (platform Liberty; max RC slow; min RC fast; extraction as sign-off); 2 ECO rounds; worst offset error 0.121 ns
@@ -83,3 +83,9 @@ date,commit,block,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-24,9091a15,aoa_top,release,0.498,,0.077,,0,1497161,signoff run signoff/aoa_top.toml --release in the record run's clone: SIGNOFF FAIL on mutants alone (76.7% of 85%)
 2026-12-24,9091a15,aoa_top,views,,,,,,,make views pass; make views-ports fails the top's slow and typical views on desc_valid (view 0.151 to 0.158 ns pessimistic)
 2026-12-24,a4a96c0,aoa_top,drc,,,,,,,the kit's whole DRC deck on the 1.3 top GDS: ERROR after 7516 s (extra4 killed by signal 9); back-end deck marked 10240 metal1_pin_Offgrid vertices inside the partitions' SRAM copies (cells named $1); rerun not ended at landing
+2026-12-24,17b1a31,both,ci,,,,,,,.ci/run in a fresh clone with an empty HOME at 8 threads: exit 0 in 40 min; make fingerprint on its layouts equals signoff/fingerprint at both levels
+2026-12-24,17b1a31,aoa_top,timing,0.498,,0.077,,,,signoff run signoff/aoa_top.toml --only timing on the same layouts: 8 checks passed
+2026-12-24,17b1a31,aoa_top,drc,,,,,0,,the kit's whole DRC deck with extra rules on the 1.3 top GDS: PASS in 4712 s (862 rules; partitions black-boxed on their drc and lvs report of the same GDS)
+2026-12-24,17b1a31,aoa_top,views,,,,,,,make views pass; make views-ports fails the top's desc_valid as in the record; cause: input buffer 708 um from the pin (0.114 pF lumped on the pin)
+2026-12-24,17b1a31,aoa_part,drc,,,,,0,,the kit's whole DRC deck with extra rules on the 1.3 partition GDS of the same build: PASS in 1021 s
+2026-12-24,17b1a31,aoa_part,timing,0.053,,0.034,,,,signoff run signoff/aoa_part.toml --only timing on the same layouts: 8 checks passed; make views-ports passes the partition at every corner
