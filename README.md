@@ -18,9 +18,11 @@ are in doc/images/, made by `make images` on the layouts of a4a96c0.
 ## Status
 
 Release 1.3 (power recovery at the sustained workload) is the current release. Its layouts
-are built from a4a96c0. `make signoff SIGNOFF_ARGS=--record` ran once in a fresh clone of it (record
-9091a15), and `--release` then ran at both levels at 9091a15 (partition SIGNOFF PASS, top SIGNOFF FAIL on
-its mutants alone):
+are built from a4a96c0. `make signoff SIGNOFF_ARGS=--record` ran once in a fresh clone of
+it (record 9091a15), and `--release` then ran at both levels at 9091a15 (partition SIGNOFF
+PASS, top SIGNOFF FAIL on its mutants alone). The checks still open after the record ran
+again on a fresh build of 17b1a31, whose layouts equal the 1.3 fingerprints
+(runs/2026-12-24-release-1.3-checks.rst):
 
 | Level | Power 1.2 | Power 1.3 | Goal | Verdict |
 |---|---|---|---|---|
@@ -46,28 +48,30 @@ its mutants alone):
   reset, flat timing, crossings, floorplan, equivalence) except `check-layout`, which had
   counted the route stage's superseded DRC report; fixed in 74d9e2a, it passed on the same
   build (runs/2026-12-24-power-recovery.rst).
-- The kit's whole DRC deck passed on the 1.3 partition GDS (1,367 s). On the top's GDS it
-  is open: the first run ended in ERROR when the kernel's out-of-memory killer ended one
-  of its extra decks (10.7 GB) while the release runs shared the machine, and its
-  back-end deck marked 10,240 off-grid Metal1 pin vertices, all inside the SRAMs of the
-  four partitions. In the merged top GDS those SRAM cells carry a `$1` suffix, so the
-  deck's black-boxing of the kit's SRAMs, which goes by cell name, does not take them. A
-  second run had not ended at landing (runs/2026-12-24-power-recovery.rst).
+- The kit's whole DRC deck, extra rules included, passed on the 1.3 GDS of both levels:
+  862 rules and no marker at the top (4,712 s), with the partitions black-boxed on their
+  own drc and lvs report of the same GDS, and no marker in the partition (1,021 s). These
+  runs were made on a fresh build of 17b1a31, whose layouts equal the committed 1.3
+  fingerprints. An earlier top run had ended in ERROR (one deck killed for memory) with
+  10,240 off-grid markers inside the partitions' SRAM copies, which it can only have read
+  with the partitions taken flat (runs/2026-12-24-release-1.3-checks.rst).
 - `make views` passed on the 1.3 layouts, each view read back. `make views-ports` passed
   for the partition at every corner and for the top at the fast corner, and failed the
   top's slow and typical views on `desc_valid` alone, where the view is 0.151 to 0.158 ns
-  pessimistic against sign-off (doc/integration.rst, "Hand-off views").
+  pessimistic against sign-off. Placement left that port's input buffer 708 um from its
+  pin, and the view lumps the wire's 0.114 pF onto the pin (doc/integration.rst,
+  "Hand-off views").
 
 Open:
-- The kit's whole DRC deck on the top's 1.3 GDS (see above): not completed, and 10,240
-  off-grid markers inside the partitions' SRAM copies to be resolved, either by merging
-  the SRAM cells under their own names in the GDS step or by showing them to be the kit's.
 - The top is SIGNOFF FAIL at the release bars, on its mutants alone: the `--release` run
   does not take the pending list.
 - `make views-ports` fails on the top's `desc_valid` at the slow and typical corners
-  (pessimistic, cause in the timing model not traced).
-- Top mutants: 76.7% (23 of 30) against 85%, with the bench held at release 1.2's
-  (signoff/pending). The survivors are listed there; a later release's tests take them.
+  (pessimistic). Placement moves port buffers away from their pins: 50 of the top's ports
+  and 22 of the partition's have over 100 um of pin wire. Placing each port buffer beside
+  its pin is the fix for the next layout.
+- Top mutants: 76.7% (23 of 30) against 85%, with the bench held at release 1.2's.
+  signoff/pending gives each survivor's reason. Four change no port, and five change a
+  port that the bench does not check or provoke. A later release's tests take them.
 - The top's bench runs take about 140 s of CPU against the 40 s that the sign-off command
   asks for (it notes this and passes), and a Verilator run that powers up with random
   state still fails the top's bench at cycle 0 where the top's own reset synchronizer
@@ -172,7 +176,9 @@ breakdown_1.3.rst, both totals equal to sign-off's):
   `--part` the partition's bench); `tests/relay/run.sh`, `tests/unit/*/run.sh` and
   `tests/scan/run.sh` run the relay, unit and scan shift benches.
 - The kit's whole DRC deck runs once a release with `signoff run signoff/LEVEL_drc.toml
-  --only drc` (runs/2026-12-23-drc.rst).
+  --only drc` (runs/2026-12-23-drc.rst). The top's run black-boxes the partitions only
+  where the partition's own run with drc and lvs passed on the same GDS stands at
+  `build/signoff/aoa_part/report.json` (`-D reports=DIR` names another folder).
 
 The project needs the machine's `signoff` command, which is its sign-off; only SIGNOFF
 PASS counts as signed off. Synthesis, place-and-route, simulation and equivalence tools
@@ -196,7 +202,7 @@ built files and are not committed.
 | 1.0 | a64ebda | 0c47b4d | b508e8b | first signed-off release |
 | 1.1 | 6d6b6c6 | 8f1564c | f398bc9 | crossing bounds derived from the handshakes; a 0.75 ns data slew limit; spare cells at both levels and the layout fingerprints; the kit's whole DRC deck run on both levels; local tie cells for constants; the timing view's pin-wire allowance at the top's inputs; the simulator as default of the own simulation scripts |
 | 1.2 | 4912d4e | 2b123f8 | 4ff856e | ERRORS cleared per count (bit 0, bit 16) as a metal-only ECO of the 1.1 top on five spare cells; new masks Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5 of the top, every other layer and the partition as 1.1 |
-| 1.3 | a4a96c0 | 9091a15 | ff062ba | power recovery: holding banks clocked through 139 gates per partition and 101 at the top, the pairing store written in place, gates placed beside their banks and buf_4 tree leaves; partition 59.8 to 46.19 mW, top 299.3 to 224.92 mW; the partition's reset banks on the free clock; ECO rounds that buffer detoured wires; the die 34 um lower; function and bench of 1.2 |
+| 1.3 | a4a96c0 | 9091a15 | fbe8679 | power recovery: holding banks clocked through 139 gates per partition and 101 at the top, the pairing store written in place, gates placed beside their banks and buf_4 tree leaves; partition 59.8 to 46.19 mW, top 299.3 to 224.92 mW; the partition's reset banks on the free clock; ECO rounds that buffer detoured wires; the die 34 um lower; function and bench of 1.2 |
 
 ## Documents
 
