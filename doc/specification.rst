@@ -1218,7 +1218,7 @@ Deadline
 --------
 
 All packets that end in one symbol must be reported within 600 us, which is 76,800 core
-cycles. The search sets the pace at about 264 cycles a packet (two packets per sweep of
+cycles, counted from the end of the symbol's last chunk to the last result on ``res_data``. The search sets the pace at about 264 cycles a packet (two packets per sweep of
 about 530 cycles), and the eigen engine (at most 12 x 16 = 192 cycles a packet) overlaps
 it. The estimate below is from the plan's cycle budget, and the measured figure comes from
 the workload run of the testbench (``FIGURE report_cycles``).

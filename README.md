@@ -110,7 +110,7 @@ Release 1.3, from the record run of make signoff on the layouts of a4a96c0 (reco
 | Flat timing | met in both modes at both corners | worst setup +0.334 ns, worst hold +0.034 ns | make signoff (check-flat) |
 | Clock-gate enables | timed at the gate | worst setup +2.213 ns (partition), +0.790 ns (top); worst hold +0.265 ns, +0.295 ns | scripts/gate_slack.py on sign-off |
 | Crossing bounds | derived per handshake | all rows met at slow and fast | make signoff (check-crossings) |
-| Deadline | 120 packets within 600 us (76,800 cycles) | 34,101 cycles, 120 packets | top bench |
+| Deadline | 120 packets within 600 us (76,800 cycles), from the end of the symbol's last chunk to the last result on `res_data` | 34,101 cycles, 120 packets | top bench |
 | Skew schedule | sram -0.25, loop +0.2, port +0.2 ns, each within +/-0.15 ns at slow and fast | worst error 0.125 ns (partition port, fast); 0.131 ns (top sram, slow) | layout check |
 | Skew per domain | 0.6 ns | partition 0.418 ns; top 0.422 ns (core) | layout check |
 | Clock-pin slew | 150 ps at typical | partition 74 ps; top 113 ps | sign-off |
