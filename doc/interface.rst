@@ -561,7 +561,8 @@ fan-out to the partitions adds only one core cycle.
        the ratio and the anchor return to their reset values. APB accesses end with
        PSLVERR meanwhile. The time-base counter runs on, a capture taken before the reset
        is not delivered again, and TBASE_CAPTURE and TBASE_CAPTURES read 0 until the next
-       capture. The manifold RAM keeps its contents.
+       capture. A capture whose edge comes during the reset, or that is not yet delivered
+       when it asserts, is lost. The manifold RAM keeps its contents.
    * - ``apb_presetn``
      - 80 ns (4 ``apb_pclk`` cycles)
      - ``apb_pclk``, ``core_clk``
@@ -599,5 +600,5 @@ The first cycles after a reset
   normally.
 - After ``tbase_rst_n`` rises, a rising edge of ``tbase_sync`` in the first three
   ``tbase_clk`` cycles, or a ``tbase_sync`` that is already high, gives at most one
-  capture. Every rising edge after them is captured. The core takes the new anchor at the
+  capture, of the count in one of those cycles. Every rising edge after them is captured. The core takes the new anchor at the
   first chunk tick once it sees the release and the Gray count has settled.
