@@ -120,6 +120,12 @@ $(PART)/aoa_part_slow.lib: $(PART)/abstract.stamp
 	$(foreach corner,$(CORNERS),$(call logged,$(PART)/abstract_$(corner).log,BUILD_DIR=$(PART) \
 	  BLOCK=aoa_part CORNER=$(corner) $(PNR_RUN) flow/abstract.tcl);)
 
+# The view stage also writes the partition's register arrivals from its own clock pin, by
+# which the top sets the partitions' clock pins.
+PART_ARRIVALS := $(PART)/aoa_part_clock_slow.txt $(PART)/aoa_part_clock_fast.txt
+$(PART_ARRIVALS): $(PART)/aoa_part_slow.lib
+	@test -f $@
+
 # TOP STAGES
 TOP_LIBS := $(SLOW_LIBS) $(PART)/aoa_part_slow.lib
 
@@ -146,7 +152,7 @@ $(TOP)/placed.odb: $(TOP)/placed.stamp
 	$(call logged,$(TOP)/place.log,BUILD_DIR=$(TOP) BLOCK=aoa_top $(PNR_RUN) flow/place.tcl)
 
 $(TOP)/clocked.stamp: $(TOP)/placed.odb flow/clock_tree.tcl flow/aoa_top/setup.tcl flow/aoa_top/loop_registers.tcl flow/aoa_top/clock.tcl \
-                      constraints/aoa_top_func.sdc $(FLOW_LIB) FORCE
+                      constraints/aoa_top_func.sdc $(FLOW_LIB) $(PART_ARRIVALS) FORCE
 	$(stamp)
 
 $(TOP)/clocked.odb: $(TOP)/clocked.stamp
@@ -160,7 +166,8 @@ $(TOP)/routed.odb: $(TOP)/routed.stamp
 	$(call logged,$(TOP)/route.log,BUILD_DIR=$(TOP) BLOCK=aoa_top $(PNR_RUN) flow/route.tcl)
 
 $(TOP)/final.stamp: $(TOP)/routed.odb flow/eco.tcl flow/extract.tcl flow/aoa_top/eco.tcl flow/aoa_top/setup.tcl \
-                    flow/aoa_top/clock.tcl flow/aoa_top/loop_registers.tcl constraints/aoa_top_func.sdc $(FLOW_LIB) FORCE
+                    flow/aoa_top/clock.tcl flow/aoa_top/loop_registers.tcl constraints/aoa_top_func.sdc $(FLOW_LIB) \
+                    $(PART_ARRIVALS) FORCE
 	$(stamp)
 
 $(TOP)/final.odb: $(TOP)/final.stamp
@@ -213,9 +220,9 @@ check-floorplan: $(PART)/placed.odb $(TOP)/placed.odb
 	BLOCK=aoa_part BUILD_DIR=$(PART) $(OPENROAD) -no_splash -exit checks/floorplan_check.tcl
 	BLOCK=aoa_top BUILD_DIR=$(TOP) $(OPENROAD) -no_splash -exit checks/floorplan_check.tcl
 
-# Skew schedule, skew and insertion delay, hold-buffer area, utilization, channels and
-# spare cells of the routed levels.
-check-layout: $(PART)/final.odb $(TOP)/final.odb
+# Skew schedule, skew and insertion delay (per level and over both), hold-buffer area,
+# utilization, channels and spare cells of the routed levels.
+check-layout: $(PART)/final.odb $(TOP)/final.odb $(PART_ARRIVALS)
 	BLOCK=aoa_part BUILD_DIR=$(PART) $(PNR_RUN) checks/layout_check.tcl
 	BLOCK=aoa_top BUILD_DIR=$(TOP) $(PNR_RUN) checks/layout_check.tcl
 

@@ -19,6 +19,7 @@ proc setting {name default} {
 set part_views [setting PART_BUILD {}]
 if {$part_views ne "" && [llength $blocks]} {
     set blocks [lmap block $blocks {dict map {view file} $block {file join $part_views [file tail $file]}}]
+    set part_build $part_views
 }
 # Each detailed route reports what is left in the whole layout after it, so the last report
 # is the final layout's: the last ECO round's, or the route stage's without ECO rounds.
@@ -154,12 +155,13 @@ foreach {group clock pins offset} [offset_groups] {
     set others [lmap pin [register_clock_pins $clock] {expr {$pin in $pins ? [continue] : $pin}}]
     foreach corner $corners {
         set mean [mean_arrival $others $corner]
+        set intended [offset_at $offset $corner]
         set realized [lmap pin $pins {expr {[pin_clock_arrival $pin $corner] - $mean}}]
         set low [tcl::mathfunc::min {*}$realized]
         set high [tcl::mathfunc::max {*}$realized]
-        set worst [expr {max(abs($low - $offset), abs($high - $offset))}]
-        check "offset-$group-$corner" [expr {$worst <= $offset_limit}] [format "%-5s %-4s %3d pins, offset %+.3f to %+.3f ns, intended %+.2f, worst error %.3f ns" \
-            $group $corner [llength $pins] $low $high $offset $worst]
+        set worst [expr {max(abs($low - $intended), abs($high - $intended))}]
+        check "offset-$group-$corner" [expr {$worst <= $offset_limit}] [format "%-5s %-4s %3d pins, offset %+.3f to %+.3f ns, intended %+.3f, worst error %.3f ns" \
+            $group $corner [llength $pins] $low $high $intended $worst]
     }
 }
 
@@ -182,6 +184,38 @@ foreach clock [all_clocks] {
         }
     }
 }
+# FLAT SKEW
+# The core clock is one domain over both levels. A partition's registers arrive at its
+# clock pin's arrival plus their own arrival from that pin, as its view stage measured
+# them. The sample capture registers are judged against the top's mean, from which the
+# sample ports' budgets count.
+if {[llength [info procs partition_clock_pins]]} {
+    set top_pins [register_clock_pins core_clk]
+    set top_plain [lmap pin $top_pins {expr {$pin in $group_pins ? [continue] : $pin}}]
+    foreach corner $corners {
+        set arrivals [partition_arrivals $corner]
+        set registers [dict get $arrivals registers]
+        set port [dict get $arrivals port]
+        lassign [arrival_spread $top_plain $corner] low high
+        set top_mean [mean_arrival $top_pins $corner]
+        set port_low 1e9
+        set port_high -1e9
+        foreach pin [partition_clock_pins] {
+            set arrival [pin_clock_arrival $pin $corner]
+            set low [expr {min($low, $arrival + [dict get $registers low])}]
+            set high [expr {max($high, $arrival + [dict get $registers high])}]
+            set port_low [expr {min($port_low, $arrival + [dict get $port low] - $top_mean)}]
+            set port_high [expr {max($port_high, $arrival + [dict get $port high] - $top_mean)}]
+        }
+        check "skew-flat-core_clk-$corner" [expr {$high - $low <= $tree_skew_limit}] [format "core_clk   %-4s flat skew %.3f ns over both levels, %.3f to %.3f ns (limit %.2f)" \
+            $corner [expr {$high - $low}] $low $high $tree_skew_limit]
+        set intended [dict get $port offset]
+        set worst [expr {max(abs($port_low - $intended), abs($port_high - $intended))}]
+        check "offset-port-flat-$corner" [expr {$worst <= $offset_limit}] [format "port  %-4s %3d pins a partition, offset %+.3f to %+.3f ns from the top's mean, intended %+.2f, worst error %.3f ns" \
+            $corner [dict get $port count] $port_low $port_high $intended $worst]
+    }
+}
+
 if {[info exists trunk_limit]} {
     foreach pin [partition_clock_pins] {
         set arrival [pin_clock_arrival $pin slow]

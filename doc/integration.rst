@@ -230,19 +230,22 @@ The block generates no clocks and needs no phase relation between the three. In 
 shift every clock runs at 25 MHz.
 
 ``core_clk`` reaches the partitions' clock pins through a trunk in the top's band, and each
-partition has a tree of its own. The top's own registers are balanced to the partitions'
-registers. The arrivals below are counted from each level's own clock pin, at every
-register outside the offset groups. The mean is the reference of the port budgets, so it is
-the clock pin latency that the chip's tree must allow for at the block's pin.
+partition has a tree of its own. The trunk delays each partition's pin so that the
+partition's registers arrive at the mean of the top's own registers, and ``core_clk`` is
+one domain over both levels. The arrivals below are counted from each level's own clock
+pin, at every register outside the offset groups, and the row "both levels" counts the
+partitions' registers through the trunk. The top's mean is the reference of the port
+budgets, so it is the clock pin latency that the chip's tree must allow for at the block's
+pin.
 
 .. include:: generated/clocks.rst
 
-The limits are 0.6 ns of skew per domain, 2.7 ns of insertion delay in a partition and
-5.1 ns through the hierarchy, and 2.4 ns of trunk.
+The limits are 0.6 ns of skew per domain over both levels, 2.7 ns of insertion delay in a
+partition and 5.1 ns through the hierarchy, and 2.4 ns of trunk.
 
 The core tree is not balanced to zero. Three groups of clock pins are offset on purpose
 (``sram`` -0.25 ns, ``loop`` +0.2 ns, ``port`` +0.2 ns), each within +/-0.15 ns at the slow
-and the fast corner. The offsets stay inside the block, and the timing views include them.
+and the fast corner, and the ``port`` group is also held there against the top's mean. The offsets stay inside the block, and the timing views include them.
 The chip sees only the ``port`` group, through the setup and hold of the sample ports,
 which the 1.0 ns and 5.1 ns budgets already allow for. The realized offsets are in the
 hand-off document "Skew schedule: hand-off".

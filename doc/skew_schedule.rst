@@ -3,7 +3,8 @@ Skew schedule: hand-off
 ==========================
 
 The core clock trees of ``aoa_top`` and of each ``aoa_part`` are not balanced to zero.
-Three groups of clock pins are offset on purpose from the rest of their level's tree. This
+Three groups of clock pins are offset on purpose from the rest of their level's tree, and
+a fourth sets the partitions' clock pins so that both levels share one mean. This
 document gives the groups, how their offsets are built and measured, and what the layouts
 realize. The derivation of the 0.25 ns bound on an offset is in the specification, section
 "Clock tree and skew schedule", and what the chip has to keep is in the integration notes.
@@ -38,15 +39,30 @@ Groups
      - The sample ports' input delay of 5.1 ns leaves 2.7 ns inside the block. Capture
        registers clocked late gain 0.2 ns of that, and the 1.0 ns minimum input delay pays
        the hold that they lose.
+   * - ``partition``
+     - minus the partition's mean register arrival
+     - top
+     - The four partitions' clock pins. Each arrives ahead of the top's mean by the mean
+       arrival at the partition's registers outside its groups, counted from its own pin
+       (about 1.60 ns at the slow corner and 0.69 ns at the fast one), so that the
+       registers of both levels share one mean and one skew limit.
 
 Each offset is measured against the mean clock arrival at the other registers of
 ``core_clk`` in the same level, and must lie within +/-0.15 ns of its intent at the slow
-and at the fast corner.
+and at the fast corner. The ``port`` group is also measured against the mean of the top's
+registers, through the trunk, since the sample ports' budgets count from there.
+
+The partition's arrivals come from its view stage (``flow/abstract.tcl``), which writes
+them for each corner beside the timing view (``aoa_part_clock_slow.txt`` and
+``aoa_part_clock_fast.txt``), with an ideal edge at the partition's pin, like the timing
+view. The top's tree drives that pin with a real slew (up to 0.20 ns), which these figures
+leave out.
 
 The members are found by query in the layout. ``offset_groups`` in ``flow/aoa_part/clock.tcl``
 takes the clock pins of the partition's three RAMs and of the registers that the ``smp_*``
 inputs reach through buffers. The one in ``flow/aoa_top/clock.tcl`` takes the four RAMs of
-the top and the registers listed in ``flow/aoa_top/loop_registers.tcl``. That list is written
+the top, the registers listed in ``flow/aoa_top/loop_registers.tcl`` and the partitions'
+clock pins. That list is written
 by ``make loop-registers`` (``flow/loop_registers.tcl``) from the placed top's timing: the
 stage registers of ``u_eigen`` with less than 0.3 ns of setup slack at their input and at
 least 0.6 ns left after them, 64 at most. It is committed, so that the scan chains can be

@@ -918,11 +918,14 @@ path that the two sides do not share costs about 0.35 ns there.
 Clock tree and skew schedule
 ============================
 
-``core_clk`` enters at the middle of the north edge. A balanced trunk in the top band
-reaches each partition's clock pin within 2.4 ns. Each partition's tree stays within
-2.7 ns, and the top's own registers are balanced to the partitions' registers, within
-5.1 ns of the pin. Skew stays within 0.6 ns per domain, with the offset groups below
-aside.
+``core_clk`` enters at the middle of the north edge. A trunk in the top band reaches each
+partition's clock pin within 2.4 ns. Each partition's tree stays within 2.7 ns, and the top's
+own registers are balanced to the partitions' registers, within 5.1 ns of the pin. The top
+does this by delaying each partition's clock pin (the ``partition`` group of the top's
+tree): the pin arrives ahead of the mean of the top's own registers by the partition's mean
+register arrival from that pin, at the slow and at the fast corner, so that the registers
+of both levels share one mean, from which the port budgets count. Skew stays within 0.6 ns
+per domain, over both levels, with the offset groups below aside.
 
 .. list-table::
    :header-rows: 1
@@ -948,7 +951,8 @@ aside.
      - the 5.1 ns input delay leaves 2.7 ns, and the 1.0 ns minimum input delay pays the
        hold
 
-Every offset must be met within +/-150 ps at the slow and the fast corner. An offset is
+Every offset must be met within +/-150 ps at the slow and the fast corner, and the ``port``
+group also against the mean of the top's registers. An offset is
 built from buffer delay, and buffer delay at the fast corner is 0.47 to 0.55 of that at the
 slow one. An offset d tuned at the slow corner is therefore 0.45 d to 0.53 d short at the
 fast corner, and 0.53 d <= 0.15 ns gives d <= 0.28 ns. No intended offset exceeds

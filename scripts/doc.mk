@@ -12,7 +12,7 @@ $(DOC_WORK)/aoa_part_figures.txt: $(PART)/$(DOC_STAGE).odb scripts/layout_figure
 	$(call logged,$(DOC_WORK)/aoa_part_figures.log,BLOCK=aoa_part BUILD_DIR=$(PART) STAGE=$(DOC_STAGE) \
 	  FIGURES=$@ $(PNR_RUN) scripts/layout_figures.tcl)
 
-$(DOC_WORK)/aoa_top_figures.txt: $(TOP)/$(DOC_STAGE).odb scripts/layout_figures.tcl $(FLOW_LIB)
+$(DOC_WORK)/aoa_top_figures.txt: $(TOP)/$(DOC_STAGE).odb scripts/layout_figures.tcl $(FLOW_LIB) $(PART_ARRIVALS)
 	@mkdir -p $(@D)
 	$(call logged,$(DOC_WORK)/aoa_top_figures.log,BLOCK=aoa_top BUILD_DIR=$(TOP) STAGE=$(DOC_STAGE) \
 	  FIGURES=$@ $(PNR_RUN) scripts/layout_figures.tcl)

@@ -45,8 +45,8 @@ foreach {group clock pins offset} [offset_groups] {
     foreach corner $corners {
         set mean [mean_arrival $others $corner]
         set realized [lmap pin $pins {expr {[pin_clock_arrival $pin $corner] - $mean}}]
-        puts $figures [format "offset %s %s %d %.6f %.6f %.2f %.6f" $group $corner [llength $pins] \
-            [tcl::mathfunc::min {*}$realized] [tcl::mathfunc::max {*}$realized] $offset $mean]
+        puts $figures [format "offset %s %s %d %.6f %.6f %.3f %.6f" $group $corner [llength $pins] \
+            [tcl::mathfunc::min {*}$realized] [tcl::mathfunc::max {*}$realized] [offset_at $offset $corner] $mean]
     }
     foreach pin $pins {
         puts $figures "member $group $pin"
@@ -72,6 +72,30 @@ if {[llength [info procs partition_clock_pins]]} {
         foreach corner $corners {
             puts $figures [format "trunk %s %s %.6f" $pin $corner [pin_clock_arrival $pin $corner]]
         }
+    }
+
+    # Both levels as one core clock domain, and the sample capture registers against the
+    # top's mean, from the partition's own arrivals.
+    set top_pins [register_clock_pins core_clk]
+    set top_plain [lmap pin $top_pins {expr {$pin in $group_pins ? [continue] : $pin}}]
+    foreach corner $corners {
+        set arrivals [partition_arrivals $corner]
+        lassign [arrival_spread $top_plain $corner] low high
+        set count [llength $top_plain]
+        set top_mean [mean_arrival $top_pins $corner]
+        set port_low 1e9
+        set port_high -1e9
+        foreach pin [partition_clock_pins] {
+            set arrival [pin_clock_arrival $pin $corner]
+            set low [expr {min($low, $arrival + [dict get $arrivals registers low])}]
+            set high [expr {max($high, $arrival + [dict get $arrivals registers high])}]
+            incr count [dict get $arrivals registers count]
+            set port_low [expr {min($port_low, $arrival + [dict get $arrivals port low] - $top_mean)}]
+            set port_high [expr {max($port_high, $arrival + [dict get $arrivals port high] - $top_mean)}]
+        }
+        puts $figures [format "flat core_clk %s %d %.6f %.6f" $corner $count $low $high]
+        puts $figures [format "port_flat %s %d %.6f %.6f %.3f" $corner [expr {4 * [dict get $arrivals port count]}] \
+            $port_low $port_high [dict get $arrivals port offset]]
     }
 }
 # SCAN ENABLE

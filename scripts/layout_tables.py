@@ -135,7 +135,8 @@ def read_lef(path, macro, scale):
 
 
 def read_figures(path, design, stage):
-    figures = {"offset": [], "member": collections.defaultdict(list), "clock": [], "trunk": [], "parasitics": {},
+    figures = {"offset": [], "member": collections.defaultdict(list), "clock": [], "trunk": [], "flat": [],
+               "port_flat": [], "parasitics": {},
                "scan_enable": None}
     ended = False
     with open(path) as handle:
@@ -156,6 +157,11 @@ def read_figures(path, design, stage):
                 figures["clock"].append((name, corner, count, earliest, latest, mean))
             elif kind == "trunk":
                 figures["trunk"].append((fields[1], fields[2], float(fields[3])))
+            elif kind == "flat":
+                figures["flat"].append((fields[1], fields[2], int(fields[3]), float(fields[4]), float(fields[5])))
+            elif kind == "port_flat":
+                figures["port_flat"].append((fields[1], int(fields[2]), float(fields[3]), float(fields[4]),
+                                             float(fields[5])))
             elif kind == "scan_enable":
                 figures["scan_enable"] = tuple(int(value) for value in fields[1:4])
             elif kind == "parasitics":
@@ -477,6 +483,13 @@ def main():
                 _, earliest, latest, mean = corners[corner]
                 cells.append(f"{earliest:.3f}, {mean:.3f}, {latest:.3f} ns; {latest - earliest:.3f} ns")
             rows.append(cells)
+    flat = collections.OrderedDict()
+    for name, corner, count, earliest, latest in layouts["aoa_top"]["figures"]["flat"]:
+        flat.setdefault(name, {})[corner] = (count, earliest, latest)
+    for name, corners in flat.items():
+        rows.append(["both levels", f"``{name}`` (``aoa_top``)", str(corners["slow"][0])] +
+                    [f"{corners[corner][1]:.3f}, -, {corners[corner][2]:.3f} ns; "
+                     f"{corners[corner][2] - corners[corner][1]:.3f} ns" for corner in CORNERS])
     trunk_rows = [["Partition clock pin", "Slow", "Fast"]]
     trunks = collections.OrderedDict()
     for pin, corner, arrival in layouts["aoa_top"]["figures"]["trunk"]:
@@ -497,12 +510,24 @@ def main():
     for level in LEVELS:
         by_group = collections.OrderedDict()
         for group, corner, count, low, high, intended in layouts[level]["figures"]["offset"]:
-            by_group.setdefault(group, {"count": count, "intended": intended})[corner] = (low, high)
+            by_group.setdefault(group, {"count": count, "intended": {}})[corner] = (low, high)
+            by_group[group]["intended"][corner] = intended
+        if level == "aoa_top":
+            for corner, count, low, high, intended in layouts[level]["figures"]["port_flat"]:
+                entry = by_group.setdefault("port (flat)", {"count": count, "intended": {}})
+                entry[corner] = (low, high)
+                entry["intended"][corner] = intended
         for group, entry in by_group.items():
             intended = entry["intended"]
-            errors = {corner: max(abs(entry[corner][0] - intended), abs(entry[corner][1] - intended)) for corner in CORNERS}
+            errors = {corner: max(abs(entry[corner][0] - intended[corner]), abs(entry[corner][1] - intended[corner]))
+                      for corner in CORNERS}
             worst = max(CORNERS, key=lambda corner: errors[corner])
-            rows.append([f"``{level}``", f"``{group}``", str(entry["count"]), f"{intended:+.2f} ns"] +
+            if len(set(intended.values())) == 1:
+                aim = f"{intended['slow']:+.2f} ns"
+            else:
+                aim = ", ".join(f"{intended[corner]:+.3f}" for corner in CORNERS) + " ns"
+            rows.append([f"``{level}``", f"``{group}``" if group != "port (flat)" else "``port``, flat",
+                         str(entry["count"]), aim] +
                         [f"{entry[corner][0]:+.3f} to {entry[corner][1]:+.3f} ns" for corner in CORNERS] +
                         [f"{errors[worst]:.3f} ns ({worst})", "yes" if errors[worst] <= OFFSET_WINDOW else "**no**"])
     lines = header(stage, [f"{level}/{stage}.odb" for level in LEVELS] + ["scripts/layout_figures.tcl"])

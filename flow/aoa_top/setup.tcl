@@ -66,7 +66,7 @@ set offset_max_slew 0.20      ;# ns at the slow corner, worst clock pin below an
 # group's pins later by 0.077 ns on average at the slow corner and 0.036 ns at the fast
 # one (0.03 to 0.12 and 0.00 to 0.07 ns), since its delay cells drive longer wires than
 # placement estimates. The group is tuned short by those means, with equal shares.
-set offset_allowance {sram {slow 0.10 fast 0.15} loop {slow 0.15 fast 0.15}}
+set offset_allowance {sram {slow 0.10 fast 0.15} loop {slow 0.15 fast 0.15} partition {slow 0.10 fast 0.10}}
 set offset_drift {loop {slow 0.077 fast 0.036}}
 set hold_margin 0.1
 

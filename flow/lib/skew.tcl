@@ -43,6 +43,14 @@ proc arrival_spread {pins scene} {
 
 # SKEW SCHEDULE
 
+# A group's intended offset: one figure for every corner, or figures by corner.
+proc offset_at {offset scene} {
+    if {[llength $offset] > 1} {
+        return [dict get $offset $scene]
+    }
+    return $offset
+}
+
 proc skew_iterm {pin} {
     set block [ord::get_db_block]
     if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term]} {
@@ -118,7 +126,7 @@ proc apply_offset {name clock pins offset cells allowance} {
     foreach scene [lmap scene [sta::scenes] {$scene name}] {
         set shift [expr {[dict exists $drift $scene] ? [dict get $drift $scene] : 0.0}]
         dict set means $scene [mean_arrival $others $scene]
-        dict set goals $scene [expr {[dict get $means $scene] + $offset - $shift}]
+        dict set goals $scene [expr {[dict get $means $scene] + [offset_at $offset $scene] - $shift}]
     }
     puts "skew: group $name, [llength $pins] pins, goals $goals"
 
@@ -175,8 +183,8 @@ proc apply_offset {name clock pins offset cells allowance} {
     dict for {scene goal} $goals {
         lassign [arrival_spread $pins $scene] low high
         set offset_mean [dict get $means $scene]
-        puts [format "skew: group %s at %s, offsets %.3f to %.3f ns (intended %.2f)" \
-            $name $scene [expr {$low - $offset_mean}] [expr {$high - $offset_mean}] $offset]
+        puts [format "skew: group %s at %s, offsets %.3f to %.3f ns (intended %.3f)" \
+            $name $scene [expr {$low - $offset_mean}] [expr {$high - $offset_mean}] [offset_at $offset $scene]]
     }
     puts "skew: group $name, $added delay cells"
     return $added
@@ -210,7 +218,7 @@ proc retune_offset {name clock pins offset cells allowance} {
     set others [lmap pin [register_clock_pins $clock] {expr {$pin in $pins ? [continue] : $pin}}]
     set goals [dict create]
     foreach scene [lmap scene [sta::scenes] {$scene name}] {
-        dict set goals $scene [expr {[mean_arrival $others $scene] + $offset}]
+        dict set goals $scene [expr {[mean_arrival $others $scene] + [offset_at $offset $scene]}]
     }
     set before [offset_error $pins $goals $allowance]
 
