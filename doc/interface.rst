@@ -409,7 +409,8 @@ is ignored. They live in the core domain, except the APB side of the handshake.
      - MAN_HI
      - RW
      - bits [63:32]. A write stores ``{MAN_HI, MAN_LO}`` at MAN_ADDR and increments
-       MAN_ADDR modulo 512. The access completes once the word is written.
+       MAN_ADDR modulo 512. The access completes once the word is written. A read returns
+       the high half of the last word written.
    * - 0x01C
      - CHUNK
      - RO
@@ -568,8 +569,9 @@ fan-out to the partitions adds only one core cycle.
      - Clears the APB side and the handshake on both sides. An access in flight is
        abandoned. A write that the core has already served is done once, and any other is
        not done. A MAN_HI write that still waits for a sweep to end is dropped with its
-       manifold word, and MAN_ADDR does not advance. No write is replayed and none is made
-       up. The core registers keep their values and the core goes on working.
+       manifold word, MAN_ADDR does not advance, and MAN_HI keeps its value. No write is
+       replayed and none is made up. The core registers keep their values and the core
+       goes on working.
    * - ``tbase_rst_n``
      - 125 ns (4 ``tbase_clk`` cycles)
      - ``tbase_clk``, ``core_clk``

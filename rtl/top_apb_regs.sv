@@ -289,12 +289,16 @@ module top_apb_regs
   end
 
   // manifold address, low word and write word
+  logic        man_written;
   logic        man_addr_load;
   logic        man_addr_clk;
   logic        man_lo_clk;
   logic        man_hi_clk;
+  logic        man_read_clk;
+  logic [31:0] man_hi;
 
-  assign man_addr_load = man_addr_write | (man_wr_valid & man_wr_ready);
+  assign man_written = man_wr_valid & man_wr_ready;
+  assign man_addr_load = man_addr_write | man_written;
 
   lib_clock_gate u_man_addr_gate (
     .clk       (core_clk),
@@ -315,6 +319,13 @@ module top_apb_regs
     .enable    (man_hi_write | ~core_rst_n),
     .scan_en   (scan_en),
     .gated_clk (man_hi_clk)
+  );
+
+  lib_clock_gate u_man_read_gate (
+    .clk       (core_clk),
+    .enable    (man_written | ~core_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (man_read_clk)
   );
 
   always_ff @(posedge man_addr_clk or negedge core_rst_n) begin
@@ -340,6 +351,16 @@ module top_apb_regs
       man_wr_data <= '0;
     end else begin
       man_wr_data <= {access_wdata, man_lo};
+    end
+  end
+
+  // MAN_HI reads back the word that the RAM took, because the write word is loaded while
+  // the write still waits for a sweep and an APB reset may drop it there.
+  always_ff @(posedge man_read_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      man_hi <= '0;
+    end else begin
+      man_hi <= man_wr_data[63:32];
     end
   end
 
@@ -397,7 +418,7 @@ module top_apb_regs
       ADDR_ERRORS: read_word = {link_errors, late_errors};
       ADDR_MAN_ADDR: read_word = {23'd0, man_wr_addr};
       ADDR_MAN_LO: read_word = man_lo;
-      ADDR_MAN_HI: read_word = man_wr_data[63:32];
+      ADDR_MAN_HI: read_word = man_hi;
       ADDR_CHUNK: read_word = 32'(chunk_now);
       ADDR_RATIO: read_word = {7'd0, ratio};
       ADDR_CAPTURE: read_word = capture_value;

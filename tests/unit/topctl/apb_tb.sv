@@ -50,6 +50,8 @@ module tb;
   int          errors = 0;
   int          core_writes [logic [31:0]];
   logic [31:0] man_lo_model = '0;
+  bit          sweep_running = 0;
+  int          words_written = 0;
 
   always #3.90625 core_clk = ~core_clk;
   always #10 apb_pclk = ~apb_pclk;
@@ -132,7 +134,13 @@ module tb;
 
   // Manifold writes are taken after a few cycles, as after a running sweep.
   always @(posedge core_clk) begin
-    man_wr_ready <= man_wr_valid && !man_wr_ready && ($urandom_range(0, 3) == 0);
+    man_wr_ready <= man_wr_valid && !man_wr_ready && !sweep_running && ($urandom_range(0, 3) == 0);
+  end
+
+  always @(posedge core_clk) begin
+    if (man_wr_valid && man_wr_ready) begin
+      words_written++;
+    end
   end
 
   // APB MASTER
@@ -320,6 +328,37 @@ module tb;
     join
     expect_read(ADDR_MAN_ADDR, 32'h0000_0000);
     expect_read(ADDR_MAN_HI, 32'h3333_4444);
+
+    // a MAN_HI write that an APB reset drops while it waits for a sweep
+    write_ok(ADDR_MAN_ADDR, 32'h0000_0023);
+    write_ok(ADDR_MAN_LO, 32'h0123_4567);
+    write_ok(ADDR_MAN_HI, 32'hc18b_fdb0);
+    expect_read(ADDR_MAN_HI, 32'hc18b_fdb0);
+    write_ok(ADDR_MAN_ADDR, 32'h0000_0023);
+    write_ok(ADDR_MAN_LO, 32'h0123_4567);
+    words_written = 0;
+    sweep_running = 1;
+    fork
+      begin
+        @(posedge apb_pclk);
+        apb_access(1, ADDR_MAN_HI, 32'h9bd1_a7ea, rdata, slverr, done);
+      end
+      begin
+        repeat (43) @(posedge apb_pclk);
+        #1 apb_presetn = 0;
+        #80 apb_presetn = 1;
+      end
+    join
+    repeat (20) @(posedge apb_pclk);
+    sweep_running = 0;
+    repeat (20) @(posedge apb_pclk);
+    if (done || words_written != 0) begin
+      $error("dropped MAN_HI write: done %0d, %0d words written", done, words_written);
+      errors++;
+    end
+    expect_read(ADDR_MAN_ADDR, 32'h0000_0023);
+    expect_read(ADDR_MAN_HI, 32'hc18b_fdb0);
+    expect_read(ADDR_MAN_LO, 32'h0123_4567);
 
     // error counters
     count_errors(3, 1);
