@@ -384,7 +384,8 @@ is ignored. They live in the core domain, except the APB side of the handshake.
      - CTRL
      - RW
      - [0] enable (reset 1), [12:8] window log2 w (reset 16). A write below 4 stores 4,
-       and above 16 stores 16.
+       and above 16 stores 16. A write that changes the stored w restarts the ratio
+       window, and a write that stores the same w does not.
    * - 0x008
      - STATUS
      - RO
@@ -525,8 +526,10 @@ Where requests meet
        event as in any other cycle, up to 0xFFFF. In release 1.1 every write clears both
        counts.
    * - A CTRL.window write
-     - The window restarts at the next chunk tick. The ratio keeps its value until that
-       window completes.
+     - A write that changes w restarts the window at the next chunk tick, and that tick
+       also becomes the anchor. The ratio keeps its value until a window of the new length
+       completes without a restart. A CTRL write that leaves the window field unchanged
+       (after the limits of 4 and 16) does not restart the window.
    * - ``tbase_sync`` edges close together
      - Edges at least 16 ``tbase_clk`` cycles (500 ns) apart are each captured and
        counted. Of closer edges some may be missed, and TBASE_CAPTURES counts those taken.

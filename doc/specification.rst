@@ -580,15 +580,20 @@ The time-base counter (32 bits, ``tbase_clk``) crosses into the core in Gray cod
 
 - ratio is the number of ticks per chunk, Q9.16 (25 bits unsigned), 256 x 2^16 after core
   reset.
-- The window is W = 2^w chunks, with w = CTRL.window (4 to 16, 16 after reset). The first
-  chunk tick with a usable time base takes anchor = window start = (c, T_c).
-- At a tick where c - c_ws = W, ratio becomes ((T_c - T_ws) mod 2^32) << (16 - w),
-  saturated to 25 bits, and anchor and window start both become (c, T_c). STATUS.ratio
-  valid is set at the first such update.
-- A write of CTRL.window restarts the window at the next tick.
+- The window is W = 2^w chunks, with w = CTRL.window (4 to 16, 16 after reset). The anchor
+  (c_anchor, T_anchor) is also the start of the running window. The first chunk tick with a
+  usable time base takes anchor = (c, T_c).
+- At a tick where c - c_anchor = W, ratio becomes ((T_c - T_anchor) mod 2^32) << (16 - w),
+  saturated to 25 bits, and the anchor becomes (c, T_c). STATUS.ratio valid is set at the
+  first such update.
+- A write of CTRL.window that changes w restarts the window at the next tick. At that tick
+  the anchor becomes (c, T_c), the ratio keeps its value, and the measurement of the window
+  that was cut short is dropped. Writes that change w more often than every W chunks
+  therefore leave the ratio unmeasured. A CTRL write that stores the w already held (an
+  enable-only write, for example) does not restart the window.
 - While the core sees the time base in reset, nothing is latched. The first tick after the
-  reset ends (with the Gray count settled) takes anchor and window start again, keeps the
-  ratio, and records that chunk as c_epoch.
+  reset ends (with the Gray count settled) takes the anchor again, keeps the ratio, and
+  records that chunk as c_epoch.
 
 A result's time is computed from its W4 fields when it is written. With N = 2^SF, b the
 peak bin and off = (N - b) mod N:
@@ -602,8 +607,10 @@ refines it to 1/128 chip.
 time_flag is set when there is no anchor yet, when the time base is in reset at the
 conversion, or when a re-anchor has happened and signed20(start - c_epoch) < 0.
 
-D must stay within +/-2^19 chunks (4.19 s). The anchor is at most W chunks old, so this
-holds for every packet that is reported less than 2^19 chunks after its start chunk, which
+D must stay within +/-2^19 chunks (4.19 s). Every window end and every restart moves the
+anchor, so it is at most W chunks old under any sequence of CTRL writes. Between a write
+that shortens the window and its restart tick the old W is the bound. D therefore stays in
+range for every packet that is reported less than 2^19 chunks after its start chunk, which
 covers SF12 packets of up to 127 symbols and SF11 packets of up to 255 symbols. Longer
 packets get a wrong time.
 

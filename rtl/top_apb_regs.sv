@@ -280,7 +280,7 @@ module top_apb_regs
       window_log2 <= 5'd16;
       window_write <= 1'b0;
     end else begin
-      window_write <= ctrl_write;
+      window_write <= ctrl_write && (window_field != window_log2);
       if (ctrl_write) begin
         ctrl_enable <= access_wdata[0];
         window_log2 <= window_field;

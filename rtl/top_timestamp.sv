@@ -58,8 +58,6 @@ module top_timestamp
   logic                  restart;
   logic [CHUNK_BITS-1:0] anchor_chunk;
   logic [31:0]           anchor_time;
-  logic [CHUNK_BITS-1:0] window_chunk;
-  logic [31:0]           window_time;
   logic [CHUNK_BITS-1:0] epoch_chunk;
   logic [CHUNK_BITS-1:0] window_span;
   logic [CHUNK_BITS-1:0] window_length;
@@ -131,9 +129,11 @@ module top_timestamp
   end
 
   // WINDOW AND ANCHOR
-  assign window_span = chunk_now - window_chunk;
+  // The anchor is also the window start, so its age is the window span. Every tick that
+  // restarts or ends a window moves it.
+  assign window_span = chunk_now - anchor_chunk;
   assign window_length = CHUNK_BITS'(1) << window_log2;
-  assign window_ticks = time_now - window_time;
+  assign window_ticks = time_now - anchor_time;
   assign window_scaled = {12'd0, window_ticks} << (5'd16 - window_log2);
   assign ratio_measured = (|window_scaled[43:25]) ? '1 : window_scaled[24:0];
 
@@ -143,7 +143,9 @@ module top_timestamp
       lost <= 1'b0;
       restart <= 1'b0;
     end else begin
-      if (window_write) begin
+      if (chunk_pulse && usable) begin
+        restart <= 1'b0;
+      end else if (window_write) begin
         restart <= 1'b1;
       end
 
@@ -154,12 +156,9 @@ module top_timestamp
       if (chunk_pulse && usable) begin
         if (!anchor_valid || lost) begin
           anchor_valid <= 1'b1;
-          restart <= 1'b0;
           if (lost) begin
             lost <= 1'b0;
           end
-        end else if (restart && !window_write) begin
-          restart <= 1'b0;
         end
       end
     end
@@ -170,22 +169,21 @@ module top_timestamp
   // the reset low sees no reset edge, and resets the banks only at a clock edge.
   logic tick;
   logic take_anchor;
+  logic restart_now;
   logic window_end;
   logic anchor_load;
-  logic window_load;
   logic epoch_load;
   logic ratio_load;
   logic anchor_clk;
-  logic window_clk;
   logic epoch_clk;
   logic ratio_clk;
 
   assign tick = chunk_pulse & usable;
   assign take_anchor = ~anchor_valid | lost;
+  assign restart_now = restart | window_write;
   assign window_end = (window_span == window_length);
-  assign ratio_load = tick & ~take_anchor & ~restart & ~window_write & window_end;
-  assign anchor_load = (tick & take_anchor) | ratio_load;
-  assign window_load = tick & (take_anchor | (~window_write & (restart | window_end)));
+  assign ratio_load = tick & ~take_anchor & ~restart_now & window_end;
+  assign anchor_load = tick & (take_anchor | restart_now | window_end);
   assign epoch_load = tick & lost;
 
   // Anchor registers
@@ -203,24 +201,6 @@ module top_timestamp
     end else begin
       anchor_chunk <= chunk_now;
       anchor_time <= time_now;
-    end
-  end
-
-  // Window start registers
-  lib_clock_gate u_window_gate (
-    .clk       (core_clk),
-    .enable    (window_load | ~rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (window_clk)
-  );
-
-  always_ff @(posedge window_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      window_chunk <= '0;
-      window_time <= '0;
-    end else begin
-      window_chunk <= chunk_now;
-      window_time <= time_now;
     end
   end
 

@@ -51,6 +51,7 @@ module tb;
   int          core_writes [logic [31:0]];
   logic [31:0] man_lo_model = '0;
   bit          sweep_running = 0;
+  int          restarts = 0;
   int          words_written = 0;
 
   always #3.90625 core_clk = ~core_clk;
@@ -138,6 +139,9 @@ module tb;
   end
 
   always @(posedge core_clk) begin
+    if (window_write) begin
+      restarts++;
+    end
     if (man_wr_valid && man_wr_ready) begin
       words_written++;
     end
@@ -328,6 +332,22 @@ module tb;
     join
     expect_read(ADDR_MAN_ADDR, 32'h0000_0000);
     expect_read(ADDR_MAN_HI, 32'h3333_4444);
+
+    // only a write that changes the stored window restarts it
+    restarts = 0;
+    write_ok(ADDR_CTRL, 32'h0000_0401);
+    write_ok(ADDR_CTRL, 32'h0000_0400);
+    write_ok(ADDR_CTRL, 32'h0000_0201);
+    write_ok(ADDR_CTRL, 32'h0000_0401);
+    write_ok(ADDR_CTRL, 32'h0000_0501);
+    write_ok(ADDR_CTRL, 32'h0000_0501);
+    write_ok(ADDR_CTRL, 32'h0000_1f01);
+    write_ok(ADDR_CTRL, 32'h0000_1001);
+    repeat (4) @(posedge core_clk);
+    if (restarts != 3) begin
+      $error("%0d window restarts from CTRL writes, expected 3", restarts);
+      errors++;
+    end
 
     // a MAN_HI write that an APB reset drops while it waits for a sweep
     write_ok(ADDR_MAN_ADDR, 32'h0000_0023);

@@ -192,11 +192,49 @@ module tb;
           errors++;
         end
         windows++;
-        model_window_chunk = u_timestamp.window_chunk;
-        model_window_time = u_timestamp.window_time;
+        model_window_chunk = u_timestamp.anchor_chunk;
+        model_window_time = u_timestamp.anchor_time;
       end
     end
   end
+
+  // ANCHOR AGE
+  // Checked at each chunk tick, where the anchor is oldest. It may be as old as the longest
+  // window in force since the last restart, so a write that shortens the window leaves the
+  // old bound until its restart tick.
+  int          longest_window = 1 << 16;
+  int          oldest_anchor = 0;
+  always @(negedge core_clk) begin
+    int age;
+    if (!core_reset_n) begin
+      longest_window = 1 << 16;
+    end else begin
+      if (window_write && (1 << window_log2) > longest_window) begin
+        longest_window = 1 << window_log2;
+      end
+      if (chunk_pulse && u_timestamp.anchor_valid && !u_timestamp.lost) begin
+        age = int'(chunk_now - u_timestamp.anchor_chunk);
+        if (age > oldest_anchor) begin
+          oldest_anchor = age;
+        end
+        if (age > longest_window) begin
+          $error("anchor %0d chunks old, window %0d", age, longest_window);
+          errors++;
+        end
+      end
+      if (chunk_pulse && u_timestamp.usable && (u_timestamp.restart || window_write)) begin
+        longest_window = 1 << window_log2;
+      end
+    end
+  end
+
+  task automatic write_window(input logic [4:0] log2);
+    @(negedge core_clk);
+    window_log2 = log2;
+    window_write = 1;
+    @(negedge core_clk);
+    window_write = 0;
+  endtask
 
   // CAPTURES
   logic [31:0] captured_at;
@@ -331,16 +369,43 @@ module tb;
     convert(20'd5, 12'd3, 3'd0, 7'sd10, 0);
 
     // short window, then conversions against the measured ratio
-    @(negedge core_clk);
-    window_log2 = 5'd4;
-    window_write = 1;
-    @(negedge core_clk);
-    window_write = 0;
+    write_window(5'd4);
     repeat (3) capture_once($urandom_range(0, 40));
     wait (windows >= 2);
     convert_random(40);
     convert(chunk_now - 20'd20, 12'd4095, 3'd7, -7'sd64, 0);
     convert(chunk_now + 20'd20, 12'd0, 3'd7, 7'sd63, 1);
+
+    // restarts closer together than the window, then window changes every few chunks
+    begin
+      int windows_before;
+      windows_before = windows;
+      oldest_anchor = 0;
+      for (int write = 0; write < 12; write++) begin
+        write_window(5'd4);
+        repeat (8) @(posedge chunk_pulse);
+        if (write % 4 == 3) begin
+          convert(chunk_now - 20'd33, 12'd0, 3'd0, 7'sd0, 0);
+        end
+      end
+      for (int write = 0; write < 16; write++) begin
+        write_window(5'd4 + 5'(write % 2));
+        repeat (3) @(posedge chunk_pulse);
+        if (write % 4 == 3) begin
+          convert(chunk_now - 20'd33, 12'd0, 3'd0, 7'sd0, 0);
+        end
+      end
+      if (windows != windows_before) begin
+        $error("ratio measured during restarts");
+        errors++;
+      end
+      write_window(5'd4);
+      wait (windows == windows_before + 2);
+      if (oldest_anchor > 16) begin
+        $error("anchor reached %0d chunks during restarts", oldest_anchor);
+        errors++;
+      end
+    end
 
     // time-base resets at several phases against the chunk pulse
     for (int phase = 0; phase < 6; phase++) begin
