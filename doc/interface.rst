@@ -342,7 +342,9 @@ Result
      - arrival time in time-base ticks
    * - [56]
      - time_flag: no anchor yet, a time-base reset seen and no new anchor yet at the
-       conversion, or arrival before the last time-base re-anchor
+       conversion, or arrival before the last time-base re-anchor. The time field is then
+       converted from the anchor and ratio held at the conversion, which are chunk 0,
+       time 0 and the nominal ratio before the first anchor.
    * - [57]
      - link_flag: a late open in some partition (a header's late bit)
    * - [58]

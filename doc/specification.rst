@@ -605,7 +605,11 @@ peak bin and off = (N - b) mod N:
 off corrects the start chunk by the chip offset that the peak bin shows, and frac
 refines it to 1/128 chip.
 time_flag is set when there is no anchor yet, when the time base is in reset at the
-conversion, or when a re-anchor has happened and signed20(start - c_epoch) < 0.
+conversion, or when a re-anchor has happened and signed20(start - c_epoch) < 0. The time
+field is then still computed as above, from the anchor and ratio held at the conversion.
+Before the first anchor after a core reset these are c_anchor = 0, T_anchor = 0 and the
+nominal ratio, and while the time base is in reset they are the anchor taken before that
+reset.
 
 D must stay within +/-2^19 chunks (4.19 s). Every window end and every restart moves the
 anchor, so it is at most W chunks old under any sequence of CTRL writes. Between a write
