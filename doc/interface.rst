@@ -342,7 +342,9 @@ Result
      - arrival time in time-base ticks
    * - [56]
      - time_flag: no anchor yet, a time-base reset seen and no new anchor yet at the
-       conversion, or arrival before the last time-base re-anchor
+       conversion, or arrival before the last time-base re-anchor. The time field is then
+       converted from the anchor and ratio held at the conversion, which are chunk 0,
+       time 0 and the nominal ratio before the first anchor.
    * - [57]
      - link_flag: a late open in some partition (a header's late bit)
    * - [58]
@@ -384,7 +386,8 @@ is ignored. They live in the core domain, except the APB side of the handshake.
      - CTRL
      - RW
      - [0] enable (reset 1), [12:8] window log2 w (reset 16). A write below 4 stores 4,
-       and above 16 stores 16.
+       and above 16 stores 16. A write that changes the stored w restarts the ratio
+       window, and a write that stores the same w does not.
    * - 0x008
      - STATUS
      - RO
@@ -409,7 +412,8 @@ is ignored. They live in the core domain, except the APB side of the handshake.
      - MAN_HI
      - RW
      - bits [63:32]. A write stores ``{MAN_HI, MAN_LO}`` at MAN_ADDR and increments
-       MAN_ADDR modulo 512. The access completes once the word is written.
+       MAN_ADDR modulo 512. The access completes once the word is written. A read returns
+       the high half of the last word written.
    * - 0x01C
      - CHUNK
      - RO
@@ -524,8 +528,10 @@ Where requests meet
        event as in any other cycle, up to 0xFFFF. In release 1.1 every write clears both
        counts.
    * - A CTRL.window write
-     - The window restarts at the next chunk tick. The ratio keeps its value until that
-       window completes.
+     - A write that changes w restarts the window at the next chunk tick, and that tick
+       also becomes the anchor. The ratio keeps its value until a window of the new length
+       completes without a restart. A CTRL write that leaves the window field unchanged
+       (after the limits of 4 and 16) does not restart the window.
    * - ``tbase_sync`` edges close together
      - Edges at least 16 ``tbase_clk`` cycles (500 ns) apart are each captured and
        counted. Of closer edges some may be missed, and TBASE_CAPTURES counts those taken.
@@ -569,8 +575,9 @@ fan-out to the partitions adds only one core cycle.
      - Clears the APB side and the handshake on both sides. An access in flight is
        abandoned. A write that the core has already served is done once, and any other is
        not done. A MAN_HI write that still waits for a sweep to end is dropped with its
-       manifold word, and MAN_ADDR does not advance. No write is replayed and none is made
-       up. The core registers keep their values and the core goes on working.
+       manifold word, MAN_ADDR does not advance, and MAN_HI keeps its value. No write is
+       replayed and none is made up. The core registers keep their values and the core
+       goes on working.
    * - ``tbase_rst_n``
      - 125 ns (4 ``tbase_clk`` cycles)
      - ``tbase_clk``, ``core_clk``
