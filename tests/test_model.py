@@ -235,6 +235,40 @@ def test_eigen_all_zero_is_weak():
     assert weak and v == [(16384, 0), (0, 0), (0, 0), (0, 0)]
 
 
+@pytest.mark.parametrize("silent", range(model.ANTENNAS))
+def test_silent_antenna_keeps_bearing(silent):
+    rows = model.manifold_rows(gen_cases.manifold_words())
+    for row in (3, 77, 130, 201):
+        x = [(0, 0) if antenna == silent else tuple(value // 8 for value in gen_cases.manifold_element(row, antenna))
+             for antenna in range(model.ANTENNAS)]
+        entry = model.covariance_update(model.CovEntry(), model.JoinedSet(3, x, 0, 0, 0), 0)
+        v, weak = model.eigen(entry.terms)
+        assert not weak
+        assert model.search(v, rows) == row
+
+
+def test_eigen_starts_at_largest_diagonal():
+    for antenna in range(model.ANTENNAS):
+        terms = [0] * 16
+        terms[antenna] = 5
+        v, weak = model.eigen(terms)
+        assert not weak and v[antenna] == (16384, 0)
+    v, weak = model.eigen([-3, 7, 7, 2] + [0] * 12)
+    assert not weak and v[1] == (16384, 0)
+
+
+# The start e_0 is an eigenvector of this R for the eigenvalue 2, and the principal
+# eigenvector (0, 1, 1, 1) of eigenvalue 3 is orthogonal to it.
+@pytest.mark.xfail(strict=True, reason="a start orthogonal to the principal eigenvector stays orthogonal")
+def test_eigen_start_orthogonal_to_principal():
+    terms = [16384, 8192, 8192, 8192] + [0] * 6 + [8192, 0] * 3
+    v, weak = model.eigen(terms)
+    assert not weak
+    projection = sum(re for re, _im in v[1:])
+    size = sum(re * re + im * im for re, im in v)
+    assert projection * projection >= 0.99 * 3 * size
+
+
 def test_eigen_ranges_hold_for_random_terms():
     rng = random.Random(11)
     for _ in range(300):
