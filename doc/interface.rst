@@ -346,7 +346,8 @@ Result
    * - [57]
      - link_flag: a late open in some partition (a header's late bit)
    * - [58]
-     - weak: the power iteration met an all-zero vector
+     - weak: the power iteration met an all-zero product, which a covariance gives only
+       when all its terms are zero. One to three silent antennas do not set it.
    * - [63:59]
      - 0
 

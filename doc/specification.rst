@@ -499,7 +499,9 @@ Eigen step
 ----------
 
 R is built from the 16 terms, with Rji = conj(Rij) and a real diagonal. The start vector
-is v0 = (16384, 0, 0, 0) with every Q part 0. Each of the 12 steps does the following.
+v0 has 16384 in antenna k and 0 in every other component, Q parts included, where k is the
+antenna of the largest diagonal term Rkk (compared as signed values, the lowest k on a
+tie). Each of the 12 steps does the following.
 
 1. w_i = sum over j of R_ij v_j, complex and exact (up to 35 bits signed).
 2. If all w components are 0, v is unchanged, weak is set and the step ends. Otherwise m
@@ -515,6 +517,23 @@ is v0 = (16384, 0, 0, 0) with every Q part 0. Each of the 12 steps does the foll
 The output is v after 12 steps (4 complex values of 16 bits) and the weak flag. Every
 multiplier has two pipeline stages, and every step ends within STEP_CYCLES = 16 cycles,
 which the RTL asserts.
+
+We start from the largest diagonal term because a covariance matrix is Hermitian and
+positive semi-definite. No term is larger in magnitude than the largest diagonal term, so
+Rkk > 0 whenever R is not zero, and the first product w = R v0 (column k of R, scaled) is
+zero only for a zero R, which weak marks. A fixed start fails on a silent antenna. With
+antenna 0 silent, row and column 0 of R are zero, and v0 = (16384, 0, 0, 0) gives w = 0 in
+every step. A fixed start with four nonzero components only moves the fault, since
+(1, 1, 1, 1) is orthogonal to the steering vector (1, j, -1, -j). For one source
+(R = g g^H, with noise added on the diagonal) the largest Rkk belongs to the largest |gk|,
+so the start always has a component along the principal eigenvector g.
+
+Note that the start can still be orthogonal to the principal eigenvector when two sources
+or more have comparable power. An example is R with eigenvalue 3 on
+u1 = (0, 1, 1, 1)/sqrt(3) and eigenvalue 2 on e0. Then R00 = 2 is the largest diagonal
+term, e0 is itself an eigenvector, and the iteration returns e0 (not weak) in place of u1.
+This is a known limit of the design, which assumes one source a packet. The reference
+model's tests keep this case as an expected failure.
 
 Power-iteration step schedule
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -552,10 +571,10 @@ stages (partial products, then the final add).
    * - 15
      - Final add, rounding by s, v and v_re + v_im registered; weak is set if w was zero
 
-An entry takes about 205 cycles: the request, 5 read beats, one cycle for the cross sums,
-12 x 16 cycles, and the move of the vector to the output register, after which the next
-fetch starts. The search, at about 260 cycles a packet, is the slower unit, so the fetch
-need not overlap the last steps.
+An entry takes about 205 cycles: the request, 5 read beats, one cycle for the cross sums
+and the start vector, 12 x 16 cycles, and the move of the vector to the output register,
+after which the next fetch starts. The search, at about 260 cycles a packet, is the slower
+unit, so the fetch need not overlap the last steps.
 
 Manifold search
 ---------------

@@ -356,10 +356,16 @@ def eigen_step(matrix, v):
     return [(scaled[2 * i], scaled[2 * i + 1]) for i in range(4)], False, (w, sh, n2, e, mant)
 
 
+def start_vector(terms):
+    """16384 at the antenna of the largest diagonal term, the lowest antenna on a tie."""
+    k = max(range(ANTENNAS), key=lambda antenna: terms[antenna])
+    return [(16384, 0) if antenna == k else (0, 0) for antenna in range(ANTENNAS)]
+
+
 def eigen(terms):
     """Principal eigenvector of the entry's 16 terms after 12 steps: (v, weak)."""
     matrix = hermitian(terms)
-    v = [(16384, 0), (0, 0), (0, 0), (0, 0)]
+    v = start_vector(terms)
     weak = False
     for _ in range(STEPS):
         v, zero, _trace = eigen_step(matrix, v)

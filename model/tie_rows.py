@@ -53,7 +53,7 @@ def eigen_step(matrix, v, variant):
 
 def eigen(terms, variant):
     matrix = model.hermitian(terms)
-    v = [(16384, 0), (0, 0), (0, 0), (0, 0)]
+    v = model.start_vector(terms)
     for _ in range(model.STEPS):
         v = eigen_step(matrix, v, variant)
     return v

@@ -315,6 +315,26 @@ module top_eigen
     end
   end
 
+  // START VECTOR
+  // V_START goes to the antenna of the largest diagonal term, the lowest on a tie. That
+  // term is positive in every nonzero covariance, so the first product is never zero, even
+  // with silent antennas. It is loaded in PREPARE from the held W0 word, off the step loop.
+  logic [3:0] start_antenna;  // one-hot
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      start_antenna[i] = 1'b1;
+      for (int j = 0; j < 4; j++) begin
+        if (j < i && term[i] <= term[j]) begin
+          start_antenna[i] = 1'b0;
+        end
+        if (j > i && term[i] < term[j]) begin
+          start_antenna[i] = 1'b0;
+        end
+      end
+    end
+  end
+
   // PRODUCT AND RESCALE MULTIPLIERS
   logic signed [15:0] v_re [4];
   logic signed [15:0] v_im [4];
@@ -531,14 +551,14 @@ module top_eigen
 
   logic vector_weak;
 
-  assign load_vector = fetch_last || (step_last && !zero);
+  assign load_vector = state == PREPARE || (step_last && !zero);
 
   always_ff @(posedge vector_clk) begin
     for (int i = 0; i < 4; i++) begin
-      if (state == FETCH) begin
-        v_re[i] <= i == 0 ? V_START : '0;
+      if (state == PREPARE) begin
+        v_re[i] <= start_antenna[i] ? V_START : '0;
         v_im[i] <= '0;
-        v_sum[i] <= i == 0 ? 17'(V_START) : '0;
+        v_sum[i] <= start_antenna[i] ? 17'(V_START) : '0;
       end else begin
         v_re[i] <= round_scaled(prod_re[i], scale);
         v_im[i] <= round_scaled(prod_im[i], scale);
