@@ -7,8 +7,9 @@ by working concrete cases through it. Only faults shown by a failing case were k
 DR-1 to DR-12 are that review's findings. A second pass over the fixed plan found the
 cases FP-1 to FP-6. The plan and the specification carry every fix below. DR-13 to DR-17
 come from the review of the spare-cell and metal-only ECO plans after release 1.0, and
-DR-18 from the review of the power plan of release 1.3. Each is listed in a table of its
-own at the end.
+DR-18 from the review of the power plan of release 1.3. DR-19 and DR-20 concern the start
+vector of the power iteration after release 1.3. Each is listed in a table of its own at
+the end.
 
 Bench runs are the testbench's plusargs (``+test=NAME``). The SF12 run lasts about 4.2
 million cycles (326 s in Verilator), so it runs only in ``tests/run_bench.sh --long`` and
@@ -296,3 +297,45 @@ RTL changes.
      - the bank table of the 1.2 RTL on the workload (doc/power/banks_1.2.rst: 2,573
        holding flops per partition, 4,594 at the top); sign-off's per-instance power of
        the SRAMs and of each unit on 1.3 against 1.2 (runs/2026-12-24-power-recovery.rst)
+
+
+Eigen start vector
+==================
+
+The fixed start vector of the power iteration failed after release 1.3 on a packet with
+antenna 0 silent. The start that replaced it was worked through the cases below before its
+RTL change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-19
+     - Antenna 0 silent and antennas 1 to 3 with the steering vector of row r. Row and
+       column 0 of R are zero, so the start (16384, 0, 0, 0) gives R v = 0 in all 12
+       steps, and the result is weak with the row nearest the start, whatever r is. A
+       fixed start with four nonzero components fails the same way on a steering vector
+       orthogonal to it, such as (1, j, -1, -j) against (1, 1, 1, 1).
+     - high
+     - The start is 16384 at the antenna of the largest diagonal term, the lowest on a
+       tie, chosen in the cycle before the first step. That term is positive in every
+       covariance that is not zero.
+     - the eigen unit bench's rank-one cases with antenna 0, 1, 2 or 3 silent, which also
+       hold the model's vector to the known principal one, and the model's test of four
+       rows with each antenna silent
+   * - DR-20
+     - Two sources of comparable power. For R = 3 u1 u1^H + 2 e0 e0^H with
+       u1 = (0, 1, 1, 1)/sqrt(3), R00 = 2 is the largest diagonal term and e0 is an
+       eigenvector, so the iteration returns e0 (not weak) in place of u1. Near such a
+       case the start has a small component along u1, and 12 steps may not reach it.
+     - low
+     - None. The design assumes one source a packet, and for R = g g^H with noise on the
+       diagonal the largest term is at the antenna where g is largest in magnitude, so the
+       start has a component along g. We found no single start that suits every R within
+       12 steps of 16 cycles.
+     - the model's expected failure ``test_eigen_start_orthogonal_to_principal``

@@ -525,8 +525,9 @@ zero only for a zero R, which weak marks. A fixed start fails on a silent antenn
 antenna 0 silent, row and column 0 of R are zero, and v0 = (16384, 0, 0, 0) gives w = 0 in
 every step. A fixed start with four nonzero components only moves the fault, since
 (1, 1, 1, 1) is orthogonal to the steering vector (1, j, -1, -j). For one source
-(R = g g^H, with noise added on the diagonal) the largest Rkk belongs to the largest |gk|,
-so the start always has a component along the principal eigenvector g.
+(R = g g^H, with noise added on the diagonal) the largest Rkk is at the antenna where g is
+largest in magnitude, so the start always has a component along the principal
+eigenvector g.
 
 Note that the start can still be orthogonal to the principal eigenvector when two sources
 or more have comparable power. An example is R with eigenvalue 3 on
@@ -1547,3 +1548,13 @@ Reset banks off the gates (``rtl/part_*.sv``, ``rtl/top_*.sv``, release 1.3)
     At the top, each gate whose bank has an asynchronous reset
     also opens while that reset is asserted (14 gates), as the time stamp's gates already
     did. The function after reset is unchanged.
+
+``f1d193a``, eigen start vector (``rtl/top_eigen.sv``)
+    Reason: a failing test, the eigen unit bench's rank-one vectors with antenna 0 silent,
+    which came back weak with the vector left at the start (38 of 400 vectors of seed 1).
+    Row and column 0 of R were zero, so the fixed start (16384, 0, 0, 0) gave a zero
+    product in every step, and such a packet had no bearing. The start now goes to the
+    antenna of the largest diagonal term (Eigen step, above), loaded in the cycle before
+    the first step from the held terms. No register is added or renamed, and the step
+    schedule is unchanged. Three workload results move by one row between near-tied
+    neighbours, and the ``low_bits`` case was regenerated around the new vectors.
