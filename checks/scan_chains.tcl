@@ -17,9 +17,9 @@ proc setting {name default} {
     return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
 set except_patterns [setting SCAN_EXCEPT {}]       ;# flops allowed off the chains
-set late_ports [setting SCAN_LATE_INPUTS {smp_*}]  ;# their capture registers come first
 set max_fanout [setting SCAN_FANOUT 8]
 set chain_file [setting SCAN_CHAIN_FILE {}]
+set max_length 700                                 ;# flops a chain
 
 set violations 0
 proc violation {text} {
@@ -64,8 +64,8 @@ proc driver_of {net} {
 }
 
 # CLOCK DOMAINS
-proc clock_port {inst} {
-    set net [[$inst findITerm CLK] getNet]
+proc clock_port {pin} {
+    set net [$pin getNet]
     for {set depth 0} {$depth < 200 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
             return [$bterm getName]
@@ -91,16 +91,71 @@ set domain [dict create]
 foreach inst [$block getInsts] {
     if {[is_flop $inst]} {
         lappend flops $inst
-        dict set domain [$inst getName] [clock_port $inst]
+        dict set domain [$inst getName] [clock_port [$inst findITerm CLK]]
+    }
+}
+
+# EXPECTED CHAINS
+# Each chain bit with its clock, and at the top the partition pin that it passes through,
+# all from the placement settings. The top's bits below its own chains belong to the
+# partitions, in groups of the partition's chain count.
+set expected [dict create]
+dict for {clock bits} $scan_chains {
+    foreach bit $bits {
+        dict set expected $bit [list $clock {}]
+    }
+}
+if {$block_name eq "aoa_top"} {
+    set partition_settings [interp create]
+    $partition_settings eval {source flow/aoa_part/setup.tcl}
+    set partition_chains [$partition_settings eval {set scan_chains}]
+    interp delete $partition_settings
+    set partition_clocks [dict create]
+    dict for {clock bits} $partition_chains {
+        foreach bit $bits {
+            dict set partition_clocks $bit $clock
+        }
+    }
+    set partition_count [dict size $partition_clocks]
+    set first_own [tcl::mathfunc::min {*}[dict keys $expected]]
+    if {$first_own % $partition_count} {
+        violation "the top's own chains start at bit $first_own, not after whole groups of $partition_count partition chains"
+    }
+    for {set bit 0} {$bit < $first_own} {incr bit} {
+        set index [expr {$bit % $partition_count}]
+        if {![dict exists $partition_clocks $index]} {
+            violation "the partition has no chain $index"
+            continue
+        }
+        dict set expected $bit [list [dict get $partition_clocks $index] [list u_part[expr {$bit / $partition_count}] $index]]
+    }
+}
+
+# Each clock's flops are cut into runs of equal length, in the order of its chain bits.
+set population [dict create]
+foreach inst $flops {
+    dict incr population [dict get $domain [$inst getName]]
+}
+set expected_length [dict create]
+dict for {clock bits} $scan_chains {
+    set members [expr {[dict exists $population $clock] ? [dict get $population $clock] : 0}]
+    set count [llength $bits]
+    set index 0
+    foreach bit $bits {
+        dict set expected_length $bit [expr {$members / $count + ($index < $members % $count)}]
+        incr index
     }
 }
 
 # LATE OFFSET GROUP
-# Capture registers of the named ports, through port buffers.
+# Capture registers of the named ports, through port buffers, and the named registers.
 set late [dict create]
+foreach name $scan_late_registers {
+    dict set late $name 1
+}
 set pending {}
 foreach bterm [$block getBTerms] {
-    foreach pattern $late_ports {
+    foreach pattern $scan_late_inputs {
         if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
             lappend pending [$bterm getNet]
         }
@@ -172,15 +227,19 @@ proc trace_chain {bterm} {
 
 set on_chain [dict create]
 set chain_lines {}
-set outputs {}
 foreach bterm [$block getBTerms] {
-    if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> bit]} {
-        lappend outputs [list $bit $bterm]
+    if {[regexp {^scan_(in|out)\[(\d+)\]$} [$bterm getName] -> direction bit] && ![dict exists $expected $bit]} {
+        violation "port [$bterm getName] belongs to no chain of the settings"
     }
 }
 puts [format "%-5s %-10s %6s %-8s %-8s %s" chain domain length crosses sync_end passes]
-foreach output [lsort -integer -index 0 $outputs] {
-    lassign $output bit bterm
+foreach bit [lsort -integer [dict keys $expected]] {
+    lassign [dict get $expected $bit] clock pass
+    set bterm [$block findBTerm "scan_out\[$bit\]"]
+    if {$bterm eq "NULL" || [$block findBTerm "scan_in\[$bit\]"] eq "NULL"} {
+        violation "chain $bit lacks its scan_in\[$bit\] or scan_out\[$bit\] port"
+        continue
+    }
     lassign [trace_chain $bterm] source chain passes inverted
     if {$source ne "scan_in\[$bit\]"} {
         violation "scan_out\[$bit\] is reached from $source, not from scan_in\[$bit\]"
@@ -190,9 +249,9 @@ foreach output [lsort -integer -index 0 $outputs] {
     set seen_plain 0
     foreach inst $chain {
         set name [$inst getName]
-        if {[dict get $domain $name] ne $chain_domain} {
+        if {[dict get $domain $name] ne $clock} {
             set crosses yes
-            violation "chain $bit ($chain_domain) holds $name of [dict get $domain $name]"
+            violation "chain $bit ($clock) holds $name of [dict get $domain $name]"
         }
         if {[dict exists $on_chain $name]} {
             violation "$name is on chains [dict get $on_chain $name] and $bit"
@@ -211,7 +270,32 @@ foreach output [lsort -integer -index 0 $outputs] {
         set sync_end yes
         violation "chain $bit ends on the synchronizer stage [[lindex $chain end] getName]"
     }
-    set pass_text [join [lmap pass $passes {format "%s.%s" [lindex $pass 0] [lindex $pass 1]}] ,]
+
+    # A partition chain passes through its own partition pin and holds no flop of the
+    # top, and that partition's clock pin is on the same clock as the chain.
+    set pass_text [join [lmap item $passes {format "%s.%s" [lindex $item 0] [lindex $item 1]}] ,]
+    if {[llength $pass]} {
+        lassign $pass part index
+        if {[llength $chain] || [llength $passes] != 1 || [lrange [lindex $passes 0] 0 1] ne $pass} {
+            violation "chain $bit passes [expr {[llength $passes] ? $pass_text : "no partition"}] with [llength $chain] flops of the top, not $part.$index alone"
+        }
+        set part_inst [$block findInst $part]
+        set part_clock [expr {$part_inst eq "NULL" ? "NULL" : [$part_inst findITerm $clock]}]
+        if {$part_clock eq "NULL" || [clock_port $part_clock] ne $clock} {
+            violation "chain $bit: the clock pin $part/$clock is not on $clock"
+        }
+    } else {
+        if {[llength $passes]} {
+            violation "chain $bit of the level's own flops passes $pass_text"
+        }
+        set length [llength $chain]
+        if {$length != [dict get $expected_length $bit]} {
+            violation "chain $bit holds $length flops, not the [dict get $expected_length $bit] of an even cut of $clock"
+        }
+        if {$length > $max_length} {
+            violation "chain $bit holds $length flops, over $max_length"
+        }
+    }
     puts [format "%-5s %-10s %6d %-8s %-8s %s" $bit $chain_domain [llength $chain] $crosses $sync_end $pass_text]
     set pass_index [expr {[llength $passes] ? [lindex $passes 0 1] : -1}]
     lappend chain_lines "$bit [llength $chain] $pass_index $inverted"

@@ -1017,8 +1017,10 @@ Scan is full scan, with chains per clock domain so that no chain crosses clocks.
      - 1
      - ``scan_in[59]``
 
-- A chain holds about 700 flops at most. The partition's 7,381 flops at the first
-  placement needed 11 chains of 671 (8 chains would have held 923).
+- A chain holds at most 700 flops. The partition's 7,381 flops at the first placement
+  needed 11 chains of 671 (8 chains would have held 923).
+- Each clock's flops are cut into chains whose lengths differ by one flop at most, the
+  longer ones on the lower bits.
 - Chains run from later-clocked groups to earlier ones, or take a lockup latch where they
   cannot, because shift hold pays for every offset of the skew schedule.
 - No chain ends on a synchronizer's first stage.
