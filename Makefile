@@ -209,9 +209,14 @@ early: $(PART)/placed.odb $(TOP)/placed.odb
 	$(SIGNOFF) run signoff/aoa_part.toml --early $(PART)/placed.def
 	$(SIGNOFF) run signoff/aoa_top.toml --early $(TOP)/placed.def
 
+# Utilization, macros, keep-outs, pin sides and routing layers of the placed levels, and
+# every scan chain traced against the placement's scan settings. Every check runs, and
+# the target fails when any of them failed.
 check-floorplan: $(PART)/placed.odb $(TOP)/placed.odb
-	BLOCK=aoa_part BUILD_DIR=$(PART) $(OPENROAD) -no_splash -exit checks/floorplan_check.tcl
-	BLOCK=aoa_top BUILD_DIR=$(TOP) $(OPENROAD) -no_splash -exit checks/floorplan_check.tcl
+	@failed=0; for level in aoa_part aoa_top; do \
+	  BLOCK=$$level BUILD_DIR=$(BUILD)/$$level $(OPENROAD) -no_splash -exit checks/floorplan_check.tcl || failed=1; \
+	  BLOCK=$$level BUILD_DIR=$(BUILD)/$$level $(OPENROAD) -no_splash -exit checks/scan_chains.tcl || failed=1; \
+	done; exit $$failed
 
 # Skew schedule, skew and insertion delay, hold-buffer area, utilization, channels and
 # spare cells of the routed levels.

@@ -155,7 +155,6 @@ foreach inst $scan {
     }
 }
 expect {$missed == 0} "scan enable reaches every scan flop ($missed of [llength $scan] missed)"
-puts "note: scan chains are not stitched yet, so they are not checked"
 
 # ROUTING LAYERS
 set top_layer [expr {$block_name eq "aoa_part" ? "Metal5" : "TopMetal1"}]

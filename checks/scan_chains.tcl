@@ -396,7 +396,7 @@ if {$missed} {
 }
 
 # SUMMARY
-puts "flops: [llength $flops], on chains: [dict size $on_chain], late group: [dict size $late], scan enable fanout at most $widest"
+puts "chains: [dict size $expected], flops: [llength $flops], on chains: [dict size $on_chain], late group: [dict size $late], scan enable fanout at most $widest"
 if {$chain_file ne ""} {
     set channel [open $chain_file w]
     puts $channel [join $chain_lines \n]
