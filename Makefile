@@ -199,7 +199,7 @@ flow: aoa_part-place aoa_top-place
 flow-routed: aoa_part-gds aoa_part-abstract aoa_top-gds
 
 # CHECKS
-.PHONY: bench early check-floorplan check-layout check-flat check-crossings model images ci clean equiv-synth equiv-final equiv-ci xprop
+.PHONY: bench early check-floorplan scan-broken check-layout check-flat check-crossings model images ci clean equiv-synth equiv-final equiv-ci xprop
 
 bench:
 	$(SIGNOFF) run signoff/aoa_part.toml -j $(THREADS) --only $(SIGNOFF_CHECKS)
@@ -217,6 +217,10 @@ check-floorplan: $(PART)/placed.odb $(TOP)/placed.odb
 	  BLOCK=$$level BUILD_DIR=$(BUILD)/$$level $(OPENROAD) -no_splash -exit checks/floorplan_check.tcl || failed=1; \
 	  BLOCK=$$level BUILD_DIR=$(BUILD)/$$level $(OPENROAD) -no_splash -exit checks/scan_chains.tcl || failed=1; \
 	done; exit $$failed
+
+# The chain check must fail on copies of the placed layouts with one chain broken.
+scan-broken: $(PART)/placed.odb $(TOP)/placed.odb
+	PART=$(PART) TOP=$(TOP) BROKEN=$(BUILD)/scan_broken OPENROAD=$(OPENROAD) checks/scan_broken.sh
 
 # Skew schedule, skew and insertion delay, hold-buffer area, utilization, channels and
 # spare cells of the routed levels.
@@ -295,7 +299,7 @@ xprop: $(PART)/synth.v $(TOP)/synth.v
 scan-shift: $(PART)/placed.odb $(TOP)/placed.odb
 	FLOW_BUILD=$(BUILD) SCAN_BUILD=$(BUILD)/scan tests/scan/run.sh
 
-ci: model bench flow flow-routed early check-floorplan check-layout check-flat check-crossings equiv-ci xprop
+ci: model bench flow flow-routed early check-floorplan scan-broken check-layout check-flat check-crossings equiv-ci xprop
 
 # LANES SWEEP, HAND-OFF VIEWS
 include tests/lanes/lanes.mk
