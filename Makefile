@@ -299,7 +299,7 @@ xprop: $(PART)/synth.v $(TOP)/synth.v
 scan-shift: $(PART)/placed.odb $(TOP)/placed.odb
 	FLOW_BUILD=$(BUILD) SCAN_BUILD=$(BUILD)/scan tests/scan/run.sh
 
-ci: model bench flow flow-routed early check-floorplan scan-broken check-layout check-flat check-crossings equiv-ci xprop
+ci: model bench flow flow-routed early check-floorplan scan-broken scan-shift check-layout check-flat check-crossings equiv-ci xprop
 
 # LANES SWEEP, HAND-OFF VIEWS
 include tests/lanes/lanes.mk

@@ -147,8 +147,10 @@ breakdown_1.3.rst, both totals equal to sign-off's):
 - `make ci` is the test command (CI runs it through `.ci/run`): the model's tests; the
   testbench, coverage and mutants under the sign-off command at both levels; the flow at
   full size through the ECO stage and GDS at both levels; the early sign-off run on each
-  placed level; the floorplan, layout, flat timing and crossing checks; the equivalence
-  proofs; and the four-state reset simulation.
+  placed level; the floorplan check and the scan chain trace of each placed level, with
+  the trace shown failing on broken copies of both (`make scan-broken`); the scan shift
+  simulation through every chain; the layout, flat timing and crossing checks; the
+  equivalence proofs; and the four-state reset simulation.
 - `make signoff` rebuilds both levels from an empty build folder, runs the whole sign-off
   of `aoa_part` and `aoa_top` and the own checks (`model`, `scan-shift`, `xprop`,
   `check-flat`, `check-crossings`, `check-layout`, `check-floorplan`, `equiv-ci`), and
