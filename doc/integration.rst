@@ -509,12 +509,18 @@ and strobes the chains at 40% of the shift period. A chain's clock is the one th
 
 .. include:: generated/scan_chains.rst
 
-The chain lengths are traced in the layout by the chain check (``checks/scan_chains.tcl``).
-On the routed layouts that check also reports scan flops whose SCE is not reached from
-``scan_en`` through buffers alone. Timing repair put inverter pairs into the scan enable
-tree, which the check does not follow. The notes below the table count the inverters on
-every path from ``scan_en``. The scan shift simulation runs on the placed netlist with its
-stitched chains, not on the routed one.
+The chain check (``checks/scan_chains.tcl``) traces every chain of a layout from its
+``scan_out`` bit back to its ``scan_in`` bit. It holds the chains to the placement's scan
+settings: the set of chain bits, each chain's clock, its length from an even cut of that
+clock's flops, at most 700 flops, the late registers first, no synchronizer first stage at
+the end and every flop on exactly one chain. At the top each partition bit must pass
+through its own partition pin and hold no flop of the top, and the partition's chains
+themselves are checked in the partition's layout. CI runs the check on both placed levels
+(``make check-floorplan``), and ``make scan-broken`` shows it failing on broken copies of
+them. It follows inverter pairs in the scan enable tree, which timing repair can insert,
+and the notes below the table count the inverters on every path from ``scan_en``. The scan
+shift simulation runs on the placed netlist with its stitched chains, not on the routed
+one.
 
 
 Spare cells
