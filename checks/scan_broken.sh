@@ -37,8 +37,8 @@ expect_failure() {
 expect_failure aoa_part cut 'scan_out\[3\] is reached from unconnected' "$PART"
 expect_failure aoa_part swap 'scan_out\[3\] is reached from scan_in\[4\]' "$PART"
 expect_failure aoa_part port 'chain 10 lacks its' "$PART"
-expect_failure aoa_part moved 'chain 0 holds 620 flops, not the 619' "$PART"
+expect_failure aoa_part moved 'chain 0 holds [0-9]* flops, not the [0-9]* of an even cut' "$PART"
 expect_failure aoa_top domain 'chain 44 (core_clk) holds .* of apb_pclk' "$TOP"
-expect_failure aoa_top late 'chain 57: late register' "$TOP"
+expect_failure aoa_top late 'late register .* follows an earlier-clocked flop' "$TOP"
 expect_failure aoa_top pass 'chain 0 passes u_part1.0 ' "$TOP"
 exit $failed

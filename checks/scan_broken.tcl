@@ -101,8 +101,17 @@ switch $case {
         move_flop 58 44 end
     }
     late {
-        # Chain 57 starts with loop registers, which a flop of chain 56 now precedes.
-        move_flop 56 57 head
+        # A flop of another core chain is put ahead of a chain that starts with a late
+        # register.
+        set bits [dict get $scan_chains core_clk]
+        set late_heads [lmap bit $bits {
+            expr {[[lindex [chain_members $bit] 0 0] getName] in $scan_late_registers ? $bit : [continue]}
+        }]
+        if {![llength $late_heads]} {
+            error "no core chain starts with a late register"
+        }
+        set into [lindex $late_heads 0]
+        move_flop [lindex $bits [expr {[lsearch $bits $into] == 0 ? 1 : 0}]] $into head
     }
     pass {
         set first [$block findBTerm {scan_out[0]}]
