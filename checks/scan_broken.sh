@@ -32,13 +32,16 @@ expect_failure() {
 
 # CASES
 # One chain's scan-in connection cut, two chains' scan inputs swapped, a scan output
-# removed, a flop moved between chains of one clock, between clocks and ahead of the
-# late registers, and two partition chains' outputs swapped at the top.
+# removed and one added, a flop moved between chains of one clock, between clocks and
+# ahead of the late registers, and at the top a partition's clock pin on another clock
+# and two partition chains' outputs swapped.
 expect_failure aoa_part cut 'scan_out\[3\] is reached from unconnected' "$PART"
 expect_failure aoa_part swap 'scan_out\[3\] is reached from scan_in\[4\]' "$PART"
 expect_failure aoa_part port 'chain 10 lacks its' "$PART"
+expect_failure aoa_part extra 'port scan_out\[11\] belongs to no chain' "$PART"
 expect_failure aoa_part moved 'chain 0 holds [0-9]* flops, not the [0-9]* of an even cut' "$PART"
 expect_failure aoa_top domain 'chain 44 (core_clk) holds .* of apb_pclk' "$TOP"
 expect_failure aoa_top late 'late register .* follows an earlier-clocked flop' "$TOP"
+expect_failure aoa_top clock 'the clock pin u_part2/core_clk is not on core_clk' "$TOP"
 expect_failure aoa_top pass 'chain 0 passes u_part1.0 ' "$TOP"
 exit $failed

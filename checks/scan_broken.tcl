@@ -94,6 +94,11 @@ switch $case {
         odb::dbBTerm_destroy $port
         puts "broken: port scan_out\[10\] removed"
     }
+    extra {
+        set net [odb::dbNet_create $block scan_extra]
+        odb::dbBTerm_create $net {scan_out[11]}
+        puts "broken: port scan_out\[11\] added"
+    }
     moved {
         move_flop 10 0 end
     }
@@ -112,6 +117,11 @@ switch $case {
         }
         set into [lindex $late_heads 0]
         move_flop [lindex $bits [expr {[lsearch $bits $into] == 0 ? 1 : 0}]] $into head
+    }
+    clock {
+        set pin [[$block findInst u_part2] findITerm core_clk]
+        reconnect $pin [port_net apb_pclk]
+        puts "broken: u_part2/core_clk moved to apb_pclk"
     }
     pass {
         set first [$block findBTerm {scan_out[0]}]
