@@ -59,6 +59,10 @@ The final layouts of the same build pass as well. Some lines of ``make scan-brok
      - fails (flops on no chain)
      - fails (port missing, flops on no chain)
    * - ``aoa_part``
+     - ``scan_out[11]`` added
+     - fails (chain 11 traced from its own output)
+     - fails (port of no chain)
+   * - ``aoa_part``
      - a flop moved from chain 10 to chain 0
      - passes
      - fails
@@ -71,12 +75,16 @@ The final layouts of the same build pass as well. Some lines of ``make scan-brok
      - passes
      - fails
    * - ``aoa_top``
+     - ``u_part2/core_clk`` on ``apb_pclk``
+     - passes
+     - fails
+   * - ``aoa_top``
      - outputs of partition chains 0 and 11 swapped
      - fails
      - fails
 
 CI ran none of these checks before. ``make check-floorplan`` took 34 s for both levels,
-``make scan-broken`` 48 s and ``make scan-shift`` 9 s.
+``make scan-broken`` 61 s and ``make scan-shift`` 9 s.
 
 Not checked
 ===========
@@ -92,3 +100,6 @@ Not checked
   not checked. The shift simulation reads the inversion from the check's chain file.
 - No broken copy was made by a changed tie or spare-cell routine. The cut connection stands
   for them.
+- The 700-flop bound and the settings' own consistency (the top's chains starting after
+  whole groups of partition chains) were not seen to fail. Breaking them takes other
+  settings or a larger netlist, not an edit of the placed layout.
