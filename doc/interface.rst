@@ -608,5 +608,6 @@ The first cycles after a reset
   normally.
 - After ``tbase_rst_n`` rises, a rising edge of ``tbase_sync`` in the first three
   ``tbase_clk`` cycles, or a ``tbase_sync`` that is already high, gives at most one
-  capture, of the count in one of those cycles. Every rising edge after them is captured. The core takes the new anchor at the
-  first chunk tick once it sees the release and the Gray count has settled.
+  capture, of the count in one of those cycles. Every rising edge after them is captured.
+  The core takes the new anchor at the first chunk tick once it sees the release and the
+  Gray count has settled.
