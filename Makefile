@@ -199,7 +199,7 @@ flow: aoa_part-place aoa_top-place
 flow-routed: aoa_part-gds aoa_part-abstract aoa_top-gds
 
 # CHECKS
-.PHONY: bench early check-floorplan check-layout check-flat check-crossings model images ci clean equiv-synth equiv-final equiv-ci xprop
+.PHONY: bench early check-floorplan check-layout check-flat check-crossings check-resets model images ci clean equiv-synth equiv-final equiv-ci xprop
 
 bench:
 	$(SIGNOFF) run signoff/aoa_part.toml -j $(THREADS) --only $(SIGNOFF_CHECKS)
@@ -230,8 +230,17 @@ check-flat: $(PART)/final.odb $(TOP)/final.odb
 
 # Slack of each clock-domain crossing of the routed top at the slow and fast corner, with
 # the partitions as their timing views. CROSSINGS_SDC replaces the functional constraints.
+# Then the reset-domain crossings of the routed netlist: no register that a reset of
+# another domain clears may reach a register, clock gate or RAM input outside that reset.
+# check-resets runs the second check on the synthesized netlist, which is quicker.
+RESET_CHECK_LIBS = $(SLOW_LIBS) $(PART)/aoa_part_slow.lib
+
 check-crossings: $(TOP)/final.odb $(PART)/aoa_part_slow.lib
 	BUILD_DIR=$(TOP) $(PNR_RUN) checks/crossings.tcl
+	python3 checks/reset_domains.py $(TOP)/final.v $(RESET_CHECK_LIBS)
+
+check-resets: $(TOP)/synth.v
+	python3 checks/reset_domains.py $(TOP)/synth.v $(RESET_CHECK_LIBS)
 
 # The reference model's own tests, where they exist.
 model:
