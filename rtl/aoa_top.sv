@@ -77,10 +77,8 @@ module aoa_top
   logic                  tbase_reset_n;
   logic                  core_reset_n_in_apb;
   logic                  tbase_reset_n_in_core;
-  logic                  apb_link_reset_n;
-  logic                  core_link_reset_n;
-  logic                  tbase_link_reset_n;
-  logic                  capture_link_reset_n;
+  logic                  tbase_count_run;
+  logic                  core_reset_n_in_tbase;
   logic [3:0]            part_reset_n;
 
   // chunk count and control
@@ -222,10 +220,8 @@ module aoa_top
     .tbase_rst_n_sync    (tbase_reset_n),
     .core_rst_n_in_apb   (core_reset_n_in_apb),
     .tbase_rst_n_in_core (tbase_reset_n_in_core),
-    .apb_link_rst_n      (apb_link_reset_n),
-    .core_link_rst_n     (core_link_reset_n),
-    .tbase_link_rst_n    (tbase_link_reset_n),
-    .capture_link_rst_n  (capture_link_reset_n),
+    .core_rst_n_in_tbase (core_reset_n_in_tbase),
+    .tbase_count_run     (tbase_count_run),
     .part_rst_n          (part_reset_n)
   );
 
@@ -636,16 +632,16 @@ module aoa_top
   // TIME BASE
   top_time_base u_time_base (
     .scan_en (scan_en),
-    .tbase_clk          (tbase_clk),
-    .tbase_rst_n        (tbase_reset_n),
-    .tbase_link_rst_n   (tbase_link_reset_n),
-    .tbase_sync         (tbase_sync),
-    .gray               (tbase_gray),
-    .core_clk           (core_clk),
-    .core_rst_n         (core_reset_n),
-    .capture_link_rst_n (capture_link_reset_n),
-    .capture_value      (capture_value),
-    .capture_count      (capture_count)
+    .tbase_clk           (tbase_clk),
+    .tbase_rst_n         (tbase_reset_n),
+    .tbase_count_run     (tbase_count_run),
+    .core_rst_n_in_tbase (core_reset_n_in_tbase),
+    .tbase_sync          (tbase_sync),
+    .gray                (tbase_gray),
+    .core_clk            (core_clk),
+    .core_rst_n          (core_reset_n),
+    .capture_value       (capture_value),
+    .capture_count       (capture_count)
   );
 
   // APB REGISTERS
@@ -653,7 +649,6 @@ module aoa_top
     .scan_en (scan_en),
     .apb_pclk          (apb_pclk),
     .apb_rst_n         (apb_reset_n),
-    .apb_link_rst_n    (apb_link_reset_n),
     .core_rst_n_in_apb (core_reset_n_in_apb),
     .apb_psel          (apb_psel),
     .apb_penable       (apb_penable),
@@ -665,7 +660,6 @@ module aoa_top
     .apb_pslverr       (apb_pslverr),
     .core_clk          (core_clk),
     .core_rst_n        (core_reset_n),
-    .core_link_rst_n   (core_link_reset_n),
     .ctrl_enable       (ctrl_enable),
     .window_log2       (window_log2),
     .window_write      (window_write),

@@ -6,7 +6,6 @@ module top_apb_regs
   input  logic                  apb_pclk,
   input  logic                  scan_en,  // forces the clock gates open in shift
   input  logic                  apb_rst_n,
-  input  logic                  apb_link_rst_n,
   input  logic                  core_rst_n_in_apb,
   input  logic                  apb_psel,
   input  logic                  apb_penable,
@@ -20,7 +19,6 @@ module top_apb_regs
   // CORE DOMAIN
   input  logic                  core_clk,
   input  logic                  core_rst_n,
-  input  logic                  core_link_rst_n,
 
   // CONTROL
   output logic                  ctrl_enable,
@@ -66,11 +64,9 @@ module top_apb_regs
 
   apb_state_t  apb_state;
   logic        core_ok;
-  logic        link_up;
   logic        start;
   logic        request;
   logic        acknowledge_seen;
-  logic        acknowledge_prev;
   logic        acknowledged;
   logic [9:0]  access_addr;
   logic        access_write;
@@ -95,10 +91,13 @@ module top_apb_regs
   logic        man_hi_write;
 
   // APB SIDE
+  // Four-phase handshake: request is high for the whole access, and the core holds the
+  // acknowledge high until it sees the request fall. Each side is cleared by its own reset
+  // alone, so a cleared request withdraws the access and a cleared acknowledge never
+  // completes one.
   // The core reset is resynchronized as data, because its synchronizer asserts
-  // asynchronously. It reads 1 after an APB reset, so an access waits for link_up
-  // rather than failing. Completion is the acknowledge edge, not a level comparison, so
-  // a handshake cleared by either reset never looks complete.
+  // asynchronously. It reads 1 after an APB reset, so an access waits for the handshake
+  // rather than failing.
   lib_sync #(
     .RESET_VALUE (1'b1)
   ) u_core_ok_sync (
@@ -108,30 +107,29 @@ module top_apb_regs
     .q     (core_ok)
   );
 
-  lib_sync u_acknowledge_sync (
+  // The acknowledge reads 1 until it is first sampled after an APB reset, so that no
+  // access starts before the core side is seen idle.
+  lib_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_acknowledge_sync (
     .clk   (apb_pclk),
-    .rst_n (apb_link_rst_n),
+    .rst_n (apb_rst_n),
     .d     (acknowledge),
     .q     (acknowledge_seen)
   );
 
-  assign start = (apb_state == APB_IDLE) && apb_psel && core_ok && link_up;
+  assign start = (apb_state == APB_IDLE) && apb_psel && core_ok && !acknowledge_seen;
+  assign acknowledged = acknowledge_seen;
 
-  always_ff @(posedge apb_pclk or negedge apb_link_rst_n) begin
-    if (!apb_link_rst_n) begin
-      link_up <= 1'b0;
-      acknowledge_prev <= 1'b0;
+  always_ff @(posedge apb_pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
       request <= 1'b0;
-    end else begin
-      link_up <= 1'b1;
-      acknowledge_prev <= acknowledge_seen;
-      if (start) begin
-        request <= ~request;
-      end
+    end else if (start) begin
+      request <= 1'b1;
+    end else if (apb_state == APB_WAIT && (acknowledged || !core_ok)) begin
+      request <= 1'b0;
     end
   end
-
-  assign acknowledged = acknowledge_seen ^ acknowledge_prev;
 
   always_ff @(posedge apb_pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
@@ -214,17 +212,19 @@ module top_apb_regs
   end
 
   // CORE SIDE HANDSHAKE
+  // An APB reset reaches the core only as the request falling. A manifold write that
+  // still waits for the sweep is then dropped.
   lib_sync u_request_sync (
     .clk   (core_clk),
-    .rst_n (core_link_rst_n),
+    .rst_n (core_rst_n),
     .d     (request),
     .q     (request_seen)
   );
 
-  assign serving = (request_seen != acknowledge) && !manifold_wait;
+  assign serving = request_seen && !acknowledge && !manifold_wait;
 
-  always_ff @(posedge core_clk or negedge core_link_rst_n) begin
-    if (!core_link_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       acknowledge <= 1'b0;
       manifold_wait <= 1'b0;
       man_wr_valid <= 1'b0;
@@ -235,9 +235,14 @@ module top_apb_regs
       end else if (man_wr_valid && man_wr_ready) begin
         manifold_wait <= 1'b0;
         man_wr_valid <= 1'b0;
-        acknowledge <= ~acknowledge;
+        acknowledge <= 1'b1;
+      end else if (manifold_wait && !request_seen) begin
+        manifold_wait <= 1'b0;
+        man_wr_valid <= 1'b0;
       end else if (serving) begin
-        acknowledge <= ~acknowledge;
+        acknowledge <= 1'b1;
+      end else if (!request_seen) begin
+        acknowledge <= 1'b0;
       end
     end
   end

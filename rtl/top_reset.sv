@@ -14,21 +14,16 @@ module top_reset (
   output logic       tbase_rst_n_sync,
 
   // SEEN IN OTHER DOMAINS
-  output logic       core_rst_n_in_apb,
-  output logic       tbase_rst_n_in_core,
-
-  // HANDSHAKES BETWEEN DOMAINS
-  output logic       apb_link_rst_n,     // APB side of the register handshake
-  output logic       core_link_rst_n,    // core side of the register handshake
-  output logic       tbase_link_rst_n,   // time-base side of the capture handshake
-  output logic       capture_link_rst_n, // core side of the capture handshake
+  output logic       core_rst_n_in_apb,   // asserts asynchronously, for a resynchronizer
+  output logic       tbase_rst_n_in_core, // both edges on core_clk
+  output logic       core_rst_n_in_tbase, // both edges on tbase_clk
+  output logic       tbase_count_run,     // both edges on tbase_clk, for the counter
 
   output logic [3:0] part_rst_n
 );
 
-  logic apb_pair_rst_n;
-  logic tbase_pair_rst_n;
   logic [3:0] part_rst_q;
+  logic       tbase_reset_late_n;
 
   // OWN DOMAINS
   lib_reset_sync u_core_sync (
@@ -60,46 +55,37 @@ module top_reset (
     .rst_n       (core_rst_n_in_apb)
   );
 
-  lib_reset_sync u_tbase_in_core (
-    .clk         (core_clk),
-    .rst_n_async (tbase_rst_n),
-    .scan_mode   (scan_mode),
-    .rst_n       (tbase_rst_n_in_core)
+  // The time-base reset reaches core registers that the core reset alone clears, so it
+  // is sampled as data there and never clears them at an arbitrary phase of core_clk.
+  lib_sync u_tbase_in_core (
+    .clk   (core_clk),
+    .rst_n (core_rst_n_sync),
+    .d     (tbase_rst_n),
+    .q     (tbase_rst_n_in_core)
   );
 
-  // HANDSHAKES BETWEEN DOMAINS
-  // Both raw resets are combined ahead of one synchronizer per side, so each side of a
-  // handshake is held idle while either domain is in reset and releases in its own clock.
-  assign apb_pair_rst_n = core_rst_n & apb_presetn;
-  assign tbase_pair_rst_n = core_rst_n & tbase_rst_n;
-
-  lib_reset_sync u_apb_link (
-    .clk         (apb_pclk),
-    .rst_n_async (apb_pair_rst_n),
-    .scan_mode   (scan_mode),
-    .rst_n       (apb_link_rst_n)
+  // Reads 1 after a time-base reset, so that the time base releases as it does alone.
+  lib_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_core_in_tbase (
+    .clk   (tbase_clk),
+    .rst_n (tbase_rst_n_sync),
+    .d     (core_rst_n),
+    .q     (core_rst_n_in_tbase)
   );
 
-  lib_reset_sync u_core_link (
-    .clk         (core_clk),
-    .rst_n_async (apb_pair_rst_n),
-    .scan_mode   (scan_mode),
-    .rst_n       (core_link_rst_n)
+  // COUNTER CLEAR
+  // The time-base counter and its Gray register are cleared two tbase_clk edges after the
+  // reset asserts, and never asynchronously. By then the core has stopped using the Gray
+  // count, so the jump to zero is never taken as a time.
+  lib_sync u_tbase_late (
+    .clk   (tbase_clk),
+    .rst_n (1'b1),
+    .d     (tbase_rst_n_sync),
+    .q     (tbase_reset_late_n)
   );
 
-  lib_reset_sync u_tbase_link (
-    .clk         (tbase_clk),
-    .rst_n_async (tbase_pair_rst_n),
-    .scan_mode   (scan_mode),
-    .rst_n       (tbase_link_rst_n)
-  );
-
-  lib_reset_sync u_capture_link (
-    .clk         (core_clk),
-    .rst_n_async (tbase_pair_rst_n),
-    .scan_mode   (scan_mode),
-    .rst_n       (capture_link_rst_n)
-  );
+  assign tbase_count_run = tbase_rst_n_sync | tbase_reset_late_n;
 
   // PARTITION FAN-OUT
   // One register per partition, placed beside it. The scan_mode term keeps the

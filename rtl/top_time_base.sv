@@ -4,14 +4,14 @@ module top_time_base (
   input  logic        tbase_clk,
   input  logic        scan_en,   // forces the clock gates open in shift
   input  logic        tbase_rst_n,
-  input  logic        tbase_link_rst_n,
+  input  logic        tbase_count_run,
+  input  logic        core_rst_n_in_tbase,
   input  logic        tbase_sync,
   output logic [31:0] gray,
 
   // CORE DOMAIN
   input  logic        core_clk,
   input  logic        core_rst_n,
-  input  logic        capture_link_rst_n,
   output logic [31:0] capture_value,
   output logic [7:0]  capture_count
 );
@@ -32,10 +32,14 @@ module top_time_base (
   logic        hold_clk;
   logic        capture_clk;
   logic        delivered;
+  logic [2:0]  settle;
+  logic        link_up;
 
   // COUNTER AND GRAY CODE
-  always_ff @(posedge tbase_clk or negedge tbase_rst_n) begin
-    if (!tbase_rst_n) begin
+  // Cleared synchronously, so that the Gray count never jumps at an arbitrary phase of
+  // core_clk.
+  always_ff @(posedge tbase_clk) begin
+    if (!tbase_count_run) begin
       count <= '0;
       gray <= '0;
     end else begin
@@ -73,29 +77,36 @@ module top_time_base (
   end
 
   // HANDSHAKE, TIME-BASE SIDE
-  // The latest capture is copied into the hold register, which stays stable until the
-  // core acknowledges, so a capture during a transfer is delivered afterwards.
+  // Four-phase handshake: the request stays high until the acknowledge is seen, and the
+  // next one waits until the acknowledge has fallen. Each side is cleared by its own reset
+  // alone, so a cleared request only withdraws its capture. The hold register stays
+  // stable until the handshake is idle again, so a capture during a transfer is delivered
+  // afterwards. A pending capture is dropped while the core reset is seen here.
   lib_sync u_acknowledge_sync (
     .clk   (tbase_clk),
-    .rst_n (tbase_link_rst_n),
+    .rst_n (tbase_rst_n),
     .d     (acknowledge),
     .q     (acknowledge_seen)
   );
 
-  assign launch = fresh & (request == acknowledge_seen);
+  assign launch = fresh & ~request & ~acknowledge_seen;
 
-  always_ff @(posedge tbase_clk or negedge tbase_link_rst_n) begin
-    if (!tbase_link_rst_n) begin
+  always_ff @(posedge tbase_clk or negedge tbase_rst_n) begin
+    if (!tbase_rst_n) begin
       fresh <= 1'b0;
       request <= 1'b0;
     end else begin
-      if (sync_rise) begin
+      if (!core_rst_n_in_tbase) begin
+        fresh <= 1'b0;
+      end else if (sync_rise) begin
         fresh <= 1'b1;
       end else if (launch) begin
         fresh <= 1'b0;
       end
       if (launch) begin
-        request <= ~request;
+        request <= 1'b1;
+      end else if (acknowledge_seen) begin
+        request <= 1'b0;
       end
     end
   end
@@ -112,24 +123,33 @@ module top_time_base (
   end
 
   // HANDSHAKE, CORE SIDE
+  // The acknowledge follows the request one cycle later, and a capture is delivered in
+  // the cycle between. For four cycles after a core reset nothing is delivered, so a
+  // request still raised from before the reset is retired without a delivery.
   lib_sync u_request_sync (
     .clk   (core_clk),
-    .rst_n (capture_link_rst_n),
+    .rst_n (core_rst_n),
     .d     (request),
     .q     (request_seen)
   );
 
-  always_ff @(posedge core_clk or negedge capture_link_rst_n) begin
-    if (!capture_link_rst_n) begin
+  assign link_up = settle[2];
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      settle <= '0;
       acknowledge <= 1'b0;
-    end else if (request_seen != acknowledge) begin
-      acknowledge <= ~acknowledge;
+    end else begin
+      if (!link_up) begin
+        settle <= settle + 3'd1;
+      end
+      acknowledge <= request_seen;
     end
   end
 
   // Captures are counted as they are delivered, so the count follows the core reset
   // alone and runs on across a time-base reset.
-  assign delivered = (request_seen != acknowledge);
+  assign delivered = link_up & request_seen & ~acknowledge;
 
   lib_clock_gate u_capture_gate (
     .clk       (core_clk),

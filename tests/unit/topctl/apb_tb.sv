@@ -31,10 +31,8 @@ module tb;
   logic        tbase_reset_n;
   logic        core_reset_n_in_apb;
   logic        tbase_reset_n_in_core;
-  logic        apb_link_reset_n;
-  logic        core_link_reset_n;
-  logic        tbase_link_reset_n;
-  logic        capture_link_reset_n;
+  logic        tbase_count_run;
+  logic        core_reset_n_in_tbase;
   logic [3:0]  part_reset_n;
 
   logic        ctrl_enable;
@@ -69,10 +67,8 @@ module tb;
     .tbase_rst_n_sync    (tbase_reset_n),
     .core_rst_n_in_apb   (core_reset_n_in_apb),
     .tbase_rst_n_in_core (tbase_reset_n_in_core),
-    .apb_link_rst_n      (apb_link_reset_n),
-    .core_link_rst_n     (core_link_reset_n),
-    .tbase_link_rst_n    (tbase_link_reset_n),
-    .capture_link_rst_n  (capture_link_reset_n),
+    .core_rst_n_in_tbase (core_reset_n_in_tbase),
+    .tbase_count_run     (tbase_count_run),
     .part_rst_n          (part_reset_n)
   );
 
@@ -80,7 +76,6 @@ module tb;
     .apb_pclk          (apb_pclk),
     .scan_en           (1'b0),
     .apb_rst_n         (apb_reset_n),
-    .apb_link_rst_n    (apb_link_reset_n),
     .core_rst_n_in_apb (core_reset_n_in_apb),
     .apb_psel          (psel),
     .apb_penable       (penable),
@@ -92,7 +87,6 @@ module tb;
     .apb_pslverr       (pslverr),
     .core_clk          (core_clk),
     .core_rst_n        (core_reset_n),
-    .core_link_rst_n   (core_link_reset_n),
     .ctrl_enable       (ctrl_enable),
     .window_log2       (window_log2),
     .window_write      (window_write),

@@ -15,10 +15,8 @@ module tb;
   logic        tbase_reset_n;
   logic        core_reset_n_in_apb;
   logic        tbase_reset_n_in_core;
-  logic        apb_link_reset_n;
-  logic        core_link_reset_n;
-  logic        tbase_link_reset_n;
-  logic        capture_link_reset_n;
+  logic        tbase_count_run;
+  logic        core_reset_n_in_tbase;
   logic [3:0]  part_reset_n;
 
   logic [31:0] gray;
@@ -68,25 +66,23 @@ module tb;
     .tbase_rst_n_sync    (tbase_reset_n),
     .core_rst_n_in_apb   (core_reset_n_in_apb),
     .tbase_rst_n_in_core (tbase_reset_n_in_core),
-    .apb_link_rst_n      (apb_link_reset_n),
-    .core_link_rst_n     (core_link_reset_n),
-    .tbase_link_rst_n    (tbase_link_reset_n),
-    .capture_link_rst_n  (capture_link_reset_n),
+    .core_rst_n_in_tbase (core_reset_n_in_tbase),
+    .tbase_count_run     (tbase_count_run),
     .part_rst_n          (part_reset_n)
   );
 
   top_time_base u_time_base (
-    .tbase_clk          (tbase_clk),
-    .scan_en            (1'b0),
-    .tbase_rst_n        (tbase_reset_n),
-    .tbase_link_rst_n   (tbase_link_reset_n),
-    .tbase_sync         (tbase_sync),
-    .gray               (gray),
-    .core_clk           (core_clk),
-    .core_rst_n         (core_reset_n),
-    .capture_link_rst_n (capture_link_reset_n),
-    .capture_value      (capture_value),
-    .capture_count      (capture_count)
+    .tbase_clk           (tbase_clk),
+    .scan_en             (1'b0),
+    .tbase_rst_n         (tbase_reset_n),
+    .tbase_count_run     (tbase_count_run),
+    .core_rst_n_in_tbase (core_reset_n_in_tbase),
+    .tbase_sync          (tbase_sync),
+    .gray                (gray),
+    .core_clk            (core_clk),
+    .core_rst_n          (core_reset_n),
+    .capture_value       (capture_value),
+    .capture_count       (capture_count)
   );
 
   top_timestamp u_timestamp (
