@@ -84,7 +84,7 @@ set_output_delay {*}$tbase -max 12.5 [get_ports scan_out[59]]
 set_output_delay {*}$tbase -min 0.0 [get_ports scan_out[59]]
 
 # RESETS
-# The three resets are asynchronous and reach only reset synchronizers, whose release
+# The three resets are asynchronous and reach only synchronizers, whose release
 # is retimed in each domain. The bound of one core period keeps the wires short.
 set resets [get_ports {core_rst_n apb_presetn tbase_rst_n}]
 set_max_delay 7.8125 -ignore_clock_latency -from $resets

@@ -76,7 +76,7 @@ set_input_delay {*}$tbase -max 16.0 [get_ports tbase_sync]
 set_input_delay {*}$tbase -min 0.0 [get_ports tbase_sync]
 
 # RESETS
-# The resets are asynchronous and reach only reset synchronizers. Shift holds the
+# The resets are asynchronous and reach only synchronizers. Shift holds the
 # internal resets off, but the synchronizer wires keep their bound.
 set resets [get_ports {core_rst_n apb_presetn tbase_rst_n}]
 set_max_delay 40.0 -ignore_clock_latency -from $resets

@@ -105,12 +105,13 @@ not among the sign-off bench's runs. The relay test is ``tests/relay/run.sh``.
        replay the last APB write, an APB reset alone makes it write 0 to address 0, and a
        write started during a core reset leaves PREADY low for good.
      - high
-     - Both sides' handshake state is held idle while either domain is in reset, each
-       reset being synchronized into the other domain. An access during a core reset ends
-       with PSLVERR.
+     - Four-phase handshakes whose sides are cleared by their own resets alone. A reset
+       of one side withdraws its request or acknowledge, which the other side sees
+       through its synchronizer. An access during a core reset ends with PSLVERR.
      - ``+test=core_reset`` and ``+test=domain_resets`` (each reset alone in
        mid-transfer, at every cycle of the handshake, and an access in the first cycle
-       after each reset), ``+test=all_resets``, and the APB unit bench
+       after each reset), ``+test=all_resets``, the APB unit bench, and the reset-domain
+       check of ``make check-crossings``
    * - DR-10
      - The two samples of a chunk RAM word arrive 128 cycles apart, which needs a holding
        store of 1,536 flops that the budget did not show. Masked half-word writes instead

@@ -251,12 +251,12 @@ hand-off document "Skew schedule: hand-off".
 Crossings and constraint limits
 ===============================
 
-The three clocks meet inside the top's band, at the time-base count and at two toggle
+The three clocks meet inside the top's band, at the time-base count and at two four-phase
 handshakes (the time-base capture and the APB registers). Each crossing passes a two-flop
 synchronizer and is bounded by a ``set_max_delay -ignore_clock_latency`` with its hold
 check removed. The stand-alone SDC carries the same bounds with every register written
-out, but without comments, so the reasons stand here. The specification, section
-"Clocks, resets and crossings", derives each bound.
+out, but without comments, so the reasons stand here. The specification, section "Clocks,
+resets and crossings", derives each bound.
 
 .. list-table::
    :header-rows: 1
@@ -271,7 +271,7 @@ out, but without comments, so the reasons stand here. The specification, section
        period of each other, so the core never samples two steps at once.
    * - ``u_time_base.hold_value*`` to ``u_time_base.capture_value*``
      - 14.0 ns
-     - The held capture is taken two core cycles after the toggle can first reach the
+     - The held capture is taken two core cycles after the request can first reach the
        synchronizer, 15.6 ns after launch at the earliest.
    * - ``u_apb_regs.access_*`` to ``core_clk``
      - 14.0 ns
@@ -279,19 +279,19 @@ out, but without comments, so the reasons stand here. The specification, section
        earliest, for the same reason.
    * - the rest of ``tbase_clk`` to ``core_clk`` (the capture request)
      - 31.25 ns
-     - A toggle carries no data, and its delay only adds latency.
+     - A request carries no data, and its delay only adds latency.
    * - the rest of ``apb_pclk`` to ``core_clk`` (the access request)
      - 20.0 ns
-     - A toggle, as above.
+     - A request, as above.
    * - ``core_clk`` to ``tbase_clk`` (the capture acknowledge)
      - 7.8125 ns
-     - A toggle, as above.
+     - An acknowledge carries no data either.
    * - ``core_clk`` to ``apb_pclk`` (the access acknowledge and ``core_rdata``)
      - 7.8125 ns
      - The read data is taken 40 ns after launch at the earliest, far beyond the bound.
    * - ``core_rst_n``, ``apb_presetn``, ``tbase_rst_n``
      - 7.8125 ns
-     - They reach only reset synchronizers, and the bound keeps their wires short.
+     - They reach only synchronizers, and the bound keeps their wires short.
 
 In shift every crossing is bounded by one shift period (40 ns), since no handshake runs.
 The register bounds match cells of the block's netlist. Timed from the Liberty view the
@@ -308,7 +308,9 @@ Resets
 ======
 
 Each reset is active low, may be asserted at any time without a clock and may be released
-in any order. The block synchronizes every release in its own domains.
+in any order. It clears its own domain at once and is released there through a
+synchronizer. Other domains see it only through synchronizers on their own clocks, so no
+register is cleared at an arbitrary phase of another domain's clock.
 
 .. list-table::
    :header-rows: 1
@@ -324,12 +326,14 @@ in any order. The block synchronizes every release in its own domains.
        runs on, and APB accesses end with PSLVERR while the APB side sees the reset.
    * - ``apb_presetn``
      - 80 ns
-     - Clears the APB side and both sides of the register handshake. An access in flight
-       is abandoned, the registers keep their values and the core goes on working.
+     - Clears the APB side of the register handshake, and the core side returns to idle
+       when it sees the request withdrawn. An access in flight is abandoned, the registers
+       keep their values and the core goes on working.
    * - ``tbase_rst_n``
      - 125 ns
-     - Clears the time-base counter and its capture. The core goes on, takes a new anchor
-       at the first chunk after the reset and flags the time stamps that cross it.
+     - Clears the time-base counter, on ``tbase_clk`` edges, and its capture. The core
+       goes on, takes a new anchor at the first chunk after the reset and flags the time
+       stamps that cross it.
 
 The minimum is four periods of the slowest clock that must see the reset (``apb_pclk`` for
 the core and APB resets, ``tbase_clk`` for the time base), and all three together need
@@ -608,7 +612,7 @@ What integration must keep
 - The offsets. They are built into the layout and judged on it, and an ECO inside the
   block must not resize or remove a ``skew_*`` cell nor add cells on a leaf net of an
   offset group without measuring the offsets again.
-- The reset pins. Each reset reaches only reset synchronizers, and the chip drives each one
+- The reset pins. Each reset reaches only synchronizers, and the chip drives each one
   low for at least its minimum. The three resets may come from separate sources.
 - The scan pins. ``scan_mode`` and ``scan_en`` are tied low in functional operation, and
   the chains' order and lengths are those of the table above.

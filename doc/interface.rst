@@ -435,13 +435,14 @@ Unused bits read 0. A write to a read-only register is ignored, except ERRORS, w
 counts a write clears by bits 0 and 16 of its data (release 1.2; in 1.1 any write clears
 both).
 
-Every access crosses into the core domain by a toggle handshake, so an access has wait
-states that depend on the phases of the two clocks. ``apb_pready`` is high for one cycle
-per access, and a write returns ``apb_prdata`` = 0. An access while the core is in reset,
-as seen in the APB domain, ends in its first access cycle with ``apb_pslverr`` = 1 and
-``apb_prdata`` = 0. An access in flight when the APB domain sees the core enter reset ends
-the same way, and a write in it may or may not have been done. Every other access ends
-with ``apb_pslverr`` = 0.
+Every access crosses into the core domain by a four-phase handshake, so an access has
+wait states that depend on the phases of the two clocks. The next access starts only once
+the handshake is idle again, up to 120 ns after ``apb_pready``. ``apb_pready`` is high for
+one cycle per access, and a write returns ``apb_prdata`` = 0. An access while the core is
+in reset, as seen in the APB domain, ends in its first access cycle with
+``apb_pslverr`` = 1 and ``apb_prdata`` = 0. An access in flight when the APB domain sees
+the core enter reset ends the same way, and a write in it may or may not have been done.
+Every other access ends with ``apb_pslverr`` = 0.
 
 The manifold is loaded by writing MAN_ADDR once and then MAN_LO and MAN_HI for each word.
 Row a is word 2a ``{ant1.Q, ant1.I, ant0.Q, ant0.I}`` and word 2a+1
@@ -538,11 +539,13 @@ Resets
 ======
 
 Each reset asserts asynchronously and is released through a synchronizer in its own
-domain. A reset must last at least four periods of the slowest clock that must see it.
-That is one period for the level to meet a sampling edge, two for the synchronizer stages,
-and one so that the receiving side holds its idle state for at least one of its cycles.
-Every handshake and pipeline that the reset clears is then cleared, and the registered
-fan-out to the partitions adds only one core cycle.
+domain. Another domain sees it only through a two-stage synchronizer on its own clock, or
+as the other side of a handshake returning to idle, so no register is cleared at an
+arbitrary phase of another domain's clock. A reset must last at least four periods of the
+slowest clock that must see it. That is one period for the level to meet a sampling edge,
+two for the synchronizer stages, and one so that the receiving side holds its idle state
+for at least one of its cycles. Every handshake and pipeline that the reset clears is then
+cleared, and the registered fan-out to the partitions adds only one core cycle.
 
 .. list-table::
    :header-rows: 1
@@ -561,25 +564,31 @@ fan-out to the partitions adds only one core cycle.
        the ratio and the anchor return to their reset values. APB accesses end with
        PSLVERR meanwhile. The time-base counter runs on, a capture taken before the reset
        is not delivered again, and TBASE_CAPTURE and TBASE_CAPTURES read 0 until the next
-       capture. The manifold RAM keeps its contents.
+       capture. A capture whose edge comes during the reset, or that is not yet delivered
+       when it asserts, is lost, and so may be one whose edge comes in the first three
+       ``tbase_clk`` cycles after it. The manifold RAM keeps its contents.
    * - ``apb_presetn``
      - 80 ns (4 ``apb_pclk`` cycles)
      - ``apb_pclk``, ``core_clk``
-     - Clears the APB side and the handshake on both sides. An access in flight is
-       abandoned. A write that the core has already served is done once, and any other is
-       not done. A MAN_HI write that still waits for a sweep to end is dropped with its
-       manifold word, and MAN_ADDR does not advance. No write is replayed and none is made
-       up. The core registers keep their values and the core goes on working.
+     - Clears the APB side of the handshake, which withdraws the request. The core side
+       returns to idle when it sees the withdrawal, up to three core cycles after the
+       assertion. An access in flight is abandoned. A write that the core serves before it
+       sees the withdrawal is done once, and any other is not done. A MAN_HI write that
+       still waits for a sweep to end is dropped with its manifold word, and MAN_ADDR does
+       not advance. No write is replayed and none is made up. The core registers keep
+       their values and the core goes on working.
    * - ``tbase_rst_n``
      - 125 ns (4 ``tbase_clk`` cycles)
      - ``tbase_clk``, ``core_clk``
-     - Clears the time-base counter, its capture and its handshake. The core stops
-       latching the time base while it sees the reset, and takes a new anchor and window
-       start at the first chunk tick after it (ratio kept). If an anchor had been taken
-       before, STATUS[2] is set, results converted from the moment the core sees the reset
-       until the new anchor is taken carry time_flag = 1, and so do later results whose
-       start chunk lies before the new anchor's chunk. TBASE_CAPTURE and TBASE_CAPTURES
-       keep their values.
+     - Clears the time-base side of the capture handshake at once, and the counter on
+       the third or fourth ``tbase_clk`` edge after it. The core sees the reset two or three core
+       cycles after it asserts. It stops latching the time base while it sees the reset,
+       and takes a new anchor and window start at the first chunk tick after it (ratio
+       kept). If an anchor had been taken before, STATUS[2] is set, results converted from
+       the moment the core sees the reset until the new anchor is taken carry
+       time_flag = 1, and so do later results whose start chunk lies before the new
+       anchor's chunk. A capture already offered to the core may still be delivered as the
+       reset asserts, and otherwise TBASE_CAPTURE and TBASE_CAPTURES keep their values.
 
 All three resets together must last at least 125 ns, and then clear everything but the
 RAM contents. Resets may be released in any order. In ``shift`` (``scan_mode`` = 1) the
@@ -595,8 +604,8 @@ The first cycles after a reset
   chunk 0 starts at the first channel-0 sample after that. ``desc_ready`` stays low until the
   first chunk tick, so a descriptor in the first cycle waits.
 - After ``apb_presetn`` rises, an access that starts in the first cycle is held with
-  ``apb_pready`` low until both handshake sides are out of reset, and then completes
-  normally.
+  ``apb_pready`` low for two ``apb_pclk`` cycles, until the APB side has sampled the
+  acknowledge, and then completes normally.
 - After ``tbase_rst_n`` rises, a rising edge of ``tbase_sync`` in the first three
   ``tbase_clk`` cycles, or a ``tbase_sync`` that is already high, gives at most one
   capture. Every rising edge after them is captured. The core takes the new anchor at the

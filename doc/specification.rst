@@ -713,17 +713,28 @@ The crossings are these, and every one goes through ``lib_sync`` or ``lib_reset_
 
 - Time base to core. The free-running Gray count passes through a two-flop synchronizer
   per bit. The RTL asserts that the decoded count steps forward by at most one between
-  samples, except across a time-base reset.
+  samples, except across a time-base reset. The counter and its Gray register are cleared
+  synchronously, on the third or fourth ``tbase_clk`` edge after the time-base reset
+  asserts, so the count holds for at least 62 ns. The core sees the reset within about
+  24 ns and stops using the count one cycle later, before the jump to zero reaches it.
 - Time-base capture to core. ``tbase_sync`` captures the count in the time-base domain,
-  and the value crosses by a toggle handshake with the data held until acknowledged.
-- APB to core and back. Every access crosses by a toggle request and acknowledge through
-  ``lib_sync``, with address and data held stable. Both sides' handshake state is held
-  idle while either domain is in reset, so each reset is also synchronized into the other
-  domain.
+  and the value crosses by a four-phase handshake with the data held until the handshake
+  is idle again.
+- APB to core and back. Every access crosses by a four-phase request and acknowledge
+  through ``lib_sync``, with address and data held stable.
+- Handshakes across a reset. Each side of both handshakes is cleared by its own domain's
+  reset only. A reset of the requesting side withdraws the request, and the other side
+  returns to idle when its synchronizer shows the request low. A core reset clears the
+  acknowledge. The APB side then ends the access with PSLVERR once it sees the core
+  reset, and the time base drops a pending capture while it sees it. For four cycles
+  after its reset the core delivers no capture, so a request from before the reset is
+  retired undelivered.
 - Resets. Each reset asserts asynchronously and is released through ``lib_reset_sync`` in
-  its own domain. ``top_reset`` also provides the core reset as seen in the APB domain,
-  and the APB and time-base resets as seen in the core. The partitions get a registered
-  copy of the core reset (one register each, ``part_rst_n[3:0]``).
+  its own domain, and it clears registers of that domain only. ``top_reset`` also provides
+  the core reset as seen in the APB and time-base domains and the time-base reset as seen
+  in the core. Each passes a ``lib_sync`` on the receiving clock (the APB copy after a
+  ``lib_reset_sync``) and is used there as data. The partitions get a registered copy of
+  the core reset (one register each, ``part_rst_n[3:0]``).
 
 A reset of one domain leaves the other domains running, and every handshake across it
 returns to idle. The effect and the minimum length of each reset are given in the
@@ -743,14 +754,14 @@ over 0.66 ns (offset groups included), and the crossings' own core registers ove
 0.43 ns with 5% OCV on their clock paths. The APB and time-base registers of the
 crossings spread over 0.04 and 0.11 ns.
 
-- Held data. Both handshakes load their data on the source edge that toggles the request.
-  The first synchronizer stage can take the toggle on the next core edge, ``request_seen``
+- Held data. Both handshakes load their data on the source edge that raises the request.
+  The first synchronizer stage can take the request on the next core edge, ``request_seen``
   changes one edge later, and the data is taken on the edge after that (by
   ``capture_value``, or by every register that ``serving`` enables). The earliest capture
   is therefore 2 x 7.8125 = 15.625 ns after launch. Less the 0.23 ns setup uncertainty
   and 1.2 ns of skew, 14.2 ns is left, and the bound is 14.0 ns.
-- Read data. ``core_rdata`` is loaded with the acknowledge toggle and taken into
-  ``apb_prdata`` two APB edges after the first stage takes the toggle, at the earliest
+- Read data. ``core_rdata`` is loaded as the acknowledge rises and taken into
+  ``apb_prdata`` two APB edges after the first stage takes the acknowledge, at the earliest
   40 ns after launch, which leaves 38.5 ns. One core period lies well inside this and is
   kept.
 - Gray count. The launch registers change one bit a tick, 31.25 ns apart. If two bits of
@@ -760,11 +771,13 @@ crossings spread over 0.04 and 0.11 ns.
   that, so that no bit of a count is sampled more than one core cycle after another. The
   data delay lies anywhere between 0 and the bound, and the skew of both domains adds
   1.2 ns, which leaves 2.7 ns. The bound is 2.5 ns.
-- Toggles. A request or acknowledge toggle carries no data, and the data bounds above
-  assume no minimum delay for it, so its bound only sets the latency of the handshake.
-  The requests keep one period of their own clock and the acknowledges one core period.
-  A capture round trip then takes at most about 160 ns, inside the 500 ns between the
-  ``tbase_sync`` edges that are each captured.
+- Requests and acknowledges. They carry no data, and the data bounds above assume no
+  minimum delay for them, so their bounds only set the latency of the handshake. The
+  requests keep one period of their own clock and the acknowledges one core period. One
+  phase of the capture handshake, from a request edge to the acknowledge edge seen in the
+  time base, then takes at most 164 ns, and all four phases up to the next request take
+  at most 391 ns, inside the 500 ns between the ``tbase_sync`` edges that are each
+  captured.
 
 .. list-table::
    :header-rows: 1
@@ -807,6 +820,10 @@ In ``shift`` no handshake runs, because every flop takes its scan input, and eve
 crossing keeps one shift period (40 ns). The crossing check (``make check-crossings``)
 times each row at the slow and the fast corner on the routed top, and fails on a negative
 slack, on a row that times no path, and on a path between two clocks that no row names.
+It then checks the reset domains of the routed netlist (``make check-resets`` runs the
+same on the synthesized one). That check fails on any register cleared at once by a reset
+of another domain whose output reaches, through logic, a register, clock-gate enable or
+RAM input outside that reset, unless the input is the first stage of a synchronizer.
 
 
 Floorplan
