@@ -71,7 +71,7 @@ reason = "scan flops are swapped in after the floorplan and stitched in the layo
 scheme = "reset"
 from = ["core_rst_n", "apb_presetn", "tbase_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets, each released through reset synchronizers in every domain that uses it"
+reason = "asynchronous resets, each released through a reset synchronizer in its own domain and sampled by two-flop synchronizers in the others"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -81,7 +81,7 @@ reason = "free-running Gray count of the time base, one bit changes per tick"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_time_base.request", "u_time_base.acknowledge", "u_apb_regs.request", "u_apb_regs.acknowledge"]
-reason = "toggle request and acknowledge of the capture and register handshakes"
+reason = "four-phase request and acknowledge of the capture and register handshakes"
 
 [[crossing]]
 scheme = "qualified"
