@@ -29,7 +29,7 @@ its output reaches, through logic, a register, clock-gate enable or RAM input ou
 reset. Only the first stage of a synchronizer may take such a signal. ``make
 check-crossings`` now runs it on the routed netlist after ``checks/crossings.tcl``, and
 ``make check-resets`` on the synthesized one. On the synthesized top of the unchanged RTL
-(the main build of 760eeb0, whose RTL is that of 30c818d) it fails::
+(a build of 760eeb0, whose RTL is that of 30c818d) it fails::
 
     VIOLATION: u_apb_regs.u_request_sync.q$_DFF_PP0_ on core_clk, cleared by apb_presetn at once, reaches 54 inputs of another reset domain
         u_apb_regs.ctrl_enable$_DFFE_PP1P_ (core_clk, reset core_rst_n)
@@ -65,7 +65,7 @@ Results
 =======
 
 The top was synthesized and taken through the flow to its final layout with 4 threads,
-the partition's layout and views copied from the main build of 760eeb0.
+the partition's layout and views copied from a build of 760eeb0.
 
 .. list-table::
    :header-rows: 1

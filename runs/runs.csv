@@ -89,4 +89,4 @@ date,commit,block,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-24,17b1a31,aoa_top,views,,,,,,,make views pass; make views-ports fails the top's desc_valid as in the record; cause: input buffer 708 um from the pin (0.114 pF lumped on the pin)
 2026-12-24,17b1a31,aoa_part,drc,,,,,0,,the kit's whole DRC deck with extra rules on the 1.3 partition GDS of the same build: PASS in 1021 s
 2026-12-24,17b1a31,aoa_part,timing,0.053,,0.034,,,,signoff run signoff/aoa_part.toml --only timing on the same layouts: 8 checks passed; make views-ports passes the partition at every corner
-2026-12-25,c50ef52,aoa_top,final,0.621,0.000,0.071,,0,1499792,reset-domain mend (four-phase handshakes); partition views copied from the main build of 760eeb0; make check-crossings and sign-off crossings pass
+2026-12-25,c50ef52,aoa_top,final,0.621,0.000,0.071,,0,1499792,reset-domain mend (four-phase handshakes); partition views copied from a build of 760eeb0; make check-crossings and sign-off crossings pass
