@@ -100,13 +100,14 @@ the partition's layout and views copied from a build of 760eeb0.
 
 The top bench passes its 12 runs in the simulator and in Verilator, and so do the APB and
 time-base unit benches, ``make model`` (60 passed) and the four-state check of the RTL and
-the synthesized netlists. ``+test=domain_resets +seed=2`` fails on its watchdog at cycle
+the synthesized netlists. ``make equiv-ci`` proves the new synthesized top equal to its
+RTL and the final netlist equal to the synthesized one. ``+test=domain_resets +seed=2`` fails on its watchdog at cycle
 118015 with every result in, and the unchanged RTL fails the same run at the same cycle.
 
 Not checked
 ===========
 
-- Equivalence, the gate-level runs, mutants and the rest of sign-off on the new layout.
+- The gate-level runs, mutants and the rest of sign-off on the new layout.
 - The reset-domain check sees structure only. The order of two synchronized signals (the
   time-base reset against the Gray count's jump, the withdrawn request against a new
   one) rests on the margins derived in the specification and on the reset benches.
