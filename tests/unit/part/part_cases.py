@@ -34,6 +34,7 @@ class Track:
     amp: int
     phase: int
     delay: int
+    offset: int = 0      # chunk number less stream chunk, once the bench has moved the count
 
     @property
     def sf(self):
@@ -46,6 +47,9 @@ class Track:
     def last_chunk(self):
         return self.begin + ((self.symbols_minus1 + 1) << self.sf) - 1
 
+    def last_stream_chunk(self):
+        return self.last_chunk() - self.offset
+
 
 # CASES
 # short: SF5 and SF7 at high peak bins (the frequency wrap), bin 0, two packets on one
@@ -56,6 +60,10 @@ class Track:
 # held: 85 SF5 slots end in chunk 33 while snap_ready is held low, so all 85 snapshots wait
 # in the FIFO at once. Then two late opens in chunk 37: slot 38 (lane 2), whose range ended long
 # ago, and an SF11 slot on lane 1 that joins its symbol three chunks before the end.
+# far: opens whose begin chunk lies 32,800, 65,541, 65,526 and 2^19 - 1 chunks ahead, beside a
+# near one. The bench moves the partition's chunk count ahead three times, by even counts, so
+# that each far slot meets its begin chunk within 200 chunks of stream.
+FAR_JUMPS = ((40, 32790), (90, 65520), (150, 524280))
 CASES = {
     "short": {
         "chunks": 300,
@@ -113,14 +121,32 @@ CASES = {
             Track(85, 9, 50, 6, 700, 0, 37 - 2046, 37, 2047, 250, 3),
         ],
     },
+    "far": {
+        "chunks": 200,
+        "seed": 0x7F4A7C15,
+        "noise_bits": 4,
+        "jumps": FAR_JUMPS,
+        "tracks": [
+            Track(0, 1, 5, 0, 0, 0, 6, 1, 1500, 100, 0),
+            Track(1, 2, 9, 0, 0, 0, 2 + 32800, 2, 1400, 300, 2),
+            Track(2, 3, 17, 0, 0, 0, 3 + 65541, 3, 1300, 500, 4),
+            Track(3, 4, 33, 0, 0, 0, 4 + 65526, 4, 1200, 700, 6),
+            Track(4, 5, 48, 0, 0, 0, 5 + (1 << 19) - 1, 5, 1100, 900, 1),
+        ],
+    },
 }
+
+for track in CASES["far"]["tracks"]:
+    for stream_chunk, chunk in FAR_JUMPS:
+        if track.begin >= chunk:
+            track.offset = chunk - stream_chunk
 
 
 def stream_packets(tracks):
     packets = []
     for track in tracks:
         phases = (track.phase, 0, 0, 0)
-        packets.append(model.Packet(0, track.channel, track.sf_code, track.begin, track.bin,
+        packets.append(model.Packet(0, track.channel, track.sf_code, track.begin - track.offset, track.bin,
                                     track.symbols_minus1, track.slot, track.amp, phases, track.delay))
     return packets
 
@@ -129,7 +155,7 @@ def expected_words(tracks, stimulus, chunks):
     events = []
     for track in tracks:
         n = 1 << track.sf
-        late = track.begin < track.open_chunk
+        late = track.begin - track.offset < track.open_chunk
         # The bench offers an open as its chunk begins, before the lane window of the chunk
         # before starts, so a late open is first processed in that chunk.
         first = max(track.begin, track.open_chunk - 1) if late else track.begin
@@ -137,7 +163,7 @@ def expected_words(tracks, stimulus, chunks):
             empty = model.lane_snapshot(model.LaneState())
             events.append((first, track.slot, empty.words(track.slot, track.entry, track.symbols_minus1, True, True), 0))
             continue
-        assert track.last_chunk() <= chunks - 3, "track ends too close to the end of the stream"
+        assert track.last_stream_chunk() <= chunks - 3, "track ends too close to the end of the stream"
         state = model.LaneState()
         for c in range(first, track.last_chunk() + 1):
             offset = c - track.begin
@@ -145,7 +171,7 @@ def expected_words(tracks, stimulus, chunks):
             symbol = offset // n
             if cs == 0 or c == first:
                 state = model.LaneState()
-            samples = stimulus.samples(track.channel, 8 * c, 8)[0]
+            samples = stimulus.samples(track.channel, 8 * (c - track.offset), 8)[0]
             model.lane_chunk(state, samples, track.sf, track.bin, cs)
             if cs == n - 1:
                 snapshot = model.lane_snapshot(state)
@@ -187,6 +213,8 @@ def write_case(name, directory):
     with open(os.path.join(directory, "settings.txt"), "w") as handle:
         handle.write(f"samples {chunks * 512}\nopens {len(opens)}\nexpected {3 * len(events)}\n")
         handle.write(f"hold_from {hold_from}\nhold_to {hold_to}\n")
+        for stream_chunk, chunk in case.get("jumps", ()):
+            handle.write(f"jump_chunk {stream_chunk}\njump_to {chunk}\n")
 
     codes = sorted({event[3] for event in events})
     print(f"{name}: {chunks} chunks, {len(tracks)} slots, {len(events)} snapshots, shift codes {codes}")

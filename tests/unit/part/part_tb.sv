@@ -43,6 +43,9 @@ module tb;
   int          gap_at = -1;      // one extra idle cycle after this sample breaks the cadence
   int          hold_from = -1;   // snap_ready held low from this chunk
   int          hold_to = -1;     // up to this one
+  int          jump_count = 0;
+  int          jump_chunk [4];   // stream chunk in which the partition's count is moved
+  int          jump_to [4];      // to this chunk number
 
   function automatic void read_settings(string path);
     int    fd;
@@ -61,6 +64,11 @@ module tb;
         "gap_at": gap_at = value;
         "hold_from": hold_from = value;
         "hold_to": hold_to = value;
+        "jump_chunk": jump_chunk[jump_count] = value;
+        "jump_to": begin
+          jump_to[jump_count] = value;
+          jump_count++;
+        end
         default: $error("unknown setting %s in %s", key, path);
       endcase
     end
@@ -86,6 +94,26 @@ module tb;
   always @(posedge core_clk) begin
     if (core_rst_n && chunk_tick) begin
       chunk_now <= chunk_now + 1;
+    end
+  end
+
+  // CHUNK COUNT JUMPS
+  // The partition's count is moved in the cycle after the chunk tick, by an even count so that
+  // the chunk RAM banks stay in step. Slots far ahead then meet their begin chunk in a short stream.
+  logic [CHUNK_BITS-1:0] jump_value;
+
+  initial begin
+    @(posedge core_clk);
+    for (int jump = 0; jump < jump_count; jump++) begin
+      wait (chunk_now == jump_chunk[jump]);
+      @(negedge core_clk);
+      if (dut.u_sample_in.current_chunk[0] != 1'(jump_to[jump])) begin
+        $error("jump to chunk %0d changes the bank", jump_to[jump]);
+      end
+      jump_value = CHUNK_BITS'(jump_to[jump]);
+      force dut.u_sample_in.current_chunk = jump_value;
+      @(negedge core_clk);
+      release dut.u_sample_in.current_chunk;
     end
   end
 

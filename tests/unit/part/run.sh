@@ -1,5 +1,5 @@
 #!/bin/sh
-# Usage: tests/unit/part/run.sh CASE [BUILD_DIR] (from the repository root), CASE = short, raise, sf12, full or held.
+# Usage: tests/unit/part/run.sh CASE [BUILD_DIR] (from the repository root), CASE = short, raise, sf12, full, held or far.
 set -e
 case_name=${1:-short}
 build=${2:-build/part_unit}
