@@ -159,12 +159,9 @@ def lane_symbol(samples, sf, b):
 
 
 # PARTITION MESSAGES
-def extend_begin(begin16, current):
-    """Partition view of an open's begin chunk: (begin, late)."""
-    d = (begin16 - current) & 0xFFFF
-    if d < 1 << 15:
-        return (current + d) & CHUNK_MASK, False
-    return (current + d - (1 << 16)) & CHUNK_MASK, True
+def open_late(begin, current):
+    """Partition's late rule: the begin chunk lies before the chunk being received."""
+    return signed(begin - current, CHUNK_BITS) < 0
 
 
 def slot_tracks(chunk, begin, symbols, sf):
@@ -438,8 +435,10 @@ def pack_descriptor(channel, sf_code, start, b, symbols_minus1, tag):
 
 
 def pack_open(slot, entry, channel, sf_code, b, symbols_minus1, begin):
-    return (slot & 0xFF | (entry & 0xFF) << 8 | (channel & 0x3F) << 16 | (sf_code & 7) << 22
-            | (b & 0xFFF) << 25 | (symbols_minus1 & 0xFF) << 37 | (begin & 0xFFFF) << 45)
+    marked_bin = 1 << (sf_code + 5) | b & ((1 << (sf_code + 5)) - 1)
+    return (slot & 0xFF | (entry & 0xFF) << 8 | (channel & 0x3F) << 16 | marked_bin << 22
+            | (symbols_minus1 & 0xFF) << 35 | (begin & CHUNK_MASK) << 43)
+
 
 
 def pack_result(tag, late=False, angle=0, time=0, time_flag=False, link_flag=False, weak=False):

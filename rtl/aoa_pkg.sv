@@ -29,10 +29,9 @@ package aoa_pkg;
   localparam int OPEN_SLOT_LSB = 0;
   localparam int OPEN_ENTRY_LSB = 8;
   localparam int OPEN_CHAN_LSB = 16;
-  localparam int OPEN_SF_LSB = 22;
-  localparam int OPEN_BIN_LSB = 25;
-  localparam int OPEN_SYMBOLS_LSB = 37;
-  localparam int OPEN_BEGIN_LSB = 45;
+  localparam int OPEN_MARKED_BIN_LSB = 22;  // N + b, 13 bits
+  localparam int OPEN_SYMBOLS_LSB = 35;
+  localparam int OPEN_BEGIN_LSB = 43;       // whole begin chunk, CHUNK_BITS
 
   // SNAPSHOT HEADER FIELDS
   localparam int SNAP_SLOT_LSB = 0;

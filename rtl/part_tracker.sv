@@ -276,11 +276,34 @@ module part_tracker
 
   assign accepted = open_valid_q & ready_q;
 
-  logic [15:0]           begin_distance;
+  // late rule on the signed 20-bit distance
   logic [CHUNK_BITS-1:0] open_begin;
+  logic [CHUNK_BITS-1:0] begin_distance;
+  logic                  open_late;
 
-  assign begin_distance = open_data_q[OPEN_BEGIN_LSB +: 16] - current_chunk[15:0];
-  assign open_begin = current_chunk + {{(CHUNK_BITS - 16){begin_distance[15]}}, begin_distance};
+  assign open_begin = open_data_q[OPEN_BEGIN_LSB +: CHUNK_BITS];
+  assign begin_distance = open_begin - current_chunk;
+  assign open_late = begin_distance[CHUNK_BITS-1];
+
+  // SF from the marker bit, peak bin below it
+  logic [12:0] marked_bin;
+  logic [2:0]  open_sf_code;
+  logic [11:0] open_bin;
+
+  assign marked_bin = open_data_q[OPEN_MARKED_BIN_LSB +: 13];
+
+  always_comb begin
+    open_sf_code = 3'd0;
+    for (int code = 1; code < 8; code++) begin
+      if (marked_bin[code + 5]) begin
+        open_sf_code = 3'(code);
+      end
+    end
+    open_bin = marked_bin[11:0];
+    for (int position = 5; position < 12; position++) begin
+      open_bin[position] = marked_bin[position] & (|(marked_bin >> (position + 1)));
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -309,12 +332,12 @@ module part_tracker
   always_ff @(posedge open_clk) begin
     open_slot <= open_data_q[OPEN_SLOT_LSB +: 8];
     open_word <= {6'd0,
-                  begin_distance[15],
+                  open_late,
                   open_data_q[OPEN_ENTRY_LSB +: 8],
                   open_data_q[OPEN_SYMBOLS_LSB +: 8],
                   open_begin,
-                  open_data_q[OPEN_BIN_LSB +: 12],
-                  open_data_q[OPEN_SF_LSB +: 3],
+                  open_bin,
+                  open_sf_code,
                   open_data_q[OPEN_CHAN_LSB +: 6]};
   end
 
@@ -608,6 +631,9 @@ module part_tracker
   assert property (@(posedge clk) disable iff (!rst_n)
                    (chunk_write_valid && aligned) |-> chunk_op == CHUNK_WRITE)
     else $error("chunk RAM write outside its frame slot");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   accepted |-> |open_data_q[OPEN_MARKED_BIN_LSB + 5 +: 8])
+    else $error("slot-open message without an SF marker");
   assert property (@(posedge clk) disable iff (!rst_n)
                    accepted |-> 32'(open_data_q[OPEN_SLOT_LSB +: 8]) < SLOTS)
     else $error("slot-open message names a slot beyond SLOTS");

@@ -74,6 +74,7 @@ module top_descriptor
   logic [14:0]           skip;              // whole symbols already missed
   logic                  late;
   logic [CHUNK_BITS-1:0] begin_chunk;
+  logic [12:0]           marked_bin;        // N + b
   logic [7:0]            track;
 
   logic [SLOTS-1:0]      slot_busy;
@@ -272,6 +273,7 @@ module top_descriptor
 
   always_ff @(posedge decide_clk) begin
     begin_chunk <= start + (CHUNK_BITS'(skip[7:0]) << (4'(sf_code) + 4'd5));
+    marked_bin <= (13'd1 << (4'(sf_code) + 4'd5)) | 13'(bin);
     track <= symbols - skip[7:0];
     slot <= slot_pick;
     entry <= entry_pick;
@@ -352,10 +354,9 @@ module top_descriptor
     open_data[OPEN_SLOT_LSB +: 8] = slot;
     open_data[OPEN_ENTRY_LSB +: 8] = entry;
     open_data[OPEN_CHAN_LSB +: 6] = channel;
-    open_data[OPEN_SF_LSB +: 3] = sf_code;
-    open_data[OPEN_BIN_LSB +: 12] = bin;
+    open_data[OPEN_MARKED_BIN_LSB +: 13] = marked_bin;
     open_data[OPEN_SYMBOLS_LSB +: 8] = track;
-    open_data[OPEN_BEGIN_LSB +: 16] = begin_chunk[15:0];
+    open_data[OPEN_BEGIN_LSB +: CHUNK_BITS] = begin_chunk;
 
     info_wr_entry = entry;
     info_wr_data = '0;

@@ -71,8 +71,8 @@ input_ns = [0.0, 16.0]
 
 [[allow]]
 what = "unread_input"
-names = ["open_data[61]", "open_data[62]", "open_data[63]", "scan_mode"]
-reason = "open_data[63:61] are zero in the slot-open format; the partition's reset comes registered from the top, which holds it off in shift, so scan_mode is read only there"
+names = ["open_data[63]", "scan_mode"]
+reason = "open_data[63] is zero in the slot-open format; the partition's reset comes registered from the top, which holds it off in shift, so scan_mode is read only there"
 
 
 [[inserted]]

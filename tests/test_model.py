@@ -272,9 +272,15 @@ def test_begin_rule():
     assert model.intake(100, 5, 0, 99) == (True, 1, 132)
     assert model.intake(100, 5, 2, 99) == (False, 1, 132)
     assert model.intake(5, 5, 0, (1 << 20) - 3) == (False, 0, 5)
-    assert model.extend_begin(0x2010, 0x12008) == (0x12010, False)
-    assert model.extend_begin(0x0010, 0x12008) == (0x10010, True)
-    assert model.extend_begin(0xFFF0, 0x30005) == (0x2FFF0, True)
+    assert not model.open_late(0x12010, 0x12008)
+    assert model.open_late(0x12007, 0x12008)
+    assert not model.open_late(0x12008, 0x12008)
+    assert not model.open_late(0x12008 + 32800, 0x12008)
+    assert not model.open_late(0x12008 + 65541, 0x12008)
+    assert not model.open_late((0x12008 + (1 << 19) - 1) & 0xFFFFF, 0x12008)
+    assert model.open_late((0x12008 + (1 << 19)) & 0xFFFFF, 0x12008)
+    assert not model.open_late(0x00005, 0xFFFF0)
+    assert model.open_late(0xFFFF0, 0x00003)
 
 
 def test_result_word_fields():
@@ -290,8 +296,11 @@ def test_result_word_fields():
 def test_descriptor_and_open_fields():
     word = model.pack_descriptor(63, 7, 0xABCDE, 0x9F1, 255, 0x7FFF)
     assert word == 63 | 7 << 6 | 0xABCDE << 9 | 0x9F1 << 29 | 255 << 41 | 0x7FFF << 49
-    message = model.pack_open(119, 203, 33, 2, 127, 4, 0x1BEEF)
-    assert message == 119 | 203 << 8 | 33 << 16 | 2 << 22 | 127 << 25 | 4 << 37 | 0xBEEF << 45
+    message = model.pack_open(119, 203, 33, 2, 127, 4, 0xABCDE)
+    assert message == 119 | 203 << 8 | 33 << 16 | (128 + 127) << 22 | 4 << 35 | 0xABCDE << 43
+    assert model.pack_open(0, 0, 0, 7, 4095, 0, 0) == 0x1FFF << 22
+    assert model.pack_open(0, 0, 0, 0, 0, 0, 0) == 32 << 22
+    assert message >> 63 == 0
     header, peak, neighbors = model.Snapshot(12, 5, 3, -2, 3, 7, 9).words(5, 6, 7, True, True, )
     assert header == 5 | 6 << 8 | 7 << 16 | 1 << 24 | 1 << 25 | 12 << 26
     assert peak == 0xFFFE | 3 << 16 and neighbors == 7 | 9 << 16

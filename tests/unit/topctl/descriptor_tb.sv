@@ -91,11 +91,13 @@ module tb;
     end
   end
 
-  // The chunk used by the late rule is chunk_now in the cycle after acceptance.
+  // The chunk used by the begin rule is desc_chunk in the cycle of the transfer.
   logic [19:0] decision_chunk;
+  int          edge_transfers = 0;
   always @(negedge core_clk) begin
-    if (u_dut.state == 3'd1) begin
-      decision_chunk = chunk_now;
+    if (desc_valid && desc_ready) begin
+      decision_chunk = desc_chunk;
+      if (u_dut.chunk_tick_port) edge_transfers++;
     end
   end
 
@@ -148,6 +150,7 @@ module tb;
     logic [19:0] begin_chunk;
     logic [63:0] expected_open;
     logic [63:0] expected_info;
+    logic [12:0] marked_bin;
     int waited;
 
     data = '0;
@@ -196,14 +199,14 @@ module tb;
     end
 
     begin_chunk = start + 20'(skip * n);
+    marked_bin = 13'(n) + 13'(bin & 12'(n - 1));
     expected_open = '0;
     expected_open[OPEN_SLOT_LSB +: 8] = 8'(slot);
     expected_open[OPEN_ENTRY_LSB +: 8] = 8'(entry);
     expected_open[OPEN_CHAN_LSB +: 6] = channel;
-    expected_open[OPEN_SF_LSB +: 3] = sf_code;
-    expected_open[OPEN_BIN_LSB +: 12] = bin & 12'(n - 1);
+    expected_open[OPEN_MARKED_BIN_LSB +: 13] = marked_bin;
     expected_open[OPEN_SYMBOLS_LSB +: 8] = symbols - 8'(skip);
-    expected_open[OPEN_BEGIN_LSB +: 16] = begin_chunk[15:0];
+    expected_open[OPEN_BEGIN_LSB +: 20] = begin_chunk;
     expected_info = '0;
     expected_info[INFO_TAG_LSB +: 15] = tag;
     expected_info[INFO_START_LSB +: 20] = start;
@@ -256,6 +259,8 @@ module tb;
     end
   endtask
 
+  int far_starts [] = '{32800, 65541, 65526, 32767, 32768, 65536, (1 << 19) - 1, -(1 << 19) + 2};
+
   initial begin
     int tag;
     tag = 0;
@@ -280,6 +285,22 @@ module tb;
     for (int symbols = 0; symbols < 4; symbols++) begin
       send(6'd9, 3'd0, chunk_now - 20'(32 * symbols), 12'd40, 8'(symbols), 15'(tag++));
       send(6'd9, 3'd0, chunk_now - 20'(32 * symbols) - 20'd40, 12'd40, 8'(symbols), 15'(tag++));
+    end
+
+    // starts far ahead and far behind, every bit of the begin chunk
+    foreach (far_starts[i]) begin
+      send(6'd4, 3'(i), chunk_now + 20'(far_starts[i]), 12'hfff, 8'd255, 15'(tag++));
+    end
+
+    // taken in the last cycle of a chunk: c_now is that chunk, so a start at c_now + 2 is on time
+    for (int sf = 0; sf < 8; sf += 7) begin
+      wait (desc_ready && u_dut.state == 3'd0);
+      wait (u_dut.chunk_tick_port);
+      send(6'd6, 3'(sf), chunk_now + 20'd2, 12'd1, 8'd0, 15'(tag++));
+    end
+    if (edge_transfers != 2) begin
+      $error("%0d of 2 descriptors taken in the last cycle of a chunk", edge_transfers);
+      errors++;
     end
 
     // random descriptors, with frees in between
