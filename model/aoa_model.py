@@ -423,7 +423,7 @@ def time_convert(start, b, sf, frac, anchor_chunk, anchor_time, ratio):
 def intake(start, sf, symbols_minus1, chunk_now):
     """Begin rule: (late, k, begin) for a descriptor accepted while chunk_now is current."""
     n = 1 << sf
-    gap = signed(start - (chunk_now + 2), CHUNK_BITS)
+    gap = signed(start - chunk_now, CHUNK_BITS) - 2
     k = 0 if gap >= 0 else (-gap + n - 1) // n
     begin = (start + k * n) & CHUNK_MASK
     return k > symbols_minus1, k, begin

@@ -69,7 +69,8 @@ module top_descriptor
 
   logic [11:0]           bin_mask;
   logic [CHUNK_BITS-1:0] taken_chunk;       // chunk in which the descriptor was accepted
-  logic signed [CHUNK_BITS-1:0] ahead;      // start - (taken_chunk + 2)
+  logic [CHUNK_BITS-1:0] distance;          // start - taken_chunk, signed
+  logic signed [CHUNK_BITS:0] ahead;        // distance - 2
   logic [CHUNK_BITS-1:0] behind;
   logic [14:0]           skip;              // whole symbols already missed
   logic                  late;
@@ -196,6 +197,7 @@ module top_descriptor
   logic                  decide_clk;
 
   assign bin_mask = 12'hfff >> (3'd7 - sf_code);
+  assign distance = start - taken_chunk;
   assign behind = CHUNK_BITS'(0) - CHUNK_BITS'(ahead);
   assign difference_step = (state == DIFFERENCE);
   assign span_step = (state == SPAN);
@@ -243,8 +245,10 @@ module top_descriptor
     .gated_clk (difference_clk)
   );
 
+  // The margin of two chunks is taken after the signed 20-bit distance, so that a start
+  // 2^19 - 1 chunks behind does not wrap to one ahead.
   always_ff @(posedge difference_clk) begin
-    ahead <= start - (taken_chunk + CHUNK_BITS'(2));
+    ahead <= $signed({distance[CHUNK_BITS-1], distance}) - (CHUNK_BITS + 1)'(2);
   end
 
   // skipped symbols

@@ -272,6 +272,10 @@ def test_begin_rule():
     assert model.intake(100, 5, 0, 99) == (True, 1, 132)
     assert model.intake(100, 5, 2, 99) == (False, 1, 132)
     assert model.intake(5, 5, 0, (1 << 20) - 3) == (False, 0, 5)
+    assert model.intake((1 << 19) + 1000 - 1, 12, 255, 1000) == (False, 0, (1 << 19) + 999)
+    assert model.intake(1000 - (1 << 19) + 1 & 0xFFFFF, 12, 255, 1000) == (False, 129, 1000 + 4097)
+    assert model.intake(1000 - (1 << 19) & 0xFFFFF, 12, 255, 1000) == (False, 129, 1000 + 4096)
+    assert model.intake(1000 - (1 << 19) + 1 & 0xFFFFF, 11, 255, 1000)[0]
     assert not model.open_late(0x12010, 0x12008)
     assert model.open_late(0x12007, 0x12008)
     assert not model.open_late(0x12008, 0x12008)

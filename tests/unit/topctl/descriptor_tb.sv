@@ -172,10 +172,7 @@ module tb;
       @(negedge core_clk);
       waited++;
       if (waited > 5000) begin
-        $error("descriptor never taken");
-        errors++;
-        desc_valid = 0;
-        return;
+        $fatal(1, "descriptor %0d never taken, after %0d errors", tag, errors);
       end
     end
     slot = lowest(slot_model, SLOTS);
@@ -187,7 +184,7 @@ module tb;
     @(negedge core_clk);
 
     n = 1 << (sf_code + 5);
-    ahead = int'($signed(start - (decision_chunk + 20'd2)));
+    ahead = int'($signed(start - decision_chunk)) - 2;
     skip = (ahead >= 0) ? 0 : (-ahead + n - 1) / n;
     if (skip > int'(symbols)) begin
       lates++;
@@ -259,7 +256,8 @@ module tb;
     end
   endtask
 
-  int far_starts [] = '{32800, 65541, 65526, 32767, 32768, 65536, (1 << 19) - 1, -(1 << 19) + 2};
+  int far_starts [] = '{32800, 65541, 65526, 32767, 32768, 65536, (1 << 19) - 1, -(1 << 19) + 2,
+                        -(1 << 19) + 1, -(1 << 19), -(1 << 19) + 1, -(1 << 19)};
 
   initial begin
     int tag;
