@@ -287,22 +287,23 @@ Slot-open message
      - entry
    * - [21:16]
      - channel
-   * - [24:22]
-     - sf_code
-   * - [36:25]
-     - peak bin (already below N)
-   * - [44:37]
+   * - [34:22]
+     - N + b, with N = 2^SF and the peak bin b (already below N)
+   * - [42:35]
      - symbols to track - 1
-   * - [60:45]
-     - begin chunk, low 16 bits
-   * - [63:61]
+   * - [62:43]
+     - begin chunk
+   * - [63]
      - 0
 
-The partition extends the begin chunk with the chunk it is receiving when it takes the
-open, as the specification gives. An open is late when its begin chunk lies before that
+SF and the peak bin share one field, so that the whole begin chunk fits in the 64 bits. The
+partition takes SF from the highest set bit of N + b and b from the bits below it.
+
+The partition compares the begin chunk with the chunk it is receiving when it takes the
+open, as signed 20-bit numbers. An open is late when its begin chunk lies before that
 chunk, that is, once the chunk after the begin chunk has started to arrive. Every snapshot
-of a late slot carries late = 1. An open whose begin chunk is the chunk being received is
-on time.
+of a late slot carries late = 1. An open whose begin chunk is the chunk being received, or
+up to 2^19 - 1 chunks after it, is on time.
 
 Snapshot
 --------
@@ -353,13 +354,12 @@ Result
 Every descriptor that is taken gives exactly one result, an error result if it is late
 and a full result otherwise. The order of results is free, and they are matched by tag.
 
-The intake reads the chunk number in the cycle after the transfer, so a descriptor taken
-in the last cycle of chunk c counts as taken in chunk c + 1. With that chunk c_now the
-begin chunk is the first symbol boundary start + k N (k >= 0) at or after c_now + 2, with
-the differences taken as signed 20-bit numbers, so the start chunk must lie less than 2^19
-chunks from c_now. The descriptor is late when k > symbol count - 1, that is, when its
-last symbol begins before c_now + 2. The intake takes at most one descriptor every five
-cycles, and ``desc_ready`` is registered.
+c_now is the desc_chunk value in the cycle of the transfer. The begin chunk is the first
+symbol boundary start + k N (k >= 0) at or after c_now + 2, with start - c_now taken as a
+signed 20-bit number, so the start chunk must lie less than 2^19 chunks from c_now. The
+descriptor is late when k > symbol count - 1, that is, when its last symbol begins before
+c_now + 2. The intake takes at most one descriptor every five cycles, and ``desc_ready`` is
+registered.
 
 
 Registers

@@ -76,7 +76,7 @@ Partition
      - Sample port registers, the pairing store, whole-word writes of two samples to the
        chunk RAM, chunk numbering, bank selection and ``chunk_tick``
    * - ``part_tracker``
-     - Takes slot-open messages, extends the begin chunk and applies the late rule, holds
+     - Takes slot-open messages, decodes SF and the peak bin, applies the late rule, holds
        the active-slot bits, schedules each lane's 40 slots and owns the time-slot frame
        of both 512x64 RAMs
    * - ``part_lane`` (LANES of them)
@@ -142,11 +142,15 @@ c+2, after it ends.
 Slot tracking and the time-slot frame
 -------------------------------------
 
-A slot-open message carries the low 16 bits of the begin chunk. The partition extends it
-with its current chunk number ``cur`` (the chunk being received when the open is
-accepted): d = (begin16 - cur[15:0]) mod 2^16. If d < 2^15 the open is on time and begin =
-cur + d. Otherwise begin = cur + d - 2^16 lies in the past, the open is late, and every
-snapshot of that slot carries late = 1.
+A slot-open message carries the whole 20-bit begin chunk. The partition compares it with
+its current chunk number ``cur`` (the chunk being received when the open is accepted). If
+signed20(begin - cur) >= 0 the open is on time. Otherwise the begin chunk lies in the past,
+the open is late, and every snapshot of that slot carries late = 1. The top sends begin
+chunks at most 2^19 - 1 chunks after its own ``chunk_now``, so a partition whose count is
+not behind the top's takes every on-time open as on time.
+
+The partition decodes sf_code and b from the message's N + b field (the interface, section
+Slot-open message) for the descriptor word.
 
 A slot processes data chunk c when begin <= c < begin + symbols x N (modulo 2^20, with
 the symbols to track from the open message), in the window of chunk c.
@@ -396,16 +400,17 @@ A descriptor is taken when ``desc_ready`` is high, which needs all of the follow
 top is started, CTRL.enable is set, the core is out of reset, a slot and an entry are free,
 the result ring has room for an error result, and the open fork is idle.
 
-On acceptance N = 2^SF and b becomes b mod N. The begin chunk is begin = start + k N for
-the smallest k >= 0 with signed20(begin - (chunk_now + 2)) >= 0. The margin of two chunks
-covers the open links' latency and leaves every partition at least one whole chunk to
-take the open before chunk begin arrives.
+On acceptance N = 2^SF and b becomes b mod N. With ``chunk_now`` as it is in the cycle of
+the transfer, the begin chunk is begin = start + k N for the smallest k >= 0 with
+signed20(start - chunk_now) + k N >= 2. The margin of two chunks covers the open links'
+latency and leaves every partition at least one whole chunk to take the open before chunk
+begin arrives.
 
 - If k > symbols - 1 the packet would end before its begin chunk. An error result
   ``{tag, late = 1}`` is queued, the late counter increments, and nothing is allocated.
 - Otherwise the lowest free slot and the lowest free entry are taken, W4 is written (tag,
   start, b, sf_code, with X, frac and late 0), and the open message (symbols to track - 1
-  = symbols - 1 - k, begin[15:0]) goes to all four partitions. The next descriptor is
+  = symbols - 1 - k, the begin chunk) goes to all four partitions. The next descriptor is
   taken only after all four links took this one.
 
 Slots are freed by the join on a last set, and entries when their result is written.
