@@ -69,11 +69,13 @@ module top_descriptor
 
   logic [11:0]           bin_mask;
   logic [CHUNK_BITS-1:0] taken_chunk;       // chunk in which the descriptor was accepted
-  logic signed [CHUNK_BITS-1:0] ahead;      // start - (taken_chunk + 2)
+  logic [CHUNK_BITS-1:0] distance;          // start - taken_chunk, signed
+  logic signed [CHUNK_BITS:0] ahead;        // distance - 2
   logic [CHUNK_BITS-1:0] behind;
   logic [14:0]           skip;              // whole symbols already missed
   logic                  late;
   logic [CHUNK_BITS-1:0] begin_chunk;
+  logic [12:0]           marked_bin;        // N + b
   logic [7:0]            track;
 
   logic [SLOTS-1:0]      slot_busy;
@@ -195,6 +197,7 @@ module top_descriptor
   logic                  decide_clk;
 
   assign bin_mask = 12'hfff >> (3'd7 - sf_code);
+  assign distance = start - taken_chunk;
   assign behind = CHUNK_BITS'(0) - CHUNK_BITS'(ahead);
   assign difference_step = (state == DIFFERENCE);
   assign span_step = (state == SPAN);
@@ -242,8 +245,10 @@ module top_descriptor
     .gated_clk (difference_clk)
   );
 
+  // The margin of two chunks is taken after the signed 20-bit distance, so that a start
+  // 2^19 - 1 chunks behind does not wrap to one ahead.
   always_ff @(posedge difference_clk) begin
-    ahead <= start - (taken_chunk + CHUNK_BITS'(2));
+    ahead <= $signed({distance[CHUNK_BITS-1], distance}) - (CHUNK_BITS + 1)'(2);
   end
 
   // skipped symbols
@@ -272,6 +277,7 @@ module top_descriptor
 
   always_ff @(posedge decide_clk) begin
     begin_chunk <= start + (CHUNK_BITS'(skip[7:0]) << (4'(sf_code) + 4'd5));
+    marked_bin <= (13'd1 << (4'(sf_code) + 4'd5)) | 13'(bin);
     track <= symbols - skip[7:0];
     slot <= slot_pick;
     entry <= entry_pick;
@@ -352,10 +358,9 @@ module top_descriptor
     open_data[OPEN_SLOT_LSB +: 8] = slot;
     open_data[OPEN_ENTRY_LSB +: 8] = entry;
     open_data[OPEN_CHAN_LSB +: 6] = channel;
-    open_data[OPEN_SF_LSB +: 3] = sf_code;
-    open_data[OPEN_BIN_LSB +: 12] = bin;
+    open_data[OPEN_MARKED_BIN_LSB +: 13] = marked_bin;
     open_data[OPEN_SYMBOLS_LSB +: 8] = track;
-    open_data[OPEN_BEGIN_LSB +: 16] = begin_chunk[15:0];
+    open_data[OPEN_BEGIN_LSB +: CHUNK_BITS] = begin_chunk;
 
     info_wr_entry = entry;
     info_wr_data = '0;
