@@ -606,6 +606,7 @@ class Packet:
     amp: int
     phases: tuple
     delay: int
+    silent: int = 0   # antennas held at exactly 0, one bit each
 
     @property
     def sf(self):
@@ -614,13 +615,15 @@ class Packet:
     def line(self):
         values = [self.send_chunk, self.channel, self.sf_code, self.start, self.bin, self.symbols_minus1,
                   self.tag, self.amp, *self.phases, self.delay]
+        if self.silent:
+            values.append(self.silent)
         return " ".join(str(value) for value in values)
 
     @staticmethod
     def parse(line):
         values = [int(word) for word in line.split()]
-        assert len(values) == 13
-        return Packet(*values[:8], tuple(values[8:12]), values[12])
+        assert len(values) in (13, 14)
+        return Packet(*values[:8], tuple(values[8:12]), *values[12:])
 
 
 @dataclass
@@ -697,6 +700,8 @@ class Stimulus:
                 base = table_index(phase_integer(n, packet.bin, wrap, sf), sf)
                 position = 2 * (g - first)
                 for antenna in range(ANTENNAS):
+                    if packet.silent >> antenna & 1:
+                        continue
                     index = (base + packet.phases[antenna]) & 1023
                     values = total[antenna]
                     values[position] += (packet.amp * COS[index] + (1 << 14)) >> 15

@@ -17,6 +17,14 @@ res_stall):
   manifold_write_chunk    manifold: chunk at which the bench starts writing it, word 0 first
   tbase_lead              ticks that the time base counts after its reset before the core
                           leaves reset (default 0)
+  drop_word               manifold: word whose MAN_HI write the bench repeats with other data
+                          and drops by an APB reset while it waits for a sweep
+  host_case               anchor: the case of the run that hosts it, whose noise it shares
+
+packets.txt may carry a 14th field, a mask of antennas held at exactly 0. bearings.txt,
+where present, gives a tag and the manifold row whose steering vector the packet carries
+on its other antennas. The bench requires weak = 0 and that row as the angle, whatever
+expected.txt says.
 """
 
 import argparse
@@ -72,8 +80,8 @@ def row_phases(row):
     return tuple(phases)
 
 
-def packet(send, channel, sf, start, b, symbols, tag, amp, row, delay=0):
-    return model.Packet(send, channel, sf - 5, start, b, symbols - 1, tag, amp, row_phases(row), delay)
+def packet(send, channel, sf, start, b, symbols, tag, amp, row, delay=0, silent=0):
+    return model.Packet(send, channel, sf - 5, start, b, symbols - 1, tag, amp, row_phases(row), delay, silent)
 
 
 def robust_send(send, start, sf):
@@ -190,7 +198,30 @@ def case_manifold():
     config = {"seed": 0x13579BDF, "noise_bits": 4, "tbase_period_ps": 31250, "window_log2": 16, "res_stall": 0,
               "manifold_new": "manifold_new.hex", "manifold_write_chunk": 38}
     shifted = manifold_words(lambda row: (row + 64) % model.ROWS)
+    config["drop_word"] = drop_word(config, packets, shifted)
     return config, manifold_words(), packets, {"manifold_new": shifted}
+
+
+def drop_word(config, packets, new_words):
+    """Low word of the new row of the SF5 packet that ends last among those with a new row
+    below 64. Both rows of its bearing are rewritten early, so the dropped data (every bit of
+    antenna 1 inverted) would move its angle away from both."""
+    stimulus = model.Stimulus(config, packets)
+    rows = model.manifold_rows(new_words)
+    chosen = None
+    for item in packets:
+        if item.sf != 5 or item.symbols_minus1 != 0:
+            continue
+        result = model.packet_result(item, stimulus, rows, item.send_chunk)
+        if result.angle < 64 and (chosen is None or result.end_chunk > chosen[1].end_chunk):
+            chosen = (item, result)
+    item, result = chosen
+    word = 2 * result.angle
+    dropped = list(new_words)
+    dropped[word] ^= 0xFFFFFFFF << 32
+    angle = model.search(result.v, model.manifold_rows(dropped))
+    assert angle not in (result.angle, result.angle + 64), "manifold: the dropped word changes no angle"
+    return word
 
 
 def case_timebase():
@@ -247,8 +278,38 @@ def case_begin_edge():
         send = 1 + tag
         packets.append(packet(send, rng.randrange(64), 5, send + 2, rng.randrange(32), 1, tag, rng.randrange(500, 1200),
                               rng.randrange(model.ROWS), rng.randrange(4)))
-    config = {"seed": 0x1B873593, "noise_bits": 4, "tbase_period_ps": 31250, "window_log2": 16, "res_stall": 0}
-    return config, manifold_words(), packets, {"waits": {item.tag: item.send_chunk for item in packets}}
+    waits = {item.tag: item.send_chunk for item in packets}
+
+    # SILENT ANTENNAS
+    # Noise-free chirps with one antenna held at exactly 0, antenna 0 in the first four and
+    # antennas 1, 2 and 3 in the others. The rest carry the steering vector of their row.
+    used = {item.channel for item in packets}
+    channels = [channel for channel in range(64) if channel not in used][:7]
+    layout = ((1, 17), (1, 83), (1, 150), (1, 222), (2, 40), (4, 120), (8, 200))
+    silent = [packet(1, channels[index], 5, 5 + index % 3, rng.randrange(32), 1, 21 + index, 1500, row, silent=mask)
+              for index, (mask, row) in enumerate(layout)]
+    bearings = {item.tag: row for item, (_mask, row) in zip(silent, layout)}
+    packets = silent + packets
+    noisy = ",".join(str(channel) for channel in range(64) if channel not in channels)
+    config = {"seed": 0x1B873593, "noise_bits": 4, "tbase_period_ps": 31250, "window_log2": 16, "res_stall": 0,
+              "noise_channels": noisy}
+    return config, manifold_words(), packets, {"waits": waits, "bearings": bearings}
+
+
+# ANCHOR
+# Packets for a second session of the timebase run, after a core reset, with the time base
+# 0.3% slow and CTRL written every 8 chunks. The first ends while every write repeats
+# w = 4, and the second while the writes alternate w = 5 and w = 4. With the peak bin at 1
+# the arrival lies 31 chunks after the start, so an anchor held at chunk 0 shows in the
+# stamp. The session shares the host run's seed and noise, and keeps the manifold that the
+# first session loaded.
+def case_anchor():
+    host = case_timebase()[0]
+    packets = [packet(1, 30, 5, 5, 1, 1, 101, 1000, 77, 1),
+               packet(36, 31, 5, 40, 1, 1, 102, 1000, 160, 2)]
+    config = {"seed": host["seed"], "noise_bits": host["noise_bits"], "tbase_period_ps": 31344, "window_log2": 16,
+              "res_stall": 0, "host_case": "timebase"}
+    return config, manifold_words(), packets, {}
 
 
 def case_low_bits():
@@ -307,6 +368,7 @@ CASES = {
     "resets": case_resets,
     "low_bits": case_low_bits,
     "begin_edge": case_begin_edge,
+    "anchor": case_anchor,
 }
 
 ORDER_KEYS = ("seed", "noise_bits", "chunks", "tbase_period_ps", "window_log2", "res_stall")
@@ -401,6 +463,16 @@ def build(name, directory):
     write_lines(os.path.join(directory, "packets.txt"), packet_lines + [item.line() for item in packets])
     note = MANIFOLD_RULE if name == "manifold" else []
     write_lines(os.path.join(directory, "expected.txt"), expected_lines(results, note))
+
+    # bearings that the bench checks as properties
+    if "bearings" in options:
+        lines = [HEADER, "# tag row"] + [f"{tag} {row}" for tag, row in sorted(options["bearings"].items())]
+        write_lines(os.path.join(directory, "bearings.txt"), lines)
+        for result in results:
+            mask = next(item.silent for item in packets if item.tag == result.tag)
+            if result.tag in options["bearings"] and not mask & 1:
+                assert (result.angle, result.weak) == (options["bearings"][result.tag], False), \
+                    f"{name}: tag {result.tag} takes row {result.angle}, weak {result.weak}"
 
     # manifold rewritten during the run
     if "manifold_new" in options:
