@@ -124,6 +124,7 @@ module aoa_harness
   int packet_amp [MAX_PACKETS];
   int packet_phase [MAX_PACKETS][4];
   int packet_delay [MAX_PACKETS];
+  int packet_silent [MAX_PACKETS];   // antennas held at 0, one bit each
   int packet_end [MAX_PACKETS];
   int channel_count [CHANNELS];
   int channel_list [CHANNELS][MAX_PER_CHANNEL];
@@ -137,6 +138,8 @@ module aoa_harness
   int expected_link [TAGS];
   int expected_weak [TAGS];
   int expected_a128 [TAGS];
+  bit bearing_known [TAGS];
+  int bearing_row [TAGS];
 
   // CHECKING STATE
   int      miss_count = 0;
@@ -247,7 +250,7 @@ module aoa_harness
   function automatic void read_packets(string path);
     int    fd;
     string line;
-    int    fields [13];
+    int    fields [14];
     int    count;
     fd = $fopen(path, "r");
     if (fd == 0) begin
@@ -260,6 +263,14 @@ module aoa_harness
       end
       count = $sscanf(line, "%d %d %d %d %d %d %d %d %d %d %d %d %d", fields[0], fields[1], fields[2], fields[3],
                       fields[4], fields[5], fields[6], fields[7], fields[8], fields[9], fields[10], fields[11], fields[12]);
+
+      // A 14th field is read on its own, since a short line makes the whole conversion fail in one of
+      // the simulators.
+      if ($sscanf(line, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d", fields[0], fields[1], fields[2], fields[3],
+                  fields[4], fields[5], fields[6], fields[7], fields[8], fields[9], fields[10], fields[11], fields[12],
+                  fields[13]) != 14) begin
+        fields[13] = 0;
+      end
       if (count != 13 || packet_count == MAX_PACKETS) begin
         miss($sformatf("bad packet line in %s: %s", path, line));
         continue;
@@ -276,6 +287,7 @@ module aoa_harness
         packet_phase[packet_count][a] = fields[8 + a];
       end
       packet_delay[packet_count] = fields[12];
+      packet_silent[packet_count] = fields[13];
       packet_end[packet_count] = fields[3] + (fields[5] + 1) * (1 << (fields[2] + 5));
       packet_count++;
     end
@@ -325,6 +337,30 @@ module aoa_harness
     $fclose(fd);
   endfunction
 
+  // Tags whose angle is the row of their steering vector and whose weak flag is 0.
+  function automatic void read_bearings(string path);
+    int    fd;
+    string line;
+    int    tag;
+    int    row;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      return;
+    end
+    while ($fgets(line, fd) > 0) begin
+      if (!content_line(line)) begin
+        continue;
+      end
+      if ($sscanf(line, "%d %d", tag, row) != 2) begin
+        miss($sformatf("bad bearing line in %s: %s", path, line));
+        continue;
+      end
+      bearing_known[tag & (TAGS - 1)] = 1'b1;
+      bearing_row[tag & (TAGS - 1)] = row;
+    end
+    $fclose(fd);
+  endfunction
+
   function automatic void read_case();
     string folder;
     int    fd;
@@ -336,6 +372,7 @@ module aoa_harness
     for (int tag = 0; tag < TAGS; tag++) begin
       expected_known[tag] = 1'b0;
       expected_packet[tag] = -1;
+      bearing_known[tag] = 1'b0;
     end
     for (int channel = 0; channel < CHANNELS; channel++) begin
       channel_count[channel] = 0;
@@ -353,6 +390,7 @@ module aoa_harness
     if (manifold_new_given) begin
       read_expected({folder, "/expected_new.txt"}, 1'b1);
     end
+    read_bearings({folder, "/bearings.txt"});
     for (int p = 0; p < packet_count; p++) begin
       if (!expected_known[packet_tag[p]]) begin
         miss($sformatf("packet with tag %0d has no expected result", packet_tag[p]));
@@ -533,6 +571,9 @@ module aoa_harness
       p19 = (th << (12 - sf)) & 64'h7FFFF;
       base = int'((p19 + 256) >>> 9);
       for (int a = 0; a < 4; a++) begin
+        if (packet_silent[p][a]) begin
+          continue;
+        end
         table_index = (base + packet_phase[p][a]) & 1023;
         sample_i[a] += (packet_amp[p] * cos_table[table_index] + 16384) >>> 15;
         sample_q[a] += (packet_amp[p] * sin_table[table_index] + 16384) >>> 15;
@@ -701,6 +742,32 @@ module aoa_harness
   int     packet_accept_chunk [MAX_PACKETS];
   longint last_accept_cycle = 0;
 
+  // FAR STARTS
+  // Descriptors whose start lies FAR_OFFSETS chunks after FAR_CHUNK, all taken in that chunk. The
+  // first is a control below 2^15. None may give a result or a link error before its own chunks.
+  localparam int          FAR_COUNT = 7;
+  localparam int          FAR_CHUNK = 1;
+  localparam int          FAR_WATCH_CHUNKS = 45;
+  localparam logic [14:0] FAR_TAG = 15'h7F00;
+  localparam int          FAR_OFFSETS [FAR_COUNT] = '{30000, 32800, 40000, 65526, 65541, 100000, 300000};
+
+  bit far_on = 1'b0;
+  int far_taken = 0;
+  int far_take_chunk [FAR_COUNT];
+
+  function automatic bit far_tag(int tag);
+    return far_on && tag >= int'(FAR_TAG) && tag < int'(FAR_TAG) + FAR_COUNT;
+  endfunction
+
+  function automatic logic [63:0] far_word(int index);
+    logic [63:0] word;
+    word = '0;
+    word[DESC_CHAN_LSB +: 6] = 6'(57 + index);
+    word[DESC_START_LSB +: 20] = 20'(FAR_CHUNK + FAR_OFFSETS[index]);
+    word[DESC_TAG_LSB +: 15] = FAR_TAG + 15'(index);
+    return word;
+  endfunction
+
   function automatic void reset_descriptors();
     next_packet = 0;
   endfunction
@@ -760,6 +827,9 @@ module aoa_harness
     if (desc_valid && desc_ready) begin
       if (!core_rst_n) begin
         miss("descriptor accepted in core reset");
+      end else if (far_tag(int'(desc_data[DESC_TAG_LSB +: 15]))) begin
+        far_take_chunk[far_taken] = int'(desc_chunk);
+        far_taken++;
       end else if (next_packet < packet_count) begin
         packet_accept_chunk[next_packet] = int'(desc_chunk);
         if (tight_opens && packet_start[next_packet] == packet_send[next_packet] + 2) begin
@@ -786,7 +856,10 @@ module aoa_harness
     end
 
     // presentation, in list order, once desc_chunk has reached the send chunk
-    if (descriptors_enabled && next_packet < packet_count &&
+    if (far_on && far_taken < FAR_COUNT && int'(desc_chunk) >= FAR_CHUNK) begin
+      desc_valid <= 1'b1;
+      desc_data <= far_word(far_taken);
+    end else if (descriptors_enabled && next_packet < packet_count &&
         (int'(desc_chunk) >= packet_send[next_packet] || (next_packet == 0 && first_early)) && !held_to_chunk_end(next_packet)) begin
       desc_valid <= 1'b1;
       desc_data <= descriptor_word(next_packet);
@@ -978,9 +1051,25 @@ module aoa_harness
     end
   endfunction
 
+  // A packet with one antenna silent still has a principal eigenvector, the steering vector on the
+  // other three, so it must come back with its own row and without the weak flag.
+  function automatic void check_bearing(int tag, logic [63:0] data);
+    int p;
+    p = expected_packet[tag];
+    if (data[RES_WEAK_BIT] || int'(data[RES_ANGLE_LSB +: 8]) != bearing_row[tag]) begin
+      miss($sformatf("tag %0d (antenna mask %0d silent): weak %0d and angle %0d, expected weak 0 and row %0d", tag,
+                     packet_silent[p], data[RES_WEAK_BIT], data[RES_ANGLE_LSB +: 8], bearing_row[tag]));
+    end
+  endfunction
+
   function automatic void check_result(logic [63:0] data);
     int tag;
     tag = int'(data[RES_TAG_LSB +: 15]);
+    if (far_tag(tag)) begin
+      miss($sformatf("tag %0d, taken in chunk %0d to start %0d chunks after chunk %0d, reported in chunk %0d: %016h", tag,
+                     far_take_chunk[tag - int'(FAR_TAG)], FAR_OFFSETS[tag - int'(FAR_TAG)], FAR_CHUNK, stream_chunk, data));
+      return;
+    end
     if (!expected_known[tag] || expected_packet[tag] < 0) begin
       miss($sformatf("result with unknown tag %0d: %016h", tag, data));
       return;
@@ -1017,10 +1106,14 @@ module aoa_harness
     if (int'(data[RES_LINK_FLAG_BIT]) != expected_link[tag]) begin
       miss($sformatf("tag %0d: link flag %0d, expected %0d", tag, data[RES_LINK_FLAG_BIT], expected_link[tag]));
     end
-    if (int'(data[RES_WEAK_BIT]) != expected_weak[tag]) begin
-      miss($sformatf("tag %0d: weak %0d, expected %0d", tag, data[RES_WEAK_BIT], expected_weak[tag]));
+    if (bearing_known[tag]) begin
+      check_bearing(tag, data);
+    end else begin
+      if (int'(data[RES_WEAK_BIT]) != expected_weak[tag]) begin
+        miss($sformatf("tag %0d: weak %0d, expected %0d", tag, data[RES_WEAK_BIT], expected_weak[tag]));
+      end
+      check_angle(tag, int'(data[RES_ANGLE_LSB +: 8]));
     end
-    check_angle(tag, int'(data[RES_ANGLE_LSB +: 8]));
     check_time(tag, data[RES_TIME_LSB +: 32], data[RES_TIME_FLAG_BIT]);
   endfunction
 
@@ -1592,14 +1685,36 @@ module aoa_harness
     end
   endtask
 
-  // Descriptors at the begin rule's edge (DR-3), each alone in its send chunk.
+  // Descriptors at the begin rule's edge (DR-3), each alone in its send chunk, and descriptors that
+  // start far ahead of their intake, taken in chunk 1 before the others.
   task automatic run_begin_edge();
+    int edge_packets;
+    edge_packets = 0;
+    for (int p = 0; p < packet_count; p++) begin
+      if (packet_start[p] == packet_send[p] + 2) begin
+        edge_packets++;
+      end
+    end
     tight_opens = 1'b1;
     edge_opens = 1'b1;
+    far_on = 1'b1;
     run_case_plain();
-    if (tight_taken != packet_count) begin
-      miss($sformatf("%0d of %0d descriptors were taken at the begin rule's edge", tight_taken, packet_count));
+    if (tight_taken != edge_packets) begin
+      miss($sformatf("%0d of %0d descriptors were taken at the begin rule's edge", tight_taken, edge_packets));
     end
+
+    // far starts: nothing yet, and no link error
+    wait_chunk(FAR_CHUNK + FAR_WATCH_CHUNKS);
+    if (far_taken != FAR_COUNT) begin
+      miss($sformatf("%0d of %0d far-start descriptors were taken", far_taken, FAR_COUNT));
+    end
+    for (int index = 0; index < far_taken; index++) begin
+      if (far_take_chunk[index] != FAR_CHUNK) begin
+        miss($sformatf("far-start tag %0d was taken in chunk %0d, not %0d", int'(FAR_TAG) + index, far_take_chunk[index],
+                       FAR_CHUNK));
+      end
+    end
+    apb_expect(REG_ERRORS, 32'hFFFF_FFFF, 32'd0, $sformatf("ERRORS in chunk %0d with the far starts pending", stream_chunk));
   endtask
 
   // Manifold rewrite during searches (DR-12): the rewrite starts once results flow.
