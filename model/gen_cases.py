@@ -17,8 +17,9 @@ res_stall):
   manifold_write_chunk    manifold: chunk at which the bench starts writing it, word 0 first
   tbase_lead              ticks that the time base counts after its reset before the core
                           leaves reset (default 0)
-  drop_word               manifold: word whose MAN_HI write the bench repeats with other data
-                          and drops by an APB reset while it waits for a sweep
+  drop_word               resets: word whose MAN_HI write the core_reset run repeats with other
+                          data and drops by an APB reset while it waits for a sweep
+  drop_chunk              resets: chunk of the second session in which that trial starts
   host_case               anchor: the case of the run that hosts it, whose noise it shares
 
 packets.txt may carry a 14th field, a mask of antennas held at exactly 0. bearings.txt,
@@ -198,30 +199,7 @@ def case_manifold():
     config = {"seed": 0x13579BDF, "noise_bits": 4, "tbase_period_ps": 31250, "window_log2": 16, "res_stall": 0,
               "manifold_new": "manifold_new.hex", "manifold_write_chunk": 38}
     shifted = manifold_words(lambda row: (row + 64) % model.ROWS)
-    config["drop_word"] = drop_word(config, packets, shifted)
     return config, manifold_words(), packets, {"manifold_new": shifted}
-
-
-def drop_word(config, packets, new_words):
-    """Low word of the new row of the SF5 packet that ends last among those with a new row
-    below 64. Both rows of its bearing are rewritten early, so the dropped data (every bit of
-    antenna 1 inverted) would move its angle away from both."""
-    stimulus = model.Stimulus(config, packets)
-    rows = model.manifold_rows(new_words)
-    chosen = None
-    for item in packets:
-        if item.sf != 5 or item.symbols_minus1 != 0:
-            continue
-        result = model.packet_result(item, stimulus, rows, item.send_chunk)
-        if result.angle < 64 and (chosen is None or result.end_chunk > chosen[1].end_chunk):
-            chosen = (item, result)
-    item, result = chosen
-    word = 2 * result.angle
-    dropped = list(new_words)
-    dropped[word] ^= 0xFFFFFFFF << 32
-    angle = model.search(result.v, model.manifold_rows(dropped))
-    assert angle not in (result.angle, result.angle + 64), "manifold: the dropped word changes no angle"
-    return word
 
 
 def case_timebase():
@@ -254,7 +232,24 @@ def case_resets():
         packets.append(packet(start - 4, rng.randrange(64), 5, start, rng.randrange(32), 1, index + 1,
                               rng.randrange(400, 1200), rng.randrange(model.ROWS), rng.randrange(4)))
     config = {"seed": 0x7F4A7C15, "noise_bits": 4, "tbase_period_ps": 31250, "window_log2": 16, "res_stall": 0}
-    return config, manifold_words(), packets, {}
+    words = manifold_words()
+    config["drop_word"] = drop_word(config, packets, words)
+    config["drop_chunk"] = 37
+    return config, words, packets, {}
+
+
+def drop_word(config, packets, words):
+    """Low word of the row of the packet that ends last, so it is searched last. Its angle
+    moves if that word takes the dropped data, every bit of antenna 1 inverted."""
+    stimulus = model.Stimulus(config, packets)
+    rows = model.manifold_rows(words)
+    results = [model.packet_result(item, stimulus, rows, item.send_chunk) for item in packets]
+    last = max(results, key=lambda result: (result.end_chunk, result.tag))
+    word = 2 * last.angle
+    dropped = list(words)
+    dropped[word] ^= 0xFFFFFFFF << 32
+    assert model.search(last.v, model.manifold_rows(dropped)) != last.angle, "resets: the dropped data moves no angle"
+    return word
 
 
 # LOW BITS

@@ -109,6 +109,8 @@ module aoa_harness
   int          burst_packets = 0;
   int          burst_last_chunk = -1;
   int          manifold_write_chunk = -1;
+  int          drop_word = -1;
+  int          drop_chunk = -1;
   logic [63:0] manifold [MANIFOLD_WORDS];
   logic [63:0] manifold_new [MANIFOLD_WORDS];
   bit          manifold_new_given = 1'b0;
@@ -234,6 +236,8 @@ module aoa_harness
         "burst_packets": burst_packets = value;
         "burst_last_chunk": burst_last_chunk = value;
         "manifold_write_chunk": manifold_write_chunk = value;
+        "drop_word": drop_word = value;
+        "drop_chunk": drop_chunk = value;
         "seed": config_seed = value;
         "noise_bits": noise_bits = value;
         "chunks": case_chunks = value;
@@ -1340,6 +1344,77 @@ module aoa_harness
     end
   endtask
 
+  // DROPPED MANIFOLD WRITE
+  // The word is written again with its own data until a sweep holds that write, then once more with
+  // every bit of antenna 1 inverted, and the APB reset comes DROP_RESET_CYCLE cycles into that access.
+  // A write that waits longer than DROP_SWEEP_WAIT cycles is held by a sweep, and the next sweep starts
+  // as soon as it is done, so the second write waits for that one. Should the second write complete
+  // before the reset all the same, the word is restored and the trial repeated.
+  localparam int DROP_RESET_CYCLE = 42;
+  localparam int DROP_SWEEP_WAIT = 20;
+  localparam int DROP_TRIES = 4;
+  localparam int DROP_HOLD_TRIES = 64;
+
+  task automatic drop_during_sweep(input int word);
+    logic [31:0] kept;
+    logic [31:0] dropped;
+    logic [31:0] unused;
+    logic [31:0] address;
+    bit          error;
+    bit          aborted;
+    bit          held;
+    wait_chunk(drop_chunk);
+    kept = manifold[word][63:32];
+    dropped = ~kept;
+    held = 1'b0;
+    for (int attempt = 0; attempt < DROP_TRIES && !held; attempt++) begin
+      for (int hold = 0; hold < DROP_HOLD_TRIES; hold++) begin
+        apb_write(REG_MAN_ADDR, 32'(word));
+        apb_write(REG_MAN_LO, manifold[word][31:0]);
+        apb_write(REG_MAN_HI, kept);
+        if (apb_waited > DROP_SWEEP_WAIT) begin
+          break;
+        end
+      end
+      apb_expect(REG_MAN_HI, 32'hFFFF_FFFF, kept, "MAN_HI after its write");
+      apb_write(REG_MAN_ADDR, 32'(word));
+      apb_write(REG_MAN_LO, manifold[word][31:0]);
+      fork
+        apb_access(1'b1, REG_MAN_HI, dropped, unused, error, aborted);
+        begin
+          wait (apb_psel);
+          repeat (DROP_RESET_CYCLE) @(posedge apb_pclk);
+          #(apb_period / 4.0);
+          if (apb_state == APB_ACCESS && apb_waited > DROP_SWEEP_WAIT) begin
+            held = 1'b1;
+            apb_reset_pulse(4 * apb_period);
+          end
+        end
+      join
+      if (!held) begin
+        $display("MAN_HI write of word %0d completed after %0d cycles, before the reset; the word is restored", word,
+                 apb_waited);
+      end
+    end
+    if (!held) begin
+      miss($sformatf("no MAN_HI write of word %0d met a sweep in %0d tries", word, DROP_TRIES));
+      apb_write(REG_MAN_ADDR, 32'(word));
+      apb_write(REG_MAN_LO, manifold[word][31:0]);
+      apb_write(REG_MAN_HI, kept);
+      return;
+    end
+    $display("MAN_HI write of %08h to word %0d dropped by an APB reset %0d cycles into the access, in chunk %0d", dropped,
+             word, DROP_RESET_CYCLE, stream_chunk);
+
+    // the word and both registers keep the first write
+    apb_read(REG_MAN_ADDR, address);
+    if (address[8:0] != 9'(word)) begin
+      miss($sformatf("MAN_ADDR reads %0d after the dropped write to word %0d", address[8:0], word));
+    end
+    apb_expect(REG_MAN_LO, 32'hFFFF_FFFF, manifold[word][31:0], "MAN_LO after the dropped write");
+    apb_expect(REG_MAN_HI, 32'hFFFF_FFFF, kept, "MAN_HI after the dropped write");
+  endtask
+
   // The first words only, for a session that a core reset will end. The next session writes the
   // rest, so its results also show that the RAM kept these words through the reset.
   task automatic load_manifold_head(input int words);
@@ -1793,6 +1868,11 @@ module aoa_harness
     apb_expect(REG_TBASE_CAPTURES, 32'hFFFF_FFFF, 32'd0, "TBASE_CAPTURES after core reset");
     apb_expect(REG_TBASE_CAPTURE, 32'hFFFF_FFFF, 32'd0, "TBASE_CAPTURE after core reset");
     load_manifold(1'b0, MANIFOLD_WORDS / 2);
+    if (drop_word < 0 || drop_chunk < 0) begin
+      miss("the resets case names no word and chunk for the dropped MAN_HI write");
+    end else begin
+      drop_during_sweep(drop_word);
+    end
     wait_case_done();
     wait_cycles(DRAIN_CYCLES);
     report_missing();
