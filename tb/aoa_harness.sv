@@ -414,6 +414,30 @@ module aoa_harness
              case_chunks, noise_bits, window_log2, tbase_period_ps);
   endfunction
 
+  // Packets of a second session, added to the list after the run's own. The configuration sets the
+  // time base period of that session. Only the new packets are on the sample ports.
+  function automatic void read_session_case(string name);
+    string folder;
+    int    first;
+    folder = $sformatf("%s/%s", cases_dir, name);
+    first = packet_count;
+    read_config({folder, "/config.txt"});
+    read_packets({folder, "/packets.txt"});
+    read_expected({folder, "/expected.txt"}, 1'b0);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      channel_count[channel] = 0;
+    end
+    for (int p = first; p < packet_count; p++) begin
+      if (!expected_known[packet_tag[p]] || expected_packet[packet_tag[p]] >= 0) begin
+        miss($sformatf("packet with tag %0d of case %s has no expected result or a used tag", packet_tag[p], name));
+      end
+      expected_packet[packet_tag[p]] = p;
+      channel_list[packet_channel[p]][channel_count[packet_channel[p]]] = p;
+      channel_count[packet_channel[p]]++;
+    end
+    $display("case %s: %0d packets for the next session, time base %0d ps", name, packet_count - first, tbase_period_ps);
+  endfunction
+
   function automatic void build_tables();
     for (int index = 0; index < 1024; index++) begin
       cos_table[index] = int'($floor(32767.0 * $cos(2.0 * 3.14159265358979323846 * index / 1024.0) + 0.5));
@@ -472,17 +496,25 @@ module aoa_harness
     end
   end
 
+  realtime tbase_origin = 1.1;
+  longint  tbase_edges = 0;
+
   initial begin
-    longint edges;
     tbase_clk = 1'b0;
-    edges = 0;
     wait (settings_done);
     forever begin
-      edges++;
-      #(1.1 + edges * tbase_period / 2.0 - $realtime);
+      tbase_edges++;
+      #(tbase_origin + tbase_edges * tbase_period / 2.0 - $realtime);
       tbase_clk = ~tbase_clk;
     end
   end
+
+  // The edge already scheduled keeps its time, and the new period counts from it.
+  function automatic void set_tbase_period(real period);
+    tbase_origin = tbase_origin + tbase_edges * tbase_period / 2.0;
+    tbase_edges = 0;
+    tbase_period = period;
+  endfunction
 
   // TIME BASE REFERENCE
 
@@ -737,6 +769,7 @@ module aoa_harness
   // DESCRIPTORS
 
   int     next_packet = 0;
+  int     first_packet = 0;   // first packet of the list that a new session sends
   bit     descriptors_enabled = 1'b1;
   bit     desc_ready_low_wanted = 1'b0;
   bit     first_early = 1'b0;
@@ -773,7 +806,7 @@ module aoa_harness
   endfunction
 
   function automatic void reset_descriptors();
-    next_packet = 0;
+    next_packet = first_packet;
   endfunction
 
   function automatic logic [63:0] descriptor_word(int p);
@@ -956,6 +989,78 @@ module aoa_harness
     return 3.0 + distance * ratio_error;
   endfunction
 
+  // ANCHOR SESSION
+  // CTRL is written every ANCHOR_WRITE_CHUNKS chunks from chunk 2 of the session on, with w = 4 until
+  // the first packet is reported and then alternating w = 5 and w = 4. A stamp must be the conversion
+  // from an anchor at most W chunks old, with W the largest window written, and with either the
+  // nominal ratio or one measured at the session's time base.
+  localparam int ANCHOR_WRITE_CHUNKS = 8;
+  localparam int ANCHOR_FIRST_WRITE = 2;
+
+  bit anchor_on = 1'b0;
+  bit anchor_alternate = 1'b0;
+  int anchor_log2_high = 4;
+
+  function automatic void check_anchor_time(int tag, logic [31:0] time_seen, bit flag_seen);
+    int  p;
+    int  window;
+    int  oldest;
+    real position;
+    real rate;
+    real error;
+    real tolerance;
+    real nearest;
+    int  nearest_anchor;
+    real first_error;
+    bit  fits;
+    p = expected_packet[tag];
+    window = 1 << anchor_log2_high;
+    oldest = packet_end[p] - 1 - window;
+    position = expected_a128[tag] / 128.0;
+    rate = 1024.0 * core_period / tbase_period;
+    if (tag == packet_tag[first_packet]) begin
+      anchor_alternate = 1'b1;
+    end
+    if (flag_seen) begin
+      miss($sformatf("tag %0d: time flag 1 with a valid anchor", tag));
+      return;
+    end
+    fits = 1'b0;
+    nearest = 1.0e9;
+    nearest_anchor = -1;
+    for (int anchor = (oldest < 0) ? 0 : oldest; anchor <= stream_chunk && anchor < MAX_CHUNKS; anchor++) begin
+      if (!tbase_noted[anchor]) begin
+        continue;
+      end
+      for (int measured = 0; measured < 2; measured++) begin
+        error = real'(signed'(time_seen - tbase_note[anchor])) - (position - anchor) * (measured ? rate : 256.0);
+        tolerance = 3.0;
+        if (measured) begin
+          tolerance += ((position > anchor) ? position - anchor : anchor - position) * 1.25 / 16.0;
+        end
+        if (error < 0.0) begin
+          error = -error;
+        end
+        if (error <= tolerance) begin
+          fits = 1'b1;
+        end
+        if (error - tolerance < nearest) begin
+          nearest = error - tolerance;
+          nearest_anchor = anchor;
+        end
+      end
+    end
+    results_time_checked++;
+    first_error = real'(signed'(time_seen - tbase_note[0])) - position * 256.0;
+    if (!fits) begin
+      miss($sformatf("tag %0d: time %0d fits no anchor from chunk %0d on (W = %0d); nearest chunk %0d, %0.1f ticks outside, while chunk 0 with the nominal ratio is %0.1f ticks off",
+                     tag, time_seen, oldest, window, nearest_anchor, nearest, first_error));
+    end else begin
+      $display("tag %0d: time %0d fits an anchor at most %0d chunks old (chunk 0 with the nominal ratio would be %0.1f ticks off)",
+               tag, time_seen, window, first_error);
+    end
+  endfunction
+
   function automatic void check_time(int tag, logic [31:0] time_seen, bit flag_seen);
     int     p;
     int     start;
@@ -1118,7 +1223,11 @@ module aoa_harness
       end
       check_angle(tag, int'(data[RES_ANGLE_LSB +: 8]));
     end
-    check_time(tag, data[RES_TIME_LSB +: 32], data[RES_TIME_FLAG_BIT]);
+    if (anchor_on) begin
+      check_anchor_time(tag, data[RES_TIME_LSB +: 32], data[RES_TIME_FLAG_BIT]);
+    end else begin
+      check_time(tag, data[RES_TIME_LSB +: 32], data[RES_TIME_FLAG_BIT]);
+    end
   endfunction
 
   function automatic void collect_results();
@@ -1625,13 +1734,13 @@ module aoa_harness
   endtask
 
   task automatic wait_case_done();
-    wait (next_packet == packet_count && results_unique == packet_count);
+    wait (next_packet == packet_count && results_unique == packet_count - first_packet);
   endtask
 
   function automatic void report_missing();
     int shown;
     shown = 0;
-    for (int p = 0; p < packet_count; p++) begin
+    for (int p = first_packet; p < packet_count; p++) begin
       if (seen_session[packet_tag[p]] != session || seen_count[packet_tag[p]] == 0) begin
         if (shown < 10) begin
           miss($sformatf("tag %0d was never reported", packet_tag[p]));
@@ -1836,6 +1945,43 @@ module aoa_harness
       miss($sformatf("RATIO is %0.5f ticks a chunk, the time base gives %0.5f", real'(ratio) / 65536.0, rate));
     end
     wait_case_done();
+    wait_cycles(DRAIN_CYCLES);
+    report_missing();
+    run_anchor_session();
+  endtask
+
+  // CTRL written more often than once a window, in a session of its own after a core reset, with the
+  // time base 0.3% slow. The manifold RAM keeps its contents through the reset.
+  task automatic run_anchor_session();
+    int log2;
+    int chunk;
+    descriptors_enabled = 1'b0;
+    first_packet = packet_count;
+    read_session_case("anchor");
+    if (packet_count - first_packet != 2) begin
+      miss($sformatf("the anchor case has %0d packets, not 2", packet_count - first_packet));
+      return;
+    end
+    set_tbase_period(tbase_period_ps / 1000.0);
+    core_reset_pulse(200.0, 37);
+    set_watchdog(case_chunks + 64);
+    descriptors_enabled = 1'b1;
+    apb_wait_core();
+    manifold_loaded = 1'b1;
+    anchor_on = 1'b1;
+    wait_chunk(ANCHOR_FIRST_WRITE);
+    log2 = 4;
+    while (!(next_packet == packet_count && results_unique == packet_count - first_packet)) begin
+      if (anchor_alternate) begin
+        log2 = (log2 == 4) ? 5 : 4;
+      end
+      apb_write(REG_CTRL, {19'd0, 5'(log2), 7'd0, 1'b1});
+      if (log2 > anchor_log2_high) begin
+        anchor_log2_high = log2;
+      end
+      chunk = stream_chunk;
+      wait (stream_chunk >= chunk + ANCHOR_WRITE_CHUNKS || results_unique == packet_count - first_packet);
+    end
     wait_cycles(DRAIN_CYCLES);
     report_missing();
   endtask
