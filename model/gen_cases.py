@@ -307,6 +307,24 @@ def case_anchor():
     return config, manifold_words(), packets, {}
 
 
+# FAR START
+# For the long far_start run, which feeds channel 0 alone on every cycle to pass chunks
+# quickly. Every packet begins in chunk FAR_BEGIN, and the descriptor of each is sent when
+# its start lies its offset ahead, largest offset first. No noise, since the fast chunks
+# carry no other channel.
+FAR_OFFSETS = (300000, 100000, 65541, 65526, 40000, 32800, 30000)
+FAR_BEGIN = 1 + FAR_OFFSETS[0]
+
+
+def case_far_start():
+    rng = random.Random(1010)
+    packets = [packet(FAR_BEGIN - offset, 1 + index, 5, FAR_BEGIN, rng.randrange(32), 1, 201 + index,
+                      rng.randrange(500, 1200), rng.randrange(model.ROWS), rng.randrange(4))
+               for index, offset in enumerate(FAR_OFFSETS)]
+    config = {"seed": 0x3C6EF372, "noise_bits": 0, "tbase_period_ps": 31250, "window_log2": 16, "res_stall": 0}
+    return config, manifold_words(), packets, {}
+
+
 def case_low_bits():
     config = {"seed": 0x0051A7E5, "noise_bits": 4, "tbase_period_ps": 16000, "window_log2": 4, "res_stall": 0,
               "tbase_lead": 1 << 19}
@@ -364,6 +382,7 @@ CASES = {
     "low_bits": case_low_bits,
     "begin_edge": case_begin_edge,
     "anchor": case_anchor,
+    "far_start": case_far_start,
 }
 
 ORDER_KEYS = ("seed", "noise_bits", "chunks", "tbase_period_ps", "window_log2", "res_stall")

@@ -631,8 +631,65 @@ module aoa_harness
     end
   endfunction
 
+  // FAST CHUNKS
+  // The far_start run feeds channel 0 alone on every cycle, so a chunk passes in 8 cycles and no lane
+  // window runs. The stream holds after the first sample of a descriptor's send chunk until that
+  // descriptor is taken, and returns to the normal cadence at the first sample of chunk fast_until.
+  bit fast_wanted = 1'b0;
+  bit fast_on = 1'b0;
+  int fast_until = 0;
+
+  function automatic void drive_fast();
+    if (next_packet < packet_count && stream_index > 8 * longint'(packet_send[next_packet])) begin
+      smp0_valid <= 1'b0;
+      smp1_valid <= 1'b0;
+      smp2_valid <= 1'b0;
+      smp3_valid <= 1'b0;
+      return;
+    end
+    if (stream_index % 8 == 0) begin
+      stream_chunk = int'(stream_index / 8);
+      if (stream_chunk < MAX_CHUNKS) begin
+        chunk_start_cycle[stream_chunk] = core_cycle;
+      end
+    end
+    smp0_valid <= 1'b1;
+    smp1_valid <= 1'b1;
+    smp2_valid <= 1'b1;
+    smp3_valid <= 1'b1;
+    smp0_chan <= '0;
+    smp1_chan <= '0;
+    smp2_chan <= '0;
+    smp3_chan <= '0;
+    smp0_i <= '0;
+    smp0_q <= '0;
+    smp1_i <= '0;
+    smp1_q <= '0;
+    smp2_i <= '0;
+    smp2_q <= '0;
+    smp3_i <= '0;
+    smp3_q <= '0;
+    stream_index++;
+
+    // The next call falls on an idle phase, which the cycle then turns into a sample phase.
+    if (stream_index == 8 * longint'(fast_until) && next_packet == packet_count) begin
+      fast_on = 1'b0;
+      cadence_channel = 0;
+      cadence_phase = 1'b1;
+      set_watchdog(64);
+    end
+  endfunction
+
   function automatic void drive_samples();
     int channel;
+    if (fast_wanted && !fast_on && stream_on && !cadence_phase && cadence_channel == 0 && stream_index % 8 == 0 &&
+        stream_index < 8 * longint'(fast_until)) begin
+      fast_on = 1'b1;
+    end
+    if (fast_on) begin
+      drive_fast();
+      return;
+    end
     if (cadence_phase) begin
       smp0_valid <= 1'b0;
       smp1_valid <= 1'b0;
@@ -751,13 +808,13 @@ module aoa_harness
     if (int'(desc_chunk) != last_desc_chunk) begin
       if (!stream_on || int'(desc_chunk) != stream_chunk) begin
         miss($sformatf("desc_chunk became %0d while the stream is in chunk %0d", desc_chunk, stream_chunk));
-      end else if (core_cycle - chunk_start_cycle[stream_chunk] > 16) begin
+      end else if (stream_chunk < MAX_CHUNKS && core_cycle - chunk_start_cycle[stream_chunk] > 16) begin
         miss($sformatf("desc_chunk became %0d %0d cycles after the chunk's first sample", desc_chunk,
                        core_cycle - chunk_start_cycle[stream_chunk]));
       end
       note_chunk(int'(desc_chunk));
       last_desc_chunk = int'(desc_chunk);
-      if (stream_chunk > 0) begin
+      if (stream_chunk > 0 && stream_chunk < MAX_CHUNKS) begin
         desc_lag = int'(core_cycle - chunk_start_cycle[stream_chunk]);
       end
     end else if (stream_on && stream_chunk > 0 && stream_chunk < MAX_CHUNKS &&
@@ -871,6 +928,10 @@ module aoa_harness
         packet_accept_chunk[next_packet] = int'(desc_chunk);
         if (tight_opens && packet_start[next_packet] == packet_send[next_packet] + 2) begin
           note_tight(next_packet);
+        end
+        if (fast_wanted) begin
+          $display("tag %0d taken in chunk %0d, %0d chunks before its start", packet_tag[next_packet], desc_chunk,
+                   packet_start[next_packet] - int'(desc_chunk));
         end
         if (int'(desc_chunk) > packet_send[next_packet] + 1) begin
           $display("note: tag %0d accepted in chunk %0d, sent from chunk %0d", packet_tag[next_packet], desc_chunk,
@@ -1171,6 +1232,21 @@ module aoa_harness
     end
   endfunction
 
+  // The fast chunks measure a ratio of about 2 ticks a chunk, so the time is not checked.
+  function automatic void check_fast_result(int tag, logic [63:0] data);
+    int p;
+    p = expected_packet[tag];
+    if (stream_chunk < packet_end[p]) begin
+      miss($sformatf("tag %0d reported in chunk %0d, before its last chunk %0d had passed", tag, stream_chunk,
+                     packet_end[p] - 1));
+    end
+    if (data[RES_TIME_FLAG_BIT]) begin
+      miss($sformatf("tag %0d: time flag 1 with a valid anchor", tag));
+    end
+    $display("tag %0d, sent %0d chunks ahead of its start, reported in chunk %0d", tag,
+             packet_start[p] - packet_accept_chunk[p], stream_chunk);
+  endfunction
+
   function automatic void check_result(logic [63:0] data);
     int tag;
     tag = int'(data[RES_TAG_LSB +: 15]);
@@ -1223,7 +1299,9 @@ module aoa_harness
       end
       check_angle(tag, int'(data[RES_ANGLE_LSB +: 8]));
     end
-    if (anchor_on) begin
+    if (fast_wanted) begin
+      check_fast_result(tag, data);
+    end else if (anchor_on) begin
       check_anchor_time(tag, data[RES_TIME_LSB +: 32], data[RES_TIME_FLAG_BIT]);
     end else begin
       check_time(tag, data[RES_TIME_LSB +: 32], data[RES_TIME_FLAG_BIT]);
@@ -1986,6 +2064,20 @@ module aoa_harness
     report_missing();
   endtask
 
+  // Far starts up to 300,000 chunks ahead, with their own chunks reached. A long run, kept out of
+  // the design file's runs because the fast chunks take about 2.4 million core cycles.
+  task automatic run_far_start();
+    fast_until = packet_start[0] - 4;
+    for (int p = 1; p < packet_count; p++) begin
+      if (packet_start[p] - 4 < fast_until) begin
+        fast_until = packet_start[p] - 4;
+      end
+    end
+    fast_wanted = 1'b1;
+    run_case_plain();
+    apb_expect(REG_ERRORS, 32'hFFFF_FFFF, 32'd0, "ERRORS after the far starts");
+  endtask
+
   // RESET TESTS
 
   // Mid-traffic: a quarter of the descriptors are in and packets are being tracked.
@@ -2647,6 +2739,7 @@ module aoa_harness
       "timebase": run_timebase();
       "sf12", "low_bits": run_case_plain();
       "begin_edge": run_begin_edge();
+      "far_start": run_far_start();
       "core_reset": run_core_reset();
       "domain_resets": run_domain_resets();
       "all_resets": run_all_resets();

@@ -25,7 +25,8 @@ while [ $# -gt 0 ]; do
 done
 
 # RUNS
-# design.json's runs, and with --long the SF12 symbol (4.2 million cycles). With --part, the
+# design.json's runs, and with --long the SF12 symbol (4.2 million cycles) and the far starts (2.4
+# million cycles, most of them fast chunks). With --part, the
 # partition bench and the runs of designs/aoa_part.json. With --design, the RTL, the bench
 # and the runs of another design file of aoa_top, such as an ECO's patched copy.
 design=design.json
@@ -51,7 +52,7 @@ if [ ${#picked[@]} -gt 0 ]; then
   runs=("${picked[@]}")
 else
   mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
-  [ $long = 1 ] && [ $part = 0 ] && runs+=("+test=sf12")
+  [ $long = 1 ] && [ $part = 0 ] && runs+=("+test=sf12" "+test=far_start")
 fi
 [ ${#runs[@]} -gt 0 ] || { echo "no runs in $design" >&2; exit 2; }
 mkdir -p "$build/logs"
