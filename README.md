@@ -69,6 +69,11 @@ Open:
   (pessimistic). Placement moves port buffers away from their pins: 50 of the top's ports
   and 22 of the partition's have over 100 um of pin wire. Placing each port buffer beside
   its pin is the fix for the next layout.
+- Three of the top's bench runs fail on the 1.3 RTL, each on a fault that its new test
+  shows at the ports (runs/2026-12-25-bench-faults.rst, listed in signoff/pending):
+  `begin_edge` on starts 2^15 chunks or more ahead and on packets with antenna 0 silent,
+  `core_reset +seed=1` on MAN_HI after a dropped write, and `timebase` on an anchor that
+  CTRL writes hold back. The mutant check needs every run to pass meanwhile.
 - Top mutants: 76.7% (23 of 30) against 85%, with the bench held at release 1.2's.
   signoff/pending gives each survivor's reason. Four change no port, and five change a
   port that the bench does not check or provoke. A later release's tests take them.
@@ -172,8 +177,8 @@ breakdown_1.3.rst, both totals equal to sign-off's):
   doc/power/, and `scripts/gate_slack.py` the gates' enable slacks from a sign-off run.
 - `make doc-tables` regenerates the layout tables of the documents, `make lanes` the
   LANES sweep, `make model` the reference model's tests.
-- `tests/run_bench.sh` runs the bench outside sign-off (`--long` adds the SF12 run,
-  `--part` the partition's bench); `tests/relay/run.sh`, `tests/unit/*/run.sh` and
+- `tests/run_bench.sh` runs the bench outside sign-off (`--long` adds the SF12 run and
+  the far-start run, whose packets begin 300,000 chunks in, `--part` the partition's bench); `tests/relay/run.sh`, `tests/unit/*/run.sh` and
   `tests/scan/run.sh` run the relay, unit and scan shift benches.
 - The kit's whole DRC deck runs once a release with `signoff run signoff/LEVEL_drc.toml
   --only drc` (runs/2026-12-23-drc.rst). The top's run black-boxes the partitions only
