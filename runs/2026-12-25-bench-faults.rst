@@ -127,7 +127,7 @@ packets begin in chunk 300,001. Between the descriptors it feeds channel 0 alone
 cycle, which advances the chunk count every 8 cycles and runs no lane window, and four
 chunks before the packets it returns to the normal cadence. The results are compared with
 the model in full, time aside, since the fast chunks give a ratio of about 2 ticks a chunk.
-The run takes about 2.4 million core cycles, 6 minutes in Verilator.
+The run takes about 2.4 million core cycles, 223 s of CPU in Verilator.
 
 With every offset divided by 100 (3,000 down to 300, all below 2^15) the run passes on the
 RTL as it stands, with all seven results equal to the model's in chunks 3034 and 3035. The
@@ -142,9 +142,9 @@ never reports, and the other five come back in the first windows after the fast 
    MISMATCH at 18768402.344 ns, cycle 2402355: tag 201 reported in chunk 299998, before its last chunk 300032 had passed
    tag 207, sent 30000 chunks ahead of its start, reported in chunk 300034
 
-That run was stopped by hand after these lines, because the build in use waited for the
-missing result until its first watchdog. The run now sets a watchdog 64 chunks after the
-fast chunks end.
+The first such run had to be stopped by hand, because it waited for the missing result
+until a watchdog set for 300,000 chunks of 1024 cycles. The run now sets a watchdog 64
+chunks after the fast chunks end, and at 080d2a0 it ends there with 22 mismatches.
 
 Not checked
 ===========
