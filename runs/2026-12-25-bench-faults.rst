@@ -156,4 +156,5 @@ Not checked
 - An anchor held back while the ratio is already measured, because the stamp then hardly
   depends on the anchor's age. The anchor session starts from a core reset so that the
   ratio is nominal until a window completes.
-- The top's surviving mutants, since the mutant check needs every run to pass.
+- The top's surviving mutants and its coverage, since both checks need every run to pass.
+  Sign-off's coverage check then ends in an error, which the pending list holds open.
