@@ -109,6 +109,8 @@ module aoa_harness
   int          burst_packets = 0;
   int          burst_last_chunk = -1;
   int          manifold_write_chunk = -1;
+  int          drop_word = -1;
+  int          drop_chunk = -1;
   logic [63:0] manifold [MANIFOLD_WORDS];
   logic [63:0] manifold_new [MANIFOLD_WORDS];
   bit          manifold_new_given = 1'b0;
@@ -124,6 +126,7 @@ module aoa_harness
   int packet_amp [MAX_PACKETS];
   int packet_phase [MAX_PACKETS][4];
   int packet_delay [MAX_PACKETS];
+  int packet_silent [MAX_PACKETS];   // antennas held at 0, one bit each
   int packet_end [MAX_PACKETS];
   int channel_count [CHANNELS];
   int channel_list [CHANNELS][MAX_PER_CHANNEL];
@@ -137,6 +140,8 @@ module aoa_harness
   int expected_link [TAGS];
   int expected_weak [TAGS];
   int expected_a128 [TAGS];
+  bit bearing_known [TAGS];
+  int bearing_row [TAGS];
 
   // CHECKING STATE
   int      miss_count = 0;
@@ -231,6 +236,8 @@ module aoa_harness
         "burst_packets": burst_packets = value;
         "burst_last_chunk": burst_last_chunk = value;
         "manifold_write_chunk": manifold_write_chunk = value;
+        "drop_word": drop_word = value;
+        "drop_chunk": drop_chunk = value;
         "seed": config_seed = value;
         "noise_bits": noise_bits = value;
         "chunks": case_chunks = value;
@@ -247,7 +254,7 @@ module aoa_harness
   function automatic void read_packets(string path);
     int    fd;
     string line;
-    int    fields [13];
+    int    fields [14];
     int    count;
     fd = $fopen(path, "r");
     if (fd == 0) begin
@@ -260,6 +267,14 @@ module aoa_harness
       end
       count = $sscanf(line, "%d %d %d %d %d %d %d %d %d %d %d %d %d", fields[0], fields[1], fields[2], fields[3],
                       fields[4], fields[5], fields[6], fields[7], fields[8], fields[9], fields[10], fields[11], fields[12]);
+
+      // A 14th field is read on its own, since a short line makes the whole conversion fail in one of
+      // the simulators.
+      if ($sscanf(line, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d", fields[0], fields[1], fields[2], fields[3],
+                  fields[4], fields[5], fields[6], fields[7], fields[8], fields[9], fields[10], fields[11], fields[12],
+                  fields[13]) != 14) begin
+        fields[13] = 0;
+      end
       if (count != 13 || packet_count == MAX_PACKETS) begin
         miss($sformatf("bad packet line in %s: %s", path, line));
         continue;
@@ -276,6 +291,7 @@ module aoa_harness
         packet_phase[packet_count][a] = fields[8 + a];
       end
       packet_delay[packet_count] = fields[12];
+      packet_silent[packet_count] = fields[13];
       packet_end[packet_count] = fields[3] + (fields[5] + 1) * (1 << (fields[2] + 5));
       packet_count++;
     end
@@ -325,6 +341,30 @@ module aoa_harness
     $fclose(fd);
   endfunction
 
+  // Tags whose angle is the row of their steering vector and whose weak flag is 0.
+  function automatic void read_bearings(string path);
+    int    fd;
+    string line;
+    int    tag;
+    int    row;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      return;
+    end
+    while ($fgets(line, fd) > 0) begin
+      if (!content_line(line)) begin
+        continue;
+      end
+      if ($sscanf(line, "%d %d", tag, row) != 2) begin
+        miss($sformatf("bad bearing line in %s: %s", path, line));
+        continue;
+      end
+      bearing_known[tag & (TAGS - 1)] = 1'b1;
+      bearing_row[tag & (TAGS - 1)] = row;
+    end
+    $fclose(fd);
+  endfunction
+
   function automatic void read_case();
     string folder;
     int    fd;
@@ -336,6 +376,7 @@ module aoa_harness
     for (int tag = 0; tag < TAGS; tag++) begin
       expected_known[tag] = 1'b0;
       expected_packet[tag] = -1;
+      bearing_known[tag] = 1'b0;
     end
     for (int channel = 0; channel < CHANNELS; channel++) begin
       channel_count[channel] = 0;
@@ -353,6 +394,7 @@ module aoa_harness
     if (manifold_new_given) begin
       read_expected({folder, "/expected_new.txt"}, 1'b1);
     end
+    read_bearings({folder, "/bearings.txt"});
     for (int p = 0; p < packet_count; p++) begin
       if (!expected_known[packet_tag[p]]) begin
         miss($sformatf("packet with tag %0d has no expected result", packet_tag[p]));
@@ -370,6 +412,30 @@ module aoa_harness
     end
     $display("case %s: %0d packets, %0d chunks, noise %0d bits, window 2^%0d, time base %0d ps", case_name, packet_count,
              case_chunks, noise_bits, window_log2, tbase_period_ps);
+  endfunction
+
+  // Packets of a second session, added to the list after the run's own. The configuration sets the
+  // time base period of that session. Only the new packets are on the sample ports.
+  function automatic void read_session_case(string name);
+    string folder;
+    int    first;
+    folder = $sformatf("%s/%s", cases_dir, name);
+    first = packet_count;
+    read_config({folder, "/config.txt"});
+    read_packets({folder, "/packets.txt"});
+    read_expected({folder, "/expected.txt"}, 1'b0);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      channel_count[channel] = 0;
+    end
+    for (int p = first; p < packet_count; p++) begin
+      if (!expected_known[packet_tag[p]] || expected_packet[packet_tag[p]] >= 0) begin
+        miss($sformatf("packet with tag %0d of case %s has no expected result or a used tag", packet_tag[p], name));
+      end
+      expected_packet[packet_tag[p]] = p;
+      channel_list[packet_channel[p]][channel_count[packet_channel[p]]] = p;
+      channel_count[packet_channel[p]]++;
+    end
+    $display("case %s: %0d packets for the next session, time base %0d ps", name, packet_count - first, tbase_period_ps);
   endfunction
 
   function automatic void build_tables();
@@ -430,17 +496,25 @@ module aoa_harness
     end
   end
 
+  realtime tbase_origin = 1.1;
+  longint  tbase_edges = 0;
+
   initial begin
-    longint edges;
     tbase_clk = 1'b0;
-    edges = 0;
     wait (settings_done);
     forever begin
-      edges++;
-      #(1.1 + edges * tbase_period / 2.0 - $realtime);
+      tbase_edges++;
+      #(tbase_origin + tbase_edges * tbase_period / 2.0 - $realtime);
       tbase_clk = ~tbase_clk;
     end
   end
+
+  // The edge already scheduled keeps its time, and the new period counts from it.
+  function automatic void set_tbase_period(real period);
+    tbase_origin = tbase_origin + tbase_edges * tbase_period / 2.0;
+    tbase_edges = 0;
+    tbase_period = period;
+  endfunction
 
   // TIME BASE REFERENCE
 
@@ -533,6 +607,9 @@ module aoa_harness
       p19 = (th << (12 - sf)) & 64'h7FFFF;
       base = int'((p19 + 256) >>> 9);
       for (int a = 0; a < 4; a++) begin
+        if (packet_silent[p][a]) begin
+          continue;
+        end
         table_index = (base + packet_phase[p][a]) & 1023;
         sample_i[a] += (packet_amp[p] * cos_table[table_index] + 16384) >>> 15;
         sample_q[a] += (packet_amp[p] * sin_table[table_index] + 16384) >>> 15;
@@ -554,8 +631,65 @@ module aoa_harness
     end
   endfunction
 
+  // FAST CHUNKS
+  // The far_start run feeds channel 0 alone on every cycle, so a chunk passes in 8 cycles and no lane
+  // window runs. The stream holds after the first sample of a descriptor's send chunk until that
+  // descriptor is taken, and returns to the normal cadence at the first sample of chunk fast_until.
+  bit fast_wanted = 1'b0;
+  bit fast_on = 1'b0;
+  int fast_until = 0;
+
+  function automatic void drive_fast();
+    if (next_packet < packet_count && stream_index > 8 * longint'(packet_send[next_packet])) begin
+      smp0_valid <= 1'b0;
+      smp1_valid <= 1'b0;
+      smp2_valid <= 1'b0;
+      smp3_valid <= 1'b0;
+      return;
+    end
+    if (stream_index % 8 == 0) begin
+      stream_chunk = int'(stream_index / 8);
+      if (stream_chunk < MAX_CHUNKS) begin
+        chunk_start_cycle[stream_chunk] = core_cycle;
+      end
+    end
+    smp0_valid <= 1'b1;
+    smp1_valid <= 1'b1;
+    smp2_valid <= 1'b1;
+    smp3_valid <= 1'b1;
+    smp0_chan <= '0;
+    smp1_chan <= '0;
+    smp2_chan <= '0;
+    smp3_chan <= '0;
+    smp0_i <= '0;
+    smp0_q <= '0;
+    smp1_i <= '0;
+    smp1_q <= '0;
+    smp2_i <= '0;
+    smp2_q <= '0;
+    smp3_i <= '0;
+    smp3_q <= '0;
+    stream_index++;
+
+    // The next call falls on an idle phase, which the cycle then turns into a sample phase.
+    if (stream_index == 8 * longint'(fast_until) && next_packet == packet_count) begin
+      fast_on = 1'b0;
+      cadence_channel = 0;
+      cadence_phase = 1'b1;
+      set_watchdog(64);
+    end
+  endfunction
+
   function automatic void drive_samples();
     int channel;
+    if (fast_wanted && !fast_on && stream_on && !cadence_phase && cadence_channel == 0 && stream_index % 8 == 0 &&
+        stream_index < 8 * longint'(fast_until)) begin
+      fast_on = 1'b1;
+    end
+    if (fast_on) begin
+      drive_fast();
+      return;
+    end
     if (cadence_phase) begin
       smp0_valid <= 1'b0;
       smp1_valid <= 1'b0;
@@ -674,13 +808,13 @@ module aoa_harness
     if (int'(desc_chunk) != last_desc_chunk) begin
       if (!stream_on || int'(desc_chunk) != stream_chunk) begin
         miss($sformatf("desc_chunk became %0d while the stream is in chunk %0d", desc_chunk, stream_chunk));
-      end else if (core_cycle - chunk_start_cycle[stream_chunk] > 16) begin
+      end else if (stream_chunk < MAX_CHUNKS && core_cycle - chunk_start_cycle[stream_chunk] > 16) begin
         miss($sformatf("desc_chunk became %0d %0d cycles after the chunk's first sample", desc_chunk,
                        core_cycle - chunk_start_cycle[stream_chunk]));
       end
       note_chunk(int'(desc_chunk));
       last_desc_chunk = int'(desc_chunk);
-      if (stream_chunk > 0) begin
+      if (stream_chunk > 0 && stream_chunk < MAX_CHUNKS) begin
         desc_lag = int'(core_cycle - chunk_start_cycle[stream_chunk]);
       end
     end else if (stream_on && stream_chunk > 0 && stream_chunk < MAX_CHUNKS &&
@@ -692,6 +826,7 @@ module aoa_harness
   // DESCRIPTORS
 
   int     next_packet = 0;
+  int     first_packet = 0;   // first packet of the list that a new session sends
   bit     descriptors_enabled = 1'b1;
   bit     desc_ready_low_wanted = 1'b0;
   bit     first_early = 1'b0;
@@ -701,8 +836,34 @@ module aoa_harness
   int     packet_accept_chunk [MAX_PACKETS];
   longint last_accept_cycle = 0;
 
+  // FAR STARTS
+  // Descriptors whose start lies FAR_OFFSETS chunks after FAR_CHUNK, all taken in that chunk. The
+  // first is a control below 2^15. None may give a result or a link error before its own chunks.
+  localparam int          FAR_COUNT = 7;
+  localparam int          FAR_CHUNK = 1;
+  localparam int          FAR_WATCH_CHUNKS = 45;
+  localparam logic [14:0] FAR_TAG = 15'h7F00;
+  localparam int          FAR_OFFSETS [FAR_COUNT] = '{30000, 32800, 40000, 65526, 65541, 100000, 300000};
+
+  bit far_on = 1'b0;
+  int far_taken = 0;
+  int far_take_chunk [FAR_COUNT];
+
+  function automatic bit far_tag(int tag);
+    return far_on && tag >= int'(FAR_TAG) && tag < int'(FAR_TAG) + FAR_COUNT;
+  endfunction
+
+  function automatic logic [63:0] far_word(int index);
+    logic [63:0] word;
+    word = '0;
+    word[DESC_CHAN_LSB +: 6] = 6'(57 + index);
+    word[DESC_START_LSB +: 20] = 20'(FAR_CHUNK + FAR_OFFSETS[index]);
+    word[DESC_TAG_LSB +: 15] = FAR_TAG + 15'(index);
+    return word;
+  endfunction
+
   function automatic void reset_descriptors();
-    next_packet = 0;
+    next_packet = first_packet;
   endfunction
 
   function automatic logic [63:0] descriptor_word(int p);
@@ -760,10 +921,17 @@ module aoa_harness
     if (desc_valid && desc_ready) begin
       if (!core_rst_n) begin
         miss("descriptor accepted in core reset");
+      end else if (far_tag(int'(desc_data[DESC_TAG_LSB +: 15]))) begin
+        far_take_chunk[far_taken] = int'(desc_chunk);
+        far_taken++;
       end else if (next_packet < packet_count) begin
         packet_accept_chunk[next_packet] = int'(desc_chunk);
         if (tight_opens && packet_start[next_packet] == packet_send[next_packet] + 2) begin
           note_tight(next_packet);
+        end
+        if (fast_wanted) begin
+          $display("tag %0d taken in chunk %0d, %0d chunks before its start", packet_tag[next_packet], desc_chunk,
+                   packet_start[next_packet] - int'(desc_chunk));
         end
         if (int'(desc_chunk) > packet_send[next_packet] + 1) begin
           $display("note: tag %0d accepted in chunk %0d, sent from chunk %0d", packet_tag[next_packet], desc_chunk,
@@ -786,7 +954,10 @@ module aoa_harness
     end
 
     // presentation, in list order, once desc_chunk has reached the send chunk
-    if (descriptors_enabled && next_packet < packet_count &&
+    if (far_on && far_taken < FAR_COUNT && int'(desc_chunk) >= FAR_CHUNK) begin
+      desc_valid <= 1'b1;
+      desc_data <= far_word(far_taken);
+    end else if (descriptors_enabled && next_packet < packet_count &&
         (int'(desc_chunk) >= packet_send[next_packet] || (next_packet == 0 && first_early)) && !held_to_chunk_end(next_packet)) begin
       desc_valid <= 1'b1;
       desc_data <= descriptor_word(next_packet);
@@ -877,6 +1048,78 @@ module aoa_harness
       ratio_error = off_nominal;
     end
     return 3.0 + distance * ratio_error;
+  endfunction
+
+  // ANCHOR SESSION
+  // CTRL is written every ANCHOR_WRITE_CHUNKS chunks from chunk 2 of the session on, with w = 4 until
+  // the first packet is reported and then alternating w = 5 and w = 4. A stamp must be the conversion
+  // from an anchor at most W chunks old, with W the largest window written, and with either the
+  // nominal ratio or one measured at the session's time base.
+  localparam int ANCHOR_WRITE_CHUNKS = 8;
+  localparam int ANCHOR_FIRST_WRITE = 2;
+
+  bit anchor_on = 1'b0;
+  bit anchor_alternate = 1'b0;
+  int anchor_log2_high = 4;
+
+  function automatic void check_anchor_time(int tag, logic [31:0] time_seen, bit flag_seen);
+    int  p;
+    int  window;
+    int  oldest;
+    real position;
+    real rate;
+    real error;
+    real tolerance;
+    real nearest;
+    int  nearest_anchor;
+    real first_error;
+    bit  fits;
+    p = expected_packet[tag];
+    window = 1 << anchor_log2_high;
+    oldest = packet_end[p] - 1 - window;
+    position = expected_a128[tag] / 128.0;
+    rate = 1024.0 * core_period / tbase_period;
+    if (tag == packet_tag[first_packet]) begin
+      anchor_alternate = 1'b1;
+    end
+    if (flag_seen) begin
+      miss($sformatf("tag %0d: time flag 1 with a valid anchor", tag));
+      return;
+    end
+    fits = 1'b0;
+    nearest = 1.0e9;
+    nearest_anchor = -1;
+    for (int anchor = (oldest < 0) ? 0 : oldest; anchor <= stream_chunk && anchor < MAX_CHUNKS; anchor++) begin
+      if (!tbase_noted[anchor]) begin
+        continue;
+      end
+      for (int measured = 0; measured < 2; measured++) begin
+        error = real'(signed'(time_seen - tbase_note[anchor])) - (position - anchor) * (measured ? rate : 256.0);
+        tolerance = 3.0;
+        if (measured) begin
+          tolerance += ((position > anchor) ? position - anchor : anchor - position) * 1.25 / 16.0;
+        end
+        if (error < 0.0) begin
+          error = -error;
+        end
+        if (error <= tolerance) begin
+          fits = 1'b1;
+        end
+        if (error - tolerance < nearest) begin
+          nearest = error - tolerance;
+          nearest_anchor = anchor;
+        end
+      end
+    end
+    results_time_checked++;
+    first_error = real'(signed'(time_seen - tbase_note[0])) - position * 256.0;
+    if (!fits) begin
+      miss($sformatf("tag %0d: time %0d fits no anchor from chunk %0d on (W = %0d); nearest chunk %0d, %0.1f ticks outside, while chunk 0 with the nominal ratio is %0.1f ticks off",
+                     tag, time_seen, oldest, window, nearest_anchor, nearest, first_error));
+    end else begin
+      $display("tag %0d: time %0d fits an anchor at most %0d chunks old (chunk 0 with the nominal ratio would be %0.1f ticks off)",
+               tag, time_seen, window, first_error);
+    end
   endfunction
 
   function automatic void check_time(int tag, logic [31:0] time_seen, bit flag_seen);
@@ -978,9 +1221,40 @@ module aoa_harness
     end
   endfunction
 
+  // A packet with one antenna silent still has a principal eigenvector, the steering vector on the
+  // other three, so it must come back with its own row and without the weak flag.
+  function automatic void check_bearing(int tag, logic [63:0] data);
+    int p;
+    p = expected_packet[tag];
+    if (data[RES_WEAK_BIT] || int'(data[RES_ANGLE_LSB +: 8]) != bearing_row[tag]) begin
+      miss($sformatf("tag %0d (antenna mask %0d silent): weak %0d and angle %0d, expected weak 0 and row %0d", tag,
+                     packet_silent[p], data[RES_WEAK_BIT], data[RES_ANGLE_LSB +: 8], bearing_row[tag]));
+    end
+  endfunction
+
+  // The fast chunks measure a ratio of about 2 ticks a chunk, so the time is not checked.
+  function automatic void check_fast_result(int tag, logic [63:0] data);
+    int p;
+    p = expected_packet[tag];
+    if (stream_chunk < packet_end[p]) begin
+      miss($sformatf("tag %0d reported in chunk %0d, before its last chunk %0d had passed", tag, stream_chunk,
+                     packet_end[p] - 1));
+    end
+    if (data[RES_TIME_FLAG_BIT]) begin
+      miss($sformatf("tag %0d: time flag 1 with a valid anchor", tag));
+    end
+    $display("tag %0d, sent %0d chunks ahead of its start, reported in chunk %0d", tag,
+             packet_start[p] - packet_accept_chunk[p], stream_chunk);
+  endfunction
+
   function automatic void check_result(logic [63:0] data);
     int tag;
     tag = int'(data[RES_TAG_LSB +: 15]);
+    if (far_tag(tag)) begin
+      miss($sformatf("tag %0d, taken in chunk %0d to start %0d chunks after chunk %0d, reported in chunk %0d: %016h", tag,
+                     far_take_chunk[tag - int'(FAR_TAG)], FAR_OFFSETS[tag - int'(FAR_TAG)], FAR_CHUNK, stream_chunk, data));
+      return;
+    end
     if (!expected_known[tag] || expected_packet[tag] < 0) begin
       miss($sformatf("result with unknown tag %0d: %016h", tag, data));
       return;
@@ -1017,11 +1291,21 @@ module aoa_harness
     if (int'(data[RES_LINK_FLAG_BIT]) != expected_link[tag]) begin
       miss($sformatf("tag %0d: link flag %0d, expected %0d", tag, data[RES_LINK_FLAG_BIT], expected_link[tag]));
     end
-    if (int'(data[RES_WEAK_BIT]) != expected_weak[tag]) begin
-      miss($sformatf("tag %0d: weak %0d, expected %0d", tag, data[RES_WEAK_BIT], expected_weak[tag]));
+    if (bearing_known[tag]) begin
+      check_bearing(tag, data);
+    end else begin
+      if (int'(data[RES_WEAK_BIT]) != expected_weak[tag]) begin
+        miss($sformatf("tag %0d: weak %0d, expected %0d", tag, data[RES_WEAK_BIT], expected_weak[tag]));
+      end
+      check_angle(tag, int'(data[RES_ANGLE_LSB +: 8]));
     end
-    check_angle(tag, int'(data[RES_ANGLE_LSB +: 8]));
-    check_time(tag, data[RES_TIME_LSB +: 32], data[RES_TIME_FLAG_BIT]);
+    if (fast_wanted) begin
+      check_fast_result(tag, data);
+    end else if (anchor_on) begin
+      check_anchor_time(tag, data[RES_TIME_LSB +: 32], data[RES_TIME_FLAG_BIT]);
+    end else begin
+      check_time(tag, data[RES_TIME_LSB +: 32], data[RES_TIME_FLAG_BIT]);
+    end
   endfunction
 
   function automatic void collect_results();
@@ -1247,6 +1531,77 @@ module aoa_harness
     end
   endtask
 
+  // DROPPED MANIFOLD WRITE
+  // The word is written again with its own data until a sweep holds that write, then once more with
+  // every bit of antenna 1 inverted, and the APB reset comes DROP_RESET_CYCLE cycles into that access.
+  // A write that waits longer than DROP_SWEEP_WAIT cycles is held by a sweep, and the next sweep starts
+  // as soon as it is done, so the second write waits for that one. Should the second write complete
+  // before the reset all the same, the word is restored and the trial repeated.
+  localparam int DROP_RESET_CYCLE = 42;
+  localparam int DROP_SWEEP_WAIT = 20;
+  localparam int DROP_TRIES = 4;
+  localparam int DROP_HOLD_TRIES = 64;
+
+  task automatic drop_during_sweep(input int word);
+    logic [31:0] kept;
+    logic [31:0] dropped;
+    logic [31:0] unused;
+    logic [31:0] address;
+    bit          error;
+    bit          aborted;
+    bit          held;
+    wait_chunk(drop_chunk);
+    kept = manifold[word][63:32];
+    dropped = ~kept;
+    held = 1'b0;
+    for (int attempt = 0; attempt < DROP_TRIES && !held; attempt++) begin
+      for (int hold = 0; hold < DROP_HOLD_TRIES; hold++) begin
+        apb_write(REG_MAN_ADDR, 32'(word));
+        apb_write(REG_MAN_LO, manifold[word][31:0]);
+        apb_write(REG_MAN_HI, kept);
+        if (apb_waited > DROP_SWEEP_WAIT) begin
+          break;
+        end
+      end
+      apb_expect(REG_MAN_HI, 32'hFFFF_FFFF, kept, "MAN_HI after its write");
+      apb_write(REG_MAN_ADDR, 32'(word));
+      apb_write(REG_MAN_LO, manifold[word][31:0]);
+      fork
+        apb_access(1'b1, REG_MAN_HI, dropped, unused, error, aborted);
+        begin
+          wait (apb_psel);
+          repeat (DROP_RESET_CYCLE) @(posedge apb_pclk);
+          #(apb_period / 4.0);
+          if (apb_state == APB_ACCESS && apb_waited > DROP_SWEEP_WAIT) begin
+            held = 1'b1;
+            apb_reset_pulse(4 * apb_period);
+          end
+        end
+      join
+      if (!held) begin
+        $display("MAN_HI write of word %0d completed after %0d cycles, before the reset; the word is restored", word,
+                 apb_waited);
+      end
+    end
+    if (!held) begin
+      miss($sformatf("no MAN_HI write of word %0d met a sweep in %0d tries", word, DROP_TRIES));
+      apb_write(REG_MAN_ADDR, 32'(word));
+      apb_write(REG_MAN_LO, manifold[word][31:0]);
+      apb_write(REG_MAN_HI, kept);
+      return;
+    end
+    $display("MAN_HI write of %08h to word %0d dropped by an APB reset %0d cycles into the access, in chunk %0d", dropped,
+             word, DROP_RESET_CYCLE, stream_chunk);
+
+    // the word and both registers keep the first write
+    apb_read(REG_MAN_ADDR, address);
+    if (address[8:0] != 9'(word)) begin
+      miss($sformatf("MAN_ADDR reads %0d after the dropped write to word %0d", address[8:0], word));
+    end
+    apb_expect(REG_MAN_LO, 32'hFFFF_FFFF, manifold[word][31:0], "MAN_LO after the dropped write");
+    apb_expect(REG_MAN_HI, 32'hFFFF_FFFF, kept, "MAN_HI after the dropped write");
+  endtask
+
   // The first words only, for a session that a core reset will end. The next session writes the
   // rest, so its results also show that the RAM kept these words through the reset.
   task automatic load_manifold_head(input int words);
@@ -1457,13 +1812,13 @@ module aoa_harness
   endtask
 
   task automatic wait_case_done();
-    wait (next_packet == packet_count && results_unique == packet_count);
+    wait (next_packet == packet_count && results_unique == packet_count - first_packet);
   endtask
 
   function automatic void report_missing();
     int shown;
     shown = 0;
-    for (int p = 0; p < packet_count; p++) begin
+    for (int p = first_packet; p < packet_count; p++) begin
       if (seen_session[packet_tag[p]] != session || seen_count[packet_tag[p]] == 0) begin
         if (shown < 10) begin
           miss($sformatf("tag %0d was never reported", packet_tag[p]));
@@ -1592,14 +1947,36 @@ module aoa_harness
     end
   endtask
 
-  // Descriptors at the begin rule's edge (DR-3), each alone in its send chunk.
+  // Descriptors at the begin rule's edge (DR-3), each alone in its send chunk, and descriptors that
+  // start far ahead of their intake, taken in chunk 1 before the others.
   task automatic run_begin_edge();
+    int edge_packets;
+    edge_packets = 0;
+    for (int p = 0; p < packet_count; p++) begin
+      if (packet_start[p] == packet_send[p] + 2) begin
+        edge_packets++;
+      end
+    end
     tight_opens = 1'b1;
     edge_opens = 1'b1;
+    far_on = 1'b1;
     run_case_plain();
-    if (tight_taken != packet_count) begin
-      miss($sformatf("%0d of %0d descriptors were taken at the begin rule's edge", tight_taken, packet_count));
+    if (tight_taken != edge_packets) begin
+      miss($sformatf("%0d of %0d descriptors were taken at the begin rule's edge", tight_taken, edge_packets));
     end
+
+    // far starts: nothing yet, and no link error
+    wait_chunk(FAR_CHUNK + FAR_WATCH_CHUNKS);
+    if (far_taken != FAR_COUNT) begin
+      miss($sformatf("%0d of %0d far-start descriptors were taken", far_taken, FAR_COUNT));
+    end
+    for (int index = 0; index < far_taken; index++) begin
+      if (far_take_chunk[index] != FAR_CHUNK) begin
+        miss($sformatf("far-start tag %0d was taken in chunk %0d, not %0d", int'(FAR_TAG) + index, far_take_chunk[index],
+                       FAR_CHUNK));
+      end
+    end
+    apb_expect(REG_ERRORS, 32'hFFFF_FFFF, 32'd0, $sformatf("ERRORS in chunk %0d with the far starts pending", stream_chunk));
   endtask
 
   // Manifold rewrite during searches (DR-12): the rewrite starts once results flow.
@@ -1648,6 +2025,57 @@ module aoa_harness
     wait_case_done();
     wait_cycles(DRAIN_CYCLES);
     report_missing();
+    run_anchor_session();
+  endtask
+
+  // CTRL written more often than once a window, in a session of its own after a core reset, with the
+  // time base 0.3% slow. The manifold RAM keeps its contents through the reset.
+  task automatic run_anchor_session();
+    int log2;
+    int chunk;
+    descriptors_enabled = 1'b0;
+    first_packet = packet_count;
+    read_session_case("anchor");
+    if (packet_count - first_packet != 2) begin
+      miss($sformatf("the anchor case has %0d packets, not 2", packet_count - first_packet));
+      return;
+    end
+    set_tbase_period(tbase_period_ps / 1000.0);
+    core_reset_pulse(200.0, 37);
+    set_watchdog(case_chunks + 64);
+    descriptors_enabled = 1'b1;
+    apb_wait_core();
+    manifold_loaded = 1'b1;
+    anchor_on = 1'b1;
+    wait_chunk(ANCHOR_FIRST_WRITE);
+    log2 = 4;
+    while (!(next_packet == packet_count && results_unique == packet_count - first_packet)) begin
+      if (anchor_alternate) begin
+        log2 = (log2 == 4) ? 5 : 4;
+      end
+      apb_write(REG_CTRL, {19'd0, 5'(log2), 7'd0, 1'b1});
+      if (log2 > anchor_log2_high) begin
+        anchor_log2_high = log2;
+      end
+      chunk = stream_chunk;
+      wait (stream_chunk >= chunk + ANCHOR_WRITE_CHUNKS || results_unique == packet_count - first_packet);
+    end
+    wait_cycles(DRAIN_CYCLES);
+    report_missing();
+  endtask
+
+  // Far starts up to 300,000 chunks ahead, with their own chunks reached. A long run, kept out of
+  // the design file's runs because the fast chunks take about 2.4 million core cycles.
+  task automatic run_far_start();
+    fast_until = packet_start[0] - 4;
+    for (int p = 1; p < packet_count; p++) begin
+      if (packet_start[p] - 4 < fast_until) begin
+        fast_until = packet_start[p] - 4;
+      end
+    end
+    fast_wanted = 1'b1;
+    run_case_plain();
+    apb_expect(REG_ERRORS, 32'hFFFF_FFFF, 32'd0, "ERRORS after the far starts");
   endtask
 
   // RESET TESTS
@@ -1678,6 +2106,11 @@ module aoa_harness
     apb_expect(REG_TBASE_CAPTURES, 32'hFFFF_FFFF, 32'd0, "TBASE_CAPTURES after core reset");
     apb_expect(REG_TBASE_CAPTURE, 32'hFFFF_FFFF, 32'd0, "TBASE_CAPTURE after core reset");
     load_manifold(1'b0, MANIFOLD_WORDS / 2);
+    if (drop_word < 0 || drop_chunk < 0) begin
+      miss("the resets case names no word and chunk for the dropped MAN_HI write");
+    end else begin
+      drop_during_sweep(drop_word);
+    end
     wait_case_done();
     wait_cycles(DRAIN_CYCLES);
     report_missing();
@@ -2306,6 +2739,7 @@ module aoa_harness
       "timebase": run_timebase();
       "sf12", "low_bits": run_case_plain();
       "begin_edge": run_begin_edge();
+      "far_start": run_far_start();
       "core_reset": run_core_reset();
       "domain_resets": run_domain_resets();
       "all_resets": run_all_resets();
