@@ -483,8 +483,7 @@ def build(name, directory):
         lines = [HEADER, "# tag row"] + [f"{tag} {row}" for tag, row in sorted(options["bearings"].items())]
         write_lines(os.path.join(directory, "bearings.txt"), lines)
         for result in results:
-            mask = next(item.silent for item in packets if item.tag == result.tag)
-            if result.tag in options["bearings"] and not mask & 1:
+            if result.tag in options["bearings"]:
                 assert (result.angle, result.weak) == (options["bearings"][result.tag], False), \
                     f"{name}: tag {result.tag} takes row {result.angle}, weak {result.weak}"
 
