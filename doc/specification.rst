@@ -1597,3 +1597,34 @@ Reset banks off the gates (``rtl/part_*.sv``, ``rtl/top_*.sv``, release 1.3)
     the first step from the held terms. No register is added or renamed, and the step
     schedule is unchanged. Three workload results move by one row between near-tied
     neighbours, and the ``low_bits`` case was regenerated around the new vectors.
+
+``3d4ce6c`` and ``dc9b44d``, begin chunk (``rtl/aoa_pkg.sv``, ``rtl/top_descriptor.sv``, ``rtl/part_tracker.sv``)
+    Reason: a failing test, the partition unit bench's ``far`` case and the bench's
+    ``begin_edge`` run. The open message carried only begin[15:0], which the partition
+    read as a signed 16-bit distance, so a start 2^15 to 2^16 - 1 chunks ahead was opened
+    late and one 2^16 + d ahead was tracked d chunks ahead. The message now carries the
+    whole 20-bit begin chunk, with the spreading factor and the peak bin in one field
+    (Slot tracking, above), and the partition's late rule is a signed 20-bit compare. The
+    intake also computes signed20(start - c_now) - 2 in 21 bits, since a start exactly
+    2^19 - 1 chunks behind c_now wrapped round as ahead.
+
+``32ffb12``, MAN_HI read-back (``rtl/top_apb_regs.sv``)
+    Reason: a failing test, the APB unit bench and the bench's ``core_reset`` run. MAN_HI
+    read the write word, which is loaded while a write waits for a sweep, so a write that
+    an APB reset dropped still changed what MAN_HI read. MAN_HI is now a register of its
+    own, loaded when the manifold RAM takes the word.
+
+``1c32286``, anchor and ratio window (``rtl/top_apb_regs.sv``, ``rtl/top_timestamp.sv``)
+    Reason: a failing test, the time-base unit bench and the bench's ``timebase`` run.
+    Every CTRL write restarted the window, and the anchor moved only at the end of a
+    window that ran W chunks without a restart, so CTRL writes closer together than W
+    chunks held the anchor back for good. Only a write that changes w restarts the window
+    now, and the anchor is the window start, moved at every window end and every restart
+    (Time stamp, above).
+
+``c50ef52``, reset-domain crossings (``rtl/aoa_top.sv``, ``rtl/top_reset.sv``, ``rtl/top_apb_regs.sv``, ``rtl/top_time_base.sv``)
+    Reason: the reset-domain check of ``make check-crossings``, which found 13 registers
+    cleared at once by another domain's reset whose outputs reached registers, clock-gate
+    enables or the manifold RAM of another domain. Both handshakes are four-phase, each
+    side cleared only by its own reset, and another domain's reset reaches a side only
+    through a synchronizer (Clocks, resets and crossings, above).
