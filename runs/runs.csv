@@ -90,3 +90,8 @@ date,commit,block,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-24,17b1a31,aoa_part,drc,,,,,0,,the kit's whole DRC deck with extra rules on the 1.3 partition GDS of the same build: PASS in 1021 s
 2026-12-24,17b1a31,aoa_part,timing,0.053,,0.034,,,,signoff run signoff/aoa_part.toml --only timing on the same layouts: 8 checks passed; make views-ports passes the partition at every corner
 2026-12-25,c50ef52,aoa_top,final,0.621,0.000,0.071,,0,1499792,reset-domain mend (four-phase handshakes); partition views copied from a build of 760eeb0; make check-crossings and sign-off crossings pass
+2026-12-25,30c818d,aoa_top,final,0.498,0.000,0.077,,0,1497161,"rebuild of the 1.3 flow and RTL; the layout check's new flat items fail: core_clk skew over both levels 0.846 ns at slow, port group -0.190 to -0.027 ns from the top's mean"
+2026-12-25,a2a9ec9,aoa_top,final,0.440,0.000,0.087,,0,1495200,"partition offset group, RTL of 30c818d: flat skew 0.462 ns slow, 0.220 ns fast; port group +0.198 to +0.324 ns"
+2026-12-25,50e9f33,aoa_top,final,0.412,0.000,0.027,,0,1490384,"function repairs without the begin chunk, partition of 30c818d: flat skew 0.472 ns; result RAM hold +0.027 ns, so the ECO hold margin went to 0.05 ns"
+2026-12-25,1598674,aoa_part,final,0.602,0.000,0.058,,0,765470,trial of the release RTL with the begin chunk
+2026-12-25,1598674,aoa_top,final,0.517,0.000,0.099,,0,1504889,"trial of the release RTL: flat skew 0.480 ns slow, 0.224 ns fast"
