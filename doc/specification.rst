@@ -865,10 +865,10 @@ RAM input outside that reset, unless the input is the first stage of a synchroni
 Floorplan
 =========
 
-The die is 4,518.2 x 2,234.0 um (2.02:1). The partitions are filled to 62% and the
+The die is 4,518.2 x 2,230.2 um (2.03:1). The partitions are filled to 62% and the
 top's own area to 64%, and the outline below is derived from the synthesized netlists of
-the frozen RTL. The floorplan stage derives it anew from each synthesis, so release 1.3's
-gated netlists gave a die 34 um lower than release 1.2's (4,518.2 x 2,268.0 um).
+the frozen RTL. The floorplan stage derives it anew from each synthesis, so the die was
+4,518.2 x 2,268.0 um in release 1.2 and 4,518.2 x 2,234.0 um in release 1.3.
 
 Outline
 -------
@@ -885,10 +885,10 @@ excludes the partitions.
      - Partition
      - Top
    * - Synthesized cells
-     - 587,254 um2
-     - 1,863,070 um2 with scan, growth and RAMs
+     - 586,871 um2
+     - 1,857,496 um2 with scan, growth and RAMs
    * - Scan swap
-     - 98,181 um2
+     - 98,210 um2
      -
    * - Placement growth
      - 1.035
@@ -897,14 +897,14 @@ excludes the partitions.
      - 349,693 um2
      -
    * - Placed area
-     - 1,059,118 um2
-     - 1,863,070 um2
+     - 1,058,752 um2
+     - 1,857,496 um2
    * - Utilization
      - 62%
      - 64%
    * - Core area
      - 1,708,860 um2
-     - 2,911,000 um2 outside the partitions
+     - 2,894,000 um2 outside the partitions
 
 The four partitions stand in a row with 20 um channels. Below them runs a sample strip of
 22.68 um, and above them the top's band. The partition keeps one row of margin (3.84 um
@@ -925,8 +925,8 @@ site grid.
      - 1,097.28 x 1,557.36
      - 1,104.96 x 1,564.92
    * - Top
-     - 4,479.84 x 2,196.18, band 608.58
-     - 4,518.24 x 2,233.98
+     - 4,479.84 x 2,192.40, band 604.80
+     - 4,518.24 x 2,230.20
 
 The earlier partition width, 934.56 um (one 784 um SRAM beside a 150 um pin column),
 gave a die of 3,836.6 x 2,619.5 um (1.46:1). The floorplan check holds the die within 5%
