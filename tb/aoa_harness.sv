@@ -766,6 +766,14 @@ module aoa_harness
   longint epoch_release_cycle = -1;
   bit     ratio_measured = 1'b0;
 
+  // Nominal-ratio stamps from one anchor. Any CTRL write or time-base reset clears anchor_steady for
+  // the rest of the run, since the bench cannot tell which results were converted before the re-anchor.
+  bit          anchor_steady = 1'b1;
+  bit          offset_known = 1'b0;
+  logic [31:0] offset_value;
+  int          offset_tag;
+  int          results_offset_checked = 0;
+
   function automatic void start_session();
     session++;
     restart_pending = 1'b1;
@@ -780,6 +788,7 @@ module aoa_harness
     anchor_before_high = 0;
     epoch_known = 1'b0;
     ratio_measured = 1'b0;
+    offset_known = 1'b0;
     reset_descriptors();
     reset_results();
   endfunction
@@ -1134,6 +1143,7 @@ module aoa_harness
     bit     flag_free;
     bit     flag_expected;
     longint truth_ticks;
+    logic [31:0] offset;
     p = expected_packet[tag];
     start = packet_start[p];
     position = expected_a128[tag] / 128.0;
@@ -1191,6 +1201,23 @@ module aoa_harness
     if (error > tolerance) begin
       miss($sformatf("tag %0d: time %0d, expected %0.1f within %0.1f ticks (a128 %0d)", tag, time_seen, truth, tolerance,
                      expected_a128[tag]));
+      return;
+    end
+
+    // exact offset at the nominal ratio
+    // Until the first window ends the conversion is T_anchor + 2 A with no rounding, so every
+    // stamp from one anchor lies exactly 2 a128 ticks from that anchor's own offset.
+    if (anchor_steady && !ratio_measured && stream_chunk < window_start_low + (1 << window_log2)) begin
+      offset = time_seen - 32'(2 * expected_a128[tag]);
+      results_offset_checked++;
+      if (!offset_known) begin
+        offset_known = 1'b1;
+        offset_value = offset;
+        offset_tag = tag;
+      end else if (offset != offset_value) begin
+        miss($sformatf("tag %0d: time %0d is %0d ticks off the nominal-ratio line of tag %0d (a128 %0d)", tag, time_seen,
+                       signed'(offset - offset_value), offset_tag, expected_a128[tag]));
+      end
     end
   endfunction
 
@@ -1457,6 +1484,9 @@ module aoa_harness
                             output bit error, output bit aborted, input bit at_release = 1'b0);
     int done_before;
     done_before = apb_done;
+    if (write && address == REG_CTRL) begin
+      anchor_steady = 1'b0;
+    end
     apb_request_write = write;
     apb_request_address = address;
     apb_request_data = data;
@@ -1708,10 +1738,12 @@ module aoa_harness
 
   function automatic void tbase_reset_begins();
     tbase_reset_assert_cycle = core_cycle;
+    anchor_steady = 1'b0;
   endfunction
 
   // The core re-anchors at the first chunk tick after the release has crossed over.
   function automatic void tbase_reset_ends();
+    anchor_steady = 1'b0;
     if (stream_on && stream_chunk >= window_start_high + (1 << window_log2)) begin
       ratio_measured = 1'b1;
     end
@@ -1829,8 +1861,9 @@ module aoa_harness
   endfunction
 
   task automatic finish_run();
-    $display("summary: %0d results, %0d late, %0d flagged, %0d times checked, worst time error %0.2f ticks, %0d APB accesses, longest wait %0d",
-             results_unique, results_late, results_flagged, results_time_checked, worst_time_error, apb_accesses, apb_longest);
+    $display("summary: %0d results, %0d late, %0d flagged, %0d times checked (%0d on the nominal-ratio line), worst time error %0.2f ticks, %0d APB accesses, longest wait %0d",
+             results_unique, results_late, results_flagged, results_time_checked, results_offset_checked, worst_time_error,
+             apb_accesses, apb_longest);
     if (miss_count == 0) begin
       $display("BENCH PASS");
     end else begin
