@@ -325,6 +325,9 @@ def case_far_start():
     return config, manifold_words(), packets, {}
 
 
+WEIGHTED_ROW = 230
+
+
 def case_low_bits():
     config = {"seed": 0x0051A7E5, "noise_bits": 4, "tbase_period_ps": 16000, "window_log2": 4, "res_stall": 0,
               "tbase_lead": 1 << 19}
@@ -339,7 +342,8 @@ def case_low_bits():
             for tag, (channel, b, amp, delay, phases) in enumerate(layout, 1)]
     cancelling = [model.Packet(2, 40, 0, 8, 25, 0, 6, 787, (224, 728, 875, 435), 3),
                   model.Packet(2, 40, 0, 8, 25, 0, 7, 787, (736, 216, 363, 435), 3)]
-    packets = tied + cancelling
+    weighted = model.Packet(42, 13, 0, 48, 9, 0, 8, 880, (310, 95, 702, 560), 2)
+    packets = tied + cancelling + [weighted]
     stimulus = model.Stimulus(config, packets)
     words = manifold_words()
     rng = random.Random(909)
@@ -351,6 +355,13 @@ def case_low_bits():
         row = 40 * index + 20
         words[2 * row:2 * row + 4] = row_words(first) + row_words(second)
 
+    # antenna 3 weight on channel 13
+    # The second row leaves antenna 3 out and scores 95% of the first, so an antenna 3 that
+    # comes out 20% weak in the eigenvector takes it.
+    result = model.packet_result(weighted, stimulus, model.manifold_rows(words), weighted.send_chunk)
+    first, second = tie_rows.weighted_rows(result.v, 3)
+    words[2 * WEIGHTED_ROW:2 * WEIGHTED_ROW + 4] = row_words(first) + row_words(second)
+
     # every tied packet takes its first row, and every variant that changes its result the second
     rows = model.manifold_rows(words)
     for item in tied:
@@ -361,6 +372,11 @@ def case_low_bits():
         for variant in (tie_rows.NORM_SQUARE, tie_rows.ROW1_PRODUCT):
             if tie_rows.eigen(result.entry.terms, variant) != result.v:
                 assert tie_rows.variant_angle(result, rows, variant) == row + 1
+
+    result = model.packet_result(weighted, stimulus, rows, weighted.send_chunk)
+    assert result.angle == WEIGHTED_ROW, f"low_bits: tag 8 takes row {result.angle}"
+    weak = [(vi * 4 // 5, vq * 4 // 5) if antenna == 3 else (vi, vq) for antenna, (vi, vq) in enumerate(result.v)]
+    assert model.search(weak, rows) == WEIGHTED_ROW + 1
 
     # the cancelling pair: a peak sum short by 1024 moves the fraction by two steps
     streams = stimulus.samples(40, 8 * 8, 8 * 32)

@@ -1,5 +1,6 @@
 """Manifold rows whose scores tie, and the one-bit arithmetic variants that they tell apart."""
 
+import math
 import os
 import sys
 
@@ -114,3 +115,12 @@ def tied_rows(result, variants, rng, tries=400000, spread=3):
         else:
             return first, second
     raise RuntimeError(f"no tied rows for tag {result.tag}")
+
+
+def weighted_rows(v, antenna, share=0.95, peak=20000):
+    """Rows (first, second): first aligned with v, second without one antenna at share of its score."""
+    first = aligned_row(v, peak)
+    rest = [(0, 0) if index == antenna else element for index, element in enumerate(first)]
+    scale = math.sqrt(share * model.row_score(first, v) / model.row_score(rest, v))
+    second = [(round(re * scale), round(im * scale)) for re, im in rest]
+    return first, second
