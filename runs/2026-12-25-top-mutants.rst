@@ -80,7 +80,16 @@ The same build with no mutant selected passes all twelve runs, and so do
      - survived
      - survive, no port changes
 
-The draw should now give 27 of 30 (90%).
+Sign-off's mutant check, run again on the branch with ``-j 4 --only mutants`` (1671 s),
+now catches 27 of 30 in the draw over all modules and 18 of 20 in the control draw:
+
+.. code-block:: text
+
+   10,all,caught,test=manifold,"rtl/top_snapshot_join.sv:189: u_join.stage_size_q[8] stuck at 0 ...
+   22,all,caught,test=low_bits,rtl/lib_clock_gate.sv:9: ... u_part3.u_sample_in.g_odd_entry[6].u_gate.u_cell
+   fail pending/*: nothing fails under the pending row aoa_top:mutants: remove the row
+
+The pending row of the mutant check was removed.
 
 Bench time
 ==========
@@ -95,6 +104,5 @@ that is about 0.4 s more, on top of the 96 s the bench took before.
 Not checked
 ===========
 
-Sign-off's mutant check was not run again, because a full sign-off was running on the
-machine at the time. The score of 27 of 30 rests on the runs above. Gate-level runs and
-coverage with the new case were not run. The control survivors 90 and 91 were not tried.
+Gate-level runs, coverage and the long runs (``sf12``, ``far_start``) were not run with
+the new check and case. The control survivors 90 and 91 were not tried.
