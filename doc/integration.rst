@@ -113,30 +113,17 @@ On the 1.1 layouts (``make views-ports`` at commit 25f0b2f) the longest pin wire
 of ``scan_in[37]``, which widens its allowance to 0.060 ns at slow, and every input of
 the top lies within -0.010 and +0.017 ns of sign-off at slow.
 
-On the 1.3 layouts (``make views-ports`` at commit 9091a15) every port of the partition's
-view and of the top's fast view is within its bound, but the top's view misses it on one
-input, ``desc_valid``. There the view's slack is below sign-off's by 0.151 ns in setup and
-0.158 ns in hold at the slow corner, and by 0.079 ns in hold at the typical corner. The view
-is pessimistic on both sides, so integration that meets it also meets sign-off's timing.
-The cause is the pin wire. Placement moved ``desc_valid``'s input buffer (``input111``, a
-``sg13g2_buf_1``) 708 um from the pin, so the pin carries 720 um of wire, and the view gives
-the pin 0.114 pF. Outside the view, the driving cell charges that capacitance in full,
-which takes 0.149 ns at slow and gives a 0.197 ns slew at the pin. Sign-off's extraction
-shields most of it behind the wire's resistance. The view's arcs start from a ramp at the
-pin, and with such a ramp the worst falling path reaches ``u_descriptor.state[0]`` at least
-0.26 ns sooner than it does behind the driving cell and the wire. The view's tables recover only
-part of that difference, so the view is pessimistic in hold as well. With an ideal ramp at the pin
-the model's setup slack is 1.811 ns, against sign-off's 1.804 ns. The clock gates are not
-the cause, since the worst paths on both sides end at the intake's state registers, and
-the model is unchanged with the gates' checks turned off.
-
-A driver outside must therefore take 0.114 pF on ``desc_valid``. The other top inputs
-with over 500 um of pin wire are all scan inputs (30 of them, up to 0.155 pF on
-``scan_in[32]``), and their views stay within 0.024 ns of sign-off at slow. The partition has 22
-ports with over 100 um of pin wire, up to 641 um on ``smp_valid``. Placing every port
-buffer beside its pin after global placement is the fix for the next layout. The run
-record gives the numbers (runs/2026-12-24-power-recovery.rst, "desc_valid in the top's
-view").
+On the 1.4 layouts (``make views-ports`` on the layouts of 6e75597 against the sign-off
+reports of their record run) every port of the partition's views is within its bound, and
+the top's views miss it on one input, ``desc_valid``, on the hold side alone. There the
+view's hold slack is below sign-off's by 0.267 ns at the slow corner, 0.154 ns at the
+typical one and 0.101 ns at the fast one. The view is pessimistic, so integration that
+meets it also meets sign-off's timing. The 1.3 layouts missed on the same port, where
+placement had left its input buffer 708 um from the pin (runs/2026-12-24-power-recovery.rst,
+"desc_valid in the top's view"). In 1.4 that buffer stands 60 um from the pin, so the pin
+wire is not the cause here, and the cause has not been found. The longest pin wire of the
+top is now that of ``scan_in[33]`` (1,419 um, its first buffer 672 um from the pin), which
+widens its allowance to 0.088 ns at slow.
 
 The views' timing models are written with the router's joint-input term off. That term
 speeds up a gate whose inputs carry one signal, on its early side, and sign-off has no
@@ -434,7 +421,9 @@ supply or drop limit for the chip. The two drops are not taken from the same sou
 only at the strap ends, the workload's power would give about twice the shift drop at the
 top, an estimate that scales the shift figure by power and was not run. Both levels stay
 within their shares by that estimate too. A tester that shifts faster than 25 MHz raises the
-shift figures in proportion.
+shift figures in proportion. The shift estimate was not made again on the 1.4 layouts,
+whose workload power at sign-off is 46.31 mW per partition and 226.27 mW at the top, with
+0.085% and 0.091% of drop.
 
 
 Metal density and fill
