@@ -106,17 +106,22 @@ switch $case {
         move_flop 58 44 end
     }
     late {
-        # A flop of another core chain is put ahead of a chain that starts with a late
-        # register.
+        # An ordinary flop, the head of a core chain that starts with one, is put ahead of
+        # a chain that starts with a late register.
         set bits [dict get $scan_chains core_clk]
-        set late_heads [lmap bit $bits {
-            expr {[[lindex [chain_members $bit] 0 0] getName] in $scan_late_registers ? $bit : [continue]}
-        }]
-        if {![llength $late_heads]} {
-            error "no core chain starts with a late register"
+        set late_heads {}
+        set plain_heads {}
+        foreach bit $bits {
+            if {[[lindex [chain_members $bit] 0 0] getName] in $scan_late_registers} {
+                lappend late_heads $bit
+            } else {
+                lappend plain_heads $bit
+            }
         }
-        set into [lindex $late_heads 0]
-        move_flop [lindex $bits [expr {[lsearch $bits $into] == 0 ? 1 : 0}]] $into head
+        if {![llength $late_heads] || ![llength $plain_heads]} {
+            error "no core chain starts with a late register, or none with an ordinary one"
+        }
+        move_flop [lindex $plain_heads 0] [lindex $late_heads 0] head
     }
     clock {
         set pin [[$block findInst u_part2] findITerm core_clk]
