@@ -89,8 +89,12 @@ CI ran none of these checks before. ``make check-floorplan`` took 34 s for both 
 Not checked
 ===========
 
-- We did not run ``make ci`` as a whole. The targets ran on the copied layouts with their
-  stages marked up to date.
+- These targets first ran on copies of the 1.3 layouts with their stages marked up to
+  date. The first whole ``make ci`` of the 1.4 sources failed in ``make scan-broken``: on
+  the 1.4 top the chain after the loop registers' chain also starts with a loop register,
+  so the late case moved a late flop and the chain check rightly found no fault. The case
+  now moves the head of a chain that starts with an ordinary flop, and all nine cases
+  fail as they must on the 1.4 layouts.
 - The top sees each partition as its LEF view. Its check holds the pass-through pins and
   the partition's clock pin, and the partition's own chains are checked in the partition's
   layout.
