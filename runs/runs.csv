@@ -95,3 +95,10 @@ date,commit,block,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-25,50e9f33,aoa_top,final,0.412,0.000,0.027,,0,1490384,"function repairs without the begin chunk, partition of 30c818d: flat skew 0.472 ns; result RAM hold +0.027 ns, so the ECO hold margin went to 0.05 ns"
 2026-12-25,1598674,aoa_part,final,0.602,0.000,0.058,,0,765470,trial of the release RTL with the begin chunk
 2026-12-25,1598674,aoa_top,final,0.517,0.000,0.099,,0,1504889,"trial of the release RTL: flat skew 0.480 ns slow, 0.224 ns fast"
+2026-12-25,6e75597,aoa_part,signoff,0.603,,0.058,,0,765470,make signoff --record in a fresh clone: SIGNOFF PASS at 46.31 mW
+2026-12-25,6e75597,aoa_top,signoff,0.517,,0.098,,0,1504889,"make signoff --record in a fresh clone: SIGNOFF OPEN (mutants 83.3% of 85%) at 226.27 mW; every own check passed; core_clk over both levels 0.480 ns slow, 0.224 ns fast"
+2026-12-25,1f37f10,aoa_part,release,0.603,,0.058,,0,765470,signoff run signoff/aoa_part.toml --release in the record run's clone: SIGNOFF PASS
+2026-12-25,1f37f10,aoa_top,release,0.517,,0.098,,0,1504889,"signoff run signoff/aoa_top.toml --release in the record run's clone: SIGNOFF PASS, mutants 90.0% (27 of 30) with the bench checks of the survivors"
+2026-12-25,6e75597,aoa_top,views,,,,,,,"make views pass; make views-ports fails the top's desc_valid in hold at every corner (view 0.101 to 0.267 ns pessimistic), its buffer 60 um from the pin"
+2026-12-25,6e75597,aoa_part,drc,,,,,0,,the kit's whole DRC deck (aoa_part_drc.toml --only drc) on the 1.4 GDS: PASS in 3158 s on a loaded machine
+2026-12-25,6e75597,aoa_top,drc,,,,,,,"the kit's whole DRC deck on the 1.4 top GDS, partitions black-boxed: back-end, front-end and well decks without a marker; the extra-rules deck had not ended after two hours when the release was recorded"
