@@ -11,130 +11,135 @@ GPS-disciplined time base. Results leave as 64-bit valid/ready words.
 
 ![final aoa_top](doc/images/aoa_top_final.png)
 
-The final top of release 1.3: four partitions along the south edge, the top's logic and
+The final top of release 1.4: four partitions along the south edge, the top's logic and
 its four SRAMs in the band along the north edge. Placed and final pictures of both levels
-are in doc/images/, made by `make images` on the layouts of a4a96c0.
+are in doc/images/, made by `make images` on the layouts of 6e75597.
 
 ## Status
 
-Release 1.3 (power recovery at the sustained workload) is the current release. Its layouts
-are built from a4a96c0. `make signoff SIGNOFF_ARGS=--record` ran once in a fresh clone of
-it (record 9091a15), and `--release` then ran at both levels at 9091a15 (partition SIGNOFF
-PASS, top SIGNOFF FAIL on its mutants alone). The checks still open after the record ran
-again on a fresh build of 17b1a31, whose layouts equal the 1.3 fingerprints
-(runs/2026-12-24-release-1.3-checks.rst):
+Release 1.4 (function repairs and one core clock domain over both levels) is the current
+release. Its layouts are built from 6e75597. `make signoff SIGNOFF_ARGS=--record` ran once
+in a fresh clone of it (record 6767543), and `--release` then ran at both levels at
+1f37f10, whose bench catches two more of the top's mutants (runs/2026-12-25-release-1.4.rst):
 
-| Level | Power 1.2 | Power 1.3 | Goal | Verdict |
-|---|---|---|---|---|
-| `aoa_part` | 59.8 mW | 46.19 mW | 50.0 mW | SIGNOFF PASS (setup +0.053 ns, hold +0.034 ns) |
-| `aoa_top`, partitions included | 299.3 mW | 224.92 mW | 250 mW | SIGNOFF OPEN: mutants alone, on signoff/pending (setup +0.498 ns, hold +0.077 ns) |
+| Level | Release run | Setup, hold | Power (goal) |
+|---|---|---|---|
+| `aoa_part` | SIGNOFF PASS | +0.603 ns, +0.058 ns | 46.31 mW (50.0 mW) |
+| `aoa_top`, partitions included | SIGNOFF PASS (record run: OPEN on mutants alone, 25 of 30 with the bench of 6e75597) | +0.517 ns, +0.098 ns | 226.27 mW (250 mW) |
 
-- 139 clock gates per partition clock 4,469 of its 6,764 flops, and 101 at the top clock
-  8,219 of 9,753 (doc/power/gates_1.3.rst). The pairing store is written in place. In
-  the partition the banks with an asynchronous reset keep the free clock; at the top each
-  such bank's gate also opens in reset (the specification's "Clock gating").
-- Synthesized cells fell from 35,293 to 33,576 per partition and from 87,337 to 81,612 at
-  the top, and cell area from 764,848 to 764,006 um2 in the partition and from 1,530,830
-  to 1,497,161 um2 at the top. The floorplan stage derived the outline
-  from the gated netlists: the die is 4,518.2 x 2,234.0 um (1.2: 4,518.2 x 2,268.0 um),
-  with partitions of 1,105.0 x 1,564.9 um (1.2: 1,105.0 x 1,583.8 um).
-- Power by class and unit before and after: doc/power/breakdown_1.2.rst and
-  breakdown_1.3.rst. Holding banks before and after: doc/power/banks_1.2.rst and
-  banks_1.3.rst. Steps, causes and the enable-path slacks: runs/2026-12-24-power-recovery.rst.
-- Scan shift draws an estimated 19.60 mW per partition and 117.73 mW at the top
-  (`make shift-power`), with 0.179% and 0.459% of static drop; doc/integration.rst
-  ("Power") compares them with the workload.
-- Every own check of `make signoff` passed on the 1.3 layouts (model, scan shift, four-state
-  reset, flat timing, crossings, floorplan, equivalence) except `check-layout`, which had
-  counted the route stage's superseded DRC report; fixed in 74d9e2a, it passed on the same
-  build (runs/2026-12-24-power-recovery.rst).
-- The kit's whole DRC deck, extra rules included, passed on the 1.3 GDS of both levels:
-  862 rules and no marker at the top (4,712 s), with the partitions black-boxed on their
-  own drc and lvs report of the same GDS, and no marker in the partition (1,021 s). These
-  runs were made on a fresh build of 17b1a31, whose layouts equal the committed 1.3
-  fingerprints. An earlier top run had ended in ERROR (one deck killed for memory) with
-  10,240 off-grid markers inside the partitions' SRAM copies, which it can only have read
-  with the partitions taken flat (runs/2026-12-24-release-1.3-checks.rst).
-- `make views` passed on the 1.3 layouts, each view read back. `make views-ports` passed
-  for the partition at every corner and for the top at the fast corner, and failed the
-  top's slow and typical views on `desc_valid` alone, where the view is 0.151 to 0.158 ns
-  pessimistic against sign-off. Placement left that port's input buffer 708 um from its
-  pin, and the view lumps the wire's 0.114 pF onto the pin (doc/integration.rst,
-  "Hand-off views").
+signoff/pending is empty.
+
+Every own check of `make signoff` passed on these layouts (model, scan shift, four-state
+reset, flat timing, crossings with the new reset-domain check, layout, floorplan with the
+chain trace, equivalence).
+
+What 1.4 changed against 1.3, each with a test that failed before the change
+(doc/specification.rst, "RTL freeze"):
+
+- A start chunk 2^15 or more chunks ahead was tracked at the wrong chunks. The open
+  message now carries the whole 20-bit begin chunk (runs/2026-12-25-begin-range.rst).
+- A packet with antenna 0 silent came back weak. The power iteration now starts at the
+  antenna of the largest diagonal term (runs/2026-12-25-eigen-start.rst).
+- MAN_HI read back a write that an APB reset had dropped, and CTRL writes closer together
+  than the ratio window held the anchor back for good. MAN_HI reads the word that the RAM
+  took, only a write that changes w restarts the window, and every window end or restart
+  moves the anchor (runs/2026-12-25-register-faults.rst).
+- A reset of one domain cleared handshake flops at any phase of another domain's clock.
+  Both handshakes are four-phase, each side cleared by its own reset only, and a
+  reset-domain check of the netlist now runs with the crossing check
+  (runs/2026-12-25-reset-crossings.rst).
+- The core clock spread 0.85 ns over both levels. The top now delays each partition's
+  clock pin so that both levels share one mean, and the layout check measures the flat
+  skew (runs/2026-12-25-core-skew.rst).
+- CI traces every scan chain of both placed levels and shows the trace failing on broken
+  copies (runs/2026-12-25-scan-ci.rst).
+- The bench has a test for each function fault, and the cases were renewed from the
+  mended model (runs/2026-12-25-bench-faults.rst). An exact time check and a channel-13
+  packet catch two more of the top's mutants (runs/2026-12-25-top-mutants.rst).
 
 Open:
-- The top is SIGNOFF FAIL at the release bars, on its mutants alone: the `--release` run
-  does not take the pending list.
-- `make views-ports` fails on the top's `desc_valid` at the slow and typical corners
-  (pessimistic). Placement moves port buffers away from their pins: 50 of the top's ports
-  and 22 of the partition's have over 100 um of pin wire. Placing each port buffer beside
-  its pin is the fix for the next layout.
-- Three of the top's bench runs fail on the 1.3 RTL, each on a fault that its new test
-  shows at the ports (runs/2026-12-25-bench-faults.rst, listed in signoff/pending):
-  `begin_edge` on starts 2^15 chunks or more ahead and on packets with antenna 0 silent,
-  `core_reset +seed=1` on MAN_HI after a dropped write, and `timebase` on an anchor that
-  CTRL writes hold back. The mutant check needs every run to pass meanwhile.
-- Top mutants: 76.7% (23 of 30) against 85%, with the bench held at release 1.2's.
-  signoff/pending gives each survivor's reason. Four change no port, and five change a
-  port that the bench does not check or provoke. A later release's tests take them.
-- The top's bench runs take about 140 s of CPU against the 40 s that the sign-off command
-  asks for (it notes this and passes), and a Verilator run that powers up with random
-  state still fails the top's bench at cycle 0 where the top's own reset synchronizer
-  starts deasserted (seed 13 of 15 tried); release 1.2 fails it the same way, and the
-  gate-level runs, which simulate the top as a netlist, pass.
+
+- `make views-ports` fails the top's `desc_valid` at every corner, on the hold side alone:
+  the view is 0.101 to 0.267 ns pessimistic against sign-off. Its input buffer now stands
+  60 um from the pin, so 1.3's cause (a 720 um pin wire) does not hold, and the cause has
+  not been found (doc/integration.rst, "Hand-off views"). The partition's views pass at
+  every corner. `make views` wrote and read back every view.
+- The top's bench runs take about 96 s of CPU (145 s in the release run, on a loaded
+  machine) against the 40 s that the sign-off command asks for (it notes this and
+  passes). The far-start packets reach their own chunks only in the long run
+  (`tests/run_bench.sh --long`), since sign-off's runs cannot stream 300,000 chunks. The
+  bench's `+test=domain_resets +seed=2`, which is not among the sign-off runs, ends on its
+  watchdog with every result in, on the 1.3 RTL as on 1.4.
+- Three of the top's mutants survive within the bar: 23 and 30 change no port, and 28
+  matters only with fewer than three words free in a snapshot FIFO, which the top never
+  lets happen (runs/2026-12-25-top-mutants.rst).
+- A Verilator run that powers up with random state failed the 1.3 top's bench at cycle 0,
+  where the top's reset synchronizer started deasserted (seed 13 of 15 tried). It was not
+  tried again on 1.4, whose reset block changed.
 - Two cases of the ERRORS clear rule are not exact from the ports: a clear acting before
   an event of the same count in its cycle, and a link error in the cycle of a write that
   clears only the other count (runs/2026-12-24-errors-eco.rst).
+- Weaknesses found with the repairs: the power iteration's start can still be orthogonal
+  to the principal eigenvector when two sources of comparable power meet (design review
+  DR-20); a partition whose chunk count lags the top's reads an open close to 2^19 - 1
+  chunks ahead as late; the reset-domain check sees structure only, not the order of two
+  synchronized signals; the core side of the register handshake relies on the 80 ns
+  minimum core reset; writes that change w more often than once a window leave the ratio
+  unmeasured (the anchor still follows); the partition's arrivals behind its clock pin
+  are taken with an ideal edge there; the chain trace does not check the order inside a
+  clock's run, hop lengths or inversion.
 - Weaknesses of the gated RTL: the lanes' `bin_count` got a reset so that the step gate's
   enable is never unknown, which leaves the proof against 1.2 inconclusive at that
   counter; after a mid-stream core reset, the pairing store's stale first-pass words
   differ from 1.2's in a bank that is rewritten before it is read; the bench cannot see
   the `f_valid` term of the lanes' accumulator enables.
-- The reset's recovery paths are the partition's critical paths (setup +0.053 ns), and
-  the ECO rounds swing them by up to 0.5 ns from round to round.
 - The offsets are judged only by the layout check, on the flow's extraction.
 - The block carries no metal fill, and every metal layer lies under the kit's density
   minimum until the chip's fill is in (doc/integration.rst, "Metal density and fill").
 - LANES = 4 misses the slow-corner estimate by 1.11 ns and needs a change before layout;
   the release is built at LANES = 3 (runs/2026-12-23-lanes.rst).
+- The kit's whole DRC deck with the extra rules passed on the partition's 1.4 GDS. At the
+  top its back-end, front-end and well decks found no marker, and the extra-rules deck
+  had not ended when release 1.4 was recorded, so the top's whole deck is open for 1.4.
+  Sign-off's own DRC check passed at both levels.
 
 Release 1.2 is rebuilt from the commit of its layouts: `git checkout 4912d4e && make
-signoff` rebuilds 1.1, holds it to the 1.1 fingerprint and runs the ECO. Its sources are
-folded into `rtl/`, `tb/`, `model/` and `tests/` on main (the specification's "RTL
-freeze").
+signoff` rebuilds 1.1, holds it to the 1.1 fingerprint and runs the ECO. Release 1.3 is
+rebuilt by `git checkout a4a96c0 && make signoff`.
 
 ## Targets and measured results
 
-Release 1.3, from the record run of make signoff on the layouts of a4a96c0 (record
-9091a15) and the layout check of the same build.
+Release 1.4, from the record run of make signoff on the layouts of 6e75597 (record
+6767543) and the layout check of the same build.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Power (project goal) | partition 50.0 mW, top with partitions 250 mW | 46.19 mW (1.2: 59.84); 224.92 mW (1.2: 299.31), of it 40.15 mW in the top's own logic (1.2: 59.95) | sign-off, typical corner, workload |
-| Core clock | 7.8125 ns at the slow corner, 0.23 ns setup uncertainty | partition +0.053 ns setup (slow), +0.034 ns hold (fast); top +0.498 ns, +0.077 ns | sign-off |
-| Flat timing | met in both modes at both corners | worst setup +0.334 ns, worst hold +0.034 ns | make signoff (check-flat) |
-| Clock-gate enables | timed at the gate | worst setup +2.213 ns (partition), +0.790 ns (top); worst hold +0.265 ns, +0.295 ns | scripts/gate_slack.py on sign-off |
-| Crossing bounds | derived per handshake | all rows met at slow and fast | make signoff (check-crossings) |
+| Power (project goal) | partition 50.0 mW, top with partitions 250 mW | 46.31 mW (1.3: 46.19); 226.27 mW (1.3: 224.92) | sign-off, typical corner, workload |
+| Core clock | 7.8125 ns at the slow corner, 0.23 ns setup uncertainty | partition +0.603 ns setup (slow), +0.058 ns hold (fast); top +0.517 ns, +0.098 ns | sign-off |
+| Flat timing | met in both modes at both corners | worst setup +0.517 ns, worst hold +0.058 ns | make signoff (check-flat) |
+| Clock-gate enables | timed at the gate | worst setup +2.278 ns (partition), +0.951 ns (top); worst hold +0.180 ns, +0.271 ns | scripts/gate_slack.py on sign-off |
+| Crossing bounds | derived per handshake | all rows met at slow and fast; reset-domain check passes | make signoff (check-crossings) |
 | Deadline | 120 packets within 600 us (76,800 cycles), from the end of the symbol's last chunk to the last result on `res_data` | 34,101 cycles, 120 packets | top bench |
-| Skew schedule | sram -0.25, loop +0.2, port +0.2 ns, each within +/-0.15 ns at slow and fast | worst error 0.125 ns (partition port, fast); 0.131 ns (top sram, slow) | layout check |
-| Skew per domain | 0.6 ns | partition 0.418 ns; top 0.422 ns (core) | layout check |
-| Clock-pin slew | 150 ps at typical | partition 74 ps; top 113 ps | sign-off |
-| Insertion delay | 2.7 ns in a partition, 5.1 ns through the hierarchy | 1.933 ns; 3.299 ns at the latest register | layout check |
-| Hold buffers | under 2% of cell area per level | 0.72%; 1.11% | layout check |
-| Spare cells | about 1% of cell area, a full cluster within 150 um of every register | 39 and 58 clusters; 138.3 um and 139.2 um at worst | layout check |
-| Utilization | 62% partitions, 64% top's own area, placed within 3 points | placed 63.2%; top's own area 66.0% | floorplan check |
+| Skew schedule | sram -0.25, loop +0.2, port +0.2 ns, each within +/-0.15 ns at slow and fast | worst error 0.143 ns (partition sram, fast); 0.144 ns (top sram, fast); port group against the top's mean 0.142 ns (fast) | layout check |
+| Skew per domain | 0.6 ns, over both levels | core_clk over both levels 0.480 ns (slow), 0.224 ns (fast); partition alone 0.423 ns, top alone 0.418 ns | layout check |
+| Clock-pin slew | 150 ps at typical | partition 107.5 ps; top 99.8 ps | sign-off |
+| Insertion delay | 2.7 ns in a partition, 5.1 ns through the hierarchy | 2.013 ns; 3.332 ns at the latest register | layout check |
+| Hold buffers | under 2% of cell area per level | 0.77%; 1.04% | layout check |
+| Spare cells | about 1% of cell area, a full cluster within 150 um of every register | 39 and 58 clusters; 136.5 um and 142.6 um at worst | layout check |
+| Utilization | 62% partitions, 64% top's own area, placed within 3 points | placed 63.2%; top's own area 66.5% | floorplan check |
 | Channels | at most 30 um | 19.7 to 20.2 um | layout check |
-| Outline | near 2:1, die area within the locked ceilings | 4,518.2 x 2,234.0 um, 2.02:1 (1.2: 4,518.2 x 2,268.0 um); partition 1,105.0 x 1,564.9 um (1.2: 1,105.0 x 1,583.8 um) | sign-off goals |
-| IR drop | 1% in a partition, 2% at the top | 0.093%; 0.082% (ideal supplies); in scan shift 0.179% and 0.459% fed at the real feeds | sign-off; make shift-power |
-| Coverage | 90% of lines and branches | partition 99.06% and 98.51%; top 99.31% and 98.25% | sign-off |
-| Mutants | sign-off's bars, at least 85% of all mutants caught | partition 96.7% (control logic 90%); top 76.7% (control logic 90%), open | sign-off |
-| Cells | 25,000 per partition, 34,000 at the top (plan) | 33,576 and 81,612 synthesized (1.2: 35,293 and 87,337); cell area 764,006 um2 (1.2: 764,848) and 1,497,161 um2 (1.2: 1,530,830) | sign-off |
+| Outline | near 2:1, die area within the locked ceilings | 4,518.2 x 2,230.2 um, 2.03:1 (1.3: 4,518.2 x 2,234.0 um); partition 1,105.0 x 1,564.9 um | sign-off goals |
+| IR drop | 1% in a partition, 2% at the top | 0.085%; 0.091% (ideal supplies) | sign-off |
+| Coverage | 90% of lines and branches | partition 99.07% and 98.52%; top 99.13% and 98.05% | sign-off |
+| Mutants | sign-off's bars, at least 85% of all mutants caught | partition 96.7% (control logic 90%); top 90.0% (control logic 90%) with the bench of 1f37f10, 83.3% in the record run | sign-off (release runs) |
+| Cells | 25,000 per partition, 34,000 at the top (plan) | 33,506 and 81,716 synthesized; cell area 765,470 um2 and 1,504,889 um2 | sign-off |
 
-Final utilization is 65.2% in the partition and 90.6% of the top's core with the
+Final utilization is 65.3% in the partition and 90.8% of the top's core with the
 partitions.
 
-Power by class, each partition and the top's own logic (doc/power/breakdown_1.2.rst and
-breakdown_1.3.rst, both totals equal to sign-off's):
+Power by class of release 1.3, each partition and the top's own logic
+(doc/power/breakdown_1.2.rst and breakdown_1.3.rst, both totals equal to sign-off's). The
+breakdown was not made again for 1.4:
 
 | Class (mW) | Partition 1.2 | Partition 1.3 | Top own 1.2 | Top own 1.3 |
 |---|---|---|---|---|
@@ -154,8 +159,10 @@ breakdown_1.3.rst, both totals equal to sign-off's):
   full size through the ECO stage and GDS at both levels; the early sign-off run on each
   placed level; the floorplan check and the scan chain trace of each placed level, with
   the trace shown failing on broken copies of both (`make scan-broken`); the scan shift
-  simulation through every chain; the layout, flat timing and crossing checks; the
-  equivalence proofs; and the four-state reset simulation.
+  simulation through every chain; the layout check (skew per level and over both levels),
+  the flat timing check, and the crossing check with the reset-domain check of the routed
+  top (`make check-resets` runs the latter on the synthesized top); the equivalence
+  proofs; and the four-state reset simulation.
 - `make signoff` rebuilds both levels from an empty build folder, runs the whole sign-off
   of `aoa_part` and `aoa_top` and the own checks (`model`, `scan-shift`, `xprop`,
   `check-flat`, `check-crossings`, `check-layout`, `check-floorplan`, `equiv-ci`), and
@@ -180,8 +187,9 @@ breakdown_1.3.rst, both totals equal to sign-off's):
 - `make doc-tables` regenerates the layout tables of the documents, `make lanes` the
   LANES sweep, `make model` the reference model's tests.
 - `tests/run_bench.sh` runs the bench outside sign-off (`--long` adds the SF12 run and
-  the far-start run, whose packets begin 300,000 chunks in, `--part` the partition's bench); `tests/relay/run.sh`, `tests/unit/*/run.sh` and
-  `tests/scan/run.sh` run the relay, unit and scan shift benches.
+  the far-start run, whose packets begin 300,000 chunks in, `--part` the partition's
+  bench); `tests/relay/run.sh`, `tests/unit/*/run.sh` and `tests/scan/run.sh` run the
+  relay, unit and scan shift benches.
 - The kit's whole DRC deck runs once a release with `signoff run signoff/LEVEL_drc.toml
   --only drc` (runs/2026-12-23-drc.rst). The top's run black-boxes the partitions only
   where the partition's own run with drc and lvs passed on the same GDS stands at
@@ -210,6 +218,7 @@ built files and are not committed.
 | 1.1 | 6d6b6c6 | 8f1564c | f398bc9 | crossing bounds derived from the handshakes; a 0.75 ns data slew limit; spare cells at both levels and the layout fingerprints; the kit's whole DRC deck run on both levels; local tie cells for constants; the timing view's pin-wire allowance at the top's inputs; the simulator as default of the own simulation scripts |
 | 1.2 | 4912d4e | 2b123f8 | 4ff856e | ERRORS cleared per count (bit 0, bit 16) as a metal-only ECO of the 1.1 top on five spare cells; new masks Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5 of the top, every other layer and the partition as 1.1 |
 | 1.3 | a4a96c0 | 9091a15 | fbe8679 | power recovery: holding banks clocked through 139 gates per partition and 101 at the top, the pairing store written in place, gates placed beside their banks and buf_4 tree leaves; partition 59.8 to 46.19 mW, top 299.3 to 224.92 mW; the partition's reset banks on the free clock; ECO rounds that buffer detoured wires; the die 34 um lower; function and bench of 1.2 |
+| 1.4 | 6e75597 | 1f37f10 | 253a52f | the begin chunk carried whole (starts up to 2^19 - 1 chunks ahead); the power iteration started at the largest diagonal term; MAN_HI read back from the word the RAM took; the anchor kept at most W chunks old under any CTRL writes; four-phase handshakes with each side cleared by its own reset, and a reset-domain check; the partitions' clock pins delayed so that core_clk is one domain over both levels (0.480 ns); the scan chains traced in CI; a bench test for each fault, and bench checks that catch two more of the top's mutants |
 
 ## Documents
 
