@@ -1424,7 +1424,15 @@ module aoa_harness
   int          apb_longest = 0;
   realtime     apb_setup_time = 0.0;   // when PSEL last rose
 
+  // Every response is checked against "Register map" of the interface: an access that ends with
+  // PSLVERR, and every write, return PRDATA = 0.
   function automatic void apb_end(bit aborted);
+    if (!aborted && apb_pslverr && apb_prdata !== '0) begin
+      miss($sformatf("%s of %03h ended with PSLVERR and PRDATA %08h, expected 0",
+                     apb_pwrite ? "APB write" : "APB read", apb_paddr, apb_prdata));
+    end else if (!aborted && apb_pwrite && apb_prdata !== '0) begin
+      miss($sformatf("APB write of %03h returned PRDATA %08h, expected 0", apb_paddr, apb_prdata));
+    end
     apb_done_aborted = aborted;
     apb_done_error = !aborted && apb_pslverr;
     apb_done_data = aborted ? '0 : apb_prdata;
@@ -2203,12 +2211,16 @@ module aoa_harness
     logic [31:0] data;
     bit          error;
     bit          aborted;
+    // ID is read first, so that the PRDATA of the error responses below follows a non-zero word.
+    apb_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID before a core reset");
     #(core_period / 3.0);
     core_rst_n = 1'b0;
     wait_cycles(16);
     apb_access(1'b0, REG_ID, '0, data, error, aborted);
     if (!error || aborted) begin
       miss("a read in core reset did not end with PSLVERR");
+    end else if (data != '0) begin
+      miss($sformatf("a read in core reset returned PRDATA %08h with PSLVERR, expected 0", data));
     end
     if (apb_waited > 2) begin
       miss($sformatf("a read in core reset waited %0d cycles", apb_waited));
@@ -2226,7 +2238,8 @@ module aoa_harness
   // Core resets alone of about the minimum length, each asserted while a read waits for the core and
   // released at one of five phases of the APB clock (and so of the core clock), then a read of ID
   // whose setup phase starts k APB cycles after the rise. The read in flight completes or ends with
-  // PSLVERR. A read that starts 100 ns or more after the rise must complete normally.
+  // PSLVERR, and with PSLVERR its PRDATA is 0 (at least one of them must end so, or the error in
+  // flight went unchecked). A read that starts 100 ns or more after the rise must complete normally.
   task automatic core_release_phases();
     logic [31:0] data;
     bit          error;
@@ -2234,6 +2247,8 @@ module aoa_harness
     realtime     rise;
     realtime     after;
     int          first_normal;
+    int          flight_errors;
+    flight_errors = 0;
     for (int phase = 0; phase < 5; phase++) begin
       first_normal = -1;
       for (int k = 0; k <= 6; k++) begin
@@ -2246,8 +2261,12 @@ module aoa_harness
             core_rst_n = 1'b0;
           end
         join
-        if (aborted || (!error && data != ID_VALUE)) begin
-          miss($sformatf("a read in flight at a core reset gave %08h%s", data, aborted ? " and no PREADY" : ""));
+        if (aborted || (!error && data != ID_VALUE) || (error && data != '0)) begin
+          miss($sformatf("a read in flight at a core reset gave %08h%s", data,
+                         aborted ? " and no PREADY" : error ? " with PSLVERR" : ""));
+        end
+        if (error) begin
+          flight_errors++;
         end
         #80;
         @(posedge apb_pclk);
@@ -2267,6 +2286,10 @@ module aoa_harness
       end
       $display("core reset released %0.1f ns after an APB edge: reads from %0d cycles after the rise complete",
                0.3 + phase * apb_period / 5.0, first_normal);
+    end
+    $display("reads in flight at a core reset that ended with PSLVERR: %0d of 35", flight_errors);
+    if (flight_errors == 0) begin
+      miss("no read in flight at a core reset ended with PSLVERR");
     end
     apb_wait_core();
   endtask

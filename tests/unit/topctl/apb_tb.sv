@@ -168,6 +168,12 @@ module tb;
         rdata = prdata;
         slverr = pslverr;
         done = 1;
+        // an access that ends with PSLVERR, and every write, return PRDATA = 0
+        if (prdata !== '0 && (pslverr || write)) begin
+          $error("%s %h ended%s with PRDATA %h, expected 0", write ? "write" : "read", addr,
+                 pslverr ? " with PSLVERR" : "", prdata);
+          errors++;
+        end
         break;
       end
       waited++;
