@@ -102,3 +102,4 @@ date,commit,block,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-25,6e75597,aoa_top,views,,,,,,,"make views pass; make views-ports fails the top's desc_valid in hold at every corner (view 0.101 to 0.267 ns pessimistic), its buffer 60 um from the pin"
 2026-12-25,6e75597,aoa_part,drc,,,,,0,,the kit's whole DRC deck (aoa_part_drc.toml --only drc) on the 1.4 GDS: PASS in 3158 s on a loaded machine
 2026-12-25,6e75597,aoa_top,drc,,,,,,,"the kit's whole DRC deck on the 1.4 top GDS, partitions black-boxed: back-end, front-end and well decks without a marker; the extra-rules deck had not ended after two hours when the release was recorded"
+2026-12-26,34ddee2,aoa_top,bench,,,,,,,"PRDATA = 0 checked on every PSLVERR response and write (top bench, APB unit bench): 12 of 12 runs pass in the simulator and in Verilator; three faults of error_done each fail (runs/2026-12-26-apb-error-data.rst)"

@@ -57,6 +57,11 @@ What 1.4 changed against 1.3, each with a test that failed before the change
   mended model (runs/2026-12-25-bench-faults.rst). An exact time check and a channel-13
   packet catch two more of the top's mutants (runs/2026-12-25-top-mutants.rst).
 
+After the release, with the RTL unchanged: the top bench and the APB unit bench check (34ddee2) that
+an APB response with PSLVERR, and every write, returns PRDATA = 0, as the interface's
+"Register map" defines; a fault that left the read word in place on an error response had
+passed every CI test (runs/2026-12-26-apb-error-data.rst).
+
 Open:
 
 - `make views-ports` fails the top's `desc_valid` at every corner, on the hold side alone:
